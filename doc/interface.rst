@@ -1,0 +1,327 @@
+Tracker interface
+=================
+
+The tracker is one synchronous core on ``clk`` with an APB3 register slave on
+``apb_pclk``. The two clocks are asynchronous. Each clock domain has its own
+active-low reset input, which is synchronized inside the block. Times in this
+document count rising edges of the named clock.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - Core clock, 925.9 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - Core reset, active low
+   * - ``smp_in_valid``
+     - 1
+     - in
+     - clk
+     - The word on ``smp_in_data`` carries samples
+   * - ``smp_in_data``
+     - 1536
+     - in
+     - clk
+     - 64 lanes of 24 bits, lane j in bits 24j+23 to 24j
+   * - ``smp_out_valid``
+     - 1
+     - out
+     - clk
+     - ``smp_in_valid`` of the word on ``smp_out_data``
+   * - ``smp_out_data``
+     - 1536
+     - out
+     - clk
+     - Interpolated lanes, same layout as ``smp_in_data``
+   * - ``loop_err``
+     - 16
+     - out
+     - clk
+     - Mean detector error of the window, two's complement
+   * - ``loop_err_valid``
+     - 1
+     - out
+     - clk
+     - The window holds L valid words
+   * - ``apb_pclk``
+     - 1
+     - in
+     - 
+     - APB clock, 10 ns
+   * - ``apb_presetn``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - apb_pclk
+     - APB3 transfer control
+   * - ``apb_paddr``
+     - 8
+     - in
+     - apb_pclk
+     - Byte address
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - apb_pclk
+     - Write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - apb_pclk
+     - Read data
+   * - ``apb_pready``
+     - 1
+     - out
+     - apb_pclk
+     - Transfer completes in this access cycle
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - apb_pclk
+     - Transfer error, valid with ``apb_pready``
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 18
+     - in
+     - 
+     - Scan chain inputs
+   * - ``scan_out``
+     - 18
+     - out
+     - 
+     - Scan chain outputs
+
+Lane j of a word holds X.I in bits 5:0, X.Q in 11:6, Y.I in 17:12 and Y.Q in
+23:18 of its 24 bits, each a 6-bit two's complement number. Even lane 2s is the
+on-time sample of symbol s and odd lane 2s+1 the mid sample after it. Lane 63
+of a word is followed in time by lane 0 of the next word.
+
+Partition ports
+---------------
+
+``tracker_part`` serves lanes 8p to 8p+7 in instance ``u_partp``. It has the
+parameter ``DET_SYMBOLS``. Every input except ``clk`` is registered at the pin,
+and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - Core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset from the hub, active low
+   * - ``smp_in_valid``, ``smp_in_data``
+     - 1, 192
+     - in
+     - Own eight lanes of the input word
+   * - ``smp_out_valid``, ``smp_out_data``
+     - 1, 192
+     - out
+     - Own eight interpolated lanes
+   * - ``ovl_out_valid``, ``ovl_out_data``
+     - 1, 48
+     - out
+     - Stage A valid and own lanes 6 and 7
+   * - ``ovl_in_valid``, ``ovl_in_data``
+     - 1, 48
+     - in
+     - Lanes 8p-2 and 8p-1 and their valid, from the left neighbour
+   * - ``rdx_out_data``
+     - 48
+     - out
+     - Stage R own lanes 0 and 1
+   * - ``rdx_in_data``
+     - 48
+     - in
+     - Lanes 8p+8 and 8p+9, from the right neighbour
+   * - ``det_gain``
+     - 12
+     - in
+     - Detector weights wX (3:0), wY (7:4), wS (11:8)
+   * - ``det_err``
+     - 19
+     - out
+     - Weighted detector error of the partition's word, two's complement
+   * - ``det_valid``
+     - 1
+     - out
+     - Valid of the word whose error is on ``det_err``
+   * - ``offset``
+     - 7
+     - in
+     - Sample offset tau
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - Scan chains 2p and 2p+1
+
+Sample port
+-----------
+
+A word is sampled at each rising edge of ``clk``. It is accepted when
+``smp_in_valid`` is high and the partitions are out of reset, and it is launched
+on ``smp_out_data`` exactly 69 edges later with ``smp_out_valid`` high. Every
+other cycle has ``smp_out_valid`` low. There is no backpressure, and
+``smp_in_data`` is taken in every cycle, valid or not.
+
+``smp_out_data`` is defined in every cycle from the one in which the first word
+sampled after a core reset is launched, and carries the interpolation of the
+sampled words, valid or not. Words sampled during a core reset count as zero.
+Before that cycle it is undefined.
+
+``loop_err`` and ``loop_err_valid`` change at rising edges of ``clk``.
+``loop_err_valid`` is low during a core reset and until the window is filled
+again.
+
+Registers
+---------
+
+The APB slave is APB3, with 8-bit byte addresses and 32-bit data. Bits not
+listed read as zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - CTRL
+     - 0 bypass
+     - 0
+     - Bypass forces the offset to zero. A write sends the whole set to the core.
+   * - 0x04
+     - WINDOW
+     - 5:0 L
+     - 48
+     - Window length, 1 to 48
+   * - 0x08
+     - GAIN
+     - 19:0
+     - 0x00800
+     - Two's complement gain from the window sum to the offset
+   * - 0x0C
+     - DET_GAIN
+     - 3:0 wX, 7:4 wY, 11:8 wS
+     - 0x201
+     - Two's complement detector weights
+
+A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
+``apb_pslverr`` and changes nothing. A read or write of any address other than
+the four above is answered with ``apb_pslverr``, reads 0 and changes nothing.
+Writes to WINDOW, GAIN and DET_GAIN change only the APB copies. A write to CTRL
+changes the APB copy of bypass and sends the set (bypass, WINDOW, GAIN and
+DET_GAIN as the APB copies hold them after the write) to the core.
+
+APB transfers
+-------------
+
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from registers. At each
+rising edge of ``apb_pclk`` while the APB domain is out of reset:
+
+* If ``apb_psel``, ``apb_penable`` and ``apb_pready`` are high, the transfer
+  completes at this edge. A write takes effect at this edge, and
+  ``apb_pready`` falls.
+* Otherwise, if ``apb_psel`` is high and ``apb_pready`` low, the slave
+  answers: ``apb_pready`` rises unless the transfer is a write to CTRL while a
+  set is in flight, ``apb_pslverr`` is set for an error, and ``apb_prdata``
+  takes the addressed register for a read (0 for a write or an error).
+
+A transfer therefore completes in its first access cycle. A write to CTRL while
+a set is in flight waits with ``apb_pready`` low until the core has taken the
+set. While the APB domain is in reset, ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are 0, so no transfer is answered until the registers can take
+it.
+
+Register set handshake
+----------------------
+
+The set crosses to the core with a toggle handshake. The APB side holds the
+set being sent in registers of its own and flips a send toggle. The core
+passes the toggle through a two-stage synchronizer, and when the synchronized
+toggle differs from the last one it took, the core copies the held set, at the
+same edge notes the new toggle and returns it as the acknowledge toggle. The
+APB side passes the acknowledge through a two-stage synchronizer. A set is in
+flight while the send toggle differs from the synchronized acknowledge.
+
+The APB side sends a set at an edge at which no set is in flight and one of
+these holds: a write to CTRL completes, the APB domain has left reset and has
+not sent since, or the core has asked for a set and has not been served. A
+single send serves all three. The core asks for a set by flipping a request
+toggle at the first edge after its synchronized reset ends. The APB side passes
+the request through a two-stage synchronizer.
+
+The core copy takes effect as given in the Chenango-TR block plan, section
+Register sets in the core.
+
+Resets
+------
+
+Each reset input passes a two-stage synchronizer in its own domain. Edge 1 is
+the first rising edge of the domain's clock after the reset input rises. A reset
+that is released at edge N holds the registers behind it at that edge, and they
+run normally from edge N+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` low
+     - The core clears the pipeline valids, stages A and B, the pointers, the history, the window and the offset, and takes the reset set. ``smp_in_valid`` is ignored and ``smp_out_valid`` and ``loop_err_valid`` are low. The APB side runs on and keeps its registers.
+   * - ``rst_n`` rises
+     - The hub's synchronized reset is released at edge 2, so the hub runs from edge 3 and asks for the set at edge 3. The partitions' reset is released at edge 4, and the first word accepted is the one sampled at edge 5.
+   * - ``apb_presetn`` low
+     - The APB copies return to their reset values and no transfer is answered. The core keeps its last set and runs on.
+   * - ``apb_presetn`` rises
+     - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set to the core.
+
+Where requests meet
+-------------------
+
+* The SRAM ports never meet on one address, because the read address is the
+  write address plus 4.
+* A write to CTRL while a set is in flight waits until the core has taken it.
+  Writes to the other registers are never held up, and a set in flight keeps
+  the values it was sent with.
+* A transfer during the APB reset waits, as above.
+* A write of WINDOW outside 1 to 48 gets an error and leaves WINDOW unchanged.
+* A core reset while a set is in flight is harmless: the core takes the set
+  that is in flight when the synchronized toggle differs from its own after
+  reset, and takes the set again when its request is served.
