@@ -1,0 +1,441 @@
+import math
+import os
+import random
+import sys
+
+import tracker_model as tm
+from detector_gain import loop_gain
+from qpsk_signal import DpQpskSource, random_word, sinusoid
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+CORE_RESET_EDGES = 40
+APB_RESET_EDGES = 3
+FIRST_ACCEPT = CORE_RESET_EDGES + 4
+TRAFFIC_START = 170
+LATENCY = 69
+
+
+def core_time(j):
+    return tm.core_edge_time(j)
+
+
+def program(*writes):
+    operations = [("reset", APB_RESET_EDGES)]
+    for address, data in writes:
+        operations.append(("write", address, data))
+    return operations
+
+
+def at(j, *operations):
+    return [("until", core_time(j))] + list(operations)
+
+
+def write(address, data):
+    return ("write", address, data)
+
+
+def read(address):
+    return ("read", address)
+
+
+def read_all():
+    return [read(tm.ADDR_CTRL), read(tm.ADDR_WINDOW), read(tm.ADDR_GAIN), read(tm.ADDR_DET_GAIN)]
+
+
+class Stimulus:
+    def __init__(self, length, seed, source=None):
+        self.length = length
+        self.random = random.Random(seed)
+        self.source = source
+        self.rst_n = [0 if j < CORE_RESET_EDGES else 1 for j in range(length)]
+        self.valid = [0] * length
+        self.words = {}
+
+    def set_valid(self, first, last, value=1):
+        for j in range(first, min(last, self.length)):
+            self.valid[j] = value
+
+    def core_reset(self, first, count):
+        for j in range(first, first + count):
+            self.rst_n[j] = 0
+
+    def build(self, word_for=None):
+        stim = []
+        for j in range(self.length):
+            if self.valid[j] and self.rst_n[j]:
+                lanes = word_for(j) if word_for else self.source.word(j)
+            else:
+                lanes = random_word(self.random)
+            stim.append((self.rst_n[j], self.valid[j], lanes))
+        return stim
+
+
+def jitter_source(seed, amplitude, period, dgd=0.0, rotation=0.0):
+    offset = sinusoid(amplitude, period)
+    return DpQpskSource(seed, dgd=dgd, rotation_deg=rotation, offset=offset), offset
+
+
+def hex_or_x(value, digits):
+    return "x" if value is None else format(value & ((1 << (4 * digits)) - 1), "0%dx" % digits)
+
+
+def bit_or_x(value):
+    return "x" if value is None else str(int(bool(value)))
+
+
+def undefined_data_ranges(rst_n):
+    ranges = []
+    j = 0
+    while j < len(rst_n):
+        if rst_n[j] == 0:
+            start = j
+            while j < len(rst_n) and rst_n[j] == 0:
+                j += 1
+            ranges.append((start, j + 4 + LATENCY))
+        else:
+            j += 1
+    return ranges
+
+
+class Run:
+    def __init__(self, name, description, stim, operations, rst_n, notes=None, det_symbols=tm.DET_SYMBOLS):
+        self.name = name
+        self.description = description
+        self.stim = stim
+        self.operations = operations
+        self.rst_n = rst_n
+        self.info = list(notes or [])
+        self.det_symbols = det_symbols
+        self.offsets = []
+
+    def simulate(self):
+        def trace(tracker, j):
+            self.offsets.append(tracker.broadcast)
+
+        result = tm.simulate(self.stim, self.operations, self.det_symbols, trace=trace)
+        self.tracker, self.master, self.core_expect, self.apb_stim, self.apb_expect = result
+        return self
+
+    def offset_for_word(self, w):
+        j = w + 64
+        return tm.to_signed(self.offsets[j], 7) if 0 <= j < len(self.offsets) and self.offsets[j] is not None else None
+
+    def write(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        undefined = undefined_data_ranges(self.rst_n)
+        problems = []
+        defined_from = undefined[0][1] if undefined else 0
+
+        with open(os.path.join(folder, "core.stim"), "w") as handle:
+            for rst_n, valid, lanes in self.stim:
+                handle.write("%d %d %s\n" % (rst_n, valid, tm.word_hex(lanes)))
+
+        with open(os.path.join(folder, "core.expect"), "w") as handle:
+            for j, (valid, lanes, loop_valid, loop_err) in enumerate(self.core_expect):
+                forced = any(first <= j < last for first, last in undefined)
+                data = "x" if forced or lanes is None else tm.word_hex(lanes)
+                if j >= defined_from and not forced and lanes is None:
+                    problems.append("core edge %d data unknown" % j)
+                if j >= FIRST_ACCEPT and None in (valid, loop_valid, loop_err):
+                    problems.append("core edge %d control output unknown" % j)
+                handle.write("%s %s %s %s\n" % (bit_or_x(valid), data, bit_or_x(loop_valid), hex_or_x(loop_err, 4)))
+
+        with open(os.path.join(folder, "apb.stim"), "w") as handle:
+            for presetn, psel, penable, pwrite, paddr, pwdata in self.apb_stim:
+                handle.write("%d %d %d %d %02x %08x\n" % (presetn, psel, penable, pwrite, paddr, pwdata))
+
+        with open(os.path.join(folder, "apb.expect"), "w") as handle:
+            in_reset = apb_reset_edges(self.apb_stim)
+            for i, (pready, pslverr, prdata) in enumerate(self.apb_expect):
+                if pready is None:
+                    line = "x x x"
+                elif pready == 0 and not in_reset[i]:
+                    line = "0 x x"
+                else:
+                    line = "%d %d %s" % (pready, pslverr, hex_or_x(prdata, 8))
+                if i >= 2 * APB_RESET_EDGES and pready is None:
+                    problems.append("apb edge %d output unknown" % i)
+                handle.write(line + "\n")
+
+        valid_in = sum(1 for j, (rst_n, valid, _) in enumerate(self.stim) if valid and rst_n)
+        valid_out = sum(1 for out in self.core_expect if out[0])
+        info = [
+            "generator model/gen_cases.py",
+            "description " + self.description,
+            "cycles %d" % len(self.stim),
+            "apb_cycles %d" % len(self.apb_stim),
+            "core_period_ps %d" % tm.CORE_PERIOD_PS,
+            "det_symbols %d" % self.det_symbols,
+            "first_defined_data_cycle %d" % defined_from,
+            "words_sampled_valid %d" % valid_in,
+            "words_launched_valid %d" % valid_out,
+        ]
+        for j, values, changed in self.tracker.set_events:
+            info.append("set_taken edge %d bypass %d window %d gain 0x%05x det_gain 0x%03x clear %d"
+                        % ((j,) + tuple(values) + (int(bool(changed)),)))
+        for i, op in self.master.log:
+            if op[0] == "write":
+                info.append("apb_write_done edge %d addr 0x%02x data 0x%08x" % (i, op[1], op[2]))
+            else:
+                info.append("apb_read_done edge %d addr 0x%02x" % (i, op[1]))
+        info.extend(self.info)
+        if problems:
+            info.append("unknown_outputs %d first %s" % (len(problems), problems[0]))
+        with open(os.path.join(folder, "info.txt"), "w") as handle:
+            handle.write("\n".join(info) + "\n")
+        return problems
+
+
+def apb_reset_edges(apb_stim):
+    history = [None, None]
+    flags = []
+    for drive in apb_stim:
+        flags.append(history[1] == 0)
+        history = [drive[0], history[0]]
+    return flags
+
+
+def residual_lines(run, offset, first_word, last_word):
+    tracked = []
+    untracked = []
+    for w in range(first_word, last_word):
+        tau = run.offset_for_word(w)
+        if tau is None:
+            continue
+        delta = offset(tm.LANES * w + tm.LANES // 2)
+        tracked.append((delta + tau / 128.0) ** 2)
+        untracked.append(delta ** 2)
+    rms_tracked = math.sqrt(sum(tracked) / len(tracked))
+    rms_untracked = math.sqrt(sum(untracked) / len(untracked))
+    return ["residual_words %d to %d" % (first_word, last_word - 1),
+            "residual_rms_untracked_symbols %.4f" % rms_untracked,
+            "residual_rms_tracked_symbols %.4f" % rms_tracked]
+
+
+def tracking_gain(det_gain, window, dgd=0.0, rotation=0):
+    gain, per_word = loop_gain(det_gain, window, dgd, rotation, 0, tm.DET_SYMBOLS)
+    return gain & 0xFFFFF, ["gain_derivation word error slope %.0f per symbol, window %d, gain %d" % (per_word, window, gain)]
+
+
+# runs
+
+def run_workload():
+    length = 1000
+    source, _ = jitter_source(101, 0.05, 300)
+    stim = Stimulus(length, 1, source)
+    stim.set_valid(FIRST_ACCEPT, length)
+    operations = [("reset", APB_RESET_EDGES)] + read_all() + [write(tm.ADDR_CTRL, 0)]
+    return Run("workload", "valid in every cycle from the first accepted word, default registers, jitter 0.05 symbol",
+               stim.build(), operations, stim.rst_n)
+
+
+def run_jitter(name, dgd, seed, description):
+    length = 1400
+    amplitude, period = 0.25, 320
+    source, offset = jitter_source(seed, amplitude, period, dgd)
+    gain, notes = tracking_gain(tm.RESET_DET_GAIN, 48, dgd)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    operations = program((tm.ADDR_WINDOW, 48), (tm.ADDR_GAIN, gain), (tm.ADDR_DET_GAIN, tm.RESET_DET_GAIN),
+                         (tm.ADDR_CTRL, 0))
+    notes.append("jitter amplitude_symbols %.3f period_words %d dgd_symbols %.3f rotation_deg 0" % (amplitude, period, dgd))
+    run = Run(name, description, stim.build(), operations, stim.rst_n, notes).simulate()
+    run.info.extend(residual_lines(run, offset, TRAFFIC_START + 100, length - LATENCY))
+    return run
+
+
+def run_bypass():
+    length = 1100
+    source, offset = jitter_source(303, 0.2, 300)
+    gain, notes = tracking_gain(tm.RESET_DET_GAIN, 48)
+    stim = Stimulus(length, 303, source)
+    stim.set_valid(TRAFFIC_START, length)
+    operations = program((tm.ADDR_GAIN, gain), (tm.ADDR_CTRL, 0))
+    operations += at(480, write(tm.ADDR_CTRL, 1), read(tm.ADDR_CTRL))
+    operations += at(760, write(tm.ADDR_CTRL, 0), read(tm.ADDR_CTRL))
+    return Run("bypass", "tracking jitter, CTRL.bypass set near edge 480 and cleared near edge 760",
+               stim.build(), operations, stim.rst_n, notes)
+
+
+def run_sets():
+    length = 1600
+    source, offset = jitter_source(404, 0.2, 280)
+    gain48, notes = tracking_gain(tm.RESET_DET_GAIN, 48)
+    gain16 = (tm.to_signed(gain48, 20) * 3) & 0xFFFFF
+    other_gain = 0x032
+    gain_other, more = tracking_gain(other_gain, 16)
+    notes += more
+    stim = Stimulus(length, 404, source)
+    stim.set_valid(TRAFFIC_START, length)
+    operations = program((tm.ADDR_GAIN, gain48), (tm.ADDR_CTRL, 0))
+    operations += at(450, write(tm.ADDR_WINDOW, 16), write(tm.ADDR_GAIN, gain16), write(tm.ADDR_CTRL, 0))
+    operations += at(750, write(tm.ADDR_DET_GAIN, other_gain), write(tm.ADDR_GAIN, gain_other),
+                     write(tm.ADDR_CTRL, 0), write(tm.ADDR_CTRL, 0))
+    operations += at(1050, write(tm.ADDR_GAIN, (tm.to_signed(gain_other, 20) // 2) & 0xFFFFF), write(tm.ADDR_CTRL, 0))
+    operations += at(1300, *read_all())
+    notes.append("sequence window 48 to 16 with gain x3 near edge 450, det_gain 0x%03x near edge 750 with a second"
+                 " CTRL write that waits, gain halved alone near edge 1050" % other_gain)
+    return Run("sets", "register sets applied in mid-traffic", stim.build(), operations, stim.rst_n, notes)
+
+
+def run_gaps():
+    length = 1100
+    source, _ = jitter_source(505, 0.15, 300)
+    gain, notes = tracking_gain(tm.RESET_DET_GAIN, 48)
+    stim = Stimulus(length, 505, source)
+    stim.set_valid(TRAFFIC_START, length)
+    pattern = random.Random(505)
+    for j in range(TRAFFIC_START + 150, 500, 7):
+        stim.valid[j] = 0
+    for first, count in ((520, 2), (540, 3), (560, 5), (600, 60), (720, 1), (722, 1), (760, 12)):
+        stim.set_valid(first, first + count, 0)
+    for j in range(800, 900):
+        if pattern.random() < 0.3:
+            stim.valid[j] = 0
+    operations = program((tm.ADDR_GAIN, gain), (tm.ADDR_CTRL, 0))
+    return Run("gaps", "single-cycle gaps, short and long gap runs (60 cycles) and random gaps",
+               stim.build(), operations, stim.rst_n, notes)
+
+
+def run_core_reset():
+    length = 1300
+    source = DpQpskSource(606, offset=lambda n: 0.2)
+    stim = Stimulus(length, 606, source)
+    stim.set_valid(TRAFFIC_START, length)
+    reset_first, reset_count = 560, 24
+    stim.core_reset(reset_first, reset_count)
+    operations = program((tm.ADDR_WINDOW, 32), (tm.ADDR_GAIN, 0x00400), (tm.ADDR_DET_GAIN, 0x023), (tm.ADDR_CTRL, 0))
+    operations += at(reset_first + 4, read(tm.ADDR_WINDOW))
+    operations += at(1150, *read_all())
+    accept = reset_first + reset_count + 4
+    notes = ["constant timing offset 0.2 symbol", "core_reset low edges %d to %d, first accepted word at edge %d"
+             % (reset_first, reset_first + reset_count - 1, accept)]
+    return Run("core_reset", "rst_n pulsed alone in mid-traffic under a steady error after a non-default set",
+               stim.build(), operations, stim.rst_n, notes)
+
+
+def run_apb_reset():
+    length = 1000
+    source, _ = jitter_source(707, 0.15, 300)
+    stim = Stimulus(length, 707, source)
+    stim.set_valid(TRAFFIC_START, length)
+    operations = program((tm.ADDR_WINDOW, 24), (tm.ADDR_GAIN, 0x00c00), (tm.ADDR_DET_GAIN, 0x023), (tm.ADDR_CTRL, 0))
+    operations += at(420, ("reset", 3), write(tm.ADDR_WINDOW, 16), read(tm.ADDR_WINDOW), write(tm.ADDR_CTRL, 0))
+    operations += at(850, *read_all())
+    return Run("apb_reset", "apb_presetn pulsed alone in mid-traffic, WINDOW write in the first cycle after it",
+               stim.build(), operations, stim.rst_n)
+
+
+def run_apb_errors():
+    length = 600
+    source, _ = jitter_source(808, 0.05, 300)
+    stim = Stimulus(length, 808, source)
+    stim.set_valid(TRAFFIC_START, length)
+    operations = [("reset", APB_RESET_EDGES),
+                  write(tm.ADDR_WINDOW, 0), read(tm.ADDR_WINDOW),
+                  write(tm.ADDR_GAIN, 0x00abc), read(tm.ADDR_GAIN),
+                  write(tm.ADDR_WINDOW, 49), read(tm.ADDR_WINDOW),
+                  write(tm.ADDR_WINDOW, 20), read(tm.ADDR_WINDOW),
+                  write(tm.ADDR_WINDOW, 255), read(tm.ADDR_WINDOW),
+                  write(tm.ADDR_WINDOW, 0x100 + 20), read(tm.ADDR_WINDOW),
+                  read(0x10), write(0x14, 0x12345678), read(0x02), write(0x0d, 0x55),
+                  write(tm.ADDR_DET_GAIN, 0xfff), read(tm.ADDR_DET_GAIN),
+                  write(tm.ADDR_CTRL, 0xfffffffe), read(tm.ADDR_CTRL)] + read_all()
+    return Run("apb_errors", "WINDOW writes of 0, 49, 255 and 276, unmapped reads and writes, normal writes between",
+               stim.build(), operations, stim.rst_n)
+
+
+BOUNDARY_TAUS = (32, -32, -64, 63, 1, -1, 17, -45)
+
+
+def boundary_pattern(j, rng):
+    lanes = []
+    for lane in range(tm.LANES):
+        s = lane // 2
+        if lane % 2 == 0:
+            y = 20 if s % 2 == 0 else -20
+        else:
+            y = 10 if s % 2 == 0 else -10
+        lanes.append((rng.randrange(-32, 32), rng.randrange(-32, 32), y, -y))
+    return lanes
+
+
+def boundary_gain(window_sum, tau):
+    guess = round(tau * (1 << 24) / window_sum)
+    for gain in sorted(range(guess - 64, guess + 65), key=lambda g: abs(g - guess)):
+        if tm.tau_estimate(window_sum, gain & 0xFFFFF) == tau:
+            return gain & 0xFFFFF
+    raise ValueError("no gain for tau %d" % tau)
+
+
+def run_boundary():
+    length = 1150
+    window = 16
+    det_gain = 0x010
+    rng = random.Random(909)
+    sample = boundary_pattern(0, random.Random(1))
+    word_error = 0
+    for p in range(tm.PARTITIONS):
+        lanes = [sample[(8 * p - 2 + k) % tm.LANES] for k in range(10)]
+        word_error += tm.detector_word(lanes, 1, 1, det_gain)
+    window_sum = window * word_error
+    stim = Stimulus(length, 909)
+    stim.set_valid(TRAFFIC_START, length)
+    gains = [boundary_gain(window_sum, tau) for tau in BOUNDARY_TAUS]
+    operations = program((tm.ADDR_WINDOW, window), (tm.ADDR_DET_GAIN, det_gain), (tm.ADDR_GAIN, gains[0]),
+                         (tm.ADDR_CTRL, 0))
+    for k, gain in enumerate(gains[1:]):
+        operations += at(300 + 100 * k, write(tm.ADDR_GAIN, gain), write(tm.ADDR_CTRL, 0))
+    notes = ["steady window sum %d from Y on-time samples +-20 and mid samples +-10, X random" % window_sum,
+             "tau sequence " + " ".join("%d/64 gain 0x%05x" % (t, g) for t, g in zip(BOUNDARY_TAUS, gains))]
+    run = Run("boundary", "fixed offsets with non-zero fraction, boundary lanes differ from word to word",
+              stim.build(lambda j: boundary_pattern(j, rng)), operations, stim.rst_n, notes)
+    return run
+
+
+def held_offsets(run):
+    seen = []
+    for w, _ in enumerate(run.stim):
+        tau = run.offset_for_word(w)
+        if tau is None:
+            continue
+        if seen and seen[-1][0] == tau:
+            seen[-1][2] += 1
+        else:
+            seen.append([tau, w, 1])
+    return ["offset_held %d/64 words %d from %d" % (tau, count, first) for tau, first, count in seen if count >= 8]
+
+
+RUNS = ("workload", "jitter", "jitter_dgd", "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors",
+        "boundary")
+
+
+def make(name):
+    if name == "jitter":
+        return run_jitter("jitter", 0.0, 202, "sinusoidal jitter of 0.25 symbol over 320 words tracked with WINDOW 48")
+    if name == "jitter_dgd":
+        return run_jitter("jitter_dgd", 0.5, 212,
+                          "sinusoidal jitter with half-symbol DGD, principal states on X and Y, reset weights")
+    return globals()["run_" + name]()
+
+
+def main(names):
+    failures = 0
+    for name in names or RUNS:
+        run = make(name)
+        if not hasattr(run, "core_expect"):
+            run.simulate()
+        if name in ("boundary", "bypass"):
+            run.info.extend(held_offsets(run))
+        problems = run.write()
+        status = "ok" if not problems else "UNKNOWN OUTPUTS %d, first: %s" % (len(problems), problems[0])
+        print("%-11s cycles %5d  apb %4d  %s" % (name, len(run.stim), len(run.apb_stim), status))
+        failures += bool(problems)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

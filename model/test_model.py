@@ -1,0 +1,125 @@
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tracker_model as tm
+
+
+def random_lanes(rng, count):
+    return tuple(tuple(rng.randrange(-32, 32) for _ in range(4)) for _ in range(count))
+
+
+def farrow_float(samples, tau):
+    i = -1 if tau < 0 else 0
+    mu = (tau & 63) / 64.0
+    out = []
+    for n in range(8):
+        m = n + 2 + i
+        x_prev, x0, x1, x2 = samples[m - 1], samples[m], samples[m + 1], samples[m + 2]
+        c1 = (-x2 + 3 * x1 - x0 - x_prev) / 2.0
+        c2 = (x2 - x1 - x0 + x_prev) / 2.0
+        out.append(x0 + mu * c1 + mu * mu * c2)
+    return out
+
+
+def impulse_word(has_error):
+    lanes = []
+    for lane in range(tm.LANES):
+        s = lane // 2
+        value = 0
+        if has_error and lane < 62:
+            value = (20 if s % 2 == 0 else -20) if lane % 2 == 0 else (10 if s % 2 == 0 else -10)
+        lanes.append((value, value, 0, 0))
+    return lanes
+
+
+class ArithmeticTest(unittest.TestCase):
+    def test_interpolator_zero_offset(self):
+        rng = random.Random(1)
+        for _ in range(200):
+            lanes = random_lanes(rng, 12)
+            self.assertEqual(tm.interpolate(lanes, 0), lanes[2:10])
+
+    def test_interpolator_against_float(self):
+        rng = random.Random(2)
+        for tau in (32, -32, -64, 63, 1, -1, 17, -45):
+            for _ in range(100):
+                lanes = random_lanes(rng, 12)
+                result = tm.interpolate(lanes, tau)
+                for c in range(4):
+                    exact = farrow_float([lane[c] for lane in lanes], tau)
+                    for n in range(8):
+                        expected = min(31.0, max(-32.0, exact[n]))
+                        self.assertLessEqual(abs(result[n][c] - expected), 0.5 + 1e-9, (tau, n, c))
+
+    def test_detector_hand_values(self):
+        prev, mid, cur = (10, -5, 3, 7), (4, 2, -1, 6), (-6, 1, 5, -2)
+        errors = tm.symbol_errors(tm.symbol_products(prev, mid, cur))
+        self.assertEqual(errors, (52, 56, 66))
+        self.assertEqual(tm.weighted_error(errors, 0x201), 340)
+        self.assertEqual(tm.weighted_error(errors, 0x8F7), 704)
+
+    def test_detector_valid_gating(self):
+        lanes = [(10, -5, 3, 7), (4, 2, -1, 6), (-6, 1, 5, -2)] + [tm.ZERO_LANE] * 7
+        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201), 340 >> 3)
+        self.assertEqual(tm.detector_word(lanes, 0, 1, 0x201), 0)
+
+    def test_recip(self):
+        expected = {1: 65536, 2: 32768, 3: 21845, 7: 9362, 16: 4096, 47: 1394, 48: 1365}
+        for length, value in expected.items():
+            self.assertEqual(tm.recip(length), value)
+
+    def test_estimate_rounding(self):
+        self.assertEqual(tm.tau_estimate(1 << 23, 2), 1)
+        self.assertEqual(tm.tau_estimate((1 << 23) - 1, 1), 0)
+        self.assertEqual(tm.tau_estimate(-(1 << 30), 0x7FFFF), -64)
+        self.assertEqual(tm.tau_estimate(1 << 30, 0x7FFFF), 63)
+
+
+class WindowAlignmentTest(unittest.TestCase):
+    def corrected_words(self, length):
+        impulse = 330
+        stim = []
+        for j in range(600):
+            rst_n = 0 if j < 40 else 1
+            stim.append((rst_n, 1 if j >= 44 else 0, impulse_word(j == impulse)))
+        operations = [("reset", 3), ("write", tm.ADDR_WINDOW, length), ("write", tm.ADDR_GAIN, 0x7FFFF),
+                      ("write", tm.ADDR_CTRL, 0)]
+        offsets = []
+        tm.simulate(stim, operations, trace=lambda tracker, j: offsets.append(tracker.broadcast))
+        words = [w for w in range(len(offsets) - 64) if offsets[w + 64]]
+        return impulse, words
+
+    def test_centre_word(self):
+        for length in (1, 2, 47, 48):
+            impulse, words = self.corrected_words(length)
+            # the window of word c spans c - floor(L/2) to c + ceil(L/2) - 1
+            first = impulse - (length + 1) // 2 + 1
+            last = impulse + length // 2
+            self.assertEqual((words[0], words[-1], len(words)), (first, last, length), length)
+
+
+class ResetTimelineTest(unittest.TestCase):
+    def test_core_and_apb_release(self):
+        release = 40
+        stim = [(0 if j < release else 1, 1, impulse_word(False)) for j in range(release + 80)]
+        apb_release = 3
+        operations = [("reset", apb_release), ("read", tm.ADDR_WINDOW)]
+        tracker, master, core_expect, apb_stim, apb_expect = tm.simulate(stim, operations)
+
+        # edge 1 is the first edge with rst_n high
+        self.assertEqual(tracker.partition_run_edges[0], release + 4)
+        valid_edges = [j for j, out in enumerate(core_expect) if out[0]]
+        self.assertEqual(valid_edges[0], release + 4 + 69)
+
+        answered = [i for i, out in enumerate(apb_expect) if out[0] == 1]
+        self.assertEqual(answered[0], apb_release + 2)
+        self.assertEqual(apb_expect[answered[0]][2], 48)
+        self.assertEqual(master.log[0][0], apb_release + 3)
+
+
+if __name__ == "__main__":
+    unittest.main()

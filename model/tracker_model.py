@@ -1,0 +1,672 @@
+import math
+
+DET_SYMBOLS = 4
+
+PARTITIONS = 8
+LANES = 64
+PART_LANES = 8
+SRAM_DEPTH = 64
+READ_AHEAD = 4
+READ_MASK_READS = 60
+HISTORY = 48
+OFFSET_DELAY = 21
+CLEAR_EDGES = 16
+
+CORE_PERIOD_PS = 926
+APB_PERIOD_PS = 10000
+APB_FIRST_EDGE_PS = 5138
+APB_DRIVE_PS = 138
+
+ADDR_CTRL = 0x00
+ADDR_WINDOW = 0x04
+ADDR_GAIN = 0x08
+ADDR_DET_GAIN = 0x0C
+
+RESET_BYPASS = 0
+RESET_WINDOW = 48
+RESET_GAIN = 0x0077D
+RESET_DET_GAIN = 0x023
+RESET_SET = (RESET_BYPASS, RESET_WINDOW, RESET_GAIN, RESET_DET_GAIN)
+
+X = None
+
+
+class UnknownValue(Exception):
+    pass
+
+
+def core_edge_time(j, period=CORE_PERIOD_PS):
+    return period // 2 + j * period
+
+
+def apb_edge_time(i):
+    return APB_FIRST_EDGE_PS + i * APB_PERIOD_PS
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return high if value > high else low if value < low else value
+
+
+def pick(select, when_true, when_false):
+    if select is None:
+        return when_true if when_true == when_false else X
+    return when_true if select else when_false
+
+
+def reset_active(pin):
+    return X if pin is None else pin == 0
+
+
+def weights(det_gain):
+    return (to_signed(det_gain, 4), to_signed(det_gain >> 4, 4), to_signed(det_gain >> 8, 4))
+
+
+def window_delay(length):
+    return (HISTORY - length) // 2
+
+
+def recip(length):
+    return (65536 + length // 2) // length
+
+
+def tau_estimate(window_sum, gain):
+    return saturate((window_sum * to_signed(gain, 20) + (1 << 23)) >> 24, 7)
+
+
+def mean_error(window_sum, length):
+    return saturate((window_sum * recip(length) + (1 << 15)) >> 16, 16)
+
+
+# detector arithmetic
+
+def symbol_products(prev, mid, cur):
+    si_prev, sq_prev = prev[0] + prev[2], prev[1] + prev[3]
+    si_mid, sq_mid = mid[0] + mid[2], mid[1] + mid[3]
+    si_cur, sq_cur = cur[0] + cur[2], cur[1] + cur[3]
+    return (mid[0] * (prev[0] - cur[0]), mid[1] * (prev[1] - cur[1]),
+            mid[2] * (prev[2] - cur[2]), mid[3] * (prev[3] - cur[3]),
+            si_mid * (si_prev - si_cur), sq_mid * (sq_prev - sq_cur))
+
+
+def symbol_errors(products):
+    return (products[0] + products[1], products[2] + products[3], products[4] + products[5])
+
+
+def weighted_error(errors, det_gain):
+    w_x, w_y, w_s = weights(det_gain)
+    return 4 * w_x * errors[0] + 4 * w_y * errors[1] + w_s * errors[2]
+
+
+def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS):
+    total = 0
+    for s in range(det_symbols):
+        if valid_own and (s > 0 or valid_left):
+            errors = symbol_errors(symbol_products(lanes[2 * s], lanes[2 * s + 1], lanes[2 * s + 2]))
+            total += weighted_error(errors, det_gain)
+    return total >> 3
+
+
+# interpolator arithmetic
+
+def farrow(x_prev, x0, x1, x2, mu):
+    c1 = -x2 + 3 * x1 - x0 - x_prev
+    c2 = x2 - x1 - x0 + x_prev
+    return saturate(x0 + ((mu * (64 * c1 + mu * c2) + 4096) >> 13), 6)
+
+
+def interpolate(lanes, tau):
+    if tau == 0:
+        return tuple(lanes[2:10])
+    mu = tau & 63
+    first = 1 if tau < 0 else 2
+    out = []
+    for n in range(PART_LANES):
+        a, b, c, d = lanes[n + first - 1:n + first + 3]
+        out.append((farrow(a[0], b[0], c[0], d[0], mu), farrow(a[1], b[1], c[1], d[1], mu),
+                    farrow(a[2], b[2], c[2], d[2], mu), farrow(a[3], b[3], c[3], d[3], mu)))
+    return tuple(out)
+
+
+# lane packing
+
+def pack_lane(lane):
+    return (lane[0] & 63) | (lane[1] & 63) << 6 | (lane[2] & 63) << 12 | (lane[3] & 63) << 18
+
+
+def unpack_lane(value):
+    return (to_signed(value, 6), to_signed(value >> 6, 6), to_signed(value >> 12, 6), to_signed(value >> 18, 6))
+
+
+def pack_word(lanes):
+    value = 0
+    for j in range(len(lanes) - 1, -1, -1):
+        value = value << 24 | pack_lane(lanes[j])
+    return value
+
+
+def word_hex(lanes):
+    return format(pack_word(lanes), "0384x")
+
+
+ZERO_LANE = (0, 0, 0, 0)
+ZERO_OWN = (ZERO_LANE,) * PART_LANES
+ZERO_STAGE_B = (ZERO_LANE,) * (PART_LANES + 2)
+
+
+def join(*parts):
+    if any(part is None for part in parts):
+        return X
+    out = ()
+    for part in parts:
+        out += part
+    return out
+
+
+def lanes_slice(lanes, start, stop):
+    return X if lanes is None else lanes[start:stop]
+
+
+class Tracker:
+    def __init__(self, det_symbols=DET_SYMBOLS):
+        self.det_symbols = det_symbols
+        count = PARTITIONS
+
+        # core reset synchronizer and copies
+        self.core_sync = [X, X]
+        self.hub_reset_copy = X
+        self.part_reset_pin = [X] * count
+
+        # partition input side
+        self.gain_pin = [X] * count
+        self.a_lanes = [X] * count
+        self.a_valid = [X] * count
+        self.b_lanes = [X] * count
+        self.b_valid_left = [X] * count
+        self.b_valid_own = [X] * count
+        self.d1 = [X] * count
+        self.d1_valid = [(X, X)] * count
+        self.d2 = [X] * count
+        self.d2_valid = [(X, X)] * count
+        self.d3 = [X] * count
+        self.d3_valid = [(X, X)] * count
+        self.det_err = [X] * count
+        self.det_valid = [X] * count
+
+        # delay memory and read side
+        self.pointer = [X] * count
+        self.read_count = [X] * count
+        self.sram = [[(X, X)] * SRAM_DEPTH for _ in range(count)]
+        self.sram_q = [(X, X)] * count
+        self.sram_q_mask = [X] * count
+        self.r_lanes = [X] * count
+        self.r_valid = [X] * count
+        self.r2_lanes = [X] * count
+        self.r2_valid = [X] * count
+        self.r3_lanes = [X] * count
+        self.r3_valid = [X] * count
+        self.r3_offset = [X] * count
+        self.interp_lanes = [[X] * 3 for _ in range(count)]
+        self.interp_valid = [[X] * 3 for _ in range(count)]
+        self.out_lanes = [X] * count
+        self.out_valid = [X] * count
+
+        # channel registers
+        self.wrap_lanes = X
+        self.wrap_valid = X
+        self.hop_lanes = [X] * (count - 1)
+        self.station_delay = [[X] * (count - 1 - p) for p in range(count)]
+        self.station_sum = [X] * count
+        self.station_valid = [X] * count
+
+        # hub set handling
+        self.toggle_sync = [X, X]
+        self.taken_toggle = X
+        self.request_toggle = X
+        self.core_set = (X, X, X, X)
+        self.hub_det_gain = X
+        self.clear_count = X
+
+        # window
+        self.history = [(X, X)] * HISTORY
+        self.tap_insert = (X, X)
+        self.tap_remove = (X, X)
+        self.written = X
+        self.written_delayed = X
+        self.difference = (X, X)
+        self.window_sum = X
+        self.valid_count = X
+        self.fill = X
+        self.gain_product = [X, X]
+        self.mean_product = [X, X]
+        self.fill_pipe = [X, X]
+        self.count_pipe = [X, X]
+        self.estimate = X
+        self.loop_err = X
+        self.loop_err_valid = X
+        self.offset_line = [X] * OFFSET_DELAY
+        self.broadcast = X
+
+        # apb side
+        self.apb_sync = [X, X]
+        self.ack_sync = [X, X]
+        self.request_sync = [X, X]
+        self.request_served = X
+        self.apb_set = (X, X, X, X)
+        self.hold_set = (X, X, X, X)
+        self.send_toggle = X
+        self.sent = X
+        self.ctrl_pending = X
+        self.pready = X
+        self.pslverr = X
+        self.prdata = X
+
+        self.core_edges = 0
+        self.apb_edges = 0
+        self.set_events = []
+        self.partition_run_edges = []
+
+    # core clock edge
+
+    def core_edge(self, rst_n, valid_in, lanes_in):
+        j = self.core_edges
+        hub_reset = reset_active(self.core_sync[1])
+        clearing = X if self.clear_count is None else self.clear_count > 0
+        wipe = True if hub_reset is True else (X if hub_reset is None or clearing is None else clearing)
+        bypass, length, gain, det_gain = self.core_set
+        new = {}
+
+        self._partitions_edge(new, valid_in, lanes_in)
+        self._channel_edge(new, hub_reset)
+        self._set_edge(new, hub_reset, j)
+        self._window_edge(new, hub_reset, wipe, length, gain)
+        self._offset_edge(new, hub_reset, bypass)
+
+        new["core_sync"] = [rst_n, self.core_sync[0]]
+        new["hub_reset_copy"] = self.core_sync[1]
+        for name, value in new.items():
+            setattr(self, name, value)
+        self.core_edges += 1
+
+    def _partitions_edge(self, new, valid_in, lanes_in):
+        count = PARTITIONS
+        fields = ("part_reset_pin", "gain_pin", "a_lanes", "a_valid", "b_lanes", "b_valid_left", "b_valid_own",
+                  "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
+                  "pointer", "read_count", "sram_q", "sram_q_mask", "r_lanes", "r_valid", "r2_lanes", "r2_valid",
+                  "r3_lanes", "r3_valid", "r3_offset", "interp_lanes", "interp_valid", "out_lanes", "out_valid")
+        for name in fields:
+            new[name] = [X] * count
+        running = True
+
+        for p in range(count):
+            reset = reset_active(self.part_reset_pin[p])
+            if reset is not False:
+                running = False
+            new["part_reset_pin"][p] = self.hub_reset_copy
+            new["gain_pin"][p] = self.hub_det_gain
+
+            # stage a
+            own_in = tuple(lanes_in[PART_LANES * p:PART_LANES * (p + 1)])
+            new["a_lanes"][p] = pick(reset, ZERO_OWN, own_in)
+            new["a_valid"][p] = pick(reset, 0, valid_in)
+
+            # stage b with the left overlap lanes
+            if p == 0:
+                left_lanes, left_valid = self.wrap_lanes, self.wrap_valid
+            else:
+                left_lanes, left_valid = lanes_slice(self.a_lanes[p - 1], 6, 8), self.a_valid[p - 1]
+            new["b_lanes"][p] = pick(reset, ZERO_STAGE_B, join(left_lanes, self.a_lanes[p]))
+            new["b_valid_left"][p] = pick(reset, 0, left_valid)
+            new["b_valid_own"][p] = pick(reset, 0, self.a_valid[p])
+
+            # detectors
+            lanes = self.b_lanes[p]
+            if lanes is None:
+                new["d1"][p] = X
+            else:
+                new["d1"][p] = tuple(symbol_products(lanes[2 * s], lanes[2 * s + 1], lanes[2 * s + 2])
+                                     for s in range(self.det_symbols))
+            new["d1_valid"][p] = (pick(reset, 0, self.b_valid_left[p]), pick(reset, 0, self.b_valid_own[p]))
+            new["d2"][p] = X if self.d1[p] is None else tuple(symbol_errors(q) for q in self.d1[p])
+            new["d2_valid"][p] = tuple(pick(reset, 0, v) for v in self.d1_valid[p])
+            new["d3"][p] = self._weighted(self.d2[p], self.d2_valid[p], self.gain_pin[p])
+            new["d3_valid"][p] = tuple(pick(reset, 0, v) for v in self.d2_valid[p])
+            new["det_err"][p] = X if self.d3[p] is None else sum(self.d3[p]) >> 3
+            new["det_valid"][p] = pick(reset, 0, self.d3_valid[p][1])
+
+            # delay memory
+            pointer = self.pointer[p]
+            memory = self.sram[p]
+            if pointer is None:
+                new["sram_q"][p] = (X, X)
+                self.sram[p] = [(X, X)] * SRAM_DEPTH
+            else:
+                new["sram_q"][p] = memory[(pointer + READ_AHEAD) % SRAM_DEPTH]
+                memory[pointer] = (self.b_lanes[p], self.b_valid_own[p])
+            new["pointer"][p] = pick(reset, 0, X if pointer is None else (pointer + 1) % SRAM_DEPTH)
+            reads = self.read_count[p]
+            new["read_count"][p] = pick(reset, 0, X if reads is None else min(reads + 1, READ_MASK_READS))
+            new["sram_q_mask"][p] = pick(reset, True, X if reads is None else reads < READ_MASK_READS)
+
+            # read pipeline
+            q_lanes, q_valid = self.sram_q[p]
+            new["r_lanes"][p] = q_lanes
+            new["r_valid"][p] = pick(reset, 0, pick(self.sram_q_mask[p], 0, q_valid))
+            new["r2_lanes"][p] = self.r_lanes[p]
+            new["r2_valid"][p] = pick(reset, 0, self.r_valid[p])
+            right = self.hop_lanes[p] if p < count - 1 else lanes_slice(self.r_lanes[0], 2, 4)
+            new["r3_lanes"][p] = join(self.r2_lanes[p], right)
+            new["r3_valid"][p] = pick(reset, 0, self.r2_valid[p])
+            new["r3_offset"][p] = self.broadcast
+
+            # interpolator and output
+            r3 = self.r3_lanes[p]
+            tau = self.r3_offset[p]
+            first = X if r3 is None or tau is None else interpolate(r3, to_signed(tau, 7))
+            stages = self.interp_lanes[p]
+            valids = self.interp_valid[p]
+            new["interp_lanes"][p] = [first, stages[0], stages[1]]
+            new["interp_valid"][p] = [pick(reset, 0, self.r3_valid[p]), pick(reset, 0, valids[0]),
+                                      pick(reset, 0, valids[1])]
+            new["out_lanes"][p] = stages[2]
+            new["out_valid"][p] = pick(reset, 0, valids[2])
+
+        if running:
+            self.partition_run_edges.append(self.core_edges)
+
+    def _weighted(self, errors, valids, det_gain):
+        valid_left, valid_own = valids
+        out = []
+        for s in range(self.det_symbols):
+            valid = valid_own if s > 0 else (X if valid_own is None or valid_left is None else valid_own and valid_left)
+            if errors is None or det_gain is None:
+                value = X
+            else:
+                value = weighted_error(errors[s], det_gain)
+            out.append(pick(valid, value, 0))
+        return X if any(v is None for v in out) else tuple(out)
+
+    def _channel_edge(self, new, hub_reset):
+        count = PARTITIONS
+        new["wrap_lanes"] = lanes_slice(self.a_lanes[count - 1], 6, 8)
+        new["wrap_valid"] = self.a_valid[count - 1]
+        new["hop_lanes"] = [lanes_slice(self.r_lanes[p + 1], 2, 4) for p in range(count - 1)]
+
+        # sum chain stations
+        delays = []
+        sums = [X] * count
+        valids = [X] * count
+        for p in range(count):
+            line = self.station_delay[p]
+            delays.append([self.det_err[p]] + line[:-1] if line else [])
+            if p == count - 1:
+                sums[p] = self.det_err[p]
+                valids[p] = pick(hub_reset, 0, self.det_valid[p])
+            else:
+                term, partial = line[-1], self.station_sum[p + 1]
+                sums[p] = X if term is None or partial is None else term + partial
+                valids[p] = pick(hub_reset, 0, self.station_valid[p + 1])
+        new["station_delay"] = delays
+        new["station_sum"] = sums
+        new["station_valid"] = valids
+
+    def _set_edge(self, new, hub_reset, j):
+        toggle = self.toggle_sync[1]
+        new["toggle_sync"] = [self.send_toggle, self.toggle_sync[0]]
+        if toggle is None or self.taken_toggle is None:
+            take = X
+        else:
+            take = toggle != self.taken_toggle
+        take = pick(hub_reset, False, take)
+        new["taken_toggle"] = pick(hub_reset, 0, pick(take, toggle, self.taken_toggle))
+        taken_set = pick(take, self.hold_set, self.core_set)
+        if taken_set is None:
+            taken_set = (X, X, X, X)
+        new_set = pick(hub_reset, RESET_SET, taken_set)
+        new["core_set"] = new_set if new_set is not None else (X, X, X, X)
+        new["request_toggle"] = pick(hub_reset, 0, 1)
+        new["hub_det_gain"] = pick(hub_reset, RESET_DET_GAIN, self.core_set[3])
+
+        if take is None:
+            changed = X
+        elif take:
+            old, fresh = self.core_set, self.hold_set
+            changed = X if None in old or None in fresh else (old[1] != fresh[1] or old[3] != fresh[3])
+            self.set_events.append((j, fresh, changed))
+        else:
+            changed = False
+        if self.clear_count is None:
+            remaining = X
+        else:
+            remaining = max(self.clear_count - 1, 0)
+        new["clear_count"] = pick(hub_reset, 0, pick(changed, CLEAR_EDGES, remaining))
+
+    def _window_edge(self, new, hub_reset, wipe, length, gain):
+        known_set = length is not None and gain is not None
+        delay = window_delay(length) if length is not None else X
+
+        # insertion and removal taps, history write
+        error, valid = self.station_sum[0], self.station_valid[0]
+        entry = (pick(valid, error, 0), valid)
+        if delay is None:
+            insert = remove = (X, X)
+        else:
+            insert = entry if delay == 0 else self.history[HISTORY - delay]
+            remove = self.history[HISTORY - delay - length]
+        new["history"] = pick(wipe, [(0, 0)] * HISTORY, self.history[1:] + [entry]) or [(X, X)] * HISTORY
+        new["tap_insert"] = pick(wipe, (0, 0), insert) or (X, X)
+        new["tap_remove"] = pick(wipe, (0, 0), remove) or (X, X)
+        written = X if self.written is None else min(self.written + 1, HISTORY)
+        new["written"] = pick(wipe, 0, written)
+
+        # difference
+        (e_in, v_in), (e_out, v_out) = self.tap_insert, self.tap_remove
+        diff = X if None in (e_in, e_out) else e_in - e_out
+        diff_valid = X if None in (v_in, v_out) else v_in - v_out
+        new["difference"] = pick(wipe, (0, 0), (diff, diff_valid)) or (X, X)
+        new["written_delayed"] = pick(wipe, 0, self.written)
+
+        # running sum and fill flag
+        d_sum, d_valid = self.difference
+        new["window_sum"] = pick(wipe, 0, X if None in (self.window_sum, d_sum) else self.window_sum + d_sum)
+        new["valid_count"] = pick(wipe, 0, X if None in (self.valid_count, d_valid) else self.valid_count + d_valid)
+        if self.written_delayed is None or delay is None:
+            full = X
+        else:
+            full = self.written_delayed >= delay + length
+        new["fill"] = pick(wipe, False, full)
+
+        # gain and mean products
+        if self.window_sum is None or not known_set:
+            products = (X, X)
+        else:
+            products = (self.window_sum * to_signed(gain, 20), self.window_sum * recip(length))
+        new["gain_product"] = [pick(hub_reset, 0, products[0]), pick(hub_reset, 0, self.gain_product[0])]
+        new["mean_product"] = [pick(hub_reset, 0, products[1]), pick(hub_reset, 0, self.mean_product[0])]
+        new["fill_pipe"] = [pick(hub_reset, False, self.fill), pick(hub_reset, False, self.fill_pipe[0])]
+        new["count_pipe"] = [pick(hub_reset, 0, self.valid_count), pick(hub_reset, 0, self.count_pipe[0])]
+
+        # estimate and loop error
+        product = self.gain_product[1]
+        fill = self.fill_pipe[1]
+        estimate = X if product is None else saturate((product + (1 << 23)) >> 24, 7)
+        new["estimate"] = pick(hub_reset, 0, pick(fill, estimate, self.estimate))
+        mean = self.mean_product[1]
+        new["loop_err"] = pick(hub_reset, 0, X if mean is None else saturate((mean + (1 << 15)) >> 16, 16))
+        count = self.count_pipe[1]
+        full = X if None in (fill, count, length) else (fill and count == length)
+        new["loop_err_valid"] = pick(hub_reset, False, full)
+
+    def _offset_edge(self, new, hub_reset, bypass):
+        shifted = [self.estimate] + self.offset_line[:-1]
+        new["offset_line"] = pick(hub_reset, [0] * OFFSET_DELAY, shifted) or [X] * OFFSET_DELAY
+        tail = self.offset_line[-1]
+        new["broadcast"] = pick(hub_reset, 0, pick(bypass, 0, X if tail is None else tail & 127))
+
+    # apb clock edge
+
+    def apb_edge(self, presetn, psel, penable, pwrite, paddr, pwdata):
+        reset = reset_active(self.apb_sync[1])
+        new = {
+            "apb_sync": [presetn, self.apb_sync[0]],
+            "ack_sync": [self.taken_toggle, self.ack_sync[0]],
+            "request_sync": [self.request_toggle, self.request_sync[0]],
+        }
+        if reset is None:
+            for name in ("request_served", "send_toggle", "sent", "ctrl_pending", "pready", "pslverr", "prdata"):
+                new[name] = X
+            new["apb_set"] = (X, X, X, X)
+            new["hold_set"] = (X, X, X, X)
+        elif reset:
+            new.update(request_served=0, send_toggle=self.ack_sync[1], sent=0, ctrl_pending=0,
+                       pready=0, pslverr=0, prdata=0, apb_set=RESET_SET, hold_set=RESET_SET)
+        else:
+            self._apb_transfer(new, psel, penable, pwrite, paddr, pwdata)
+        for name, value in new.items():
+            setattr(self, name, value)
+        self.apb_edges += 1
+
+    def _apb_transfer(self, new, psel, penable, pwrite, paddr, pwdata):
+        state = (self.send_toggle, self.ack_sync[1], self.request_sync[1], self.request_served, self.sent,
+                 self.ctrl_pending, self.pready)
+        if None in state:
+            raise UnknownValue("apb state unknown at apb edge %d" % self.apb_edges)
+        in_flight = self.send_toggle != self.ack_sync[1]
+        request = self.request_sync[1] != self.request_served
+        copies = list(self.apb_set)
+        ctrl_done = False
+        new["pready"], new["pslverr"], new["prdata"] = self.pready, self.pslverr, self.prdata
+
+        if psel and penable and self.pready:
+            new["pready"] = 0
+            if pwrite and not transfer_error(1, paddr, pwdata):
+                if paddr == ADDR_CTRL:
+                    copies[0] = pwdata & 1
+                    ctrl_done = True
+                elif paddr == ADDR_WINDOW:
+                    copies[1] = pwdata & 63
+                elif paddr == ADDR_GAIN:
+                    copies[2] = pwdata & 0xFFFFF
+                elif paddr == ADDR_DET_GAIN:
+                    copies[3] = pwdata & 0xFFF
+        elif psel and not self.pready:
+            error = transfer_error(pwrite, paddr, pwdata)
+            waits = pwrite and paddr == ADDR_CTRL and (in_flight or request or not self.sent or self.ctrl_pending)
+            new["pready"] = 0 if waits else 1
+            new["pslverr"] = 1 if error else 0
+            new["prdata"] = 0 if pwrite or error else register_value(self.apb_set, paddr)
+
+        send = not in_flight and (ctrl_done or self.ctrl_pending or request or not self.sent)
+        new["ctrl_pending"] = int((self.ctrl_pending or ctrl_done) and not send)
+        new["apb_set"] = tuple(copies)
+        if send:
+            new["hold_set"] = tuple(copies)
+            new["send_toggle"] = self.send_toggle ^ 1
+            new["sent"] = 1
+            new["request_served"] = self.request_sync[1]
+        else:
+            new["hold_set"] = self.hold_set
+            new["send_toggle"] = self.send_toggle
+            new["sent"] = self.sent
+            new["request_served"] = self.request_served
+
+    # outputs
+
+    def core_outputs(self):
+        valid = self.out_valid[3]
+        lanes = join(*self.out_lanes)
+        return valid, lanes, self.loop_err_valid, self.loop_err
+
+    def apb_outputs(self):
+        return self.pready, self.pslverr, self.prdata
+
+
+def transfer_error(pwrite, paddr, pwdata):
+    if paddr not in (ADDR_CTRL, ADDR_WINDOW, ADDR_GAIN, ADDR_DET_GAIN):
+        return True
+    return bool(pwrite) and paddr == ADDR_WINDOW and not 1 <= pwdata <= 48
+
+
+def register_value(register_set, paddr):
+    bypass, length, gain, det_gain = register_set
+    return {ADDR_CTRL: bypass, ADDR_WINDOW: length, ADDR_GAIN: gain, ADDR_DET_GAIN: det_gain}[paddr]
+
+
+class ApbMaster:
+    def __init__(self, operations):
+        self.operations = list(operations)
+        self.index = 0
+        self.phase = "setup"
+        self.remaining = None
+        self.log = []
+
+    def _current(self):
+        return self.operations[self.index] if self.index < len(self.operations) else ("idle",)
+
+    def drive(self, i):
+        while True:
+            op = self._current()
+            kind = op[0]
+            if kind == "until":
+                if apb_edge_time(i) >= op[1]:
+                    self.index += 1
+                    continue
+                return (1, 0, 0, 0, 0, 0)
+            if kind == "reset":
+                if self.remaining is None:
+                    self.remaining = op[1]
+                return (0, 0, 0, 0, 0, 0)
+            if kind == "idle":
+                return (1, 0, 0, 0, 0, 0)
+            write = 1 if kind == "write" else 0
+            data = op[2] if write else 0
+            return (1, 1, 0 if self.phase == "setup" else 1, write, op[1], data)
+
+    def after_edge(self, i, drive, pready_before):
+        op = self._current()
+        if op[0] == "reset":
+            self.remaining -= 1
+            if self.remaining == 0:
+                self.remaining = None
+                self.index += 1
+        elif op[0] in ("write", "read"):
+            if self.phase == "setup":
+                self.phase = "access"
+            elif pready_before == 1:
+                self.log.append((i, op))
+                self.phase = "setup"
+                self.index += 1
+
+
+def simulate(core_stim, apb_operations, det_symbols=DET_SYMBOLS, period=CORE_PERIOD_PS, trace=None):
+    tracker = Tracker(det_symbols)
+    master = ApbMaster(apb_operations)
+    core_count = len(core_stim)
+    apb_count = core_count * period // APB_PERIOD_PS
+    core_expect = []
+    apb_stim = []
+    apb_expect = []
+    j = i = 0
+    while j < core_count or i < apb_count:
+        if j < core_count and (i >= apb_count or core_edge_time(j, period) < apb_edge_time(i)):
+            rst_n, valid, lanes = core_stim[j]
+            tracker.core_edge(rst_n, valid, lanes)
+            core_expect.append(tracker.core_outputs())
+            if trace is not None:
+                trace(tracker, j)
+            j += 1
+        else:
+            drive = master.drive(i)
+            pready_before = tracker.pready
+            tracker.apb_edge(*drive)
+            master.after_edge(i, drive, pready_before)
+            apb_stim.append(drive)
+            apb_expect.append(tracker.apb_outputs())
+            i += 1
+    return tracker, master, core_expect, apb_stim, apb_expect
