@@ -1,0 +1,676 @@
+`timescale 1ns/1ps
+
+module tracker_tb;
+
+  localparam int DATA_DIGITS = 384;
+  localparam int LATENCY = 69;
+  localparam int LATENCY_LIMIT = 72;
+  localparam int APB_PERIOD_PS = 10000;
+  localparam int APB_RISE_PS = 5138;
+  localparam int APB_DRIVE_PS = 138;
+  localparam int ERROR_LIMIT = 8;
+  localparam int LANE_REPORT_LIMIT = 4;
+
+  logic clk;
+  logic rst_n;
+  logic smp_in_valid;
+  logic [1535:0] smp_in_data;
+  logic smp_out_valid;
+  logic [1535:0] smp_out_data;
+  logic loop_err_valid;
+  logic [15:0] loop_err;
+  logic apb_pclk;
+  logic apb_presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [7:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic [17:0] scan_in;
+  logic [17:0] scan_out;
+
+  tracker dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp_in_valid   (smp_in_valid),
+    .smp_in_data    (smp_in_data),
+    .smp_out_valid  (smp_out_valid),
+    .smp_out_data   (smp_out_data),
+    .loop_err_valid (loop_err_valid),
+    .loop_err       (loop_err),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  string test_name;
+  string case_dir;
+  int period_ps;
+  int core_lines;
+  int apb_lines;
+  int core_stim_fd;
+  int core_expect_fd;
+  int apb_stim_fd;
+  int apb_expect_fd;
+  int errors;
+  bit core_done;
+  bit apb_done;
+
+  int words_compared;
+  int apb_responses_compared;
+  int transfers_completed;
+  int transfer_errors;
+
+  int accepted_edges[$];
+  bit core_judged;
+  logic [4:0] rst_trail;
+  int words_measured;
+  int latency_min;
+  int latency_max;
+  int output_words;
+  int first_output_edge;
+  int last_output_edge;
+
+  bit apb_judged;
+  int apb_judged_edges;
+  logic [2:0] presetn_trail;
+  logic previous_psel;
+  logic previous_penable;
+  logic previous_pwrite;
+  logic [7:0] previous_paddr;
+  logic [31:0] previous_pwdata;
+  logic previous_pslverr;
+  logic pready_at_edge;
+  logic pready_at_previous_edge;
+  logic pslverr_at_edge;
+
+  // $finish only takes effect once the calling process waits, so park it on an event that never fires
+  event never_event;
+
+  task automatic fail(input string reason);
+    $display("%s", reason);
+    $display("BENCH FAIL");
+    $finish;
+    @(never_event);
+  endtask
+
+  task automatic count_error();
+    errors++;
+    if (errors >= ERROR_LIMIT)
+      fail($sformatf("stopped after %0d errors", errors));
+  endtask
+
+  // file access
+
+  function automatic int open_case_file(input string name);
+    return $fopen({case_dir, "/", name}, "r");
+  endfunction
+
+  function automatic int count_lines(input string name);
+    int fd;
+    int lines;
+    string line;
+    fd = open_case_file(name);
+    if (fd == 0)
+      return -1;
+    lines = 0;
+    while ($fgets(line, fd) > 0)
+      lines++;
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  task automatic read_line(input int fd, input string name, input int number, output string line);
+    int count;
+    line = "";
+    count = $fgets(line, fd);
+    if (count == 0)
+      fail($sformatf("%s/%s: line %0d missing", case_dir, name, number + 1));
+    while (line.len() > 0 && (line.getc(line.len() - 1) == 8'h0a || line.getc(line.len() - 1) == 8'h0d))
+      line = line.substr(0, line.len() - 2);
+  endtask
+
+  function automatic int split_line(input string line, output string fields[6]);
+    int count;
+    int start;
+    count = 0;
+    start = 0;
+    for (int i = 0; i < 6; i++)
+      fields[i] = "";
+    for (int i = 0; i <= line.len(); i++) begin
+      if (i == line.len() || line.getc(i) == " ") begin
+        if (i == start || count == 6)
+          return -1;
+        fields[count] = line.substr(start, i - 1);
+        count++;
+        start = i + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // fixed-width lower-case hex, or a lone x where allowed
+  function automatic bit parse_field(input string text, input int digits, input bit may_be_x,
+                                     output logic [1535:0] value, output bit defined);
+    int character;
+    logic [3:0] nibble;
+    value = '0;
+    defined = 1'b0;
+    if (may_be_x && text == "x")
+      return 1'b1;
+    if (text.len() != digits)
+      return 1'b0;
+    for (int i = 0; i < digits; i++) begin
+      character = int'(text.getc(i));
+      if (character >= "0" && character <= "9")
+        nibble = 4'(character - "0");
+      else if (character >= "a" && character <= "f")
+        nibble = 4'(character - "a" + 10);
+      else
+        return 1'b0;
+      value[4 * (digits - 1 - i) +: 4] = nibble;
+    end
+    defined = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic bit parse_flag(input string text, input bit may_be_x, output logic value, output bit defined);
+    logic [1535:0] wide;
+    bit ok;
+    ok = parse_field(text, 1, may_be_x, wide, defined);
+    value = wide[0];
+    return ok && wide[1535:1] == '0;
+  endfunction
+
+  task automatic malformed(input string name, input int number, input string line);
+    if (line.len() > 80)
+      line = {line.substr(0, 79), "..."};
+    fail($sformatf("%s/%s: line %0d malformed: '%s'", case_dir, name, number + 1, line));
+  endtask
+
+  function automatic string component_name(input int component);
+    case (component)
+      0: return "X.I";
+      1: return "X.Q";
+      2: return "Y.I";
+      default: return "Y.Q";
+    endcase
+  endfunction
+
+  // core domain
+
+  task automatic drive_core(input int edge_index);
+    string line;
+    string fields[6];
+    bit well_formed;
+    logic [1535:0] data;
+    logic reset_value;
+    logic valid_value;
+    bit defined;
+
+    read_line(core_stim_fd, "core.stim", edge_index, line);
+
+    // each parse call stands alone because one simulator reordered calls with output arguments inside one condition
+    well_formed = split_line(line, fields) == 3;
+    well_formed &= parse_flag(fields[0], 1'b0, reset_value, defined);
+    well_formed &= parse_flag(fields[1], 1'b0, valid_value, defined);
+    well_formed &= parse_field(fields[2], DATA_DIGITS, 1'b0, data, defined);
+    if (!well_formed)
+      malformed("core.stim", edge_index, line);
+
+    rst_n = reset_value;
+    smp_in_valid = valid_value;
+    smp_in_data = data;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_trail = {rst_trail[3:0], reset_value};
+  endtask
+
+  task automatic compare_sample_data(input int edge_index, input logic [1535:0] expected);
+    int reported;
+    logic [5:0] expected_component;
+    logic [5:0] actual_component;
+    reported = 0;
+    $display("core edge %0d: smp_out_data mismatch", edge_index);
+    for (int lane = 0; lane < 64; lane++) begin
+      for (int component = 0; component < 4; component++) begin
+        expected_component = expected[24 * lane + 6 * component +: 6];
+        actual_component = smp_out_data[24 * lane + 6 * component +: 6];
+        if (actual_component !== expected_component) begin
+          if (reported < LANE_REPORT_LIMIT)
+            $display("  lane %0d %s expected %h got %h", lane, component_name(component),
+                     expected_component, actual_component);
+          reported++;
+        end
+      end
+    end
+    if (reported > LANE_REPORT_LIMIT)
+      $display("  and %0d more lane components", reported - LANE_REPORT_LIMIT);
+    count_error();
+  endtask
+
+  task automatic check_core(input int edge_index);
+    string line;
+    string fields[6];
+    bit well_formed;
+    logic [1535:0] expected_data;
+    logic [1535:0] expected_error;
+    logic expected_valid;
+    logic expected_error_valid;
+    bit valid_defined;
+    bit data_defined;
+    bit error_valid_defined;
+    bit error_defined;
+    bit partition_reset;
+    bit hub_reset;
+    int accepted_edge;
+    int latency;
+
+    read_line(core_expect_fd, "core.expect", edge_index, line);
+    well_formed = split_line(line, fields) == 4;
+    well_formed &= parse_flag(fields[0], 1'b1, expected_valid, valid_defined);
+    well_formed &= parse_field(fields[1], DATA_DIGITS, 1'b1, expected_data, data_defined);
+    well_formed &= parse_flag(fields[2], 1'b1, expected_error_valid, error_valid_defined);
+    well_formed &= parse_field(fields[3], 4, 1'b1, expected_error, error_defined);
+    if (!well_formed)
+      malformed("core.expect", edge_index, line);
+
+    // comparison with the model
+    if (valid_defined && smp_out_valid !== expected_valid) begin
+      $display("core edge %0d: smp_out_valid expected %b got %b", edge_index, expected_valid, smp_out_valid);
+      count_error();
+    end
+    if (data_defined) begin
+      words_compared++;
+      if (smp_out_data !== expected_data)
+        compare_sample_data(edge_index, expected_data);
+    end
+    if (error_valid_defined && loop_err_valid !== expected_error_valid) begin
+      $display("core edge %0d: loop_err_valid expected %b got %b", edge_index, expected_error_valid, loop_err_valid);
+      count_error();
+    end
+    if (error_defined && loop_err !== expected_error[15:0]) begin
+      $display("core edge %0d: loop_err expected %h got %h", edge_index, expected_error[15:0], loop_err);
+      count_error();
+    end
+
+    // rst_n reaches the hub registers two edges late and the partitions four edges late
+    hub_reset = edge_index >= 2 && !rst_trail[2];
+    partition_reset = edge_index >= 4 && !rst_trail[4];
+    if (partition_reset) begin
+      core_judged = 1'b1;
+      accepted_edges.delete();
+    end
+    if (hub_reset && loop_err_valid !== 1'b0) begin
+      $display("core edge %0d: loop_err_valid is %b during core reset", edge_index, loop_err_valid);
+      count_error();
+    end
+    if (!core_judged)
+      return;
+
+    // word order and latency
+    if ($isunknown(smp_out_valid)) begin
+      $display("core edge %0d: smp_out_valid unknown after reset", edge_index);
+      count_error();
+    end else if (smp_out_valid) begin
+      output_words++;
+      if (output_words == 1)
+        first_output_edge = edge_index;
+      last_output_edge = edge_index;
+      if (accepted_edges.size() == 0) begin
+        $display("core edge %0d: smp_out_valid high with no accepted word in flight", edge_index);
+        count_error();
+      end else begin
+        accepted_edge = accepted_edges.pop_front();
+        latency = edge_index - accepted_edge;
+        words_measured++;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency != LATENCY) begin
+          $display("core edge %0d: word sampled at edge %0d left after %0d edges", edge_index, accepted_edge, latency);
+          count_error();
+        end
+      end
+    end
+    if (accepted_edges.size() > 0 && edge_index - accepted_edges[0] == LATENCY) begin
+      $display("core edge %0d: word sampled at edge %0d is not out after %0d edges", edge_index, accepted_edges[0], LATENCY);
+      count_error();
+    end
+    if (accepted_edges.size() > 0 && edge_index - accepted_edges[0] > LATENCY_LIMIT) begin
+      $display("core edge %0d: word sampled at edge %0d lost", edge_index, accepted_edges[0]);
+      void'(accepted_edges.pop_front());
+      count_error();
+    end
+    if (smp_in_valid === 1'b1 && !partition_reset)
+      accepted_edges.push_back(edge_index);
+  endtask
+
+  task automatic run_core();
+    for (int j = 0; j <= core_lines; j++) begin
+      if (j > 0) begin
+        @(negedge clk);
+        check_core(j - 1);
+      end
+      if (j < core_lines)
+        drive_core(j);
+    end
+  endtask
+
+  // apb domain
+
+  task automatic drive_apb(input int edge_index);
+    string line;
+    string fields[6];
+    bit well_formed;
+    logic [1535:0] address;
+    logic [1535:0] data;
+    logic reset_value;
+    logic select;
+    logic enable;
+    logic write;
+    bit defined;
+
+    read_line(apb_stim_fd, "apb.stim", edge_index, line);
+    well_formed = split_line(line, fields) == 6;
+    well_formed &= parse_flag(fields[0], 1'b0, reset_value, defined);
+    well_formed &= parse_flag(fields[1], 1'b0, select, defined);
+    well_formed &= parse_flag(fields[2], 1'b0, enable, defined);
+    well_formed &= parse_flag(fields[3], 1'b0, write, defined);
+    well_formed &= parse_field(fields[4], 2, 1'b0, address, defined);
+    well_formed &= parse_field(fields[5], 8, 1'b0, data, defined);
+    if (!well_formed)
+      malformed("apb.stim", edge_index, line);
+
+    apb_presetn = reset_value;
+    apb_psel = select;
+    apb_penable = enable;
+    apb_pwrite = write;
+    apb_paddr = address[7:0];
+    apb_pwdata = data[31:0];
+    presetn_trail = {presetn_trail[1:0], reset_value};
+  endtask
+
+  task automatic protocol_error(input int edge_index, input string text);
+    $display("apb edge %0d: %s", edge_index, text);
+    count_error();
+  endtask
+
+  // the master is checked against the slave's pready as it stood at each edge
+  task automatic check_master(input int edge_index);
+    bit access;
+    bit previous_access;
+    bit previous_waited;
+
+    if (apb_penable && !apb_psel)
+      protocol_error(edge_index, "penable without psel");
+    if (apb_judged_edges < 2)
+      return;
+
+    access = apb_psel && apb_penable;
+    previous_access = previous_psel && previous_penable;
+    previous_waited = previous_access && !pready_at_previous_edge;
+    if (pready_at_edge === 1'b1 && !access)
+      protocol_error(edge_index, "pready high outside an access phase");
+    if (access && !previous_psel)
+      protocol_error(edge_index, "access phase without a setup phase");
+    if (access && previous_access && !previous_waited)
+      protocol_error(edge_index, "access phase after a completed transfer");
+    if (previous_waited && !access)
+      protocol_error(edge_index, "transfer left before pready");
+    if (access && previous_psel
+        && (apb_pwrite !== previous_pwrite || apb_paddr !== previous_paddr
+            || (apb_pwrite && apb_pwdata !== previous_pwdata)))
+      protocol_error(edge_index, "transfer changed between setup and access");
+    if (access && pready_at_edge === 1'b1) begin
+      transfers_completed++;
+      if (pslverr_at_edge === 1'b1)
+        transfer_errors++;
+    end
+  endtask
+
+  task automatic check_slave(input int edge_index, input bit domain_reset);
+    if ($isunknown({apb_pready, apb_pslverr, apb_prdata})) begin
+      protocol_error(edge_index, "apb outputs unknown after reset");
+      return;
+    end
+    if (domain_reset && (apb_pready || apb_pslverr || apb_prdata != 0))
+      protocol_error(edge_index, $sformatf("response %b %b %h during apb reset",
+                                           apb_pready, apb_pslverr, apb_prdata));
+    if (apb_pslverr && !previous_pslverr && !apb_pready)
+      protocol_error(edge_index, "pslverr raised without pready");
+    if (apb_pready && !apb_psel)
+      protocol_error(edge_index, "pready high without psel");
+    if (apb_pready && apb_psel && apb_penable && pready_at_edge === 1'b1)
+      protocol_error(edge_index, "pready still high after the transfer completed");
+  endtask
+
+  task automatic check_apb(input int edge_index);
+    string line;
+    string fields[6];
+    bit well_formed;
+    logic [1535:0] expected_data;
+    logic expected_ready;
+    logic expected_error;
+    bit ready_defined;
+    bit error_defined;
+    bit data_defined;
+    bit domain_reset;
+
+    read_line(apb_expect_fd, "apb.expect", edge_index, line);
+    well_formed = split_line(line, fields) == 3;
+    well_formed &= parse_flag(fields[0], 1'b1, expected_ready, ready_defined);
+    well_formed &= parse_flag(fields[1], 1'b1, expected_error, error_defined);
+    well_formed &= parse_field(fields[2], 8, 1'b1, expected_data, data_defined);
+    if (!well_formed)
+      malformed("apb.expect", edge_index, line);
+
+    // comparison with the model
+    if (ready_defined || error_defined || data_defined)
+      apb_responses_compared++;
+    if (ready_defined && apb_pready !== expected_ready) begin
+      $display("apb edge %0d: apb_pready expected %b got %b", edge_index, expected_ready, apb_pready);
+      count_error();
+    end
+    if (error_defined && apb_pslverr !== expected_error) begin
+      $display("apb edge %0d: apb_pslverr expected %b got %b", edge_index, expected_error, apb_pslverr);
+      count_error();
+    end
+    if (data_defined && apb_prdata !== expected_data[31:0]) begin
+      $display("apb edge %0d: apb_prdata expected %h got %h", edge_index, expected_data[31:0], apb_prdata);
+      count_error();
+    end
+
+    // the synchronized reset holds the registers two edges after apb_presetn is sampled low
+    check_master(edge_index);
+    domain_reset = edge_index >= 2 && !presetn_trail[2];
+    if (domain_reset)
+      apb_judged = 1'b1;
+    if (apb_judged) begin
+      check_slave(edge_index, domain_reset);
+      apb_judged_edges++;
+    end
+
+    previous_psel = apb_psel;
+    previous_penable = apb_penable;
+    previous_pwrite = apb_pwrite;
+    previous_paddr = apb_paddr;
+    previous_pwdata = apb_pwdata;
+    previous_pslverr = apb_pslverr;
+    pready_at_previous_edge = pready_at_edge;
+    pready_at_edge = apb_pready;
+    pslverr_at_edge = apb_pslverr;
+  endtask
+
+  task automatic run_apb();
+    #(APB_DRIVE_PS * 1ps);
+    for (int i = 0; i <= apb_lines; i++) begin
+      if (i > 0) begin
+        @(negedge apb_pclk);
+        check_apb(i - 1);
+      end
+      if (i < apb_lines)
+        drive_apb(i);
+    end
+  endtask
+
+  // run
+
+  initial begin
+    real period_ns;
+    longint span_ps;
+    int stim_lines;
+    int expect_lines;
+
+    errors = 0;
+    core_done = 1'b0;
+    apb_done = 1'b0;
+    words_compared = 0;
+    apb_responses_compared = 0;
+    transfers_completed = 0;
+    transfer_errors = 0;
+    accepted_edges.delete();
+    core_judged = 1'b0;
+    rst_trail = '0;
+    words_measured = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    output_words = 0;
+    first_output_edge = 0;
+    last_output_edge = 0;
+    apb_judged = 1'b0;
+    apb_judged_edges = 0;
+    presetn_trail = '0;
+    previous_psel = 1'b0;
+    previous_penable = 1'b0;
+    previous_pwrite = 1'b0;
+    previous_paddr = '0;
+    previous_pwdata = '0;
+    previous_pslverr = 1'b0;
+    pready_at_edge = 1'b0;
+    pready_at_previous_edge = 1'b0;
+    pslverr_at_edge = 1'b0;
+
+    clk = 1'b0;
+    apb_pclk = 1'b0;
+    rst_n = 1'b0;
+    smp_in_valid = 1'b0;
+    smp_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+
+    period_ns = 0.9259;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = 2 * int'(500.0 * period_ns);
+    if (period_ps <= 0)
+      fail($sformatf("period_ns %f gives no usable period", period_ns));
+
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name) || test_name == "")
+      fail("no +test=<run> given");
+    case_dir = {"tests/cases/", test_name};
+
+    // file lengths
+    stim_lines = count_lines("core.stim");
+    expect_lines = count_lines("core.expect");
+    if (stim_lines < 0 || expect_lines < 0)
+      fail($sformatf("%s: core.stim or core.expect cannot be read", case_dir));
+    if (stim_lines == 0 || stim_lines != expect_lines)
+      fail($sformatf("%s: core.stim has %0d lines and core.expect %0d", case_dir, stim_lines, expect_lines));
+    core_lines = stim_lines;
+    stim_lines = count_lines("apb.stim");
+    expect_lines = count_lines("apb.expect");
+    if (stim_lines < 0 || expect_lines < 0)
+      fail($sformatf("%s: apb.stim or apb.expect cannot be read", case_dir));
+    if (stim_lines == 0 || stim_lines != expect_lines)
+      fail($sformatf("%s: apb.stim has %0d lines and apb.expect %0d", case_dir, stim_lines, expect_lines));
+    apb_lines = stim_lines;
+
+    core_stim_fd = open_case_file("core.stim");
+    core_expect_fd = open_case_file("core.expect");
+    apb_stim_fd = open_case_file("apb.stim");
+    apb_expect_fd = open_case_file("apb.expect");
+    if (core_stim_fd == 0 || core_expect_fd == 0 || apb_stim_fd == 0 || apb_expect_fd == 0)
+      fail($sformatf("%s: case files cannot be opened", case_dir));
+
+    // watchdog span: the longer stream plus 64 core and 4 apb periods
+    span_ps = longint'(core_lines) * period_ps;
+    if (longint'(apb_lines) * APB_PERIOD_PS + longint'(APB_DRIVE_PS) > span_ps)
+      span_ps = longint'(apb_lines) * APB_PERIOD_PS + longint'(APB_DRIVE_PS);
+    span_ps += 64 * period_ps + 4 * APB_PERIOD_PS;
+
+    fork
+      forever begin
+        #((period_ps / 2) * 1ps);
+        clk = ~clk;
+      end
+      begin
+        #(APB_RISE_PS * 1ps);
+        forever begin
+          apb_pclk = 1'b1;
+          #((APB_PERIOD_PS / 2) * 1ps);
+          apb_pclk = 1'b0;
+          #((APB_PERIOD_PS / 2) * 1ps);
+        end
+      end
+      begin
+        run_core();
+        core_done = 1'b1;
+      end
+      begin
+        run_apb();
+        apb_done = 1'b1;
+      end
+      begin
+        #(span_ps * 1ps);
+        fail($sformatf("watchdog expired after %0d ps", span_ps));
+      end
+    join_none
+    wait (core_done && apb_done);
+
+    // figures and verdict
+    if (words_compared == 0 || apb_responses_compared == 0)
+      fail($sformatf("%s compared %0d sample words and %0d apb responses", test_name,
+                     words_compared, apb_responses_compared));
+    $display("FIGURE cycles %0d", core_lines);
+    if (words_measured > 0) begin
+      $display("FIGURE latency_max_cycles %0d", latency_max);
+      $display("FIGURE latency_min_cycles %0d", latency_min);
+    end
+    if (test_name == "workload") begin
+      if (output_words == 0)
+        fail("workload: no output word to measure throughput on");
+      $display("FIGURE throughput_bits_per_cycle %0d",
+               (1536 * output_words) / (last_output_edge - first_output_edge + 1));
+    end
+    $display("%s: %0d core edges, %0d apb edges, %0d sample words and %0d apb responses compared, %0d latencies measured, %0d transfers (%0d with pslverr), %0d mismatches",
+             test_name, core_lines, apb_lines, words_compared, apb_responses_compared, words_measured,
+             transfers_completed, transfer_errors, errors);
+    if (errors != 0)
+      fail($sformatf("%s: %0d errors", test_name, errors));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
