@@ -198,10 +198,10 @@ on ``smp_out_data`` exactly 69 edges later with ``smp_out_valid`` high. Every
 other cycle has ``smp_out_valid`` low. There is no backpressure, and
 ``smp_in_data`` is taken in every cycle, valid or not.
 
-``smp_out_data`` is defined in every cycle from the one in which the first word
-sampled after a core reset is launched, and carries the interpolation of the
-sampled words, valid or not. Words sampled during a core reset count as zero.
-Before that cycle it is undefined.
+``smp_out_data`` carries the interpolation of the sampled words, valid or not.
+It is undefined from the edge at which ``rst_n`` is first sampled low until the
+first word accepted after the reset is launched, and defined in every cycle
+after that. Words sampled during a core reset count as zero.
 
 ``loop_err`` and ``loop_err_valid`` change at rising edges of ``clk``.
 ``loop_err_valid`` is low during a core reset and until the window is filled
@@ -234,12 +234,12 @@ listed read as zero and are ignored on write.
    * - 0x08
      - GAIN
      - 19:0
-     - 0x00800
+     - 0x0077D
      - Two's complement gain from the window sum to the offset
    * - 0x0C
      - DET_GAIN
      - 3:0 wX, 7:4 wY, 11:8 wS
-     - 0x201
+     - 0x023
      - Two's complement detector weights
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
@@ -247,7 +247,8 @@ A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 the four above is answered with ``apb_pslverr``, reads 0 and changes nothing.
 Writes to WINDOW, GAIN and DET_GAIN change only the APB copies. A write to CTRL
 changes the APB copy of bypass and sends the set (bypass, WINDOW, GAIN and
-DET_GAIN as the APB copies hold them after the write) to the core.
+DET_GAIN as the APB copies hold them after the write) to the core. Addresses
+are decoded on all eight bits, so 0x02 and 0x0D are errors.
 
 APB transfers
 -------------
@@ -263,9 +264,10 @@ rising edge of ``apb_pclk`` while the APB domain is out of reset:
   set is in flight, ``apb_pslverr`` is set for an error, and ``apb_prdata``
   takes the addressed register for a read (0 for a write or an error).
 
-A transfer therefore completes in its first access cycle. A write to CTRL while
-a set is in flight waits with ``apb_pready`` low until the core has taken the
-set. While the APB domain is in reset, ``apb_pready``, ``apb_pslverr`` and
+A transfer therefore completes in its first access cycle. A write to CTRL
+while a set is in flight, or while a send is due, waits with ``apb_pready``
+low until the core has taken the set. After a transfer completes,
+``apb_pslverr`` and ``apb_prdata`` keep their values until the next answer. While the APB domain is in reset, ``apb_pready``, ``apb_pslverr`` and
 ``apb_prdata`` are 0, so no transfer is answered until the registers can take
 it.
 
@@ -281,11 +283,20 @@ APB side passes the acknowledge through a two-stage synchronizer. A set is in
 flight while the send toggle differs from the synchronized acknowledge.
 
 The APB side sends a set at an edge at which no set is in flight and one of
-these holds: a write to CTRL completes, the APB domain has left reset and has
-not sent since, or the core has asked for a set and has not been served. A
-single send serves all three. The core asks for a set by flipping a request
-toggle at the first edge after its synchronized reset ends. The APB side passes
-the request through a two-stage synchronizer.
+these holds: a write to CTRL has completed and not yet been sent, the APB
+domain has left reset and has not sent since, or the core has asked for a set
+and has not been served. A single send serves all three. A send at the same
+edge as a write to WINDOW, GAIN or DET_GAIN carries the newly written value.
+During the APB reset the held set returns to the reset values and the send
+toggle follows the synchronized acknowledge, so nothing is in flight when the
+reset ends.
+
+The core asks for a set with a request level, which is low during a core
+reset and rises at the first edge after it. The APB side passes the request
+through a two-stage synchronizer, and sees a request when the synchronized
+level differs from the level that it last served. A set sent on a request or
+at the end of an APB reset carries the APB copies as they stand, including
+writes to WINDOW, GAIN or DET_GAIN that no CTRL write has followed yet.
 
 The core copy takes effect as given in the Chenango-TR block plan, section
 Register sets in the core.
@@ -293,7 +304,10 @@ Register sets in the core.
 Resets
 ------
 
-Each reset input passes a two-stage synchronizer in its own domain. Edge 1 is
+Each reset input passes a two-stage synchronizer in its own domain, for
+assertion as for release. The hub's registers are held from the second edge at
+which ``rst_n`` is sampled low and the partitions' from the fourth, so the
+output valids fall four edges after ``rst_n``. Edge 1 is
 the first rising edge of the domain's clock after the reset input rises. A reset
 that is released at edge N holds the registers behind it at that edge, and they
 run normally from edge N+1.
@@ -311,6 +325,11 @@ run normally from edge N+1.
      - The APB copies return to their reset values and no transfer is answered. The core keeps its last set and runs on.
    * - ``apb_presetn`` rises
      - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set to the core.
+
+``rst_n`` must stay low for at least four ``apb_pclk`` periods (40 ns), so
+that the APB side sees the core's request. At power-up, ``rst_n`` must stay low
+until ``apb_presetn`` has been low for at least three edges of ``apb_pclk``, so
+that the core never takes a set from unreset registers.
 
 Where requests meet
 -------------------

@@ -83,10 +83,15 @@ so a word is read 60 cycles after it is written and the two ports never meet on
 one address. The pointer is held at 0 while the partition is in reset, and the
 SRAMs are written during reset as in every other cycle.
 
-The SRAMs start with unknown contents. The valid bit read into stage R is
-therefore forced low for the first 60 reads after the partition's reset ends,
-which are exactly the reads of addresses not yet written since then. Every word
-accepted after reset leaves with ``smp_out_valid`` high.
+The SRAMs start with unknown contents, so the valid bit read in the first 60
+cycles after the partition's reset ends must be ignored. Stage R takes the
+SRAM read data with nothing in front, and a fill flag beside it, which is
+cleared by reset and set at the edge at which the pointer reaches 60, is ANDed
+into the valid of stage R2. Every word accepted after reset leaves with
+``smp_out_valid`` high.
+
+Stage R2 holds all 10 lanes of the SRAM word. Stage R3 holds the 12 lanes 8p-2
+to 8p+9, with ``rdx_in_data`` bits 23:0 as lane 8p+8.
 
 Stage A and stage B are cleared, data and valid, while the partition is in
 reset, so the words written during and after reset carry zeros and no valid.
@@ -123,16 +128,47 @@ equal to stage B's own valid.
 
 D1 holds the products, D2 the three errors eX, eY and eS of each symbol, and D3
 the weighted errors u, formed with the ``det_gain`` register of the partition
-pins. ``det_err`` takes the sum.
+pins. The valid of each symbol travels with D1 and D2, and the error is zeroed
+at D3. ``det_err`` takes the sum.
 
 Detector weights
 ^^^^^^^^^^^^^^^^
 
-The reset weights are wX = 1, wY = 0 and wS = 2 (``DET_GAIN`` = 0x201). They
-are chosen from the detector gain table of the model in the section on
-verification below. A plain sum of the three detectors has no gain at
-half-symbol DGD when the principal states lie on X and Y, because eY = -eX and
-eS = 0 there.
+A plain sum of the three detectors has no gain at half-symbol DGD when the
+principal states lie on X and Y, because eY = -eX and eS = 0 there. The weights
+are therefore a register, and their reset values come from the model's gain
+table (model/detector_gain.py, output in model/detector_gain.txt), which
+measures the slope of the weighted error against a common timing offset over
+DGD from 0 to T/2, rotation from 0 to 90 degrees and phase 0, 90 and 180
+degrees, relative to the plain X+Y detector at DGD 0.
+
+No fixed weights keep the gain at half-symbol DGD over every rotation. There,
+eX - eY follows cos 2r and eS follows sin 2r cos(phase) for a rotation r, so all
+three vanish at r = 45 degrees with a phase of 90 degrees. Software must choose
+the weights for the channel when DGD approaches T/2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weights (wX, wY, wS)
+     - Worst gain up to DGD T/4
+     - Gain at DGD T/2, states on X and Y
+   * - (1, 1, 0)
+     - 0.51
+     - 0.00
+   * - (1, 0, 2)
+     - 0.20
+     - 0.49
+   * - (3, 2, 0)
+     - 0.39 of its own nominal
+     - 0.19 of its own nominal
+
+The reset weights are (3, 2, 0), DET_GAIN = 0x023. They keep the most gain
+over every rotation and phase up to DGD T/4 of the sets that still track the
+half-symbol case with the states on X and Y. The reset GAIN of 1917 (0x0077D)
+tracks with these weights and L = 48 at DGD 0 for symbols of 13 LSB. GAIN is
+positive because the detector error falls when the samples are taken late,
+and it scales with the square of the signal level.
 
 Sum chain
 ---------
@@ -152,7 +188,8 @@ The window is a running sum over L words, with L from the core copy of WINDOW
 that takes one entry every cycle through a clock gate on each entry. An entry
 holds zero for a word without valid.
 
-Let t be the newest word in station 0. The window sum takes the words from
+Let t be the newest word in station 0. When a = 0 (L = 47 or 48), the
+insertion tap is taken from station 0's register instead of the history. The window sum takes the words from
 t-a-L+1 to t-a, with a = floor((48-L)/2), which places the window that
 corrects word c on the words c-floor(L/2) to c+ceil(L/2)-1 for every L. The
 corrected word is therefore always c = t-23, so the latency from the detectors
@@ -194,10 +231,16 @@ where GAIN is the 20-bit two's complement core copy of GAIN and sat7 limits to
 
    loop_err = sat16((S * RECIP(L) + 2**15) >>> 16),  RECIP(L) = floor((65536 + floor(L/2)) / L)
 
-``loop_err_valid`` is high when the fill flag is set and V = L. The fill flag is
-set when every word in the window was written into the history after the last
-clear, that is when at least a+L entries have been written since then. While
-it is clear, the estimate register keeps its last value, so the offset holds.
+``loop_err_valid`` is high when the fill flag is set and V = L, with L of the
+core copy at T+6. The fill flag is set when every word in the window was
+written into the history after the last clear, that is when at least a+L
+entries have been written since then. A count of entries written, saturating
+at 48, is compared with a+L at T+3. While the flag is clear, the estimate
+register keeps its last value, so the offset holds. GAIN and RECIP(L) are read
+from the core copy at T+4.
+
+The estimate register, the offset delay line, the broadcast register,
+``loop_err`` and the products of T+4 and T+5 reset to zero with the hub.
 
 Offset delay line and broadcast
 -------------------------------
@@ -222,9 +265,12 @@ q be the edge at which the core copy changes.
   weights at edge q+1.
 * If WINDOW or DET_GAIN differ from the previous core copy, the window is
   cleared at edges q+1 to q+16: every history entry, the taps, the difference,
-  the sum, the valid count and the count of entries written are set to zero.
+  the sum, the valid count, the count of entries written and the fill flag
+  are set to zero. The products of T+4 and T+5 are not cleared.
   These 16 edges cover every error formed with the old weights. The
   estimate register holds until the fill flag is set again.
+* The window taps, RECIP(L) and the check V = L use the new L from edge q+1.
+  RECIP(L) is looked up from the held set and captured with it.
 
 Interpolators
 -------------
@@ -241,7 +287,10 @@ samples x(m-1), x(m), x(m+1) and x(m+2) of one component:
    c2 =  x(m+2) -   x(m+1) - x(m) + x(m-1)
    y  = sat6(x(m) + ((mu * (64*c1 + mu*c2) + 4096) >>> 13))
 
-sat6 limits to -32 to 31. All intermediate values are exact. At tau = 0 the
+sat6 limits to -32 to 31. All intermediate values are exact. I1 holds the
+selected taps, c1, c2, x(m) and mu. I2 holds 64*c1 + mu*c2 (16 bits). I3 holds
+the rounded product (mu * (64*c1 + mu*c2) + 4096) >>> 13 (9 bits), and the
+output stage adds x(m) and saturates. At tau = 0 the
 output equals the input lane. Each of the four components X.I, X.Q, Y.I and
 Y.Q is interpolated alone, so a partition holds 16 complex interpolators. Lanes
 m-1 to m+2 range over 8p-2 to 8p+9, the 12 lanes of stage R3.
@@ -253,7 +302,9 @@ Reset
 synchronizer in the hub. The hub's core registers reset synchronously on the
 synchronized core reset. A hub register copies it to every partition's
 ``rst_n``, and each partition registers that at its pin, so the partitions
-leave reset two edges after the hub. Resets are synchronous everywhere else,
+leave reset two edges after the hub. The stations' valids reset with the hub.
+Station data, the hop registers and the input-wrap register have no reset.
+Resets are synchronous everywhere else,
 because no ASAP7 scan flop has an asynchronous reset. Every clock gate enable
 includes its domain's reset and any clear, so gating never stops a reset.
 

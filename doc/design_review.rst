@@ -1,0 +1,68 @@
+Design review
+=============
+
+The block plan was reviewed against the requirements before design work
+started, by reviewers who had no part in the plan and worked concrete cases
+through it. Each finding below was shown with a failing case, and the plan was
+changed as stated. The last column names the bench run (``+test=NAME`` of the
+testbench) or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The read overlap came from the wrong word. R2 joined its own word w with the hop lanes of word w-1, and the read wrap gave partition 7 lanes 0 and 1 of word w instead of w+1. At tau = +32/64, lane 8p+7 read 25 where the model gives 0, whenever mu was not zero.
+     - serious
+     - Join stage R3, registered at the ``rdx_in`` pins, takes R2 and the hop lanes of the same word. Latency 69 cycles.
+     - Bench run ``boundary`` (non-zero fractions, boundary lanes that differ from the next word's, every partition boundary and both wraps compared bit for bit). Flat timing of the read wrap at the top.
+   * - DR-2
+     - A fixed sum of the three detectors has no gain at half-symbol DGD with the principal states on X and Y, because eY = -eX and eS = 0 there.
+     - serious
+     - Signed weights wX, wY and wS in DET_GAIN, applied in every partition, with reset values from the model's gain table.
+     - Model gain table (model/detector_gain.py). Bench run ``jitter_dgd``.
+   * - DR-3
+     - A fill counter that waited for all 64 writes left the first valid words after a core reset, read at pointers 62 and 63, with ``smp_out_valid`` low.
+     - moderate
+     - The read valid is masked for the first 60 reads after reset only.
+     - Bench run ``core_reset`` (valid from the first accepted cycle, every accepted word must leave valid).
+   * - DR-4
+     - With ``apb_pready`` tied high, a write of WINDOW = 16 in the first cycle after the APB reset was answered and lost while the synchronized reset still held the registers.
+     - serious
+     - ``apb_pready`` is low while the synchronized APB reset is on.
+     - Bench run ``apb_reset`` (write in the first cycle after ``apb_presetn`` rises, then read back).
+   * - DR-5
+     - The toggle handshake could not resend the set after a reset of one domain, so the core ran L = 48 while WINDOW read 16, and a forced capture at reset end could take a half-written value.
+     - serious
+     - The APB side sends the set when its own reset ends and when the core asks for it after a core reset, always through the handshake.
+     - Bench runs ``core_reset`` and ``apb_reset`` (non-default set before each reset, core behaviour compared with the model after it).
+   * - DR-6
+     - Clock gates blocked synchronous resets and clears. After a core reset under a steady error, 47 history entries kept their values and the window sum stayed at 1/48 of the model's.
+     - serious
+     - Every gate enable includes its domain's reset and any clear. The history takes an entry every cycle, zero for a word without valid.
+     - Bench run ``core_reset`` (steady error, ``loop_err`` and the offset compared with the model). Four-state reset simulation of the design.
+   * - DR-7
+     - WINDOW and GAIN were applied one write at a time, so changing L from 48 to 16 applied three times the offset for at least 21 words. WINDOW = 0 and 49 to 255 were accepted.
+     - serious
+     - A CTRL write applies the whole set, a CTRL write while a set is in flight waits, and WINDOW outside 1 to 48 gets ``apb_pslverr`` and changes nothing.
+     - Bench runs ``sets`` and ``apb_errors``.
+   * - DR-8
+     - The cross-strip wires are about 770 um and cost 320 to 480 ps. With 40% port budgets at both partitions, a wrap path summed to more than one period in flat timing while each level passed alone. An 8 um channel put wrap bits on M4.
+     - moderate
+     - Exchanges, offset and weights are registered at the pins on both ends, the partition port budgets come from the wire, and the horizontal channel is 10 um with M6 tracks kept for the wraps.
+     - Flat timing of the wraps, the offset and the hops on the routed top. Global-route congestion map of the channel.
+   * - DR-9
+     - The partition area assumed 0.09 um2 a cell. The registers and multipliers of the plan alone need about 2,970 um2, and 0.13 um2 a cell needs 8,630 um2 at 53% against 7,178 um2 planned.
+     - moderate
+     - The outline is derived again at 0.13 um2 a cell, and again from the trial synthesis.
+     - Trial synthesis of each level and the outline derived from it at 53%.
+   * - DR-10
+     - The kit's SRAM view carries placeholder clock energies worth 5.8 mW at 1.08 GHz, on top of the 2.0 mW that the specification gives each SRAM. At 2.0 mW the die runs at about 2.4 W/mm2, where the planned bumps give about 2.0% of drop against a top share of 1.7%.
+     - serious
+     - A run-time copy of the SRAM view with those energies at zero, so that 2.0 mW stands. The drop limit is shared as 0.6% in the partition and 1.9% at the top, with M8 and M9 sized for 2.4 W/mm2.
+     - Sign-off power and IR drop at both levels, with the macro power at 2.0 mW per SRAM.
