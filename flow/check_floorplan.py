@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+SRAM = "fakeregfile_64x64"
+SRAM_ORIENTATIONS = ["FN", "N", "FN", "N"]
+PIN_CHANNEL_UM = (6.0, 8.0)
+UTILIZATION_TOLERANCE = 0.015
+PLACED_UTILIZATION_MAX = 0.62
+MIDDLE_FRACTION = 0.2
+SCAN_CHAINS = 2
+SIGNAL_TOP_LAYER = "M6"
+SUPPLY_PIN_LAYER = "M6"
+
+PIN_SIDES = [
+    (r"smp_in_.*", "top"),
+    (r"smp_out_.*", "bottom"),
+    (r"ovl_in_.*|rdx_out_data.*", "left"),
+    (r"ovl_out_.*|rdx_in_data.*", "right"),
+    (r"det_.*|offset.*|clk|rst_n|scan_.*", "middle"),
+]
+
+
+class Checks:
+    def __init__(self):
+        self.failures = 0
+
+    def expect(self, condition, name, detail):
+        state = "pass" if condition else "FAIL"
+        print(f"{state:4}  {name}: {detail}")
+        if not condition:
+            self.failures += 1
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_sections(text):
+    sections = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END\s+\1",
+                             text, re.M | re.S):
+        sections[match.group(1)] = [s.strip() for s in match.group(2).split(";") if s.strip()]
+    return sections
+
+
+def parse_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    sections = def_sections(text)
+
+    components = {}
+    for entry in sections.get("COMPONENTS", []):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                         entry, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            components[name] = (master, float(x) / units, float(y) / units, orient)
+        else:
+            name, master = entry.split()[1:3]
+            components[name] = (master, None, None, None)
+
+    pins = {}
+    for entry in sections.get("PINS", []):
+        name = entry.split()[1]
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        pins[name] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(1)) / units if place else None,
+            "y": float(place.group(2)) / units if place else None,
+            "special": "+ SPECIAL" in entry or "USE POWER" in entry or "USE GROUND" in entry,
+        }
+
+    nets = {}
+    for entry in sections.get("NETS", []):
+        name = entry.split()[1]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+
+    blockages = []
+    for entry in sections.get("BLOCKAGES", []):
+        if entry.startswith("- PLACEMENT"):
+            for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+                blockages.append([float(v) / units for v in box])
+    return die, components, pins, nets, blockages
+
+
+def check_utilization(checks, outline, settings, components, sizes):
+    start = outline["start_utilization"]
+    target = settings["utilization"]
+    checks.expect(abs(start - target) <= UTILIZATION_TOLERANCE, "start utilization",
+                  f"{start:.3f} against {target:.3f} +- {UTILIZATION_TOLERANCE}")
+    core = outline["core_width_um"] * outline["core_height_um"]
+    used = 0.0
+    missing = set()
+    for master, *_ in components.values():
+        if master in sizes:
+            used += sizes[master][0] * sizes[master][1]
+        else:
+            missing.add(master)
+    checks.expect(not missing, "cell sizes known", f"{len(missing)} masters without a LEF size")
+    placed = used / core
+    checks.expect(placed <= PLACED_UTILIZATION_MAX, "placed utilization",
+                  f"{placed:.3f}, at most {PLACED_UTILIZATION_MAX}")
+
+
+def check_die(checks, outline, die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    checks.expect(abs(width - outline["die_width_um"]) < 0.01 and abs(height - outline["die_height_um"]) < 0.01,
+                  "die outline", f"{width:.3f} x {height:.3f} um against the derived "
+                  f"{outline['die_width_um']} x {outline['die_height_um']} um")
+
+
+def check_srams(checks, settings, components, blockages, sizes):
+    srams = sorted((c for c in components.items() if c[1][0] == SRAM), key=lambda c: c[1][1] or 0)
+    checks.expect(len(srams) == 4, "sram count", f"{len(srams)}")
+    if len(srams) != 4:
+        return
+    orientations = [c[1][3] for c in srams]
+    checks.expect(orientations == SRAM_ORIENTATIONS, "sram orientation",
+                  f"{' '.join(orientations)} left to right, pin edges facing in pairs")
+    width, height = sizes[SRAM]
+    rows = {round(c[1][2], 3) for c in srams}
+    checks.expect(len(rows) == 1, "sram row", f"bottoms at {sorted(rows)} um")
+    for left, right in ((0, 1), (2, 3)):
+        gap = srams[right][1][1] - (srams[left][1][1] + width)
+        checks.expect(PIN_CHANNEL_UM[0] <= gap <= PIN_CHANNEL_UM[1], f"pin channel {left}-{right}",
+                      f"{gap:.2f} um between pin edges, {PIN_CHANNEL_UM[0]} to {PIN_CHANNEL_UM[1]}")
+
+    halo = settings["sram"]["halo_um"]
+    for name, (_, x, y, _) in srams:
+        keepout = (x - halo, y - halo, x + width + halo, y + height + halo)
+        covered = any(b[0] <= keepout[0] + 1e-3 and b[1] <= keepout[1] + 1e-3 and
+                      b[2] >= keepout[2] - 1e-3 and b[3] >= keepout[3] - 1e-3 for b in blockages)
+        intruders = [n for n, (m, cx, cy, _) in components.items()
+                     if m != SRAM and cx is not None and m in sizes
+                     and cx < keepout[2] and cx + sizes[m][0] > keepout[0]
+                     and cy < keepout[3] and cy + sizes[m][1] > keepout[1]]
+        checks.expect(covered and not intruders, f"keep-out {name}",
+                      f"blockage {'present' if covered else 'missing'}, {len(intruders)} cells inside the {halo} um halo")
+
+
+def pin_side(pin, die):
+    x, y = pin["x"], pin["y"]
+    distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def bit(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else -1
+
+
+def check_pins(checks, die, pins):
+    signal = {n: p for n, p in pins.items() if not p["special"]}
+    unplaced = [n for n, p in signal.items() if p["x"] is None]
+    checks.expect(not unplaced, "pins placed", f"{len(unplaced)} unplaced")
+    middle = (die[0] + die[2]) / 2
+    half = MIDDLE_FRACTION * (die[2] - die[0]) / 2
+    for pattern, side in PIN_SIDES:
+        names = [n for n in signal if re.fullmatch(pattern, n) and signal[n]["x"] is not None]
+        wrong = []
+        for name in names:
+            actual = pin_side(signal[name], die)
+            if side == "middle":
+                if actual != "bottom" or abs(signal[name]["x"] - middle) > half:
+                    wrong.append(name)
+            elif actual != side:
+                wrong.append(name)
+        checks.expect(names and not wrong, f"pins {pattern}",
+                      f"{len(names)} on the {side} edge" + (f", misplaced: {' '.join(wrong[:5])}" if wrong else ""))
+    for bus in ("smp_in_data", "smp_out_data"):
+        ordered = sorted((n for n in signal if n.startswith(bus + "[")), key=bit)
+        xs = [signal[n]["x"] for n in ordered]
+        rising = all(a < b for a, b in zip(xs, xs[1:]))
+        checks.expect(len(ordered) == 192 and rising, f"lane order {bus}",
+                      f"{len(ordered)} bits, x rising with bit index: {rising}")
+
+
+def check_layers(checks, layers, pins):
+    part = layers["tracker_part"]
+    checks.expect(part["signal_max"] == SIGNAL_TOP_LAYER, "signal layers",
+                  f"{part['signal_min']} to {part['signal_max']}, top at most {SIGNAL_TOP_LAYER}")
+    checks.expect(part["supply_pins"] == [SUPPLY_PIN_LAYER], "supply pin layer setting",
+                  f"{part['supply_pins']}")
+    order = [f"M{i}" for i in range(1, 10)]
+    high = [n for n, p in pins.items() if not p["special"] and p["layer"]
+            and order.index(p["layer"]) > order.index(SIGNAL_TOP_LAYER)]
+    checks.expect(not high, "signal pin layers", f"{len(high)} above {SIGNAL_TOP_LAYER}")
+    supply = {n: p["layer"] for n, p in pins.items() if p["special"]}
+    checks.expect(supply and all(layer == SUPPLY_PIN_LAYER for layer in supply.values()),
+                  "supply pins", f"{supply}")
+
+
+def check_scan(checks, components, nets):
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    plain_flops = [n for n, c in components.items() if re.match(r"(DFF|ASYNC)", c[0])]
+    checks.expect(scan_flops and not plain_flops, "scan flops",
+                  f"{len(scan_flops)} scan flops, {len(plain_flops)} without scan")
+
+    by_pin = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            by_pin[(inst, pin)] = net
+
+    def repeater(inst):
+        return re.match(r"(BUF|HB|INV)", components.get(inst, ("",))[0])
+
+    def reach(net):
+        # repair may put buffers and inverter pairs on any net, the scan nets too
+        found, nets_seen, frontier = [], set(), [net]
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in nets_seen:
+                continue
+            nets_seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst != "PIN" and pin == "A" and repeater(inst):
+                    frontier.append(by_pin.get((inst, "Y")))
+                else:
+                    found.append((inst, pin))
+        return found, nets_seen
+
+    seen = set()
+    stitched = 0
+    for chain in range(SCAN_CHAINS):
+        net = by_pin.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        reaches_out = False
+        while net is not None:
+            terms, _ = reach(net)
+            following = [inst for inst, pin in terms if pin == "SI"]
+            if ("PIN", f"scan_out[{chain}]") in terms:
+                reaches_out = True
+                break
+            if len(following) != 1 or following[0] in seen:
+                break
+            seen.add(following[0])
+            length += 1
+            net = by_pin.get((following[0], "QN"))
+        stitched += reaches_out
+        checks.expect(length > 0 and reaches_out, f"scan chain {chain}",
+                      f"{length} flops from scan_in[{chain}], ends at scan_out[{chain}]: {reaches_out}")
+    missing = scan_flops - seen
+    checks.expect(stitched == SCAN_CHAINS and not missing, "scan coverage",
+                  f"{stitched} of {SCAN_CHAINS} chains stitched, {len(missing)} scan flops off every chain")
+
+    _, enable_nets = reach(by_pin.get(("PIN", "scan_en")))
+    off_tree = [n for n in scan_flops if by_pin.get((n, "SE")) not in enable_nets]
+    checks.expect(not off_tree, "scan enable", f"{len(enable_nets)} nets in the scan_en tree, "
+                  f"{len(off_tree)} scan flops off it")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--outline", required=True, type=Path)
+    parser.add_argument("--layers", required=True, type=Path)
+    parser.add_argument("--settings", required=True, type=Path)
+    parser.add_argument("--lefs", required=True, type=Path, help="file listing the LEFs, one a line")
+    args = parser.parse_args()
+
+    checks = Checks()
+    try:
+        outline = json.loads(args.outline.read_text())
+        layers = json.loads(args.layers.read_text())
+        settings = json.loads(args.settings.read_text())
+        sizes = read_lef_sizes(args.lefs.read_text().split())
+        die, components, pins, nets, blockages = parse_def(args.def_file)
+    except (OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"FAIL  inputs: {error}")
+        return 1
+
+    check_die(checks, outline, die)
+    check_utilization(checks, outline, settings, components, sizes)
+    check_srams(checks, settings, components, blockages, sizes)
+    check_pins(checks, die, pins)
+    check_layers(checks, layers, pins)
+    check_scan(checks, components, nets)
+    print(f"{checks.failures} failed" if checks.failures else "all passed")
+    return 1 if checks.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

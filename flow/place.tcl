@@ -1,0 +1,77 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/3_scan.odb
+source $::env(FLOW_DIR)/load_timing.tcl
+
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# global placement
+# starting from the stitching placement keeps the chains short
+global_placement -timing_driven -skip_initial_place -density 0.65
+
+# repair
+# scan_en reaches every flop, and the fanout limit has repair build its tree
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# slvt share
+# beyond the share allowed, the SLVT cells with the most setup slack go back to
+# their LVT twins, which have the same pins and footprint
+set cells {}
+set slvt {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [string match TAPCELL* $master]} {
+    continue
+  }
+  lappend cells $inst
+  if {$vt eq "SL"} {
+    lappend slvt $inst
+  }
+}
+set allowed [expr {int($tech_slvt_max_share * [llength $cells])}]
+set excess [expr {[llength $slvt] - $allowed}]
+if {$excess > 0} {
+  set ranked {}
+  foreach inst $slvt {
+    set slack [sta::time_sta_ui [get_property [get_cells [$inst getName]] slack]]
+    lappend ranked [list $slack $inst]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    set inst [lindex $entry 1]
+    regsub {_SL$} [[$inst getMaster] getName] _L twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap
+  detailed_placement
+}
+set slvt_count 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt_count
+  }
+}
+puts [format "place: SLVT %d of %d cells (%.1f%%)" $slvt_count [llength $cells] [expr {100.0 * $slvt_count / [llength $cells]}]]
+
+write_db $out/4_place.odb
+write_def $out/place.def
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $out/reports/4_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 > $out/reports/4_place_hold.rpt
+report_worst_slack -max > $out/reports/4_place_summary.rpt
+report_tns -max >> $out/reports/4_place_summary.rpt
+report_worst_slack -min >> $out/reports/4_place_summary.rpt
+report_design_area >> $out/reports/4_place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/4_place_summary.rpt
+
+# congestion estimate
+global_route -allow_congestion -verbose -congestion_report_file $out/reports/4_place_congestion.rpt
