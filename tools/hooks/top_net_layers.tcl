@@ -1,0 +1,27 @@
+# the wraps keep M6 in the channel to themselves, and every other net of the
+# top stays on M2 to M5; repair buffers on a net take over its range
+set block [ord::get_db_block]
+set wrap_pins {
+  u_part0 ovl_in_*
+  u_part0 rdx_out_data*
+  u_part7 ovl_out_*
+  u_part7 rdx_in_data*
+}
+set wrap_nets {}
+foreach {inst pattern} $wrap_pins {
+  foreach iterm [[$block findInst $inst] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend wrap_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set wrap_nets [lsort -unique $wrap_nets]
+set other_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [lsearch -exact $wrap_nets [$net getName]] < 0} {
+    lappend other_nets [$net getName]
+  }
+}
+set_net_routing -layers M2-M5 [get_nets $other_nets]
+set_net_routing -layers M6 [get_nets $wrap_nets]
+puts "net layers: [llength $wrap_nets] wrap nets on M6, [llength $other_nets] other nets on M2-M5"
