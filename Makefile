@@ -14,9 +14,10 @@ sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM
 
 .PHONY: all tech synth-tracker_part synth-tracker \
 	floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
-	picture-tracker_part
+	picture-tracker_part abstract-tracker_part \
+	floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker
 
-all: place-tracker_part check-tracker_part synth-tracker
+all: place-tracker_part check-tracker_part place-tracker check-tracker
 
 # technology
 TECH_OUT := $(TECH)/tech.tcl $(TECH)/synth_libs.txt $(TECH)/dont_use.txt $(TECH)/layers.json $(TECH)/lefs.txt \
@@ -74,13 +75,13 @@ pdn-tracker_part: floorplan-tracker_part
 
 scan-tracker_part: pdn-tracker_part
 	@$(STAGE) --name scan-tracker_part --key $(PART)/.scan.key \
-		$(foreach f,flow/scan.tcl $(part_common) $(PART)/outline.tcl $(PART)/2_pdn.odb,--in $(f)) \
+		$(foreach f,flow/scan.tcl flow/scan_procs.tcl $(part_common) $(PART)/outline.tcl $(PART)/2_pdn.odb,--in $(f)) \
 		--out $(PART)/3_scan.odb --log $(PART)/logs/3_scan.log \
 		"$(part_env) $(call pnr_run,flow/scan.tcl)"
 
 place-tracker_part: scan-tracker_part
 	@$(STAGE) --name place-tracker_part --key $(PART)/.place.key \
-		$(foreach f,flow/place.tcl $(part_common) $(PART)/3_scan.odb,--in $(f)) \
+		$(foreach f,flow/place.tcl flow/slvt_share.tcl $(part_common) $(PART)/3_scan.odb,--in $(f)) \
 		--out $(PART)/4_place.odb --out $(PART)/place.def --log $(PART)/logs/4_place.log \
 		"$(part_env) $(call pnr_run,flow/place.tcl)"
 
@@ -91,3 +92,102 @@ check-tracker_part: place-tracker_part
 picture-tracker_part: place-tracker_part
 	FLOW_TECH=$(TECH) PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$(PART)/reports/place.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# partition views
+# each corner's timing view is written in a session of its own
+view_run = $(part_env) FLOW_CORNER=$(1) $(call pnr_run,flow/abstract.tcl)
+PART_VIEWS := $(PART)/tracker_part.lef $(PART)/tracker_part_slow.lib $(PART)/tracker_part_typical.lib \
+	$(PART)/tracker_part_fast.lib
+
+abstract-tracker_part: place-tracker_part
+	@$(STAGE) --name abstract-tracker_part --key $(PART)/.abstract.key \
+		$(foreach f,flow/abstract.tcl $(TECH)/tech.tcl $(PART_SDC) $(wildcard $(SDC_DIR)/tracker_part.common*.sdc) $(PART)/4_place.odb,--in $(f)) \
+		$(foreach f,$(PART_VIEWS),--out $(f)) --log $(PART)/logs/5_abstract.log \
+		"$(call view_run,slow) && $(call view_run,typical) && $(call view_run,fast)"
+
+# top layout
+TOP := $(BUILD)/tracker
+TOP_SDC := $(SDC_DIR)/tracker.func.sdc
+top_env = FLOW_DIR=flow FLOW_LEVEL=tracker FLOW_OUT=$(TOP) FLOW_TECH=$(TECH) FLOW_SDC=$(TOP_SDC) \
+	FLOW_BLOCKS=$(PART)/tracker_part
+top_common = flow/setup.tcl flow/load_timing.tcl $(TECH)/tech.tcl $(TECH)/tracker.layers.tcl \
+	$(TOP_SDC) $(wildcard $(SDC_DIR)/tracker.common*.sdc) $(PART_VIEWS)
+
+$(TOP)/outline.tcl: synth-tracker abstract-tracker_part
+	@$(STAGE) --name outline-tracker --key $(TOP)/.outline.key \
+		--in flow/top_outline.py --in flow/outline.py --in flow/levels/tracker.json --in $(TOP)/synth_cells.rpt \
+		--in $(PART)/tracker_part.lef --out $(TOP)/outline.tcl --out $(TOP)/outline.json \
+		"$(PYTHON) flow/top_outline.py flow/levels/tracker.json $(TOP)/synth_cells.rpt $(TECH)/lib/slow $(PART)/tracker_part.lef $(TOP)"
+
+floorplan-tracker: $(TOP)/outline.tcl
+	@$(STAGE) --name floorplan-tracker --key $(TOP)/.floorplan.key \
+		$(foreach f,flow/top_floorplan.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/synth.v,--in $(f)) \
+		--out $(TOP)/1_floorplan.odb --log $(TOP)/logs/1_floorplan.log \
+		"$(top_env) $(call pnr_run,flow/top_floorplan.tcl)"
+
+pdn-tracker: floorplan-tracker
+	@$(STAGE) --name pdn-tracker --key $(TOP)/.pdn.key \
+		$(foreach f,flow/top_pdn.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/1_floorplan.odb,--in $(f)) \
+		--out $(TOP)/2_pdn.odb --log $(TOP)/logs/2_pdn.log \
+		"$(top_env) $(call pnr_run,flow/top_pdn.tcl)"
+
+scan-tracker: pdn-tracker
+	@$(STAGE) --name scan-tracker --key $(TOP)/.scan.key \
+		$(foreach f,flow/top_scan.tcl flow/scan_procs.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/2_pdn.odb,--in $(f)) \
+		--out $(TOP)/3_scan.odb --log $(TOP)/logs/3_scan.log \
+		"$(top_env) $(call pnr_run,flow/top_scan.tcl)"
+
+place-tracker: scan-tracker
+	@$(STAGE) --name place-tracker --key $(TOP)/.place.key \
+		$(foreach f,flow/top_place.tcl flow/slvt_share.tcl $(PLACE_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/3_scan.odb,--in $(f)) \
+		--out $(TOP)/4_place.odb --out $(TOP)/place.def --log $(TOP)/logs/4_place.log \
+		"$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) $(call pnr_run,flow/top_place.tcl)"
+
+check-tracker: place-tracker
+	$(PYTHON) flow/check_floorplan.py --level tracker --def $(TOP)/place.def --outline $(TOP)/outline.json \
+		--layers $(TECH)/layers.json --settings flow/levels/tracker.json --lefs $(TECH)/lefs.txt \
+		--block-lef $(PART)/tracker_part.lef
+
+picture_top = FLOW_TECH=$(TECH) FLOW_BLOCKS=$(PART)/tracker_part PICTURE_DEF=$(TOP)/place.def \
+	QT_QPA_PLATFORM=offscreen
+
+picture-tracker: place-tracker
+	$(picture_top) PICTURE_PNG=$(TOP)/reports/place.png openroad -exit flow/picture.tcl
+	$(picture_top) PICTURE_PNG=$(TOP)/reports/place_left_end.png PICTURE_AREA="0 0 130 128" openroad -exit flow/picture.tcl
+	$(PYTHON) flow/congestion_map.py --guide $(TOP)/reports/4_place.guide --def $(TOP)/place.def \
+		--tech-lef $$(head -1 $(TECH)/lefs.txt) --outline $(TOP)/outline.json \
+		--png $(TOP)/reports/4_place_channel_congestion.png --summary $(TOP)/reports/4_place_channel_congestion.json
+
+early-tracker: place-tracker
+	signoff run signoff/tracker.toml --early $(TOP)/place.def
+
+early-tracker_part: place-tracker_part
+	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/tracker_part.early
+
+# equivalence of the placed partition with the RTL
+include tools/eqcheck.mk
+
+# layout gates: constraints matching nothing, unconstrained endpoints, illegal
+# macros and unconnected supplies fail the build
+gates-tracker_part: place-tracker_part
+	@mkdir -p $(PART)/logs
+	$(part_env) GATE_DB=$(PART)/4_place.odb $(call pnr_run,flow/gate_checks.tcl) > $(PART)/logs/gates.log 2>&1 || true
+	$(PYTHON) flow/gate_log.py $(PART)/logs/gates.log
+
+# continuous integration
+# the function checks, the partition through placement with its gates, its
+# equivalence with the RTL, the early sign-off of both levels and the
+# floorplan targets
+CI_JOBS ?= 8
+
+ci-function:
+	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker
+	signoff run signoff/tracker_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_part
+
+ci-early: place-tracker_part synth-tracker
+	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ci.tracker_part.early
+	signoff run signoff/tracker.toml --early $(BUILD)/tracker/synth.v --out $(BUILD)/signoff/ci.tracker.early
+
+ci: ci-function gates-tracker_part eqcheck-tracker_part check-tracker_part ci-early
+
+.PHONY: early-tracker_part gates-tracker_part ci ci-function ci-early

@@ -11,9 +11,9 @@ PIN_CHANNEL_UM = (6.0, 8.0)
 UTILIZATION_TOLERANCE = 0.015
 PLACED_UTILIZATION_MAX = 0.62
 MIDDLE_FRACTION = 0.2
-SCAN_CHAINS = 2
-SIGNAL_TOP_LAYER = "M6"
-SUPPLY_PIN_LAYER = "M6"
+SCAN_CHAINS = {"tracker_part": [0, 1], "tracker": [16, 17]}
+SIGNAL_TOP_LAYER = {"tracker_part": "M6", "tracker": "M7"}
+SUPPLY_PIN_LAYER = {"tracker_part": "M6", "tracker": "M9"}
 
 PIN_SIDES = [
     (r"smp_in_.*", "top"),
@@ -191,22 +191,23 @@ def check_pins(checks, die, pins):
                       f"{len(ordered)} bits, x rising with bit index: {rising}")
 
 
-def check_layers(checks, layers, pins):
-    part = layers["tracker_part"]
-    checks.expect(part["signal_max"] == SIGNAL_TOP_LAYER, "signal layers",
-                  f"{part['signal_min']} to {part['signal_max']}, top at most {SIGNAL_TOP_LAYER}")
-    checks.expect(part["supply_pins"] == [SUPPLY_PIN_LAYER], "supply pin layer setting",
-                  f"{part['supply_pins']}")
+def check_layers(checks, level, layers, pins):
+    setting = layers[level]
+    top, supply_layer = SIGNAL_TOP_LAYER[level], SUPPLY_PIN_LAYER[level]
+    checks.expect(setting["signal_max"] == top, "signal layers",
+                  f"{setting['signal_min']} to {setting['signal_max']}, top at most {top}")
+    checks.expect(setting["supply_pins"] == [supply_layer], "supply pin layer setting",
+                  f"{setting['supply_pins']}")
     order = [f"M{i}" for i in range(1, 10)]
     high = [n for n, p in pins.items() if not p["special"] and p["layer"]
-            and order.index(p["layer"]) > order.index(SIGNAL_TOP_LAYER)]
-    checks.expect(not high, "signal pin layers", f"{len(high)} above {SIGNAL_TOP_LAYER}")
+            and order.index(p["layer"]) > order.index(top)]
+    checks.expect(not high, "signal pin layers", f"{len(high)} above {top}")
     supply = {n: p["layer"] for n, p in pins.items() if p["special"]}
-    checks.expect(supply and all(layer == SUPPLY_PIN_LAYER for layer in supply.values()),
+    checks.expect(supply and all(layer == supply_layer for layer in supply.values()),
                   "supply pins", f"{supply}")
 
 
-def check_scan(checks, components, nets):
+def check_scan(checks, components, nets, chains):
     scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
     plain_flops = [n for n, c in components.items() if re.match(r"(DFF|ASYNC)", c[0])]
     checks.expect(scan_flops and not plain_flops, "scan flops",
@@ -237,8 +238,10 @@ def check_scan(checks, components, nets):
 
     seen = set()
     stitched = 0
-    for chain in range(SCAN_CHAINS):
+    members = {}
+    for chain in chains:
         net = by_pin.get(("PIN", f"scan_in[{chain}]"))
+        members[chain] = []
         length = 0
         reaches_out = False
         while net is not None:
@@ -250,28 +253,155 @@ def check_scan(checks, components, nets):
             if len(following) != 1 or following[0] in seen:
                 break
             seen.add(following[0])
+            members[chain].append(following[0])
             length += 1
             net = by_pin.get((following[0], "QN"))
         stitched += reaches_out
         checks.expect(length > 0 and reaches_out, f"scan chain {chain}",
                       f"{length} flops from scan_in[{chain}], ends at scan_out[{chain}]: {reaches_out}")
     missing = scan_flops - seen
-    checks.expect(stitched == SCAN_CHAINS and not missing, "scan coverage",
-                  f"{stitched} of {SCAN_CHAINS} chains stitched, {len(missing)} scan flops off every chain")
+    checks.expect(stitched == len(chains) and not missing, "scan coverage",
+                  f"{stitched} of {len(chains)} chains stitched, {len(missing)} scan flops off every chain")
 
     _, enable_nets = reach(by_pin.get(("PIN", "scan_en")))
     off_tree = [n for n in scan_flops if by_pin.get((n, "SE")) not in enable_nets]
     checks.expect(not off_tree, "scan enable", f"{len(enable_nets)} nets in the scan_en tree, "
                   f"{len(off_tree)} scan flops off it")
+    return members, by_pin
+
+
+BLOCK_GRID_UM = (0.432, 2.16)
+VERTICAL_CHANNEL_UM = 4.0
+HORIZONTAL_CHANNEL_UM = 10.0
+TOP_PLACED_UTILIZATION_MAX = 0.62
+CHAIN_CLOCKS = {16: "clk", 17: "apb_pclk"}
+TOP_PIN_SIDES = [
+    (r"smp_in_.*", "top"),
+    (r"smp_out_.*", "bottom"),
+    (r"clk|rst_n|apb_.*|loop_.*|scan_.*", "left"),
+]
+
+
+def on_grid(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+def check_top_outline(checks, outline, settings, components, blockages, sizes):
+    block = settings["block"]
+    names = block["instances"]
+    width, height = sizes[block["master"]]
+    placed = [(n, components.get(n)) for n in names]
+    missing = [n for n, c in placed if c is None or c[0] != block["master"] or c[1] is None]
+    checks.expect(not missing, "partitions placed", f"{len(names) - len(missing)} of {len(names)}"
+                  + (f", missing: {' '.join(missing)}" if missing else ""))
+    if missing:
+        return
+    orientations = {c[3] for _, c in placed}
+    checks.expect(orientations == {"N"}, "partition orientation", f"{' '.join(sorted(orientations))}, all N (R0)")
+    xs = [c[1] for _, c in placed]
+    ys = {round(c[2], 3) for _, c in placed}
+    checks.expect(all(a < b for a, b in zip(xs, xs[1:])) and len(ys) == 1, "partition order",
+                  f"{' '.join(names)} left to right, bottoms at {sorted(ys)} um")
+    grid = all(on_grid(c[1], BLOCK_GRID_UM[0]) and on_grid(c[2], BLOCK_GRID_UM[1]) for _, c in placed)
+    checks.expect(grid, "partition grid", f"origins on {BLOCK_GRID_UM[0]} x {BLOCK_GRID_UM[1]} um")
+    gaps = [b - (a + width) for a, b in zip(xs, xs[1:])]
+    checks.expect(min(gaps) >= VERTICAL_CHANNEL_UM - 1e-6, "vertical channels",
+                  f"{min(gaps):.3f} to {max(gaps):.3f} um, at least {VERTICAL_CHANNEL_UM}")
+    margin = outline["core_margin_um"]
+    channel = min(ys) - margin
+    checks.expect(channel >= HORIZONTAL_CHANNEL_UM - 1e-6, "horizontal channel",
+                  f"{channel:.3f} um under the partitions, at least {HORIZONTAL_CHANNEL_UM}")
+    hub = xs[0] - margin
+    checks.expect(abs(hub - outline["hub_width_um"]) < 0.01, "hub width",
+                  f"{hub:.3f} um against the derived {outline['hub_width_um']} um")
+
+    halo = block["halo_um"]
+    for name, (_, x, y, _) in placed:
+        keepout = (x - halo, y - halo, x + width + halo, y + height + halo)
+        covered = any(b[0] <= keepout[0] + 1e-3 and b[1] <= keepout[1] + 1e-3 and
+                      b[2] >= keepout[2] - 1e-3 and b[3] >= keepout[3] - 1e-3 for b in blockages)
+        intruders = [n for n, (m, cx, cy, _) in components.items()
+                     if m != block["master"] and cx is not None and m in sizes
+                     and cx < keepout[2] - 1e-6 and cx + sizes[m][0] > keepout[0] + 1e-6
+                     and cy < keepout[3] - 1e-6 and cy + sizes[m][1] > keepout[1] + 1e-6]
+        checks.expect(covered and not intruders, f"keep-out {name}",
+                      f"blockage {'present' if covered else 'missing'}, {len(intruders)} cells inside the {halo} um halo")
+
+    free = outline["core_width_um"] * outline["core_height_um"] - len(names) * width * height
+    used = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+               if c[0] in sizes and c[0] != block["master"])
+    checks.expect(used / free <= TOP_PLACED_UTILIZATION_MAX, "placed utilization",
+                  f"{used / free:.3f} of the area beside the partitions, at most {TOP_PLACED_UTILIZATION_MAX}")
+    start = outline["hub_utilization"]
+    checks.expect(abs(start - settings["utilization"]) <= UTILIZATION_TOLERANCE, "hub start utilization",
+                  f"{start:.3f} against {settings['utilization']:.3f} +- {UTILIZATION_TOLERANCE}")
+
+
+def check_top_pins(checks, die, pins, components, settings, sizes):
+    signal = {n: p for n, p in pins.items() if not p["special"]}
+    unplaced = [n for n, p in signal.items() if p["x"] is None]
+    checks.expect(not unplaced, "pins placed", f"{len(unplaced)} unplaced")
+    for pattern, side in TOP_PIN_SIDES:
+        names = [n for n in signal if re.fullmatch(pattern, n) and signal[n]["x"] is not None]
+        wrong = [n for n in names if pin_side(signal[n], die) != side]
+        checks.expect(names and not wrong, f"pins {pattern}",
+                      f"{len(names)} on the {side} edge" + (f", misplaced: {' '.join(wrong[:5])}" if wrong else ""))
+
+    block = settings["block"]
+    width = sizes[block["master"]][0]
+    spans = [(components[n][1], components[n][1] + width) for n in block["instances"] if n in components]
+    for bus in ("smp_in_data", "smp_out_data"):
+        ordered = sorted((n for n in signal if n.startswith(bus + "[")), key=bit)
+        xs = [signal[n]["x"] for n in ordered]
+        rising = all(a < b for a, b in zip(xs, xs[1:]))
+        outside = [n for n in ordered if len(spans) == 8
+                   and not spans[bit(n) // 192][0] <= signal[n]["x"] <= spans[bit(n) // 192][1]]
+        checks.expect(len(ordered) == 1536 and rising and not outside, f"lane order {bus}",
+                      f"{len(ordered)} bits, x rising with bit index: {rising}, "
+                      f"{len(outside)} bits outside their partition's span")
+    if len(spans) == 8:
+        between = [n for n in ("smp_in_valid", "smp_out_valid")
+                   if n in signal and spans[3][1] <= signal[n]["x"] <= spans[4][0]]
+        checks.expect(len(between) == 2, "valid pins", f"{' '.join(between)} between lanes 31 and 32")
+
+
+def check_chain_clocks(checks, components, nets, members, by_pin):
+    def clock_port(flop):
+        net = by_pin.get((flop, "CLK"))
+        for _ in range(20):
+            terms = nets.get(net, [])
+            ports = [pin for inst, pin in terms if inst == "PIN"]
+            if ports:
+                return ports[0]
+            gates = [inst for inst, pin in terms if pin == "GCLK"]
+            buffers = [inst for inst, pin in terms if pin == "Y" and re.match(r"(BUF|HB)", components[inst][0])]
+            if gates:
+                net = by_pin.get((gates[0], "CLK"))
+            elif buffers:
+                net = by_pin.get((buffers[0], "A"))
+            else:
+                return None
+        return None
+
+    for chain, clock in CHAIN_CLOCKS.items():
+        flops = members.get(chain, [])
+        clocks = {clock_port(f) for f in flops}
+        checks.expect(flops and clocks == {clock}, f"scan chain {chain} clock",
+                      f"{len(flops)} flops on {' '.join(sorted(str(c) for c in clocks))}, expected {clock} alone")
+        last = flops[-1] if flops else ""
+        checks.expect(flops and "_sync.first_stage" not in last, f"scan chain {chain} end",
+                      f"ends on {last or 'nothing'}, no synchronizer first stage")
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", default="tracker_part", choices=sorted(SCAN_CHAINS))
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--outline", required=True, type=Path)
     parser.add_argument("--layers", required=True, type=Path)
     parser.add_argument("--settings", required=True, type=Path)
     parser.add_argument("--lefs", required=True, type=Path, help="file listing the LEFs, one a line")
+    parser.add_argument("--block-lef", type=Path, help="abstract of the partition, for the top")
     args = parser.parse_args()
 
     checks = Checks()
@@ -279,18 +409,27 @@ def main():
         outline = json.loads(args.outline.read_text())
         layers = json.loads(args.layers.read_text())
         settings = json.loads(args.settings.read_text())
-        sizes = read_lef_sizes(args.lefs.read_text().split())
+        lefs = args.lefs.read_text().split()
+        if args.level == "tracker":
+            lefs.append(str(args.block_lef))
+        sizes = read_lef_sizes(lefs)
         die, components, pins, nets, blockages = parse_def(args.def_file)
-    except (OSError, ValueError, KeyError, AttributeError) as error:
+    except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
         print(f"FAIL  inputs: {error}")
         return 1
 
     check_die(checks, outline, die)
-    check_utilization(checks, outline, settings, components, sizes)
-    check_srams(checks, settings, components, blockages, sizes)
-    check_pins(checks, die, pins)
-    check_layers(checks, layers, pins)
-    check_scan(checks, components, nets)
+    if args.level == "tracker":
+        check_top_outline(checks, outline, settings, components, blockages, sizes)
+        check_top_pins(checks, die, pins, components, settings, sizes)
+    else:
+        check_utilization(checks, outline, settings, components, sizes)
+        check_srams(checks, settings, components, blockages, sizes)
+        check_pins(checks, die, pins)
+    check_layers(checks, args.level, layers, pins)
+    members, by_pin = check_scan(checks, components, nets, SCAN_CHAINS[args.level])
+    if args.level == "tracker":
+        check_chain_clocks(checks, components, nets, members, by_pin)
     print(f"{checks.failures} failed" if checks.failures else "all passed")
     return 1 if checks.failures else 0
 

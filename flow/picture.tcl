@@ -4,5 +4,16 @@ foreach lef [split [string trim [read $handle]] "\n"] {
   read_lef $lef
 }
 close $handle
+if {[info exists ::env(FLOW_BLOCKS)]} {
+  foreach view $::env(FLOW_BLOCKS) {
+    read_lef $view.lef
+  }
+}
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+
+# supply straps would hide the cells
+set options [list -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+save_image {*}$options $::env(PICTURE_PNG)

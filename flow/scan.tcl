@@ -3,63 +3,10 @@ read_db $out/2_pdn.odb
 source $::env(FLOW_DIR)/load_timing.tcl
 source $out/outline.tcl
 
-set block [ord::get_db_block]
-set db [ord::get_db]
-
-proc net_of {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
-proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "scan: no port $name"
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $bterm connect $net
-  }
-  return $net
-}
+source $::env(FLOW_DIR)/scan_procs.tcl
 
 # scan flop swap
-# each DFFHQN becomes the SDFH of the same drive and vt. both have only QN, so
-# the chains invert at every stage.
-set scan_enable [port_net scan_en]
-set swapped {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
-    continue
-  }
-  set name [$inst getName]
-  set clock [net_of $inst CLK]
-  set data [net_of $inst D]
-  set output [net_of $inst QN]
-  set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] "${name}__scan"]
-  odb::dbInst_destroy $inst
-  $twin rename $name
-  [$twin findITerm CLK] connect $clock
-  [$twin findITerm D] connect $data
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block "${name}__qn"]
-  }
-  [$twin findITerm QN] connect $output
-  [$twin findITerm SE] connect $scan_enable
-  lappend swapped $twin
-}
-puts "scan: [llength $swapped] flops swapped to scan flops"
-
-foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|ASYNC)} [[$inst getMaster] getName]]} {
-    error "scan: flop [$inst getName] of [[$inst getMaster] getName] has no scan twin"
-  }
-}
+set swapped [swap_scan_flops]
 global_connect
 
 # first placement for stitching
@@ -98,44 +45,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [net_of $inst QN]
   }
 
-  # the port buffer that held scan_out low now drives the chain's end
-  set out_net [port_net scan_out\[$chain\]]
-  set driver NULL
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL"} {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm Y] connect $out_net
-    [$buffer findITerm A] connect $previous
-  } elseif {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    $input disconnect
-    $input connect $previous
-  } else {
-    error "scan: scan_out\[$chain\] is driven by [[$driver getMaster] getName], expected a port buffer"
-  }
+  end_chain $chain $previous
   puts "scan: chain $chain stitched through [llength $ordered] flops"
 }
 
 # ties left without loads
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal]} {
-      set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-    }
-  }
-  if {$loads == 0} {
-    odb::dbInst_destroy $inst
-  }
-}
+remove_idle_ties
 global_connect
 
 write_db $out/3_scan.odb

@@ -20,7 +20,7 @@ LIB_GROUPS = {
     "SIMPLE": "211120",
     "SEQ": "220123",
 }
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SRAM = "fakeregfile_64x64"
 
 # the fraction of standard cells that may be SLVT after repair
@@ -144,6 +144,7 @@ def main():
         "tech_lefs": lefs,
         "tech_slow_libs": libs["slow"] + [str(sram_lib)],
         "tech_fast_libs": libs["fast"] + [str(sram_lib)],
+        "tech_typical_libs": libs["typical"] + [str(sram_lib)],
         "tech_dont_use": [p for p, _ in DONT_USE],
         "tech_sram": SRAM,
         "tech_slvt_max_share": SLVT_MAX_SHARE,

@@ -1,0 +1,297 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $out/outline.tcl
+
+read_verilog $out/synth.v
+link_design $level
+
+set block [ord::get_db_block]
+set margin $outline_core_margin_um
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $outline_core_width_um}]
+set core_y1 [expr {$margin + $outline_core_height_um}]
+set die_x1 $outline_die_width_um
+set die_y1 $outline_die_height_um
+
+# outline
+initialize_floorplan -site $tech_site \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $tech_tracks
+source $::env(FLOW_DIR)/load_timing.tcl
+
+# partitions
+# one row from left to right in lane order, all R0, on the grid of rows and
+# M4/M5 tracks that the outline chose, so their pins sit on the top's tracks
+set parts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $block_master} {
+    lappend parts [$inst getName]
+  }
+}
+set parts [lsort -dictionary $parts]
+if {$parts ne $block_instances} {
+  error "floorplan: expected $block_master instances $block_instances, found $parts"
+}
+foreach name $parts x $block_x {
+  place_macro -macro_name $name -location [list $x $outline_block_y_um] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+proc microns {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# partition halos
+foreach name $parts {
+  set box [[$block findInst $name] getBBox]
+  set halo [microns $block_halo]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# groups
+# registers and clock gates join the group of their instance name. the
+# synthesized logic has lost its hierarchy, so a gate joins a group when
+# every register and port in its fan-out cone belongs to that group alone.
+set group_patterns {u_hub.* hub u_ovl_wrap.* input_wrap}
+for {set p 0} {$p < 8} {incr p} {
+  lappend group_patterns u_station$p.* station$p
+}
+for {set p 0} {$p < 7} {incr p} {
+  lappend group_patterns u_rdx_hop$p.* hop$p
+}
+
+proc named_group {name} {
+  foreach {pattern group} $::group_patterns {
+    if {[string match $pattern $name]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+proc port_group {name} {
+  if {[string match apb_* $name] || [string match loop_* $name]} {
+    return hub
+  }
+  return top
+}
+
+proc cone_groups {inst} {
+  global cone
+  set name [$inst getName]
+  if {[info exists cone($name)]} {
+    return $cone($name)
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      lappend groups [port_group [$bterm getName]]
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set load [$sink getInst]
+      set group [named_group [$load getName]]
+      if {$group ne ""} {
+        lappend groups $group
+      } elseif {[[$load getMaster] isBlock]} {
+        lappend groups top
+      } else {
+        lappend groups {*}[cone_groups $load]
+      }
+    }
+  }
+  set cone($name) [lsort -unique $groups]
+  return $cone($name)
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set group [named_group [$inst getName]]
+  if {$group eq ""} {
+    set groups [cone_groups $inst]
+    if {[llength $groups] == 1 && $groups ne "top"} {
+      set group $groups
+    }
+  }
+  if {$group ne ""} {
+    dict lappend members $group $inst
+  }
+}
+
+# area of a group once placed, with scan twins for the flops
+proc placed_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQN(x[123]_ASAP7_75t_\w+)$} [$master getName] -> suffix]} {
+      set master [[ord::get_db] findMaster SDFH$suffix]
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# regions
+# the hub fills the left end. the other groups get boxes sized for the outline's
+# utilization, so the rest of each channel stays open to repair buffers:
+# station p in the horizontal channel under the detector pins of partition p,
+# hop p in the vertical channel beside the read exchange pins it joins, and the
+# input wrap register in the middle of the strip, which splits the wrap in two
+# halves of equal length
+set width $outline_block_width_um
+set channel_bottom $core_y0
+set channel_top [expr {$outline_block_y_um - $block_halo}]
+set channel_height [expr {$channel_top - $channel_bottom}]
+set fill [expr {(1 + $outline_repair_allowance) / $outline_utilization}]
+
+proc region {name x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [microns $x0] [microns $y0] [microns $x1] [microns $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $::members $name] {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s at %.2f %.2f %.2f %.2f holds %d instances" \
+    $name $x0 $y0 $x1 $y1 [llength [dict get $::members $name]]]
+}
+
+proc pin_span {inst pattern} {
+  set low {}
+  set high {}
+  foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend low [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+      lappend high [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+    }
+  }
+  set xs [concat [lmap {x y} $low {set x}] [lmap {x y} $high {set x}]]
+  set ys [concat [lmap {x y} $low {set y}] [lmap {x y} $high {set y}]]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc channel_box {name centre} {
+  global channel_bottom channel_top channel_height fill
+  set half [expr {[placed_area [dict get $::members $name]] * $fill / $channel_height / 2}]
+  set x0 [snap [expr {$centre - $half}] 0.054]
+  set x1 [snap [expr {$centre + $half}] 0.054]
+  region $name $x0 $channel_bottom $x1 $channel_top
+}
+
+region hub $core_x0 $core_y0 [expr {[lindex $block_x 0] - $block_halo}] $core_y1
+
+for {set p 0} {$p < 8} {incr p} {
+  lassign [pin_span u_part$p det_err*] x0 _ x1 _
+  channel_box station$p [expr {($x0 + $x1) / 2}]
+}
+
+channel_box input_wrap [expr {[lindex $block_x 4] - $outline_vertical_channel_um / 2}]
+
+for {set p 0} {$p < 7} {incr p} {
+  set x0 [expr {[lindex $block_x $p] + $width + $block_halo}]
+  set x1 [expr {[lindex $block_x [expr {$p + 1}]] - $block_halo}]
+  lassign [pin_span u_part$p rdx_in_data*] _ low _ high
+  set centre [expr {($low + $high) / 2}]
+  set half [expr {[placed_area [dict get $members hop$p]] * $fill / ($x1 - $x0) / 2}]
+  region hop$p $x0 [snap [expr {$centre - $half}] 0.27] $x1 [snap [expr {$centre + $half}] 0.27]
+}
+
+# taps
+tapcell -distance $tap_distance \
+  -tapcell_master $tech_tap \
+  -endcap_master $tech_tap \
+  -halo_width_x $block_halo \
+  -halo_width_y $block_halo
+
+# pins
+# each sample bit of the top stands straight above or below the pin of its
+# partition, so lane j of partition p enters above u_partp and leaves under it
+proc pin_x {inst pin} {
+  set iterm [[ord::get_db_block] findInst $inst]
+  set iterm [$iterm findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "floorplan: $inst has no pin $pin"
+  }
+  set box [$iterm getBBox]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+for {set p 0} {$p < 8} {incr p} {
+  for {set bit 0} {$bit < 192} {incr bit} {
+    set top_bit [expr {192 * $p + $bit}]
+    set x [pin_x u_part$p "smp_in_data\[$bit\]"]
+    place_pin -pin_name "smp_in_data\[$top_bit\]" -layer $layer_pin_vertical -location [list $x $die_y1] -force_to_die_boundary
+    set x [pin_x u_part$p "smp_out_data\[$bit\]"]
+    place_pin -pin_name "smp_out_data\[$top_bit\]" -layer $layer_pin_vertical -location [list $x 0] -force_to_die_boundary
+  }
+}
+
+# both valids between lanes 31 and 32, in the channel between u_part3 and u_part4
+proc on_track {value} {
+  return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
+}
+set middle [on_track [expr {[lindex $block_x 4] - $outline_vertical_channel_um / 2}]]
+place_pin -pin_name smp_in_valid -layer $layer_pin_vertical -location [list $middle $die_y1] -force_to_die_boundary
+place_pin -pin_name smp_out_valid -layer $layer_pin_vertical -location [list $middle 0] -force_to_die_boundary
+
+# left edge
+# clock, resets and scan enter beside the horizontal channel, where the clock
+# trunk and the scan paths run, the apb and loop error above them by the hub
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc spread_left {names from to} {
+  global layer_pin_horizontal
+  set step [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set y [on_track [expr {$from + ($index + 0.5) * $step}]]
+    place_pin -pin_name $name -layer $layer_pin_horizontal -location [list 0 $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+set low [concat [ports_matching clk] [ports_matching rst_n] [ports_matching scan_en] \
+  [ports_matching scan_in*] [ports_matching scan_out*]]
+set high [concat [ports_matching apb_p*] [ports_matching loop_*]]
+spread_left $low $core_y0 $channel_top
+spread_left $high $outline_block_y_um $core_y1
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "floorplan: port [$bterm getName] has no place"
+    incr unplaced
+  }
+}
+if {$unplaced} {
+  error "floorplan: $unplaced ports left unplaced"
+}
+
+report_design_area
+write_db $out/1_floorplan.odb
