@@ -67,6 +67,8 @@ one cycle between registers at the pins of the two ends. The wraps are the
 longest of these wires, about 770 um across the strip and down to the channel,
 which is estimated at 320 to 480 ps with LVT repeaters on M6. Every partition
 is identical, so each of its ports of this kind is budgeted for the wrap.
+``det_err`` and ``det_valid`` reach only the station under their own
+partition, but take the same budget.
 
 One core cycle less the setup uncertainty leaves 897.9 ps from register to
 register. The budget gives 600 ps to the wire between the pins, which covers

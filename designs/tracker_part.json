@@ -1,0 +1,67 @@
+{
+  "top": "tracker_part",
+  "files": [
+    "rtl/sram_64x64.sv",
+    "rtl/part_input.sv",
+    "rtl/part_detector.sv",
+    "rtl/part_delay_line.sv",
+    "rtl/part_interpolator.sv",
+    "rtl/tracker_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tracker_tb",
+    "files": [
+      "rtl/synchronizer.sv",
+      "rtl/clock_gate.sv",
+      "rtl/hop_register.sv",
+      "rtl/sum_station.sv",
+      "rtl/hub_apb.sv",
+      "rtl/hub_core_set.sv",
+      "rtl/hub_window.sv",
+      "rtl/hub_estimate.sv",
+      "rtl/hub_offset_line.sv",
+      "rtl/tracker_hub.sv",
+      "rtl/tracker.sv",
+      "tb/tracker_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part3",
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tracker_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/levels/tracker_part.json",
+    "sdc": [
+      "constraints/tracker_part.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
