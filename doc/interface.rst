@@ -111,7 +111,7 @@ Top-level ports
      - 18
      - out
      - 
-     - Scan chain outputs
+     - Scan chain outputs, 0 while ``scan_en`` is 0
 
 Lane j of a word holds X.I in bits 5:0, X.Q in 11:6, Y.I in 17:12 and Y.Q in
 23:18 of its 24 bits, each a 6-bit two's complement number. Even lane 2s is the

@@ -45,6 +45,15 @@ module tracker (
   // hub chains are stitched in layout
   assign scan_out[17:16] = '0;
 
+  // partition chains
+  // the chains run to the far end of the strip, so they are gated with scan_en
+  // to keep them out of functional timing
+  logic [15:0] part_scan_in;
+  logic [15:0] part_scan_out;
+
+  assign part_scan_in = scan_in[15:0] & {16{scan_en}};
+  assign scan_out[15:0] = part_scan_out & {16{scan_en}};
+
   // output valid from the partition beside the pins
   assign smp_out_valid = part_out_valid[3];
 
@@ -67,8 +76,8 @@ module tracker (
       .det_valid    (det_valid[0]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[1:0]),
-      .scan_out     (scan_out[1:0])
+      .scan_in      (part_scan_in[1:0]),
+      .scan_out     (part_scan_out[1:0])
   );
 
   tracker_part u_part1 (
@@ -89,8 +98,8 @@ module tracker (
       .det_valid    (det_valid[1]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[3:2]),
-      .scan_out     (scan_out[3:2])
+      .scan_in      (part_scan_in[3:2]),
+      .scan_out     (part_scan_out[3:2])
   );
 
   tracker_part u_part2 (
@@ -111,8 +120,8 @@ module tracker (
       .det_valid    (det_valid[2]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[5:4]),
-      .scan_out     (scan_out[5:4])
+      .scan_in      (part_scan_in[5:4]),
+      .scan_out     (part_scan_out[5:4])
   );
 
   tracker_part u_part3 (
@@ -133,8 +142,8 @@ module tracker (
       .det_valid    (det_valid[3]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[7:6]),
-      .scan_out     (scan_out[7:6])
+      .scan_in      (part_scan_in[7:6]),
+      .scan_out     (part_scan_out[7:6])
   );
 
   tracker_part u_part4 (
@@ -155,8 +164,8 @@ module tracker (
       .det_valid    (det_valid[4]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[9:8]),
-      .scan_out     (scan_out[9:8])
+      .scan_in      (part_scan_in[9:8]),
+      .scan_out     (part_scan_out[9:8])
   );
 
   tracker_part u_part5 (
@@ -177,8 +186,8 @@ module tracker (
       .det_valid    (det_valid[5]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[11:10]),
-      .scan_out     (scan_out[11:10])
+      .scan_in      (part_scan_in[11:10]),
+      .scan_out     (part_scan_out[11:10])
   );
 
   tracker_part u_part6 (
@@ -199,8 +208,8 @@ module tracker (
       .det_valid    (det_valid[6]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[13:12]),
-      .scan_out     (scan_out[13:12])
+      .scan_in      (part_scan_in[13:12]),
+      .scan_out     (part_scan_out[13:12])
   );
 
   tracker_part u_part7 (
@@ -221,8 +230,8 @@ module tracker (
       .det_valid    (det_valid[7]),
       .offset       (offset),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[15:14]),
-      .scan_out     (scan_out[15:14])
+      .scan_in      (part_scan_in[15:14]),
+      .scan_out     (part_scan_out[15:14])
   );
 
   // input wrap: partition 0 takes lanes 62 and 63 of the previous word

@@ -322,6 +322,12 @@ module tracker_tb;
     if (!core_judged)
       return;
 
+    // scan outputs are held low while scan_en is low
+    if (scan_out !== '0) begin
+      $display("core edge %0d: scan_out is %h with scan_en low", edge_index, scan_out);
+      count_error();
+    end
+
     // word order and latency
     if ($isunknown(smp_out_valid)) begin
       $display("core edge %0d: smp_out_valid unknown after reset", edge_index);
