@@ -44,7 +44,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=jitter",
+      "+test=jitter_dgd",
+      "+test=bypass",
+      "+test=sets",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_errors",
+      "+test=boundary"
     ]
   },
   "spec": "doc/interface.rst",

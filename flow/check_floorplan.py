@@ -272,7 +272,8 @@ def check_scan(checks, components, nets, chains):
 
 BLOCK_GRID_UM = (0.432, 2.16)
 VERTICAL_CHANNEL_UM = 4.0
-HORIZONTAL_CHANNEL_UM = 10.0
+HORIZONTAL_CHANNEL_UM = 8.0
+CHANNEL_MAX_UM = 10.0
 TOP_PLACED_UTILIZATION_MAX = 0.62
 CHAIN_CLOCKS = {16: "clk", 17: "apb_pclk"}
 TOP_PIN_SIDES = [
@@ -305,12 +306,12 @@ def check_top_outline(checks, outline, settings, components, blockages, sizes):
     grid = all(on_grid(c[1], BLOCK_GRID_UM[0]) and on_grid(c[2], BLOCK_GRID_UM[1]) for _, c in placed)
     checks.expect(grid, "partition grid", f"origins on {BLOCK_GRID_UM[0]} x {BLOCK_GRID_UM[1]} um")
     gaps = [b - (a + width) for a, b in zip(xs, xs[1:])]
-    checks.expect(min(gaps) >= VERTICAL_CHANNEL_UM - 1e-6, "vertical channels",
-                  f"{min(gaps):.3f} to {max(gaps):.3f} um, at least {VERTICAL_CHANNEL_UM}")
+    checks.expect(min(gaps) >= VERTICAL_CHANNEL_UM - 1e-6 and max(gaps) <= CHANNEL_MAX_UM + 1e-6, "vertical channels",
+                  f"{min(gaps):.3f} to {max(gaps):.3f} um, from {VERTICAL_CHANNEL_UM} to {CHANNEL_MAX_UM}")
     margin = outline["core_margin_um"]
     channel = min(ys) - margin
-    checks.expect(channel >= HORIZONTAL_CHANNEL_UM - 1e-6, "horizontal channel",
-                  f"{channel:.3f} um under the partitions, at least {HORIZONTAL_CHANNEL_UM}")
+    checks.expect(HORIZONTAL_CHANNEL_UM - 1e-6 <= channel <= CHANNEL_MAX_UM + 1e-6, "horizontal channel",
+                  f"{channel:.3f} um under the partitions, from {HORIZONTAL_CHANNEL_UM} to {CHANNEL_MAX_UM}")
     hub = xs[0] - margin
     checks.expect(abs(hub - outline["hub_width_um"]) < 0.01, "hub width",
                   f"{hub:.3f} um against the derived {outline['hub_width_um']} um")

@@ -18,6 +18,10 @@ def lef_size(path, macro):
     raise SystemExit(f"top_outline: no SIZE of {macro} in {path}")
 
 
+def down_to(value, step):
+    return round(math.floor(value / step + 1e-9) * step, 4)
+
+
 def up_to(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 4)
 
@@ -56,7 +60,9 @@ def main():
     # their pins line up with the top's tracks
     grid_x, grid_y = settings["block_grid_um"]
     margin = settings["core_margin_um"]
-    block_y = up_to(margin + settings["horizontal_channel_um"], grid_y)
+    # the channel under the blocks may not exceed its width, so the blocks
+    # round down onto their grid
+    block_y = down_to(margin + settings["horizontal_channel_um"], grid_y)
     core_top = block_y + block_height
     core_height = core_top - margin
 

@@ -265,7 +265,7 @@ def run_sets():
     source, offset = jitter_source(404, 0.2, 280)
     gain48, notes = tracking_gain(tm.RESET_DET_GAIN, 48)
     gain16 = (tm.to_signed(gain48, 20) * 3) & 0xFFFFF
-    other_gain = 0x032
+    other_gain = 0x201
     gain_other, more = tracking_gain(other_gain, 16)
     notes += more
     stim = Stimulus(length, 404, source)

@@ -62,7 +62,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # Bumps on a 50 um grid for each rail, the rails staggered by 25 um in both
-# directions, over the die of 760.5 x 128.0 um. Each point lies on an M9 strap
+# directions, over the die of 761.0 x 125.8 um. Each point lies on an M9 strap
 # of its rail (VDD straps at x = 5 + 10k um, VSS at x = 10k um).
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
