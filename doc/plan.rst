@@ -323,3 +323,78 @@ registers. No chain mixes clocks, and none ends on a synchronizer's first
 stage. Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind one wrapper, with
 its test enable on ``scan_en``. Clock gates serve the history entries, the
 offset delay line entries and the APB registers.
+
+Timing budgets
+--------------
+
+The port budgets of both levels, their derivation from the strip's wires and
+the bounds on the crossings are given in the Timing budgets document.
+
+Floorplan
+---------
+
+The block is a strip of about 6:1 between the compensator and the equalizer.
+Samples enter on the upper edge and leave on the lower edge in lane order,
+each partition under its own lanes, with both valids between lanes 31 and 32.
+Clocks, resets, APB, ``loop_err`` and scan sit on the left edge.
+
+The outline is derived from the synthesized netlists (runs record Trial
+synthesis and the partition outline). The partition's cell area of
+3,467.5 um2, plus 293 um2 for the scan flops and 8% for repair, with the four
+SRAMs of 8.36 x 28 um, gives a core of 84.672 x 111.78 um at 53% utilization
+and a die of 86.832 x 113.94 um. The top then takes the hub at the left end,
+29.592 um wide (1,916 um2 of cells and scan flops, with 8% for repair, at
+53% over the full height), the eight
+partitions with vertical channels of 4.32 um between them and one at the
+right end, where the wraps turn down, and a horizontal channel under the
+partitions. The horizontal channel is 9.72 um, the largest height under 10 um
+on the partitions' placement grid of 0.432 x 2.16 um, which puts their pins on
+the top's routing tracks. With margins of 1.08 um this gives a die of
+760.968 x 125.82 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Content
+   * - Partition
+     - 86.832 x 113.94
+     - one ``tracker_part``
+   * - Hub
+     - 29.592 x full height
+     - APB slave, handshake, window, estimate, offset line, synchronizers
+   * - Vertical channel
+     - 4.32 wide, eight
+     - read-overlap hop registers, input overlap wires
+   * - Horizontal channel
+     - 9.72 high
+     - stations, broadcast of offset, weights and reset, both wraps on M6, scan, clock trunk
+
+Inside a partition the SRAMs stand in one row in the upper middle as two pairs
+whose pin edges face each other across a channel of about 7 um, with room for
+hold buffers. The input stage and detectors lie above them and the read
+pipeline and interpolators below. ``smp_in_*`` pins are on the upper edge,
+``smp_out_*`` on the lower edge, ``ovl_in_*`` and ``rdx_out_data`` on the left
+edge, ``ovl_out_*`` and ``rdx_in_data`` on the right edge, and ``det_*``,
+``offset``, ``clk``, ``rst_n`` and scan at the middle of the lower edge.
+Partitions route signals on M2 to M6 (M1 holds the cell pins and rails). The
+top routes on M2 to M7, with M6 in the channel kept for the 97 wrap nets, and
+M8 and M9 carry only power.
+
+Power
+-----
+
+A partition has M1 rails with M2 twins, M5 and M6 straps, M5 straps across the
+SRAMs' M4 rails, and supply pins on M6. The top adds M7 straps onto the
+partitions' M6 pins (0.544 um wide, eight pairs a partition pitch), and M8
+horizontal and M9 vertical straps of 2.0 um on a 10 um pitch for each rail.
+Supply enters at bumps on a 50 um grid for each rail, staggered by 25 um, as
+feed points on the M9 straps. Total power is estimated at 170 mW, about
+2 W/mm2, and the grid is sized for 2.4 W/mm2. The static drop limit of 2.5%
+per rail is shared as 0.6% inside a partition and 1.9% at the top.
+
+Each SRAM counts at 2.0 mW, an estimate. The kit's view of the SRAM carries
+placeholder clock energies of 1.345 pJ on each of ``rclk`` and ``wclk``
+(5.8 mW at 1.08 GHz), which sign-off would add to that figure, so the build
+gives sign-off a run-time copy of the view with those energies at zero.

@@ -1,0 +1,41 @@
+Checks of the project's own scripts
+===================================
+
+Each check that the project writes was run once on a bad input, and each
+failed it. The bad inputs were copies under build/, never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Layout gates, constraints (flow/gate_checks.tcl)
+     - an extra SDC line naming the port ``no_such_port``
+     - ``FAIL constraints match objects: 1 lines`` (STA-0366 port not found)
+   * - Layout gates, endpoints
+     - an extra SDC line removing the output delay of ``det_err[0]``
+     - ``FAIL every endpoint constrained`` (1 unconstrained endpoint)
+   * - Layout gates, macros and supplies
+     - a copy of the placed partition with SRAM 0 moved onto SRAM 1 and one cell's VSS pin disconnected
+     - ``FAIL macros legal (4): 1 macro faults`` and ``FAIL every supply pin connected: 1``
+   * - Equivalence (make eqcheck-tracker_part)
+     - the placed netlist with one AND2 changed to OR2; another with two AO21 pins swapped; a budget of 3 s
+     - not equivalent (exit 1) twice, inconclusive (exit 2); make failed each time
+   * - Floorplan and scan targets (flow/check_floorplan.py)
+     - a layer settings file with the partition's top signal layer at M7; a DEF with ``smp_in_data[5]`` moved to the left edge; a top DEF with ``u_part5`` mirrored and moved 2 um; a missing DEF
+     - failed the layer, pin-side and lane-order, orientation, grid, channel and keep-out checks, and exit 1 on the missing file
+   * - Testbench, scan outputs
+     - a copy of the top whose gate drives ``scan_out`` high while ``scan_en`` is low
+     - ``core edge 11: scan_out is 0ffff with scan_en low``, BENCH FAIL
+   * - Testbench, other checks
+     - corrupted case copies (a flipped data bit, changed ``loop_err`` and ``apb_prdata``, a malformed line, a missing and a short file) and stand-in designs (70-cycle latency, dropped words, ``loop_err_valid`` high in reset, ``apb_pready`` in reset, ``apb_pslverr`` without ``apb_pready``)
+     - BENCH FAIL in every case
+   * - Model self-test (model/test_model.py)
+     - nine expected values changed one at a time
+     - each failed its test
+
+Passing runs at commit 78abdad: the layout gates on the placed partition
+(all passed), the equivalence of the placed partition with the RTL
+(EQUIVALENT in 18 s), and the floorplan checks of both levels (38 checks at
+the top).

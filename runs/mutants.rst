@@ -1,0 +1,72 @@
+Coverage and mutants
+====================
+
+``signoff run signoff/tracker.toml --only mutants,coverage`` at commit
+d567e9a, with the ten bench runs. Both checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - lines_percent
+     - 98.2
+     - 90
+   * - branches_percent
+     - 96.7
+     - 90
+   * - mutants_percent (30 drawn over all modules)
+     - 100
+     - 85
+   * - control_mutants_percent (20 drawn in control logic)
+     - 90
+     - 70
+
+The two control mutants that survived were examined by hand. Neither can be
+seen at the ports, so no test can catch them:
+
+* Mutant 101 inverts bit 1 of the pointer increment in the partition's delay
+  line. The pointer then runs 0, 3, 6, 5, 4, 7, 10 and so on, which still
+  visits all 64 addresses in a cycle of 64 and places address a-4 exactly four
+  steps before address a everywhere, so every word is still read 60 cycles
+  after it is written, and the fill flag still sets at pointer 60 after 60
+  steps.
+* Mutant 104 holds ``apb_pready`` at 0 in the branch that answers a transfer,
+  where its old value is always 0 (the branch is taken only while
+  ``apb_pready`` is low), so the register loads the same value.
+
+The tool could not prove either within its time limit, so both stay counted
+as survivors.
+
+Partition
+---------
+
+The partition is tested where it stands, by the top's bench. Its first CI
+run gave only the workload run to its bench and caught 24 of 30 mutants
+(80%, against 85%). The survivors sat in the X+Y detector, which the reset
+weights (3, 2, 0) leave unused, in the valid gating of the detectors and in
+the interpolators' saturation, which the workload's signal level never
+reaches. The partition's bench now runs all ten cases, and the ``sets`` case
+switches to weights (1, 0, 2), so the X+Y detector feeds the window there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - workload only
+     - 24 of 30 (80%)
+     - not reached
+   * - ten runs, sets with (1, 0, 2)
+     - 30 of 30 (100%)
+     - 18 of 20 (90%)
+
+The two control survivors were examined by hand and are not visible at the
+ports. Mutant 105 inverts bit 5 of the pointer increment, so the pointer runs
+0, 33, 2, 35, 4 and so on, which still reads every address exactly 60 cycles
+after writing it. Mutant 95 removes the reset of stage R3's valid, which
+reloads from the reset valid of R2 at every edge, so it clears in the first
+cycle of any reset longer than one cycle, and the partition's reset always
+lasts longer.

@@ -1,0 +1,11 @@
+run,commit,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+trial-synthesis-part,3cf609c,tracker_part,synthesis,+2,0,,,,4828,DET_SYMBOLS 4 trial: 28157 cells; 2 gave 24340 and 3 gave 26815 (estimated slack)
+synth-part-1,ece4c2f,tracker_part,synthesis,,,,,,4385,first flow synthesis: 23783 cells of which 4 SRAMs; 4025 registers
+place-part-1,ece4c2f,tracker_part,global placement,+10.47,0,-11.32,0,,4868,51% utilization; hold at FF before the tree; SLVT 11.6%
+synth-top-1,43d9850,tracker,synthesis,,,,,,1563,9380 cells with the 8 partitions as black boxes; 2934 registers
+place-top-1,43d9850,tracker,global placement,+27.3,0,-10.5,0,,,scan port setup excepted in the flow; without it scan_en -1488 ps
+place-top-2,78abdad,tracker,global placement,+19.45,0,-10.48,0,,,partition chains gated with scan_en; 84 max-slew misses (scan_en and gain registers' SE pins); SLVT 11.9%
+place-top-3,7291e1e,tracker,global placement,+26.02,0,-9.82,0,,,horizontal channel 9.72 um (was 11.88); 106 max-slew misses; M6 channel mean 42% by guides
+mutants-1,d567e9a,tracker,bench mutants,,,,,,,48 of 50 caught; survivors 101 and 104 are equivalent at the ports
+mutants-part-1,78abdad,tracker_part,bench mutants,,,,,,,workload run only: 24 of 30 caught (fail)
+mutants-part-2,7291e1e,tracker_part,bench mutants,,,,,,,ten runs and sets with weights (1 0 2): 30 of 30 and 18 of 20 caught
