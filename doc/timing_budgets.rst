@@ -71,23 +71,27 @@ is identical, so each of its ports of this kind is budgeted for the wrap.
 partition, but take the same budget.
 
 One core cycle less the setup uncertainty leaves 897.9 ps from register to
-register. The budget gives 600 ps to the wire between the pins, which covers
-the upper estimate with a quarter to spare. It gives 250 ps to the two ends
-inside the partitions together:
+register. The budget gives 580 ps to the wire between the pins, which covers
+the upper estimate with a fifth to spare, and 270 ps to the two ends inside
+the partitions together:
 
 * 150 ps at the launching end, for the clock-to-output of the pin register and
   its driver to the pin. An LVT flip-flop at the slow corner takes 56 ps and a
   BUFx4 into 4 fF another 38 ps, which leaves room for the route to the edge.
-* 100 ps at the capturing end, for the route from the pin, an input buffer
-  (21 ps), the reset gating in front of the register and its setup time
-  (16 ps).
+* 120 ps at the capturing end, for the route from the pin, an input buffer
+  (21 ps), the reset gating in front of the register, its setup time (16 ps)
+  and the hold cells. Each input is also held to a minimum delay of 0, because
+  the shortest exchange runs between neighbours about 10 um apart, so the hold
+  cells that the fast corner needs cost about twice their delay at the slow
+  corner. The routed partition missed setup by 14 ps and hold by 14 ps on these
+  inputs with 100 ps at this end.
 
 The remaining 48 ps cover the skew between the mean clock arrivals of two
 partitions at the top. A partition input therefore sees the far end's 150 ps,
-the wire and the skew outside, about 800 ps, and a partition output sees the
-wire, the far end's 100 ps and the skew, about 750 ps. With these rounded
-values a partition has 97.9 ps for each input path and 147.9 ps for each output
-path, and a path across the strip that uses both in full leaves 52 ps for skew.
+the wire and the skew outside, about 780 ps, and a partition output sees the
+wire, the far end's 120 ps and the skew, about 750 ps. With these rounded
+values a partition has 117.9 ps for each input path and 147.9 ps for each output
+path.
 
 The sample ports start from the top's 370 ps. The partitions sit under their
 own lanes, so a data bit crosses only the top's port buffer and about 12 um of
@@ -119,7 +123,7 @@ takes the data bits' budget.
      - 4 fF
    * - ``ovl_in_*``, ``rdx_in_data``, ``det_gain``, ``offset``, ``rst_n``
      - in
-     - 800 ps
+     - 780 ps
      - BUFx2_ASAP7_75t_R
    * - ``ovl_out_*``, ``rdx_out_data``, ``det_err``, ``det_valid``
      - out

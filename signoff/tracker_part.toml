@@ -45,7 +45,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["ovl_in_*", "rdx_in_data", "det_gain", "offset", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.800]
+input_ns = [0.0, 0.780]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
