@@ -8,3 +8,15 @@ pnr_run = laypnr -exit $(1)
 
 # layer ranges of the top's nets, in the router's own command
 PLACE_HOOK := tools/hooks/top_net_layers.tcl
+
+# repair on extracted wires, after detailed routing
+ROUTE_HOOK := tools/hooks/routed_repair.tcl
+
+# layer range of the sample valid's fan-out at the top, after the clock tree
+CTS_HOOK := tools/hooks/top_valid_layers.tcl
+
+# hold repair that pads only the ends that miss, at the top
+HOLD_HOOK := tools/hooks/hold_repair.tcl
+
+# repair on extracted wires at the top
+TOP_ROUTE_HOOK := tools/hooks/top_routed_repair.tcl
