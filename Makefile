@@ -15,7 +15,9 @@ sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM
 .PHONY: all tech synth-tracker_part synth-tracker \
 	floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
 	picture-tracker_part abstract-tracker_part \
-	floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker
+	cts-tracker_part route-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
+	floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker \
+	cts-tracker route-tracker finish-tracker gds-tracker picture-final-tracker timing-tracker
 
 all: place-tracker_part check-tracker_part place-tracker check-tracker
 
@@ -93,15 +95,54 @@ picture-tracker_part: place-tracker_part
 	FLOW_TECH=$(TECH) PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$(PART)/reports/place.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# clock tree, routing and sign-off views
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+routed_env = $(part_env) FLOW_RCX_RULES=$(RCX_RULES)
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+cts-tracker_part: place-tracker_part
+	@$(STAGE) --name cts-tracker_part --key $(PART)/.cts.key \
+		$(foreach f,flow/cts.tcl $(part_common) $(PART)/4_place.odb,--in $(f)) \
+		--out $(PART)/5_cts.odb --log $(PART)/logs/5_cts.log \
+		"$(part_env) $(call pnr_run,flow/cts.tcl)"
+
+route-tracker_part: cts-tracker_part
+	@$(STAGE) --name route-tracker_part --key $(PART)/.route.key \
+		$(foreach f,flow/route.tcl $(ROUTE_HOOK) $(part_common) $(PART)/5_cts.odb,--in $(f)) \
+		--out $(PART)/6_route.odb --log $(PART)/logs/6_route.log \
+		"$(routed_env) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) $(call pnr_run,flow/route.tcl)"
+
+finish-tracker_part: route-tracker_part
+	@$(STAGE) --name finish-tracker_part --key $(PART)/.finish.key \
+		$(foreach f,flow/finish.tcl $(part_common) $(PART)/6_route.odb,--in $(f)) \
+		--out $(PART)/final.odb --out $(PART)/final.def --out $(PART)/final.v --out $(PART)/final.spef \
+		--log $(PART)/logs/7_finish.log \
+		"$(routed_env) $(call pnr_run,flow/finish.tcl)"
+
+# the fakeregfile ships without a layout, so its instances stay empty cells
+gds-tracker_part: finish-tracker_part
+	@$(STAGE) --name gds-tracker_part --key $(PART)/.gds.key \
+		$(foreach f,flow/gds.py $(TECH)/lefs.txt $(PART)/final.def $(CELL_GDS),--in $(f)) \
+		--out $(PART)/final.gds --log $(PART)/logs/8_gds.log \
+		"$(KLAYOUT_PYTHON) flow/gds.py --def $(PART)/final.def --lefs $(TECH)/lefs.txt \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach f,$(CELL_GDS),--gds $(f)) \
+		--allow-empty '$(SRAM)' --out $(PART)/final.gds"
+
+picture-final-tracker_part: finish-tracker_part
+	FLOW_TECH=$(TECH) PICTURE_DEF=$(PART)/final.def PICTURE_PNG=$(PART)/reports/final.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
 # partition views
 # each corner's timing view is written in a session of its own
-view_run = $(part_env) FLOW_CORNER=$(1) $(call pnr_run,flow/abstract.tcl)
+view_run = $(routed_env) FLOW_CORNER=$(1) $(call pnr_run,flow/abstract.tcl)
 PART_VIEWS := $(PART)/tracker_part.lef $(PART)/tracker_part_slow.lib $(PART)/tracker_part_typical.lib \
 	$(PART)/tracker_part_fast.lib
 
-abstract-tracker_part: place-tracker_part
+abstract-tracker_part: finish-tracker_part
 	@$(STAGE) --name abstract-tracker_part --key $(PART)/.abstract.key \
-		$(foreach f,flow/abstract.tcl $(TECH)/tech.tcl $(PART_SDC) $(wildcard $(SDC_DIR)/tracker_part.common*.sdc) $(PART)/4_place.odb,--in $(f)) \
+		$(foreach f,flow/abstract.tcl $(TECH)/tech.tcl $(PART_SDC) $(wildcard $(SDC_DIR)/tracker_part.common*.sdc) $(PART)/final.odb $(PART)/final.spef,--in $(f)) \
 		$(foreach f,$(PART_VIEWS),--out $(f)) --log $(PART)/logs/5_abstract.log \
 		"$(call view_run,slow) && $(call view_run,typical) && $(call view_run,fast)"
 
@@ -139,7 +180,7 @@ scan-tracker: pdn-tracker
 
 place-tracker: scan-tracker
 	@$(STAGE) --name place-tracker --key $(TOP)/.place.key \
-		$(foreach f,flow/top_place.tcl flow/slvt_share.tcl $(PLACE_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/3_scan.odb,--in $(f)) \
+		$(foreach f,flow/top_place.tcl flow/top_repair.tcl flow/slvt_share.tcl $(PLACE_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/3_scan.odb,--in $(f)) \
 		--out $(TOP)/4_place.odb --out $(TOP)/place.def --log $(TOP)/logs/4_place.log \
 		"$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) $(call pnr_run,flow/top_place.tcl)"
 
@@ -157,6 +198,47 @@ picture-tracker: place-tracker
 	$(PYTHON) flow/congestion_map.py --guide $(TOP)/reports/4_place.guide --def $(TOP)/place.def \
 		--tech-lef $$(head -1 $(TECH)/lefs.txt) --outline $(TOP)/outline.json \
 		--png $(TOP)/reports/4_place_channel_congestion.png --summary $(TOP)/reports/4_place_channel_congestion.json
+
+# top clock tree, routing and final views
+top_routed_env = $(top_env) FLOW_RCX_RULES=$(RCX_RULES)
+
+cts-tracker: place-tracker
+	@$(STAGE) --name cts-tracker --key $(TOP)/.cts.key \
+		$(foreach f,flow/top_cts.tcl flow/top_repair.tcl flow/top_clock.tcl $(CTS_HOOK) $(HOLD_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/4_place.odb,--in $(f)) \
+		--out $(TOP)/5_cts.odb --log $(TOP)/logs/5_cts.log \
+		"$(top_env) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_HOLD_HOOK=$(HOLD_HOOK) $(call pnr_run,flow/top_cts.tcl)"
+
+route-tracker: cts-tracker
+	@$(STAGE) --name route-tracker --key $(TOP)/.route.key \
+		$(foreach f,flow/top_route.tcl flow/top_repair.tcl $(PLACE_HOOK) $(CTS_HOOK) $(HOLD_HOOK) $(TOP_ROUTE_HOOK) $(top_common) $(TOP)/5_cts.odb,--in $(f)) \
+		--out $(TOP)/6_route.odb --log $(TOP)/logs/6_route.log \
+		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_HOLD_HOOK=$(HOLD_HOOK) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call pnr_run,flow/top_route.tcl)"
+
+finish-tracker: route-tracker
+	@$(STAGE) --name finish-tracker --key $(TOP)/.finish.key \
+		$(foreach f,flow/top_finish.tcl flow/top_clock.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/6_route.odb,--in $(f)) \
+		--out $(TOP)/final.odb --out $(TOP)/final.def --out $(TOP)/final.v --out $(TOP)/final.spef --log $(TOP)/logs/7_finish.log \
+		"$(top_routed_env) $(call pnr_run,flow/top_finish.tcl)"
+
+# the partitions come in as their own GDS, the fakeregfiles inside stay empty
+gds-tracker: finish-tracker
+	@$(STAGE) --name gds-tracker --key $(TOP)/.gds.key \
+		$(foreach f,flow/gds.py $(TECH)/lefs.txt $(PART)/tracker_part.lef $(TOP)/final.def $(PART)/final.gds $(CELL_GDS),--in $(f)) \
+		--out $(TOP)/final.gds --log $(TOP)/logs/8_gds.log \
+		"$(KLAYOUT_PYTHON) flow/gds.py --def $(TOP)/final.def \
+		--lefs <(cat $(TECH)/lefs.txt; echo $(PART)/tracker_part.lef) \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(PART)/final.gds $(foreach f,$(CELL_GDS),--gds $(f)) \
+		--allow-empty '$(SRAM)' --out $(TOP)/final.gds"
+
+picture-final-tracker: finish-tracker
+	FLOW_TECH=$(TECH) FLOW_BLOCKS=$(PART)/tracker_part PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/reports/final.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	$(PYTHON) flow/congestion_map.py --guide $(TOP)/reports/6_route.guide --def $(TOP)/final.def \
+		--tech-lef $$(head -1 $(TECH)/lefs.txt) --outline $(TOP)/outline.json \
+		--png $(TOP)/reports/6_route_channel_congestion.png --summary $(TOP)/reports/6_route_channel_congestion.json
+
+timing-tracker: finish-tracker
+	signoff run signoff/tracker.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j 4
 
 early-tracker: place-tracker
 	signoff run signoff/tracker.toml --early $(TOP)/place.def
@@ -191,3 +273,57 @@ ci-early: place-tracker_part synth-tracker
 ci: ci-function gates-tracker_part eqcheck-tracker_part check-tracker_part ci-early
 
 .PHONY: early-tracker_part gates-tracker_part ci ci-function ci-early
+
+# own checks beside the sign-off command
+include tools/checks.mk
+
+slvt-tracker_part: place-tracker_part
+	$(PYTHON) flow/slvt_report.py --def $(PART)/place.def
+
+slvt-tracker: place-tracker
+	$(PYTHON) flow/slvt_report.py --def $(TOP)/place.def --block-def $(PART)/place.def
+
+CLOCK_REPORTS := $(BUILD)/clock_report
+
+clock-tracker_part: finish-tracker_part
+	$(routed_env) FLOW_DB=$(PART)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker_part $(call pnr_run,flow/clock_report.tcl)
+
+clock-tracker: finish-tracker clock-tracker_part
+	$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
+		FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.tcl $(call pnr_run,flow/clock_report.tcl)
+
+# flat timing across the hierarchy, each mode and corner in a session of its own
+FLAT := $(BUILD)/flat
+flat_run = FLOW_TECH=$(TECH) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1).$(2) \
+	FLAT_PART_NETLIST=$(PART)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
+	FLAT_PART_SPEF=$(PART)/final.spef FLAT_TOP_SPEF=$(TOP)/final.spef \
+	$(call pnr_run,flow/flat_timing.tcl) > $(FLAT)/$(1).$(2).log 2>&1
+
+flat-timing: finish-tracker_part finish-tracker
+	@mkdir -p $(FLAT)
+	@status=0; \
+	for run in "func slow" "func fast" "shift slow" "shift fast"; do \
+		set -- $$run; \
+		if $(call flat_run,$$1,$$2); then echo "flat timing $$1 $$2: passed"; \
+		else echo "flat timing $$1 $$2: FAILED, see $(FLAT)/$$1.$$2"; status=1; fi; \
+		cat $(FLAT)/$$1.$$2/summary.txt 2>/dev/null | sed 's/^/  /'; \
+	done; exit $$status
+
+# sign-off
+# every level from its sources to GDS, the sign-off command on the partition and
+# then on the top, and the project's own checks; every step runs, and the
+# target fails at the end if any of them failed
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker \
+	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing
+
+signoff: gds-tracker_part abstract-tracker_part gds-tracker
+	@status=0; \
+	signoff run signoff/tracker_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tracker_part || status=1; \
+	signoff run signoff/tracker.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tracker || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check SCAN_PART_NETLIST=$(PART)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
+			|| { echo "signoff: $$check failed"; status=1; }; \
+	done; exit $$status
+
+.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff

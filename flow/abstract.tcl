@@ -18,14 +18,16 @@ foreach lib $libs($corner) {
   read_liberty $lib
 }
 
-read_db $out/4_place.odb
+read_db $out/final.odb
 
-# port drivers stay out of the view, or every arc carries the clock driver
+# port drivers stay out of the view, or every arc carries the clock driver.
+# the tree is built, so the port budgets count from the mean register arrival
 set ::env(VIEW_WITHOUT_DRIVERS) 1
-read_sdc $::env(FLOW_SDC)
+set ::clock_tree_built 1
 source $tech_rc
+read_spef $out/final.spef
+read_sdc $::env(FLOW_SDC)
 
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 
 # the outline does not change with the corner, so the slow session writes it

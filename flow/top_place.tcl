@@ -2,20 +2,18 @@ source $::env(FLOW_DIR)/setup.tcl
 read_db $out/3_scan.odb
 source $::env(FLOW_DIR)/load_timing.tcl
 source $out/outline.tcl
+source $::env(FLOW_DIR)/top_repair.tcl
 
 set block [ord::get_db_block]
 file mkdir $out/reports
 
-# scan port exception
-# setup on the scan ports is left out of the layout's timing. in func mode
-# scan_en and scan_in are static and scan_out is not observed, and shift runs
-# at 10 ns. at 40% of the core period each way, the paths between the left
-# edge and the far partitions cannot close and stop repair early. hold on them
-# stays timed, and the reports below show their setup as the constraints ask.
-set scan_ports [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_false_path -setup -from $scan_ports
-set_false_path -setup -to $scan_outputs
+# scan enable during setup work
+# sign-off's func mode holds scan_en at 0, which also closes the partition
+# chains behind their gates at the top, and shift runs at 10 ns. placement and
+# setup repair therefore see scan_en at 0. slew repair and the reports of hold
+# see it free, so that its own tree is buffered and the shift paths are timed.
+set scan_enable [get_ports scan_en]
+set_case_analysis 0 $scan_enable
 
 # net layers
 if {[info exists ::env(FLOW_PLACE_HOOK)] && $::env(FLOW_PLACE_HOOK) ne ""} {
@@ -26,49 +24,38 @@ if {[info exists ::env(FLOW_PLACE_HOOK)] && $::env(FLOW_PLACE_HOOK) ne ""} {
 # starting from the stitching placement keeps the chains short
 global_placement -timing_driven -skip_initial_place -density 0.65
 
-# region members
-# repair buffers join no group, and legalization would push those put inside a
-# region out of it, so each joins the region it stands in first
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    foreach entry $boxes {
-      lassign $entry x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "place: $joined new cells joined their regions"
-}
-
 # repair
 # scan_en reaches every flop, and the fanout limit has repair build its tree
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
+unset_case_analysis $scan_enable
 repair_design
 join_regions
 detailed_placement
+
+set_case_analysis 0 $scan_enable
 repair_timing -setup -skip_pin_swap
 join_regions
 detailed_placement
 improve_placement
+
+# scan enable tree
+# setup repair and the moves of placement leave the first tree with long
+# detours and slow edges, so it is taken out and built again where the flops
+# now stand
+remove_buffer_tree [[$block findBTerm scan_en] getNet]
+unset_case_analysis $scan_enable
+estimate_parasitics -placement
+repair_design
+join_regions
+detailed_placement
+
+# slew repair can string buffers along late paths as well
+set_case_analysis 0 $scan_enable
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+join_regions
+detailed_placement
 check_placement -verbose
 
 source $::env(FLOW_DIR)/slvt_share.tcl
@@ -79,12 +66,14 @@ write_def $out/place.def
 # reports
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $out/reports/4_place_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 > $out/reports/4_place_hold.rpt
 report_worst_slack -max > $out/reports/4_place_summary.rpt
 report_tns -max >> $out/reports/4_place_summary.rpt
-report_worst_slack -min >> $out/reports/4_place_summary.rpt
 report_design_area >> $out/reports/4_place_summary.rpt
+unset_case_analysis $scan_enable
+report_checks -path_delay min -corner fast -group_path_count 20 > $out/reports/4_place_hold.rpt
+report_worst_slack -min >> $out/reports/4_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/4_place_summary.rpt
+set_case_analysis 0 $scan_enable
 
 # slack by kind of path
 # paths that start or end at a partition pin are timed through its view
@@ -111,20 +100,6 @@ dict for {kind figures} $kinds {
   puts $handle [format "%-22s worst %8.2f ps, %4d failing endpoints, total %10.2f ps" $kind $worst $failing $total]
 }
 close $handle
-
-# scan ports as constrained
-unset_path_exceptions -setup -from $scan_ports
-unset_path_exceptions -setup -to $scan_outputs
-set handle [open $out/reports/4_place_scan_ports.rpt w]
-foreach {name pins direction} [list scan_en [get_ports scan_en] -from scan_in [get_ports {scan_in[*]}] -from \
-    scan_out $scan_outputs -to] {
-  set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack $direction $pins] 0]
-  puts $handle [format "%-8s worst %9.2f ps, %s to %s" $name [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
-close $handle
-report_checks -path_delay max -corner slow -from $scan_ports -group_path_count 5 >> $out/reports/4_place_scan_ports.rpt
-report_checks -path_delay max -corner slow -to $scan_outputs -group_path_count 5 >> $out/reports/4_place_scan_ports.rpt
 
 # congestion estimate
 global_route -allow_congestion -verbose -guide_file $out/reports/4_place.guide \

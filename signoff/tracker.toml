@@ -3,12 +3,13 @@ design = "designs/tracker.json"
 patience = 4
 
 [vars]
+top_build = "build/tracker"
 part_views = "build/tracker_part"
 
 [files]
-synth = "build/tracker/synth.v"
-def = "build/tracker/final.def"
-gds = "build/tracker/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[macro]]
 name = "tracker_part"

@@ -1,0 +1,369 @@
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/4_place.odb
+source $::env(FLOW_DIR)/load_timing.tcl
+source $out/outline.tcl
+source $::env(FLOW_DIR)/top_repair.tcl
+source $::env(FLOW_DIR)/top_clock.tcl
+
+set block [ord::get_db_block]
+file mkdir $out/reports
+
+# clock wires
+# the trunk and the leaves are routed on M4 to M7, so their wires are
+# estimated on M5 instead of the platform's mean
+set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc microns {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# partition clock pins
+set pin_x {}
+foreach name $block_instances {
+  lassign [centre [[$block findInst $name] findITerm clk]] x y
+  lappend pin_x $x
+}
+proc pin_mean {first last} {
+  set xs [lrange $::pin_x $first $last]
+  return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+
+# trunk
+# a binary tree along the channel, so every partition pin lies the same
+# length of wire and the same number of stages from the root: centre, then
+# quarters, then pairs, then one tap under each pin. the root leg from the
+# left edge runs to the centre first, so the far partitions are not late.
+set channel_top [expr {$outline_block_y_um - $block_halo}]
+set trunk_y [expr {($outline_core_margin_um + $channel_top) / 2}]
+set tap_y [expr {$channel_top - 1.0}]
+set trunk_cell BUFx16f_ASAP7_75t_L
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+
+set middle [pin_mean 0 7]
+set root_net [clock_buffer clk_trunk_root $trunk_cell [expr {$outline_core_margin_um + 1.0}] $trunk_y $clock_net]
+set leg [clock_buffer clk_trunk_leg1 $trunk_cell [expr {$middle / 3}] $trunk_y $root_net]
+set leg [clock_buffer clk_trunk_leg2 $trunk_cell [expr {2 * $middle / 3}] $trunk_y $leg]
+set centre_net [clock_buffer clk_trunk_centre $trunk_cell $middle $trunk_y $leg]
+
+for {set half 0} {$half < 2} {incr half} {
+  set first [expr {4 * $half}]
+  set quarter($half) [clock_buffer clk_trunk_quarter$half $trunk_cell [pin_mean $first [expr {$first + 3}]] $trunk_y $centre_net]
+  for {set pair [expr {2 * $half}]} {$pair < 2 * $half + 2} {incr pair} {
+    set left [expr {2 * $pair}]
+    set pair_net($pair) [clock_buffer clk_trunk_pair$pair $trunk_cell [pin_mean $left [expr {$left + 1}]] $trunk_y $quarter($half)]
+    foreach p [list $left [expr {$left + 1}]] {
+      set tap($p) [clock_buffer clk_tap_part$p $trunk_cell [lindex $pin_x $p] $tap_y $pair_net($pair)]
+      set tap(local$p) [clock_buffer clk_tap_local$p $trunk_cell [expr {[lindex $pin_x $p] - 6.0}] $trunk_y \
+        $pair_net($pair)]
+    }
+  }
+}
+
+# the hub hangs on the first quarter and pair, beside the partitions there,
+# so that its registers share most of the trunk with the partitions and the
+# derates act on little of the tree. its clock gates have a tap of their own
+# one stage ahead of the free registers, since the gates and the trees behind
+# them take that much longer. each tap is given its delay once the trees below
+# them are built.
+set hub_right [expr {[lindex $block_x 0] - $block_halo}]
+set hub_x [expr {($outline_core_margin_um + $hub_right) / 2}]
+set hub_y [expr {$outline_core_margin_um + $outline_core_height_um / 2}]
+set hub_feed [clock_buffer clk_trunk_hub $trunk_cell $hub_x $trunk_y $pair_net(0)]
+set tap(hub) [clock_buffer clk_tap_hub $trunk_cell $hub_x $hub_y $hub_feed]
+set tap(hub_gates) [clock_buffer clk_tap_hub_gates $trunk_cell $hub_x [expr {$hub_y + 20.0}] $quarter(0)]
+
+# sinks onto the taps
+# each partition pin has a tap of its own, so that all eight stand the same
+# stages from the root whatever the registers around them. the hub takes every
+# sink left of the first partition, and the stations, hops and the input wrap
+# register go to the local tap of the nearest partition pin.
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set group [lsearch -exact $block_instances [$inst getName]]
+  if {$group < 0} {
+    lassign [centre $iterm] x y
+    if {$x < $hub_right && [string match ICG* [[$inst getMaster] getName]]} {
+      set group hub_gates
+    } elseif {$x < $hub_right} {
+      set group hub
+    } else {
+      set nearest {}
+      foreach px $pin_x {
+        lappend nearest [expr {abs($px - $x)}]
+      }
+      set group local[lsearch -exact $nearest [tcl::mathfunc::min {*}$nearest]]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $tap($group)
+  dict incr group_sinks $group
+}
+dict for {group count} $group_sinks {
+  puts "cts: tap $group drives $count clock pins"
+}
+
+# leaf trees
+# the tree builder works below the taps, on the apb clock and behind every
+# clock gate. a gated net left off the list gets no buffers at all, and its
+# registers then see edges of 300 to 400 ps.
+set tree_nets {}
+foreach group [array names tap] {
+  if {![string is integer $group]} {
+    lappend tree_nets [$tap($group) getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm apb_pclk] getNet] getName]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+set_cts_config -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -max_sink_slew 55 -apply_ndr none
+
+# register clock pins below a net of the tree
+proc clock_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend found [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return $found
+}
+
+proc tap_mean {name} {
+  set values {}
+  foreach pin [clock_sinks [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]] {
+    set latency [arrival $pin]
+    if {[lsearch -exact $::block_instances [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+      set latency [expr {$latency + $::inside}]
+    }
+    lappend values $latency
+  }
+  return [mean $values]
+}
+
+# branch delay
+# a tap whose registers come early gets stages of delay in front of it until
+# they reach the target: first the partitions to the latest of them, or to
+# 50 ps ahead of the hub's gated registers, then the hub's free and the local
+# taps to the partitions plus 50 ps. the sample ports count from a reference
+# register of the top, with no common path to take back from the derates, so
+# both trees' derates count in full. with the partitions that far ahead the
+# sample inputs, whose buffers would have no room over the partitions, meet
+# hold unpadded, and the sample outputs take the padding in the channel
+# under their pins.
+proc delay_branch {tap target} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $tap]
+  lassign [centre [$inst findITerm A]] x y
+  set stages 0
+  while {1} {
+    set latency [tap_mean $tap]
+    if {$latency >= $target - 8.0 || $stages >= 12} {
+      break
+    }
+    incr stages
+    set tap_input [$inst findITerm A]
+    set feed [$tap_input getNet]
+    $tap_input disconnect
+    set stage_net [clock_buffer ${tap}_delay$stages BUFx2_ASAP7_75t_L $x [expr {$y - 0.54 * $stages}] $feed]
+    $tap_input connect $stage_net
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s has %d delay stages, mean %.1f ps against %.1f ps" $tap $stages $latency $target]
+}
+
+estimate_parasitics -placement
+set latest [expr {[tap_mean clk_tap_hub_gates] - 50.0}]
+foreach p {0 1 2 3 4 5 6 7} {
+  set latest [expr {max($latest, [tap_mean clk_tap_part$p])}]
+}
+foreach p {0 1 2 3 4 5 6 7} {
+  delay_branch clk_tap_part$p $latest
+}
+set target [expr {[partition_mean [group_latencies]] + 50.0}]
+foreach name {clk_tap_hub_gates clk_tap_hub} {
+  delay_branch $name $target
+}
+foreach p {0 1 2 3 4 5 6 7} {
+  delay_branch clk_tap_local$p $target
+}
+set_dont_touch [get_cells clk_t*]
+global_connect
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
+latency_table $out/reports/5_cts_latency_tree.rpt
+
+# constraints behind the tree
+# port budgets count from the mean register arrival, which exists only now
+set ::clock_tree_built 1
+read_sdc $sdc
+set scan_enable [get_ports scan_en]
+
+# sample valid
+# its buffers from placement keep to the lower layers, so they are taken out
+# and built again once its nets have their layers
+remove_buffer_tree [[$block findBTerm smp_in_valid] getNet]
+if {[info exists ::env(FLOW_CTS_HOOK)] && $::env(FLOW_CTS_HOOK) ne ""} {
+  source $::env(FLOW_CTS_HOOK)
+}
+
+# repeaters across the strip
+# the wraps and the hub's broadcasts of offset, weights and reset cross the
+# strip in one cycle, and the repeaters that placement left on them are too
+# weak for the 80 to 100 um of wire each drives. every repeater on them
+# becomes a BUFx6f, and repair may not shrink it again.
+proc repeaters_into {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+set wrap_sinks {}
+set long_pins {u_part7 rdx_in_data* u_part0 ovl_in_*}
+foreach name $block_instances {
+  lappend long_pins $name offset* $name det_gain* $name rst_n
+}
+foreach {name pattern} $long_pins {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lappend wrap_sinks $iterm
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_ovl_wrap.* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    lappend wrap_sinks [$inst findITerm D]
+  }
+}
+set repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set wrap_repeaters {}
+foreach iterm $wrap_sinks {
+  foreach inst [repeaters_into $iterm] {
+    $inst swapMaster $repeater
+    lappend wrap_repeaters [$inst getName]
+  }
+}
+set wrap_repeaters [lsort -unique $wrap_repeaters]
+set_dont_touch [get_cells $wrap_repeaters]
+puts "cts: [llength $wrap_repeaters] repeaters into [llength $wrap_sinks] pins across the strip made BUFx6f"
+join_regions
+detailed_placement
+
+# repair
+estimate_parasitics -placement
+repair_design
+join_regions
+detailed_placement
+
+set_case_analysis 0 $scan_enable
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+join_regions
+detailed_placement
+
+# hold
+# paths into the partitions go first: the overlap hops between neighbours are
+# a few microns of wire, timed only through the views, and their buffers need
+# the room in the vertical channels.
+unset_case_analysis $scan_enable
+estimate_parasitics -placement
+set top_data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![string match u_part* [get_full_name $pin]]} {
+    lappend top_data_pins $pin
+  }
+}
+# the sample data inputs stand straight over their partition pins with no
+# rows between, so a hold buffer there would have to be led over a partition.
+# they are left out of hold repair and take their hold from the clock alone.
+set sample_inputs [get_ports {smp_in_data[*]}]
+set_false_path -hold -from $sample_inputs
+set_false_path -hold -to $top_data_pins
+set_false_path -hold -to [all_outputs]
+repair_hold 6
+unset_path_exceptions -hold -to $top_data_pins
+unset_path_exceptions -hold -to [all_outputs]
+repair_hold 6
+unset_path_exceptions -hold -from $sample_inputs
+join_regions
+detailed_placement
+
+# hold repair makes room in the channels by moving cells, some of them far
+# from their loads, so slew repair has the last word
+estimate_parasitics -placement
+repair_design
+join_regions
+detailed_placement
+check_placement -verbose
+
+write_db $out/5_cts.odb
+
+# reports
+estimate_parasitics -placement
+latency_table $out/reports/5_cts_latency.rpt
+report_clock_skew -setup -corner slow -include_internal_latency > $out/reports/5_cts_skew.rpt
+report_clock_skew -hold -corner fast -include_internal_latency >> $out/reports/5_cts_skew.rpt
+report_clock_latency -include_internal_latency >> $out/reports/5_cts_skew.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $out/reports/5_cts_hold.rpt
+report_worst_slack -min > $out/reports/5_cts_summary.rpt
+report_tns -min >> $out/reports/5_cts_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/reports/5_cts_summary.rpt
+set_case_analysis 0 $scan_enable
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $out/reports/5_cts_setup.rpt
+report_worst_slack -max >> $out/reports/5_cts_summary.rpt
+report_tns -max >> $out/reports/5_cts_summary.rpt
+report_design_area >> $out/reports/5_cts_summary.rpt
+
+wrap_report $out/reports/5_cts_summary.rpt
