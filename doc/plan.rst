@@ -324,6 +324,22 @@ stage. Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind one wrapper, with
 its test enable on ``scan_en``. Clock gates serve the history entries, the
 offset delay line entries and the APB registers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 78abdad. The runs through routing and sign-off
+called for no RTL change. A later change to rtl/ needs a reason from a
+report, a review or a failing test, written in its commit.
+
+The frozen netlists give the outline at 53% utilization. The partition's
+synthesized cell area of 3,467.5 um2 with 293 um2 of scan flops and 8% for
+repair (4,061 um2) and its four SRAMs (936.3 um2) fill a
+core of 84.672 x 111.78 um at 53%, so a partition is 86.832 x 113.94 um
+(9,894 um2). The top's own cells (1,559.9 um2, 1,916 um2 with scan and repair)
+at 53% over the full height need a hub of 29.592 um. With the channels and
+margins of the Floorplan section below, the die is 760.968 x 125.82 um, an
+area of 95,745 um2 (0.0957 mm2).
+
 Timing budgets
 --------------
 

@@ -9,3 +9,7 @@ place-top-3,7291e1e,tracker,global placement,+26.02,0,-9.82,0,,,horizontal chann
 mutants-1,d567e9a,tracker,bench mutants,,,,,,,48 of 50 caught; survivors 101 and 104 are equivalent at the ports
 mutants-part-1,78abdad,tracker_part,bench mutants,,,,,,,workload run only: 24 of 30 caught (fail)
 mutants-part-2,7291e1e,tracker_part,bench mutants,,,,,,,ten runs and sets with weights (1 0 2): 30 of 30 and 18 of 20 caught
+route-part-1,3db7b68,tracker_part,GDS,-8.8,-200,-10.2,0,0,4004,router's own extraction; sign-off run 1: setup -5.4 ps and hold -27.0 ps on strip inputs; IR 0.676%
+route-part-2,3db7b68,tracker_part,GDS,-13.7,-469,-14.0,0,0,4010,sign-off run 2 (SLVT capture registers): setup -13.7 ps and hold -14.0 ps on strip inputs; IR 0.852%; every other group passes
+route-top-1,3db7b68,tracker,GDS,+15.3,0,+0.5,0,0,,partial sign-off: slack and clocks pass; 1587 ports without a buffer
+flat-1,3db7b68,tracker,flat timing,-3.4,,-25.2,,,,read wrap setup at SS; sample inputs hold at FF; views without wire parasitics

@@ -19,9 +19,13 @@ and hop registers. The specification is in [doc/plan.rst](doc/plan.rst) and
 The placed top (eight partitions as hardened blocks, hub at the left end);
 the placed partition is in [runs/tracker_part_place.png](runs/tracker_part_place.png).
 
-**The design is not signed off.** Both levels are placed; the clock trees,
-routing, GDS and the whole sign-off runs are not done yet. Every open item is
-listed in [signoff/pending](signoff/pending).
+**The design is not signed off.** Both levels are routed to GDS. The
+partition's whole sign-off run passes every group but slack and IR drop, and
+the top's partial run passes slack and clocks; flat timing across the
+hierarchy still misses the read wrap and hold on the sample inputs. Every
+open item is listed in [signoff/pending](signoff/pending).
+
+The RTL is frozen at commit 78abdad (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -39,8 +43,14 @@ listed in [signoff/pending](signoff/pending).
 | Outline | 6:1 strip | 760.968 x 125.82 um (6.0:1) | place-top-3 (7291e1e) |
 | Coverage | 90% lines and branches | 98.2% lines, 96.7% branches | mutants-1 (d567e9a) |
 | Mutants | 85% and 70% caught | 100% and 90% | mutants-1 (d567e9a) |
-| Static IR drop | 2.5% per rail | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Core clock at SS, routed partition | 925.9 ps, every mode and corner | setup -13.7 ps, hold -14.0 ps (strip inputs) | route-part-2 (3db7b68) |
+| Core clock at SS, routed top | 925.9 ps | setup +15.3 ps, hold +0.5 ps (partial sign-off) | route-top-1 (3db7b68) |
+| Flat timing across the hierarchy | no negative slack | read wrap -3.4 ps setup, sample inputs -25.2 ps hold | flat-1 (3db7b68) |
+| Clock slew at registers, TT | at most 60 ps | 31.8 ps partition, 28.1 ps top | route-part-2, route-top-1 |
+| Static IR drop, partition | 0.6% | 0.852% | route-part-2 |
+| Static IR drop, top | 1.9% | not run | |
+| Power | estimate 170 mW | 28.2 mW a partition (SRAMs 8.56 mW of it) | route-part-2 |
+| Sign-off | SIGNOFF PASS at both levels | not reached | |
 
 The runs are recorded in [runs/](runs/) with [runs/runs.csv](runs/runs.csv) as
 their table.
@@ -70,7 +80,13 @@ Other targets:
 | `make place-tracker_part` | partition synthesized, floorplanned, scan-inserted and placed, in build/tracker_part |
 | `make abstract-tracker_part` | partition LEF and Liberty at SS, TT and FF |
 | `make place-tracker` | top placed on the partition views, in build/tracker |
-| `make check-tracker_part check-tracker` | floorplan and scan targets of each level |
+| `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, fill and GDS |
+| `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then the top, and the project's own checks below |
+| `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
+| `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
+| `make reset-sim` | four-state reset simulation, no control output unknown after reset |
+| `make slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker` | SLVT share (at most 28%), clock skew and insertion delay |
+| `make check-tracker_part check-tracker` | floorplan and scan targets of each level (utilization, keep-outs, channels, pin sides, chains, layers) |
 | `make picture-tracker_part picture-tracker` | layout pictures and the channel congestion map |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `python3 model/detector_gain.py` | detector gain table over DGD and rotation |
