@@ -31,9 +31,31 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Testbench, other checks
      - corrupted case copies (a flipped data bit, changed ``loop_err`` and ``apb_prdata``, a malformed line, a missing and a short file) and stand-in designs (70-cycle latency, dropped words, ``loop_err_valid`` high in reset, ``apb_pready`` in reset, ``apb_pslverr`` without ``apb_pready``)
      - BENCH FAIL in every case
+   * - Scan shift simulation (make scan-sim-tracker_part, scan-sim-tracker)
+     - a partition netlist with one flop's scan enable tied low; one with a scan input left open; a chain length that disagrees with the layout's report; a top netlist with a chain 17 flop's scan enable tied low; a 2 s time limit
+     - SCAN FAIL with 2,013 and 63 wrong bits, the chain tracer stopping after 1,236 flops, a length mismatch, exit 124 on the time limit
+   * - Four-state reset simulation (make reset-sim)
+     - a copy of the APB slave without the reset of ``apb_pslverr``; an empty RTL folder
+     - 20 unknown outputs in both release orders; failure to build
+   * - SLVT share (flow/slvt_report.py)
+     - a DEF with 31.6% SLVT cells; a cut-off DEF; a missing file
+     - each failed
+   * - Clock skew and insertion delay (flow/clock_report.tcl)
+     - the top before its clock tree (6,401 ps between partitions); a missing database; a top run without the partition's figures
+     - each failed
+   * - Flat timing (flow/flat_timing.tcl)
+     - the routed levels of flat-1, whose read wrap and sample inputs miss
+     - exit 1 in every mode and corner, with the missing groups named
    * - Model self-test (model/test_model.py)
      - nine expected values changed one at a time
      - each failed its test
+
+On the placed netlists all 18 chains shift without a wrong bit (2,012 and
+2,013 flops in each partition, 2,813 in chain 16 and 121 in chain 17), the
+reset simulation passes in both release orders, and the SLVT share is 11.6% in
+the partition and 15.9% of the top's own cells (11.8% over both levels). On
+the routed top the partitions' mean clock arrivals lie within 19.3 ps of each
+other and 16.9 ps of the top's registers.
 
 Passing runs at commit 78abdad: the layout gates on the placed partition
 (all passed), the equivalence of the placed partition with the RTL
