@@ -10,25 +10,43 @@ file mkdir $out/reports
 buffer_ports
 detailed_placement
 
+# later setup repair removed two of them, so every instance on a port's net
+# is kept as it is
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lappend port_cells [[$iterm getInst] getName]
+  }
+}
+set_dont_touch [get_cells [lsort -unique $port_cells]]
+puts "cts: [llength [lsort -unique $port_cells]] port buffers kept"
+
 # input capture registers in SLVT
 # an input is timed from the mean register arrival, so a register that takes
 # it straight from the port has setup and hold squeezed by the early and late
 # spread of the whole tree. the SLVT flop's shorter setup time leaves room for
-# the delay cells that mend its hold
+# the delay cells that mend its hold. the larger scan flops need up to 10 ps
+# more setup, so every capture register is a single-drive flop, kept from
+# resizing from here on
 set data_inputs [get_ports {ovl_in_* rdx_in_data* smp_in_* det_gain* offset* rst_n}]
-set capture_count 0
+set capture_registers {}
 foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells -levels 3] {
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL"} {
     continue
   }
-  set master [[$inst getMaster] getName]
-  if {[regsub {^(S?DF\w+_ASAP7_75t)_(L|R)$} $master {\1_SL} twin]} {
+  lappend capture_registers [get_full_name $cell]
+  regsub {^SDFHx[234]_} [[$inst getMaster] getName] SDFHx1_ master
+  if {[regsub {^(S?DF\w+_ASAP7_75t)_(L|R|SL)$} $master {\1_SL} twin]} {
     $inst swapMaster [[ord::get_db] findMaster $twin]
-    incr capture_count
   }
 }
-puts "cts: $capture_count input capture registers moved to SLVT"
+set_dont_touch [get_cells $capture_registers]
+puts "cts: [llength $capture_registers] input capture registers in SLVT"
 
 # clock wires
 # the tree is routed on M4 to M6, so its wires are estimated on M5 instead of

@@ -62,3 +62,67 @@ channels. The grid is next.
 
 Not judged here: flat timing across the hierarchy, which the partition's own
 run leaves out (Flat timing record).
+
+Runs 3 and 4: the 780 ps budget, the grid and the wire parasitics
+-----------------------------------------------------------------
+
+Run 3 judged the layout of run 2 again with the strip inputs at 780 ps. It
+ended OPEN: setup passed (+5.7 ps) and nothing else changed (hold -14.0 ps,
+VDD drop 0.852%).
+
+For run 4 the flow was changed in three ways. The capture registers of the
+strip inputs became single-drive SLVT flops kept from resizing, with SLVT
+buffers and hold cells in front of them, padded to 0 ps on global routes and
+to the 4 ps margin on extracted wires. The timer takes the reference register
+late at SS and the capture register early at FF with no credit for the common
+clock path, and registers near the edges sit on long leaf wires, so the window
+at 780 ps is about zero once the 4 ps margin is kept. The power grid gained an
+M5 pair at every row end that meets an SRAM with no core pair within 1.2 um,
+because the core straps stop at the SRAM halos and rows in the pin channels
+were fed from one strap only (the hotspot buffer drew 31 uA, estimated at
+5.9 mV, measured 5.96 mV). The final timing and the views now read the
+parasitics back from build/tracker_part/final.spef, since the timer saw no
+wires after extraction alone; the slow view's clock tree paths went from
+about 130 ps to 175 to 244 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2 (800 ps)
+     - Run 3 (780 ps, same layout)
+     - Run 4 (780 ps, new flow)
+   * - Verdict
+     - FAIL (stale pending rows)
+     - OPEN
+     - FAIL
+   * - Setup at SS (ps)
+     - -13.7 (44 endpoints)
+     - +5.7
+     - -18.4 (90 endpoints, ``ovl_in_data[41]`` to stage B)
+   * - Hold, worst corner (ps)
+     - -14.0 (114 endpoints)
+     - -14.0
+     - +1.1
+   * - Drop on VDD / VSS
+     - 0.852% / under
+     - 0.852% / under
+     - 0.44% / 0.794%
+   * - Power (mW)
+     - 28.2
+     - 28.2
+     - 28.5
+   * - Cell area (um2), placed cells
+     - 4,010.5, 26,837
+     - 4,010.5, 26,837
+     - 4,061.7, 27,387
+
+Run 4 also failed electrical: setup repair on global routes removed 155
+buffers, two of them the port buffers of ``ovl_in_data[8]`` and ``[9]``. The
+clock tree step now keeps every instance on a port's net from repair. Its VSS
+hotspot lies in the pin channel of SRAMs 2 and 3, where the core VSS strap at
+60.78 um overhangs the row start and gets no via, and the added pair there came
+out with its VDD strap only, because it stood too close to the core VDD strap
+at 60.972 um. The strip-input paths swing by about 10 ps between layouts, so
+setup and hold on them are not yet closed together; a build with the first
+version of the grid reached +1.2 ps setup and -1.35 ps hold.
