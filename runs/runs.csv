@@ -13,3 +13,5 @@ route-part-1,3db7b68,tracker_part,GDS,-8.8,-200,-10.2,0,0,4004,router's own extr
 route-part-2,3db7b68,tracker_part,GDS,-13.7,-469,-14.0,0,0,4010,sign-off run 2 (SLVT capture registers): setup -13.7 ps and hold -14.0 ps on strip inputs; IR 0.852%; every other group passes
 route-top-1,3db7b68,tracker,GDS,+15.3,0,+0.5,0,0,,partial sign-off: slack and clocks pass; 1587 ports without a buffer
 flat-1,3db7b68,tracker,flat timing,-3.4,,-25.2,,,,read wrap setup at SS; sample inputs hold at FF; views without wire parasitics
+signoff-part-3,20c84df,tracker_part,GDS,+5.7,,-14.0,0,0,4010,layout of route-part-2 judged at the 780 ps budget: OPEN; IR 0.852%
+signoff-part-4,4c91b4e,tracker_part,GDS,-18.4,,+1.1,0,0,4062,SLVT capture and grid pairs at SRAM row ends: VDD 0.44% VSS 0.794%; two port buffers lost (electrical)

@@ -20,7 +20,8 @@ The placed top (eight partitions as hardened blocks, hub at the left end);
 the placed partition is in [runs/tracker_part_place.png](runs/tracker_part_place.png).
 
 **The design is not signed off.** Both levels are routed to GDS. The
-partition's whole sign-off run passes every group but slack and IR drop, and
+partition's latest whole sign-off run passes every group but slack, IR drop and
+electrical (two lost port buffers, since kept by the flow), and
 the top's partial run passes slack and clocks; flat timing across the
 hierarchy still misses the read wrap and hold on the sample inputs. Every
 open item is listed in [signoff/pending](signoff/pending).
@@ -43,13 +44,13 @@ The RTL is frozen at commit 78abdad (doc/plan.rst, section RTL freeze).
 | Outline | 6:1 strip | 760.968 x 125.82 um (6.0:1) | place-top-3 (7291e1e) |
 | Coverage | 90% lines and branches | 98.2% lines, 96.7% branches | mutants-1 (d567e9a) |
 | Mutants | 85% and 70% caught | 100% and 90% | mutants-1 (d567e9a) |
-| Core clock at SS, routed partition | 925.9 ps, every mode and corner | setup -13.7 ps, hold -14.0 ps (strip inputs) | route-part-2 (3db7b68) |
+| Core clock at SS, routed partition | 925.9 ps, every mode and corner | setup -18.4 ps (strip inputs), hold +1.1 ps | signoff-part-4 (4c91b4e) |
 | Core clock at SS, routed top | 925.9 ps | setup +15.3 ps, hold +0.5 ps (partial sign-off) | route-top-1 (3db7b68) |
 | Flat timing across the hierarchy | no negative slack | read wrap -3.4 ps setup, sample inputs -25.2 ps hold | flat-1 (3db7b68) |
 | Clock slew at registers, TT | at most 60 ps | 31.8 ps partition, 28.1 ps top | route-part-2, route-top-1 |
-| Static IR drop, partition | 0.6% | 0.852% | route-part-2 |
+| Static IR drop, partition | 0.6% | VDD 0.44%, VSS 0.794% | signoff-part-4 (4c91b4e) |
 | Static IR drop, top | 1.9% | not run | |
-| Power | estimate 170 mW | 28.2 mW a partition (SRAMs 8.56 mW of it) | route-part-2 |
+| Power | estimate 170 mW | 28.5 mW a partition (SRAMs about 8.6 mW of it) | signoff-part-4 (4c91b4e) |
 | Sign-off | SIGNOFF PASS at both levels | not reached | |
 
 The runs are recorded in [runs/](runs/) with [runs/runs.csv](runs/runs.csv) as
