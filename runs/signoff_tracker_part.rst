@@ -126,3 +126,13 @@ out with its VDD strap only, because it stood too close to the core VDD strap
 at 60.972 um. The strip-input paths swing by about 10 ps between layouts, so
 setup and hold on them are not yet closed together; a build with the first
 version of the grid reached +1.2 ps setup and -1.35 ps hold.
+
+Check 5: port buffers kept
+--------------------------
+
+The partition rebuilt from the clock tree on with every instance on a port's
+net kept from repair (625 of them), judged with
+``--only electrical,slack``: electrical passes, and slack reads setup
+-12.1 ps at SS on 82 strip-input endpoints (``ovl_in_data[42]`` to stage B),
+-2.0 ps on the ``det_err[8]`` output, and hold -1.1 ps at FF on one endpoint.
+IR drop was not judged again; the grid is that of run 4.
