@@ -157,8 +157,8 @@ top_common = flow/setup.tcl flow/load_timing.tcl $(TECH)/tech.tcl $(TECH)/tracke
 $(TOP)/outline.tcl: synth-tracker abstract-tracker_part
 	@$(STAGE) --name outline-tracker --key $(TOP)/.outline.key \
 		--in flow/top_outline.py --in flow/outline.py --in flow/levels/tracker.json --in $(TOP)/synth_cells.rpt \
-		--in $(PART)/tracker_part.lef --out $(TOP)/outline.tcl --out $(TOP)/outline.json \
-		"$(PYTHON) flow/top_outline.py flow/levels/tracker.json $(TOP)/synth_cells.rpt $(TECH)/lib/slow $(PART)/tracker_part.lef $(TOP)"
+		--in $(PART)/tracker_part.lef --in $(TECH)/lefs.txt --out $(TOP)/outline.tcl --out $(TOP)/outline.json \
+		"$(PYTHON) flow/top_outline.py flow/levels/tracker.json $(TOP)/synth_cells.rpt $(TECH)/lib/slow $(PART)/tracker_part.lef $(TOP) --lefs $(TECH)/lefs.txt"
 
 floorplan-tracker: $(TOP)/outline.tcl
 	@$(STAGE) --name floorplan-tracker --key $(TOP)/.floorplan.key \

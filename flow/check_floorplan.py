@@ -276,6 +276,7 @@ HORIZONTAL_CHANNEL_UM = 8.0
 CHANNEL_MAX_UM = 10.0
 TOP_PLACED_UTILIZATION_MAX = 0.62
 CHAIN_CLOCKS = {16: "clk", 17: "apb_pclk"}
+BAND_OFFSET_MAX_UM = 5.0
 TOP_PIN_SIDES = [
     (r"smp_in_.*", "top"),
     (r"smp_out_.*", "bottom"),
@@ -366,6 +367,76 @@ def check_top_pins(checks, die, pins, components, settings, sizes):
         checks.expect(len(between) == 2, "valid pins", f"{' '.join(between)} between lanes 31 and 32")
 
 
+def parse_rows(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
+                             text, re.M):
+        x, y, count, step = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+    return rows
+
+
+def check_port_band(checks, outline, settings, rows, components, nets, pins, sizes):
+    band_y = outline["port_band_y_um"]
+    band_top = band_y + outline["port_band_um"]
+    row_height = settings["site_um"][1]
+    margin = outline["core_margin_um"]
+    halo = settings["block"]["halo_um"]
+    partition_top = outline["block_y_um"] + outline["block_height_um"] + halo
+    core_top = margin + outline["core_height_um"]
+    checks.expect(abs(band_y - partition_top) < 1e-3 and abs(band_top - core_top) < 1e-3, "port band",
+                  f"{outline['port_band_um']} um from {band_y} um, above the partitions' halo "
+                  f"at {partition_top:.3f} um and under the core's edge")
+
+    # rows in the band reach over the hub, never over a partition
+    width = outline["block_width_um"]
+    covers = [(x - halo, x + width + halo) for x in outline["block_x_um"]]
+    hub_right = covers[0][0]
+    for index in range(outline["port_band_rows"]):
+        y = band_y + index * row_height
+        spans = [(x0, x1) for x0, ry, x1 in rows if abs(ry - y) < 1e-3]
+        hub = any(x0 <= margin + 1e-3 and x1 >= hub_right - 1e-3 for x0, x1 in spans)
+        over = [s for s in spans if any(s[0] < c[1] - 1e-3 and s[1] > c[0] + 1e-3 for c in covers)]
+        checks.expect(hub and not over, f"band row {index}",
+                      f"at {y:.3f} um, over the hub: {hub}, {len(over)} pieces over a partition")
+
+    by_port = {}
+    for terms in nets.values():
+        for inst, pin in terms:
+            if inst == "PIN":
+                by_port[pin] = [i for i, _ in terms if i != "PIN"]
+    inputs = [n for n in pins if n.startswith("smp_in_")]
+    outside = []
+    worst = 0.0
+    buffers = set()
+    for name in inputs:
+        loads = by_port.get(name, [])
+        component = components.get(loads[0]) if len(loads) == 1 else None
+        if not component or component[1] is None or not component[0].startswith("BUF"):
+            outside.append(name)
+            continue
+        master, x, y, _ = component
+        buffers.add(loads[0])
+        offset = abs(x + sizes[master][0] / 2 - pins[name]["x"])
+        worst = max(worst, offset)
+        if not band_y - 1e-3 <= y <= band_top - row_height + 1e-3 or offset > BAND_OFFSET_MAX_UM:
+            outside.append(name)
+    checks.expect(inputs and not outside, "input buffers in band",
+                  f"{len(inputs) - len(outside)} of {len(inputs)} sample inputs meet one buffer in the band "
+                  f"within {BAND_OFFSET_MAX_UM} um of their pin, worst {worst:.3f} um"
+                  + (f", not: {' '.join(sorted(outside, key=lambda n: (len(n), n))[:5])}" if outside else ""))
+
+    intruders = [n for n, (m, x, y, _) in components.items()
+                 if x is not None and m in sizes and n not in buffers and not m.startswith("TAPCELL")
+                 and band_y - 1e-3 <= y < band_top - 1e-3
+                 and any(x < c[1] - 1e-3 and x + sizes[m][0] > c[0] + 1e-3 for c in covers)]
+    checks.expect(not intruders, "band contents",
+                  f"{len(intruders)} other cells in the band over the partitions"
+                  + (f": {' '.join(sorted(intruders)[:5])}" if intruders else ""))
+
+
 def check_chain_clocks(checks, components, nets, members, by_pin):
     def clock_port(flop):
         net = by_pin.get((flop, "CLK"))
@@ -423,6 +494,7 @@ def main():
     if args.level == "tracker":
         check_top_outline(checks, outline, settings, components, blockages, sizes)
         check_top_pins(checks, die, pins, components, settings, sizes)
+        check_port_band(checks, outline, settings, parse_rows(args.def_file), components, nets, pins, sizes)
     else:
         check_utilization(checks, outline, settings, components, sizes)
         check_srams(checks, settings, components, blockages, sizes)

@@ -30,7 +30,9 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [microns $x] [microns $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  # the net takes a name of its own, since a netlist reader refuses a net and a
+  # cell of one name
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -240,9 +242,9 @@ read_sdc $sdc
 set scan_enable [get_ports scan_en]
 
 # sample valid
-# its buffers from placement keep to the lower layers, so they are taken out
-# and built again once its nets have their layers
-remove_buffer_tree [[$block findBTerm smp_in_valid] getNet]
+# the tree that placement built behind its port buffer stays, and its nets
+# move up to their layers. rebuilt behind that buffer, it missed setup by
+# 180 to 250 ps in trials.
 if {[info exists ::env(FLOW_CTS_HOOK)] && $::env(FLOW_CTS_HOOK) ne ""} {
   source $::env(FLOW_CTS_HOOK)
 }
@@ -325,9 +327,9 @@ foreach pin [all_registers -data_pins] {
     lappend top_data_pins $pin
   }
 }
-# the sample data inputs stand straight over their partition pins with no
-# rows between, so a hold buffer there would have to be led over a partition.
-# they are left out of hold repair and take their hold from the clock alone.
+# the band over the partitions holds the sample inputs' port buffers alone,
+# which leaves no room for hold buffers on their paths. they are left out of
+# hold repair and take their hold from the clock.
 set sample_inputs [get_ports {smp_in_data[*]}]
 set_false_path -hold -from $sample_inputs
 set_false_path -hold -to $top_data_pins

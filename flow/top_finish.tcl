@@ -8,6 +8,31 @@ source $::env(FLOW_DIR)/top_clock.tcl
 set block [ord::get_db_block]
 set scan_enable [get_ports scan_en]
 
+# band rows
+# placement had the band's rows only over the hub and the channels. laid again
+# across the whole width, they take fill, which joins the wells of the input
+# buffers to the band's taps.
+set band_y [ord::microns_to_dbu $outline_port_band_y_um]
+set band_rows {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $band_y} {
+    lappend band_rows $row
+  }
+}
+set band_orients [dict create]
+foreach row $band_rows {
+  set band_site [$row getSite]
+  dict set band_orients [lindex [$row getOrigin] 1] [$row getOrient]
+  odb::dbRow_destroy $row
+}
+set site_width [$band_site getWidth]
+set index 0
+dict for {y orient} $band_orients {
+  odb::dbRow_create $block ROW_BAND_$index $band_site [ord::microns_to_dbu $outline_core_margin_um] $y $orient \
+    HORIZONTAL [expr {[ord::microns_to_dbu $outline_core_width_um] / $site_width}] $site_width
+  incr index
+}
+
 # fill
 # one filler set for each threshold voltage, to match the implant of the cells
 # around a gap

@@ -221,6 +221,56 @@ tapcell -distance $tap_distance \
   -halo_width_x $block_halo \
   -halo_width_y $block_halo
 
+# band rows
+# the tap step cuts every row over the partitions up to the core's upper edge,
+# the band's rows too, so those are laid again across the whole width with end
+# caps and taps of their own
+set band_y [microns $outline_port_band_y_um]
+set band_orients [dict create]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $band_y} {
+    set band_site [$row getSite]
+    dict set band_orients $y [$row getOrient]
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tech_tap && [lindex [$inst getLocation] 1] >= $band_y} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+set tap_master [[ord::get_db] findMaster $tech_tap]
+set tap_width [$tap_master getWidth]
+set site_width [$band_site getWidth]
+set band_sites [expr {[microns $outline_core_width_um] / $site_width}]
+set tap_step [expr {[microns $tap_distance] / $site_width * $site_width}]
+set band_x0 [microns $core_x0]
+set band_x1 [expr {$band_x0 + $band_sites * $site_width}]
+
+proc band_tap {name x y orient} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::tap_master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+}
+
+set index 0
+foreach y [lsort -integer [dict keys $band_orients]] {
+  set orient [dict get $band_orients $y]
+  odb::dbRow_create $block ROW_BAND_$index $band_site $band_x0 $y $orient HORIZONTAL $band_sites $site_width
+  band_tap PHY_EDGE_ROW_BAND_${index}_Left $band_x0 $y $orient
+  band_tap PHY_EDGE_ROW_BAND_${index}_Right [expr {$band_x1 - $tap_width}] $y [expr {$orient eq "R0" ? "MY" : "R180"}]
+  set count 0
+  for {set x [expr {$band_x0 + $tap_step}]} {$x < $band_x1 - 2 * $tap_width} {incr x $tap_step} {
+    band_tap TAP_BAND_${index}_$count $x $y $orient
+    incr count
+  }
+  incr index
+}
+puts "floorplan: [dict size $band_orients] band rows over the full width"
+
 # pins
 # each sample bit of the top stands straight above or below the pin of its
 # partition, so lane j of partition p enters above u_partp and leaves under it
@@ -291,6 +341,95 @@ foreach bterm [$block getBTerms] {
 }
 if {$unplaced} {
   error "floorplan: $unplaced ports left unplaced"
+}
+
+# port buffers
+# every port that switches meets a buffer of its own. clock inputs are left
+# out here, their roots come with the clock tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+proc buffer_of {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::port_buffer} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set inst [buffer_of $bterm]
+  if {$inst ne "NULL"} {
+    lappend port_buffers $bterm $inst
+  }
+}
+puts "floorplan: [expr {[llength $port_buffers] / 2}] port buffers"
+
+# smp_in_valid reaches all eight partitions across the strip, so its port
+# buffer is a strong one
+foreach {bterm inst} $port_buffers {
+  if {[$bterm getName] eq "smp_in_valid"} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  }
+}
+
+# port buffer places
+# each port buffer stands beside its pin and is held there, so that the wire
+# to the pin stays short and repair buffers the side towards the logic. the
+# sample inputs take the band above the partitions and the sample outputs the
+# lowest rows of the horizontal channel, each under its pin with neighbouring
+# lanes in alternate rows. ports on the left edge take the hub's first sites
+# at their height, set side by side after the end cap and held as placed,
+# because legalization led them some 40 um away into the hub.
+set hub_group [$block findGroup hub]
+set left_next [dict create]
+set row_height [expr {$outline_port_band_um / $outline_port_band_rows}]
+foreach {bterm inst} $port_buffers {
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set pin_x [ord::dbu_to_microns [$box xCenter]]
+  set pin_y [ord::dbu_to_microns [$box yCenter]]
+  set row 0
+  if {[regexp {\[(\d+)\]} $name -> bit]} {
+    set row [expr {$bit % $outline_port_band_rows}]
+  }
+  if {[string match smp_in_* $name]} {
+    set x [expr {$pin_x - $outline_port_buffer_width_um / 2}]
+    set y [expr {$outline_port_band_y_um + $row * $row_height}]
+  } elseif {[string match smp_out_* $name]} {
+    set x [expr {$pin_x - $outline_port_buffer_width_um / 2}]
+    set y [expr {$core_y0 + $row * $row_height}]
+  } else {
+    set row [expr {int(floor(($pin_y - $core_y0) / $row_height))}]
+    if {![dict exists $left_next $row]} {
+      dict set left_next $row [expr {[microns $core_x0] + $tap_width}]
+    }
+    set x [dict get $left_next $row]
+    dict set left_next $row [expr {$x + [[$inst getMaster] getWidth]}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $x [microns [expr {$core_y0 + $row * $row_height}]]
+    $inst setPlacementStatus FIRM
+    $hub_group addInst $inst
+    continue
+  }
+  $inst setLocation [microns [snap $x 0.054]] [microns $y]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach {bterm inst} $port_buffers {
+  $inst setPlacementStatus FIRM
+}
+
+# port buffers and their pin nets are dont_touch, or repair resizes or
+# removes the buffers and hangs its own on the pin nets
+set_dont_touch [get_cells [lmap {bterm inst} $port_buffers {$inst getName}]]
+foreach {bterm inst} $port_buffers {
+  [$bterm getNet] setDoNotTouch 1
 }
 
 report_design_area

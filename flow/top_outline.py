@@ -18,6 +18,31 @@ def lef_size(path, macro):
     raise SystemExit(f"top_outline: no SIZE of {macro} in {path}")
 
 
+def cell_width(lef_list, master):
+    for path in lef_list.read_text().split():
+        try:
+            return lef_size(path, master)[0]
+        except SystemExit:
+            continue
+    raise SystemExit(f"top_outline: no LEF in {lef_list} has {master}")
+
+
+def pin_pitch(path, prefix):
+    centres = []
+    name = None
+    for line in open(path):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            name = words[1]
+        elif words[:1] == ["RECT"] and name and name.startswith(prefix):
+            centres.append((float(words[1]) + float(words[3])) / 2)
+            name = None
+    centres.sort()
+    if len(centres) < 2:
+        raise SystemExit(f"top_outline: fewer than two {prefix} pins in {path}")
+    return round(min(b - a for a, b in zip(centres, centres[1:])), 4)
+
+
 def down_to(value, step):
     return round(math.floor(value / step + 1e-9) * step, 4)
 
@@ -33,6 +58,7 @@ def main():
     parser.add_argument("libs", type=Path, help="folder of slow-corner Liberty")
     parser.add_argument("block_lef", type=Path)
     parser.add_argument("out", type=Path, help="folder for outline.tcl and outline.json")
+    parser.add_argument("--lefs", type=Path, required=True, help="file listing the cell LEFs")
     args = parser.parse_args()
 
     settings = json.loads(args.settings.read_text())
@@ -63,10 +89,23 @@ def main():
     # the channel under the blocks may not exceed its width, so the blocks
     # round down onto their grid
     block_y = down_to(margin + settings["horizontal_channel_um"], grid_y)
-    core_top = block_y + block_height
+    strip_height = block_y + block_height - margin
+
+    # port band
+    # the input buffers stand under their pins in lane order, alternating over
+    # as many rows as keep each row at most the given fill
+    band = settings["port_band"]
+    row_height = settings["site_um"][1]
+    buffer_width = cell_width(args.lefs, band["buffer"])
+    pitch_in = pin_pitch(args.block_lef, band["pins"])
+    band_rows = math.ceil(buffer_width / (pitch_in * band["fill"]) - 1e-9)
+    band_height = round(band_rows * row_height, 4)
+    core_top = round(block_y + block_height + block["halo_um"] + band_height, 4)
     core_height = core_top - margin
 
-    hub_raw = placed_area / settings["utilization"] / core_height
+    # the band belongs to the port buffers, so the hub is sized on the
+    # partitions' height alone
+    hub_raw = placed_area / settings["utilization"] / strip_height
     first_x = up_to(margin + hub_raw, grid_x)
     channel = up_to(settings["vertical_channel_um"], grid_x)
     pitch = block_width + channel
@@ -90,6 +129,11 @@ def main():
         "vertical_channel_um": channel,
         "horizontal_channel_um": round(block_y - margin, 4),
         "block_y_um": block_y,
+        "port_buffer_width_um": buffer_width,
+        "port_pin_pitch_um": pitch_in,
+        "port_band_rows": band_rows,
+        "port_band_um": band_height,
+        "port_band_y_um": round(core_top - band_height, 4),
         "core_width_um": round(core_width, 4),
         "core_height_um": round(core_height, 4),
         "core_margin_um": margin,
@@ -97,7 +141,7 @@ def main():
         "die_height_um": round(core_top + margin, 4),
         "utilization": settings["utilization"],
         "repair_allowance": settings["repair_allowance"],
-        "hub_utilization": round(placed_area / ((first_x - margin) * core_height), 4),
+        "hub_utilization": round(placed_area / ((first_x - margin) * strip_height), 4),
         "start_utilization": round(placed_area / free_area, 4),
     }
     args.out.mkdir(parents=True, exist_ok=True)
@@ -109,6 +153,7 @@ def main():
         f"set block_instances [list {' '.join(block['instances'])}]\n",
         f"set block_x [list {' '.join(str(x) for x in block_x)}]\n",
         f"set block_halo {block['halo_um']}\n",
+        f"set port_buffer {band['buffer']}\n",
         f"set tap_distance {settings['tap_distance_um']}\n",
         f"set scan_core_chain {settings['scan_chains']['core']}\n",
         f"set scan_apb_chain {settings['scan_chains']['apb']}\n",

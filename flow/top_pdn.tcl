@@ -44,4 +44,39 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# band rows beside the hub
+# with their rails drawn, the band's rows keep only their pieces over the hub
+# and the vertical channels, so that placement and repair keep out of the band
+# over the partitions, which holds the input buffers alone. open, it drew the
+# repeaters of the hub's broadcasts up there, and a placement blockage fails
+# the placement check on the fixed cells under it.
+set block [ord::get_db_block]
+set band_y [ord::microns_to_dbu $outline_port_band_y_um]
+set pieces [list $outline_core_margin_um [expr {[lindex $block_x 0] - $block_halo}]]
+foreach x $block_x next [concat [lrange $block_x 1 end] [list {}]] {
+  set right [expr {$next eq "" ? $outline_core_margin_um + $outline_core_width_um : $next - $block_halo}]
+  lappend pieces [expr {$x + $outline_block_width_um + $block_halo}] $right
+}
+set band_rows {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $band_y} {
+    lappend band_rows $row
+  }
+}
+foreach row $band_rows {
+  set y [lindex [$row getOrigin] 1]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set width [$site getWidth]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach {left right} $pieces {
+    set left [ord::microns_to_dbu $left]
+    set count [expr {([ord::microns_to_dbu $right] - $left) / $width}]
+    odb::dbRow_create $block ${name}_$index $site $left $y $orient HORIZONTAL $count $width
+    incr index
+  }
+}
+
 write_db $out/2_pdn.odb

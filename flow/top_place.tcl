@@ -43,7 +43,7 @@ improve_placement
 # setup repair and the moves of placement leave the first tree with long
 # detours and slow edges, so it is taken out and built again where the flops
 # now stand
-remove_buffer_tree [[$block findBTerm scan_en] getNet]
+remove_buffer_tree [past_port_buffer scan_en]
 unset_case_analysis $scan_enable
 estimate_parasitics -placement
 repair_design

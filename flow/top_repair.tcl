@@ -58,6 +58,18 @@ proc remove_buffer_tree {net} {
   puts "repair: [llength $buffers] buffers taken out behind [$net getName]"
 }
 
+# the net behind a port's own buffer, which is dont_touch and stays
+proc past_port_buffer {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst isDoNotTouch]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 # hold repair, through the hook where the tool needs options of its own
 proc repair_hold {margin} {
   if {[info exists ::env(FLOW_HOLD_HOOK)] && $::env(FLOW_HOLD_HOOK) ne ""} {

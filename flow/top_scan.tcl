@@ -7,7 +7,22 @@ source $::env(FLOW_DIR)/scan_procs.tcl
 set block [ord::get_db_block]
 
 # scan flop swap
+# the swap hangs the scan enables on the pin net of scan_en, which is
+# dont_touch, so they are moved behind its port buffer afterwards
+set enable_net [port_net scan_en]
+$enable_net setDoNotTouch 0
 set swapped [swap_scan_flops]
+foreach iterm [$enable_net getITerms] {
+  if {[[$iterm getInst] isDoNotTouch]} {
+    set enable_buffer_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+foreach inst $swapped {
+  set enable [$inst findITerm SE]
+  $enable disconnect
+  $enable connect $enable_buffer_net
+}
+$enable_net setDoNotTouch 1
 global_connect
 
 # first placement for stitching
@@ -102,6 +117,21 @@ dict for {chain flops} $members {
   end_chain $chain $previous
   puts "scan: chain $chain stitched through [llength $ordered] flops,\
     [llength $hub] in the hub, ending on [[lindex $ordered end] getName]"
+}
+
+# chain heads
+# the top's scan inputs had no load when the port buffers went in, so each
+# gets its buffer now, beside its pin
+foreach chain [list $scan_core_chain $scan_apb_chain] {
+  set net [port_net scan_in\[$chain\]]
+  set box [[$block findBTerm scan_in\[$chain\]] getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain \
+    -location [list [expr {$outline_core_margin_um + 0.5}] [ord::dbu_to_microns [$box yCenter]]]
+  set head [[lindex [$net getITerms] 0] getInst]
+  set_dont_touch [get_cells [$head getName]]
+  $net setDoNotTouch 1
+  [port_net scan_out\[$chain\]] setDoNotTouch 1
 }
 
 # ties left without loads
