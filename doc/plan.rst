@@ -338,7 +338,8 @@ core of 84.672 x 111.78 um at 53%, so a partition is 86.832 x 113.94 um
 (9,894 um2). The top's own cells (1,559.9 um2, 1,916 um2 with scan and repair)
 at 53% over the full height need a hub of 29.592 um. With the channels and
 margins of the Floorplan section below, the die is 760.968 x 125.82 um, an
-area of 95,745 um2 (0.0957 mm2).
+area of 95,745 um2 (0.0957 mm2). The band of port buffers along the upper
+edge makes it 760.968 x 126.90 um (96,567 um2).
 
 Timing budgets
 --------------
@@ -365,8 +366,11 @@ partitions with vertical channels of 4.32 um between them and one at the
 right end, where the wraps turn down, and a horizontal channel under the
 partitions. The horizontal channel is 9.72 um, the largest height under 10 um
 on the partitions' placement grid of 0.432 x 2.16 um, which puts their pins on
-the top's routing tracks. With margins of 1.08 um this gives a die of
-760.968 x 125.82 um.
+the top's routing tracks. A band of two rows (0.54 um) between the upper
+edge and the partitions holds the buffers of the sample inputs: a BUFx2 is
+0.27 um wide, the partition pins are 0.432 um apart at the least, and each row
+is held to half fill. With margins of 1.08 um this gives a die of
+760.968 x 126.90 um.
 
 .. list-table::
    :header-rows: 1

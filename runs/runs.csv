@@ -16,3 +16,4 @@ flat-1,3db7b68,tracker,flat timing,-3.4,,-25.2,,,,read wrap setup at SS; sample 
 signoff-part-3,20c84df,tracker_part,GDS,+5.7,,-14.0,0,0,4010,layout of route-part-2 judged at the 780 ps budget: OPEN; IR 0.852%
 signoff-part-4,4c91b4e,tracker_part,GDS,-18.4,,+1.1,0,0,4062,SLVT capture and grid pairs at SRAM row ends: VDD 0.44% VSS 0.794%; two port buffers lost (electrical)
 signoff-part-5,8213c1e,tracker_part,GDS,-12.1,-317,-1.1,0,0,,electrical and slack only: electrical passes with the port buffers kept
+signoff-top-1,3bc2ad0,tracker,GDS,-35.8,-356,,0,,,whole run without DRC: input wrap setup; netlist reader refused final.v (clk_tap_hub); 78 trunk nets without parasitics; 1508 band wells without tap

@@ -22,7 +22,8 @@ the placed partition is in [runs/tracker_part_place.png](runs/tracker_part_place
 **The design is not signed off.** Both levels are routed to GDS. The
 partition's latest whole sign-off run passes every group but slack, IR drop and
 electrical (two lost port buffers, since kept by the flow), and
-the top's partial run passes slack and clocks; flat timing across the
+the top's first whole run misses slack, parasitics, LVS wells and the
+groups that could not read its netlist; flat timing across the
 hierarchy still misses the read wrap and hold on the sample inputs. Every
 open item is listed in [signoff/pending](signoff/pending).
 
@@ -41,11 +42,11 @@ The RTL is frozen at commit 78abdad (doc/plan.rst, section RTL freeze).
 | SLVT share | at most 28% | 11.6% partition, 11.9% top | place-part-1, place-top-2 |
 | Starting utilization | 53% | 52.8% partition | place-part-1 |
 | Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | place-top-3 (7291e1e) |
-| Outline | 6:1 strip | 760.968 x 125.82 um (6.0:1) | place-top-3 (7291e1e) |
+| Outline | 6:1 strip | 760.968 x 126.90 um (6.0:1) | signoff-top-1 (3bc2ad0) |
 | Coverage | 90% lines and branches | 98.2% lines, 96.7% branches | mutants-1 (d567e9a) |
 | Mutants | 85% and 70% caught | 100% and 90% | mutants-1 (d567e9a) |
 | Core clock at SS, routed partition | 925.9 ps, every mode and corner | setup -18.4 ps (strip inputs), hold +1.1 ps | signoff-part-4 (4c91b4e) |
-| Core clock at SS, routed top | 925.9 ps | setup +15.3 ps, hold +0.5 ps (partial sign-off) | route-top-1 (3db7b68) |
+| Core clock at SS, routed top | 925.9 ps | setup -35.8 ps (input wrap), hold met | signoff-top-1 (3bc2ad0) |
 | Flat timing across the hierarchy | no negative slack | read wrap -3.4 ps setup, sample inputs -25.2 ps hold | flat-1 (3db7b68) |
 | Clock slew at registers, TT | at most 60 ps | 31.8 ps partition, 28.1 ps top | route-part-2, route-top-1 |
 | Static IR drop, partition | 0.6% | VDD 0.44%, VSS 0.794% | signoff-part-4 (4c91b4e) |
