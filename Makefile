@@ -247,7 +247,7 @@ early-tracker_part: place-tracker_part
 	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/tracker_part.early
 
 # equivalence of the placed partition with the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # layout gates: constraints matching nothing, unconstrained endpoints, illegal
 # macros and unconnected supplies fail the build
@@ -270,7 +270,7 @@ ci-early: place-tracker_part synth-tracker
 	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ci.tracker_part.early
 	signoff run signoff/tracker.toml --early $(BUILD)/tracker/synth.v --out $(BUILD)/signoff/ci.tracker.early
 
-ci: ci-function gates-tracker_part eqcheck-tracker_part check-tracker_part ci-early
+ci: ci-function gates-tracker_part equivalence-tracker_part check-tracker_part ci-early
 
 .PHONY: early-tracker_part gates-tracker_part ci ci-function ci-early
 

@@ -19,7 +19,7 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Layout gates, macros and supplies
      - a copy of the placed partition with SRAM 0 moved onto SRAM 1 and one cell's VSS pin disconnected
      - ``FAIL macros legal (4): 1 macro faults`` and ``FAIL every supply pin connected: 1``
-   * - Equivalence (make eqcheck-tracker_part)
+   * - Equivalence (make equivalence-tracker_part)
      - the placed netlist with one AND2 changed to OR2; another with two AO21 pins swapped; a budget of 3 s
      - not equivalent (exit 1) twice, inconclusive (exit 2); make failed each time
    * - Floorplan and scan targets (flow/check_floorplan.py)

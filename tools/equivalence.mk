@@ -1,4 +1,4 @@
-.PHONY: netlist-tracker_part eqcheck-tracker_part
+.PHONY: netlist-tracker_part equivalence-tracker_part
 
 EQCHECK_THREADS ?= 6
 EQCHECK_BUDGET ?= 600
@@ -16,7 +16,7 @@ netlist-tracker_part: place-tracker_part
 # scan_out is tied low in the rtl and carries the stitched chains in the
 # netlist, so both sides drop it and scan_en is held low. the timeout only
 # catches a hang past the tool's own wall budget.
-eqcheck-tracker_part: netlist-tracker_part
+equivalence-tracker_part: netlist-tracker_part
 	@rm -rf $(eqcheck_dir)
 	@mkdir -p $(eqcheck_dir)
 	gatesyn ref --top tracker_part $$(sed 's/^/--lib /' $(TECH)/synth_libs.txt) \
@@ -29,4 +29,4 @@ eqcheck-tracker_part: netlist-tracker_part
 		--hints $(PART)/stages --threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET) \
 		--job $(eqcheck_dir)/job.yaml
 	cd -P $(PART) && timeout $$(( $(EQCHECK_BUDGET) + 300 )) eqcheck --config eqcheck/job.yaml \
-		|| { echo "eqcheck-tracker_part: not proved (exit $$?), see $(eqcheck_dir)/eqcheck.log"; exit 1; }
+		|| { echo "equivalence-tracker_part: not proved (exit $$?), see $(eqcheck_dir)/eqcheck.log"; exit 1; }
