@@ -33,7 +33,9 @@ set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set pair_clearance [expr {$pair_width + $strap_spacing}]
+# pdngen drops a channel strap that stands 0.12 um from a core strap of the
+# other net, so a pair keeps 0.3 um from the core pairs
+set pair_clearance [expr {$pair_width + 0.3}]
 
 set row_ends {}
 foreach row [$block getRows] {
@@ -88,6 +90,33 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# every channel pair must have both straps
+set lost 0
+foreach first $channel_straps {
+  foreach net {VDD VSS} {
+    set found 0
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set left [ord::dbu_to_microns [$box xMin]]
+        if {$left > $first - $strap_width && $left < $first + $pair_width} {
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      puts "pdn: channel pair at $first um has no $net strap"
+      incr lost
+    }
+  }
+}
+if {$lost} {
+  error "pdn: $lost channel straps missing"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

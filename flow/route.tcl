@@ -35,7 +35,10 @@ set strip_inputs [get_ports {ovl_in_* rdx_in_data* det_gain* offset* rst_n}]
 set slvt_buffers 0
 foreach cell [get_fanout -from $strip_inputs -only_cells -levels 8] {
   set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-  if {$inst ne "NULL" && [regsub {^(BUF\w+_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] {\1_SL} twin]} {
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {[regsub {^(BUF\w+_ASAP7_75t)_(L|R)$} [[$inst getMaster] getName] {\1_SL} twin]} {
     $inst swapMaster [[ord::get_db] findMaster $twin]
     incr slvt_buffers
   }
