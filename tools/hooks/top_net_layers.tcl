@@ -1,5 +1,6 @@
-# the wraps keep M6 in the channel to themselves, and every other net of the
-# top stays on M2 to M5; repair buffers on a net take over its range
+# the wraps keep M6 in the channel to themselves, with M7 for their turns, and
+# every other net of the top stays on M2 to M5; repair buffers on a net take
+# over its range
 set block [ord::get_db_block]
 set wrap_pins {
   u_part0 ovl_in_*
@@ -15,6 +16,30 @@ foreach {inst pattern} $wrap_pins {
     }
   }
 }
+# the repeaters that cross the strip are followed back from each far pin, so
+# every net of a chain keeps the wraps' layers, not only its two ends
+set wrap_sinks {u_part7 rdx_in_data* u_part0 ovl_in_*}
+foreach inst [$block getInsts] {
+  if {[string match u_ovl_wrap.* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    lappend wrap_sinks [$inst getName] D
+  }
+}
+foreach {inst pattern} $wrap_sinks {
+  foreach iterm [[$block findInst $inst] getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      lappend wrap_nets [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
 set wrap_nets [lsort -unique $wrap_nets]
 set other_nets {}
 foreach net [$block getNets] {
@@ -23,5 +48,5 @@ foreach net [$block getNets] {
   }
 }
 set_net_routing -layers M2-M5 [get_nets $other_nets]
-set_net_routing -layers M6 [get_nets $wrap_nets]
-puts "net layers: [llength $wrap_nets] wrap nets on M6, [llength $other_nets] other nets on M2-M5"
+set_net_routing -layers M6-M7 [get_nets $wrap_nets]
+puts "net layers: [llength $wrap_nets] wrap nets on M6-M7, [llength $other_nets] other nets on M2-M5"
