@@ -32,9 +32,9 @@ set_output_delay {*}$core -min 0 [get_ports {smp_out_valid smp_out_data[*]}]
 # neighbour exchanges, detector, offset and reset
 set strip_inputs [get_ports {ovl_in_valid ovl_in_data[*] rdx_in_data[*] det_gain[*] offset[*] rst_n}]
 set strip_outputs [get_ports {ovl_out_valid ovl_out_data[*] rdx_out_data[*] det_err[*] det_valid}]
-set_input_delay {*}$core -max 780 $strip_inputs
+set_input_delay {*}$core -max 700 $strip_inputs
 set_input_delay {*}$core -min 0 $strip_inputs
-set_output_delay {*}$core -max 750 $strip_outputs
+set_output_delay {*}$core -max 730 $strip_outputs
 set_output_delay {*}$core -min 0 $strip_outputs
 
 # scan

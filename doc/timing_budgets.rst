@@ -71,27 +71,31 @@ is identical, so each of its ports of this kind is budgeted for the wrap.
 partition, but take the same budget.
 
 One core cycle less the setup uncertainty leaves 897.9 ps from register to
-register. The budget gives 580 ps to the wire between the pins, which covers
-the upper estimate with a fifth to spare, and 270 ps to the two ends inside
-the partitions together:
+register. The budget gives 480 ps to the wire between the pins, the upper
+estimate, and 370 ps to the two ends inside the partitions together:
 
-* 150 ps at the launching end, for the clock-to-output of the pin register and
+* 170 ps at the launching end, for the clock-to-output of the pin register and
   its driver to the pin. An LVT flip-flop at the slow corner takes 56 ps and a
   BUFx4 into 4 fF another 38 ps, which leaves room for the route to the edge.
-* 120 ps at the capturing end, for the route from the pin, an input buffer
+* 200 ps at the capturing end, for the route from the pin, an input buffer
   (21 ps), the reset gating in front of the register, its setup time (16 ps)
   and the hold cells. Each input is also held to a minimum delay of 0, because
   the shortest exchange runs between neighbours about 10 um apart, so the hold
   cells that the fast corner needs cost about twice their delay at the slow
-  corner. The routed partition missed setup by 14 ps and hold by 14 ps on these
-  inputs with 100 ps at this end.
+  corner. Inputs are timed from the mean clock arrival with the derates on
+  the whole tree and no common path, which costs about 17 ps at each corner,
+  and the capture registers' place in the tree moved by up to 50 ps between
+  the corners. With 120 ps at this end the routed partition missed setup by
+  12 ps while its hold cells were just enough.
 
 The remaining 48 ps cover the skew between the mean clock arrivals of two
-partitions at the top. A partition input therefore sees the far end's 150 ps,
-the wire and the skew outside, about 780 ps, and a partition output sees the
-wire, the far end's 120 ps and the skew, about 750 ps. With these rounded
-values a partition has 117.9 ps for each input path and 147.9 ps for each output
-path.
+partitions at the top. A partition input therefore sees the far end's 170 ps,
+the wire and the skew outside, about 700 ps, and a partition output sees the
+wire, the far end's 200 ps and the skew, about 730 ps. With these rounded
+values a partition has 197.9 ps for each input path and 167.9 ps for each output
+path. The wire's share holds only with repeaters sized for it: the top's
+flow rebuilds each wrap bit as a chain of BUFx12f at most 90 um apart on M6
+and M7 (Chenango-TR block plan, section Floorplan).
 
 The sample ports start from the top's 370 ps. The partitions sit under their
 own lanes, so a data bit crosses only the top's port buffer and about 12 um of
@@ -123,11 +127,11 @@ takes the data bits' budget.
      - 4 fF
    * - ``ovl_in_*``, ``rdx_in_data``, ``det_gain``, ``offset``, ``rst_n``
      - in
-     - 780 ps
+     - 700 ps
      - BUFx2_ASAP7_75t_R
    * - ``ovl_out_*``, ``rdx_out_data``, ``det_err``, ``det_valid``
      - out
-     - 750 ps
+     - 730 ps
      - 4 fF
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - both

@@ -45,13 +45,13 @@ load_ff = 4.0
 [[timing.port]]
 name = ["ovl_in_*", "rdx_in_data", "det_gain", "offset", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.780]
+input_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ovl_out_*", "rdx_out_data", "det_err", "det_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.730]
 load_ff = 4.0
 
 [[timing.port]]
