@@ -402,6 +402,15 @@ Partitions route signals on M2 to M6 (M1 holds the cell pins and rails). The
 top routes on M2 to M7, with M6 in the channel kept for the 97 wrap nets, and
 M8 and M9 carry only power.
 
+Each wrap bit is a chain of BUFx12f repeaters, the first half a pitch from
+its source and the rest at most 90 um apart along the channel, with every net
+of the chain on M6 and M7 and kept from repair. Routed, a stage of 90 um took
+50 to 65 ps at the slow corner and the read wrap (725 um) 454 ps pin to pin
+(runs record Top clock tree and routing, section Trial of the repeater
+chains), against the 480 ps
+that the partition budgets leave the wire (Timing budgets,
+section Partition ports).
+
 Power
 -----
 

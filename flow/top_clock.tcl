@@ -72,7 +72,7 @@ proc latency_table {file} {
 }
 
 # read wrap
-# from the pin of u_part0 to the pin of u_part7, against the 600 ps that the
+# from the pin of u_part0 to the pin of u_part7, against the 480 ps that the
 # partition budgets leave the wire
 proc wrap_report {file} {
   set worst 0.0

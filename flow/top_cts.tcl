@@ -250,10 +250,12 @@ if {[info exists ::env(FLOW_CTS_HOOK)] && $::env(FLOW_CTS_HOOK) ne ""} {
 }
 
 # repeaters across the strip
-# the wraps and the hub's broadcasts of offset, weights and reset cross the
-# strip in one cycle, and the repeaters that placement left on them are too
-# weak for the 80 to 100 um of wire each drives. every repeater on them
-# becomes a BUFx6f, and repair may not shrink it again.
+# the wraps run 360 to 725 um along the channel in one cycle. repair strung
+# up to 20 weak repeaters on each bit, 35 ps a stage, and the read wrap took
+# 690 ps pin to pin. each wrap bit is rebuilt as a chain of BUFx12f at most
+# 90 um apart, which took the routed read wrap to 454 ps, and the chain is
+# kept from repair. the broadcasts of offset, weights and
+# reset fan out to every partition: their repeaters become BUFx6f and are kept.
 proc repeaters_into {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -272,34 +274,97 @@ proc repeaters_into {iterm} {
   return $found
 }
 
-set wrap_sinks {}
-set long_pins {u_part7 rdx_in_data* u_part0 ovl_in_*}
-foreach name $block_instances {
-  lappend long_pins $name offset* $name det_gain* $name rst_n
+proc chain_repeater {name x y sink} {
+  set block [ord::get_db_block]
+  set input_net [$sink getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $sink disconnect
+  $sink connect $output_net
+  [$inst findITerm Y] connect $output_net
+  [$inst findITerm A] connect $input_net
+  return [$inst findITerm A]
 }
-foreach {name pattern} $long_pins {
+
+set chain_sinks {}
+foreach {name pattern} {u_part7 rdx_in_data* u_part0 ovl_in_*} {
   foreach iterm [[$block findInst $name] getITerms] {
-    if {[string match $pattern [[$iterm getMTerm] getName]]} {
-      lappend wrap_sinks $iterm
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend chain_sinks $iterm
     }
   }
 }
 foreach inst [$block getInsts] {
   if {[string match u_ovl_wrap.* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
-    lappend wrap_sinks [$inst findITerm D]
+    lappend chain_sinks [$inst findITerm D]
+  }
+}
+
+set repeater_pitch 90.0
+set chain_count 0
+set repeater_count 0
+foreach sink $chain_sinks {
+  set old [repeaters_into $sink]
+  set ys [lmap inst $old {lindex [$inst getLocation] 1}]
+  if {[llength $old] > 0} {
+    remove_buffers {*}[lmap inst $old {$inst getName}]
+  }
+  set row_y $trunk_y
+  if {[llength $ys] > 0} {
+    set row_y [ord::dbu_to_microns [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
+  }
+  lassign [centre [[$sink getNet] getFirstOutput]] source_x source_y
+  lassign [centre $sink] sink_x sink_y
+  # the first repeater stands half a pitch from the source, whose driver inside
+  # the partition is weaker, and the rest share the span evenly
+  set direction [expr {$sink_x > $source_x ? 1.0 : -1.0}]
+  set first_x [expr {$source_x + $direction * $repeater_pitch / 2}]
+  set stages [expr {int(ceil(abs($sink_x - $first_x) / $repeater_pitch))}]
+  if {abs($sink_x - $source_x) < $repeater_pitch} {
+    error "cts: wrap bit into [[$sink getInst] getName] spans less than one repeater pitch"
+  }
+  set load $sink
+  for {set k [expr {$stages - 1}]} {$k >= 0} {incr k -1} {
+    set x [expr {$first_x + ($sink_x - $first_x) * $k / double($stages)}]
+    set load [chain_repeater wrap_repeater_$repeater_count $x $row_y $load]
+    incr repeater_count
+  }
+  incr chain_count
+}
+global_connect
+
+# the chains' nets and repeaters are kept from here on
+foreach sink $chain_sinks {
+  [$sink getNet] setDoNotTouch 1
+  foreach inst [repeaters_into $sink] {
+    [[$inst findITerm A] getNet] setDoNotTouch 1
+    $inst setDoNotTouch 1
+  }
+}
+puts "cts: $chain_count wrap bits rebuilt with $repeater_count BUFx12f repeaters"
+
+set broadcast_sinks {}
+foreach name $block_instances {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match offset* $pin] || [string match det_gain* $pin] || $pin eq "rst_n"} {
+      lappend broadcast_sinks $iterm
+    }
   }
 }
 set repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set wrap_repeaters {}
-foreach iterm $wrap_sinks {
+set broadcast_repeaters {}
+foreach iterm $broadcast_sinks {
   foreach inst [repeaters_into $iterm] {
     $inst swapMaster $repeater
-    lappend wrap_repeaters [$inst getName]
+    lappend broadcast_repeaters [$inst getName]
   }
 }
-set wrap_repeaters [lsort -unique $wrap_repeaters]
-set_dont_touch [get_cells $wrap_repeaters]
-puts "cts: [llength $wrap_repeaters] repeaters into [llength $wrap_sinks] pins across the strip made BUFx6f"
+set broadcast_repeaters [lsort -unique $broadcast_repeaters]
+set_dont_touch [get_cells $broadcast_repeaters]
+puts "cts: [llength $broadcast_repeaters] broadcast repeaters into [llength $broadcast_sinks] pins made BUFx6f"
 join_regions
 detailed_placement
 

@@ -50,3 +50,50 @@ along the upper edge. Hold on the sample inputs needed the partitions clocked
 50 ps ahead of the top's registers, through views that later proved to lack
 wire parasitics (Flat timing record). 3,896 hold buffers went in, most of them
 on the sample outputs in the channel. The read wrap measured 659 ps pin to pin.
+
+Trial of the repeater chains
+----------------------------
+
+The first whole sign-off run of the top missed setup on the input wrap, and the
+router's own timing had the read wrap at -70.7 ps with 763 ps of wire. The
+layer report of the routed read wrap showed its repeater nets on M2 and M4: the
+layer step gave M6 only to the two nets at the ends of each wrap, and every
+net that repair had put between them fell to M2 to M5. Once the layer step
+followed each chain back from its far pin, the same placement routed with all
+1,254 chain nets on M6 and M7 and no violation left, but the read wrap still
+took 691 ps, because repair had strung 20 BUFx6f on each bit at 35 ps a
+stage.
+
+Estimates on M6 for one read-wrap bit, placed again by hand, gave 287 ps with
+four BUFx12f, 305 ps with six and 330 ps with eight, against 340 to 402 ps for
+six to ten BUFx6f. The clock tree step now removes the buffers on each of the
+146 wrap bits and lays a chain of BUFx12f, the first half a pitch from the
+source and the rest at most 90 um apart, and keeps the chain from repair. The
+trial used the placement and the partition views of top run 1 (probe build, not
+committed).
+
+.. list-table:: Read wrap, ``u_part0/rdx_out_data[8]`` to ``u_part7/rdx_in_data[8]``, SS
+   :header-rows: 1
+
+   * - Build
+     - Repeaters
+     - Wire pin to pin (ps)
+     - Setup slack at the far register (ps)
+   * - Top run 1
+     - 10 BUFx6f, nets on M2 and M4
+     - 659 to 763
+     - -70.7 (router), -35.8 on the input wrap (sign-off)
+   * - Chain nets on M6 and M7
+     - 20 BUFx6f
+     - 691
+     - -81.9
+   * - Chains rebuilt
+     - 8 BUFx12f at 90 um
+     - 454
+     - +154.1
+
+With the chains rebuilt the routed top ended at setup +1.0 ps and hold
++6.2 ps on the router's extraction, with no pin over its slew or capacitance
+limit. The wire now fits the 480 ps that the partition budgets leave it
+(Timing budgets, section Partition ports), with which the budgets moved 80 ps
+of the cycle from the wire to the two partition ends.
