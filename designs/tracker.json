@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb_errors",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=handshake +steady_error"
     ]
   },
   "spec": "doc/interface.rst",

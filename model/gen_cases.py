@@ -348,6 +348,51 @@ def run_apb_errors():
                stim.build(), operations, stim.rst_n)
 
 
+def steady_word(amplitude=8, mid=4):
+    # every symbol's Gardner error has the same sign, so every word has the same detector error
+    cycle = (amplitude, mid, -amplitude, -mid)
+    return [(cycle[lane % 4],) * 4 for lane in range(tm.LANES)]
+
+
+def reversed_weights(det_gain):
+    return sum(((-tm.to_signed(det_gain >> shift, 4)) & 15) << shift for shift in (0, 4, 8))
+
+
+def run_handshake():
+    length = 2450
+    release = 200
+    word = steady_word()
+    det_gain = tm.RESET_DET_GAIN
+    gain8, gain48 = 3277, 273
+    rst_n = [0 if j < release else 1 for j in range(length)]
+    for first, count in ((880, 24), (1332, 4)):
+        for j in range(first, first + count):
+            rst_n[j] = 0
+    stim = [(rst_n[j], 1 if j >= release + 4 else 0, word) for j in range(length)]
+
+    operations = program((tm.ADDR_WINDOW, 8), (tm.ADDR_GAIN, gain8), (tm.ADDR_DET_GAIN, det_gain), (tm.ADDR_CTRL, 0))
+    operations += at(420, write(tm.ADDR_DET_GAIN, reversed_weights(det_gain)), write(tm.ADDR_CTRL, 0),
+                     write(tm.ADDR_CTRL, 0))
+    operations += at(620, write(tm.ADDR_WINDOW, 48), write(tm.ADDR_GAIN, gain48), write(tm.ADDR_DET_GAIN, det_gain),
+                     write(tm.ADDR_CTRL, 0))
+    operations += at(850, write(tm.ADDR_GAIN, 4 * gain48))
+    operations += at(1120, write(tm.ADDR_WINDOW, 48), write(tm.ADDR_CTRL, 0), write(tm.ADDR_CTRL, 0))
+    operations += at(1560, write(tm.ADDR_WINDOW, 24), write(tm.ADDR_CTRL, 0))
+    operations += at(1720, ("write", tm.ADDR_CTRL, 0, "reset"), ("reset", 2))
+    operations += at(1950, write(tm.ADDR_WINDOW, 24), write(tm.ADDR_CTRL, 0))
+    operations += at(2120, ("reset", 3))
+    operations += at(2330, *read_all())
+    notes = ["steady detector error, samples +8 +4 -8 -4 on every component",
+             "rst_n released at edge %d, after WINDOW 8, GAIN %d and CTRL were written" % (release, gain8),
+             "det_gain reversed near edge 420, window 48 and gain %d near 620, gain %d written alone near 850"
+             % (gain48, 4 * gain48),
+             "core reset edges 880 to 903, CTRL near 1120, core reset edges 1332 to 1335",
+             "window 24 near 1560, CTRL write with apb_presetn falling in its setup phase near 1720",
+             "window 24 near 1950, apb reset near 2120"]
+    return Run("handshake", "register set handshake under resets of either domain, steady detector error",
+               stim, operations, rst_n, notes)
+
+
 BOUNDARY_TAUS = (32, -32, -64, 63, 1, -1, 17, -45)
 
 
@@ -410,7 +455,7 @@ def held_offsets(run):
 
 
 RUNS = ("workload", "jitter", "jitter_dgd", "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors",
-        "boundary")
+        "boundary", "handshake")
 
 
 def make(name):

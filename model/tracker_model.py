@@ -626,7 +626,10 @@ class ApbMaster:
                 return (1, 0, 0, 0, 0, 0)
             write = 1 if kind == "write" else 0
             data = op[2] if write else 0
-            return (1, 1, 0 if self.phase == "setup" else 1, write, op[1], data)
+            # a write marked "reset" lowers apb_presetn from its setup phase, so the
+            # synchronized reset takes hold at the edge after the write completes
+            presetn = 0 if op[-1] == "reset" else 1
+            return (presetn, 1, 0 if self.phase == "setup" else 1, write, op[1], data)
 
     def after_edge(self, i, drive, pready_before):
         op = self._current()

@@ -98,6 +98,41 @@ module tracker_tb;
   logic pready_at_previous_edge;
   logic pslverr_at_edge;
 
+  // register set rules
+  bit steady_error;
+  bit apb_held_next;
+  bit apb_reset_exempt;
+  int apb_resets;
+  int ctrl_writes;
+  int last_ctrl_edge;
+  bit last_ctrl_changed;
+  bit previous_domain_reset;
+  logic [5:0] window_copy;
+  logic [11:0] det_gain_copy;
+  logic [5:0] committed_window;
+  logic [11:0] committed_det_gain;
+
+  // steady error rules
+  logic previous_error_valid;
+  logic [15:0] previous_error;
+  logic [15:0] error_constant;
+  bit error_constant_known;
+  logic [1535:0] last_word;
+  bit last_word_valid;
+  int run_length;
+  bit run_judged;
+  int release_edge;
+  int refill_state;
+  int refill_fall;
+  int refill_end;
+  bit frozen_known;
+  logic [1535:0] frozen_word;
+  int core_reset_check;
+  logic [1535:0] word_before_reset;
+  int ctrl_writes_before_reset;
+  int apb_resets_before_reset;
+  int reset_check_edge;
+
   // $finish only takes effect once the calling process waits, so park it on an event that never fires
   event never_event;
 
@@ -319,6 +354,7 @@ module tracker_tb;
       $display("core edge %0d: loop_err_valid is %b during core reset", edge_index, loop_err_valid);
       count_error();
     end
+    check_set_rules(edge_index, hub_reset);
     if (!core_judged)
       return;
 
@@ -365,6 +401,123 @@ module tracker_tb;
     end
     if (smp_in_valid === 1'b1 && !partition_reset)
       accepted_edges.push_back(edge_index);
+  endtask
+
+  // the core may take no set while the apb domain is in reset, except one whose CTRL write completed just
+  // before it; a set that changes WINDOW or DET_GAIN clears the window, which shows as loop_err_valid falling
+  task automatic check_set_rules(input int edge_index, input bit hub_reset);
+    bit core_running;
+    core_running = rst_trail === 5'b11111;
+    if (apb_held_next && !apb_reset_exempt && core_running && previous_error_valid === 1'b1 && loop_err_valid === 1'b0) begin
+      $display("core edge %0d: loop_err_valid fell while the apb domain is in reset", edge_index);
+      count_error();
+    end
+    if (steady_error)
+      check_steady_error(edge_index, hub_reset, core_running);
+    previous_error_valid = loop_err_valid;
+    previous_error = loop_err;
+  endtask
+
+  // RECIP(L) is rounded, so the mean may miss the constant by up to 1/256 of it
+  function automatic bit near_constant(input logic [15:0] value, input logic [15:0] constant);
+    int difference;
+    int magnitude;
+    difference = int'($signed(value)) - int'($signed(constant));
+    magnitude = int'($signed(constant));
+    if (difference < 0)
+      difference = -difference;
+    if (magnitude < 0)
+      magnitude = -magnitude;
+    return difference * 256 <= magnitude;
+  endfunction
+
+  // with every word giving the same detector error, loop_err is +c or -c, a window never mixes the two,
+  // the offset holds through a refill, and a core reset returns to the set committed before it
+  task automatic check_steady_error(input int edge_index, input bit hub_reset, input bit core_running);
+    if (rst_trail[4:3] == 2'b10)
+      release_edge = edge_index;
+
+    // loop error
+    if (loop_err_valid === 1'b1) begin
+      if (!error_constant_known) begin
+        error_constant = loop_err;
+        error_constant_known = 1'b1;
+        if (loop_err == 0) begin
+          $display("core edge %0d: steady error run gives loop_err 0", edge_index);
+          count_error();
+        end
+      end else if (!near_constant(loop_err, error_constant) && !near_constant(loop_err, -error_constant)) begin
+        $display("core edge %0d: loop_err %h is neither %h nor its negative", edge_index, loop_err, error_constant);
+        count_error();
+      end
+      if (previous_error_valid === 1'b1 && !near_constant(loop_err, previous_error)) begin
+        $display("core edge %0d: loop_err changed from %h to %h while valid", edge_index, previous_error, loop_err);
+        count_error();
+      end
+    end
+
+    // offset changes, seen as changes of the output word
+    if (smp_out_valid === 1'b1) begin
+      if (last_word_valid && smp_out_data !== last_word) begin
+        if (run_judged && run_length < 4) begin
+          $display("core edge %0d: output word held for only %0d words", edge_index, run_length);
+          count_error();
+        end
+        run_judged = edge_index - release_edge > 150;
+        run_length = 0;
+      end
+      if (!last_word_valid)
+        run_judged = 1'b0;
+      run_length++;
+      last_word = smp_out_data;
+      last_word_valid = 1'b1;
+    end else begin
+      last_word_valid = 1'b0;
+    end
+
+    // refill after a window clear
+    if (!core_running) begin
+      refill_state = 0;
+    end else if (previous_error_valid === 1'b1 && loop_err_valid === 1'b0) begin
+      refill_state = 1;
+      refill_fall = edge_index;
+      frozen_known = 1'b0;
+    end else if (refill_state == 1 && previous_error_valid === 1'b0 && loop_err_valid === 1'b1) begin
+      refill_state = 2;
+      refill_end = edge_index + 20;
+    end
+    if (refill_state == 2 && edge_index > refill_end)
+      refill_state = 0;
+    if (refill_state != 0 && edge_index >= refill_fall + 30 && smp_out_valid === 1'b1) begin
+      if (!frozen_known) begin
+        frozen_word = smp_out_data;
+        frozen_known = 1'b1;
+      end else if (smp_out_data !== frozen_word) begin
+        $display("core edge %0d: output word changed during the refill that began at edge %0d", edge_index, refill_fall);
+        count_error();
+      end
+    end
+
+    // core reset against the committed set
+    if (rst_trail[1:0] == 2'b10 && smp_out_valid === 1'b1) begin
+      word_before_reset = smp_out_data;
+      ctrl_writes_before_reset = ctrl_writes;
+      apb_resets_before_reset = apb_resets;
+      core_reset_check = 1;
+    end
+    if (core_reset_check == 1 && core_running && loop_err_valid === 1'b1) begin
+      core_reset_check = 2;
+      reset_check_edge = edge_index + 100;
+    end
+    if (core_reset_check == 2 && edge_index >= reset_check_edge && smp_out_valid === 1'b1) begin
+      core_reset_check = 0;
+      if (ctrl_writes == ctrl_writes_before_reset && apb_resets == apb_resets_before_reset
+          && smp_out_data !== word_before_reset) begin
+        $display("core edge %0d: output word differs from the one before the core reset, with no set committed since",
+                 edge_index);
+        count_error();
+      end
+    end
   endtask
 
   task automatic run_core();
@@ -443,11 +596,30 @@ module tracker_tb;
         && (apb_pwrite !== previous_pwrite || apb_paddr !== previous_paddr
             || (apb_pwrite && apb_pwdata !== previous_pwdata)))
       protocol_error(edge_index, "transfer changed between setup and access");
+    if (access && previous_psel && !previous_access && !previous_domain_reset && pready_at_edge !== 1'b1)
+      protocol_error(edge_index, "transfer not completed in its first access cycle");
     if (access && pready_at_edge === 1'b1) begin
       transfers_completed++;
       if (pslverr_at_edge === 1'b1)
         transfer_errors++;
+      else if (apb_pwrite)
+        track_write(edge_index);
     end
+  endtask
+
+  task automatic track_write(input int edge_index);
+    case (apb_paddr)
+      8'h00: begin
+        ctrl_writes++;
+        last_ctrl_edge = edge_index;
+        last_ctrl_changed = window_copy != committed_window || det_gain_copy != committed_det_gain;
+        committed_window = window_copy;
+        committed_det_gain = det_gain_copy;
+      end
+      8'h04: window_copy = apb_pwdata[5:0];
+      8'h0c: det_gain_copy = apb_pwdata[11:0];
+      default: ;
+    endcase
   endtask
 
   task automatic check_slave(input int edge_index, input bit domain_reset);
@@ -507,6 +679,19 @@ module tracker_tb;
     domain_reset = edge_index >= 2 && !presetn_trail[2];
     if (domain_reset)
       apb_judged = 1'b1;
+
+    // registers held at the next edge
+    if (edge_index >= 1 && !presetn_trail[1] && !apb_held_next) begin
+      apb_resets++;
+      apb_reset_exempt = last_ctrl_changed && edge_index - last_ctrl_edge <= 4;
+    end
+    apb_held_next = edge_index >= 1 && !presetn_trail[1];
+    if (domain_reset) begin
+      window_copy = 6'd48;
+      det_gain_copy = 12'h023;
+      committed_window = 6'd48;
+      committed_det_gain = 12'h023;
+    end
     if (apb_judged) begin
       check_slave(edge_index, domain_reset);
       apb_judged_edges++;
@@ -518,6 +703,7 @@ module tracker_tb;
     previous_paddr = apb_paddr;
     previous_pwdata = apb_pwdata;
     previous_pslverr = apb_pslverr;
+    previous_domain_reset = domain_reset;
     pready_at_previous_edge = pready_at_edge;
     pready_at_edge = apb_pready;
     pslverr_at_edge = apb_pslverr;
@@ -571,6 +757,36 @@ module tracker_tb;
     pready_at_edge = 1'b0;
     pready_at_previous_edge = 1'b0;
     pslverr_at_edge = 1'b0;
+    apb_held_next = 1'b0;
+    apb_reset_exempt = 1'b0;
+    apb_resets = 0;
+    ctrl_writes = 0;
+    last_ctrl_edge = -100;
+    last_ctrl_changed = 1'b0;
+    previous_domain_reset = 1'b1;
+    window_copy = 6'd48;
+    det_gain_copy = 12'h023;
+    committed_window = 6'd48;
+    committed_det_gain = 12'h023;
+    previous_error_valid = 1'b0;
+    previous_error = '0;
+    error_constant = '0;
+    error_constant_known = 1'b0;
+    last_word = '0;
+    last_word_valid = 1'b0;
+    run_length = 0;
+    run_judged = 1'b0;
+    release_edge = 0;
+    refill_state = 0;
+    refill_fall = 0;
+    refill_end = 0;
+    frozen_known = 1'b0;
+    frozen_word = '0;
+    core_reset_check = 0;
+    word_before_reset = '0;
+    ctrl_writes_before_reset = 0;
+    apb_resets_before_reset = 0;
+    reset_check_edge = 0;
 
     clk = 1'b0;
     apb_pclk = 1'b0;
@@ -596,6 +812,7 @@ module tracker_tb;
     if (!$value$plusargs("test=%s", test_name) || test_name == "")
       fail("no +test=<run> given");
     case_dir = {"tests/cases/", test_name};
+    steady_error = $test$plusargs("steady_error");
 
     // file lengths
     stim_lines = count_lines("core.stim");
