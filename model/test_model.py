@@ -121,5 +121,43 @@ class ResetTimelineTest(unittest.TestCase):
         self.assertEqual(master.log[0][0], apb_release + 3)
 
 
+class HandshakeTest(unittest.TestCase):
+    def run_model(self, resets, operations, length=700):
+        stim = []
+        for j in range(length):
+            rst_n = 0 if any(first <= j < last for first, last in resets) else 1
+            stim.append((rst_n, 0, impulse_word(False)))
+        return tm.simulate(stim, operations)
+
+    def test_ctrl_write_completes_during_core_reset(self):
+        operations = [("reset", 3), ("write", tm.ADDR_WINDOW, 8), ("write", tm.ADDR_CTRL, 0)]
+        tracker, master, _, _, _ = self.run_model([(0, 400)], operations)
+        edges = [i for i, _ in master.log]
+        self.assertEqual(edges, [6, 8])
+        self.assertEqual(tracker.core_set, (0, 8, tm.RESET_GAIN, tm.RESET_DET_GAIN))
+
+    def test_core_reset_takes_committed_set(self):
+        at = tm.core_edge_time(300)
+        operations = [("reset", 3), ("write", tm.ADDR_WINDOW, 16), ("write", tm.ADDR_CTRL, 0), ("write", tm.ADDR_CTRL, 0),
+                      ("until", at), ("write", tm.ADDR_GAIN, 0x100)]
+        for resets in ([(0, 40), (400, 424)], [(0, 40), (402, 406)]):
+            tracker, _, _, _, _ = self.run_model(resets, operations)
+            self.assertEqual(tracker.core_set, (0, 16, tm.RESET_GAIN, tm.RESET_DET_GAIN), resets)
+            self.assertEqual(tracker.apb_set[2], 0x100)
+            self.assertEqual(tracker.set_events[-1][0] > 404, True)
+
+    def test_apb_reset_leaves_core_set_while_it_lasts(self):
+        at = tm.core_edge_time(300)
+        operations = [("reset", 3), ("write", tm.ADDR_WINDOW, 16), ("write", tm.ADDR_CTRL, 0), ("until", at),
+                      ("write", tm.ADDR_CTRL, 0, "reset"), ("reset", 2)]
+        tracker, master, _, apb_stim, _ = self.run_model([(0, 40)], operations)
+        low = [i for i, drive in enumerate(apb_stim) if drive[0] == 0 and i > 3]
+        first_held, last_held = tm.apb_edge_time(low[0] + 2), tm.apb_edge_time(low[-1] + 2)
+        during = [(j, values) for j, values, _ in tracker.set_events
+                  if first_held <= tm.core_edge_time(j) <= last_held]
+        self.assertTrue(all(values[1] == 16 for _, values in during), during)
+        self.assertEqual(tracker.core_set, tm.RESET_SET)
+
+
 if __name__ == "__main__":
     unittest.main()

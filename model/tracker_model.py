@@ -226,9 +226,9 @@ class Tracker:
         self.station_valid = [X] * count
 
         # hub set handling
-        self.toggle_sync = [X, X]
-        self.taken_toggle = X
-        self.request_toggle = X
+        self.request_sync = [X, X]
+        self.acknowledge = X
+        self.wanted = X
         self.core_set = (X, X, X, X)
         self.hub_det_gain = X
         self.clear_count = X
@@ -255,14 +255,13 @@ class Tracker:
 
         # apb side
         self.apb_sync = [X, X]
-        self.ack_sync = [X, X]
-        self.request_sync = [X, X]
-        self.request_served = X
+        self.acknowledge_sync = [X, X]
+        self.wanted_sync = [X, X]
         self.apb_set = (X, X, X, X)
+        self.committed_set = (X, X, X, X)
         self.hold_set = (X, X, X, X)
-        self.send_toggle = X
-        self.sent = X
-        self.ctrl_pending = X
+        self.request = X
+        self.send_pending = X
         self.pready = X
         self.pslverr = X
         self.prdata = X
@@ -417,20 +416,20 @@ class Tracker:
         new["station_valid"] = valids
 
     def _set_edge(self, new, hub_reset, j):
-        toggle = self.toggle_sync[1]
-        new["toggle_sync"] = [self.send_toggle, self.toggle_sync[0]]
-        if toggle is None or self.taken_toggle is None:
+        request = self.request_sync[1]
+        new["request_sync"] = [self.request, self.request_sync[0]]
+        if request is None or self.acknowledge is None:
             take = X
         else:
-            take = toggle != self.taken_toggle
+            take = request == 1 and self.acknowledge == 0
         take = pick(hub_reset, False, take)
-        new["taken_toggle"] = pick(hub_reset, 0, pick(take, toggle, self.taken_toggle))
+        new["acknowledge"] = pick(hub_reset, 0, request)
+        new["wanted"] = pick(hub_reset, 1, pick(take, 0, self.wanted))
         taken_set = pick(take, self.hold_set, self.core_set)
         if taken_set is None:
             taken_set = (X, X, X, X)
         new_set = pick(hub_reset, RESET_SET, taken_set)
         new["core_set"] = new_set if new_set is not None else (X, X, X, X)
-        new["request_toggle"] = pick(hub_reset, 0, 1)
         new["hub_det_gain"] = pick(hub_reset, RESET_DET_GAIN, self.core_set[3])
 
         if take is None:
@@ -515,17 +514,17 @@ class Tracker:
         reset = reset_active(self.apb_sync[1])
         new = {
             "apb_sync": [presetn, self.apb_sync[0]],
-            "ack_sync": [self.taken_toggle, self.ack_sync[0]],
-            "request_sync": [self.request_toggle, self.request_sync[0]],
+            "acknowledge_sync": [self.acknowledge, self.acknowledge_sync[0]],
+            "wanted_sync": [self.wanted, self.wanted_sync[0]],
         }
         if reset is None:
-            for name in ("request_served", "send_toggle", "sent", "ctrl_pending", "pready", "pslverr", "prdata"):
+            for name in ("request", "send_pending", "pready", "pslverr", "prdata"):
                 new[name] = X
             new["apb_set"] = (X, X, X, X)
-            new["hold_set"] = (X, X, X, X)
+            new["committed_set"] = (X, X, X, X)
         elif reset:
-            new.update(request_served=0, send_toggle=self.ack_sync[1], sent=0, ctrl_pending=0,
-                       pready=0, pslverr=0, prdata=0, apb_set=RESET_SET, hold_set=RESET_SET)
+            new.update(request=0, send_pending=1, pready=0, pslverr=0, prdata=0, apb_set=RESET_SET,
+                       committed_set=RESET_SET)
         else:
             self._apb_transfer(new, psel, penable, pwrite, paddr, pwdata)
         for name, value in new.items():
@@ -533,12 +532,9 @@ class Tracker:
         self.apb_edges += 1
 
     def _apb_transfer(self, new, psel, penable, pwrite, paddr, pwdata):
-        state = (self.send_toggle, self.ack_sync[1], self.request_sync[1], self.request_served, self.sent,
-                 self.ctrl_pending, self.pready)
+        state = (self.request, self.acknowledge_sync[1], self.wanted_sync[1], self.send_pending, self.pready)
         if None in state:
             raise UnknownValue("apb state unknown at apb edge %d" % self.apb_edges)
-        in_flight = self.send_toggle != self.ack_sync[1]
-        request = self.request_sync[1] != self.request_served
         copies = list(self.apb_set)
         ctrl_done = False
         new["pready"], new["pslverr"], new["prdata"] = self.pready, self.pslverr, self.prdata
@@ -557,24 +553,21 @@ class Tracker:
                     copies[3] = pwdata & 0xFFF
         elif psel and not self.pready:
             error = transfer_error(pwrite, paddr, pwdata)
-            waits = pwrite and paddr == ADDR_CTRL and (in_flight or request or not self.sent or self.ctrl_pending)
-            new["pready"] = 0 if waits else 1
+            new["pready"] = 1
             new["pslverr"] = 1 if error else 0
             new["prdata"] = 0 if pwrite or error else register_value(self.apb_set, paddr)
 
-        send = not in_flight and (ctrl_done or self.ctrl_pending or request or not self.sent)
-        new["ctrl_pending"] = int((self.ctrl_pending or ctrl_done) and not send)
+        # a send carries the committed set as it stood before this edge
+        idle = not self.request and not self.acknowledge_sync[1]
+        send = idle and bool(self.send_pending or self.wanted_sync[1])
         new["apb_set"] = tuple(copies)
+        new["committed_set"] = tuple(copies) if ctrl_done else self.committed_set
+        new["send_pending"] = int(ctrl_done or (self.send_pending and not send))
         if send:
-            new["hold_set"] = tuple(copies)
-            new["send_toggle"] = self.send_toggle ^ 1
-            new["sent"] = 1
-            new["request_served"] = self.request_sync[1]
+            new["hold_set"] = self.committed_set
+            new["request"] = 1
         else:
-            new["hold_set"] = self.hold_set
-            new["send_toggle"] = self.send_toggle
-            new["sent"] = self.sent
-            new["request_served"] = self.request_served
+            new["request"] = 0 if self.acknowledge_sync[1] else self.request
 
     # outputs
 

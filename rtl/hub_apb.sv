@@ -10,9 +10,9 @@ module hub_apb (
     output logic [31:0] apb_prdata,
     output logic        apb_pready,
     output logic        apb_pslverr,
-    input  logic        set_ack_toggle,
-    input  logic        set_request_toggle,
-    output logic        set_send_toggle,
+    input  logic        set_acknowledge,
+    input  logic        set_wanted,
+    output logic        set_request,
     output logic        held_bypass,
     output logic [5:0]  held_window,
     output logic [19:0] held_gain,
@@ -24,20 +24,20 @@ module hub_apb (
   localparam logic [7:0] ADDR_GAIN = 8'h08;
   localparam logic [7:0] ADDR_DET_GAIN = 8'h0C;
 
-  // toggles from the core
-  logic ack_sync;
-  logic request_sync;
+  // levels from the core
+  logic acknowledge_sync;
+  logic wanted_sync;
 
-  synchronizer u_ack_sync (
+  synchronizer u_acknowledge_sync (
       .clk     (apb_pclk),
-      .async_in(set_ack_toggle),
-      .sync_out(ack_sync)
+      .async_in(set_acknowledge),
+      .sync_out(acknowledge_sync)
   );
 
-  synchronizer u_request_sync (
+  synchronizer u_wanted_sync (
       .clk     (apb_pclk),
-      .async_in(set_request_toggle),
-      .sync_out(request_sync)
+      .async_in(set_wanted),
+      .sync_out(wanted_sync)
   );
 
   // address decode
@@ -58,12 +58,10 @@ module hub_apb (
   assign access_error = address_error || (apb_pwrite && select_window && window_data_error);
 
   // transfer phases
-  logic set_in_flight;
   logic transfer_done;
   logic transfer_answer;
   logic write_done;
 
-  assign set_in_flight = set_send_toggle != ack_sync;
   assign transfer_done = apb_psel && apb_penable && apb_pready;
   assign transfer_answer = apb_psel && !apb_pready;
   assign write_done = transfer_done && apb_pwrite && !apb_pslverr;
@@ -159,20 +157,6 @@ module hub_apb (
       read_data[11:0] = det_gain;
   end
 
-  // send conditions
-  logic request_served;
-  logic request_pending;
-  logic send_pending;
-  logic send_now;
-  logic ctrl_write_waits;
-
-  assign request_pending = request_sync != request_served;
-  assign send_now = !set_in_flight && (ctrl_write || send_pending || request_pending);
-
-  // a CTRL write is also held while a send is due, because that send leaves
-  // at this edge and the write would complete behind a set in flight
-  assign ctrl_write_waits = apb_pwrite && select_ctrl && (set_in_flight || request_pending || send_pending);
-
   // response registers
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
@@ -182,51 +166,73 @@ module hub_apb (
     end else if (transfer_done) begin
       apb_pready <= 1'b0;
     end else if (transfer_answer) begin
-      apb_pready <= !ctrl_write_waits;
+      apb_pready <= 1'b1;
       apb_pslverr <= access_error;
       apb_prdata <= (apb_pwrite || access_error) ? '0 : read_data;
     end
   end
 
-  // send toggle
-  // in reset the send toggle follows the acknowledge, so no set is in flight
-  // when the reset ends
-  always_ff @(posedge apb_pclk) begin
+  // committed set, whose bypass is the apb copy itself
+  logic [5:0]  committed_window;
+  logic [19:0] committed_gain;
+  logic [11:0] committed_det_gain;
+  logic        committed_clk;
+
+  clock_gate u_committed_gate (
+      .clk      (apb_pclk),
+      .enable   (ctrl_write || !apb_reset_n),
+      .scan_en  (scan_en),
+      .gated_clk(committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
     if (!apb_reset_n) begin
-      set_send_toggle <= ack_sync;
-      request_served <= 1'b0;
-      send_pending <= 1'b1;
+      committed_window <= 6'd48;
+      committed_gain <= 20'h0077d;
+      committed_det_gain <= 12'h023;
     end else begin
-      if (send_now) begin
-        set_send_toggle <= !set_send_toggle;
-        request_served <= request_sync;
-      end
-      send_pending <= (send_pending || ctrl_write) && !send_now;
+      committed_window <= window_length;
+      committed_gain <= gain;
+      committed_det_gain <= det_gain;
     end
   end
 
-  // held set
+  // four-phase request
+  // a new request waits for the acknowledge of the last one to fall, even
+  // after an apb reset, so the core sees every request as a rise
+  logic send_pending;
+  logic send_now;
+
+  assign send_now = apb_reset_n && !set_request && !acknowledge_sync && (send_pending || wanted_sync);
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_reset_n) begin
+      set_request <= 1'b0;
+      send_pending <= 1'b1;
+    end else begin
+      if (send_now)
+        set_request <= 1'b1;
+      else if (acknowledge_sync)
+        set_request <= 1'b0;
+      send_pending <= ctrl_write || (send_pending && !send_now);
+    end
+  end
+
+  // held set, stable while the request is high
   logic held_clk;
 
   clock_gate u_held_gate (
       .clk      (apb_pclk),
-      .enable   (send_now || !apb_reset_n),
+      .enable   (send_now),
       .scan_en  (scan_en),
       .gated_clk(held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (!apb_reset_n) begin
-      held_bypass <= 1'b0;
-      held_window <= 6'd48;
-      held_gain <= 20'h0077d;
-      held_det_gain <= 12'h023;
-    end else begin
-      held_bypass <= ctrl_write ? apb_pwdata[0] : ctrl_bypass;
-      held_window <= window_write ? apb_pwdata[5:0] : window_length;
-      held_gain <= gain_write ? apb_pwdata[19:0] : gain;
-      held_det_gain <= det_gain_write ? apb_pwdata[11:0] : det_gain;
-    end
+    held_bypass <= ctrl_bypass;
+    held_window <= committed_window;
+    held_gain <= committed_gain;
+    held_det_gain <= committed_det_gain;
   end
 
 endmodule

@@ -1,13 +1,13 @@
 module hub_core_set (
     input  logic        clk,
     input  logic        core_reset_n,
-    input  logic        set_send_toggle,
+    input  logic        set_request,
     input  logic        held_bypass,
     input  logic [5:0]  held_window,
     input  logic [19:0] held_gain,
     input  logic [11:0] held_det_gain,
-    output logic        set_ack_toggle,
-    output logic        set_request_toggle,
+    output logic        set_acknowledge,
+    output logic        set_wanted,
     output logic        core_bypass,
     output logic [5:0]  core_window,
     output logic [19:0] core_gain,
@@ -16,30 +16,37 @@ module hub_core_set (
     output logic        window_clear
 );
 
-  // send toggle
-  logic send_sync;
+  // set request
+  logic request_sync;
+  logic capture;
 
-  synchronizer u_send_sync (
+  synchronizer u_request_sync (
       .clk     (clk),
-      .async_in(set_send_toggle),
-      .sync_out(send_sync)
+      .async_in(set_request),
+      .sync_out(request_sync)
   );
 
-  // set request
-  // the request toggle is low in reset and rises at the first edge after it,
-  // so a reset must last long enough for the apb side to sample it low
+  assign capture = request_sync && !set_acknowledge;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n)
-      set_request_toggle <= 1'b0;
+      set_acknowledge <= 1'b0;
     else
-      set_request_toggle <= 1'b1;
+      set_acknowledge <= request_sync;
   end
 
-  // qualified capture
-  logic set_arrived;
+  // set wanted from the core reset until a set is taken, so that a reset of
+  // any length is seen by the apb side
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      set_wanted <= 1'b1;
+    else if (capture)
+      set_wanted <= 1'b0;
+  end
+
+  // capture
   logic window_change;
 
-  assign set_arrived = send_sync != set_ack_toggle;
   assign window_change = held_window != core_window || held_det_gain != core_det_gain;
 
   // RECIP(L) is looked up from the held set and captured with it, which keeps
@@ -55,14 +62,12 @@ module hub_core_set (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      set_ack_toggle <= 1'b0;
       core_bypass <= 1'b0;
       core_window <= 6'd48;
       core_gain <= 20'h0077d;
       core_det_gain <= 12'h023;
       core_reciprocal <= 17'd1365;
-    end else if (set_arrived) begin
-      set_ack_toggle <= send_sync;
+    end else if (capture) begin
       core_bypass <= held_bypass;
       core_window <= held_window;
       core_gain <= held_gain;
@@ -78,7 +83,7 @@ module hub_core_set (
     if (!core_reset_n) begin
       window_clear <= 1'b0;
       clear_remaining <= '0;
-    end else if (set_arrived && window_change) begin
+    end else if (capture && window_change) begin
       window_clear <= 1'b1;
       clear_remaining <= 4'd15;
     end else if (clear_remaining != 4'd0) begin

@@ -42,9 +42,9 @@ module tracker_hub (
   end
 
   // apb slave and held set
-  logic        set_send_toggle;
-  logic        set_ack_toggle;
-  logic        set_request_toggle;
+  logic        set_request;
+  logic        set_acknowledge;
+  logic        set_wanted;
   logic        held_bypass;
   logic [5:0]  held_window;
   logic [19:0] held_gain;
@@ -62,9 +62,9 @@ module tracker_hub (
       .apb_prdata        (apb_prdata),
       .apb_pready        (apb_pready),
       .apb_pslverr       (apb_pslverr),
-      .set_ack_toggle    (set_ack_toggle),
-      .set_request_toggle(set_request_toggle),
-      .set_send_toggle   (set_send_toggle),
+      .set_acknowledge   (set_acknowledge),
+      .set_wanted        (set_wanted),
+      .set_request       (set_request),
       .held_bypass       (held_bypass),
       .held_window       (held_window),
       .held_gain         (held_gain),
@@ -82,13 +82,13 @@ module tracker_hub (
   hub_core_set u_core_set (
       .clk               (clk),
       .core_reset_n      (core_reset_n),
-      .set_send_toggle   (set_send_toggle),
+      .set_request       (set_request),
       .held_bypass       (held_bypass),
       .held_window       (held_window),
       .held_gain         (held_gain),
       .held_det_gain     (held_det_gain),
-      .set_ack_toggle    (set_ack_toggle),
-      .set_request_toggle(set_request_toggle),
+      .set_acknowledge   (set_acknowledge),
+      .set_wanted        (set_wanted),
       .core_bypass       (core_bypass),
       .core_window       (core_window),
       .core_gain         (core_gain),

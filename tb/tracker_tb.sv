@@ -434,7 +434,7 @@ module tracker_tb;
   // with every word giving the same detector error, loop_err is +c or -c, a window never mixes the two,
   // the offset holds through a refill, and a core reset returns to the set committed before it
   task automatic check_steady_error(input int edge_index, input bit hub_reset, input bit core_running);
-    if (rst_trail[4:3] == 2'b10)
+    if (rst_trail[4:3] == 2'b01)
       release_edge = edge_index;
 
     // loop error
