@@ -24,15 +24,16 @@ set_false_path -hold -from [get_ports rst_n] -to [get_cells *u_core_reset_sync*f
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_presetn] -to [get_cells *u_apb_reset_sync*first_stage*]
 set_false_path -hold -from [get_ports apb_presetn] -to [get_cells *u_apb_reset_sync*first_stage*]
 
-# the send toggle crosses into a two-stage synchronizer of the core
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cells *u_send_sync*first_stage*]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_cells *u_send_sync*first_stage*]
+# the set request crosses into a two-stage synchronizer of the core
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_clk] -to [get_cells *u_request_sync*first_stage*]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_cells *u_request_sync*first_stage*]
 
-# the acknowledge and request toggles cross into two-stage synchronizers of the apb side
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {*u_ack_sync*first_stage* *u_request_sync*first_stage*}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_ack_sync*first_stage* *u_request_sync*first_stage*}]
+# the acknowledge and set-wanted levels cross into two-stage synchronizers of the apb side
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {*u_acknowledge_sync*first_stage* *u_wanted_sync*first_stage*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_acknowledge_sync*first_stage* *u_wanted_sync*first_stage*}]
 
-# the held set is read by the core only at the edge after its synchronized send toggle arrives
+# the held set is stable while the request is high and is read by the core only
+# at the rise of its synchronized request
 set held_set [get_cells {*held_bypass* *held_window* *held_gain* *held_det_gain*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_set -to [get_clocks core_clk]
 set_false_path -hold -from $held_set -to [get_clocks core_clk]

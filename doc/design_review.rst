@@ -66,3 +66,18 @@ testbench) or flow run that covers the finding.
      - serious
      - A run-time copy of the SRAM view with those energies at zero, so that 2.0 mW stands. The drop limit is shared as 0.6% in the partition and 1.9% at the top, with M8 and M9 sized for 2.4 W/mm2.
      - Sign-off power and IR drop at both levels, with the macro power at 2.0 mW per SRAM.
+   * - DR-11
+     - With both resets on and ``apb_presetn`` released first, the set sent at the end of the APB reset stayed in flight while the core was in reset, and a CTRL write then waited with ``apb_pready`` low until the core took it. A bus master that releases ``rst_n`` with its next write hangs the bus. In the bench the CTRL write written before the core reset ended waited from APB edge 12 until the core left reset.
+     - serious
+     - A CTRL write completes in its first access cycle. Its set is committed and sent when the handshake in progress ends, and ``apb_pready`` never waits for the core.
+     - Bench run ``handshake`` (CTRL write during the core reset, every transfer checked for an answer in its first access cycle).
+   * - DR-12
+     - A core reset applied register values that no CTRL write had committed. With WINDOW 48 and GAIN 273 running and GAIN 1092 written alone, the core took (48, 1092) after the reset, and its offset went from 8/64 to 32/64. A core reset of four edges between two APB edges was not seen at all, and the core ran the reset set while the registers read another.
+     - serious
+     - The APB side sends only a committed set, loaded by a CTRL write or the APB reset. The core holds a set-wanted level from its reset until it takes a set, so a core reset of any length is served.
+     - Bench run ``handshake`` (output word after each core reset compared with the one before it, under a steady detector error).
+   * - DR-13
+     - An APB reset that took hold before the acknowledge of a send had come back turned the send toggle back, which the core took as a new toggle. It took the held set as it returned to the reset values, during the APB reset, and cleared its window there.
+     - moderate
+     - A four-phase handshake whose request and acknowledge both rest at 0. The core takes a set only on a rising request, the APB side raises a request only after the last acknowledge has fallen, and the held set has no reset and changes only at a send.
+     - Bench run ``handshake`` (CTRL write with ``apb_presetn`` falling in its setup phase, and a plain APB reset, with ``loop_err_valid`` required to stay high while the APB domain is in reset).

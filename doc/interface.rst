@@ -225,7 +225,7 @@ listed read as zero and are ignored on write.
      - CTRL
      - 0 bypass
      - 0
-     - Bypass forces the offset to zero. A write sends the whole set to the core.
+     - Bypass forces the offset to zero. A write commits the whole set.
    * - 0x04
      - WINDOW
      - 5:0 L
@@ -246,9 +246,9 @@ A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A read or write of any address other than
 the four above is answered with ``apb_pslverr``, reads 0 and changes nothing.
 Writes to WINDOW, GAIN and DET_GAIN change only the APB copies. A write to CTRL
-changes the APB copy of bypass and sends the set (bypass, WINDOW, GAIN and
-DET_GAIN as the APB copies hold them after the write) to the core. Addresses
-are decoded on all eight bits, so 0x02 and 0x0D are errors.
+changes the APB copy of bypass and commits the set (bypass, WINDOW, GAIN and
+DET_GAIN as the APB copies hold them after the write), which is then sent to
+the core. Addresses are decoded on all eight bits, so 0x02 and 0x0D are errors.
 
 APB transfers
 -------------
@@ -260,43 +260,66 @@ rising edge of ``apb_pclk`` while the APB domain is out of reset:
   completes at this edge. A write takes effect at this edge, and
   ``apb_pready`` falls.
 * Otherwise, if ``apb_psel`` is high and ``apb_pready`` low, the slave
-  answers: ``apb_pready`` rises unless the transfer is a write to CTRL while a
-  set is in flight, ``apb_pslverr`` is set for an error, and ``apb_prdata``
-  takes the addressed register for a read (0 for a write or an error).
+  answers: ``apb_pready`` rises, ``apb_pslverr`` is set for an error, and
+  ``apb_prdata`` takes the addressed register for a read (0 for a write or an
+  error).
 
-A transfer therefore completes in its first access cycle. A write to CTRL
-while a set is in flight, or while a send is due, waits with ``apb_pready``
-low until the core has taken the set. After a transfer completes,
-``apb_pslverr`` and ``apb_prdata`` keep their values until the next answer. While the APB domain is in reset, ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are 0, so no transfer is answered until the registers can take
-it.
+Every transfer therefore completes in its first access cycle, two cycles after
+its setup phase, whatever the state of the core or of the register set
+handshake. After a transfer completes, ``apb_pslverr`` and ``apb_prdata`` keep
+their values until the next answer. While the APB domain is in reset,
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, so no transfer is
+answered until the registers can take it.
 
 Register set handshake
 ----------------------
 
-The set crosses to the core with a toggle handshake. The APB side holds the
-set being sent in registers of its own and flips a send toggle. The core
-passes the toggle through a two-stage synchronizer, and when the synchronized
-toggle differs from the last one it took, the core copies the held set, at the
-same edge notes the new toggle and returns it as the acknowledge toggle. The
-APB side passes the acknowledge through a two-stage synchronizer. A set is in
-flight while the send toggle differs from the synchronized acknowledge.
+The APB side keeps three register sets.
 
-The APB side sends a set at an edge at which no set is in flight and one of
-these holds: a write to CTRL has completed and not yet been sent, the APB
-domain has left reset and has not sent since, or the core has asked for a set
-and has not been served. A single send serves all three. A send at the same
-edge as a write to WINDOW, GAIN or DET_GAIN carries the newly written value.
-During the APB reset the held set returns to the reset values and the send
-toggle follows the synchronized acknowledge, so nothing is in flight when the
-reset ends.
+.. list-table::
+   :header-rows: 1
 
-The core asks for a set with a request level, which is low during a core
-reset and rises at the first edge after it. The APB side passes the request
-through a two-stage synchronizer, and sees a request when the synchronized
-level differs from the level that it last served. A set sent on a request or
-at the end of an APB reset carries the APB copies as they stand, including
-writes to WINDOW, GAIN or DET_GAIN that no CTRL write has followed yet.
+   * - Set
+     - Loaded
+     - Use
+   * - APB copies
+     - by writes to their registers, and the reset values in the APB reset
+     - read back by transfers
+   * - committed set
+     - from the APB copies by a write to CTRL, and the reset values in the APB reset
+     - the only set that is sent
+   * - held set
+     - from the committed set at a send, with no reset
+     - taken by the core
+
+The set crosses with a four-phase handshake on two levels, the request from
+the APB side and the acknowledge from the core. Each is 0 in the reset of its
+own domain and passes a two-stage synchronizer in the other domain.
+
+1. At an edge at which a send is due and both the request and the
+   synchronized acknowledge are low, the APB side loads the held set and
+   raises the request.
+2. At an edge at which the synchronized request is high and the acknowledge
+   low, the core copies the held set and raises the acknowledge.
+3. The APB side lowers the request when the synchronized acknowledge is high.
+4. The acknowledge follows the synchronized request, and falls.
+
+The held set changes only at a send, so it is stable while the request is high
+and whenever the core can take it. The core takes a set only on a rising
+synchronized request, and the APB side never raises a request before the
+acknowledge of the last one has fallen.
+
+A send is due from a CTRL write until the first send after it, and from the
+APB reset until the first send after it. It is also due while the core's set
+wanted level, passed through a two-stage synchronizer, is high. The core
+raises set wanted in its reset and lowers it at the edge at which it takes a
+set. A single send serves every cause that is due at its edge. A send at the
+edge at which a CTRL write completes carries the committed set from before the
+write, and the write is carried by the next send.
+
+Writes to WINDOW, GAIN and DET_GAIN reach the core only through a later CTRL
+write, after a reset of either domain as at any other time. After power-on the
+core runs the reset set until the first CTRL write has been sent.
 
 The core copy takes effect as given in the Chenango-TR block plan, section
 Register sets in the core.
@@ -318,29 +341,35 @@ run normally from edge N+1.
    * - Event
      - Effect
    * - ``rst_n`` low
-     - The core clears the pipeline valids, stages A and B, the pointers, the history, the window and the offset, and takes the reset set. ``smp_in_valid`` is ignored and ``smp_out_valid`` and ``loop_err_valid`` are low. The APB side runs on and keeps its registers.
+     - The core clears the pipeline valids, stages A and B, the pointers, the history, the window and the offset, and takes the reset set. Its acknowledge falls and set wanted rises. ``smp_in_valid`` is ignored and ``smp_out_valid`` and ``loop_err_valid`` are low. The APB side runs on and keeps its registers.
    * - ``rst_n`` rises
-     - The hub's synchronized reset is released at edge 2, so the hub runs from edge 3 and asks for the set at edge 3. The partitions' reset is released at edge 4, and the first word accepted is the one sampled at edge 5.
+     - The hub's synchronized reset is released at edge 2, so the hub runs from edge 3. If the request is high at edge 3, the core takes the held set there. Otherwise the APB side sends the committed set when it sees set wanted. The partitions' reset is released at edge 4, and the first word accepted is the one sampled at edge 5.
    * - ``apb_presetn`` low
-     - The APB copies return to their reset values and no transfer is answered. The core keeps its last set and runs on.
+     - The APB copies and the committed set return to their reset values, the request falls, nothing is sent and no transfer is answered. The core keeps its set and runs on. It can still take a set whose request rose before the reset took hold.
    * - ``apb_presetn`` rises
-     - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set to the core.
+     - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set as soon as the acknowledge of any earlier request has fallen, so the core then runs the set that the registers read back.
 
-``rst_n`` must stay low for at least four ``apb_pclk`` periods (40 ns), so
-that the APB side sees the core's request. At power-up, ``rst_n`` must stay low
-until ``apb_presetn`` has been low for at least three edges of ``apb_pclk``, so
-that the core never takes a set from unreset registers.
+``rst_n`` must stay low for at least four edges of ``clk``. Its length needs no
+relation to ``apb_pclk``, because set wanted holds the core's call for a set
+until it is served. At power-up, ``rst_n`` must stay low until ``apb_presetn``
+has been low for at least three edges of ``apb_pclk``, so that the core never
+samples an unreset request.
 
 Where requests meet
 -------------------
 
 * The SRAM ports never meet on one address, because the read address is the
   write address plus 4.
-* A write to CTRL while a set is in flight waits until the core has taken it.
-  Writes to the other registers are never held up, and a set in flight keeps
-  the values it was sent with.
+* A write to CTRL while a set is in flight completes at once. Its set is
+  committed and sent when the handshake in progress has ended. A set in flight
+  keeps the values that it was sent with, and writes to any register leave it
+  unchanged.
 * A transfer during the APB reset waits, as above.
 * A write of WINDOW outside 1 to 48 gets an error and leaves WINDOW unchanged.
-* A core reset while a set is in flight is harmless: the core takes the set
-  that is in flight when the synchronized toggle differs from its own after
-  reset, and takes the set again when its request is served.
+* A core reset while a set is in flight is harmless. If the request is still
+  high when the hub leaves reset, the core takes that set, which was committed
+  and serves set wanted. A CTRL write completed after that send is still due
+  and is sent next.
+* An APB reset while a set is in flight lowers the request. The core has taken
+  the set at the rise of the request, lowers its acknowledge and takes nothing
+  more, and the reset set is sent only after the acknowledge has fallen.

@@ -267,8 +267,13 @@ q be the edge at which the core copy changes.
   cleared at edges q+1 to q+16: every history entry, the taps, the difference,
   the sum, the valid count, the count of entries written and the fill flag
   are set to zero. The products of T+4 and T+5 are not cleared.
-  These 16 edges cover every error formed with the old weights. The
-  estimate register holds until the fill flag is set again.
+  The first error formed with the new weights enters the history at edge
+  q+13. It takes four edges to reach ``det_err`` (the hub's ``det_gain``
+  register, the partition's pin register, the weighting and ``det_err``
+  itself), eight through the sum chain and one into the history. The 16
+  edges therefore cover every error formed with the old weights, with four
+  edges to spare. The estimate register holds until the fill flag is set
+  again.
 * The window taps, RECIP(L) and the check V = L use the new L from edge q+1.
   RECIP(L) is looked up from the held set and captured with it.
 

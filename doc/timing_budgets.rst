@@ -160,11 +160,11 @@ and fails.
    * - ``apb_presetn``
      - first stage of ``u_hub.u_apb_reset_sync``
      - synchronizer
-   * - ``apb_clk`` (send toggle)
-     - first stage of ``u_hub.u_core_set.u_send_sync``
+   * - ``apb_clk`` (set request)
+     - first stage of ``u_hub.u_core_set.u_request_sync``
      - synchronizer
-   * - ``core_clk`` (acknowledge and request toggles)
-     - first stages of ``u_hub.u_apb.u_ack_sync`` and ``u_hub.u_apb.u_request_sync``
+   * - ``core_clk`` (acknowledge and set wanted)
+     - first stages of ``u_hub.u_apb.u_acknowledge_sync`` and ``u_hub.u_apb.u_wanted_sync``
      - synchronizer
    * - held set (``u_hub.u_apb.held_*``)
      - ``core_clk``

@@ -48,13 +48,13 @@ reason = "asynchronous reset inputs, each into a two-stage synchronizer of its o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hub.u_apb.set_send_toggle*", "u_hub.u_core_set.set_ack_toggle*", "u_hub.u_core_set.set_request_toggle*"]
-reason = "toggle handshake of the register set, each toggle into a two-stage synchronizer of the other domain"
+from = ["u_hub.u_apb.set_request*", "u_hub.u_core_set.set_acknowledge*", "u_hub.u_core_set.set_wanted*"]
+reason = "four-phase handshake of the register set and the core's set-wanted level, each into a two-stage synchronizer of the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_hub.u_apb.held_*"]
-reason = "held register set, taken by the core only when the synchronized send toggle differs from its acknowledge"
+reason = "held register set, stable while the request is high and taken by the core only at the rise of its synchronized request"
 
 [[inserted]]
 hold = { scan_en = 0 }
