@@ -277,7 +277,7 @@ def run_sets():
     operations += at(1050, write(tm.ADDR_GAIN, (tm.to_signed(gain_other, 20) // 2) & 0xFFFFF), write(tm.ADDR_CTRL, 0))
     operations += at(1300, *read_all())
     notes.append("sequence window 48 to 16 with gain x3 near edge 450, det_gain 0x%03x near edge 750 with a second"
-                 " CTRL write that waits, gain halved alone near edge 1050" % other_gain)
+                 " CTRL write straight after it, gain halved alone near edge 1050" % other_gain)
     return Run("sets", "register sets applied in mid-traffic", stim.build(), operations, stim.rst_n, notes)
 
 
