@@ -370,6 +370,8 @@ def run_handshake():
             rst_n[j] = 0
     stim = [(rst_n[j], 1 if j >= release + 4 else 0, word) for j in range(length)]
 
+    # CTRL is written twice near 420 and 1120 so that an even number of sends precedes each core reset,
+    # which a toggle handshake would need to show both faults
     operations = program((tm.ADDR_WINDOW, 8), (tm.ADDR_GAIN, gain8), (tm.ADDR_DET_GAIN, det_gain), (tm.ADDR_CTRL, 0))
     operations += at(420, write(tm.ADDR_DET_GAIN, reversed_weights(det_gain)), write(tm.ADDR_CTRL, 0),
                      write(tm.ADDR_CTRL, 0))
