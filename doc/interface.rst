@@ -264,8 +264,8 @@ rising edge of ``apb_pclk`` while the APB domain is out of reset:
   ``apb_prdata`` takes the addressed register for a read (0 for a write or an
   error).
 
-Every transfer therefore completes in its first access cycle, two cycles after
-its setup phase, whatever the state of the core or of the register set
+Every transfer therefore completes in its first access cycle and takes two
+cycles in all, whatever the state of the core or of the register set
 handshake. After a transfer completes, ``apb_pslverr`` and ``apb_prdata`` keep
 their values until the next answer. While the APB domain is in reset,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0, so no transfer is
