@@ -35,12 +35,6 @@ name = "shift"
 sdc = ["constraints/tracker.shift.sdc"]
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "scan_en holds every register on its scan input in shift, so neither raw reset reaches a register there"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
