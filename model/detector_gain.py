@@ -1,164 +1,152 @@
-import itertools
-import math
 import os
 import sys
 
 from qpsk_signal import DpQpskSource
-from tracker_model import DET_SYMBOLS, symbol_errors, symbol_products, to_signed
+from tracker_model import (DET_SYMBOLS, RESET_DET_GAIN, TONE_SHIFT, steer, sum_selected, symbol_errors,
+                           symbol_products, symbol_tones, weighted_error)
 
 SYMBOLS = 8192
 STEP = 1.0 / 32.0
 SEED = 20
 DGDS = (0.0, 0.125, 0.25, 0.375, 0.5)
-ROTATIONS = (0, 15, 30, 45, 60, 75, 90)
-PHASES = (0, 90, 180)
-CANDIDATES = ((1, 1, 0), (1, 0, 0), (1, 0, 2), (1, -1, 2), (2, 0, 1), (1, 1, 2), (1, 0, -2), (2, -2, 1),
-              (2, 1, 0), (3, 2, 0), (2, 1, 1), (4, 3, 0))
+ROTATIONS = tuple(range(0, 181, 5))
+PHASES = (0, 90)
+FIXED_DET_GAIN = 0x023
 
 
-def mean_errors(source, polarizations):
-    totals = [0, 0, 0]
+def means(source, polarizations):
+    errors = [0, 0, 0]
+    tones = [0, 0, 0]
     samples = [source.receive(*pair) for pair in polarizations]
     count = 0
     for k in range(1, len(samples) // 2):
-        errors = symbol_errors(symbol_products(samples[2 * k - 2], samples[2 * k - 1], samples[2 * k]))
-        totals[0] += errors[0]
-        totals[1] += errors[1]
-        totals[2] += errors[2]
+        symbol = symbol_errors(symbol_products(samples[2 * k - 2], samples[2 * k - 1], samples[2 * k]))
+        tone = symbol_tones(samples[2 * k], samples[2 * k + 1])
+        for c in range(3):
+            errors[c] += symbol[c]
+            tones[c] += tone[c]
         count += 1
-    return [total / count for total in totals]
+    return [e / count for e in errors], [t / count for t in tones]
 
 
-def error_slopes(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED, step=STEP):
+def measure(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED, step=STEP):
+    # slopes of eX, eY, eS from offsets of +-step, and the mean tones taken midway between them
     streams = []
     for sign in (-1, 1):
         source = DpQpskSource(seed, dgd=dgd, offset=lambda n, d=sign * step: d)
         streams.append([source.polarizations(n) for n in range(2 * symbols + 2)])
-    slopes = {}
+    points = {}
     for rotation in rotations:
         for phase in phases:
-            means = []
-            for stream in streams:
-                source = DpQpskSource(seed, dgd=dgd, rotation_deg=rotation, phase_deg=phase)
-                means.append(mean_errors(source, stream))
-            slopes[(rotation, phase)] = tuple((high - low) / (2 * step) for low, high in zip(*means))
-    return slopes
+            results = [means(DpQpskSource(seed, dgd=dgd, rotation_deg=rotation, phase_deg=phase), stream)
+                       for stream in streams]
+            (low, low_tones), (high, high_tones) = results
+            slopes = tuple((h - l) / (2 * step) for l, h in zip(low, high))
+            tones = tuple((l + h) / 2 for l, h in zip(low_tones, high_tones))
+            points[(rotation, phase)] = (slopes, tones)
+    return points
 
 
-def weighted_slope(errors, w_x, w_y, w_s):
-    return 4 * w_x * errors[0] + 4 * w_y * errors[1] + w_s * errors[2]
+def converged(tones):
+    # a leaky accumulator settles at 2^TONE_SHIFT times the mean tone
+    accumulators = tuple(int(round(t * (1 << TONE_SHIFT))) for t in tones)
+    return accumulators, sum_selected(accumulators)
+
+
+def fixed_slope(point, det_gain):
+    return weighted_error(point[0], det_gain)
+
+
+def adapted_slope(point, det_gain):
+    accumulators, select = converged(point[1])
+    return weighted_error(steer(point[0], accumulators, select), det_gain)
 
 
 def sweep():
-    return {dgd: error_slopes(dgd) for dgd in DGDS}
+    return {dgd: measure(dgd) for dgd in DGDS}
 
 
-def summary(table, reference, candidate):
-    per_dgd = []
-    for dgd in DGDS:
-        values = [weighted_slope(e, *candidate) / reference for e in table[dgd].values()]
-        per_dgd.append(min(values))
-    nominal = weighted_slope(table[0.0][(0, 0)], *candidate) / reference
-    keep = 0.0
-    for dgd, low in zip(DGDS, per_dgd):
-        if nominal > 0 and low > 0.1 * nominal:
-            keep = dgd
-        else:
-            break
-    principal = weighted_slope(table[0.5][(0, 0)], *candidate) / reference
-    return nominal, per_dgd, keep, principal
-
-
-def best_weights(table, reference):
-    ranked = []
-    for candidate in itertools.product(range(-8, 8), repeat=3):
-        nominal, per_dgd, keep, principal = summary(table, reference, candidate)
-        if nominal <= 0:
-            continue
-        worst = min(per_dgd[:DGDS.index(keep) + 1]) / nominal
-        ranked.append((keep, principal / nominal > 0.15, worst, -sum(map(abs, candidate)), candidate))
-    ranked.sort(reverse=True)
-    return ranked
+def sign_rule_check(table):
+    # every detector whose tone stands clear of the noise has a slope of the opposite sign
+    checked = broken = 0
+    for points in table.values():
+        for slopes, tones in points.values():
+            for slope, tone in zip(slopes, tones):
+                if abs(tone) >= 4.0:
+                    checked += 1
+                    broken += (slope < 0) != (tone > 0)
+    return checked, broken
 
 
 def loop_gain(det_gain, window, dgd=0.0, rotation=0, phase=0, det_symbols=DET_SYMBOLS, symbols=SYMBOLS):
     # full correction is tau = -128 * offset, with the offset in symbol periods
-    errors = error_slopes(dgd, (rotation,), (phase,), symbols)[(rotation, phase)]
-    w_x, w_y, w_s = to_signed(det_gain, 4), to_signed(det_gain >> 4, 4), to_signed(det_gain >> 8, 4)
-    per_word = det_symbols * weighted_slope(errors, w_x, w_y, w_s)
+    point = measure(dgd, (rotation,), (phase,), symbols)[(rotation, phase)]
+    per_word = det_symbols * adapted_slope(point, det_gain)
     gain = round(-128 * 2 ** 24 / (window * per_word))
     return max(-(1 << 19), min((1 << 19) - 1, gain)), per_word
 
 
+def extremes(table, slope, det_gain, phase, nominal):
+    rows = []
+    for dgd in DGDS:
+        values = [(slope(table[dgd][(r, phase)], det_gain) / nominal, r) for r in ROTATIONS]
+        rows.append((dgd, min(values), max(values)))
+    return rows
+
+
 def report(table):
-    reference = weighted_slope(table[0.0][(0, 0)], 1, 1, 0)
+    fixed_nominal = fixed_slope(table[0.0][(0, 0)], FIXED_DET_GAIN)
+    adapted_nominal = adapted_slope(table[0.0][(0, 0)], RESET_DET_GAIN)
+    checked, broken = sign_rule_check(table)
     lines = ["generated by model/detector_gain.py", ""]
-    lines.append("detector gain: slope of the mean weighted symbol error u against a common timing offset")
-    lines.append("at zero offset, divided by the slope of the plain X+Y detector (1,1,0) at DGD 0 and rotation 0.")
-    lines.append("zero offset is the optimum of the undelayed principal state, the other one lags by the DGD.")
-    lines.append("a positive gain has the sign of the plain detector, whose u falls when the samples are taken late.")
-    lines.append("%d symbols a point, offsets +-T/32," % SYMBOLS)
-    lines.append("raised-cosine pulse, roll-off 0.35, 6-bit samples, the same detector arithmetic as the model.")
-    lines.append("reference slope %.1f per symbol period per symbol" % reference)
+    lines.append("gain: slope of the mean weighted symbol error u against a common timing offset at zero offset,")
+    lines.append("divided by the same design's slope at DGD 0, rotation 0. Zero offset is the optimum of the")
+    lines.append("undelayed principal state, and the other state lags by the DGD. The states are rotated onto X")
+    lines.append("and Y by the rotation a and the relative phase phi. %d symbols a point, offsets +-T/32," % SYMBOLS)
+    lines.append("raised-cosine pulse, roll-off 0.35, symbols of 13 LSB, 6-bit samples, model arithmetic.")
     lines.append("")
-    for candidate in CANDIDATES:
-        lines.append("weights wX %d wY %d wS %d" % candidate)
-        for phase in PHASES:
-            lines.append("  phase %3d deg   rotation " % phase + " ".join("%6d" % r for r in ROTATIONS))
-            for dgd in DGDS:
-                row = [weighted_slope(table[dgd][(r, phase)], *candidate) / reference for r in ROTATIONS]
-                lines.append("  DGD %5.3f T                " % dgd + " ".join("%6.2f" % v for v in row))
+    lines.append("fixed: weights (3, 2, 0), DET_GAIN 0x%03x, applied as they are" % FIXED_DET_GAIN)
+    lines.append("adapted: DET_GAIN 0x%03x, each weight steered by the sign of its detector's tone accumulator," % RESET_DET_GAIN)
+    lines.append("S used only where its accumulator exceeds 1.5 times the sum of those of X and Y,")
+    lines.append("accumulators at their converged value 2^%d times the mean tone" % TONE_SHIFT)
+    lines.append("nominal slope per symbol: fixed %.0f, adapted %.0f" % (fixed_nominal, adapted_nominal))
+    lines.append("")
+    lines.append("sign rule: a detector's error slope has the sign opposite to its mean tone |on-time|^2 - |mid|^2")
+    lines.append("detectors with |mean tone| >= 4: %d, with the rule broken: %d" % (checked, broken))
+    lines.append("")
+    for phase in PHASES:
+        lines.append("phase %d deg       fixed (3, 2, 0)                              adapted 0x%03x" % (phase, RESET_DET_GAIN))
+        lines.append("  rotation  " + " ".join("%7.3f" % d for d in DGDS) + "    " + " ".join("%7.3f" % d for d in DGDS))
+        for r in ROTATIONS:
+            old = [fixed_slope(table[d][(r, phase)], FIXED_DET_GAIN) / fixed_nominal for d in DGDS]
+            new = [adapted_slope(table[d][(r, phase)], RESET_DET_GAIN) / adapted_nominal for d in DGDS]
+            lines.append("  %8d  " % r + " ".join("%7.2f" % v for v in old) + "    " + " ".join("%7.2f" % v for v in new))
         lines.append("")
-    lines.append("minimum gain over every rotation and phase, per DGD, and the largest DGD up to which the")
-    lines.append("minimum stays above a tenth of the nominal gain (principal = DGD T/2, states on X and Y)")
-    lines.append("  weights        nominal " + " ".join("%7.3f" % d for d in DGDS) + "   keeps  principal")
-    for candidate in CANDIDATES:
-        nominal, per_dgd, keep, principal = summary(table, reference, candidate)
-        lines.append("  %-13s %8.2f " % (str(candidate), nominal) + " ".join("%7.2f" % v for v in per_dgd)
-                     + "   %5.3f  %8.2f" % (keep, principal))
+    lines.append("minimum and maximum gain over the rotations 0 to 180 deg, with the rotation where they occur")
+    lines.append("  phase  DGD T    fixed min        fixed max        adapted min      adapted max")
+    for phase in PHASES:
+        old = extremes(table, fixed_slope, FIXED_DET_GAIN, phase, fixed_nominal)
+        new = extremes(table, adapted_slope, RESET_DET_GAIN, phase, adapted_nominal)
+        for (dgd, old_min, old_max), (_, new_min, new_max) in zip(old, new):
+            lines.append("  %5d  %5.3f  " % (phase, dgd) + "  ".join("%6.2f at %3d" % v for v in (old_min, old_max, new_min, new_max)))
     lines.append("")
-    ranked = best_weights(table, reference)
-    lines.append("best 4-bit weight sets by the DGD they keep, then gain at the principal case, then the")
-    lines.append("worst gain within that range relative to nominal")
-    lines.append("  weights        keeps  principal/nominal  worst/nominal")
-    for keep, _, worst, _, candidate in ranked[:8]:
-        nominal, _, _, principal = summary(table, reference, candidate)
-        lines.append("  %-13s %6.3f %12.2f %16.2f" % (str(candidate), keep, principal / nominal, worst))
+    weak = adapted_slope(table[0.5][(45, 90)], RESET_DET_GAIN) / adapted_nominal
+    slopes, tones = table[0.5][(45, 90)]
+    lines.append("DGD T/2, rotation 45 deg, phase 90 deg: adapted gain %.2f. X, Y and (X+Y)/2 carry no timing" % weak)
+    lines.append("tone there (mean tones %s), so no weighting of the three detectors has gain."
+                 % ", ".join("%.1f" % t for t in tones))
     lines.append("")
-    lines.extend(recommendation(table, reference, ranked))
+    gain, per_word = loop_gain(RESET_DET_GAIN, 48)
+    lines.append("word error slope at DGD 0 with DET_GAIN 0x%03x: %.0f per symbol period" % (RESET_DET_GAIN, per_word))
+    lines.append("GAIN for WINDOW 48: %d (0x%05x). GAIN is positive because the detector error falls when the" % (gain, gain & 0xFFFFF))
+    lines.append("samples are late and tau = -128 * offset corrects an offset in symbol periods. It scales with")
+    lines.append("the square of the signal level.")
     return lines
-
-
-def recommendation(table, reference, ranked):
-    ratios = []
-    for r in ranked:
-        nominal, per_dgd, _, _ = summary(table, reference, r[4])
-        if nominal >= 0.25:
-            ratios.append(per_dgd[-1] / nominal)
-    worst_half = max(ratios)
-    keep, principal, worst = ranked[0][0], ranked[0][1], ranked[0][2]
-    close = [r for r in ranked if r[0] == keep and r[1] == principal and r[2] >= worst - 0.02]
-    chosen = max(close, key=lambda r: r[3])[4]
-    det_gain = (chosen[0] & 15) | (chosen[1] & 15) << 4 | (chosen[2] & 15) << 8
-    gain, per_word = loop_gain(det_gain, 48)
-    spec_gain, spec_word = loop_gain(0x201, 48)
-    return [
-        "largest minimum gain at DGD T/2 over every rotation and phase, relative to nominal, among all 4-bit weight sets\n  with a nominal gain of at least 0.25: %.2f" % worst_half,
-        "no fixed weights keep the gain at half-symbol DGD over every rotation: there eX - eY follows cos 2*rotation,",
-        "eS follows sin 2*rotation * cos phase, and all three vanish at rotation 45 deg with phase 90 deg.",
-        "recommended weights %s (DET_GAIN 0x%03x): within 0.02 of the best ranked set, with the smallest weights" % (str(chosen), det_gain),
-        "word error slope %.0f per symbol period, GAIN for WINDOW 48 at DGD 0: %d (0x%05x)" % (per_word, gain, gain & 0xFFFFF),
-        "current reset weights (1, 0, 2): word error slope %.0f, GAIN for WINDOW 48 at DGD 0: %d (0x%05x)"
-        % (spec_word, spec_gain, spec_gain & 0xFFFFF),
-        "GAIN is positive because the detector error falls when the samples are late, and tau = -128 * offset",
-        "corrects an offset given in symbol periods. It scales with the square of the signal level (here 13 LSB).",
-    ]
 
 
 def main():
     table = sweep()
-    lines = report(table)
-    text = "\n".join(lines) + "\n"
+    text = "\n".join(report(table)) + "\n"
     sys.stdout.write(text)
     with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "detector_gain.txt"), "w") as handle:
         handle.write(text)

@@ -64,8 +64,50 @@ class ArithmeticTest(unittest.TestCase):
 
     def test_detector_valid_gating(self):
         lanes = [(10, -5, 3, 7), (4, 2, -1, 6), (-6, 1, 5, -2)] + [tm.ZERO_LANE] * 7
-        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201), 340 >> 3)
-        self.assertEqual(tm.detector_word(lanes, 0, 1, 0x201), 0)
+        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201, select=True), 340 >> 3)
+        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201), 208 >> 3)
+        self.assertEqual(tm.detector_word(lanes, 0, 1, 0x201, select=True), 0)
+
+    def test_tone_hand_values(self):
+        self.assertEqual(tm.symbol_tones((10, -5, 3, 7), (4, 2, -1, 6)), (105, 21, 100))
+        self.assertEqual(tm.symbol_tones((-32, -32, -32, -32), (0, 0, 0, 0)), (2048, 2048, 8192))
+        self.assertEqual(tm.symbol_tones((0, 0, 0, 0), (-32, -32, -32, -32)), (-2048, -2048, -8192))
+
+    def test_tone_accumulator(self):
+        accumulators = tm.ZERO_TONES
+        for _ in range(20000):
+            accumulators = tm.tone_step(accumulators, (2048, -2048, 8192))
+        # the floored leak stops short of the bound from below
+        low = -(2048 << tm.TONE_SHIFT) + (1 << tm.TONE_SHIFT) - 1
+        self.assertEqual(accumulators, (2048 << tm.TONE_SHIFT, low, 8192 << tm.TONE_SHIFT))
+        self.assertEqual(tm.tone_step((-1, 1, 0), (0, 0, 0)), (0, 1, 0))
+
+    def test_steering(self):
+        errors = (52, 56, 66)
+        self.assertEqual(tm.steer(errors, (0, -1, 5), True), (52, -56, 66))
+        self.assertEqual(tm.steer(errors, (-7, 3, -5), True), (-52, 56, -66))
+        self.assertEqual(tm.steer(errors, (-7, 3, -5), False), (-52, 56, 0))
+
+    def test_sum_selection(self):
+        # magnitudes are one's complement, so -302 counts as 301
+        self.assertTrue(tm.sum_selected((100, 100, 301)))
+        self.assertFalse(tm.sum_selected((100, 100, 300)))
+        self.assertTrue(tm.sum_selected((-101, 100, -302)))
+        self.assertFalse(tm.sum_selected((-101, 100, -301)))
+        self.assertFalse(tm.sum_selected((0, 0, 0)))
+
+
+class ToneSignTest(unittest.TestCase):
+    def test_tone_against_slope(self):
+        from detector_gain import measure
+        points = measure(0.5, (0, 22, 67), (0,), symbols=1024)
+        for (rotation, _), (slopes, tones) in points.items():
+            for c in range(3):
+                if abs(tones[c]) > 10:
+                    self.assertEqual(slopes[c] < 0, tones[c] > 0, (rotation, c, slopes, tones))
+        slopes, tones = points[(22, 0)]
+        adapted = tm.steer(slopes, tones, False)
+        self.assertTrue(adapted[0] < 0 and adapted[1] < 0, adapted)
 
     def test_recip(self):
         expected = {1: 65536, 2: 32768, 3: 21845, 7: 9362, 16: 4096, 47: 1394, 48: 1365}

@@ -24,8 +24,8 @@ ADDR_DET_GAIN = 0x0C
 
 RESET_BYPASS = 0
 RESET_WINDOW = 48
-RESET_GAIN = 0x0077D
-RESET_DET_GAIN = 0x023
+RESET_GAIN = 0x00959
+RESET_DET_GAIN = 0x522
 RESET_SET = (RESET_BYPASS, RESET_WINDOW, RESET_GAIN, RESET_DET_GAIN)
 
 X = None
@@ -104,12 +104,51 @@ def weighted_error(errors, det_gain):
     return 4 * w_x * errors[0] + 4 * w_y * errors[1] + w_s * errors[2]
 
 
-def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS):
+# timing tone and weight steering
+
+TONE_SHIFT = 10
+TONE_ON_LANE = 2
+TONE_MID_LANE = 3
+ZERO_TONES = (0, 0, 0)
+
+
+def symbol_tones(on, mid):
+    si_on, sq_on = on[0] + on[2], on[1] + on[3]
+    si_mid, sq_mid = mid[0] + mid[2], mid[1] + mid[3]
+    return (on[0] ** 2 + on[1] ** 2 - mid[0] ** 2 - mid[1] ** 2,
+            on[2] ** 2 + on[3] ** 2 - mid[2] ** 2 - mid[3] ** 2,
+            si_on ** 2 + sq_on ** 2 - si_mid ** 2 - sq_mid ** 2)
+
+
+def word_tones(lanes):
+    return symbol_tones(lanes[TONE_ON_LANE], lanes[TONE_MID_LANE])
+
+
+def tone_step(accumulators, tones):
+    return tuple(a + t - (a >> TONE_SHIFT) for a, t in zip(accumulators, tones))
+
+
+def magnitude(value):
+    return ~value if value < 0 else value
+
+
+def sum_selected(accumulators):
+    x_and_y = magnitude(accumulators[0]) + magnitude(accumulators[1])
+    return magnitude(accumulators[2]) > x_and_y + (x_and_y >> 1)
+
+
+def steer(errors, accumulators, select):
+    e_x, e_y, e_s = (-e if a < 0 else e for e, a in zip(errors, accumulators))
+    return e_x, e_y, e_s if select else 0
+
+
+def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS, accumulators=ZERO_TONES,
+                  select=False):
     total = 0
     for s in range(det_symbols):
         if valid_own and (s > 0 or valid_left):
             errors = symbol_errors(symbol_products(lanes[2 * s], lanes[2 * s + 1], lanes[2 * s + 2]))
-            total += weighted_error(errors, det_gain)
+            total += weighted_error(steer(errors, accumulators, select), det_gain)
     return total >> 3
 
 
@@ -190,6 +229,10 @@ class Tracker:
         self.b_lanes = [X] * count
         self.b_valid_left = [X] * count
         self.b_valid_own = [X] * count
+        self.tones = [X] * count
+        self.tones_valid = [X] * count
+        self.accumulators = [X] * count
+        self.select = [X] * count
         self.d1 = [X] * count
         self.d1_valid = [(X, X)] * count
         self.d2 = [X] * count
@@ -297,7 +340,7 @@ class Tracker:
     def _partitions_edge(self, new, valid_in, lanes_in):
         count = PARTITIONS
         fields = ("part_reset_pin", "gain_pin", "a_lanes", "a_valid", "b_lanes", "b_valid_left", "b_valid_own",
-                  "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
+                  "tones", "tones_valid", "accumulators", "select", "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
                   "pointer", "read_count", "sram_q", "sram_q_mask", "r_lanes", "r_valid", "r2_lanes", "r2_valid",
                   "r3_lanes", "r3_valid", "r3_offset", "interp_lanes", "interp_valid", "out_lanes", "out_valid")
         for name in fields:
@@ -333,7 +376,19 @@ class Tracker:
                 new["d1"][p] = tuple(symbol_products(lanes[2 * s], lanes[2 * s + 1], lanes[2 * s + 2])
                                      for s in range(self.det_symbols))
             new["d1_valid"][p] = (pick(reset, 0, self.b_valid_left[p]), pick(reset, 0, self.b_valid_own[p]))
-            new["d2"][p] = X if self.d1[p] is None else tuple(symbol_errors(q) for q in self.d1[p])
+            new["tones"][p] = X if lanes is None else word_tones(lanes)
+            new["tones_valid"][p] = pick(reset, 0, self.b_valid_own[p])
+            accumulators = self.accumulators[p]
+            if self.tones_valid[p] is None or (self.tones_valid[p] and (self.tones[p] is None or accumulators is None)):
+                step = X
+            else:
+                step = tone_step(accumulators, self.tones[p]) if self.tones_valid[p] else accumulators
+            new["accumulators"][p] = pick(reset, ZERO_TONES, step)
+            new["select"][p] = pick(reset, False, X if accumulators is None else sum_selected(accumulators))
+            if self.d1[p] is None or accumulators is None or self.select[p] is None:
+                new["d2"][p] = X
+            else:
+                new["d2"][p] = tuple(steer(symbol_errors(q), accumulators, self.select[p]) for q in self.d1[p])
             new["d2_valid"][p] = tuple(pick(reset, 0, v) for v in self.d1_valid[p])
             new["d3"][p] = self._weighted(self.d2[p], self.d2_valid[p], self.gain_pin[p])
             new["d3_valid"][p] = tuple(pick(reset, 0, v) for v in self.d2_valid[p])
