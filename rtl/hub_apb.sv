@@ -132,14 +132,14 @@ module hub_apb (
 
   always_ff @(posedge gain_clk) begin
     if (!apb_reset_n)
-      gain <= 20'h0077d;
+      gain <= 20'h00959;
     else
       gain <= apb_pwdata[19:0];
   end
 
   always_ff @(posedge det_gain_clk) begin
     if (!apb_reset_n)
-      det_gain <= 12'h023;
+      det_gain <= 12'h522;
     else
       det_gain <= apb_pwdata[11:0];
   end
@@ -219,8 +219,8 @@ module hub_apb (
     if (!apb_reset_n) begin
       held_bypass <= 1'b0;
       held_window <= 6'd48;
-      held_gain <= 20'h0077d;
-      held_det_gain <= 12'h023;
+      held_gain <= 20'h00959;
+      held_det_gain <= 12'h522;
     end else begin
       held_bypass <= ctrl_write ? apb_pwdata[0] : ctrl_bypass;
       held_window <= window_write ? apb_pwdata[5:0] : window_length;

@@ -58,8 +58,8 @@ module hub_core_set (
       set_ack_toggle <= 1'b0;
       core_bypass <= 1'b0;
       core_window <= 6'd48;
-      core_gain <= 20'h0077d;
-      core_det_gain <= 12'h023;
+      core_gain <= 20'h00959;
+      core_det_gain <= 12'h522;
       core_reciprocal <= 17'd1365;
     end else if (set_arrived) begin
       set_ack_toggle <= send_sync;

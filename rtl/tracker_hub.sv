@@ -99,7 +99,7 @@ module tracker_hub (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n)
-      det_gain <= 12'h023;
+      det_gain <= 12'h522;
     else
       det_gain <= core_det_gain;
   end
