@@ -4,6 +4,7 @@
     "rtl/sram_64x64.sv",
     "rtl/part_input.sv",
     "rtl/part_detector.sv",
+    "rtl/part_tone.sv",
     "rtl/part_delay_line.sv",
     "rtl/part_interpolator.sv",
     "rtl/tracker_part.sv",

@@ -6,6 +6,10 @@ module part_detector (
     input  logic [23:0]        current_lane,
     input  logic               symbol_valid,
     input  logic [11:0]        detector_gain,
+    input  logic               negate_x,
+    input  logic               negate_y,
+    input  logic               negate_sum,
+    input  logic               sum_selected,
     output logic signed [19:0] weighted_error
 );
 
@@ -59,16 +63,29 @@ module part_detector (
     end
   end
 
-  // d2 errors
+  // d2 errors, steered by the tone signs
+  logic signed [12:0] total_x;
+  logic signed [12:0] total_y;
+  logic signed [14:0] total_sum;
   logic signed [12:0] error_x;
   logic signed [12:0] error_y;
   logic signed [14:0] error_sum;
   logic               symbol_valid_d2;
 
+  assign total_x = 13'(signed'(product_x[0])) + 13'(signed'(product_x[1]));
+  assign total_y = 13'(signed'(product_y[0])) + 13'(signed'(product_y[1]));
+  assign total_sum = 15'(signed'(product_sum[0])) + 15'(signed'(product_sum[1]));
+
   always_ff @(posedge clk) begin
-    error_x <= 13'(signed'(product_x[0])) + 13'(signed'(product_x[1]));
-    error_y <= 13'(signed'(product_y[0])) + 13'(signed'(product_y[1]));
-    error_sum <= 15'(signed'(product_sum[0])) + 15'(signed'(product_sum[1]));
+    error_x <= negate_x ? -total_x : total_x;
+    error_y <= negate_y ? -total_y : total_y;
+    if (!sum_selected) begin
+      error_sum <= '0;
+    end else if (negate_sum) begin
+      error_sum <= -total_sum;
+    end else begin
+      error_sum <= total_sum;
+    end
   end
 
   always_ff @(posedge clk) begin

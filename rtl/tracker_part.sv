@@ -53,6 +53,24 @@ module tracker_part #(
       .stage_b_own_valid (stage_b_own_valid)
   );
 
+  // detector steering from the timing tone of symbol 1
+  logic negate_x;
+  logic negate_y;
+  logic negate_sum;
+  logic sum_selected;
+
+  part_tone u_tone (
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .on_time_lane (stage_b_lanes[2]),
+      .middle_lane  (stage_b_lanes[3]),
+      .lane_valid   (stage_b_own_valid),
+      .negate_x     (negate_x),
+      .negate_y     (negate_y),
+      .negate_sum   (negate_sum),
+      .sum_selected (sum_selected)
+  );
+
   // detectors
   logic signed [19:0] weighted_error [DET_SYMBOLS];
 
@@ -73,6 +91,10 @@ module tracker_part #(
         .current_lane  (stage_b_lanes[2*s+2]),
         .symbol_valid  (symbol_valid),
         .detector_gain (detector_gain),
+        .negate_x      (negate_x),
+        .negate_y      (negate_y),
+        .negate_sum    (negate_sum),
+        .sum_selected  (sum_selected),
         .weighted_error(weighted_error[s])
     );
   end
