@@ -59,6 +59,7 @@
       "+test=workload",
       "+test=jitter",
       "+test=jitter_dgd",
+      "+test=jitter_rotated",
       "+test=bypass",
       "+test=sets",
       "+test=gaps",

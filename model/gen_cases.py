@@ -109,6 +109,7 @@ class Run:
         self.info = list(notes or [])
         self.det_symbols = det_symbols
         self.offsets = []
+        self.problems = []
 
     def simulate(self):
         def trace(tracker, j):
@@ -186,7 +187,7 @@ class Run:
             info.append("unknown_outputs %d first %s" % (len(problems), problems[0]))
         with open(os.path.join(folder, "info.txt"), "w") as handle:
             handle.write("\n".join(info) + "\n")
-        return problems
+        return problems + self.problems
 
 
 def apb_reset_edges(apb_stim):
@@ -198,7 +199,7 @@ def apb_reset_edges(apb_stim):
     return flags
 
 
-def residual_lines(run, offset, first_word, last_word):
+def residual_lines(run, offset, first_word, last_word, limit=None):
     tracked = []
     untracked = []
     for w in range(first_word, last_word):
@@ -210,9 +211,15 @@ def residual_lines(run, offset, first_word, last_word):
         untracked.append(delta ** 2)
     rms_tracked = math.sqrt(sum(tracked) / len(tracked))
     rms_untracked = math.sqrt(sum(untracked) / len(untracked))
-    return ["residual_words %d to %d" % (first_word, last_word - 1),
-            "residual_rms_untracked_symbols %.4f" % rms_untracked,
-            "residual_rms_tracked_symbols %.4f" % rms_tracked]
+    lines = ["residual_words %d to %d" % (first_word, last_word - 1),
+             "residual_rms_untracked_symbols %.4f" % rms_untracked,
+             "residual_rms_tracked_symbols %.4f" % rms_tracked]
+    if limit is not None:
+        ratio = rms_tracked / rms_untracked
+        if ratio > limit:
+            run.problems.append("tracked residual %.3f of the untracked one, limit %.2f" % (ratio, limit))
+        lines.append("residual_ratio %.3f limit %.2f %s" % (ratio, limit, "met" if ratio <= limit else "MISSED"))
+    return lines
 
 
 def tracking_gain(det_gain, window, dgd=0.0, rotation=0):
@@ -244,6 +251,25 @@ def run_jitter(name, dgd, seed, description):
     notes.append("jitter amplitude_symbols %.3f period_words %d dgd_symbols %.3f rotation_deg 0" % (amplitude, period, dgd))
     run = Run(name, description, stim.build(), operations, stim.rst_n, notes).simulate()
     run.info.extend(residual_lines(run, offset, TRAFFIC_START + 100, length - LATENCY))
+    return run
+
+
+def run_jitter_rotated():
+    # the gain is the one for DGD 0, as software that does not know the channel would set it
+    length = 2000
+    amplitude, period, dgd, rotation = 0.2, 320, 0.5, 22.5
+    seed = 222
+    source, offset = jitter_source(seed, amplitude, period, dgd, rotation)
+    gain, notes = tracking_gain(tm.RESET_DET_GAIN, 48)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    operations = program((tm.ADDR_WINDOW, 48), (tm.ADDR_GAIN, gain), (tm.ADDR_DET_GAIN, tm.RESET_DET_GAIN),
+                         (tm.ADDR_CTRL, 0))
+    notes.append("jitter amplitude_symbols %.3f period_words %d dgd_symbols %.3f rotation_deg %.1f phase_deg 0"
+                 % (amplitude, period, dgd, rotation))
+    run = Run("jitter_rotated", "sinusoidal jitter with half-symbol DGD, principal states rotated by 22.5 degrees,"
+              " reset weights and the DGD 0 gain", stim.build(), operations, stim.rst_n, notes).simulate()
+    run.info.extend(residual_lines(run, offset, 800, length - LATENCY, limit=0.5))
     return run
 
 
@@ -409,7 +435,7 @@ def held_offsets(run):
     return ["offset_held %d/64 words %d from %d" % (tau, count, first) for tau, first, count in seen if count >= 8]
 
 
-RUNS = ("workload", "jitter", "jitter_dgd", "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors",
+RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors",
         "boundary")
 
 
@@ -431,8 +457,8 @@ def main(names):
         if name in ("boundary", "bypass"):
             run.info.extend(held_offsets(run))
         problems = run.write()
-        status = "ok" if not problems else "UNKNOWN OUTPUTS %d, first: %s" % (len(problems), problems[0])
-        print("%-11s cycles %5d  apb %4d  %s" % (name, len(run.stim), len(run.apb_stim), status))
+        status = "ok" if not problems else "FAILED %d, first: %s" % (len(problems), problems[0])
+        print("%-14s cycles %5d  apb %4d  %s" % (name, len(run.stim), len(run.apb_stim), status))
         failures += bool(problems)
     return 1 if failures else 0
 
