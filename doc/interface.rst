@@ -167,7 +167,7 @@ and every output comes from a register.
    * - ``det_gain``
      - 12
      - in
-     - Detector weights wX (3:0), wY (7:4), wS (11:8)
+     - Detector scales wX (3:0), wY (7:4), wS (11:8)
    * - ``det_err``
      - 19
      - out
@@ -234,13 +234,20 @@ listed read as zero and are ignored on write.
    * - 0x08
      - GAIN
      - 19:0
-     - 0x0077D
+     - 0x00959
      - Two's complement gain from the window sum to the offset
    * - 0x0C
      - DET_GAIN
      - 3:0 wX, 7:4 wY, 11:8 wS
-     - 0x023
-     - Two's complement detector weights
+     - 0x522
+     - Two's complement scales of the X, Y and sum detectors
+
+Each partition applies the DET_GAIN scales with a sign of its own for each
+detector, taken from that detector's timing tone, and applies wS only while
+the sum detector's tone exceeds 1.5 times that of X and Y together. The signs
+and the selection follow the polarization state of the input within about
+1,000 valid words and are not visible to software. They start as +1 for every
+detector, with the sum detector unused, when the core leaves reset.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A read or write of any address other than

@@ -69,7 +69,9 @@ setting, and the limit is 72 cycles.
      - own 8 lanes and valid, at the partition pins
 
 The detectors run on stage B. Their stages D1, D2 and D3 load at edges k+2,
-k+3 and k+4, and ``det_err`` loads at k+5.
+k+3 and k+4, and ``det_err`` loads at k+5. The powers of the timing tone of
+the same word load at k+2 (T1), the tone accumulators at k+3 and the sum
+selection at k+4.
 
 SRAM delay line
 ---------------
@@ -117,58 +119,133 @@ half-sum (X+Y)/2 and lies within 15 bits. The weighted error of the symbol is
 
 .. code-block:: text
 
-   u = 4 * wX * eX + 4 * wY * eY + wS * eS
+   u = 4 * wX * sX * eX + 4 * wY * sY * eY + wS * sS * bS * eS
 
-with the 4-bit two's complement weights of ``det_gain``, and is zero when any
-of b[2s], b[2s+1], b[2s+2] belongs to a word without valid (b[0] and b[1] take
-the valid from ``ovl_in``, the others the own valid). u lies within 20 bits.
-The partition adds the weighted errors of its symbols into a 22-bit sum U and
-registers ``det_err = U >>> 3`` (arithmetic shift, 19 bits) with ``det_valid``
-equal to stage B's own valid.
+with the 4-bit two's complement weights wX, wY and wS of ``det_gain``, the
+steering signs sX, sY and sS (+1 or -1) and the sum selection bS (0 or 1) of
+the partition. u is zero when any of b[2s], b[2s+1], b[2s+2] belongs to a word
+without valid (b[0] and b[1] take the valid from ``ovl_in``, the others the own
+valid). u lies within 20 bits. The partition adds the weighted errors of its
+symbols into a 22-bit sum U and registers ``det_err = U >>> 3`` (arithmetic
+shift, 19 bits) with ``det_valid`` equal to stage B's own valid.
 
-D1 holds the products, D2 the three errors eX, eY and eS of each symbol, and D3
-the weighted errors u, formed with the ``det_gain`` register of the partition
-pins. The valid of each symbol travels with D1 and D2, and the error is zeroed
-at D3. ``det_err`` takes the sum.
+D1 holds the products. D2 holds sX * eX, sY * eY and sS * bS * eS of each
+symbol, formed with the steering as it stands at that edge. D3 holds the
+weighted errors u, formed with the ``det_gain`` register of the partition pins.
+The valid of each symbol travels with D1 and D2, and the error is zeroed at
+D3. ``det_err`` takes the sum.
+
+Timing tone and steering
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each partition measures the symbol-rate timing tone of the three detectors on
+symbol 1 of every word, with b[2] as the on-time sample and b[3] as the mid
+sample:
+
+.. code-block:: text
+
+   tP = P.I[on]^2 + P.Q[on]^2 - P.I[mid]^2 - P.Q[mid]^2
+
+tX and tY lie within 13 bits and tS within 15 bits. The on-time and mid
+powers are registered at T1 with the own valid of stage B. At every edge at
+which T1 holds a valid word, each accumulator takes
+
+.. code-block:: text
+
+   AP = AP + tP - (AP >>> 10)
+
+and it holds otherwise. AX and AY are 23-bit and AS is 25-bit, which bounds
+them at 2^10 times the largest tone. The accumulators are cleared to zero while
+the partition is in reset, and a DET_GAIN change does not clear them.
+
+The steering sign sP is -1 while AP is negative and +1 otherwise. The sum
+selection register loads at every edge
+
+.. code-block:: text
+
+   bS = |AS| > M + (M >> 1),  M = |AX| + |AY|
+
+where the magnitudes are one's complement (a negative A counts as -A-1). bS is
+cleared by reset, so the partition starts with sX = sY = sS = +1 and bS = 0.
+
+A detector's mean tone is the in-phase part of the symbol-rate line of its
+signal at the sampling phase, and its mean Gardner error is the quadrature
+part, so the slope of eP against a late offset has the sign opposite to tP.
+Steering by the tone sign therefore makes every detector add gain of the
+nominal sign. The sum detector is used only where it carries clearly more tone
+than X and Y together, which is where their own gain has collapsed. The
+threshold of 1.5 stays clear of DGD 0, where AS is close to AX + AY.
+
+With a leak of 2^-10 per word the accumulators have a time constant of 1,024
+valid words. The signs and bS are right much earlier, because all three
+accumulators start from zero and rise together. A change of a sign or of bS is
+not followed by a window clear. A sign changes only where that detector's
+tone, and so its gain, is small. A change of bS at the threshold about doubles
+or halves the word error slope, and the window mixes the two for 48 words.
 
 Detector weights
 ^^^^^^^^^^^^^^^^
 
-A plain sum of the three detectors has no gain at half-symbol DGD when the
-principal states lie on X and Y, because eY = -eX and eS = 0 there. The weights
-are therefore a register, and their reset values come from the model's gain
-table (model/detector_gain.py, output in model/detector_gain.txt), which
-measures the slope of the weighted error against a common timing offset over
-DGD from 0 to T/2, rotation from 0 to 90 degrees and phase 0, 90 and 180
-degrees, relative to the plain X+Y detector at DGD 0.
+At half-symbol DGD with the principal states u and v rotated linearly by an
+angle a onto X and Y, the mean errors are eX = eu cos 2a, eY = -eu cos 2a and
+e(X+Y)/2 = -(eu/2) sin 2a. Fixed weights give a slope proportional to
+(wX - wY) cos 2a - (wS/2) sin 2a, which is zero where tan 2a = 2(wX - wY)/wS,
+so every fixed set loses all gain at some rotation (at 22.5 degrees for
+(1, 0, 2)). The steering removes the sign changes, and the sum selection
+restores gain near a = 45 degrees.
 
-No fixed weights keep the gain at half-symbol DGD over every rotation. There,
-eX - eY follows cos 2r and eS follows sin 2r cos(phase) for a rotation r, so all
-three vanish at r = 45 degrees with a phase of 90 degrees. Software must choose
-the weights for the channel when DGD approaches T/2.
+The model's gain table (model/detector_gain.py, output in
+model/detector_gain.txt) measures the slope of the weighted error against a
+common timing offset, relative to the same design at DGD 0 and a = 0, for a
+from 0 to 180 degrees in steps of 5 degrees, a relative phase of 0 and 90
+degrees between the states, and DGD from 0 to T/2. Zero offset is the optimum
+of the undelayed state. The accumulators are taken at their converged value.
 
 .. list-table::
    :header-rows: 1
 
-   * - Weights (wX, wY, wS)
-     - Worst gain up to DGD T/4
-     - Gain at DGD T/2, states on X and Y
-   * - (1, 1, 0)
-     - 0.51
-     - 0.00
-   * - (1, 0, 2)
-     - 0.20
-     - 0.49
-   * - (3, 2, 0)
-     - 0.39 of its own nominal
-     - 0.19 of its own nominal
+   * - DGD
+     - Phase
+     - Fixed (3, 2, 0), min to max
+     - Steered 0x522, min to max
+   * - 0
+     - 0 and 90
+     - 1.00 to 1.27
+     - 1.00 to 1.26
+   * - T/4
+     - 0
+     - 0.39 to 0.74
+     - 0.49 to 1.38
+   * - T/2
+     - 0
+     - -0.25 to 0.24
+     - 0.77 to 1.29
+   * - T/4
+     - 90
+     - 0.39 to 0.74
+     - 0.49 to 0.63
+   * - T/2
+     - 90
+     - -0.24 to 0.25
+     - 0.01 to 1.22
 
-The reset weights are (3, 2, 0), DET_GAIN = 0x023. They keep the most gain
-over every rotation and phase up to DGD T/4 of the sets that still track the
-half-symbol case with the states on X and Y. The reset GAIN of 1917 (0x0077D)
-tracks with these weights and L = 48 at DGD 0 for symbols of 13 LSB. GAIN is
-positive because the detector error falls when the samples are taken late,
-and it scales with the square of the signal level.
+For every linear rotation the steered gain keeps its sign and stays within
+0.49 to 1.38 of nominal up to DGD T/2. The limit at T/4 is that of the X and Y
+detectors at the undelayed state's optimum, where the lagging state's slope is
+zero.
+
+With a relative phase of 90 degrees the sum detector carries no tone at T/2,
+and at a = 45 degrees neither do X and Y. None of the three detectors has
+gain at that point (0.01 of nominal), and at DGD 3T/8 and T/2 the gain is
+below 0.25 of nominal from about 40 to 50 degrees. This is a limit of the detector set that the
+requirements fix, and no weighting of X, Y and (X+Y)/2 removes it.
+
+The reset weights are (2, 2, 5), DET_GAIN = 0x522. The scale of the sum
+detector is 2.5 times that of X and Y, which keeps the gain within the range
+above when bS switches. The reset GAIN of 2393 (0x00959) tracks with these
+weights and L = 48 at DGD 0 for symbols of 13 LSB. GAIN is positive because
+the detector error falls when the samples are taken late, and it scales with
+the square of the signal level.
 
 Sum chain
 ---------
