@@ -70,8 +70,11 @@ output. ``scan_out`` is held low while ``scan_en`` is low.
 Software
 --------
 
-After reset the block runs with WINDOW = 48, GAIN = 0x0077D and
-DET_GAIN = 0x023, which track jitter at DGD up to about T/4 for symbols of
-about 13 LSB. GAIN scales with the inverse square of the signal level and with
+After reset the block runs with WINDOW = 48, GAIN = 0x00959 and
+DET_GAIN = 0x522, which track jitter at DGD up to T/2 under any linear
+polarization rotation for symbols of about 13 LSB. Near DGD T/2 with a phase
+of 90 degrees between the principal states and a rotation near 45 degrees, no
+detector has gain and the jitter is not tracked (Chenango-TR block plan,
+Detector weights). GAIN scales with the inverse square of the signal level and with
 1/L, and must be set with every change of WINDOW or DET_GAIN. Settings take
 effect only when CTRL is written, and the whole set is applied at once.
