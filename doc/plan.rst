@@ -182,6 +182,8 @@ accumulators start from zero and rise together. A change of a sign or of bS is
 not followed by a window clear. A sign changes only where that detector's
 tone, and so its gain, is small. A change of bS at the threshold about doubles
 or halves the word error slope, and the window mixes the two for 48 words.
+Near the threshold the accumulator noise can switch bS back and forth, and the
+slope stays within the range of the table below either way.
 
 Detector weights
 ^^^^^^^^^^^^^^^^

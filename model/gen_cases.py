@@ -199,7 +199,7 @@ def apb_reset_edges(apb_stim):
     return flags
 
 
-def residual_lines(run, offset, first_word, last_word, limit=None):
+def residual_lines(run, offset, first_word, last_word, limit=None, label=""):
     tracked = []
     untracked = []
     for w in range(first_word, last_word):
@@ -217,9 +217,9 @@ def residual_lines(run, offset, first_word, last_word, limit=None):
     if limit is not None:
         ratio = rms_tracked / rms_untracked
         if ratio > limit:
-            run.problems.append("tracked residual %.3f of the untracked one, limit %.2f" % (ratio, limit))
+            run.problems.append("%stracked residual %.3f of the untracked one, limit %.2f" % (label, ratio, limit))
         lines.append("residual_ratio %.3f limit %.2f %s" % (ratio, limit, "met" if ratio <= limit else "MISSED"))
-    return lines
+    return [label + line for line in lines]
 
 
 def tracking_gain(det_gain, window, dgd=0.0, rotation=0):
@@ -256,20 +256,24 @@ def run_jitter(name, dgd, seed, description):
 
 def run_jitter_rotated():
     # the gain is the one for DGD 0, as software that does not know the channel would set it
-    length = 2000
-    amplitude, period, dgd, rotation = 0.2, 320, 0.5, 22.5
+    length = 3200
+    turn = 1600
+    amplitude, period, dgd = 0.2, 320, 0.5
     seed = 222
-    source, offset = jitter_source(seed, amplitude, period, dgd, rotation)
+    first, offset = jitter_source(seed, amplitude, period, dgd, 22.5)
+    second, _ = jitter_source(seed, amplitude, period, dgd, 45.0)
     gain, notes = tracking_gain(tm.RESET_DET_GAIN, 48)
-    stim = Stimulus(length, seed, source)
+    stim = Stimulus(length, seed)
     stim.set_valid(TRAFFIC_START, length)
     operations = program((tm.ADDR_WINDOW, 48), (tm.ADDR_GAIN, gain), (tm.ADDR_DET_GAIN, tm.RESET_DET_GAIN),
                          (tm.ADDR_CTRL, 0))
-    notes.append("jitter amplitude_symbols %.3f period_words %d dgd_symbols %.3f rotation_deg %.1f phase_deg 0"
-                 % (amplitude, period, dgd, rotation))
-    run = Run("jitter_rotated", "sinusoidal jitter with half-symbol DGD, principal states rotated by 22.5 degrees,"
-              " reset weights and the DGD 0 gain", stim.build(), operations, stim.rst_n, notes).simulate()
-    run.info.extend(residual_lines(run, offset, 800, length - LATENCY, limit=0.5))
+    notes.append("jitter amplitude_symbols %.3f period_words %d dgd_symbols %.3f phase_deg 0" % (amplitude, period, dgd))
+    notes.append("rotation_deg 22.5 up to word %d, 45.0 from it" % (turn - 1))
+    run = Run("jitter_rotated", "sinusoidal jitter with half-symbol DGD, principal states rotated by 22.5 degrees"
+              " and then by 45 degrees, reset weights and the DGD 0 gain",
+              stim.build(lambda j: (first if j < turn else second).word(j)), operations, stim.rst_n, notes).simulate()
+    run.info.extend(residual_lines(run, offset, 800, turn, limit=0.5, label="rotation_22.5 "))
+    run.info.extend(residual_lines(run, offset, turn + 700, length - LATENCY, limit=0.5, label="rotation_45 "))
     return run
 
 
