@@ -4,6 +4,7 @@
     "rtl/sram_64x64.sv",
     "rtl/part_input.sv",
     "rtl/part_detector.sv",
+    "rtl/part_tone.sv",
     "rtl/part_delay_line.sv",
     "rtl/part_interpolator.sv",
     "rtl/tracker_part.sv"
@@ -47,6 +48,7 @@
       "+test=workload",
       "+test=jitter",
       "+test=jitter_dgd",
+      "+test=jitter_rotated",
       "+test=bypass",
       "+test=sets",
       "+test=gaps",

@@ -81,3 +81,13 @@ testbench) or flow run that covers the finding.
      - moderate
      - A four-phase handshake whose request and acknowledge both rest at 0. The core takes a set only on a rising request, the APB side raises a request only after the last acknowledge has fallen, and the held set has no reset and changes only at a send.
      - Bench run ``handshake`` (CTRL write with ``apb_presetn`` falling in its setup phase, and a plain APB reset, with ``loop_err_valid`` required to stay high while the APB domain is in reset).
+   * - DR-14
+     - Every fixed weight set loses all gain at half-symbol DGD at the linear rotation a where tan 2a = 2(wX - wY)/wS. For (1, 0, 2) that is 22.5 degrees, and the reset weights (3, 2, 0) reversed the sign beyond 45 degrees (-0.25 of nominal at 85 degrees). At 22.5 degrees with those weights a sinusoidal jitter kept 0.85 of its RMS after tracking.
+     - serious
+     - Each partition steers every detector's weight by the sign of its timing tone and uses the sum detector only where its tone exceeds 1.5 times that of X and Y together. The gain stays within 0.49 to 1.38 of nominal for every linear rotation up to DGD T/2. With a 90 degree phase between the states, a rotation of 45 degrees and DGD T/2, none of X, Y and (X+Y)/2 has gain, which is a limit of the detector set that the requirements fix.
+     - Model gain table over rotation 0 to 180 degrees at phase 0 and 90 degrees. Bench run ``jitter_rotated`` (DGD T/2, rotation 22.5 degrees and then 45 degrees, tracked residual at most half the untracked one in each part).
+   * - DR-15
+     - A set that cleared the window and changed GAIN at once let the two estimates already past the fill flag take the old window sum times the new GAIN, and the offset then held that product through the refill instead of the last estimate of the old set (seen in the run ``handshake``).
+     - moderate
+     - The window clear also drops the fill flags beside the products of T+4 and T+5, so the estimate register keeps the last value of the old set.
+     - Bench run ``handshake``, whose output words must stay as they were from the edge at which ``loop_err_valid`` falls for a clear until the refill ends (seen to fail on the design before the change).

@@ -130,14 +130,14 @@ module hub_apb (
 
   always_ff @(posedge gain_clk) begin
     if (!apb_reset_n)
-      gain <= 20'h0077d;
+      gain <= 20'h00959;
     else
       gain <= apb_pwdata[19:0];
   end
 
   always_ff @(posedge det_gain_clk) begin
     if (!apb_reset_n)
-      det_gain <= 12'h023;
+      det_gain <= 12'h522;
     else
       det_gain <= apb_pwdata[11:0];
   end
@@ -188,8 +188,8 @@ module hub_apb (
   always_ff @(posedge committed_clk) begin
     if (!apb_reset_n) begin
       committed_window <= 6'd48;
-      committed_gain <= 20'h0077d;
-      committed_det_gain <= 12'h023;
+      committed_gain <= 20'h00959;
+      committed_det_gain <= 12'h522;
     end else begin
       committed_window <= window_length;
       committed_gain <= gain;

@@ -4,6 +4,7 @@ module hub_estimate (
     input  logic signed [27:0] window_sum,
     input  logic [5:0]         valid_count,
     input  logic               fill_flag,
+    input  logic               window_clear,
     input  logic [5:0]         core_window,
     input  logic signed [19:0] core_gain,
     input  logic [16:0]        core_reciprocal,
@@ -35,6 +36,8 @@ module hub_estimate (
   end
 
   // window state beside the products
+  // a clear drops the fill flags here too, so that a sum of the old window
+  // never meets the new GAIN in the estimate
   logic       fill_product;
   logic       fill_final;
   logic [5:0] count_product;
@@ -47,8 +50,8 @@ module hub_estimate (
       count_product <= '0;
       count_final <= '0;
     end else begin
-      fill_product <= fill_flag;
-      fill_final <= fill_product;
+      fill_product <= fill_flag && !window_clear;
+      fill_final <= fill_product && !window_clear;
       count_product <= valid_count;
       count_final <= count_product;
     end

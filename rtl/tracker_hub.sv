@@ -99,7 +99,7 @@ module tracker_hub (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n)
-      det_gain <= 12'h023;
+      det_gain <= 12'h522;
     else
       det_gain <= core_det_gain;
   end
@@ -131,6 +131,7 @@ module tracker_hub (
       .window_sum    (window_sum),
       .valid_count   (valid_count),
       .fill_flag     (fill_flag),
+      .window_clear  (window_clear),
       .core_window   (core_window),
       .core_gain     (core_gain),
       .core_reciprocal(core_reciprocal),

@@ -438,7 +438,10 @@ module tracker_tb;
       release_edge = edge_index;
 
     // loop error
-    if (loop_err_valid === 1'b1) begin
+    // the detector steering starts again from its reset state after a core
+    // reset and settles within a few words, so the first window after a
+    // release is not held to the constant
+    if (loop_err_valid === 1'b1 && edge_index - release_edge > 100) begin
       if (!error_constant_known) begin
         error_constant = loop_err;
         error_constant_known = 1'b1;
@@ -488,7 +491,7 @@ module tracker_tb;
     end
     if (refill_state == 2 && edge_index > refill_end)
       refill_state = 0;
-    if (refill_state != 0 && edge_index >= refill_fall + 30 && smp_out_valid === 1'b1) begin
+    if (refill_state != 0 && edge_index >= refill_fall && smp_out_valid === 1'b1) begin
       if (!frozen_known) begin
         frozen_word = smp_out_data;
         frozen_known = 1'b1;
