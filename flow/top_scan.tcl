@@ -114,7 +114,18 @@ dict for {chain flops} $members {
     [$inst findITerm SI] connect $previous
     set previous [net_of $inst QN]
   }
-  end_chain $chain $previous
+
+  # the end is gated with scan_en, so that scan_out stays 0 in functional mode
+  # as the interface gives it
+  set last [lindex $ordered end]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+  $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block scan_out_gate_${chain}_out]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable_buffer_net
+  [$gate findITerm Y] connect $gated
+  end_chain $chain $gated
   puts "scan: chain $chain stitched through [llength $ordered] flops,\
     [llength $hub] in the hub, ending on [[lindex $ordered end] getName]"
 }
