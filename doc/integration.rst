@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The tracker is delivered as one hard macro, ``tracker``, a strip of
-760.968 x 125.82 um that holds eight hardened ``tracker_part`` partitions. It
+777.816 x 130.14 um that holds eight hardened ``tracker_part`` partitions. It
 sits between the dispersion compensator, which drives ``smp_in_*`` along its
 upper edge, and the polarization equalizer, which takes ``smp_out_*`` along its
 lower edge. The ports, registers and reset behaviour are given in the Tracker

@@ -416,19 +416,22 @@ offset delay line entries and the APB registers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 78abdad. The runs through routing and sign-off
-called for no RTL change. A later change to rtl/ needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL is frozen at commit ba70585. The first freeze (78abdad) was lifted by
+the second design review (DR-11 to DR-14 of the Design review document), whose
+cases changed the register-set handshake and the detector weights, and by the
+bench run that found DR-15. The whole sign-off runs after it called for no
+further RTL change. A later change to rtl/ needs a reason from a report, a
+review or a failing test, written in its commit.
 
 The frozen netlists give the outline at 53% utilization. The partition's
-synthesized cell area of 3,467.5 um2 with 293 um2 of scan flops and 8% for
-repair (4,061 um2) and its four SRAMs (936.3 um2) fill a
-core of 84.672 x 111.78 um at 53%, so a partition is 86.832 x 113.94 um
-(9,894 um2). The top's own cells (1,559.9 um2, 1,916 um2 with scan and repair)
-at 53% over the full height need a hub of 29.592 um. With the channels and
-margins of the Floorplan section below, the die is 760.968 x 125.82 um, an
-area of 95,745 um2 (0.0957 mm2). The band of port buffers along the upper
-edge makes it 760.968 x 126.90 um (96,567 um2).
+synthesized cell area of 3,698.1 um2 with 304.7 um2 of scan flops and 8% for
+repair (4,323.1 um2) and its four SRAMs (936.3 um2) fill a core of
+86.832 x 115.02 um at 52.7%, so a partition is 88.992 x 117.18 um
+(10,428 um2). The top's own cells (1,575.5 um2, 1,935.4 um2 with scan and
+repair) at 53% over the full height need a hub of 28.78 um, which the
+placement grid makes 29.16 um. With the channels and margins of the Floorplan
+section below and the band of port buffers along the upper edge, the die is
+777.816 x 130.14 um, an area of 101,225 um2 (0.101 mm2), a strip of 5.98:1.
 
 Timing budgets
 --------------
@@ -445,12 +448,13 @@ each partition under its own lanes, with both valids between lanes 31 and 32.
 Clocks, resets, APB, ``loop_err`` and scan sit on the left edge.
 
 The outline is derived from the synthesized netlists (runs record Trial
-synthesis and the partition outline). The partition's cell area of
-3,467.5 um2, plus 293 um2 for the scan flops and 8% for repair, with the four
-SRAMs of 8.36 x 28 um, gives a core of 84.672 x 111.78 um at 53% utilization
-and a die of 86.832 x 113.94 um. The top then takes the hub at the left end,
-29.592 um wide (1,916 um2 of cells and scan flops, with 8% for repair, at
-53% over the full height), the eight
+synthesis and the partition outline, and flow/outline.py and
+flow/top_outline.py at each build). The partition's cell area of
+3,698.1 um2, plus 304.7 um2 for the scan flops and 8% for repair, with the
+four SRAMs of 8.36 x 28 um, gives a core of 86.832 x 115.02 um at 53%
+utilization and a die of 88.992 x 117.18 um. The top then takes the hub at
+the left end, 29.16 um wide (1,935.4 um2 of cells and scan flops, with 8% for
+repair, at 53% over the full height), the eight
 partitions with vertical channels of 4.32 um between them and one at the
 right end, where the wraps turn down, and a horizontal channel under the
 partitions. The horizontal channel is 9.72 um, the largest height under 10 um
@@ -459,7 +463,7 @@ the top's routing tracks. A band of two rows (0.54 um) between the upper
 edge and the partitions holds the buffers of the sample inputs: a BUFx2 is
 0.27 um wide, the partition pins are 0.432 um apart at the least, and each row
 is held to half fill. With margins of 1.08 um this gives a die of
-760.968 x 126.90 um.
+777.816 x 130.14 um.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +472,10 @@ is held to half fill. With margins of 1.08 um this gives a die of
      - Size (um)
      - Content
    * - Partition
-     - 86.832 x 113.94
+     - 88.992 x 117.18
      - one ``tracker_part``
    * - Hub
-     - 29.592 x full height
+     - 29.16 x full height
      - APB slave, handshake, window, estimate, offset line, synchronizers
    * - Vertical channel
      - 4.32 wide, eight
