@@ -292,6 +292,49 @@ clock-tracker: finish-tracker clock-tracker_part
 	$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
 		FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.tcl $(call pnr_run,flow/clock_report.tcl)
 
+# layer RC table against the extraction of both routed levels
+LAYER_RC := $(BUILD)/layer_rc
+LAYER_RC_TABLE := flow/layer_rc_table.tcl
+layer_rc_run = RC_DB=$(1)/final.odb RC_OUT=$(LAYER_RC)/$(2) FLOW_RCX_RULES=$(RCX_RULES) \
+	$(call pnr_run,flow/layer_rc.tcl) > $(LAYER_RC)/$(2)/extract.log 2>&1
+layer_rc_levels = --level tracker_part:$(LAYER_RC)/tracker_part:M2-M6 --level tracker:$(LAYER_RC)/tracker:M2-M7
+
+layer-rc-extract: finish-tracker_part finish-tracker
+	@mkdir -p $(LAYER_RC)/tracker_part $(LAYER_RC)/tracker
+	$(call layer_rc_run,$(PART),tracker_part)
+	$(call layer_rc_run,$(TOP),tracker)
+
+layer-rc: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --table $(LAYER_RC_TABLE)
+
+# refits the table from both levels, then checks it
+layer-rc-table: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --table $(LAYER_RC_TABLE) --write
+
+# stage margins from each stage's endpoint slacks against extracted timing
+# MARGIN_SPEF_SLOW and MARGIN_SPEF_FAST, when given, replace the final spef of
+# the partition at each corner
+STAGE_MARGINS := $(BUILD)/stage_margins
+STAGE_MARGIN_VALUES := flow/stage_margin_values.tcl
+margin_stages := place cts global_route signoff
+margin_spef = $(if $(MARGIN_SPEF_SLOW),MARGIN_SPEF_SLOW=$(MARGIN_SPEF_SLOW) MARGIN_SPEF_FAST=$(MARGIN_SPEF_FAST))
+margin_run = MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) $(call pnr_run,flow/stage_margins.tcl) \
+	> $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
+margin_levels = --level tracker_part:$(STAGE_MARGINS)/tracker_part --level tracker:$(STAGE_MARGINS)/tracker
+
+stage-margins-run: finish-tracker_part finish-tracker
+	@mkdir -p $(STAGE_MARGINS)/tracker_part $(STAGE_MARGINS)/tracker
+	@for stage in $(margin_stages); do \
+		$(part_env) $(margin_spef) $(call margin_run,tracker_part,$$stage) || exit 1; \
+		$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call margin_run,tracker,$$stage) || exit 1; \
+	done
+
+stage-margins: stage-margins-run
+	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES)
+
+stage-margins-table: stage-margins-run
+	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES) --write
+
 # flat timing across the hierarchy, each mode and corner in a session of its own
 FLAT := $(BUILD)/flat
 flat_run = FLOW_TECH=$(TECH) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1).$(2) \
@@ -326,4 +369,5 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 			|| { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
-.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff
+.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff \
+	layer-rc-extract layer-rc layer-rc-table stage-margins-run stage-margins stage-margins-table
