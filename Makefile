@@ -292,12 +292,12 @@ clock-tracker: finish-tracker clock-tracker_part
 	$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
 		FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.tcl $(call pnr_run,flow/clock_report.tcl)
 
-# layer RC table against the extraction of both routed levels
+# layer RC tables against the extraction of each routed level
 LAYER_RC := $(BUILD)/layer_rc
-LAYER_RC_TABLE := flow/layer_rc_table.tcl
 layer_rc_run = RC_DB=$(1)/final.odb RC_OUT=$(LAYER_RC)/$(2) FLOW_RCX_RULES=$(RCX_RULES) \
 	$(call pnr_run,flow/layer_rc.tcl) > $(LAYER_RC)/$(2)/extract.log 2>&1
-layer_rc_levels = --level tracker_part:$(LAYER_RC)/tracker_part:M2-M6 --level tracker:$(LAYER_RC)/tracker:M2-M7
+layer_rc_levels = --level tracker_part:$(LAYER_RC)/tracker_part:M2-M6:flow/layer_rc_tracker_part.tcl \
+	--level tracker:$(LAYER_RC)/tracker:M2-M7:flow/layer_rc_tracker.tcl
 
 layer-rc-extract: finish-tracker_part finish-tracker
 	@mkdir -p $(LAYER_RC)/tracker_part $(LAYER_RC)/tracker
@@ -305,11 +305,11 @@ layer-rc-extract: finish-tracker_part finish-tracker
 	$(call layer_rc_run,$(TOP),tracker)
 
 layer-rc: layer-rc-extract
-	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --table $(LAYER_RC_TABLE)
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels)
 
-# refits the table from both levels, then checks it
+# refits each level's table, then checks it
 layer-rc-table: layer-rc-extract
-	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --table $(LAYER_RC_TABLE) --write
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --write
 
 # stage margins from each stage's endpoint slacks against extracted timing
 # MARGIN_SPEF_SLOW and MARGIN_SPEF_FAST, when given, replace the final spef of
