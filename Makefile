@@ -292,17 +292,18 @@ clock-tracker: finish-tracker clock-tracker_part
 	$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
 		FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.tcl $(call pnr_run,flow/clock_report.tcl)
 
-# layer RC tables against the extraction of each routed level
+# layer RC tables against OpenRCX on each routed level
+# the router's own extraction is not OpenRCX, so the routed DEF goes to OpenROAD
 LAYER_RC := $(BUILD)/layer_rc
-layer_rc_run = RC_DB=$(1)/final.odb RC_OUT=$(LAYER_RC)/$(2) FLOW_RCX_RULES=$(RCX_RULES) \
-	$(call pnr_run,flow/layer_rc.tcl) > $(LAYER_RC)/$(2)/extract.log 2>&1
+layer_rc_run = RC_LEFS="$(2)" RC_DEF=$(1)/final.def RC_OUT=$(LAYER_RC)/$(3) RC_KIT=$(PLATFORM_DIR)/setRC.tcl \
+	FLOW_RCX_RULES=$(RCX_RULES) openroad -no_splash -exit flow/layer_rc.tcl > $(LAYER_RC)/$(3)/extract.log 2>&1
 layer_rc_levels = --level tracker_part:$(LAYER_RC)/tracker_part:M2-M6:flow/layer_rc_tracker_part.tcl \
 	--level tracker:$(LAYER_RC)/tracker:M2-M7:flow/layer_rc_tracker.tcl
 
 layer-rc-extract: finish-tracker_part finish-tracker
 	@mkdir -p $(LAYER_RC)/tracker_part $(LAYER_RC)/tracker
-	$(call layer_rc_run,$(PART),tracker_part)
-	$(call layer_rc_run,$(TOP),tracker)
+	$(call layer_rc_run,$(PART),$$(cat $(TECH)/lefs.txt),tracker_part)
+	$(call layer_rc_run,$(TOP),$$(cat $(TECH)/lefs.txt) $(PART)/tracker_part.lef,tracker)
 
 layer-rc: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels)
@@ -311,21 +312,19 @@ layer-rc: layer-rc-extract
 layer-rc-table: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --write
 
-# stage margins from each stage's endpoint slacks against extracted timing
-# MARGIN_SPEF_SLOW and MARGIN_SPEF_FAST, when given, replace the final spef of
-# the partition at each corner
+# stage margins from each stage's endpoint slacks against timing on the
+# OpenRCX parasitics of the routed level
 STAGE_MARGINS := $(BUILD)/stage_margins
 STAGE_MARGIN_VALUES := flow/stage_margin_values.tcl
 margin_stages := place cts global_route signoff
-margin_spef = $(if $(MARGIN_SPEF_SLOW),MARGIN_SPEF_SLOW=$(MARGIN_SPEF_SLOW) MARGIN_SPEF_FAST=$(MARGIN_SPEF_FAST))
-margin_run = MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) $(call pnr_run,flow/stage_margins.tcl) \
-	> $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
+margin_run = MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) MARGIN_SPEF=$(LAYER_RC)/$(1)/extracted.spef \
+	$(call pnr_run,flow/stage_margins.tcl) > $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
 margin_levels = --level tracker_part:$(STAGE_MARGINS)/tracker_part --level tracker:$(STAGE_MARGINS)/tracker
 
-stage-margins-run: finish-tracker_part finish-tracker
+stage-margins-run: layer-rc-extract
 	@mkdir -p $(STAGE_MARGINS)/tracker_part $(STAGE_MARGINS)/tracker
 	@for stage in $(margin_stages); do \
-		$(part_env) $(margin_spef) $(call margin_run,tracker_part,$$stage) || exit 1; \
+		$(part_env) $(call margin_run,tracker_part,$$stage) || exit 1; \
 		$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call margin_run,tracker,$$stage) || exit 1; \
 	done
 

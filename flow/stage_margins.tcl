@@ -70,13 +70,9 @@ switch $stage {
     read_db $out/final.odb
     set ::clock_tree_built 1
     source $::env(FLOW_DIR)/load_timing.tcl
-    if {[info exists ::env(MARGIN_SPEF_SLOW)]} {
-      read_spef -corner slow $::env(MARGIN_SPEF_SLOW)
-      read_spef -corner fast $::env(MARGIN_SPEF_FAST)
-    } else {
-      read_spef $out/final.spef
-    }
+    read_spef $::env(MARGIN_SPEF)
     read_sdc $sdc
+    report_parasitic_annotation
   }
   default {
     error "stage_margins: unknown stage $stage"
