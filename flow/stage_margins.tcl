@@ -80,11 +80,13 @@ switch $stage {
 }
 
 # endpoint slacks
+# setup is taken with scan_en low, since shift runs at the scan clock's rate
 file mkdir $reports
-report_checks -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
-  -format end > $reports/$stage.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
   -format end > $reports/$stage.hold.rpt
-report_worst_slack -max > $reports/$stage.summary.rpt
-report_worst_slack -min >> $reports/$stage.summary.rpt
+report_worst_slack -min > $reports/$stage.summary.rpt
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
+  -format end > $reports/$stage.setup.rpt
+report_worst_slack -max >> $reports/$stage.summary.rpt
 puts "stage_margins: $stage written"
