@@ -418,3 +418,49 @@ Each SRAM counts at 2.0 mW, an estimate. The kit's view of the SRAM carries
 placeholder clock energies of 1.345 pJ on each of ``rclk`` and ``wclk``
 (5.8 mW at 1.08 GHz), which sign-off would add to that figure, so the build
 gives sign-off a run-time copy of the view with those energies at zero.
+
+Flow bring-up
+-------------
+
+Timing estimates before extraction use a table of unit wire resistance and
+capacitance for each signal layer, and of resistance for each via cut, fitted
+to OpenRCX on the routed layout of the level. The partition and the top have
+tables of their own, because the top's M6 carries the wrap chains side by
+side in the channels and has almost twice the partition's capacitance per
+micron. Unit resistance is fitted by least squares over all nets. Unit
+capacitance is set so that the estimate of the nets that run mostly on a layer
+equals OpenRCX's total for them, which takes in the via and pin capacitance
+that the estimate lacks. On every signal layer of both levels (M2 to M6 in the
+partition, M2 to M7 at the top), the estimate of those nets must be within 5%
+of OpenRCX in both resistance and capacitance. The first tables came from the
+partition of commit 374cdea and the top of commit 3f2a2b2 (runs record Layer
+RC tables).
+
+Each repair step must keep a margin of slack at least as large as the 95th
+percentile of the endpoint slack shift from that stage to extracted sign-off
+timing, with setup at SS and hold at FF. The first measurement, from the same
+layouts, gave these margins in ps (runs record Stage margins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Partition setup
+     - Partition hold
+     - Top setup
+     - Top hold
+   * - Placement
+     - 56
+     - 28
+     - 149
+     - 89
+   * - Clock tree
+     - 11
+     - 5
+     - 75
+     - 14
+   * - Global routing
+     - 15
+     - 3
+     - 71
+     - 13
