@@ -319,6 +319,8 @@ STAGE_MARGIN_VALUES := flow/stage_margin_values.tcl
 margin_stages := place cts global_route signoff
 margin_run = MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) MARGIN_SPEF=$(LAYER_RC)/$(1)/extracted.spef \
 	$(call pnr_run,flow/stage_margins.tcl) > $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
+# MARGIN_KEEP lists earlier measurements as NAME:DIR, whose larger margins the table keeps
+MARGIN_KEEP ?=
 margin_levels = --level tracker_part:$(STAGE_MARGINS)/tracker_part --level tracker:$(STAGE_MARGINS)/tracker
 
 stage-margins-run: layer-rc-extract
@@ -332,7 +334,8 @@ stage-margins: stage-margins-run
 	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES)
 
 stage-margins-table: stage-margins-run
-	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES) --write
+	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
+		--values $(STAGE_MARGIN_VALUES) --write
 
 # flat timing across the hierarchy, each mode and corner in a session of its own
 FLAT := $(BUILD)/flat
