@@ -299,6 +299,8 @@ layer_rc_run = RC_LEFS="$(2)" RC_DEF=$(1)/final.def RC_OUT=$(LAYER_RC)/$(3) RC_K
 	FLOW_RCX_RULES=$(RCX_RULES) openroad -no_splash -exit flow/layer_rc.tcl > $(LAYER_RC)/$(3)/extract.log 2>&1
 layer_rc_levels = --level tracker_part:$(LAYER_RC)/tracker_part:M2-M6:flow/layer_rc_tracker_part.tcl \
 	--level tracker:$(LAYER_RC)/tracker:M2-M7:flow/layer_rc_tracker.tcl
+# LAYER_RC_KEEP lists earlier extractions in the same form, fitted together with this one
+LAYER_RC_KEEP ?=
 
 layer-rc-extract: finish-tracker_part finish-tracker
 	@mkdir -p $(LAYER_RC)/tracker_part $(LAYER_RC)/tracker
@@ -310,7 +312,7 @@ layer-rc: layer-rc-extract
 
 # refits each level's table, then checks it
 layer-rc-table: layer-rc-extract
-	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --write
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) $(foreach run,$(LAYER_RC_KEEP),--level $(run)) --write
 
 # stage margins from each stage's endpoint slacks against timing on the
 # OpenRCX parasitics of the routed level

@@ -240,8 +240,8 @@ def parse_level(text):
 
 def check(levels, layers, cuts):
     failures = []
-    print(f"{'level':<13}{'layer':<7}{'nets':>7}{'R':>9}{'C':>9}{'R error':>9}{'C error':>9}{'C std error':>13}")
-    print(f"{'':<13}{'':<7}{'':>7}{'ohm/um':>9}{'fF/um':>9}")
+    print(f"{'level':<16}{'layer':<7}{'nets':>7}{'R':>9}{'C':>9}{'R error':>9}{'C error':>9}{'C std error':>13}")
+    print(f"{'':<16}{'':<7}{'':>7}{'ohm/um':>9}{'fF/um':>9}")
     for level in levels:
         name = level["name"]
         data = level["data"]
@@ -254,12 +254,12 @@ def check(levels, layers, cuts):
                 failures.append(f"{name} {layer}: not in {level['table']}")
                 continue
             if count < MIN_NETS:
-                print(f"{name:<13}{layer:<7}{count:>7}{table[layer]['r']:>9.2f}{table[layer]['c']:>9.4f}")
+                print(f"{name:<16}{layer:<7}{count:>7}{table[layer]['r']:>9.2f}{table[layer]['c']:>9.4f}")
                 failures.append(f"{name} {layer}: {count} nets run mostly on the layer, {MIN_NETS} needed to judge")
                 continue
             r_error, r_spread = ratio_error(r_predicted[chosen], data["r"][chosen])
             c_error, c_spread = ratio_error(c_predicted[chosen], data["c"][chosen])
-            print(f"{name:<13}{layer:<7}{count:>7}{table[layer]['r']:>9.2f}{table[layer]['c']:>9.4f}"
+            print(f"{name:<16}{layer:<7}{count:>7}{table[layer]['r']:>9.2f}{table[layer]['c']:>9.4f}"
                   f"{r_error:>9.1%}{c_error:>9.1%}{c_spread:>13.1%}")
             # within the tolerance by two standard errors passes, beyond it by two fails
             for kind, error, spread in (("R", r_error, r_spread), ("C", c_error, c_spread)):
@@ -270,7 +270,7 @@ def check(levels, layers, cuts):
                 else:
                     failures.append(f"{name} {layer}: estimated {kind} off by {error:+.1%} with a standard "
                                     f"error of {spread:.1%}, too loose to judge")
-        print(f"{name:<13}{len(data['r'])} nets, {data['lengths'].sum():.0f} um routed, "
+        print(f"{name:<16}{len(data['r'])} nets, {data['lengths'].sum():.0f} um routed, "
               f"{data['r'].sum() / 1e6:.2f} Mohm and {data['c'].sum() / 1000:.2f} pF extracted")
     return failures
 
