@@ -6,8 +6,12 @@ and capacitance per signal layer and resistance per via cut
 (``flow/layer_rc_tracker_part.tcl`` and ``flow/layer_rc_tracker.tcl``), in
 place of the platform's ``setRC.tcl``. Both tables are written by
 ``flow/layer_rc.py`` (``make layer-rc-table``) and checked against OpenRCX by
-``make layer-rc``. Run 1 used the routed partition of commit 374cdea and the
-routed top of commit 3f2a2b2.
+``make layer-rc``.
+
+Run 1 used the routed partition of commit 374cdea and the routed top of commit
+3f2a2b2, both built with the platform's table. Run 2 rebuilt both levels from
+the sources of commit 3f2a2b2 with the tables fitted to run 1. The committed
+tables are fitted to both runs together (``LAYER_RC_KEEP``).
 
 Extraction
 ----------
@@ -35,8 +39,9 @@ are left out. Resistance is additive over wires and vias, so least squares
 over all nets gives each layer's unit resistance and each cut's resistance.
 The estimate carries no via or pin capacitance, so a layer's unit capacitance
 is chosen such that the estimated capacitance of the nets that run mostly on
-that layer equals OpenRCX's total for them. That is one linear equation per
-layer.
+that layer equals OpenRCX's total for them. That gives one linear equation
+per layer and layout, and with two layouts the relative errors are balanced
+by least squares.
 
 The check groups the nets of a level by the layer that carries most of their
 length and compares the summed estimate of each group (the table's values
@@ -48,145 +53,105 @@ layer fails as undecided.
 Results
 -------
 
-.. list-table:: Run 1, each level against its own table
+The run 1 tables, checked on run 2 before the refit, held on every layer of
+the partition (capacitance -2.3% to +0.3%) and on every layer of the top but
+M2. The top's M2 came out at +4.5% with a standard error of 0.6%, within 5%
+but not by two standard errors, so the check failed it as undecided. Fitted
+to both runs, the tables give the errors below. Resistance was within 0.1% on
+every layer of both runs, and the standard error of a layer's capacitance was
+0.2% to 1.1%.
+
+.. list-table:: Committed tables and the capacitance error of the estimate against OpenRCX
    :header-rows: 1
 
    * - Level
      - Layer
-     - Nets
      - R (ohm/um)
      - C (fF/um)
-     - R error
-     - C error
+     - Platform table, run 1
+     - Run 1
+     - Run 2
    * - partition
      - M2
-     - 3725
-     - 29.84
-     - 0.1538
-     - 0.1%
-     - 0.0%
-   * - partition
-     - M3
-     - 9394
-     - 31.29
-     - 0.1280
-     - 0.0%
-     - 0.0%
-   * - partition
-     - M4
-     - 2027
-     - 18.03
-     - 0.1386
-     - 0.1%
-     - 0.0%
-   * - partition
-     - M5
-     - 1459
-     - 18.99
-     - 0.1321
-     - 0.0%
-     - 0.0%
-   * - partition
-     - M6
-     - 334
-     - 11.90
-     - 0.1340
-     - 0.0%
-     - 0.0%
-   * - top
-     - M2
-     - 2081
-     - 29.71
-     - 0.1425
-     - 0.0%
-     - 0.0%
-   * - top
-     - M3
-     - 7386
-     - 31.29
-     - 0.1204
-     - 0.0%
-     - 0.0%
-   * - top
-     - M4
-     - 2277
-     - 18.03
-     - 0.1260
-     - 0.0%
-     - 0.0%
-   * - top
-     - M5
-     - 2470
-     - 18.98
-     - 0.1315
-     - 0.0%
-     - 0.0%
-   * - top
-     - M6
-     - 814
-     - 11.87
-     - 0.2563
-     - 0.0%
-     - 0.0%
-   * - top
-     - M7
-     - 220
-     - 12.51
-     - 0.0913
-     - 0.0%
-     - 0.0%
-
-Via resistance came out at 17.6 to 17.8 ohm on V1 to V3, 12.2 ohm on V4 and
-V5, and 8.6 ohm on V6. The standard error of a group's capacitance was 0.2%
-to 1.0%.
-
-The errors above are those of the run the tables were fitted to, so they only
-show that the fit is exact. To see how the tables carry over to other nets,
-each level's nets were split in two by a hash of the net name, the tables
-fitted to one half and checked on the other (``--holdout``). Every layer
-stayed within 3.0% in capacitance and 0.1% in resistance. Two layers of the
-top were judged undecided on half the nets: M2 at -3.0% with a standard error
-of 1.0%, and M7 at +2.6% with 1.4% (108 nets). The check on the next clean
-build is the real test of the tables.
-
-.. list-table:: Capacitance error of the estimate against OpenRCX, run 1
-   :header-rows: 1
-
-   * - Layer
-     - Partition, platform table
-     - Partition, own table
-     - Top, platform table
-     - Top, own table
-   * - M2
+     - 29.87
+     - 0.1544
      - +21.2%
-     - 0.0%
-     - +32.4%
-     - 0.0%
-   * - M3
+     - +0.6%
+     - -0.6%
+   * - partition
+     - M3
+     - 31.29
+     - 0.1295
      - +22.8%
-     - 0.0%
-     - +30.8%
-     - 0.0%
-   * - M4
+     - +0.8%
+     - -0.8%
+   * - partition
+     - M4
+     - 18.03
+     - 0.1393
      - +30.6%
-     - 0.0%
-     - +46.0%
-     - 0.0%
-   * - M5
+     - +0.5%
+     - -0.5%
+   * - partition
+     - M5
+     - 18.99
+     - 0.1310
      - +29.2%
-     - 0.0%
+     - -0.1%
+     - +0.1%
+   * - partition
+     - M6
+     - 11.89
+     - 0.1366
+     - +30.1%
+     - +1.1%
+     - -1.2%
+   * - top
+     - M2
+     - 29.71
+     - 0.1372
+     - +32.4%
+     - -2.1%
+     - +1.9%
+   * - top
+     - M3
+     - 31.29
+     - 0.1230
+     - +30.8%
+     - +1.1%
+     - -1.0%
+   * - top
+     - M4
+     - 18.03
+     - 0.1285
+     - +46.0%
+     - +1.3%
+     - -1.4%
+   * - top
+     - M5
+     - 18.98
+     - 0.1310
      - +32.1%
      - 0.0%
-   * - M6
-     - +30.1%
      - 0.0%
+   * - top
+     - M6
+     - 11.87
+     - 0.2549
      - -20.7%
-     - 0.0%
-   * - M7
-     -
-     -
+     - -0.3%
+     - +0.3%
+   * - top
+     - M7
+     - 12.51
+     - 0.0927
      - +4.8%
-     - 0.0%
+     - +0.3%
+     - -0.2%
+
+Via resistance came out at 17.6 to 17.8 ohm on V1 to V3, 12.1 to 12.2 ohm on
+V4 and V5, and 8.6 ohm on V6. Nets that run mostly on one layer numbered 175
+(M7 at the top) to 9,394 (M3 in the partition).
 
 With the platform's table the check fails on 17 counts and exits 1, as it
 should. The resistance of M2 was then 14.4% high on the partition and 23.9%
@@ -199,10 +164,11 @@ on the top:
    layer_rc: FAIL tracker M6: estimated C off by -20.7%
    layer_rc: FAIL tracker M7: estimated C off by +4.8% with a standard error of 1.1%, too loose to judge
 
-One table for both levels does not hold. Fitted to both, it left the
-partition's M6 at +14.6% and the top's M6 at -21.1%. The top's M6 carries the
-97 wrap chains side by side in the 4.32 um channels, so its capacitance per
-micron is almost twice the partition's, while its M7 is sparse.
+One table for both levels does not hold. Fitted to both levels of run 1, it
+left the partition's M6 at +14.6% and the top's M6 at -21.1%. The top's M6
+carries the 97 wrap chains side by side in the 4.32 um channels, so its
+capacitance per micron is almost twice the partition's, while its M7 is
+sparse.
 
 Not covered
 -----------
@@ -210,6 +176,6 @@ Not covered
 M1 carries no routed length and has no line in the tables, and M8 and M9 hold
 only power (the top's final step gives them values of its own). Clock nets
 keep ``set_wire_rc -clock -layer M5``, as the clock tree and routing steps
-set it. The clock wires themselves were not correlated. The stage margins
-(Stage margins, run 1) show that the CTS estimate of the top's clock trunk
-was low. Nothing in the flow was rebuilt with the new tables in this run.
+set it. The clock wires themselves were not correlated, and the stage margins
+(runs record Stage margins) show that the estimate of the top's clock trunk
+was low.
