@@ -26,145 +26,143 @@ endpoints that exist at both the stage and sign-off, and fails when fewer than
 least the measured margin for every level, stage and check, and
 ``make stage-margins-table`` writes the file from the measurement.
 
-Run 1
------
+Runs
+----
 
 Run 1 used the partition of commit 374cdea (strip budgets of 700 ps in and
-730 ps out) and the top of commit 3f2a2b2. Both were built with the
-platform's RC table and timed here with the new tables.
+730 ps out) and the top of commit 3f2a2b2, both built with the platform's RC
+table. Run 2 rebuilt both levels from the sources of commit 3f2a2b2 with the
+level's own RC tables (runs record Layer RC tables). Both runs were timed with
+the committed tables, and each margin is the larger of the two runs
+(``MARGIN_KEEP``). The partition has 8,651 setup and 12,676 hold endpoints,
+and the top 10,011 and 12,928.
 
-.. list-table:: Endpoint slack shift in ps, stage minus sign-off, run 1
+.. list-table:: Endpoint slack shift in ps, stage minus sign-off
    :header-rows: 1
 
    * - Level
      - Stage
      - Check
-     - Endpoints
-     - Median
-     - 95th percentile
+     - Median, run 1
+     - 95th percentile, run 1
+     - Median, run 2
+     - 95th percentile, run 2
      - Margin
-     - Stage WNS
-     - Sign-off WNS
    * - partition
      - placement
      - setup
-     - 8651
-     - 6.5
-     - 55.2
-     - 56
-     - 29.0
-     - 8.2
+     - 6.4
+     - 54.9
+     - 6.6
+     - 72.6
+     - 73
    * - partition
      - clock tree
      - setup
-     - 8651
-     - 0.2
-     - 10.2
-     - 11
-     - 6.5
-     - 8.2
-   * - partition
-     - global route
-     - setup
-     - 8651
-     - -0.3
-     - 15.0
-     - 15
-     - 8.1
-     - 8.2
-   * - partition
-     - placement
-     - hold
-     - 12676
-     - 5.8
-     - 27.6
-     - 28
-     - -14.8
-     - 5.5
-   * - partition
-     - clock tree
-     - hold
-     - 12676
      - 0.1
-     - 4.0
+     - 9.9
+     - -0.2
+     - 22.0
+     - 23
+   * - partition
+     - global route
+     - setup
+     - -0.4
+     - 14.7
+     - -0.3
+     - 23.3
+     - 24
+   * - partition
+     - placement
+     - hold
+     - 5.9
+     - 27.8
+     - 7.7
+     - 27.8
+     - 28
+   * - partition
+     - clock tree
+     - hold
+     - 0.2
+     - 4.2
+     - -0.7
+     - 2.4
      - 5
-     - 3.4
-     - 5.5
    * - partition
      - global route
      - hold
-     - 12676
      - -0.2
-     - 2.5
+     - 2.6
+     - -1.0
+     - 1.8
      - 3
-     - -1.3
-     - 5.5
    * - top
      - placement
      - setup
-     - 10011
-     - 35.4
+     - 35.5
      - 148.7
-     - 149
-     - -76.0
-     - 10.0
+     - 24.4
+     - 158.0
+     - 159
    * - top
      - clock tree
      - setup
-     - 10011
      - -0.5
-     - 74.1
+     - 74.3
+     - -0.8
+     - 24.0
      - 75
-     - -21.1
-     - 10.0
    * - top
      - global route
      - setup
-     - 10011
-     - 1.4
-     - 70.3
-     - 71
-     - -20.5
-     - 10.0
+     - 1.3
+     - 69.1
+     - 1.5
+     - 18.4
+     - 70
    * - top
      - placement
      - hold
-     - 12928
-     - 31.4
-     - 88.9
-     - 89
-     - 0.6
-     - 4.2
+     - 31.3
+     - 88.8
+     - 32.5
+     - 92.3
+     - 93
    * - top
      - clock tree
      - hold
-     - 12928
-     - 1.1
-     - 13.7
-     - 14
-     - -1.2
-     - 4.2
+     - 1.0
+     - 13.6
+     - 2.0
+     - 21.9
+     - 22
    * - top
      - global route
      - hold
-     - 12928
-     - 0.0
-     - 12.2
-     - 13
-     - -6.9
-     - 4.2
+     - -0.1
+     - 11.7
+     - 0.1
+     - 15.6
+     - 16
+
+Sign-off worst slack was 8.2 ps setup and 5.5 ps hold in the partition of run
+1 and 11.2 ps and 6.7 ps in run 2. At the top it was 10.0 ps and 4.2 ps in run
+1, and 8.8 ps setup and -6.2 ps hold in run 2, where 229 ``smp_out_data``
+outputs miss hold on OpenRCX parasitics while the router's own extraction gave
+them +4.48 ps.
 
 The shift holds all that happens after the stage, not only the error of its
-wire estimate. In the partition the upper 5% of the setup shift at placement
-lies mostly in the delay line and the input stage (355 of 433 endpoints),
-whose clock arrival is only known after the tree, and on global routes mostly
-in the input stage (295 of 433), whose paths are padded for hold later in the
-route step. In the top the upper 5% of the setup shift after the tree lies at
-``smp_out_data`` (342 of 501 after the tree, 476 of 501 on global routes).
-On those paths the trunk nets of the clock carry 1.4 to 1.7 times the
-capacitance in sign-off that the estimate gave them (``clk_trunk_leg1`` 18.7
-against 31.0 fF), so the launching partition's clock arrives about 80 ps later,
-and hold buffers added in the route step lengthen the data path.
+wire estimate. In run 1 the upper 5% of the partition's setup shift at
+placement lies mostly in the delay line and the input stage (353 of 433
+endpoints), whose clock arrival is only known after the tree. On global
+routes it lies mostly in the input stage (301 of 433), whose paths are padded
+for hold later in the route step. At the top it lies at ``smp_out_data``
+(342 of 501 after the tree, 475 of 501 on global routes). On those paths the
+trunk nets of the clock carry 1.4 to 1.7 times the capacitance in sign-off
+that the estimate gave them (``clk_trunk_leg1`` 18.7 against 31.0 fF), so the
+launching partition's clock arrives about 80 ps later, and hold buffers added
+in the route step lengthen the data path. In run 2 the same groups lead, with
+the partition's lanes (``g_lane``) and the hub added.
 
 With the margins that the repair steps use today (no setup margin, hold 4 ps
 in the partition and 6 ps at the top) the check fails on 11 of the 12 counts
@@ -174,15 +172,18 @@ and exits 1:
 
    stage_margins: FAIL tracker_part,cts,hold: 4 ps kept, the shift needs 5 ps
    stage_margins: FAIL tracker,cts,setup: 0 ps kept, the shift needs 75 ps
-   stage_margins: FAIL tracker,global_route,hold: 6 ps kept, the shift needs 13 ps
+   stage_margins: FAIL tracker,global_route,hold: 6 ps kept, the shift needs 16 ps
 
 Only the partition's hold on global routes (3 ps against 4 ps kept) is met.
 
 Not covered
 -----------
 
-The repair steps do not read ``flow/stage_margin_values.tcl`` yet, so the
-layouts of this run were repaired with the old margins and the old RC table.
+The repair steps do not read ``flow/stage_margin_values.tcl`` yet, so both
+runs were repaired with the old margins. The shift moved by up to 50 ps
+between the two runs (top setup after the tree), so a run with the margins in
+repair must be measured again.
+
 Placement repairs no hold, so its hold margins are given but have no step to
 use them. The shift mode was not timed. Sign-off timing here is the router's
 timer on OpenRCX parasitics at both corners, not the sign-off command's own
