@@ -432,14 +432,14 @@ capacitance is set so that the estimate of the nets that run mostly on a layer
 equals OpenRCX's total for them, which takes in the via and pin capacitance
 that the estimate lacks. On every signal layer of both levels (M2 to M6 in the
 partition, M2 to M7 at the top), the estimate of those nets must be within 5%
-of OpenRCX in both resistance and capacitance. The first tables came from the
-partition of commit 374cdea and the top of commit 3f2a2b2 (runs record Layer
-RC tables).
+of OpenRCX in both resistance and capacitance. The tables are fitted to two
+layouts of each level, the second built with the tables of the first (runs
+record Layer RC tables).
 
 Each repair step must keep a margin of slack at least as large as the 95th
 percentile of the endpoint slack shift from that stage to extracted sign-off
-timing, with setup at SS and hold at FF. The first measurement, from the same
-layouts, gave these margins in ps (runs record Stage margins).
+timing, with setup at SS and hold at FF. On the same two layouts the margins
+came out as below, in ps, the larger of the two (runs record Stage margins).
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +450,17 @@ layouts, gave these margins in ps (runs record Stage margins).
      - Top setup
      - Top hold
    * - Placement
-     - 56
+     - 73
      - 28
-     - 149
-     - 89
+     - 159
+     - 93
    * - Clock tree
-     - 11
+     - 23
      - 5
      - 75
-     - 14
+     - 22
    * - Global routing
-     - 15
+     - 24
      - 3
-     - 71
-     - 13
+     - 70
+     - 16
