@@ -161,7 +161,7 @@ for hold later in the route step. At the top it lies at ``smp_out_data``
 trunk nets of the clock carry 1.4 to 1.7 times the capacitance in sign-off
 that the estimate gave them (``clk_trunk_leg1`` 18.7 against 31.0 fF), so the
 launching partition's clock arrives about 80 ps later, and hold buffers added
-in the route step lengthen the data path. In run 2 the same groups lead, with
+in the route step lengthen the data path. In run 2 the same groups come first, with
 the partition's lanes (``g_lane``) and the hub added.
 
 With the margins that the repair steps use today (no setup margin, hold 4 ps
