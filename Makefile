@@ -292,6 +292,53 @@ clock-tracker: finish-tracker clock-tracker_part
 	$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
 		FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.tcl $(call pnr_run,flow/clock_report.tcl)
 
+# layer RC tables against OpenRCX on each routed level
+# the router's own extraction is not OpenRCX, so the routed DEF goes to OpenROAD
+LAYER_RC := $(BUILD)/layer_rc
+layer_rc_run = RC_LEFS="$(2)" RC_DEF=$(1)/final.def RC_OUT=$(LAYER_RC)/$(3) RC_KIT=$(PLATFORM_DIR)/setRC.tcl \
+	FLOW_RCX_RULES=$(RCX_RULES) openroad -no_splash -exit flow/layer_rc.tcl > $(LAYER_RC)/$(3)/extract.log 2>&1
+layer_rc_levels = --level tracker_part:$(LAYER_RC)/tracker_part:M2-M6:flow/layer_rc_tracker_part.tcl \
+	--level tracker:$(LAYER_RC)/tracker:M2-M7:flow/layer_rc_tracker.tcl
+# LAYER_RC_KEEP lists earlier extractions in the same form, fitted together with this one
+LAYER_RC_KEEP ?=
+
+layer-rc-extract: finish-tracker_part finish-tracker
+	@mkdir -p $(LAYER_RC)/tracker_part $(LAYER_RC)/tracker
+	$(call layer_rc_run,$(PART),$$(cat $(TECH)/lefs.txt),tracker_part)
+	$(call layer_rc_run,$(TOP),$$(cat $(TECH)/lefs.txt) $(PART)/tracker_part.lef,tracker)
+
+layer-rc: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels)
+
+# refits each level's table, then checks it
+layer-rc-table: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) $(foreach run,$(LAYER_RC_KEEP),--level $(run)) --write
+
+# stage margins from each stage's endpoint slacks against timing on the
+# OpenRCX parasitics of the routed level
+STAGE_MARGINS := $(BUILD)/stage_margins
+STAGE_MARGIN_VALUES := flow/stage_margin_values.tcl
+margin_stages := place cts global_route signoff
+margin_run = MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) MARGIN_SPEF=$(LAYER_RC)/$(1)/extracted.spef \
+	$(call pnr_run,flow/stage_margins.tcl) > $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
+# MARGIN_KEEP lists earlier measurements as NAME:DIR, whose larger margins the table keeps
+MARGIN_KEEP ?=
+margin_levels = --level tracker_part:$(STAGE_MARGINS)/tracker_part --level tracker:$(STAGE_MARGINS)/tracker
+
+stage-margins-run: layer-rc-extract
+	@mkdir -p $(STAGE_MARGINS)/tracker_part $(STAGE_MARGINS)/tracker
+	@for stage in $(margin_stages); do \
+		$(part_env) $(call margin_run,tracker_part,$$stage) || exit 1; \
+		$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call margin_run,tracker,$$stage) || exit 1; \
+	done
+
+stage-margins: stage-margins-run
+	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES)
+
+stage-margins-table: stage-margins-run
+	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
+		--values $(STAGE_MARGIN_VALUES) --write
+
 # flat timing across the hierarchy, each mode and corner in a session of its own
 FLAT := $(BUILD)/flat
 flat_run = FLOW_TECH=$(TECH) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1).$(2) \
@@ -326,4 +373,5 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 			|| { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
-.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff
+.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff \
+	layer-rc-extract layer-rc layer-rc-table stage-margins-run stage-margins stage-margins-table

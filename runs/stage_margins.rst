@@ -1,0 +1,190 @@
+Stage margins
+=============
+
+A stage margin is the slack that repair keeps in hand at placement, at the
+clock tree and on global routes, so that what the stage sees as met is still
+met in extracted sign-off timing. Each margin is the 95th percentile of the
+endpoint slack shift from that stage to sign-off, rounded up to a whole ps and
+never below zero. The shift is the stage's slack minus the sign-off slack of
+the same endpoint, so a positive shift means the stage was optimistic.
+
+``flow/stage_margins.tcl`` times one stage per session. Placement is
+``4_place.odb`` with placement parasitics and ideal clocks. The clock tree is
+``5_cts.odb`` with placement parasitics, the clock estimated on M5 and the
+port budgets read again behind the tree, as the clock tree step does. Global
+routing is ``5_cts.odb`` routed again by ``global_route`` with the same layer
+ranges as the route step, then ``estimate_parasitics -global_routing``.
+Sign-off is ``final.odb`` with the OpenRCX parasitics of Layer RC tables.
+Every stage is timed with the level's own layer RC table. Setup is taken at
+the slow corner with ``scan_en`` low, and hold at the fast corner with
+``scan_en`` free, as in the top's final reports. ``flow/stage_margins.py``
+takes the worst slack of each endpoint over the path groups, compares the
+endpoints that exist at both the stage and sign-off, and fails when fewer than
+1,000 are in common or a report line cannot be read.
+
+``make stage-margins`` checks that ``flow/stage_margin_values.tcl`` holds at
+least the measured margin for every level, stage and check, and
+``make stage-margins-table`` writes the file from the measurement.
+
+Runs
+----
+
+Run 1 used the partition of commit 374cdea (strip budgets of 700 ps in and
+730 ps out) and the top of commit 3f2a2b2, both built with the platform's RC
+table. Run 2 rebuilt both levels from the sources of commit 3f2a2b2 with the
+level's own RC tables (runs record Layer RC tables). Both runs were timed with
+the committed tables, and each margin is the larger of the two runs
+(``MARGIN_KEEP``). The partition has 8,651 setup and 12,676 hold endpoints,
+and the top 10,011 and 12,928.
+
+.. list-table:: Endpoint slack shift in ps, stage minus sign-off
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Check
+     - Median, run 1
+     - 95th percentile, run 1
+     - Median, run 2
+     - 95th percentile, run 2
+     - Margin
+   * - partition
+     - placement
+     - setup
+     - 6.4
+     - 54.9
+     - 6.6
+     - 72.6
+     - 73
+   * - partition
+     - clock tree
+     - setup
+     - 0.1
+     - 9.9
+     - -0.2
+     - 22.0
+     - 23
+   * - partition
+     - global route
+     - setup
+     - -0.4
+     - 14.7
+     - -0.3
+     - 23.3
+     - 24
+   * - partition
+     - placement
+     - hold
+     - 5.9
+     - 27.8
+     - 7.7
+     - 27.8
+     - 28
+   * - partition
+     - clock tree
+     - hold
+     - 0.2
+     - 4.2
+     - -0.7
+     - 2.4
+     - 5
+   * - partition
+     - global route
+     - hold
+     - -0.2
+     - 2.6
+     - -1.0
+     - 1.8
+     - 3
+   * - top
+     - placement
+     - setup
+     - 35.5
+     - 148.7
+     - 24.4
+     - 158.0
+     - 159
+   * - top
+     - clock tree
+     - setup
+     - -0.5
+     - 74.3
+     - -0.8
+     - 24.0
+     - 75
+   * - top
+     - global route
+     - setup
+     - 1.3
+     - 69.1
+     - 1.5
+     - 18.4
+     - 70
+   * - top
+     - placement
+     - hold
+     - 31.3
+     - 88.8
+     - 32.5
+     - 92.3
+     - 93
+   * - top
+     - clock tree
+     - hold
+     - 1.0
+     - 13.6
+     - 2.0
+     - 21.9
+     - 22
+   * - top
+     - global route
+     - hold
+     - -0.1
+     - 11.7
+     - 0.1
+     - 15.6
+     - 16
+
+Sign-off worst slack was 8.2 ps setup and 5.5 ps hold in the partition of run
+1 and 11.2 ps and 6.7 ps in run 2. At the top it was 10.0 ps and 4.2 ps in run
+1, and 8.8 ps setup and -6.2 ps hold in run 2, where 229 ``smp_out_data``
+outputs miss hold on OpenRCX parasitics while the router's own extraction gave
+them +4.48 ps.
+
+The shift holds all that happens after the stage, not only the error of its
+wire estimate. In run 1 the upper 5% of the partition's setup shift at
+placement lies mostly in the delay line and the input stage (353 of 433
+endpoints), whose clock arrival is only known after the tree. On global
+routes it lies mostly in the input stage (301 of 433), whose paths are padded
+for hold later in the route step. At the top it lies at ``smp_out_data``
+(342 of 501 after the tree, 475 of 501 on global routes). On those paths the
+trunk nets of the clock carry 1.4 to 1.7 times the capacitance in sign-off
+that the estimate gave them (``clk_trunk_leg1`` 18.7 against 31.0 fF), so the
+launching partition's clock arrives about 80 ps later, and hold buffers added
+in the route step lengthen the data path. In run 2 the same groups come first, with
+the partition's lanes (``g_lane``) and the hub added.
+
+With the margins that the repair steps use today (no setup margin, hold 4 ps
+in the partition and 6 ps at the top) the check fails on 11 of the 12 counts
+and exits 1:
+
+.. code-block:: text
+
+   stage_margins: FAIL tracker_part,cts,hold: 4 ps kept, the shift needs 5 ps
+   stage_margins: FAIL tracker,cts,setup: 0 ps kept, the shift needs 75 ps
+   stage_margins: FAIL tracker,global_route,hold: 6 ps kept, the shift needs 16 ps
+
+Only the partition's hold on global routes (3 ps against 4 ps kept) is met.
+
+Not covered
+-----------
+
+The repair steps do not read ``flow/stage_margin_values.tcl`` yet, so both
+runs were repaired with the old margins. The shift moved by up to 50 ps
+between the two runs (top setup after the tree), so a run with the margins in
+repair must be measured again.
+
+Placement repairs no hold, so its hold margins are given but have no step to
+use them. The shift mode was not timed. Sign-off timing here is the router's
+timer on OpenRCX parasitics at both corners, not the sign-off command's own
+timing run.
