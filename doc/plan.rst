@@ -536,7 +536,10 @@ that the estimate lacks. On every signal layer of both levels (M2 to M6 in the
 partition, M2 to M7 at the top), the estimate of those nets must be within 5%
 of OpenRCX in both resistance and capacitance. The tables are fitted to two
 layouts of each level, the second built with the tables of the first (runs
-record Layer RC tables).
+record Layer RC tables). The layouts of the sign-off runs at commit ba70585
+were built with the kit's mean values (flow/load_timing.tcl sources them);
+the tables and the margins below are taken into the flow with the next build
+of both levels, and both results are then checked again on that build.
 
 Each repair step must keep a margin of slack at least as large as the 95th
 percentile of the endpoint slack shift from that stage to extracted sign-off
