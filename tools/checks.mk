@@ -32,7 +32,8 @@ netlist-tracker: place-tracker
 $(SCAN_SIM)/vt_cells.v: tests/scan/vt_cells.py
 	$(PYTHON) tests/scan/vt_cells.py --out $@ $(cell_models)
 
-scan_files = -nospecify $(cell_models) $(SCAN_SIM)/vt_cells.v sim/$(SRAM).sv
+# the routed netlists hold tap cells, which the kit models in empty.v
+scan_files = -nospecify $(cell_models) $(cell_model_dir)/empty.v $(SCAN_SIM)/vt_cells.v sim/$(SRAM).sv
 
 scan-sim-tracker_part: netlist-tracker_part $(SCAN_SIM)/vt_cells.v
 	@mkdir -p $(SCAN_SIM)/tracker_part
