@@ -35,6 +35,30 @@ set_case_analysis 0 $scan_enable
 repair_timing -setup -skip_pin_swap
 unset_case_analysis $scan_enable
 repair_hold 6
+
+# sample valid tree
+# the side taps of the valid's fan-out came out as BUFx3 at 29 ps a stage,
+# against 17 ps for a BUFx6f, and the farthest partition missed setup by
+# 1.5 ps in sign-off. every buffer of the tree becomes at least a BUFx6f of
+# its own threshold voltage
+set valid_nets [list [[$block findBTerm smp_in_valid] getNet]]
+set valid_swaps 0
+for {set i 0} {$i < [llength $valid_nets]} {incr i} {
+  foreach iterm [[lindex $valid_nets $i] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![string match BUF* $master]} {
+      continue
+    }
+    lappend valid_nets [[$inst findITerm Y] getNet]
+    if {![$inst isDoNotTouch] && [regexp {^BUFx(2|3|4)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+      incr valid_swaps
+    }
+  }
+}
+puts "route: $valid_swaps buffers of the sample valid tree made BUFx6f"
+
 join_regions
 detailed_placement
 check_placement -verbose

@@ -70,3 +70,17 @@ after writing it. Mutant 95 removes the reset of stage R3's valid, which
 reloads from the reset valid of R2 at every edge, so it clears in the first
 cycle of any reset longer than one cycle, and the partition's reset always
 lasts longer.
+
+Frozen RTL
+----------
+
+The partition's sign-off run 7 (ba70585) caught 30 of 30 mutants and 17 of 20
+control mutants. Two survivors are the two above under new numbers (106, the
+pointer increment, and 96, the reset of stage R3's valid). The third, 108,
+removes the reset of ``tone_valid`` in the timing-tone stage. That flag loads
+the stage-B word valid at every edge, and stage B is cleared by the same
+reset, so the flag is 0 from the second edge of any reset. The accumulators
+behind it are held by the reset itself, which takes priority over the flag.
+It would differ only after a partition reset of one edge, and the Tracker
+interface asks for ``rst_n`` low for at least four edges, so it is not visible
+at the ports either. No test was added for it.

@@ -136,3 +136,65 @@ net kept from repair (625 of them), judged with
 -12.1 ps at SS on 82 strip-input endpoints (``ovl_in_data[42]`` to stage B),
 -2.0 ps on the ``det_err[8]`` output, and hold -1.1 ps at FF on one endpoint.
 IR drop was not judged again; the grid is that of run 4.
+
+Runs 6 and 7: SIGNOFF PASS
+--------------------------
+
+Three changes went into the flow after check 5. The grid step keeps each
+added pin-channel pair 0.3 um from the core pairs, and fails when a pair
+comes out without one of its straps (it was seen to fail on the old
+clearance, with the VSS strap at 61.212 um missing). The strip inputs and
+outputs took the 700 and 730 ps budgets of the Timing budgets document, once
+the top's wrap chains had given the wire back 80 ps (runs record Top clock
+tree and routing). The capture registers had sat 21 ps early at SS and 30 ps
+late at FF against the mean clock arrival, which left the hold cells and
+setup no common window at 118 ps. The route step's SLVT padding also skips
+cells kept from repair, which had stopped it on a kept hold buffer.
+
+Run 6 judged that flow on the RTL before the second review (3f2a2b2), run 7
+on the frozen RTL (ba70585), which adds the timing-tone steering to each
+partition. Both passed every check; run 6 reported slack and IR drop as
+failures only because signoff/pending still listed them. Run 7 was made with
+``--record``, which wrote its figures to runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS tracker_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   ir        drop/VDD 0.38657 % (at most 0.6), 2.71 mV at hold3593 (87.615, 38.07)
+             drop/VSS 0.423 % (at most 0.6), 2.96 mV at clkbuf_early3102 (14.256, 64.8)
+   clocks    port_skew/func/SS/core_clk 0.0030895 ns (at most 0.046295); slew/func/TT 30.574 ps (at most 60)
+   mutants   all 100 % (at least 85), 30 of 30; control 85 % (at least 70), 17 of 20
+   coverage  lines 100 % (153 of 153), branches 100 % (51 of 51)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Check 5 (8213c1e)
+     - Run 6 (3f2a2b2)
+     - Run 7 (ba70585)
+   * - Setup at SS (ps)
+     - -12.1 (82 endpoints)
+     - +9.4
+     - +16.3
+   * - Hold, worst corner (ps)
+     - -1.1
+     - +5.5
+     - +4.8
+   * - Drop on VDD / VSS
+     - 0.44% / 0.794% (run 4)
+     - passes
+     - 0.387% / 0.423%
+   * - Power (mW)
+     - 28.5 (run 4)
+     - 28.5
+     - 29.3 (SRAMs 8.57)
+   * - Synthesized cells, die (um2)
+     - 23,783, 9,894
+     - 24,018, 10,037
+     - 25,757, 10,428
+
+With the 700 ps budget the worst strip input kept 37 ps of setup and the
+worst output (``det_err``) 8.8 ps (run 6 layout, timed on sign-off's
+parasitics by flow probe). The control mutants that survived run 7 are
+examined in the Mutants record.

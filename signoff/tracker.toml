@@ -60,7 +60,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # directions, over the die of 761.0 x 125.8 um. Each point lies on an M9 strap
 # of its rail (VDD straps at x = 5 + 10k um, VSS at x = 10k um).
 [power]
-macro_mw.fakeregfile_64x64 = 2.0
 sources.VDD = [
     ["M9", 25, 22], ["M9", 75, 22], ["M9", 125, 22], ["M9", 175, 22], ["M9", 225, 22], ["M9", 275, 22], ["M9", 325, 22], ["M9", 375, 22],
     ["M9", 425, 22], ["M9", 475, 22], ["M9", 525, 22], ["M9", 575, 22], ["M9", 625, 22], ["M9", 675, 22], ["M9", 725, 22], ["M9", 25, 72],
