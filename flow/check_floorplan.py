@@ -221,6 +221,13 @@ def check_scan(checks, components, nets, chains):
     def repeater(inst):
         return re.match(r"(BUF|HB|INV)", components.get(inst, ("",))[0])
 
+    def gate(inst):
+        return re.match(r"AND2", components.get(inst, ("",))[0])
+
+    # a chain may end through an AND whose other input is scan_en, which holds
+    # scan_out low in functional mode
+    end_gates = []
+
     def reach(net):
         # repair may put buffers and inverter pairs on any net, the scan nets too
         found, nets_seen, frontier = [], set(), [net]
@@ -250,6 +257,12 @@ def check_scan(checks, components, nets, chains):
             if ("PIN", f"scan_out[{chain}]") in terms:
                 reaches_out = True
                 break
+            gated = [inst for inst, pin in terms if pin == "A" and inst != "PIN" and gate(inst)
+                     and ("PIN", f"scan_out[{chain}]") in reach(by_pin.get((inst, "Y")))[0]]
+            if not following and gated:
+                end_gates.extend(gated)
+                reaches_out = True
+                break
             if len(following) != 1 or following[0] in seen:
                 break
             seen.add(following[0])
@@ -267,6 +280,10 @@ def check_scan(checks, components, nets, chains):
     off_tree = [n for n in scan_flops if by_pin.get((n, "SE")) not in enable_nets]
     checks.expect(not off_tree, "scan enable", f"{len(enable_nets)} nets in the scan_en tree, "
                   f"{len(off_tree)} scan flops off it")
+    if end_gates:
+        ungated = [g for g in end_gates if by_pin.get((g, "B")) not in enable_nets]
+        checks.expect(not ungated, "scan end gates", f"{len(end_gates)} chain ends through an AND, "
+                      f"{len(ungated)} of them not gated by the scan_en tree")
     return members, by_pin
 
 

@@ -25,6 +25,15 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Floorplan and scan targets (flow/check_floorplan.py)
      - a layer settings file with the partition's top signal layer at M7; a DEF with ``smp_in_data[5]`` moved to the left edge; a top DEF with ``u_part5`` mirrored and moved 2 um; a missing DEF
      - failed the layer, pin-side and lane-order, orientation, grid, channel and keep-out checks, and exit 1 on the missing file
+   * - Scan end gates (flow/check_floorplan.py)
+     - the routed top's placed DEF with the B pin of ``scan_out_gate_16`` moved from the scan_en tree to the chain's own net
+     - ``FAIL scan end gates: 2 chain ends through an AND, 1 of them not gated by the scan_en tree``
+   * - Grid channel straps (flow/pdn.tcl)
+     - the grid step with the pin-channel pairs kept 0.072 um from the core pairs instead of 0.3 um
+     - ``pdn: channel pair at 61.212 um has no VSS strap``, error, no database written
+   * - Steady-error refill (tb/tracker_tb.sv, run ``handshake``)
+     - the estimate stage and the model without the window clear on the fill flags beside the products, with the run's case generated from that model
+     - ``output word changed during the refill that began at edge 710``, BENCH FAIL
    * - Testbench, scan outputs
      - a copy of the top whose gate drives ``scan_out`` high while ``scan_en`` is low
      - ``core edge 11: scan_out is 0ffff with scan_en low``, BENCH FAIL

@@ -21,6 +21,12 @@ def modules(text):
         yield name, ports, directions
 
 
+def empty_modules(text):
+    # physical-only cells, such as fillers and taps, are modules without ports
+    for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\s*;", text, re.M):
+        yield match.group(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=Path)
@@ -32,6 +38,10 @@ def main():
     count = 0
     try:
         for path in args.models:
+            for name in empty_modules(path.read_text()):
+                for vt in VARIANTS:
+                    lines.append(f"module {name}_ASAP7_75t_{vt};\nendmodule\n")
+                count += 1
             for name, ports, directions in modules(path.read_text()):
                 declarations = "".join(f"  {directions[p]} {p};\n" for p in ports)
                 connections = ", ".join(f".{p}({p})" for p in ports)
