@@ -30,7 +30,7 @@ netlist-tracker: place-tracker
 
 # scan shift through every chain
 $(SCAN_SIM)/vt_cells.v: tests/scan/vt_cells.py
-	$(PYTHON) tests/scan/vt_cells.py --out $@ $(cell_models)
+	$(PYTHON) tests/scan/vt_cells.py --out $@ $(cell_models) $(cell_model_dir)/empty.v
 
 # the routed netlists hold tap cells, which the kit models in empty.v
 scan_files = -nospecify $(cell_models) $(cell_model_dir)/empty.v $(SCAN_SIM)/vt_cells.v sim/$(SRAM).sv
