@@ -79,3 +79,88 @@ the partition's clock latency about 50 ps short, and the top balanced its
 tree against that. The partition's views are being rewritten with
 parasitics, which moves the balance point, and the read wrap needs its
 repeaters sized for the 580 ps budget.
+
+Run 2: the frozen RTL
+---------------------
+
+Run 2 used the routed partition of sign-off run 7 and the routed top of
+sign-off run 3 (frozen RTL ba70585, layouts from commit 80a6f23), with the
+partition views written from the extracted wires. Every setup group passes at
+both corners and in both modes. One hold group misses at the fast corner.
+
+.. list-table:: Worst slack in ps, run 2
+   :header-rows: 1
+
+   * - Paths through
+     - func SS setup
+     - func SS hold
+     - func FF setup
+     - func FF hold
+   * - input wrap (``u_part0/ovl_in``)
+     - 6.1
+     - 464.5
+     - 384.5
+     - 265.5
+   * - input hops
+     - 601.5
+     - 85.0
+     - 716.6
+     - 33.1
+   * - read wrap (``u_part7/rdx_in_data``)
+     - 44.7
+     - 510.3
+     - 293.2
+     - 347.2
+   * - read hops
+     - 488.0
+     - 157.1
+     - 678.7
+     - 59.3
+   * - offset
+     - 21.4
+     - 194.6
+     - 357.0
+     - 104.1
+   * - detector weights
+     - 17.5
+     - 226.9
+     - 349.5
+     - 121.2
+   * - reset
+     - 80.2
+     - 229.4
+     - 392.9
+     - 119.6
+   * - detector errors
+     - 671.5
+     - 12.0
+     - 780.8
+     - 9.4
+   * - sample inputs
+     - 43.1
+     - 15.8
+     - 257.6
+     - -18.2
+   * - sample outputs
+     - 169.1
+     - 87.8
+     - 362.7
+     - 29.1
+
+The shift mode gives -18.4 ps on the sample inputs at FF and passes
+otherwise. The read wrap, which missed by 3.4 ps in run 1, now has 44.7 ps:
+its wire fell from 659 to 525 ps with the repeater chains.
+
+The sample-input miss is a skew between the levels at the fast corner. A
+sample input is timed from the mean clock arrival over all registers of both
+levels (397.8 ps at FF, a register of ``u_part7``), with a minimum input
+delay of 0. The capture register of ``smp_in_data[4]`` in ``u_part0``
+receives its clock at 463.2 ps: the trunk's pair buffer for partitions 0 and
+1 also feeds the hub and took 70.2 ps at FF against 38.2 ps for the pair of
+partitions 6 and 7, which the tap delays of the far partitions balance only
+at the slow corner. The top's own sign-off, which reads the partition views,
+passes hold on these inputs. Two fixes are open, both needing a build of the
+levels: the partition's sample inputs can carry the 50 ps of skew between
+the levels in their minimum delay, as their maximum delay already does
+(Timing budgets, section Partition ports), or the trunk can feed the hub from
+a branch of its own, so that the pair buffers carry equal loads.
