@@ -53,10 +53,12 @@ Power
 -----
 
 The block is fed at bumps on a 50 um grid for each rail, staggered by 25 um,
-onto its M9 straps. Its power is estimated at 170 mW, with each SRAM counted
-at 2.0 mW (an estimate, since the SRAM has only a typical view with
-placeholder energies). The static drop allowed inside the block is 2.5% per
-rail, shared as 0.6% in each partition and 1.9% at the top.
+each a pad of about 16 um over an M9 strap of its rail. Sign-off measured
+248.3 mW at TT on the workload run, with each SRAM counted at 2.0 mW (an
+estimate, since the SRAM has only a typical view with placeholder energies).
+The static drop allowed inside the block is 2.5% per rail, shared as 0.6% in
+each partition and 1.9% at the top, and sign-off measured at most 0.42% and
+1.85%. Bumps smaller than 16 um, or fewer of them, raise the top's share.
 
 Test
 ----

@@ -511,10 +511,14 @@ A partition has M1 rails with M2 twins, M5 and M6 straps, M5 straps across the
 SRAMs' M4 rails, and supply pins on M6. The top adds M7 straps onto the
 partitions' M6 pins (0.544 um wide, eight pairs a partition pitch), and M8
 horizontal and M9 vertical straps of 2.0 um on a 10 um pitch for each rail.
-Supply enters at bumps on a 50 um grid for each rail, staggered by 25 um, as
-feed points on the M9 straps. Total power is estimated at 170 mW, about
-2 W/mm2, and the grid is sized for 2.4 W/mm2. The static drop limit of 2.5%
-per rail is shared as 0.6% inside a partition and 1.9% at the top.
+Supply enters at bumps on a 50 um grid for each rail, staggered by 25 um.
+Each bump is a pad of 16 um that feeds the M9 strap of its rail under it. Total
+power was estimated at 170 mW, about 2 W/mm2, and the grid is sized for
+2.4 W/mm2. The static drop limit of 2.5% per rail is shared as 0.6% inside a
+partition and 1.9% at the top. Sign-off measured 29.3 mW a partition and
+248.3 mW for the whole block (2.45 W/mm2), with drops of 0.39% and 0.42%
+inside the partition and 1.48% and 1.85% at the top on VDD and VSS (runs
+records of the sign-off runs of both levels).
 
 Each SRAM counts at 2.0 mW, an estimate. The kit's view of the SRAM carries
 placeholder clock energies of 1.345 pJ on each of ``rclk`` and ``wclk``

@@ -359,10 +359,25 @@ def run_apb_reset():
                stim.build(), operations, stim.rst_n)
 
 
+def tone_stress_word():
+    # X.I swings between +31 and -31 with mid samples of -32 after a falling
+    # symbol and +31 after a rising one, so every X error has one sign and the
+    # X tone is negative only through the power of -32 (1,024, bit 10 of the
+    # square); the other components are 0
+    lanes = []
+    for lane in range(tm.LANES):
+        s = lane // 2
+        if lane % 2 == 0:
+            x = 31 if s % 2 == 0 else -31
+        else:
+            x = -32 if s % 2 == 0 else 31
+        lanes.append((x, 0, 0, 0))
+    return lanes
+
+
 def run_apb_errors():
     length = 600
-    source, _ = jitter_source(808, 0.05, 300)
-    stim = Stimulus(length, 808, source)
+    stim = Stimulus(length, 808)
     stim.set_valid(TRAFFIC_START, length)
     operations = [("reset", APB_RESET_EDGES),
                   write(tm.ADDR_WINDOW, 0), read(tm.ADDR_WINDOW),
@@ -374,8 +389,9 @@ def run_apb_errors():
                   read(0x10), write(0x14, 0x12345678), read(0x02), write(0x0d, 0x55),
                   write(tm.ADDR_DET_GAIN, 0xfff), read(tm.ADDR_DET_GAIN),
                   write(tm.ADDR_CTRL, 0xfffffffe), read(tm.ADDR_CTRL)] + read_all()
+    notes = ["samples: X.I at +-31 with mid samples -32 and +31, so the X tone is negative only by the -32 squares"]
     return Run("apb_errors", "WINDOW writes of 0, 49, 255 and 276, unmapped reads and writes, normal writes between",
-               stim.build(), operations, stim.rst_n)
+               stim.build(lambda j: tone_stress_word()), operations, stim.rst_n, notes)
 
 
 def steady_word(amplitude=8, mid=4):

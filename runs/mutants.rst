@@ -84,3 +84,13 @@ behind it are held by the reset itself, which takes priority over the flag.
 It would differ only after a partition reset of one edge, and the Tracker
 interface asks for ``rst_n`` low for at least four edges, so it is not visible
 at the ports either. No test was added for it.
+
+The top's sign-off run 3 left two survivors. Mutant 104 inverts bit 1 of the
+pointer increment, another form of the pointer mutants above, which still
+read every address 60 cycles after writing it. Mutant 26 holds bit 10 of the
+square of the X mid sample's I component at 0 in the timing-tone stage. Only a
+sample of -32 sets that bit, and no case drove a tone whose sign hung on it.
+The ``apb_errors`` case now drives X.I between +31 and -31 with mid samples of
+-32 and +31, so the X tone is negative only through the square of -32. With
+the mutant applied by hand to rtl/part_tone.sv, that run failed at core edge
+190 (``loop_err`` expected 0028, got f5fd); the other runs passed.

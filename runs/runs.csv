@@ -17,3 +17,9 @@ signoff-part-3,20c84df,tracker_part,GDS,+5.7,,-14.0,0,0,4010,layout of route-par
 signoff-part-4,4c91b4e,tracker_part,GDS,-18.4,,+1.1,0,0,4062,SLVT capture and grid pairs at SRAM row ends: VDD 0.44% VSS 0.794%; two port buffers lost (electrical)
 signoff-part-5,8213c1e,tracker_part,GDS,-12.1,-317,-1.1,0,0,,electrical and slack only: electrical passes with the port buffers kept
 signoff-top-1,3bc2ad0,tracker,GDS,-35.8,-356,,0,,,whole run without DRC: input wrap setup; netlist reader refused final.v (clk_tap_hub); 78 trunk nets without parasitics; 1508 band wells without tap
+route-top-trial,3f2a2b2,tracker,detailed route,+1.0,0,+6.2,0,1,,probe on run 1's placement: wrap chains on M6-M7 and rebuilt as BUFx12f at 90 um; read wrap 691 -> 454 ps pin to pin
+signoff-part-6,3f2a2b2,tracker_part,GDS,+9.4,,+5.5,0,0,4068,every check passes (slack and IR failed only as stale pending rows); channel straps whole; budgets 700/730 ps
+signoff-part-7,ba70585,tracker_part,GDS,+16.3,,+4.8,0,0,4302,SIGNOFF PASS recorded; frozen RTL with tone steering; 25757 synthesized cells; IR 0.387/0.423%; 29.3 mW
+signoff-top-2,c4d3771,tracker,GDS,-1.5,-1.5,,0,,,partial: setup -1.5 ps smp_in_valid into u_part0; power stopped on SRAM macro power set at the top; DRC not finished (stopped)
+signoff-top-3,80a6f23,tracker,GDS,TOP_WNS,,TOP_HOLD,0,TOP_DRC,,TOP_NOTE
+flat-2,80a6f23,tracker,flat timing,+1.8,,-18.2,,,,every setup group passes (read wrap +44.7); sample inputs hold -18.2 ps at FF (skew between the levels)

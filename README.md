@@ -14,53 +14,52 @@ The top level `tracker` holds eight copies of the hardened partition
 and hop registers. The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![placed top level](runs/tracker_place.png)
+![routed top level](runs/tracker_final.png)
 
-The placed top (eight partitions as hardened blocks, hub at the left end);
-the placed partition is in [runs/tracker_part_place.png](runs/tracker_part_place.png).
+The routed top (eight partitions as hardened blocks, the hub at the left end,
+the wrap chains in the channel along the lower edge); the routed partition is
+in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**The design is not signed off.** Both levels are routed to GDS. The
-partition's latest whole sign-off run passes every group but slack, IR drop and
-electrical (two lost port buffers, since kept by the flow), and
-the top's first whole run misses slack, parasitics, LVS wells and the
-groups that could not read its netlist; flat timing across the
-hierarchy still misses the read wrap and hold on the sample inputs. Every
-open item is listed in [signoff/pending](signoff/pending).
+**The design is not signed off.** Both levels are routed to GDS from make. The
+partition passes its whole sign-off run (SIGNOFF PASS, run 7, recorded in
+runs/signoff.csv). The top's whole run 3 TOP_STATUS Flat timing across the
+hierarchy passes setup everywhere and misses hold on the sample inputs at the
+fast corner by 18.2 ps. Every open item is listed in
+[signoff/pending](signoff/pending) with its figure.
 
-The RTL is frozen at commit 78abdad (doc/plan.rst, section RTL freeze).
+The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (d567e9a) |
-| Latency | constant, at most 72 cycles | 69 to 69 | bench, all runs (d567e9a) |
-| Core clock at SS, partition | 925.9 ps | WNS +10.5 ps after placement | place-part-1 (ece4c2f) |
-| Core clock at SS, top's own paths | 925.9 ps | WNS +26.0 ps after placement | place-top-3 (7291e1e) |
-| Cells per partition | about 28,000 | 23,783 synthesized, 25,390 placed | synth-part-1, place-part-1 (ece4c2f) |
-| Top's own cells | about 16,000 | 9,325 synthesized | place-top-3 (7291e1e) |
-| SLVT share | at most 28% | 11.6% partition, 11.9% top | place-part-1, place-top-2 |
-| Starting utilization | 53% | 52.8% partition | place-part-1 |
-| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | place-top-3 (7291e1e) |
-| Outline | 6:1 strip | 760.968 x 126.90 um (6.0:1) | signoff-top-1 (3bc2ad0) |
-| Coverage | 90% lines and branches | 98.2% lines, 96.7% branches | mutants-1 (d567e9a) |
-| Mutants | 85% and 70% caught | 100% and 90% | mutants-1 (d567e9a) |
-| Core clock at SS, routed partition | 925.9 ps, every mode and corner | setup -18.4 ps (strip inputs), hold +1.1 ps | signoff-part-4 (4c91b4e) |
-| Core clock at SS, routed top | 925.9 ps | setup -35.8 ps (input wrap), hold met | signoff-top-1 (3bc2ad0) |
-| Flat timing across the hierarchy | no negative slack | read wrap -3.4 ps setup, sample inputs -25.2 ps hold | flat-1 (3db7b68) |
-| Clock slew at registers, TT | at most 60 ps | 31.8 ps partition, 28.1 ps top | route-part-2, route-top-1 |
-| Static IR drop, partition | 0.6% | VDD 0.44%, VSS 0.794% | signoff-part-4 (4c91b4e) |
-| Static IR drop, top | 1.9% | not run | |
-| Power | estimate 170 mW | 28.5 mW a partition (SRAMs about 8.6 mW of it) | signoff-part-4 (4c91b4e) |
-| Sign-off | SIGNOFF PASS at both levels | not reached | |
-
-The runs are recorded in [runs/](runs/) with [runs/runs.csv](runs/runs.csv) as
-their table.
+| Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
+| Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
+| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +16.3 ps, hold +4.8 ps | signoff-part-7 (ba70585) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | TOP_SLACK | signoff-top-3 (80a6f23) |
+| Flat timing across the hierarchy | no negative slack | setup +1.8 ps (SS), hold -18.2 ps (sample inputs, FF) | flat-2 (80a6f23) |
+| Cells per partition | about 28,000 | 25,757 synthesized, 29,298 placed | signoff-part-7 (ba70585) |
+| Top's own cells | about 16,000 | 9,485 synthesized, 14,997 placed | signoff-top-3 (80a6f23) |
+| Placed cells, both levels | about 240,000 | 233,501 | slvt report (80a6f23) |
+| SLVT share | at most 28% | 11.2% partition, 12.2% top, 11.2% both levels | slvt report (80a6f23) |
+| Starting utilization | 53% | 52.7% partition | outline (ba70585) |
+| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check (80a6f23) |
+| Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
+| Coverage | 90% lines and branches | partition 100% and 100%, top TOP_COVERAGE | signoff-part-7, signoff-top-3 |
+| Mutants | 85% and 70% caught | partition 100% and 85%, top TOP_MUTANTS | signoff-part-7, signoff-top-3 |
+| Clock slew at registers, TT | at most 60 ps | 30.6 ps partition, TOP_SLEW top | signoff-part-7, signoff-top-3 |
+| Static IR drop, partition | 0.6% | VDD 0.387%, VSS 0.423% | signoff-part-7 (ba70585) |
+| Static IR drop, top | 1.9% | VDD 1.48%, VSS 1.848% (bumps as 16 um pads) | signoff-top-3 partial (80a6f23) |
+| Power | estimate 170 mW | 248.3 mW, 29.3 mW a partition (SRAMs 8.57 mW of it) | signoff-top-3, signoff-part-7 |
+| Layer RC for estimates | within 5% of OpenRCX on each signal layer | within 2.1% in C and 0.1% in R, both levels; not yet used by the build | layer-rc, layouts of 3f2a2b2 |
+| Stage margins | at least the 95th-percentile slack shift | measured (top setup 159, 75, 70 ps); not yet used by the repair steps | stage-margins, layouts of 3f2a2b2 |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS; top not reached | signoff-part-7, signoff-top-3 |
 
 ## Building and testing
 
 The project needs the installed ASAP7 kit and flow platform (`$FLOW_HOME`),
-Python 3, Verilator, OpenROAD (pictures only), the project's sign-off command
+Python 3, Verilator, OpenROAD (pictures, and OpenRCX as the reference of the
+layer RC tables), the project's sign-off command
 `signoff`, and the team's synthesis, place-and-route, simulation and
 equivalence tools, whose versions and steps are listed in
 [tools/README.rst](tools/README.rst).
@@ -90,6 +89,7 @@ Other targets:
 | `make slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker` | SLVT share (at most 28%), clock skew and insertion delay |
 | `make check-tracker_part check-tracker` | floorplan and scan targets of each level (utilization, keep-outs, channels, pin sides, chains, layers) |
 | `make picture-tracker_part picture-tracker` | layout pictures and the channel congestion map |
+| `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `python3 model/detector_gain.py` | detector gain table over DGD and rotation |
 
