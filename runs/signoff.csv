@@ -1,4 +1,22 @@
 name,figure,value
+tracker,bench_cycles,1000
+tracker,bench_latency_max_cycles,69
+tracker,bench_latency_min_cycles,69
+tracker,bench_throughput_bits_per_cycle,1536
+tracker,cell_area_um2,2849.7
+tracker,core_area_um2,99268.5
+tracker,die_area_um2,101225
+tracker,excepted_endpoints,264
+tracker,exceptions,12
+tracker,hold_slack_ns,0.003519
+tracker,latency_spread_cycles,0
+tracker,max_delays_ns,0.9259
+tracker,period_ns,0.9259
+tracker,power_mw,248.328
+tracker,setup_slack_ns,8e-06
+tracker,synth_cells,9485
+tracker,timed_endpoints,20202
+tracker,wire_length_um,250134
 tracker_part,bench_cycles,1000
 tracker_part,bench_latency_max_cycles,69
 tracker_part,bench_latency_min_cycles,69
