@@ -97,3 +97,14 @@ With the chains rebuilt the routed top ended at setup +1.0 ps and hold
 limit. The wire now fits the 480 ps that the partition budgets leave it
 (Timing budgets, section Partition ports), with which the budgets moved 80 ps
 of the cycle from the wire to the two partition ends.
+
+Channel after routing
+---------------------
+
+On the routed top of sign-off run 3 the global-route guides show M6 in the
+horizontal channel close to full along the whole strip, where the 146 wrap
+chains and the sample valid's tree run, and M2 to M5 lightly used there
+(runs/tracker_channel_congestion_route.png, from ``make
+picture-final-tracker``). Detailed routing ended with no violation and the
+sign-off routing check passed, but M6 in the channel has little room left for
+another wide bus.

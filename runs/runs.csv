@@ -21,5 +21,5 @@ route-top-trial,3f2a2b2,tracker,detailed route,+1.0,0,+6.2,0,1,,probe on run 1's
 signoff-part-6,3f2a2b2,tracker_part,GDS,+9.4,,+5.5,0,0,4068,every check passes (slack and IR failed only as stale pending rows); channel straps whole; budgets 700/730 ps
 signoff-part-7,ba70585,tracker_part,GDS,+16.3,,+4.8,0,0,4302,SIGNOFF PASS recorded; frozen RTL with tone steering; 25757 synthesized cells; IR 0.387/0.423%; 29.3 mW
 signoff-top-2,c4d3771,tracker,GDS,-1.5,-1.5,,0,,,partial: setup -1.5 ps smp_in_valid into u_part0; power stopped on SRAM macro power set at the top; DRC not finished (stopped)
-signoff-top-3,80a6f23,tracker,GDS,TOP_WNS,,TOP_HOLD,0,TOP_DRC,,TOP_NOTE
+signoff-top-3,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,26 checks pass; IR 2.98/3.85% with one feed point a bump (1.48/1.848% with 16 um pads); DRC levels record failed only on stale pending rows; 248.3 mW
 flat-2,80a6f23,tracker,flat timing,+1.8,,-18.2,,,,every setup group passes (read wrap +44.7); sample inputs hold -18.2 ps at FF (skew between the levels)
