@@ -500,9 +500,10 @@ its source and the rest at most 90 um apart along the channel, with every net
 of the chain on M6 and M7 and kept from repair. Routed, a stage of 90 um took
 50 to 65 ps at the slow corner and the read wrap (725 um) 454 ps pin to pin
 (runs record Top clock tree and routing, section Trial of the repeater
-chains), against the 480 ps
-that the partition budgets leave the wire (Timing budgets,
-section Partition ports).
+chains), against the 480 ps that the partition budgets leave the wire (Timing
+budgets, section Partition ports). In the layout of the top's sign-off run 3
+the chains are slower, about 60 ps a stage with the channel's M6 nearly full,
+and the read wrap took 525 ps.
 
 Power
 -----

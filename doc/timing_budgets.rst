@@ -95,7 +95,11 @@ wire, the far end's 200 ps and the skew, about 730 ps. With these rounded
 values a partition has 197.9 ps for each input path and 167.9 ps for each output
 path. The wire's share holds only with repeaters sized for it: the top's
 flow rebuilds each wrap bit as a chain of BUFx12f at most 90 um apart on M6
-and M7 (Chenango-TR block plan, section Floorplan).
+and M7 (Chenango-TR block plan, section Floorplan). In the layout of the
+top's sign-off run 3 the read wrap took 525 ps pin to pin by the router's
+extraction, 45 ps over its share. Flat timing still passes it with 44.7 ps,
+because both partition ends came in under their budgets there (runs record
+Flat timing, run 2).
 
 The sample ports start from the top's 370 ps. The partitions sit under their
 own lanes, so a data bit crosses only the top's port buffer and about 12 um of
