@@ -23,3 +23,4 @@ signoff-part-7,ba70585,tracker_part,GDS,+16.3,,+4.8,0,0,4302,SIGNOFF PASS record
 signoff-top-2,c4d3771,tracker,GDS,-1.5,-1.5,,0,,,partial: setup -1.5 ps smp_in_valid into u_part0; power stopped on SRAM macro power set at the top; DRC not finished (stopped)
 signoff-top-3,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,26 checks pass; IR 2.98/3.85% with one feed point a bump (1.48/1.848% with 16 um pads); DRC levels record failed only on stale pending rows; 248.3 mW
 flat-2,80a6f23,tracker,flat timing,+1.8,,-18.2,,,,every setup group passes (read wrap +44.7); sample inputs hold -18.2 ps at FF (skew between the levels)
+signoff-top-4,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,SIGNOFF PASS recorded; IR 1.48/1.848% with 16 um pads; mutants 100/95%; coverage 99.5/99.3%; 248.3 mW

@@ -108,3 +108,21 @@ drop alone on the same layout read VDD 1.48% (at ``u_part3``) and VSS
 
 Run 3 recorded its figures with ``--record``. Run 4 repeats the whole run on
 the same layout with the pad model and without the pending rows.
+
+Run 4 repeated the whole run on the layout of run 3, with the pad model and
+without the pending rows, and gave SIGNOFF PASS. It was made with
+``--record``, which wrote its figures to runs/signoff.csv.
+
+.. code-block:: text
+
+   ir        drop/VDD 1.48 % (at most 1.9), 10.4 mV at u_part3 (354.672, 69.477)
+             drop/VSS 1.848 % (at most 1.9), 12.9 mV at clkbuf_leaf_2_clk_tap_local0_out (79.596, 9.18)
+   mutants   all 100 % (at least 85), 30 of 30; control 95 % (at least 70), 19 of 20
+   coverage  lines 99.468 % (374 of 376), branches 99.281 % (138 of 139); not rtl/hub_estimate.sv:85-86
+   levels    tracker_part build/signoff/tracker_part/report.json says PASS
+   SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS has +0.008 ps on the worst path, so any change to the top's
+layout must be judged again. The flat timing of both levels (runs record Flat
+timing, run 2) still misses hold on the sample inputs at FF, which this run,
+timing the partitions through their views, does not see.
