@@ -68,3 +68,7 @@ max = 72
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 101230                       # outline at 53% starting utilization of the frozen netlists: 777.816 x 130.14 um

@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.0   # estimate for each sram
+
+[[goal]]
+figure = "die_area_um2"
+max = 10430                        # outline at 53% starting utilization of the frozen netlist: 88.992 x 117.18 um
