@@ -54,7 +54,7 @@ synth-tracker: tech
 PART := $(BUILD)/tracker_part
 PART_SDC := $(SDC_DIR)/tracker_part.func.sdc
 part_env = FLOW_DIR=flow FLOW_LEVEL=tracker_part FLOW_OUT=$(PART) FLOW_TECH=$(TECH) FLOW_SDC=$(PART_SDC)
-part_common = flow/setup.tcl flow/load_timing.tcl $(TECH)/tech.tcl $(TECH)/tracker_part.layers.tcl \
+part_common = flow/setup.tcl flow/load_timing.tcl flow/layer_rc_tracker_part.tcl flow/stage_margin_values.tcl $(TECH)/tech.tcl $(TECH)/tracker_part.layers.tcl \
 	$(PART_SDC) $(wildcard $(SDC_DIR)/tracker_part.common*.sdc)
 
 $(PART)/outline.tcl: synth-tracker_part
@@ -142,7 +142,7 @@ PART_VIEWS := $(PART)/tracker_part.lef $(PART)/tracker_part_slow.lib $(PART)/tra
 
 abstract-tracker_part: finish-tracker_part
 	@$(STAGE) --name abstract-tracker_part --key $(PART)/.abstract.key \
-		$(foreach f,flow/abstract.tcl $(TECH)/tech.tcl $(PART_SDC) $(wildcard $(SDC_DIR)/tracker_part.common*.sdc) $(PART)/final.odb $(PART)/final.spef,--in $(f)) \
+		$(foreach f,flow/abstract.tcl flow/layer_rc_tracker_part.tcl $(TECH)/tech.tcl $(PART_SDC) $(wildcard $(SDC_DIR)/tracker_part.common*.sdc) $(PART)/final.odb $(PART)/final.spef,--in $(f)) \
 		$(foreach f,$(PART_VIEWS),--out $(f)) --log $(PART)/logs/5_abstract.log \
 		"$(call view_run,slow) && $(call view_run,typical) && $(call view_run,fast)"
 
@@ -151,7 +151,7 @@ TOP := $(BUILD)/tracker
 TOP_SDC := $(SDC_DIR)/tracker.func.sdc
 top_env = FLOW_DIR=flow FLOW_LEVEL=tracker FLOW_OUT=$(TOP) FLOW_TECH=$(TECH) FLOW_SDC=$(TOP_SDC) \
 	FLOW_BLOCKS=$(PART)/tracker_part
-top_common = flow/setup.tcl flow/load_timing.tcl $(TECH)/tech.tcl $(TECH)/tracker.layers.tcl \
+top_common = flow/setup.tcl flow/load_timing.tcl flow/layer_rc_tracker.tcl flow/stage_margin_values.tcl $(TECH)/tech.tcl $(TECH)/tracker.layers.tcl \
 	$(TOP_SDC) $(wildcard $(SDC_DIR)/tracker.common*.sdc) $(PART_VIEWS)
 
 $(TOP)/outline.tcl: synth-tracker abstract-tracker_part

@@ -24,7 +24,7 @@ read_db $out/final.odb
 # the tree is built, so the port budgets count from the mean register arrival
 set ::env(VIEW_WITHOUT_DRIVERS) 1
 set ::clock_tree_built 1
-source $tech_rc
+source $::env(FLOW_DIR)/layer_rc_$level.tcl
 read_spef $out/final.spef
 read_sdc $::env(FLOW_SDC)
 

@@ -184,11 +184,11 @@ read_sdc $sdc
 
 # repair
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,cts,setup)
 detailed_placement
 estimate_parasitics -placement
-# the same 4 ps of hold margin as on the routed layout
-repair_timing -hold -hold_margin 4
+# at least the 4 ps that the routed layout keeps for flat timing
+repair_timing -hold -hold_margin [expr {max($stage_margin($level,cts,hold), 4)}]
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design
 detailed_placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,place,setup)
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -16,11 +16,11 @@ estimate_parasitics -global_routing
 read_sdc $sdc
 
 # repair on global routes
-# hold keeps 4 ps in hand, the low end of what flat timing at the top takes
-# from a block, because the input capture registers have no room for more
-set hold_margin 4
+# hold keeps at least 4 ps in hand, the low end of what flat timing at the top
+# takes from a block, because the input capture registers have no room for more
+set hold_margin [expr {max($stage_margin($level,global_route,hold), 4)}]
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,global_route,setup)
 repair_timing -hold -hold_margin $hold_margin
 
 # input paths padded in SLVT

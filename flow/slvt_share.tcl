@@ -27,7 +27,7 @@ if {$excess > 0} {
     $inst swapMaster [[ord::get_db] findMaster $twin]
   }
   estimate_parasitics -placement
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,place,setup)
   if {[info procs join_regions] ne ""} {
     join_regions
   }

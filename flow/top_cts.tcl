@@ -376,7 +376,7 @@ detailed_placement
 
 set_case_analysis 0 $scan_enable
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,cts,setup)
 join_regions
 detailed_placement
 
@@ -399,10 +399,10 @@ set sample_inputs [get_ports {smp_in_data[*]}]
 set_false_path -hold -from $sample_inputs
 set_false_path -hold -to $top_data_pins
 set_false_path -hold -to [all_outputs]
-repair_hold 6
+repair_hold $stage_margin($level,cts,hold)
 unset_path_exceptions -hold -to $top_data_pins
 unset_path_exceptions -hold -to [all_outputs]
-repair_hold 6
+repair_hold $stage_margin($level,cts,hold)
 unset_path_exceptions -hold -from $sample_inputs
 join_regions
 detailed_placement

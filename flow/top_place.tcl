@@ -34,7 +34,7 @@ join_regions
 detailed_placement
 
 set_case_analysis 0 $scan_enable
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,place,setup)
 join_regions
 detailed_placement
 improve_placement
@@ -53,7 +53,7 @@ detailed_placement
 # slew repair can string buffers along late paths as well
 set_case_analysis 0 $scan_enable
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,place,setup)
 join_regions
 detailed_placement
 check_placement -verbose

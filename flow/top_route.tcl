@@ -32,9 +32,9 @@ read_sdc $sdc
 # data inputs stay out of hold repair, as at the clock tree.
 set_false_path -hold -from [get_ports {smp_in_data[*]}]
 set_case_analysis 0 $scan_enable
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,global_route,setup)
 unset_case_analysis $scan_enable
-repair_hold 6
+repair_hold $stage_margin($level,global_route,hold)
 
 # sample valid tree
 # the side taps of the valid's fan-out came out as BUFx3 at 29 ps a stage,
