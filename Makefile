@@ -13,7 +13,7 @@ SRAM := fakeregfile_64x64
 sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM))
 
 .PHONY: all tech synth-tracker_part synth-tracker \
-	floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
+	placement-tracker_part floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
 	picture-tracker_part abstract-tracker_part \
 	cts-tracker_part route-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
 	floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker \
@@ -24,6 +24,11 @@ all: place-tracker_part check-tracker_part place-tracker check-tracker
 # technology
 TECH_OUT := $(TECH)/tech.tcl $(TECH)/synth_libs.txt $(TECH)/dont_use.txt $(TECH)/layers.json $(TECH)/lefs.txt \
 	$(TECH)/tracker_part.layers.tcl $(TECH)/tracker.layers.tcl $(TECH)/$(SRAM).lib
+
+# the LEFs that the technology set-up lists, once it has run
+tech_lef_files = $(shell cat $(TECH)/lefs.txt 2>/dev/null)
+# the kit's routing tracks, which tech.tcl names too
+TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 tech:
 	@$(STAGE) --name tech --key $(TECH)/.tech.key --in flow/tech_setup.py \
@@ -63,9 +68,21 @@ $(PART)/outline.tcl: synth-tracker_part
 		--out $(PART)/outline.tcl --out $(PART)/outline.json \
 		"$(PYTHON) flow/outline.py flow/levels/tracker_part.json $(PART)/synth_cells.rpt $(TECH)/lib/slow $(PART)"
 
-floorplan-tracker_part: $(PART)/outline.tcl
+# SRAM row and pins, placed in Python; the floorplan stage applies the file.
+# like the floorplan, a phony target, so that the stage always weighs its inputs
+placement_common = flow/placement.py $(TECH)/lefs.txt $(tech_lef_files) $(TECH)/layers.json $(TRACKS)
+
+placement-tracker_part: $(PART)/outline.tcl
+	@$(STAGE) --name placement-tracker_part --key $(PART)/.placement.key \
+		$(foreach f,$(placement_common) flow/levels/tracker_part.json $(PART)/outline.json $(PART)/synth.v,--in $(f)) \
+		--out $(PART)/placement.txt \
+		"$(PYTHON) flow/placement.py --settings flow/levels/tracker_part.json --outline $(PART)/outline.json \
+		--netlist $(PART)/synth.v --lefs $(TECH)/lefs.txt --layers $(TECH)/layers.json --tracks $(TRACKS) \
+		--out $(PART)/placement.txt"
+
+floorplan-tracker_part: placement-tracker_part
 	@$(STAGE) --name floorplan-tracker_part --key $(PART)/.floorplan.key \
-		$(foreach f,flow/floorplan.tcl $(part_common) $(PART)/outline.tcl $(PART)/synth.v,--in $(f)) \
+		$(foreach f,flow/floorplan.tcl flow/apply_placement.tcl $(part_common) $(PART)/outline.tcl $(PART)/placement.txt $(PART)/synth.v,--in $(f)) \
 		--out $(PART)/1_floorplan.odb --log $(PART)/logs/1_floorplan.log \
 		"$(part_env) $(call pnr_run,flow/floorplan.tcl)"
 
