@@ -16,7 +16,7 @@ sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM
 	placement-tracker_part floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
 	picture-tracker_part abstract-tracker_part \
 	cts-tracker_part route-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
-	floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker \
+	placement-tracker floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker \
 	cts-tracker route-tracker finish-tracker gds-tracker picture-final-tracker timing-tracker
 
 all: place-tracker_part check-tracker_part place-tracker check-tracker
@@ -177,9 +177,18 @@ $(TOP)/outline.tcl: synth-tracker abstract-tracker_part
 		--in $(PART)/tracker_part.lef --in $(TECH)/lefs.txt --out $(TOP)/outline.tcl --out $(TOP)/outline.json \
 		"$(PYTHON) flow/top_outline.py flow/levels/tracker.json $(TOP)/synth_cells.rpt $(TECH)/lib/slow $(PART)/tracker_part.lef $(TOP) --lefs $(TECH)/lefs.txt"
 
-floorplan-tracker: $(TOP)/outline.tcl
+# partitions and pins, placed in Python; the floorplan stage applies the file
+placement-tracker: $(TOP)/outline.tcl
+	@$(STAGE) --name placement-tracker --key $(TOP)/.placement.key \
+		$(foreach f,flow/top_placement.py $(placement_common) flow/levels/tracker.json $(TOP)/outline.json $(TOP)/synth.v $(PART)/tracker_part.lef,--in $(f)) \
+		--out $(TOP)/placement.txt \
+		"$(PYTHON) flow/top_placement.py --settings flow/levels/tracker.json --outline $(TOP)/outline.json \
+		--netlist $(TOP)/synth.v --block-lef $(PART)/tracker_part.lef --lefs $(TECH)/lefs.txt \
+		--layers $(TECH)/layers.json --tracks $(TRACKS) --out $(TOP)/placement.txt"
+
+floorplan-tracker: placement-tracker
 	@$(STAGE) --name floorplan-tracker --key $(TOP)/.floorplan.key \
-		$(foreach f,flow/top_floorplan.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/synth.v,--in $(f)) \
+		$(foreach f,flow/top_floorplan.tcl flow/apply_placement.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/placement.txt $(TOP)/synth.v,--in $(f)) \
 		--out $(TOP)/1_floorplan.odb --log $(TOP)/logs/1_floorplan.log \
 		"$(top_env) $(call pnr_run,flow/top_floorplan.tcl)"
 

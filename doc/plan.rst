@@ -495,6 +495,13 @@ Partitions route signals on M2 to M6 (M1 holds the cell pins and rails). The
 top routes on M2 to M7, with M6 in the channel kept for the 97 wrap nets, and
 M8 and M9 carry only power.
 
+The places of the SRAMs, of the partitions and of every pin are computed at
+each build by flow/placement.py (partition) and flow/top_placement.py (top)
+from the outline, the netlist and the LEF views, and written to a placement
+file that the floorplan stage of the level applies. The scripts stop on a
+missing instance, a count of pins or bits that does not match, or a pin off
+its routing track.
+
 Each wrap bit is a chain of BUFx12f repeaters, the first half a pitch from
 its source and the rest at most 90 um apart along the channel, with every net
 of the chain on M6 and M7 and kept from repair. Routed, a stage of 90 um took

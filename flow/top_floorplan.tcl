@@ -22,21 +22,12 @@ source $::env(FLOW_DIR)/load_timing.tcl
 
 # partitions
 # one row from left to right in lane order, all R0, on the grid of rows and
-# M4/M5 tracks that the outline chose, so their pins sit on the top's tracks
-set parts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $block_master} {
-    lappend parts [$inst getName]
-  }
-}
-set parts [lsort -dictionary $parts]
-if {$parts ne $block_instances} {
-  error "floorplan: expected $block_master instances $block_instances, found $parts"
-}
-foreach name $parts x $block_x {
-  place_macro -macro_name $name -location [list $x $outline_block_y_um] -orientation R0 -exact
-  [$block findInst $name] setPlacementStatus FIRM
-}
+# M4/M5 tracks that the outline chose, so their pins sit on the top's tracks:
+# flow/top_placement.py took the places from the outline, and placed the pins
+# too, applied after the band rows
+source $::env(FLOW_DIR)/apply_placement.tcl
+lassign [read_placement $out/placement.txt] placed_macros placed_pins
+set parts [apply_macros $placed_macros $block_master]
 
 proc microns {value} {
   return [ord::microns_to_dbu $value]
@@ -273,64 +264,11 @@ puts "floorplan: [dict size $band_orients] band rows over the full width"
 
 # pins
 # each sample bit of the top stands straight above or below the pin of its
-# partition, so lane j of partition p enters above u_partp and leaves under it
-proc pin_x {inst pin} {
-  set iterm [[ord::get_db_block] findInst $inst]
-  set iterm [$iterm findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "floorplan: $inst has no pin $pin"
-  }
-  set box [$iterm getBBox]
-  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-
-for {set p 0} {$p < 8} {incr p} {
-  for {set bit 0} {$bit < 192} {incr bit} {
-    set top_bit [expr {192 * $p + $bit}]
-    set x [pin_x u_part$p "smp_in_data\[$bit\]"]
-    place_pin -pin_name "smp_in_data\[$top_bit\]" -layer $layer_pin_vertical -location [list $x $die_y1] -force_to_die_boundary
-    set x [pin_x u_part$p "smp_out_data\[$bit\]"]
-    place_pin -pin_name "smp_out_data\[$top_bit\]" -layer $layer_pin_vertical -location [list $x 0] -force_to_die_boundary
-  }
-}
-
-# both valids between lanes 31 and 32, in the channel between u_part3 and u_part4
-proc on_track {value} {
-  return [expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}]
-}
-set middle [on_track [expr {[lindex $block_x 4] - $outline_vertical_channel_um / 2}]]
-place_pin -pin_name smp_in_valid -layer $layer_pin_vertical -location [list $middle $die_y1] -force_to_die_boundary
-place_pin -pin_name smp_out_valid -layer $layer_pin_vertical -location [list $middle 0] -force_to_die_boundary
-
-# left edge
-# clock, resets and scan enter beside the horizontal channel, where the clock
-# trunk and the scan paths run, the apb and loop error above them by the hub
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-proc spread_left {names from to} {
-  global layer_pin_horizontal
-  set step [expr {($to - $from) / [llength $names]}]
-  set index 0
-  foreach name $names {
-    set y [on_track [expr {$from + ($index + 0.5) * $step}]]
-    place_pin -pin_name $name -layer $layer_pin_horizontal -location [list 0 $y] -force_to_die_boundary
-    incr index
-  }
-}
-
-set low [concat [ports_matching clk] [ports_matching rst_n] [ports_matching scan_en] \
-  [ports_matching scan_in*] [ports_matching scan_out*]]
-set high [concat [ports_matching apb_p*] [ports_matching loop_*]]
-spread_left $low $core_y0 $channel_top
-spread_left $high $outline_block_y_um $core_y1
+# partition, both valids between lanes 31 and 32 in the channel between u_part3
+# and u_part4, and on the left edge clock, resets and scan beside the
+# horizontal channel, the apb and loop error above them by the hub, as
+# flow/top_placement.py placed them
+apply_pins $placed_pins
 
 set unplaced 0
 foreach bterm [$block getBTerms] {
