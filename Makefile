@@ -375,3 +375,6 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff \
 	layer-rc-extract layer-rc layer-rc-table stage-margins-run stage-margins stage-margins-table
+
+# hand-off views and their checks
+include flow/handoff.mk

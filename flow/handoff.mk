@@ -1,0 +1,91 @@
+# hand-off views of both levels from their routed layouts
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := tracker_part tracker
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_COMMIT := $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+
+level_dir = $(if $(filter tracker,$(1)),$(TOP),$(PART))
+level_blocks = $(if $(filter tracker,$(1)),FLOW_BLOCKS=$(PART)/tracker_part)
+level_block_views = $(if $(filter tracker,$(1)),$(PART_VIEWS))
+level_sdc = $(SDC_DIR)/$(1).$(2).sdc $(wildcard $(SDC_DIR)/$(1).common*.sdc)
+
+handoff_views = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).spef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+handoff_netlists = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+handoff_files = $(call handoff_views,$(1)) $(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) \
+	$(HANDOFF)/$(1)/$(1)_scan.json
+
+.PHONY: abstract-tracker handoff handoff-manifest
+
+# top views
+# each corner in a session of its own, like the partition's
+TOP_VIEWS := $(TOP)/tracker.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/tracker_$(corner).lib)
+top_view_run = $(top_env) FLOW_CORNER=$(1) $(call pnr_run,flow/top_abstract.tcl)
+
+abstract-tracker: finish-tracker abstract-tracker_part
+	@$(STAGE) --name abstract-tracker --key $(TOP)/.abstract.key \
+		$(foreach f,flow/top_abstract.tcl flow/layer_rc_tracker.tcl $(TECH)/tech.tcl $(call level_sdc,tracker,func) \
+			$(PART_VIEWS) $(TOP)/final.odb $(TOP)/final.spef,--in $(f)) \
+		$(foreach f,$(TOP_VIEWS),--out $(f)) --log $(TOP)/logs/9_abstract.log \
+		"$(call top_view_run,slow) && $(call top_view_run,typical) && $(call top_view_run,fast)"
+
+# layout, abstract, timing views and parasitics
+# the kit's extraction rules hold one model, so the one extraction of the
+# finish step serves every corner
+handoff-views-%: gds-% abstract-%
+	@mkdir -p $(HANDOFF)/$*
+	@$(STAGE) --name $@ --key $(call level_dir,$*)/.handoff_views.key \
+		$(foreach f,final.gds $*.lef final.spef $(foreach corner,$(HANDOFF_CORNERS),$*_$(corner).lib),--in $(call level_dir,$*)/$(f)) \
+		$(foreach f,$(call handoff_views,$*),--out $(f)) \
+		"cp $(call level_dir,$*)/final.gds $(HANDOFF)/$*/$*.gds && cp $(call level_dir,$*)/$*.lef $(HANDOFF)/$*/ && \
+		cp $(call level_dir,$*)/final.spef $(HANDOFF)/$*/$*.spef && \
+		cp $(foreach corner,$(HANDOFF_CORNERS),$(call level_dir,$*)/$*_$(corner).lib) $(HANDOFF)/$*/"
+
+# netlists, with and without taps, fill and decaps
+handoff-netlist-%: finish-%
+	@mkdir -p $(HANDOFF)/$*
+	@$(STAGE) --name $@ --key $(call level_dir,$*)/.handoff_netlist.key \
+		--in flow/write_netlist.tcl --in flow/physical_netlist.tcl --in $(call level_dir,$*)/final.odb \
+		$(foreach f,$(call handoff_netlists,$*),--out $(f)) --log $(call level_dir,$*)/logs/handoff_netlist.log \
+		"FLOW_DB=$(call level_dir,$*)/final.odb FLOW_NETLIST=$(HANDOFF)/$*/$*.v $(call pnr_run,flow/write_netlist.tcl) && \
+		FLOW_DB=$(call level_dir,$*)/final.odb FLOW_NETLIST=$(HANDOFF)/$*/$*_physical.v $(call pnr_run,flow/physical_netlist.tcl)"
+
+# constraints of each mode, written out against the routed layout with the
+# reference register of the port delays resolved
+sdc_run = FLOW_OUT=$(call level_dir,$(1)) FLOW_TECH=$(TECH) $(call level_blocks,$(1)) FLOW_MODE=$(2) \
+	FLOW_SDC=$(SDC_DIR)/$(1).$(2).sdc HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc $(call pnr_run,flow/handoff_sdc.tcl)
+
+handoff-sdc-%: finish-% abstract-tracker_part
+	@mkdir -p $(HANDOFF)/$*
+	@$(STAGE) --name $@ --key $(call level_dir,$*)/.handoff_sdc.key \
+		$(foreach f,flow/handoff_sdc.tcl $(TECH)/tech.tcl $(foreach mode,$(HANDOFF_MODES),$(call level_sdc,$*,$(mode))) \
+			$(call level_block_views,$*) $(call level_dir,$*)/final.odb $(call level_dir,$*)/final.spef,--in $(f)) \
+		$(foreach f,$(call handoff_sdcs,$*),--out $(f)) --log $(call level_dir,$*)/logs/handoff_sdc.log \
+		"$(call sdc_run,$*,func) && $(call sdc_run,$*,shift)"
+
+# scan chains, traced through the hand-off netlists
+scan_netlists = $(HANDOFF)/$(1)/$(1).v $(if $(filter tracker,$(1)),$(HANDOFF)/tracker_part/tracker_part.v)
+scan_reports = --report $(call level_dir,$(1))/logs/3_scan.log \
+	$(if $(filter tracker,$(1)),--block-report $(PART)/logs/3_scan.log)
+
+handoff-scan-tracker_part: handoff-netlist-tracker_part handoff-sdc-tracker_part
+handoff-scan-tracker: handoff-netlist-tracker handoff-netlist-tracker_part handoff-sdc-tracker
+handoff-scan-%:
+	@$(STAGE) --name $@ --key $(call level_dir,$*)/.handoff_scan.key \
+		$(foreach f,tests/scan/chains.py $(call scan_netlists,$*) $(HANDOFF)/$*/$*_shift.sdc \
+			$(call level_dir,$*)/logs/3_scan.log $(if $(filter tracker,$*),$(PART)/logs/3_scan.log),--in $(f)) \
+		--out $(HANDOFF)/$*/$*_scan.json --log $(call level_dir,$*)/logs/handoff_scan.log \
+		"$(PYTHON) tests/scan/chains.py --top $* $(foreach f,$(call scan_netlists,$*),--netlist $(f)) $(call scan_reports,$*) \
+		--shift-sdc $(HANDOFF)/$*/$*_shift.sdc --describe $(HANDOFF)/$*/$*_scan.json"
+
+# manifest
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+handoff-manifest: $(foreach level,$(HANDOFF_LEVELS),handoff-views-$(level) handoff-netlist-$(level) handoff-sdc-$(level) handoff-scan-$(level))
+	@$(STAGE) --name $@ --key $(HANDOFF)/.manifest.key \
+		$(foreach f,flow/handoff_manifest.py $(HANDOFF_FILES),--in $(f)) --out $(HANDOFF)/manifest.json \
+		"$(PYTHON) flow/handoff_manifest.py --commit $(HANDOFF_COMMIT) --root $(HANDOFF) --out $(HANDOFF)/manifest.json $(HANDOFF_FILES)"
+
+handoff: handoff-manifest
