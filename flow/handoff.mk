@@ -17,7 +17,7 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 handoff_files = $(call handoff_views,$(1)) $(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) \
 	$(HANDOFF)/$(1)/$(1)_scan.json
 
-.PHONY: abstract-tracker handoff handoff-manifest
+.PHONY: abstract-tracker handoff handoff-manifest handoff-check
 
 # top views
 # each corner in a session of its own, like the partition's
@@ -89,3 +89,44 @@ handoff-manifest: $(foreach level,$(HANDOFF_LEVELS),handoff-views-$(level) hando
 		"$(PYTHON) flow/handoff_manifest.py --commit $(HANDOFF_COMMIT) --root $(HANDOFF) --out $(HANDOFF)/manifest.json $(HANDOFF_FILES)"
 
 handoff: handoff-manifest
+
+# timing views against flat timing
+# each view at its corner against flat timing of its level: the partition
+# alone, the top with both netlists and each copy's own parasitics. a
+# condition is an input slew in ps and an output load in fF, first the ideal
+# edge into the constraints' port load, then a slow edge into a larger load.
+# every arc must agree within 5 ps.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+LIBERTY_CONDITIONS := 0 4 40 20
+LIBERTY_TOLERANCE_PS := 5
+flat_netlists = FLAT_PART_NETLIST=$(PART)/final.v FLAT_PART_SPEF=$(PART)/final.spef \
+	$(if $(filter tracker,$(1)),FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef)
+flat_inputs = $(PART)/final.v $(PART)/final.spef $(if $(filter tracker,$(1)),$(TOP)/final.v $(TOP)/final.spef)
+liberty_figures_run = FLOW_TECH=$(TECH) FLOW_LEVEL=$(1) FLOW_CORNER=$(2) FLOW_SDC=$(SDC_DIR)/$(1).func.sdc \
+	CHECK_OUT=$(HANDOFF_CHECK)/$(1)_$(2).flat CHECK_CONDITIONS='$(LIBERTY_CONDITIONS)' $(call flat_netlists,$(1)) \
+	$(call pnr_run,flow/liberty_check.tcl)
+
+liberty-figures-%: finish-% handoff-views-%
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(STAGE) --name $@ --key $(HANDOFF_CHECK)/.$*_flat.key \
+		$(foreach f,flow/liberty_check.tcl $(TECH)/tech.tcl $(call level_sdc,$*,func) $(call flat_inputs,$*),--in $(f)) \
+		$(foreach corner,$(HANDOFF_CORNERS),--out $(HANDOFF_CHECK)/$*_$(corner).flat) --log $(HANDOFF_CHECK)/$*_flat.log \
+		"$(foreach corner,$(HANDOFF_CORNERS),$(call liberty_figures_run,$*,$(corner)) &&) true"
+
+check-liberty-%: liberty-figures-%
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+		$(PYTHON) flow/liberty_check.py --liberty $(HANDOFF)/$*/$*_$$corner.lib --flat $(HANDOFF_CHECK)/$*_$$corner.flat \
+			--tolerance $(LIBERTY_TOLERANCE_PS) --report $(HANDOFF_CHECK)/$*_$$corner.liberty.rpt || status=1; \
+	done; exit $$status
+
+# the abstract against the layout: outline, pin names, shapes and layers
+check-lef-%: handoff-views-%
+	$(KLAYOUT_PYTHON) flow/lef_gds_check.py --lef $(HANDOFF)/$*/$*.lef --gds $(HANDOFF)/$*/$*.gds \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --report $(HANDOFF_CHECK)/$*.lef.rpt
+
+handoff-check:
+	@status=0; \
+	for check in $(foreach level,$(HANDOFF_LEVELS),check-lef-$(level) check-liberty-$(level)); do \
+		$(MAKE) --no-print-directory $$check || { echo "handoff-check: $$check failed"; status=1; }; \
+	done; exit $$status
