@@ -99,6 +99,12 @@ handoff: handoff-manifest
 HANDOFF_CHECK := $(BUILD)/handoff_check
 LIBERTY_CONDITIONS := 0 4 40 20
 LIBERTY_TOLERANCE_PS := 5
+
+# the reset inputs and scan_en into the apb registers are bounded by
+# exceptions to their capture registers, which a view leaves out, so their
+# checks are listed and not compared
+LIBERTY_UNCOMPARED_tracker := rst_n:clk apb_presetn:apb_pclk scan_en:apb_pclk
+
 flat_netlists = FLAT_PART_NETLIST=$(PART)/final.v FLAT_PART_SPEF=$(PART)/final.spef \
 	$(if $(filter tracker,$(1)),FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef)
 flat_inputs = $(PART)/final.v $(PART)/final.spef $(if $(filter tracker,$(1)),$(TOP)/final.v $(TOP)/final.spef)
@@ -117,7 +123,8 @@ check-liberty-%: liberty-figures-%
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 		$(PYTHON) flow/liberty_check.py --liberty $(HANDOFF)/$*/$*_$$corner.lib --flat $(HANDOFF_CHECK)/$*_$$corner.flat \
-			--tolerance $(LIBERTY_TOLERANCE_PS) --report $(HANDOFF_CHECK)/$*_$$corner.liberty.rpt || status=1; \
+			--tolerance $(LIBERTY_TOLERANCE_PS) --uncompared $(LIBERTY_UNCOMPARED_$*) \
+			--report $(HANDOFF_CHECK)/$*_$$corner.liberty.rpt || status=1; \
 	done; exit $$status
 
 # the abstract against the layout: outline, pin names, shapes and layers

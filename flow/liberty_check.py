@@ -13,6 +13,8 @@ KINDS = {
     "hold": ("hold_rising", "constraint", False),
     "late": ("rising_edge", "cell", False),
     "early": ("rising_edge", "cell", True),
+    "through_late": ("combinational", "cell", False),
+    "through_early": ("combinational", "cell", True),
 }
 
 
@@ -153,8 +155,11 @@ def main():
     parser.add_argument("--liberty", required=True, type=Path)
     parser.add_argument("--flat", required=True, type=Path, help="figures of flow/liberty_check.tcl")
     parser.add_argument("--tolerance", required=True, type=float, help="ps")
+    parser.add_argument("--uncompared", nargs="*", default=[], metavar="PORT:CLOCK_PIN",
+                        help="checks that the constraints bound by exceptions, which a view leaves out")
     parser.add_argument("--report", type=Path)
     args = parser.parse_args()
+    uncompared = {tuple(pair.split(":", 1)) for pair in args.uncompared}
 
     try:
         flat = flat_figures(args.flat)
@@ -171,8 +176,12 @@ def main():
     lines = []
     worst = {}
     failures = 0
+    skipped = {}
     for key in sorted(set(flat) | set(liberty)):
         kind, port, clock, transition, slew, load = key
+        if kind in ("setup", "hold") and (port, clock) in uncompared:
+            skipped[(port, clock)] = skipped.get((port, clock), 0) + 1
+            continue
         if key not in flat or key not in liberty:
             found, missing = ("the view", "flat timing") if key in liberty else ("flat timing", "the view")
             lines.append(f"FAIL {kind} {port} {clock} {transition} slew {slew:g} load {load:g}: "
@@ -188,10 +197,12 @@ def main():
                          f"view {liberty[key]:.2f} ps, flat {flat[key]:.2f} ps, {difference:+.2f} ps")
             failures += 1
 
-    summary = [f"{'kind':6} {'slew':>5} {'load':>5} {'worst ps':>9}  port"]
+    summary = [f"{'kind':13} {'slew':>5} {'load':>5} {'worst ps':>9}  port"]
     for (kind, slew, load), (difference, port, transition, view, measured) in sorted(worst.items()):
-        summary.append(f"{kind:6} {slew:5g} {load:5g} {difference:+9.2f}  {port} {transition} "
+        summary.append(f"{kind:13} {slew:5g} {load:5g} {difference:+9.2f}  {port} {transition} "
                        f"(view {view:.2f}, flat {measured:.2f})")
+    for (port, clock), count in sorted(skipped.items()):
+        summary.append(f"not compared: {count} checks of {port} against {clock}, bound by exceptions")
     summary.append(f"{len(set(flat) | set(liberty))} figures, {failures} beyond {args.tolerance:g} ps or unmatched")
     text = "\n".join(summary + lines) + "\n"
     if args.report:
