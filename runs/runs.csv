@@ -24,3 +24,5 @@ signoff-top-2,c4d3771,tracker,GDS,-1.5,-1.5,,0,,,partial: setup -1.5 ps smp_in_v
 signoff-top-3,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,26 checks pass; IR 2.98/3.85% with one feed point a bump (1.48/1.848% with 16 um pads); DRC levels record failed only on stale pending rows; 248.3 mW
 flat-2,80a6f23,tracker,flat timing,+1.8,,-18.2,,,,every setup group passes (read wrap +44.7); sample inputs hold -18.2 ps at FF (skew between the levels)
 signoff-top-4,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,SIGNOFF PASS recorded; IR 1.48/1.848% with 16 um pads; mutants 100/95%; coverage 99.5/99.3%; 248.3 mW
+handoff-part-1,2234f10,tracker_part,hand-off views,,,,,,,LEF matches GDS; view within 0.33 ps on setup and hold; side outputs up to 7.0 ps early at SS (40 arcs beyond 5 ps)
+handoff-top-1,2234f10,tracker,hand-off views,,,,,,,clock tree and finish taken as built; LEF matches GDS; scan_out[17:16] up to 11.7 ps early at SS; 24 exception checks not compared

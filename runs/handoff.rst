@@ -1,0 +1,153 @@
+Hand-off views
+==============
+
+Run 1 built the hand-off views of both levels with ``make handoff`` and
+checked them with ``make handoff-check``, on the routed layouts of the build at
+commit 2234f10. The top's clock tree
+and finish stages of that build came from clock tree scripts that differed
+from the commit, so their stage keys did not match this checkout and both
+stages were taken as built (``make -o cts-tracker -o finish-tracker``). The
+figures below therefore belong to that layout, which no commit reproduces.
+Every session ran with four threads instead of the committed eight, so the
+manifest names the commit with ``-modified``.
+
+Parasitics
+----------
+
+``final.spef`` is the extraction that the finish step writes after fill, with
+the router's own extractor and the kit's ``rcx_patterns.rules``. That file
+holds a single model (one density rate, model 0). Asking for a second model
+stops the router's extraction, and OpenRCX given three process corners warns
+that only one model exists and extracts nothing. The hand-off therefore
+carries one SPEF a level, which serves SS, TT and FF alike. Against OpenRCX,
+which sign-off runs, this extraction reads 11% more capacitance on the
+partition and 6% more on the top (runs record Layer RC tables).
+
+Timing views against flat timing
+--------------------------------
+
+Each view was compared with flat timing of its level at its own corner: the
+partition alone, and the top with both netlists and each copy's own
+parasitics. Every port was timed from the ideal edge at its clock pin, at two
+conditions (0 ps input slew into 4 fF, and 40 ps into 20 fF), and the check
+allows 5 ps on every arc.
+
+.. list-table:: Largest difference, view less flat timing, in ps
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup and hold
+     - Clock-to-output, other ports
+     - Clock-to-output, ports that fail
+     - Arcs beyond 5 ps
+   * - partition, SS
+     - -0.30
+     - -1.58
+     - -7.00 (``rdx_out_data``, 11 bits)
+     - 40 of 5,000
+   * - partition, TT
+     - -0.32
+     - -1.12
+     - -5.04 (``rdx_out_data[22]``)
+     - 1 of 5,000
+   * - partition, FF
+     - -0.33
+     - -0.86
+     - none (-3.92 at most)
+     - 0 of 5,000
+   * - top, SS
+     - +0.19
+     - -2.95
+     - -11.73 (``scan_out[16]``, ``scan_out[17]``)
+     - 32 of 25,808
+   * - top, TT
+     - +0.19
+     - -1.85
+     - -8.09 (``scan_out[16]``, ``scan_out[17]``)
+     - 32 of 25,808
+   * - top, FF
+     - +0.22
+     - -1.40
+     - -6.03 (``scan_out[16]``, ``scan_out[17]``)
+     - 16 of 25,808
+
+.. code-block:: text
+
+   FAIL late rdx_out_data[22] clk rise slew 0 load 4: view 248.62 ps, flat 255.38 ps, -6.76 ps
+   FAIL early scan_out[16] clk rise slew 0 load 4: view 702.51 ps, flat 714.24 ps, -11.73 ps
+   not compared: 8 checks of rst_n against clk, bound by exceptions
+
+Setup and hold agree to 0.33 ps on every port of both levels, and the
+sample, loop error, APB and partition scan ports of the top agree to 3 ps.
+Every arc beyond 5 ps is a delay arc to an output, and the view reads early
+on each. The view builds an output arc from the external load alone and
+leaves out the wire between the last buffer and the pin, which the two
+outputs traced show. For ``rdx_out_data[22]`` of the partition the BUFx3
+drives 7.93 fF, 3.93 fF of it wire, and the wire adds 3.37 ps. For
+``scan_out[16]`` of the top the BUFx2 drives 7.98 fF, 3.98 fF of it wire,
+and the wire adds 3.99 ps. The views are not changed by this
+run. At the top, the partition's side outputs feed only the hops and wraps,
+whose timing flat timing judges. The top's hub chain outputs are shifted at
+10 ns, so their 12 ps matter little, but the check fails on them until the
+output buffers stand at their pins or the views count the wire.
+
+The views keep the constraints' derates in their setup and hold checks and
+leave them out of their delay arcs, for the reading level to apply. The
+check times delay arcs without derates for that reason: with them, the
+partition's ``det_valid`` read 442.48 ps late against the view's 421.37 ps,
+exactly 5% more. The top's views were written with the port drivers left
+out, as the partition's are. Written with them, the slow view gave the same
+value for all 25,808 figures that the check reads. The reset inputs and ``scan_en`` into the APB
+registers are bounded by exceptions that the top's view leaves out, so their
+24 checks are listed and not compared.
+
+LEF against GDS
+---------------
+
+Both abstracts match their layouts: the partition with 628 pins and 670 pin
+shapes, the top with 3,211 pins and 3,363 pin shapes, each at the outline of
+the die area layer (88.992 x 117.18 um and 777.816 x 130.14 um).
+
+Checks seen to fail
+-------------------
+
+Each check was run once on spoiled copies of its inputs, and failed on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - partition LEF with ``clk`` moved by 48 nm
+     - 3 faults: the shape has no GDS pin, the label lies off the pin, the GDS pin belongs to no LEF pin
+   * - partition LEF 0.54 um taller
+     - outline fault
+   * - partition LEF with ``det_err[0]`` renamed
+     - 2 faults: no label for the new name, a label without a pin
+   * - partition LEF with ``clk`` on M4
+     - 3 faults, as for the move
+   * - GDS missing
+     - error, exit 1
+   * - FF view with one setup value of ``ovl_in_valid`` raised by 8 ps
+     - 1 arc beyond 5 ps
+   * - FF view without the ``det_valid`` pin
+     - every arc of ``det_valid`` found in flat timing only
+   * - flat figures missing or empty
+     - error, exit 1
+
+Run times
+---------
+
+On four threads, ``make handoff`` took 77 s for both levels once the
+partition's views existed (the top's GDS merge about 25 s, its three views
+about 25 s), and ``make handoff-check`` 131 s, of which the top's flat timing
+at three corners took most.
+
+Not checked
+-----------
+
+The hand-off constraints were not timed again by sign-off, the physical
+netlists were not compared with the layout by LVS, the chain description was
+not simulated (the scan simulation of the placed partition passed with the
+same tracer), and flat timing of the new top (``make flat-timing``) was not
+run. Power and IR drop were not measured on these layouts.
