@@ -2,81 +2,390 @@ Integration notes
 =================
 
 The tracker is delivered as one hard macro, ``tracker``, a strip of
-777.816 x 130.14 um that holds eight hardened ``tracker_part`` partitions. It
-sits between the dispersion compensator, which drives ``smp_in_*`` along its
-upper edge, and the polarization equalizer, which takes ``smp_out_*`` along its
-lower edge. The ports, registers and reset behaviour are given in the Tracker
-interface document.
+777.816 x 130.14 um that holds eight hardened ``tracker_part`` partitions in
+one row (``u_part0`` to ``u_part7`` from left to right) with the hub at the
+left end. It sits between the dispersion compensator, which drives
+``smp_in_*`` along its upper edge, and the polarization equalizer, which takes
+``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
+are specified in the Tracker interface document.
+
+The block is not signed off. Both levels passed the sign-off command on
+earlier layouts, but flat timing across the hierarchy still misses hold on
+the sample inputs (Open items).
+
+Figures of hand-off run 1 come from the layouts of the build at commit
+2234f10 (runs record Hand-off views).
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL``
+from its routed database, and ``build/handoff/manifest.json`` with the commit
+and a sha256 of every file. ``make handoff-check`` compares each timing view
+with flat timing and each LEF with its GDS.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - State
-   * - Netlist of each level
-     - build/LEVEL/synth.v, later final.v
-     - synthesized and placed, not routed
-   * - Partition abstract
-     - build/tracker_part/tracker_part.lef, tracker_part_{slow,typical,fast}.lib
-     - written from the placed partition
-   * - Constraints
-     - constraints/tracker.func.sdc, constraints/tracker.shift.sdc
-     - final for both modes
-   * - GDS, SPEF, top-level LEF and Liberty
-     - build/tracker/final.*
-     - not built yet
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Merged layout of the level. The top contains the partitions' layout.
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins with their shapes and layers, every layer in use blocked over the whole die.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written from the routed database with extracted wires, one corner a session, without port drivers.
+   * - ``LEVEL.v``
+     - Netlist without taps, fill and decaps.
+   * - ``LEVEL_physical.v``
+     - Netlist of every instance, with supply connections.
+   * - ``LEVEL.spef``
+     - Extracted parasitics, valid at every corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, written against the routed layout. The functional mode holds ``scan_en`` at 0.
+   * - ``LEVEL_scan.json``
+     - Scan chains: ports, clock, shift period, length, cell order and the polarity of each cell.
 
-Clocks and resets
------------------
+The top's netlist and SPEF cover the top's own cells, with each partition as
+an instance of ``tracker_part``. Flat analysis reads the partition's netlist
+once and its SPEF once for each instance (``read_spef -path u_partN``).
 
-``clk`` is 925.9 ps and ``apb_pclk`` 10 ns, asynchronous to each other. Both
-enter on the left edge. The top's clock tree runs along the horizontal
-channel to each partition's clock pin. Each reset input is asynchronous and
-passes a two-stage synchronizer inside the block. ``rst_n`` must stay low for
-at least four ``apb_pclk`` periods, and at power-up until ``apb_presetn`` has
-been low for three ``apb_pclk`` edges.
+The kit's extraction rules hold a single model, so one SPEF serves SS, TT and
+FF. It is the router's extraction, which reads 11% more capacitance than
+sign-off's OpenRCX on the partition and 6% more on the top (runs record
+Layer RC tables).
 
-Budgets at the ports
---------------------
+A timing view counts each port from an ideal edge at its clock pin. Its setup
+and hold checks include the block's derates (5% on cells and nets, 10% on the
+SRAM), and its delay arcs include none, so the reading level must apply its
+own. The views carry no clock uncertainty. The constraints' exceptions on the
+reset inputs and on ``scan_en`` into the APB registers are left out of the
+views (Resets).
 
-The sample buses are budgeted at 370 ps on both sides, ``loop_err`` at
-500 ps across the die to the clock loop, and APB at 4.5 ns. Every budget counts
-from the mean clock arrival at the block's registers, so the integrating
-level must balance its own clock to that arrival. The Timing budgets document
-gives every port.
+Outline and pins
+----------------
+
+The die is 777.816 x 130.14 um with its origin at the lower left corner. The
+partitions stand at x = 30.24 um plus 93.312 um for each index, 10.8 um above
+the lower edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+   * - upper
+     - ``smp_in_data[0]`` to ``smp_in_data[1535]`` from left to right (x = 31.968 to 771.12 um), each above the partition pin that it feeds, and ``smp_in_valid`` at x = 401.328 um between lanes 31 and 32
+     - M5
+   * - lower
+     - ``smp_out_data[0]`` to ``smp_out_data[1535]`` from left to right (x = 31.488 to 770.736 um), and ``smp_out_valid`` at x = 401.328 um
+     - M5
+   * - left, y = 1.2 to 10.2 um
+     - from the bottom: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``[17]``, ``scan_out[0]`` to ``[17]``
+     - M4
+   * - left, y = 11.4 to 128.5 um
+     - from the bottom: ``apb_paddr[7:0]``, ``apb_pclk``, ``apb_penable``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[31:0]``, ``apb_pwrite``, ``loop_err[15:0]``, ``loop_err_valid``, each bus from bit 0 up
+     - M4
+   * - right
+     - none
+     -
+
+The exact pin shapes are those of ``tracker.lef`` (hand-off run 1, 3,209
+signal pins). Every sample input and output has its own port buffer within a
+few microns of its pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Register arrival at SS
+     - At TT
+     - At FF
+   * - ``clk``
+     - ``core_clk``
+     - 925.9 ps
+     - 10 ns
+     - 469.2 to 568.0 ps
+     - 374.0 to 458.1 ps
+     - 318.7 to 396.2 ps
+   * - ``apb_pclk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - 50.9 to 138.1 ps
+     - 40.0 to 101.8 ps
+     - 34.1 to 81.8 ps
+
+The arrivals are the shortest and longest clock tree paths of the top's views
+at an ideal edge (hand-off run 1), partitions included. The two clocks are
+asynchronous. Every crossing between them is synchronized inside the block
+and bounded to one core period (Timing budgets, section Crossings), so the
+chip needs no relation between them. The SS view gives a minimum period of
+910.5 ps for ``clk`` (hand-off run 1).
+
+Port budgets
+------------
+
+The top-level budgets are the locked limits of the specification, and their
+derivation is given in the Timing budgets document. A budget is the delay
+that the logic outside the block may take, counted from the mean clock
+arrival at the block's registers, so the chip must balance its own clock to
+that arrival and not to the ``clk`` pin. The minimum delay is 0 on every
+port, which means that an input must hold until the mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func``
+     - Driver or load assumed
+   * - ``smp_in_*``, ``smp_out_*``
+     - ``core_clk``
+     - 370 ps
+     - BUFx4_ASAP7_75t_R, 4 fF
+   * - ``loop_err``, ``loop_err_valid``
+     - ``core_clk``
+     - 500 ps, across the die to the clock loop
+     - 10 fF
+   * - ``apb_*``
+     - ``apb_clk``
+     - 4.5 ns
+     - BUFx2_ASAP7_75t_R, 4 fF
+   * - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``core_clk``
+     - 370.4 ps (40%)
+     - BUFx2_ASAP7_75t_R, 4 fF
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``apb_clk``
+     - 4 ns (40%)
+     - BUFx2_ASAP7_75t_R, 4 fF
+
+In ``shift`` every port has 4 ns against the clock of its own domain.
+
+Counted from the ``clk`` or ``apb_pclk`` pin, the views give the figures below
+at 0 ps input slew and 4 fF (hand-off run 1). A negative setup allows the
+data to arrive after the edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+     - Latest output at SS
+     - Earliest output at FF
+   * - ``smp_in_data``
+     - -284.8 ps
+     - 330.8 ps
+     -
+     -
+   * - ``smp_in_valid``
+     - -145.6 ps
+     - 290.9 ps
+     -
+     -
+   * - ``smp_out_data``
+     -
+     -
+     - 757.5 ps
+     - 408.4 ps
+   * - ``smp_out_valid``
+     -
+     -
+     - 730.3 ps
+     - 439.2 ps
+   * - ``loop_err``, ``loop_err_valid``
+     -
+     -
+     - 716.9 ps
+     - 431.7 ps
+   * - APB inputs
+     - 527.8 ps
+     - 34.6 ps
+     -
+     -
+   * - APB outputs
+     -
+     -
+     - 246.2 ps
+     - 104.9 ps
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the APB registers. Both are
+active low and asynchronous at the port, and each passes a two-stage
+synchronizer in the hub. Every register behind them resets synchronously, so
+the clock of the domain must run while its reset is low. At power-up:
+
+1. Start both clocks and hold both resets low.
+2. Keep ``rst_n`` low for at least four edges of ``clk``, and until
+   ``apb_presetn`` has been low for at least three edges of ``apb_pclk``, so
+   that the core never samples an unreset request.
+3. After ``apb_presetn`` rises, the first transfer can start. One whose setup
+   phase is in progress at the second edge is answered at the third.
+4. After ``rst_n`` rises, the first word that the block accepts is the one
+   sampled at the fifth edge of ``clk``. ``loop_err_valid`` rises once the
+   window has filled.
+
+Either domain can be reset alone, in operation, and the behaviour is given in
+the Tracker interface document, section Resets. The views show ordinary setup
+and hold checks of ``rst_n`` against ``clk`` and of ``apb_presetn`` against
+``apb_pclk``, which are stricter than the block needs. Each reset input only
+has to reach the first stage of its synchronizer within one core period, and
+the chip can time it as asynchronous.
+
+Registers
+---------
+
+The APB3 slave has 8-bit byte addresses and 32-bit data. The full
+description is in the Tracker interface document, section Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Use
+   * - 0x00
+     - CTRL
+     - 0
+     - Bypass forces the offset to zero. A write commits the whole set.
+   * - 0x04
+     - WINDOW
+     - 48
+     - Window length, 1 to 48
+   * - 0x08
+     - GAIN
+     - 0x00959
+     - Gain from the window sum to the offset
+   * - 0x0C
+     - DET_GAIN
+     - 0x522
+     - Scales of the X, Y and sum detectors
+
+Writes to WINDOW, GAIN and DET_GAIN take effect only when CTRL is written.
+The reset values track jitter up to DGD T/2 under any linear polarization
+rotation, for symbols of about 13 LSB, except near the point given under
+Known limits.
+GAIN scales with the inverse square of the signal level and with 1/L, and
+must be set again with every change of WINDOW or DET_GAIN.
+
+Scan
+----
+
+Scan is full, with 18 chains. Chains 2p and 2p+1 run through partition p,
+chain 16 through the hub's core registers and chain 17 through its APB
+registers. Every clock gate passes the clock while ``scan_en`` is high. To
+shift, ``scan_en`` is held at 1 and both clocks run at 10 ns. A chain takes
+``scan_in`` at each rising edge of its clock, and a bit appears at
+``scan_out`` after as many edges as the chain has cells, inverted where the
+chain is inverting, because the kit's scan flop has only an inverted output.
+The resets may stay low while shifting. ``scan_out`` is held at 0 while
+``scan_en`` is 0. ``tracker_scan.json`` gives each chain's cells in shift
+order and the polarity of the value that each one holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Cells
+     - At ``scan_out``
+   * - 0 to 15, two through each partition
+     - ``clk``
+     - 2,090 each
+     - true
+   * - 16, hub core registers
+     - ``clk``
+     - 2,813
+     - inverted
+   * - 17, hub APB registers
+     - ``apb_pclk``
+     - 158
+     - true
+
+The lengths are those of hand-off run 1, 36,411 cells in all.
 
 Power
 -----
 
-The block is fed at bumps on a 50 um grid for each rail, staggered by 25 um,
-each a pad of about 16 um over an M9 strap of its rail. Sign-off measured
-248.3 mW at TT on the workload run, with each SRAM counted at 2.0 mW (an
-estimate, since the SRAM has only a typical view with placeholder energies).
-The static drop allowed inside the block is 2.5% per rail, shared as 0.6% in
-each partition and 1.9% at the top, and sign-off measured at most 0.42% and
-1.85%. Bumps smaller than 16 um, or fewer of them, raise the top's share.
+The block has one supply, VDD and VSS, at 0.63 V (SS), 0.70 V (TT) and
+0.77 V (FF). The top carries M8 horizontal and M9 vertical straps of 2.0 um
+on a 10 um pitch for each rail, with the M9 straps of VDD at x = 5 + 10k um
+and those of VSS at x = 10k um. These M9 straps are the supply pins of
+``tracker.lef``. Supply enters at bumps, each a pad of 16 um over an M9 strap
+of its rail. The VDD bumps stand at x = 25 + 50k um and y = 22, 72 and
+122 um (48 bumps), the VSS bumps at x = 50 + 50k um and y = 47 and 97 um
+(30 bumps). Fewer or smaller bumps raise the top's drop.
 
-Test
-----
+The static drop limit of 2.5% per rail is shared as 0.6% inside each
+partition and 1.9% at the top, since the drops of the two levels add.
 
-Scan is full, with 18 chains (``scan_in[17:0]``, ``scan_out[17:0]``,
-``scan_en``), shifted at 10 ns. Chains 2p and 2p+1 run through partition p,
-chain 16 through the top's core registers and chain 17 through its APB
-registers. Chains invert, because the kit's scan flop has only an inverted
-output. ``scan_out`` is held low while ``scan_en`` is low.
+.. list-table::
+   :header-rows: 1
 
-Software
---------
+   * - Level
+     - Power at TT
+     - Drop on VDD
+     - Drop on VSS
+     - Limit
+     - Run
+   * - partition
+     - 29.3 mW, of it 8.57 mW in the SRAMs
+     - 0.387%
+     - 0.423%
+     - 0.6%
+     - signoff-part-7 (runs record First whole sign-off of the partition)
+   * - top, whole block
+     - 248.3 mW
+     - 1.48%
+     - 1.848%
+     - 1.9%
+     - signoff-top-4 (runs record First whole sign-off of the top)
 
-After reset the block runs with WINDOW = 48, GAIN = 0x00959 and
-DET_GAIN = 0x522, which track jitter at DGD up to T/2 under any linear
-polarization rotation for symbols of about 13 LSB. Near DGD T/2 with a phase
-of 90 degrees between the principal states and a rotation near 45 degrees, no
-detector has gain and the jitter is not tracked (Chenango-TR block plan,
-Detector weights). GAIN scales with the inverse square of the signal level and with
-1/L, and must be set with every change of WINDOW or DET_GAIN. Settings take
-effect only when CTRL is written, and the whole set is applied at once.
+Each SRAM counts at 2.0 mW, an estimate, because the SRAM has only a typical
+view with placeholder energies. Power is taken on the workload run of the
+testbench.
+
+Known limits
+------------
+
+With a phase of 90 degrees between the principal states, a linear rotation
+of 45 degrees and DGD of T/2, none of the three detectors (X, Y and
+(X+Y)/2) has gain (0.01 of nominal), and at DGD 3T/8 and T/2 the gain stays
+below 0.25 of nominal from about 40 to 50 degrees. The jitter is not tracked
+there. The requirements fix the detector set, and no weighting of these
+three detectors removes the limit (Chenango-TR block plan, section Detector
+weights, and Design review, DR-14).
+
+The 32 SRAMs (``fakeregfile_64x64``) have no layout in the kit. Their cells
+are empty in the GDS, and the chip must supply their layout. Their timing
+view is typical only and carries a 10% derate.
+
+The timing views leave the wire between an output's last buffer and its pin
+out of their clock-to-output arcs. The top's ``scan_out[16]`` and
+``scan_out[17]`` read up to 11.7 ps early at SS, and the partition's
+``rdx_out_data`` up to 7.0 ps. Setup and hold agree with flat timing within
+0.33 ps, and the top's sample, loop error and APB arcs within 3 ps (runs
+record Hand-off views).
+
+Open items
+----------
+
+* Flat timing misses hold on the sample inputs at FF by 18.2 ps (flat-2, on
+  the layouts of commit 80a6f23). Flat timing of the layouts of hand-off
+  run 1 has not been run.
+* The power and drop figures above come from the sign-off runs of earlier
+  layouts. The layouts of hand-off run 1 have not been through sign-off.
+* The timing view check fails on the outputs named under Known limits.
+* ``make signoff`` has not been run end to end from a clean checkout.
