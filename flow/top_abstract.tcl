@@ -23,9 +23,9 @@ foreach view $block_views {
 
 read_db $out/final.odb
 
-# port drivers stay out of the view, or every arc carries the clock driver.
-# the top's constraints set them in every session, so the command is emptied
-# for this one
+# port drivers stay out of the views, as they do from the partition's. the
+# top's constraints set them in every session, so the command is emptied for
+# this one
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/layer_rc_tracker.tcl
