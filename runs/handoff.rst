@@ -139,9 +139,9 @@ Run times
 ---------
 
 On four threads, ``make handoff`` took 77 s for both levels once the
-partition's views existed (the top's GDS merge about 25 s, its three views
-about 25 s), and ``make handoff-check`` 131 s, of which the top's flat timing
-at three corners took most.
+partition's views existed. The top's GDS merge took about 25 s and each of
+its timing views about 15 s. ``make handoff-check`` took 131 s, most of it in
+the top's flat timing at three corners.
 
 Not checked
 -----------
