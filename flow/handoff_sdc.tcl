@@ -39,3 +39,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 write_sdc $::env(HANDOFF_SDC)
+
+# the writer names the library of each driving cell, which is the slow
+# corner's, so another corner could not read the file. the name is taken out
+# and the cell is found by its own name.
+set handle [open $::env(HANDOFF_SDC)]
+set text [read $handle]
+close $handle
+set count [regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell } text]
+set handle [open $::env(HANDOFF_SDC) w]
+puts -nonewline $handle $text
+close $handle
+puts "handoff sdc: $count driving cells without their library"
