@@ -385,6 +385,9 @@ Open items
 * Flat timing misses hold on the sample inputs at FF by 18.2 ps (flat-2, on
   the layouts of commit 80a6f23). Flat timing of the layouts of hand-off
   run 1 has not been run.
+* The top of hand-off run 1 misses hold at FF by 3.96 ps on sample inputs
+  into ``u_part0``, timed through the partition's view, by its own finish
+  report and by a read-back of the hand-off files.
 * The power and drop figures above come from the sign-off runs of earlier
   layouts. The layouts of hand-off run 1 have not been through sign-off.
 * The timing view check fails on the outputs named under Known limits.

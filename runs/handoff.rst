@@ -108,6 +108,24 @@ Both abstracts match their layouts: the partition with 628 pins and 670 pin
 shapes, the top with 3,211 pins and 3,363 pin shapes, each at the outline of
 the die area layer (88.992 x 117.18 um and 777.816 x 130.14 um).
 
+Read-back
+---------
+
+The top's hand-off files alone (netlist, SPEF, the partition's view of the
+corner and the functional constraints) were read into the router's timer at
+SS and FF. The first attempt at FF stopped, because the written constraints
+bound each driving cell to the slow corner's library, and the step now takes
+that name out. Read back, the files give the same slack as the finish step's
+own report of this layout:
+
+.. code-block:: text
+
+   SS  worst slack max 15.38
+   FF  worst slack min -3.96   smp_in_data[2] to u_part0/smp_in_data[2], hold
+
+This top misses hold at FF by 3.96 ps (274 ps in all) on sample inputs into
+``u_part0``, through the partition's view. No sign-off run has judged it.
+
 Checks seen to fail
 -------------------
 
