@@ -263,6 +263,18 @@ picture-final-tracker: finish-tracker
 		--tech-lef $$(head -1 $(TECH)/lefs.txt) --outline $(TOP)/outline.json \
 		--png $(TOP)/reports/6_route_channel_congestion.png --summary $(TOP)/reports/6_route_channel_congestion.json
 
+# trunk stages, branch arrivals, common points and the derates' share of the
+# worst paths, each corner in a session of its own
+TRUNK_REPORTS := $(BUILD)/trunk_report
+trunk-tracker: finish-tracker
+	@mkdir -p $(TRUNK_REPORTS)
+	@for corner in slow fast; do \
+		$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(TRUNK_REPORTS) \
+			$(call pnr_run,flow/trunk_report.tcl) > $(TRUNK_REPORTS)/$$corner.log 2>&1 \
+			|| { echo "trunk report: $$corner failed, see $(TRUNK_REPORTS)/$$corner.log"; exit 1; }; \
+	done
+	@cd $(TRUNK_REPORTS) && head -n 40 trunk_branches.slow.rpt trunk_branches.fast.rpt trunk_common.*.rpt trunk_derates.*.rpt hold_buffers.rpt
+
 timing-tracker: finish-tracker
 	signoff run signoff/tracker.toml --only slack,electrical,clocks --out $(BUILD)/signoff/top_timing -j 4
 
@@ -311,12 +323,19 @@ slvt-tracker: place-tracker
 
 CLOCK_REPORTS := $(BUILD)/clock_report
 
+# each corner in a session of its own
 clock-tracker_part: finish-tracker_part
-	$(routed_env) FLOW_DB=$(PART)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker_part $(call pnr_run,flow/clock_report.tcl)
+	for corner in slow fast; do \
+		$(routed_env) FLOW_DB=$(PART)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(CLOCK_REPORTS)/tracker_part \
+			$(call pnr_run,flow/clock_report.tcl) || exit 1; \
+	done
 
 clock-tracker: finish-tracker clock-tracker_part
-	$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
-		FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.tcl $(call pnr_run,flow/clock_report.tcl)
+	for corner in slow fast; do \
+		$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
+			FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.$$corner.tcl \
+			$(call pnr_run,flow/clock_report.tcl) || exit 1; \
+	done
 
 # layer RC tables against OpenRCX on each routed level
 # the router's own extraction is not OpenRCX, so the routed DEF goes to OpenROAD
@@ -399,7 +418,7 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 			|| { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
-.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff \
+.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
 	layer-rc-extract layer-rc layer-rc-table stage-margins-run stage-margins stage-margins-table
 
 # hand-off views and their checks

@@ -1,6 +1,5 @@
-source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(FLOW_DB)
-source $::env(FLOW_DIR)/load_timing.tcl
+source $::env(FLOW_DIR)/load_corner.tcl
+read_sdc $sdc
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
@@ -17,8 +16,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
-  write_spef $reports/clock_report.spef
-  read_spef $reports/clock_report.spef
+  write_spef $reports/clock_report.$corner.spef
+  read_spef $reports/clock_report.$corner.spef
   set wires extracted
 } else {
   estimate_parasitics -placement
@@ -34,7 +33,7 @@ proc judge {passed name detail} {
   }
 }
 
-# late arrival at each pin, as the slow corner's setup checks see it
+# late arrival at each pin, at the corner loaded
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {![string is double -strict $value]} {
@@ -80,7 +79,7 @@ foreach clock [all_clocks] {
   }
 }
 
-set figures_file $reports/clock_insertion.tcl
+set figures_file $reports/clock_insertion.$corner.tcl
 set channel [open $figures_file w]
 dict for {name mean} $figures {
   puts $channel [list set clock_mean_ps($name) [format %.1f $mean]]
@@ -107,10 +106,10 @@ if {[llength $partitions]} {
     puts [format "      %s: %.1f ps at its registers" [get_full_name $partition] $total]
   }
   lassign [spread $arrivals] earliest mean latest
-  judge [expr {$latest - $earliest <= $partition_skew_max}] "partition skew" \
+  judge [expr {$latest - $earliest <= $partition_skew_max}] "partition skew at $corner" \
     [format "%.1f ps between the mean arrivals of the partitions, at most %.0f" [expr {$latest - $earliest}] $partition_skew_max]
   set difference [expr {abs($mean - [dict get $figures core_clk])}]
-  judge [expr {$difference <= $level_skew_max}] "level skew" \
+  judge [expr {$difference <= $level_skew_max}] "level skew at $corner" \
     [format "%.1f ps between the partitions' and the top's mean arrivals, at most %.0f" $difference $level_skew_max]
 }
 

@@ -10,19 +10,24 @@ proc view_latency {lib} {
   }
   return $latency
 }
-set inside [view_latency [lindex $block_views 0]_slow.lib]
+set inside_latency(slow) [view_latency [lindex $block_views 0]_slow.lib]
+set inside_latency(fast) [view_latency [lindex $block_views 0]_fast.lib]
+set inside $inside_latency(slow)
 
-# latest arrival of the rising clock edge at a pin, at the slow corner
-proc arrival {pin} {
+# latest arrival of the rising clock edge at a pin, at one corner
+proc arrival {pin {corner slow}} {
   set latest {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ slow \S+ \S+ \^} [$path tag]]} {
+    if {[regexp "^\\S+ $corner \\S+ \\S+ \\^" [$path tag]]} {
       lappend latest [sta::time_sta_ui [$path arrival]]
     }
   }
   $paths finish
+  if {![llength $latest]} {
+    error "latency: no $corner arrival at [get_full_name $pin]"
+  }
   return [tcl::mathfunc::max {*}$latest]
 }
 
@@ -32,16 +37,16 @@ proc data_arrival {pin} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-proc group_latencies {} {
-  global block_instances inside
+proc group_latencies {{corner slow}} {
+  global block_instances inside_latency
   set groups [dict create]
   foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
     if {[regexp {^(u_hub\.u_apb|u_hub|u_station\d|u_rdx_hop\d|u_ovl_wrap)} [get_full_name $pin] -> group]} {
-      dict lappend groups $group [arrival $pin]
+      dict lappend groups $group [arrival $pin $corner]
     }
   }
   foreach name $block_instances {
-    dict lappend groups $name [expr {[arrival [get_pins $name/clk]] + $inside}]
+    dict lappend groups $name [expr {[arrival [get_pins $name/clk] $corner] + $inside_latency($corner)}]
   }
   return $groups
 }
@@ -58,16 +63,20 @@ proc partition_mean {groups} {
   return [mean $values]
 }
 
-proc latency_table {file} {
-  set groups [group_latencies]
+# a session times one corner's clock arrivals, the slow one unless it loads
+# the fast corner alone
+proc latency_table {file {corners slow}} {
   set handle [open $file w]
-  puts $handle [format "%-14s %6s %9s %9s %9s" group pins mean_ps min_ps max_ps]
-  foreach group [lsort -dictionary [dict keys $groups]] {
-    set values [dict get $groups $group]
-    puts $handle [format "%-14s %6d %9.1f %9.1f %9.1f" $group [llength $values] [mean $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  foreach corner $corners {
+    set groups [group_latencies $corner]
+    puts $handle [format "%-14s %-5s %6s %9s %9s %9s" group corner pins mean_ps min_ps max_ps]
+    foreach group [lsort -dictionary [dict keys $groups]] {
+      set values [dict get $groups $group]
+      puts $handle [format "%-14s %-5s %6d %9.1f %9.1f %9.1f" $group $corner [llength $values] [mean $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts $handle "partition pins count their view's $::inside_latency($corner) ps inside at the $corner corner"
   }
-  puts $handle "partition pins count their view's $::inside ps inside"
   close $handle
 }
 

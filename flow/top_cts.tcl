@@ -86,18 +86,24 @@ for {set half 0} {$half < 2} {incr half} {
   }
 }
 
-# the hub hangs on the first quarter and pair, beside the partitions there,
-# so that its registers share most of the trunk with the partitions and the
-# derates act on little of the tree. its clock gates have a tap of their own
-# one stage ahead of the free registers, since the gates and the trees behind
+# hub branch
+# the hub has a branch of its own, a centre, a quarter and a pair beside
+# those of the first partitions, so that each buffer of the partitions' trunk
+# drives the same loads and every partition pin keeps one delay at both
+# corners. sharing the centre's net, the hub's quarter made the first four
+# partitions 25 ps later than the others once routed. its clock gates take their tap from the branch's quarter, two
+# stages ahead of the free registers, because the gates and the trees behind
 # them take that much longer. each tap is given its delay once the trees below
 # them are built.
 set hub_right [expr {[lindex $block_x 0] - $block_halo}]
 set hub_x [expr {($outline_core_margin_um + $hub_right) / 2}]
 set hub_y [expr {$outline_core_margin_um + $outline_core_height_um / 2}]
-set hub_feed [clock_buffer clk_trunk_hub $trunk_cell $hub_x $trunk_y $pair_net(0)]
+set hub_centre [clock_buffer clk_trunk_hub_centre $trunk_cell [expr {$middle - 2.0}] $trunk_y $leg]
+set hub_quarter [clock_buffer clk_trunk_hub_quarter $trunk_cell [expr {[pin_mean 0 3] - 2.0}] $trunk_y $hub_centre]
+set hub_pair [clock_buffer clk_trunk_hub_pair $trunk_cell [expr {[pin_mean 0 1] - 2.0}] $trunk_y $hub_quarter]
+set hub_feed [clock_buffer clk_trunk_hub $trunk_cell $hub_x $trunk_y $hub_pair]
 set tap(hub) [clock_buffer clk_tap_hub $trunk_cell $hub_x $hub_y $hub_feed]
-set tap(hub_gates) [clock_buffer clk_tap_hub_gates $trunk_cell $hub_x [expr {$hub_y + 20.0}] $quarter(0)]
+set tap(hub_gates) [clock_buffer clk_tap_hub_gates $trunk_cell $hub_x [expr {$hub_y + 20.0}] $hub_quarter]
 
 # sinks onto the taps
 # each partition pin has a tap of its own, so that all eight stand the same
@@ -169,12 +175,12 @@ proc clock_sinks {net} {
   return $found
 }
 
-proc tap_mean {name} {
+proc tap_mean {name {corner slow}} {
   set values {}
   foreach pin [clock_sinks [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]] {
-    set latency [arrival $pin]
+    set latency [arrival $pin $corner]
     if {[lsearch -exact $::block_instances [get_full_name [get_cells -of_objects $pin]]] >= 0} {
-      set latency [expr {$latency + $::inside}]
+      set latency [expr {$latency + $::inside_latency($corner)}]
     }
     lappend values $latency
   }
@@ -183,44 +189,57 @@ proc tap_mean {name} {
 
 # branch delay
 # a tap whose registers come early gets stages of delay in front of it until
-# they reach the target: first the partitions to the latest of them, or to
-# 50 ps ahead of the hub's gated registers, then the hub's free and the local
-# taps to the partitions plus 50 ps. the sample ports count from a reference
-# register of the top, with no common path to take back from the derates, so
-# both trees' derates count in full. with the partitions that far ahead the
-# sample inputs, whose buffers would have no room over the partitions, meet
-# hold unpadded, and the sample outputs take the padding in the channel
-# under their pins.
+# they meet the target at the slow corner: the partitions the latest of them,
+# then the hub, its clock gates and the local taps the partitions' mean, so
+# that every register of the core clock sits at one insertion delay. the fast
+# corner is timed in a session of its own by the trunk report.
 proc delay_branch {tap target} {
   set block [ord::get_db_block]
   set inst [$block findInst $tap]
   lassign [centre [$inst findITerm A]] x y
   set stages 0
-  while {1} {
-    set latency [tap_mean $tap]
-    if {$latency >= $target - 8.0 || $stages >= 12} {
-      break
-    }
-    incr stages
+  set error [expr {abs([tap_mean $tap] - $target)}]
+  while {$stages < 16} {
     set tap_input [$inst findITerm A]
     set feed [$tap_input getNet]
+    global_route -start_incremental
     $tap_input disconnect
-    set stage_net [clock_buffer ${tap}_delay$stages BUFx2_ASAP7_75t_L $x [expr {$y - 0.54 * $stages}] $feed]
+    set stage [expr {$stages + 1}]
+    set stage_net [clock_buffer ${tap}_delay$stage BUFx2_ASAP7_75t_L $x [expr {$y - 0.54 * $stage}] $feed]
     $tap_input connect $stage_net
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set next_error [expr {abs([tap_mean $tap] - $target)}]
+    if {$next_error >= $error} {
+      # the stage made it worse, so it comes out again
+      global_route -start_incremental
+      $tap_input disconnect
+      $tap_input connect $feed
+      odb::dbInst_destroy [$block findInst ${tap}_delay$stage]
+      odb::dbNet_destroy $stage_net
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      break
+    }
+    set stages $stage
+    set error $next_error
   }
-  puts [format "cts: %s has %d delay stages, mean %.1f ps against %.1f ps" $tap $stages $latency $target]
+  puts [format "cts: %s has %d delay stages, mean %.1f ps against %.1f ps" $tap $stages [tap_mean $tap] $target]
 }
 
-estimate_parasitics -placement
-set latest [expr {[tap_mean clk_tap_hub_gates] - 50.0}]
+# the trunk's long wires are timed on global routes, which placement's
+# estimates put some 50 ps late at the partition pins and 30 ps late at the
+# hub
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set latest [tap_mean clk_tap_hub_gates]
 foreach p {0 1 2 3 4 5 6 7} {
   set latest [expr {max($latest, [tap_mean clk_tap_part$p])}]
 }
 foreach p {0 1 2 3 4 5 6 7} {
   delay_branch clk_tap_part$p $latest
 }
-set target [expr {[partition_mean [group_latencies]] + 50.0}]
+set target [partition_mean [group_latencies]]
 foreach name {clk_tap_hub_gates clk_tap_hub} {
   delay_branch $name $target
 }

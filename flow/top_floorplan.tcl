@@ -316,6 +316,19 @@ foreach {bterm inst} $port_buffers {
   }
 }
 
+# sample data inputs
+# the partitions are clocked at the top registers' insertion delay, and a
+# sample input is timed from a register at the mean arrival with the derates
+# on both clock paths in full and no common path to take back, about 25 ps at
+# the fast corner. each data bit's port buffer is therefore a delay cell, 13 ps
+# slower than a BUFx2 at FF and 26 ps at SS, within the 80 ps that the
+# partition's input budget leaves the top.
+foreach {bterm inst} $port_buffers {
+  if {[string match smp_in_data* [$bterm getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+  }
+}
+
 # port buffer places
 # each port buffer stands beside its pin and is held there, so that the wire
 # to the pin stays short and repair buffers the side towards the logic. the
