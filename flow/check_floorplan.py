@@ -429,9 +429,10 @@ def check_port_band(checks, outline, settings, rows, components, nets, pins, siz
     worst = 0.0
     buffers = set()
     for name in inputs:
+        # delay cells as port buffers
         loads = by_port.get(name, [])
         component = components.get(loads[0]) if len(loads) == 1 else None
-        if not component or component[1] is None or not component[0].startswith("BUF"):
+        if not component or component[1] is None or not re.match(r"(BUF|HB)", component[0]):
             outside.append(name)
             continue
         master, x, y, _ = component
