@@ -423,3 +423,12 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 
 # hand-off views and their checks
 include flow/handoff.mk
+
+# layout damage for faults
+FAULT_SCRIPT ?=
+
+fault-layout:
+	@test -n "$(FAULT_SCRIPT)" || { echo "fault-layout: give FAULT_SCRIPT"; exit 1; }
+	$(call pnr_run,$(FAULT_SCRIPT))
+
+.PHONY: fault-layout
