@@ -66,3 +66,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# own scripts' faults
+[[fault]]
+name = "pin_off_edge"
+build = "python3 tests/faults/pin_off_edge.py"
+command = "make -o place-tracker_part check-tracker_part"
+says = "misplaced: smp_in_data[100]"
+needs = ["build/tracker_part/place.def"]
+release = true
+
+[[fault]]
+name = "slvt_over_part"
+build = "python3 tests/faults/slvt_over.py build/tracker_part/place.def"
+command = "make -o place-tracker_part slvt-tracker_part"
+says = "FAIL  own cells: SLVT"
+needs = ["build/tracker_part/place.def"]
+release = true
+
+[[fault]]
+name = "clock_cut_part"
+build = "make fault-layout FAULT_SCRIPT=tests/faults/part_clock_cut.tcl"
+command = "make -o finish-tracker_part clock-tracker_part"
+says = "core_clk registers: no register clock pins found"
+needs = ["build/tracker_part/final.odb"]
+release = true
+
+[[fault]]
+name = "scan_enable_part"
+build = "python3 tests/faults/scan_enable_cut.py build/tracker_part/final.v 'det_err[10]'"
+command = "make -o netlist-tracker_part scan-sim-tracker_part SCAN_PART_NETLIST=build/tracker_part/final.v"
+says = "SCAN FAIL: 1 of 2 chains wrong"
+needs = ["build/tracker_part/final.v"]
+release = true
+
+[[fault]]
+name = "lef_pin_moved_part"
+build = "python3 tests/faults/lef_pin_moved.py build/handoff/tracker_part/tracker_part.lef 'det_err[3]'"
+command = "make -o handoff-views-tracker_part check-lef-tracker_part"
+says = "det_err[3]: LEF shape on M5"
+needs = ["build/handoff/tracker_part/tracker_part.gds"]
+release = true
+
+# fast corner alone
+[[fault]]
+name = "liberty_arc_part"
+build = "python3 tests/faults/liberty_arc_changed.py build/handoff/tracker_part/tracker_part_fast.lib 'offset[0]'"
+command = "python3 flow/liberty_check.py --liberty build/handoff/tracker_part/tracker_part_fast.lib --flat build/handoff_check/tracker_part_fast.flat --tolerance 5"
+says = "FAIL setup offset[0] clk rise"
+needs = ["build/handoff/tracker_part/tracker_part_fast.lib", "build/handoff_check/tracker_part_fast.flat"]
+release = true
