@@ -115,3 +115,68 @@ sources.VSS = [
     ["M9", 650, 94], ["M9", 650, 97], ["M9", 650, 100], ["M9", 650, 103], ["M9", 700, 91], ["M9", 700, 94], ["M9", 700, 97], ["M9", 700, 100],
     ["M9", 700, 103], ["M9", 750, 91], ["M9", 750, 94], ["M9", 750, 97], ["M9", 750, 100], ["M9", 750, 103],
 ]
+
+# own scripts' faults
+[[fault]]
+name = "broken_chain"
+build = "python3 tests/faults/broken_chain.py"
+command = "make -o place-tracker check-tracker"
+says = "ends at scan_out[17]: False"
+needs = ["build/tracker/place.def"]
+release = true
+
+[[fault]]
+name = "slvt_over_top"
+build = "python3 tests/faults/slvt_over.py build/tracker/place.def"
+command = "make -o place-tracker -o place-tracker_part slvt-tracker"
+says = "FAIL  own cells: SLVT"
+needs = ["build/tracker/place.def", "build/tracker_part/place.def"]
+release = true
+
+[[fault]]
+name = "part_insertion_late"
+build = "python3 tests/faults/part_insertion_late.py"
+command = "make -o finish-tracker -o clock-tracker_part clock-tracker"
+says = "FAIL  level skew at slow"
+needs = ["build/tracker/final.odb", "build/tracker_part/tracker_part_slow.lib", "build/tracker_part/tracker_part_fast.lib"]
+release = true
+
+[[fault]]
+name = "scan_enable_top"
+build = "python3 tests/faults/scan_enable_cut.py build/tracker/final.v 'u_hub.u_apb.det_gain[6]'"
+command = "make -o netlist-tracker -o netlist-tracker_part scan-sim-tracker SCAN_PART_NETLIST=build/tracker_part/final.v SCAN_TOP_NETLIST=build/tracker/final.v"
+says = "SCAN FAIL: 1 of 18 chains wrong"
+needs = ["build/tracker/final.v", "build/tracker_part/final.v"]
+release = true
+
+[[fault]]
+name = "pslverr_unreset"
+patch = "tests/faults/pslverr_unreset.patch"
+command = "make reset-sim"
+says = "apb_pslverr is x"
+release = true
+
+[[fault]]
+name = "part_clock_delayed"
+build = "python3 tests/faults/part_clock_delayed.py"
+command = "make -o finish-tracker_part -o finish-tracker flat-timing"
+says = "flat timing func slow: FAILED"
+needs = ["build/tracker/final.v", "build/tracker/final.spef", "build/tracker_part/final.v", "build/tracker_part/final.spef"]
+release = true
+
+[[fault]]
+name = "lef_pin_moved_top"
+build = "python3 tests/faults/lef_pin_moved.py build/handoff/tracker/tracker.lef 'smp_in_data[700]'"
+command = "make -o handoff-views-tracker check-lef-tracker"
+says = "smp_in_data[700]: LEF shape on M5"
+needs = ["build/handoff/tracker/tracker.gds"]
+release = true
+
+# top level alone
+[[fault]]
+name = "rc_scaled"
+build = "python3 tests/faults/rc_scaled.py"
+command = "python3 flow/layer_rc.py --level tracker:build/layer_rc/tracker:M2-M7:flow/layer_rc_tracker.tcl"
+says = "layer_rc: FAIL tracker M"
+needs = ["build/layer_rc/tracker/routed.def", "build/layer_rc/tracker/extracted.spef"]
+release = true
