@@ -1,0 +1,160 @@
+Faults of the own scripts
+=========================
+
+Each own script that the sign-off command does not run was run on a damaged
+copy of the built files and on an undamaged copy, in the faults build folder.
+The routed layouts of both levels came from the lead's build of 11297dd
+(stage keys matched, nothing was rebuilt); the placed netlists, the top's
+views, the hand-off files, the layer RC extraction and the stage margin
+reports were built there from this branch. A copy holds the project, every
+built file under 1 MB and the files that its entry ``needs``; the command ran
+with the layout stages held (``make -o``). Router sessions ran on five cores
+and the simulator with three threads. The damage is done by the scripts in
+``tests/faults/``; the one fault in a source is a patch. Each run's log is
+in ``copies/NAME.clean`` and ``copies/NAME.fault`` of the faults build folder.
+
+Fourteen faults are entries of the configurations (``release = true``). Each
+command passed on the undamaged copy, failed on the damaged one and printed
+its ``says`` text. Time is the command's on the damaged copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script (target)
+     - Fault
+     - How it fails
+     - Where
+     - Time
+   * - check_floorplan.py (check-tracker_part)
+     - ``smp_in_data[100]`` moved to the bottom edge in the placed DEF
+     - ``pins smp_in_.*`` fails, ``misplaced: smp_in_data[100]``
+     - tracker_part.toml ``pin_off_edge``
+     - 1.5 s
+   * - check_floorplan.py (check-tracker)
+     - chain 17 cut open at the scan input of its 61st flop in the placed DEF
+     - scan chain 17 (60 flops, does not reach ``scan_out[17]``) and coverage (98 flops off every chain)
+     - tracker.toml ``broken_chain``
+     - 1.4 s
+   * - slvt_report.py (slvt-tracker_part)
+     - 2,692 RVT cells swapped to SLVT in the placed DEF
+     - own cells 29.0%, at most 28%
+     - tracker_part.toml ``slvt_over_part``
+     - 0.5 s
+   * - slvt_report.py (slvt-tracker)
+     - 1,709 of the top's RVT cells swapped to SLVT
+     - own cells 29.0%; partition and both levels still pass
+     - tracker.toml ``slvt_over_top``
+     - 0.8 s
+   * - clock_report.tcl (clock-tracker_part)
+     - clock tree taken off the ``clk`` port in the routed database, by a router session
+     - ``core_clk registers: no register clock pins found``
+     - tracker_part.toml ``clock_cut_part``
+     - 2.3 s
+   * - clock_report.tcl (clock-tracker)
+     - partition insertion at SS raised by 60 ps (``clock_insertion.slow.tcl``)
+     - level skew at slow 64.5 ps, at most 50
+     - tracker.toml ``part_insertion_late``
+     - 3.5 s
+   * - scan simulation (scan-sim-tracker_part)
+     - scan enable of ``det_err[10]`` tied low in the routed netlist
+     - the tracer passes, the simulation finds chain 1 wrong
+     - tracker_part.toml ``scan_enable_part``
+     - 2.7 s
+   * - scan simulation (scan-sim-tracker)
+     - scan enable of ``u_hub.u_apb.det_gain[6]`` tied low in the top's routed netlist
+     - chain 17 wrong in 82 of 159 bits
+     - tracker.toml ``scan_enable_top``
+     - 10.7 s
+   * - reset simulation (reset-sim)
+     - patch: the reset of ``apb_pslverr`` left out
+     - ``apb_pslverr`` unknown after the APB release, 20 unknown outputs
+     - tracker.toml ``pslverr_unreset``
+     - 0.3 s
+   * - flat_timing.tcl (flat-timing)
+     - ``clk_tap_part5`` a delay cell (HB4xp67) in the top's routed netlist
+     - sample inputs hold -26.1 ps (func SS) to -23.9 ps (func FF), all four runs fail
+     - tracker.toml ``part_clock_delayed``
+     - 50 s
+   * - lef_gds_check.py (check-lef-tracker_part)
+     - ``det_err[3]`` moved by 48 nm in the hand-off LEF
+     - 3 faults: shape without GDS pin, label off the pin, GDS pin of no LEF pin
+     - tracker_part.toml ``lef_pin_moved_part``
+     - 4.3 s
+   * - lef_gds_check.py (check-lef-tracker)
+     - ``smp_in_data[700]`` moved by 48 nm in the hand-off LEF
+     - the same 3 faults
+     - tracker.toml ``lef_pin_moved_top``
+     - 6.2 s
+   * - liberty_check.py at FF (check-liberty-tracker_part)
+     - setup rise of ``offset[0]`` raised by 8 ps in the FF view
+     - 2 arcs beyond 5 ps (+8.00, +7.97 ps)
+     - tracker_part.toml ``liberty_arc_part``
+     - 0.8 s
+   * - layer_rc.py, top alone (layer-rc)
+     - the top's extracted capacitance scaled by 1.1
+     - every layer M2 to M7 off by -7.9% to -11.8%
+     - tracker.toml ``rc_scaled``
+     - 5.9 s
+   * - stage_margins.py (stage-margins)
+     - the top's place setup slacks raised by 100 ps
+     - adds ``tracker,place,setup: 159 ps kept, the shift needs 202 ps``
+     - by hand
+     - 2.2 s
+   * - liberty_check.py at FF (check-liberty-tracker)
+     - setup rise of ``apb_pwrite`` raised by 8 ps in the FF view
+     - adds 2 arcs beyond 5 ps to the 3 of the clean view
+     - by hand
+     - 2.7 s
+   * - handoff-check
+     - ``det_err[3]`` moved in the partition's hand-off LEF
+     - adds ``check-lef-tracker_part failed`` to the two Liberty failures
+     - by hand
+     - 60 s
+
+Scripts that fail on the clean build
+------------------------------------
+
+* ``check-tracker`` failed the port band on the clean build of 11297dd: the
+  sample data inputs' port buffers are delay cells since that commit, and the
+  check took only BUF cells as port buffers (1 of 1537 inputs, 1536 cells
+  counted as intruders). The check now takes a delay cell too (e7a1d71).
+* ``check-liberty-tracker_part`` fails at SS (40 arcs) and TT (1 arc) on
+  ``rdx_out_data``, up to -7.00 ps, and ``check-liberty-tracker`` at all three
+  corners on ``scan_out[16]`` (up to -10.55 ps at SS, -5.42 ps at FF): the
+  views leave out the last wire to an output (runs record Hand-off views). So
+  ``handoff-check`` fails too, and neither it nor the top's Liberty check can
+  be an entry; the partition's entry runs the script at FF alone.
+* ``layer-rc`` fails on the partition: M6 capacitance off by -4.5% with a
+  standard error of 0.8%, too loose to judge (the README's 2.1% came from the
+  layouts of 3f2a2b2). The entry runs the script on the top alone.
+* ``stage-margins`` fails on six margins of the current layouts: partition cts
+  and global route setup (23 and 24 ps kept, 36 and 35 needed), partition
+  place, cts and global route hold (28, 5, 3 kept; 31, 7, 4 needed) and top
+  cts hold (22 kept, 24 needed). No entry; shown by hand.
+
+Faults that did not fail
+------------------------
+
+* The partition's clock report judges only that every clock reaches
+  registers; its insertion and skew are judged at the top. The partition's
+  whole clock tree swapped from LVT to RVT (106 buffers, insertion at SS 179.6
+  to 224.7 ps) passed the top's level skew at 49.6 ps of 50, and the trunk and
+  taps above the partitions at RVT (18 buffers) passed at 45.6 ps. Both are
+  within the limits, not failures of the script.
+* A partition's clock tap swapped to a smaller cell in the routed database
+  cannot be tested by the clock report: the new cell's pins miss the routed
+  wires and the extraction stops, which is a crash and no catch. The clock
+  report's entry damages the partition's insertion figure instead, and flat
+  timing takes the swapped tap in the netlist.
+
+Not checked
+-----------
+
+The entries were validated with ``signoff validate`` but not run by the
+sign-off command, which runs them only with ``--release``. They need files
+that the lead's build holds only after ``make handoff``, the partition's
+Liberty figures (``liberty-figures-tracker_part``), ``layer-rc-extract`` and
+``clock-tracker_part``. The flow steps that write the checked files (the
+Liberty figures, the extraction and the stage reports) were not damaged
+themselves, only the files that the comparing scripts read. The trunk report
+(``trunk-tracker``) gives no verdict and has no fault.
