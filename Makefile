@@ -378,11 +378,11 @@ stage-margins-run: layer-rc-extract
 	done
 
 stage-margins: stage-margins-run
-	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES)
+	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv
 
 stage-margins-table: stage-margins-run
 	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
-		--values $(STAGE_MARGIN_VALUES) --write
+		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write
 
 # flat timing across the hierarchy, each mode and corner in a session of its own
 FLAT := $(BUILD)/flat
