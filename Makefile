@@ -405,14 +405,17 @@ flat-timing: finish-tracker_part finish-tracker
 # every level from its sources to GDS, the sign-off command on the partition and
 # then on the top, and the project's own checks; every step runs, and the
 # target fails at the end if any of them failed
-SIGNOFF_JOBS ?= 4
+# the sign-off command's own thread count is fixed, as the flow's is, so that
+# a run repeats; SIGNOFF_FLAGS takes --record
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker \
-	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing
+	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc stage-margins trunk-tracker
 
 signoff: gds-tracker_part abstract-tracker_part gds-tracker
 	@status=0; \
-	signoff run signoff/tracker_part.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tracker_part || status=1; \
-	signoff run signoff/tracker.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tracker || status=1; \
+	signoff run signoff/tracker_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker_part || status=1; \
+	signoff run signoff/tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check SCAN_PART_NETLIST=$(PART)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
 			|| { echo "signoff: $$check failed"; status=1; }; \

@@ -413,6 +413,22 @@ stage. Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind one wrapper, with
 its test enable on ``scan_en``. Clock gates serve the history entries, the
 offset delay line entries and the APB registers.
 
+The top's core clock runs from ``clk`` on the left edge along the horizontal
+channel as a trunk of BUFx16f buffers placed by script: two legs to a centre,
+then quarters and pairs to one tap under each partition's clock pin and one
+tap for the channel's registers beside it. The hub has a branch of its own
+with a centre, a quarter and a pair, so that every buffer of the partitions'
+trunk drives the same loads, and its clock gates take their tap two stages
+ahead of its free registers. The tree builder works below the taps. A
+partition's views carry the latency of its own tree from its clock pin to its
+registers, 166.3 ps at SS and 108.7 ps at FF. The top's target for each
+partition clock pin is the partitions' mean register arrival less that
+latency, and every other tap of the core clock gets delay stages until its
+registers reach the same mean, so that the registers of both levels sit at
+one insertion delay. In the sign-off layout that is about 575 ps at SS and
+390 ps at FF, with every group of registers within 36 ps at SS (runs record
+Top clock trunk).
+
 RTL freeze
 ----------
 
@@ -538,25 +554,37 @@ Flow bring-up
 
 Timing estimates before extraction use a table of unit wire resistance and
 capacitance for each signal layer, and of resistance for each via cut, fitted
-to OpenRCX on the routed layout of the level. The partition and the top have
-tables of their own, because the top's M6 carries the wrap chains side by
-side in the channels and has almost twice the partition's capacitance per
-micron. Unit resistance is fitted by least squares over all nets. Unit
+to OpenRCX on the routed layout of the level (flow/layer_rc_tracker_part.tcl
+and flow/layer_rc_tracker.tcl, written by flow/layer_rc.py). The partition and
+the top have tables of their own, because the top's M6 carries the wrap chains
+side by side in the channels and has almost twice the partition's capacitance
+per micron. Unit resistance is fitted by least squares over all nets. Unit
 capacitance is set so that the estimate of the nets that run mostly on a layer
 equals OpenRCX's total for them, which takes in the via and pin capacitance
 that the estimate lacks. On every signal layer of both levels (M2 to M6 in the
 partition, M2 to M7 at the top), the estimate of those nets must be within 5%
-of OpenRCX in both resistance and capacitance. The tables are fitted to two
-layouts of each level, the second built with the tables of the first (runs
-record Layer RC tables). The layouts of the sign-off runs at commit ba70585
-were built with the kit's mean values (flow/load_timing.tcl sources them);
-the tables and the margins below are taken into the flow with the next build
-of both levels, and both results are then checked again on that build.
+of OpenRCX in both resistance and capacitance, by two standard errors. Every
+stage of both levels before extraction loads its level's table
+(flow/load_timing.tcl), and so does the writing of the partition's views.
 
-Each repair step must keep a margin of slack at least as large as the 95th
+Clock nets are estimated apart. Their placement estimate prices a trunk net
+by the layers on which it will be routed, and the top's clock stage balances
+its taps on global routes, because the placement estimate put the routed
+partition pins some 50 ps early. The error left after routing is the spread
+of the branch arrivals in the runs record Top clock trunk (about 12 ps between
+the two halves of the strip), and the clock tree's stage margin carries it.
+
+Each repair step keeps a margin of slack at least as large as the 95th
 percentile of the endpoint slack shift from that stage to extracted sign-off
-timing, with setup at SS and hold at FF. On the same two layouts the margins
-came out as below, in ps, the larger of the two (runs record Stage margins).
+timing, with setup at SS and hold at FF (flow/stage_margin_values.tcl, written
+by flow/stage_margins.py, the largest of every measurement). Setup repair at
+placement, at the clock tree and on global routes aims for the stage's setup
+margin (``repair_timing -setup_margin``). Hold is repaired from the clock tree
+on, with the stage's hold margin, and in the partition never below the 4 ps
+that flat timing at the top takes from a block. Hold is not repaired at
+placement, where the clocks are ideal, so the placement hold margins are
+measured and not used. The routed ECO stage then aims for its own targets on
+the extracted layout. The margins in ps:
 
 .. list-table::
    :header-rows: 1
@@ -568,16 +596,23 @@ came out as below, in ps, the larger of the two (runs record Stage margins).
      - Top hold
    * - Placement
      - 73
-     - 28
+     - 31
      - 159
      - 93
    * - Clock tree
-     - 23
-     - 5
+     - 36
+     - 7
      - 75
-     - 22
-   * - Global routing
      - 24
-     - 3
+   * - Global routing
+     - 35
+     - 4
      - 70
      - 16
+
+The first values came from two layouts of each level built at commit
+3f2a2b2 and before, with the kit's mean RC (runs records Layer RC tables and
+Stage margins). The first build with the tables and margins in the flow
+(commit 11297dd) raised six margins and found the partition's M6 capacitance
+4.5% low, so that table was fitted again to it. Both results are checked again
+on the layouts of the sign-off runs, which no table was fitted to.
