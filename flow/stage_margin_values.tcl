@@ -3,12 +3,12 @@
 set stage_margin(tracker_part,place,setup) 73
 set stage_margin(tracker_part,cts,setup) 36
 set stage_margin(tracker_part,global_route,setup) 35
-set stage_margin(tracker_part,place,hold) 31
-set stage_margin(tracker_part,cts,hold) 7
-set stage_margin(tracker_part,global_route,hold) 4
+set stage_margin(tracker_part,place,hold) 37
+set stage_margin(tracker_part,cts,hold) 8
+set stage_margin(tracker_part,global_route,hold) 6
 set stage_margin(tracker,place,setup) 159
 set stage_margin(tracker,cts,setup) 75
 set stage_margin(tracker,global_route,setup) 70
 set stage_margin(tracker,place,hold) 93
-set stage_margin(tracker,cts,hold) 24
+set stage_margin(tracker,cts,hold) 30
 set stage_margin(tracker,global_route,hold) 16
