@@ -170,6 +170,38 @@ carries the 97 wrap chains side by side in the 4.32 um channels, so its
 capacitance per micron is almost twice the partition's, while its M7 is
 sparse.
 
+Runs 3 and 4: the tables in the flow
+------------------------------------
+
+Run 3 checked the committed tables on the first layouts built with them (the
+partition and the top of commit 11297dd), which no table had been fitted to.
+Every layer of the top and the partition's M2 to M5 passed. The partition's M6
+failed the two-standard-error rule:
+
+.. code-block:: text
+
+   tracker_part    M6         361    11.89   0.1366     0.0%    -4.5%         0.8%
+   layer_rc: FAIL tracker_part M6: estimated C off by -4.5% with a standard error of 0.8%, too loose to judge
+
+The partition's table was fitted again to that layout (``layer_rc.py --write``
+for the partition alone, commit 74abc8a), and the top
+kept its table. Run 4 checked both on the next build (commit 74abc8a, raised
+stage margins), which neither table had been fitted to. The partition passed
+on every layer. The top failed on two:
+
+.. code-block:: text
+
+   layer_rc: FAIL tracker M2: estimated C off by -5.3% with a standard error of 0.7%, too loose to judge
+   layer_rc: FAIL tracker M4: estimated C off by -8.5%
+
+The top's M4 now carries more of the trunk's and the channel's nets than in
+the layouts its table came from (the sample inputs' delay cells and the hub's
+own trunk branch changed the channel). The top's table was fitted again to
+run 4 (commit 8646d3d), with M4 at 0.1436 fF/um (was 0.1285) and M2 at
+0.1438 fF/um (was 0.1372). Both tables are checked once more by
+``make signoff`` on the layouts of the sign-off runs, which they were not
+fitted to (runs record Clean sign-off).
+
 Not covered
 -----------
 

@@ -176,13 +176,108 @@ and exits 1:
 
 Only the partition's hold on global routes (3 ps against 4 ps kept) is met.
 
+Runs 3 and 4: the margins in the repair steps
+---------------------------------------------
+
+From commit 2234f10 every repair step keeps its stage's margin (Chenango-TR
+block plan, section Flow bring-up). Run 3 measured the first build with them
+(commit 11297dd) and run 4 the next (commit 74abc8a, built with the margins
+that run 3 raised). ``make stage-margins-table`` keeps the largest value ever
+measured, and writes the percentiles of every shift distribution to
+``build/stage_margins/shift.csv``; the CSV of run 4 is committed as
+``runs/stage_margins_shift.csv``.
+
+.. list-table:: 95th percentile of the shift in ps, and the margin kept after the run
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Check
+     - Run 3
+     - Run 4
+     - Margin
+   * - partition
+     - placement
+     - setup
+     - 64.7
+     - 69.7
+     - 73
+   * - partition
+     - clock tree
+     - setup
+     - 35.2
+     - 22.6
+     - 36
+   * - partition
+     - global route
+     - setup
+     - 34.5
+     - 22.2
+     - 35
+   * - partition
+     - placement
+     - hold
+     - 30.4
+     - 36.8
+     - 37
+   * - partition
+     - clock tree
+     - hold
+     - 7.0
+     - 7.4
+     - 8
+   * - partition
+     - global route
+     - hold
+     - 3.3
+     - 5.9
+     - 6
+   * - top
+     - placement
+     - setup
+     - 101.5
+     - 96.7
+     - 159
+   * - top
+     - clock tree
+     - setup
+     - 26.1
+     - 23.1
+     - 75
+   * - top
+     - global route
+     - setup
+     - 17.1
+     - 13.7
+     - 70
+   * - top
+     - placement
+     - hold
+     - 80.2
+     - 86.9
+     - 93
+   * - top
+     - clock tree
+     - hold
+     - 23.7
+     - 29.7
+     - 30
+   * - top
+     - global route
+     - hold
+     - 14.5
+     - 7.3
+     - 16
+
+Run 3 exceeded six margins (the partition's setup at the tree and on global
+routes, its three hold margins, and the top's hold at the tree), and run 4
+exceeded four of the hold margins again, each by 1 to 6 ps: more hold repair
+with a larger margin moved the shift up with it. Each was raised and both
+levels are built again with them for the sign-off runs, on which
+``make signoff`` measures the shift once more.
+
 Not covered
 -----------
-
-The repair steps do not read ``flow/stage_margin_values.tcl`` yet, so both
-runs were repaired with the old margins. The shift moved by up to 50 ps
-between the two runs (top setup after the tree), so a run with the margins in
-repair must be measured again.
 
 Placement repairs no hold, so its hold margins are given but have no step to
 use them. The shift mode was not timed. Sign-off timing here is the router's
