@@ -15,9 +15,9 @@ sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM
 .PHONY: all tech synth-tracker_part synth-tracker \
 	floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
 	picture-tracker_part abstract-tracker_part \
-	cts-tracker_part route-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
+	cts-tracker_part route-tracker_part eco-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
 	floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker \
-	cts-tracker route-tracker finish-tracker gds-tracker picture-final-tracker timing-tracker
+	cts-tracker route-tracker eco-tracker finish-tracker gds-tracker picture-final-tracker timing-tracker
 
 all: place-tracker_part check-tracker_part place-tracker check-tracker
 
@@ -114,9 +114,25 @@ route-tracker_part: cts-tracker_part
 		--out $(PART)/6_route.odb --log $(PART)/logs/6_route.log \
 		"$(routed_env) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) $(call pnr_run,flow/route.tcl)"
 
-finish-tracker_part: route-tracker_part
+# ECO on the routed database
+# rounds of report, change list and edits, until the targets of
+# flow/eco_settings.json are met or a round gains nothing
+ECO_SCRIPTS := flow/eco.py flow/eco_changes.py flow/eco_report.tcl flow/eco_apply.tcl flow/eco_settings.json
+ECO_REPORT_RUN := openroad -no_splash -exit flow/eco_report.tcl
+eco_inputs = $(ECO_SCRIPTS) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl $(TECH)/lefs.txt $(TECH)/dont_use.txt \
+	$(foreach corner,slow fast,$(wildcard $(TECH)/lib/$(corner)/*.lib)) $(TECH)/$(SRAM).lib
+eco_run = $(PYTHON) flow/eco.py --level $(1) --out $(2) --settings flow/eco_settings.json \
+	--apply '$(call pnr_run,flow/eco_apply.tcl)' --report '$(ECO_REPORT_RUN)'
+
+eco-tracker_part: route-tracker_part
+	@$(STAGE) --name eco-tracker_part --key $(PART)/.eco.key \
+		$(foreach f,$(eco_inputs) $(part_common) $(PART)/6_route.odb,--in $(f)) \
+		--out $(PART)/6_eco.odb --out $(PART)/reports/eco/rounds.json --log $(PART)/logs/6_eco.log \
+		"$(routed_env) $(call eco_run,tracker_part,$(PART))"
+
+finish-tracker_part: eco-tracker_part
 	@$(STAGE) --name finish-tracker_part --key $(PART)/.finish.key \
-		$(foreach f,flow/finish.tcl $(part_common) $(PART)/6_route.odb,--in $(f)) \
+		$(foreach f,flow/finish.tcl $(part_common) $(PART)/6_eco.odb,--in $(f)) \
 		--out $(PART)/final.odb --out $(PART)/final.def --out $(PART)/final.v --out $(PART)/final.spef \
 		--log $(PART)/logs/7_finish.log \
 		"$(routed_env) $(call pnr_run,flow/finish.tcl)"
@@ -214,9 +230,16 @@ route-tracker: cts-tracker
 		--out $(TOP)/6_route.odb --log $(TOP)/logs/6_route.log \
 		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_HOLD_HOOK=$(HOLD_HOOK) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call pnr_run,flow/top_route.tcl)"
 
-finish-tracker: route-tracker
+# setup is judged with scan_en at 0, as in the route stage
+eco-tracker: route-tracker
+	@$(STAGE) --name eco-tracker --key $(TOP)/.eco.key \
+		$(foreach f,$(eco_inputs) flow/top_repair.tcl $(PLACE_HOOK) $(CTS_HOOK) $(top_common) $(TOP)/6_route.odb,--in $(f)) \
+		--out $(TOP)/6_eco.odb --out $(TOP)/reports/eco/rounds.json --log $(TOP)/logs/6_eco.log \
+		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call eco_run,tracker,$(TOP))"
+
+finish-tracker: eco-tracker
 	@$(STAGE) --name finish-tracker --key $(TOP)/.finish.key \
-		$(foreach f,flow/top_finish.tcl flow/top_clock.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/6_route.odb,--in $(f)) \
+		$(foreach f,flow/top_finish.tcl flow/top_clock.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/6_eco.odb,--in $(f)) \
 		--out $(TOP)/final.odb --out $(TOP)/final.def --out $(TOP)/final.v --out $(TOP)/final.spef --log $(TOP)/logs/7_finish.log \
 		"$(top_routed_env) $(call pnr_run,flow/top_finish.tcl)"
 

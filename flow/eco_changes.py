@@ -44,6 +44,7 @@ class Stage:
 @dataclass
 class Endpoint:
     pin: str
+    start: str
     group: str
     slack: float
     other: float
@@ -124,7 +125,7 @@ def read_report(path):
     report = Report(path)
     fields_of = {
         "eco_report": 1, "level": 1, "target": 2, "slvt": 3, "dont_use": 1, "library": 2,
-        "section": 2, "group": 4, "endpoint": 10, "stage": 13, "violation": 5, "net": 9, "load": 5, "end": 0,
+        "section": 2, "group": 4, "endpoint": 11, "stage": 13, "violation": 5, "net": 9, "load": 5, "end": 0,
     }
     allowed = {
         None: {"eco_report", "level", "target", "slvt", "dont_use", "library", "section"},
@@ -195,11 +196,11 @@ def read_report(path):
             report.groups.append((values[0], values[1], number(values[2], where), count(values[3], where)))
             counted[section] += 1
         elif kind == "endpoint":
-            endpoint = Endpoint(values[0], values[1], number(values[2], where), number(values[3], where),
-                                number(values[4], where), number(values[5], where), number(values[6], where),
-                                number(values[7], where), flag_set(values[8]))
+            endpoint = Endpoint(values[0], values[1], values[2], number(values[3], where), number(values[4], where),
+                                number(values[5], where), number(values[6], where), number(values[7], where),
+                                number(values[8], where), flag_set(values[9]))
             getattr(report, section).append(endpoint)
-            pending = count(values[9], where)
+            pending = count(values[10], where)
             owner = endpoint
             counted[section] += 1
         elif kind == "stage":
@@ -458,8 +459,9 @@ class Change:
 
 
 class Planner:
-    def __init__(self, report, library, round_number):
+    def __init__(self, report, library, round_number, barred=()):
         self.report = report
+        self.barred = barred
         self.library = library
         self.round = round_number
         self.changes = []
@@ -512,6 +514,9 @@ class Planner:
         used = set()
         for endpoint in sorted(self.report.hold, key=lambda end: end.slack):
             need = target - endpoint.slack + HOLD_EXTRA
+            if any(fnmatch.fnmatchcase(endpoint.start, pattern) for pattern in self.barred):
+                self.unfixed.append(f"hold {endpoint.pin} {endpoint.slack:+.2f} ps: no hold cells from {endpoint.start}")
+                continue
             site = self.hold_site(endpoint)
             if site is None:
                 self.unfixed.append(f"hold {endpoint.pin} {endpoint.slack:+.2f} ps: no free pin on its path")
@@ -731,6 +736,8 @@ def main():
     parser.add_argument("report", type=Path)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--round", type=int, default=1)
+    parser.add_argument("--no-hold-cells-from", action="append", default=[], metavar="PATTERN",
+                        help="start points whose hold paths take no hold cells")
     args = parser.parse_args()
 
     try:
@@ -750,7 +757,7 @@ def main():
             functions.add(parts["function"])
     library = Library(report, functions)
 
-    planner = Planner(report, library, args.round)
+    planner = Planner(report, library, args.round, args.no_hold_cells_from)
     changes = planner.plan()
     write_changes(changes, args.out)
     kinds = {}

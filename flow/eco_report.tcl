@@ -25,6 +25,10 @@ set setup_case {}
 if {[info exists ::env(ECO_SETUP_CASE)]} {
   set setup_case $::env(ECO_SETUP_CASE)
 }
+set constant_ports {}
+if {[info exists ::env(ECO_CONSTANT_PORTS)]} {
+  set constant_ports $::env(ECO_CONSTANT_PORTS)
+}
 
 # extraction
 # the technology LEF gives the cuts no resistance, so each takes the kit's
@@ -185,7 +189,7 @@ proc endpoint_record {check path_delay corner} {
     set net_flags [flags $inst $iterm]
   }
   set stages [stages $check]
-  set record [join [list endpoint $pin [dict get $check path_group] [ps [dict get $check slack]] \
+  set record [join [list endpoint $pin [dict get $check startpoint] [dict get $check path_group] [ps [dict get $check slack]] \
     [pin_slack $pin $path_delay $corner] \
     [ps [dict get $point slew]] [ff $cap] [um $x] [um $y] $net_flags [llength $stages]] "\t"]
   return [list $record {*}$stages]
@@ -215,7 +219,12 @@ set setup_checks [checks max slow $sta::group_path_count_max $setup_target]
 set groups [group_records setup max slow $setup_checks]
 
 # hold at the fast corner
+# the flow leaves scan_en free so that the shift paths are seen, but it is a
+# constant in every mode of sign-off, so its own paths get no hold check
 case_analysis 0
+foreach port $constant_ports {
+  set_false_path -hold -from [get_ports $port]
+}
 set hold_checks [checks min fast $sta::group_path_count_max $hold_target]
 lappend groups {*}[group_records hold min fast $hold_checks]
 set setup_lines {}

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_timing.tcl
 source $out/outline.tcl
