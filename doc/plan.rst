@@ -574,3 +574,56 @@ came out as below, in ps, the larger of the two (runs record Stage margins).
      - 3
      - 70
      - 16
+
+Routed ECO
+----------
+
+The last timing and electrical fixes of each level are made on its routed
+database, in a scripted ECO stage between routing and the finish stage
+(``make eco-tracker_part``, ``make eco-tracker``). Each round extracts the
+routed wires with OpenRCX, the extraction of sign-off, and times setup at SS
+and hold at FF. It reports every end that misses its target with the cells of
+its path, and every pin over its slew, capacitance or fanout limit. A script
+turns the report into a list of changes: Vt swaps and larger drives on the
+paths that miss setup, hold buffers on the capture pin, and buffers that take
+part of the loads of a net over a limit. The changes are applied to the routed
+database with every other cell locked, and only the nets whose pins changed or
+moved are routed again. The rounds end when every target is met, when a round
+gains nothing or leaves a routing violation, or after three rounds. The best
+database then goes to the finish stage.
+
+.. list-table:: Targets of the routed ECO (flow/eco_settings.json)
+   :header-rows: 1
+
+   * - Check
+     - Partition
+     - Top
+   * - Setup slack at SS, every path group
+     - +5 ps
+     - +5 ps
+   * - Hold slack at FF
+     - +4 ps
+     - +2 ps
+   * - Pins over their slew, capacitance or fanout limit
+     - none
+     - none
+
+The 5 ps of setup leave room for the next change to the layout. The partition
+keeps 4 ps of hold because flat timing across the hierarchy reads hold inside
+a block 4 to 6 ps worse than the block alone, and its input capture registers
+leave no room for more. The top keeps 2 ps.
+
+Each level is timed in the modes of its route stage. The top times setup with
+``scan_en`` at 0, as the ``func`` mode of sign-off does, and the partition with
+``scan_en`` free. Hold is timed with ``scan_en`` free at both levels, so that
+the shift paths are seen, but the paths from ``scan_en`` itself get no hold
+check, because it is a constant in both modes of sign-off. The sample data
+inputs of the top get no hold cells: these would stand in the band above the
+partitions, which holds only the port buffers, so their hold comes from the
+clock, as at the clock tree and route stages, and a miss there stays in the
+report.
+
+A change never names a cell of the dont_use list, and SLVT cells stay within
+the share of 28%, counted as at placement. Cells under ``dont_touch`` are not
+changed. Where the capture register is one of them, the hold buffer goes in
+front of the last cell of the path that is free.

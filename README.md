@@ -61,8 +61,8 @@ The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 ## Building and testing
 
 The project needs the installed ASAP7 kit and flow platform (`$FLOW_HOME`),
-Python 3, Verilator, OpenROAD (pictures, and OpenRCX as the reference of the
-layer RC tables), the project's sign-off command
+Python 3, Verilator, OpenROAD (pictures, OpenRCX as the reference of the layer
+RC tables, and the timing of the routed ECO), the project's sign-off command
 `signoff`, and the team's synthesis, place-and-route, simulation and
 equivalence tools, whose versions and steps are listed in
 [tools/README.rst](tools/README.rst).
@@ -84,7 +84,8 @@ Other targets:
 | `make place-tracker_part` | partition synthesized, floorplanned, scan-inserted and placed, in build/tracker_part |
 | `make abstract-tracker_part` | partition LEF and Liberty at SS, TT and FF |
 | `make place-tracker` | top placed on the partition views, in build/tracker |
-| `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, fill and GDS |
+| `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
+| `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
 | `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then the top, and the project's own checks below |
 | `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
