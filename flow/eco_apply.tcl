@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set changes_file $::env(ECO_CHANGES)
 
 # layers, as at routing
+# the database does not hold the top's layer ranges of its nets, so they are
+# given here and again for the new nets after the edits
 set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
 proc net_layers {} {
   foreach hook {FLOW_PLACE_HOOK FLOW_CTS_HOOK} {
@@ -68,8 +70,8 @@ if {[llength $lines]} {
         dict set swapped $instance [list $old_master [$inst getLocation]]
       }
       hold - buffer {
-        insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location [list $x $y] \
-          -buffer_name $name -net_name ${name}_net
+        insert_buffer -buffer_cell $master -load_pins [get_pins [split $pins " "]] -location [list $x $y] \
+          -buffer_name $name -net_name ${name}net
       }
       default {
         error "eco apply: change kind $kind unknown"

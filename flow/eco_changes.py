@@ -475,7 +475,7 @@ class Planner:
 
     def new_name(self, kind):
         self.names += 1
-        return f"eco{self.round}_{kind}{self.names}"
+        return f"eco{self.round}_{kind}{self.names}_"
 
     def buffers(self, vts=("R", "L", "SL")):
         return sorted((cell for cell in self.library.slow.values()

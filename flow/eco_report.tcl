@@ -9,6 +9,7 @@ set work $::env(ECO_WORK)
 file mkdir $work
 set setup_target $::env(ECO_SETUP_TARGET)
 set hold_target $::env(ECO_HOLD_TARGET)
+
 # dont_touch, which the DEF does not carry
 set dont_touch [dict create]
 set channel [open $::env(ECO_DONT_TOUCH)]
