@@ -16,6 +16,7 @@ CELL_NAME = re.compile(r"^(?P<function>[A-Z][A-Z0-9]*?)x(?P<drive>\d*p?\d+)(?P<f
 HOLD_EXTRA = 0.5
 MAX_HOLD_CELLS = 4
 MIN_GAIN = 0.5
+MIN_SIZE_GAIN = 2.0
 WIRE_CAP = 0.5
 PORT_DRIVE = 2.0
 
@@ -30,6 +31,7 @@ class Stage:
     master: str
     in_pin: str
     out_pin: str
+    wire: float
     in_slew: float
     out_slew: float
     load: float
@@ -125,7 +127,7 @@ def read_report(path):
     report = Report(path)
     fields_of = {
         "eco_report": 1, "level": 1, "target": 2, "slvt": 3, "dont_use": 1, "library": 2,
-        "section": 2, "group": 4, "endpoint": 11, "stage": 13, "violation": 5, "net": 9, "load": 5, "end": 0,
+        "section": 2, "group": 4, "endpoint": 11, "stage": 14, "violation": 5, "net": 9, "load": 5, "end": 0,
     }
     allowed = {
         None: {"eco_report", "level", "target", "slvt", "dont_use", "library", "section"},
@@ -204,10 +206,8 @@ def read_report(path):
             owner = endpoint
             counted[section] += 1
         elif kind == "stage":
-            owner.stages.append(Stage(values[0], values[1], values[2], values[3], number(values[4], where),
-                                      number(values[5], where), number(values[6], where),
-                                      number(values[7], where), number(values[8], where), number(values[9], where),
-                                      number(values[10], where), number(values[11], where), flag_set(values[12])))
+            owner.stages.append(Stage(values[0], values[1], values[2], values[3],
+                                      *(number(value, where) for value in values[4:13]), flag_set(values[13])))
         elif kind == "violation":
             if values[0] not in ("slew", "capacitance", "fanout"):
                 raise ReportError(f"{where}: limit {values[0]} unknown")
@@ -660,6 +660,11 @@ class Planner:
                               previous.load + extra_cap)
                 if before is not None and after is not None:
                     gain -= after - before
+                # the wire into the pin slows by its resistance times the added
+                # load. its resistance is taken as twice its delay over the
+                # net's load, as for a long wire
+                if previous.load > 0:
+                    gain -= 2.0 * stage.wire * extra_cap / previous.load
             else:
                 gain -= PORT_DRIVE * max(extra_cap, 0.0)
             following_cell = self.library.slow.get(following.master) if following else None
@@ -674,6 +679,10 @@ class Planner:
                 continue
             kind = "vt" if other.drive == cell.drive and other.function == cell.function \
                 and abs(other.area - cell.area) < 1e-6 else "size"
+            # a resized cell's nets are routed again, and on the top's long
+            # chains the new wires took back gains under 2 ps
+            if kind == "size" and gain < MIN_SIZE_GAIN:
+                continue
             cost = max(other.area - cell.area, 0.0) + (0.02 if other.vt == "SL" else 0.001)
             found.append((gain / cost, gain, gain * fast_ratio, kind, other))
         return sorted(found, key=lambda option: (-option[0], -option[1]))

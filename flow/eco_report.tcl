@@ -138,8 +138,9 @@ proc flags {inst iterm {launch 0}} {
 }
 
 # one stage a cell: its input pin (or clock pin at the launch register) to its
-# output pin, with the cell delay, slews, the load it drives, the worst setup
-# and hold slack through its output, and where it stands
+# output pin, with the wire delay into its input, the cell delay, slews, the
+# load it drives, the worst setup and hold slack through its output, and where
+# it stands
 proc stages {check} {
   set points [dict get $check source_path]
   set clock_pin {}
@@ -148,19 +149,27 @@ proc stages {check} {
   }
   set found {}
   set previous $clock_pin
+  set driver {}
   foreach point $points {
     set name [dict get $point instance]
     if {$name ne "" && [dict exists $point capacitance] && $previous ne "" \
         && [dict get $previous instance] eq $name} {
       set inst [db_inst $name]
       set skip [expr {[string length $name] + 1}]
+      set wire 0
+      if {$driver ne ""} {
+        set wire [expr {[dict get $previous arrival] - [dict get $driver arrival]}]
+      }
       lappend found [join [list stage [$inst getName] [dict get $point cell] \
         [string range [dict get $previous pin] $skip end] [string range [dict get $point pin] $skip end] \
-        [ps [dict get $previous slew]] [ps [dict get $point slew]] [ff [dict get $point capacitance]] \
+        [ps $wire] [ps [dict get $previous slew]] [ps [dict get $point slew]] [ff [dict get $point capacitance]] \
         [ps [expr {[dict get $point arrival] - [dict get $previous arrival]}]] \
         {*}[pin_slacks [get_pins [$inst getName]/[string range [dict get $point pin] $skip end]]] \
         {*}[lmap dbu [$inst getLocation] {um $dbu}] \
         [flags $inst [$inst findITerm [string range [dict get $previous pin] $skip end]] [expr {$previous eq $clock_pin}]]] "\t"]
+    }
+    if {[dict exists $point capacitance]} {
+      set driver $point
     }
     set previous $point
   }
