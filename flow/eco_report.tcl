@@ -45,6 +45,10 @@ extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
 write_spef $work/extracted.spef
 read_spef $work/extracted.spef
 
+# the port delays count from the mean clock arrival that the SDC takes when it
+# is read, so it is read again on the extracted wires
+read_sdc $sdc
+
 proc ps {seconds} {
   format %.2f [expr {$seconds * 1e12}]
 }
