@@ -24,3 +24,5 @@ signoff-top-2,c4d3771,tracker,GDS,-1.5,-1.5,,0,,,partial: setup -1.5 ps smp_in_v
 signoff-top-3,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,26 checks pass; IR 2.98/3.85% with one feed point a bump (1.48/1.848% with 16 um pads); DRC levels record failed only on stale pending rows; 248.3 mW
 flat-2,80a6f23,tracker,flat timing,+1.8,,-18.2,,,,every setup group passes (read wrap +44.7); sample inputs hold -18.2 ps at FF (skew between the levels)
 signoff-top-4,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,SIGNOFF PASS recorded; IR 1.48/1.848% with 16 um pads; mutants 100/95%; coverage 99.5/99.3%; 248.3 mW
+eco-part-1,e5a2193,tracker_part,routed ECO,+32.14,0,+6.86,,0,,OpenRCX on the lead build's routed partition (11:21 UTC): every target met before any change and 6_route.odb kept; sign-off setup +32.18 ps and hold +8.20 ps
+eco-top-1,e5a2193,tracker,routed ECO,+28.43,0,+7.14,,0,,OpenRCX on the lead build's routed top (11:29 UTC): every target met before any change and 6_route.odb kept; sign-off setup +28.43 ps and hold +11.22 ps

@@ -56,6 +56,7 @@ The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 | Power | estimate 170 mW | 248.3 mW, 29.3 mW a partition (SRAMs 8.57 mW of it) | signoff-top-4, signoff-part-7 |
 | Layer RC for estimates | within 5% of OpenRCX on each signal layer | within 2.1% in C and 0.1% in R, both levels; not yet used by the build | layer-rc, layouts of 3f2a2b2 |
 | Stage margins | at least the 95th-percentile slack shift | measured (top setup 159, 75, 70 ps); not yet used by the repair steps | stage-margins, layouts of 3f2a2b2 |
+| Routed ECO margins | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met before any change: partition setup +32.14 ps and hold +6.86 ps, top +28.43 ps and +7.14 ps (OpenRCX) | eco-part-1, eco-top-1 (e5a2193) |
 | Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels; flat timing misses hold by 18.2 ps | signoff-part-7, signoff-top-4, flat-2 |
 
 ## Building and testing
