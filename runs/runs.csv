@@ -26,3 +26,5 @@ flat-2,80a6f23,tracker,flat timing,+1.8,,-18.2,,,,every setup group passes (read
 signoff-top-4,80a6f23,tracker,GDS,+0.008,0,+3.5,0,0,2850,SIGNOFF PASS recorded; IR 1.48/1.848% with 16 um pads; mutants 100/95%; coverage 99.5/99.3%; 248.3 mW
 handoff-part-1,2234f10,tracker_part,hand-off views,,,,,,,LEF matches GDS; view within 0.33 ps on setup and hold; side outputs up to 7.0 ps early at SS (40 arcs beyond 5 ps)
 handoff-top-1,2234f10,tracker,hand-off views,,,,,,,clock tree and finish taken as built; LEF matches GDS; scan_out[17:16] up to 11.7 ps early at SS; 24 exception checks not compared
+eco-part-1,e5a2193,tracker_part,routed ECO,+32.14,0,+6.86,,0,,OpenRCX on the lead build's routed partition (11:21 UTC): every target met before any change and 6_route.odb kept; sign-off setup +32.18 ps and hold +8.20 ps
+eco-top-1,e5a2193,tracker,routed ECO,+28.43,0,+7.14,,0,,OpenRCX on the lead build's routed top (11:29 UTC): every target met before any change and 6_route.odb kept; sign-off setup +28.43 ps and hold +11.22 ps
