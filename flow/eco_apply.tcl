@@ -58,15 +58,20 @@ if {[llength $lines]} {
         if {$inst eq "NULL" || $new_master eq "NULL"} {
           error "eco apply: no instance $instance or no master $master"
         }
-        if {[$inst isDoNotTouch]} {
+        set kept [$inst isDoNotTouch]
+        if {$kept && $kind ne "vt"} {
           puts "eco apply: $instance is dont_touch, left as it is"
           dict incr counts left
           continue
         }
+        # a vt swap keeps the footprint and the wires, so a dont_touch repeater
+        # of the wraps may take one
         set old_master [[$inst getMaster] getName]
+        $inst setDoNotTouch 0
         if {![$inst swapMaster $new_master]} {
           error "eco apply: $instance does not take $master"
         }
+        $inst setDoNotTouch $kept
         dict set swapped $instance [list $old_master [$inst getLocation]]
       }
       hold - buffer {

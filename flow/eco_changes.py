@@ -632,8 +632,11 @@ class Planner:
     # sizing and vt swaps on the paths that miss setup
     def candidates(self, stage, previous, following):
         cell = self.library.slow.get(stage.master)
-        if cell is None or stage.flags & {"dont_touch", "macro"}:
+        if cell is None or "macro" in stage.flags:
             return []
+        # a dont_touch cell keeps its drive and footprint, so only its vt may
+        # change, which leaves its pins and wires where they are
+        vt_only = "dont_touch" in stage.flags
         model = delay(cell, stage.in_pin, stage.out_pin, stage.in_slew, stage.load)
         if not model or model <= 0:
             return []
@@ -647,6 +650,9 @@ class Planner:
             if other.name == cell.name or not self.allowed(other.name):
                 continue
             if other.drive < cell.drive or VT_SPEED[other.vt] < VT_SPEED[cell.vt]:
+                continue
+            if vt_only and (other.drive != cell.drive or other.function != cell.function
+                            or abs(other.area - cell.area) > 1e-6):
                 continue
             new = delay(other, stage.in_pin, stage.out_pin, stage.in_slew, stage.load)
             if new is None:

@@ -320,12 +320,13 @@ foreach {bterm inst} $port_buffers {
 # the partitions are clocked at the top registers' insertion delay, and a
 # sample input is timed from a register at the mean arrival with the derates
 # on both clock paths in full and no common path to take back, about 25 ps at
-# the fast corner. each data bit's port buffer is therefore a delay cell, 13 ps
-# slower than a BUFx2 at FF and 26 ps at SS, within the 80 ps that the
-# partition's input budget leaves the top.
+# the fast corner, and the routed trunk leaves the partitions up to 15 ps
+# apart. each data bit's port buffer is therefore a delay cell, 21 ps slower
+# than a BUFx2 at FF and 43 ps at SS, within the 80 ps that the partition's
+# input budget leaves the top.
 foreach {bterm inst} $port_buffers {
   if {[string match smp_in_data* [$bterm getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
+    $inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
   }
 }
 
