@@ -179,6 +179,32 @@ hook did. They differ in the modes timed: the top's hook repairs hold with
 it had left, the scan input of ``u_hub.u_core_reset_sync.first_stage``
 (+0.63 ps), and mended it with one hold buffer.
 
+Builds of the flow
+------------------
+
+From commit 26dcfc6 the stage runs in every ``make`` build, with eight
+threads. On the top of that commit (margins of commit 8646d3d) the read wrap
+missed setup by 3.49 ps on two bits, through repeaters that are dont_touch,
+and the stage had no change to make. From commit 346deb4 a dont_touch cell may
+take a vt swap, which keeps its footprint and wires. Run on the same database,
+round 1 swapped four repeaters of the read wrap to SLVT:
+
+.. code-block:: text
+
+   eco: routed database, setup worst -3.49 ps with 2 ends short, hold worst +0.02 ps with 33 short, ...
+   eco: round1: 0 size, 4 vt, 0 hold, 0 buffer, 0 nets rewired, 0 DRC; setup worst +7.10 ps with 0 ends short, hold worst -0.42 ps with 61 short, ...; dropped; 6.5 min
+
+The round was dropped, because its hold on the sample inputs (which take no
+hold cells) fell below the target, so the database was kept as routed. The
+same commit made the sample inputs' port buffers slower delay cells, and on
+the layouts of that commit (the build of the sign-off runs) both levels met
+every target before any change:
+
+.. code-block:: text
+
+   tracker_part  eco: routed database, setup worst +32.43 ps with 0 ends short, hold worst +6.99 ps with 0 short, 0 slew, 0 cap and 0 fanout violators
+   tracker       eco: routed database, setup worst +26.27 ps with 0 ends short, hold worst +8.22 ps with 0 short, 0 slew, 0 cap and 0 fanout violators
+
 Report check
 ------------
 
