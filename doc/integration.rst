@@ -13,8 +13,10 @@ The block is not signed off. Both levels passed the sign-off command on
 earlier layouts, but flat timing across the hierarchy still misses hold on
 the sample inputs (Open items).
 
-Figures of hand-off run 1 come from the layouts of the build at commit
-2234f10 (runs record Hand-off views).
+FIGURES FROM THE SIGN-OFF RUNS
+
+Figures of hand-off run 2 come from the layouts of the build at commit
+346deb4, the layouts of the sign-off runs (runs record Hand-off views).
 
 Hand-off views
 --------------
@@ -91,9 +93,12 @@ the lower edge.
      - none
      -
 
-The exact pin shapes are those of ``tracker.lef`` (hand-off run 1, 3,209
+The exact pin shapes are those of ``tracker.lef`` (hand-off run 2, 3,209
 signal pins). Every sample input and output has its own port buffer within a
-few microns of its pin.
+few microns of its pin. The port buffer of each sample data input is an
+``HB4xp67_ASAP7_75t_R`` delay cell instead of a BUFx2. It delays the data on
+its way into the partitions, for hold margin at the partitions' registers,
+and the port figures under Port budgets include it.
 
 Clocks
 ------
@@ -112,23 +117,34 @@ Clocks
      - ``core_clk``
      - 925.9 ps
      - 10 ns
-     - 469.2 to 568.0 ps
-     - 374.0 to 458.1 ps
-     - 318.7 to 396.2 ps
+     - 465.8 to 567.4 ps
+     - 382.3 to 454.2 ps
+     - 333.3 to 390.1 ps
    * - ``apb_pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 50.9 to 138.1 ps
-     - 40.0 to 101.8 ps
-     - 34.1 to 81.8 ps
+     - 53.8 to 146.5 ps
+     - 42.5 to 108.1 ps
+     - 36.3 to 86.2 ps
 
 The arrivals are the shortest and longest clock tree paths of the top's views
-at an ideal edge (hand-off run 1), partitions included. The two clocks are
+at an ideal edge (hand-off run 2), partitions included. The two clocks are
 asynchronous. Every crossing between them is synchronized inside the block
 and bounded to one core period (Timing budgets, section Crossings), so the
 chip needs no relation between them. The SS view gives a minimum period of
-910.5 ps for ``clk`` (hand-off run 1).
+924.7 ps for ``clk`` (hand-off run 2).
+
+``clk`` reaches the registers through a trunk of buffers along the horizontal
+channel. The hub has a branch of its own, and every tap other than the
+partitions' gets delay stages until its registers reach the partitions' mean
+arrival, so that every core register group of both levels sits at one
+insertion delay (Chenango-TR block plan, section Clocks, scan and clock
+gating). On the layouts of hand-off run 2, the top's trunk report
+(``make trunk-tracker``, on the router's own extraction) puts the mean
+arrivals of the core register groups within 48 ps of each other at SS and
+35 ps at FF, with partitions 4 to 7 about 28 ps at SS and 17 ps at FF after
+partitions 0 to 3.
 
 Port budgets
 ------------
@@ -171,8 +187,9 @@ port, which means that an input must hold until the mean register arrival.
 In ``shift`` every port has 4 ns against the clock of its own domain.
 
 Counted from the ``clk`` or ``apb_pclk`` pin, the views give the figures below
-at 0 ps input slew and 4 fF (hand-off run 1). A negative setup allows the
-data to arrive after the edge at the pin.
+at 0 ps input slew and 4 fF (hand-off run 2). A negative setup allows the
+data to arrive after the edge at the pin. APB inputs leave out
+``apb_presetn``, whose checks are described under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -183,40 +200,40 @@ data to arrive after the edge at the pin.
      - Latest output at SS
      - Earliest output at FF
    * - ``smp_in_data``
-     - -284.8 ps
-     - 330.8 ps
+     - -203.6 ps
+     - 316.7 ps
      -
      -
    * - ``smp_in_valid``
-     - -145.6 ps
-     - 290.9 ps
+     - -165.1 ps
+     - 315.8 ps
      -
      -
    * - ``smp_out_data``
      -
      -
-     - 757.5 ps
-     - 408.4 ps
+     - 790.6 ps
+     - 434.4 ps
    * - ``smp_out_valid``
      -
      -
-     - 730.3 ps
-     - 439.2 ps
+     - 740.7 ps
+     - 443.5 ps
    * - ``loop_err``, ``loop_err_valid``
      -
      -
-     - 716.9 ps
-     - 431.7 ps
+     - 700.3 ps
+     - 430.3 ps
    * - APB inputs
-     - 527.8 ps
-     - 34.6 ps
+     - 524.8 ps
+     - 32.3 ps
      -
      -
    * - APB outputs
      -
      -
-     - 246.2 ps
-     - 104.9 ps
+     - 273.9 ps
+     - 117.6 ps
 
 Resets
 ------
@@ -314,7 +331,7 @@ order and the polarity of the value that each one holds.
      - 158
      - true
 
-The lengths are those of hand-off run 1, 36,411 cells in all.
+The lengths are those of hand-off run 2, 36,411 cells in all.
 
 Power
 -----
@@ -353,6 +370,8 @@ partition and 1.9% at the top, since the drops of the two levels add.
      - 1.9%
      - signoff-top-4 (runs record First whole sign-off of the top)
 
+FIGURES FROM THE SIGN-OFF RUNS
+
 Each SRAM counts at 2.0 mW, an estimate, because the SRAM has only a typical
 view with placeholder energies. Power is taken on the workload run of the
 testbench.
@@ -373,14 +392,17 @@ are empty in the GDS, and the chip must supply their layout. Their timing
 view is typical only and carries a 10% derate.
 
 The timing views leave the wire between an output's last buffer and its pin
-out of their clock-to-output arcs. The top's ``scan_out[16]`` and
-``scan_out[17]`` read up to 11.7 ps early at SS, and the partition's
-``rdx_out_data`` up to 7.0 ps. Setup and hold agree with flat timing within
-0.33 ps, and the top's sample, loop error and APB arcs within 3 ps (runs
-record Hand-off views).
+out of their delay arcs to outputs. The top's ``scan_out[16]`` and
+``scan_out[17]`` read up to 13.9 ps early at SS from their clocks and up to
+14.0 ps from ``scan_en``, and the partition's ``rdx_out_data`` up to 7.5 ps.
+Setup and hold agree with flat timing within 0.28 ps, and the top's sample,
+loop error and APB arcs within 3 ps (hand-off run 2, runs record Hand-off
+views).
 
 Open items
 ----------
+
+FIGURES FROM THE SIGN-OFF RUNS
 
 * Flat timing misses hold on the sample inputs at FF by 18.2 ps (flat-2, on
   the layouts of commit 80a6f23). Flat timing of the layouts of hand-off

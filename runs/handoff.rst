@@ -9,7 +9,8 @@ from the commit, so their stage keys did not match this checkout and both
 stages were taken as built (``make -o cts-tracker -o finish-tracker``). The
 figures below therefore belong to that layout, which no commit reproduces.
 Every session ran with four threads instead of the committed eight, so the
-manifest names the commit with ``-modified``.
+manifest names the commit with ``-modified``. The sections up to Not checked
+belong to run 1, and run 2 has the last section.
 
 Parasitics
 ----------
@@ -169,3 +170,93 @@ netlists were not compared with the layout by LVS, the chain description was
 not simulated (the scan simulation of the placed partition passed with the
 same tracer), and flat timing of the new top (``make flat-timing``) was not
 run. Power and IR drop were not measured on these layouts.
+
+Run 2
+-----
+
+Run 2 built the hand-off views of both levels with ``make handoff`` and
+checked them with ``make handoff-check``, on the layouts of the build at
+commit 346deb4, which are the layouts of the sign-off runs. The manifest names
+commit 346deb454f41e65812946677b77badd51677bbda, without ``-modified``. In
+``make handoff-check`` every stage of both levels found its inputs unchanged
+and was kept, so no stage was taken as built. The files, the flat timing
+and the checks are those of Timing views against flat timing and LEF against
+GDS above.
+
+Both abstracts match their layouts, with the pins, pin shapes and outlines
+of run 1:
+
+.. code-block:: text
+
+   tracker_part: 88.992 x 117.18 um, 628 pins (626 signal), 670 pin shapes
+   tracker: 777.816 x 130.14 um, 3211 pins (3209 signal), 3363 pin shapes
+
+The timing views fail the check at both levels, so ``make handoff-check``
+ends in error on ``check-liberty-tracker_part`` and
+``check-liberty-tracker``. The partition's FF view passes.
+
+.. list-table:: Run 2, largest difference, view less flat timing, in ps
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup and hold
+     - Delay arcs, other ports
+     - Clock-to-output read early, ports that fail
+     - Arcs beyond 5 ps
+   * - partition, SS
+     - -0.27
+     - -4.05 (``ovl_out_data[0]``)
+     - -7.50 (``rdx_out_data[22]``, 19 bits beyond 5 ps)
+     - 71 of 5,000
+   * - partition, TT
+     - -0.27
+     - -2.92
+     - -5.47 (``rdx_out_data[22]``, bits 20 and 22)
+     - 4 of 5,000
+   * - partition, FF
+     - -0.28
+     - -2.29
+     - none (-4.31 at most)
+     - 0 of 5,000
+   * - top, SS
+     - -0.18
+     - -2.69 (``smp_out_data[98]``)
+     - -13.91 (``scan_out[16]``), -10.15 (``scan_out[17]``)
+     - 32 of 25,808
+   * - top, TT
+     - -0.19
+     - +1.94
+     - -9.65 (``scan_out[16]``), -6.90 (``scan_out[17]``)
+     - 30 of 25,808
+   * - top, FF
+     - -0.18
+     - +1.61
+     - -7.22 (``scan_out[16]``), -5.14 (``scan_out[17]``)
+     - 18 of 25,808
+
+.. code-block:: text
+
+   FAIL early rdx_out_data[22] clk rise slew 0 load 4: view 237.19 ps, flat 244.69 ps, -7.50 ps
+   FAIL early scan_out[16] clk rise slew 0 load 4: view 741.31 ps, flat 755.23 ps, -13.91 ps
+   FAIL early scan_out[17] apb_pclk rise slew 0 load 4: view 326.14 ps, flat 336.29 ps, -10.15 ps
+   FAIL through_early scan_out[16] scan_en rise slew 0 load 4: view 287.92 ps, flat 301.90 ps, -13.97 ps
+   not compared: 8 checks of apb_presetn against apb_pclk, bound by exceptions
+   not compared: 8 checks of rst_n against clk, bound by exceptions
+   not compared: 8 checks of scan_en against apb_pclk, bound by exceptions
+
+As in run 1, every arc beyond 5 ps is a delay arc to an output that the view
+reads early, on ``rdx_out_data`` in the partition and on ``scan_out[16]`` and
+``scan_out[17]`` at the top. At the top these are the clock-to-output arcs
+and the arcs from ``scan_en`` to the same two outputs, which read up to
+13.97 ps early at SS. The hand-off SPEF gives the output's net 3.99 fF of wire
+for ``rdx_out_data[22]`` (a BUFx3 drives it) and 4.66 fF for ``scan_out[16]``
+(a BUFx2), the wire that the views leave out. Against run 1, the partition's
+SS view has 71 arcs beyond 5 ps on 19 bits (was 40 on 11 bits) and the top's
+worst clock-to-output arc at SS is 13.91 ps early (was 11.73 ps). Setup and
+hold agree to 0.28 ps on every port of both levels, and the other outputs of
+the top to 2.69 ps. The 24 checks of the reset inputs and of ``scan_en`` into the APB
+registers are listed and not compared.
+
+This record holds no read-back of the top's hand-off files, no checks on
+spoiled inputs and no run times for run 2. The layouts of run 2 are judged
+by the sign-off runs.

@@ -28,3 +28,5 @@ handoff-part-1,2234f10,tracker_part,hand-off views,,,,,,,LEF matches GDS; view w
 handoff-top-1,2234f10,tracker,hand-off views,,,,,,,clock tree and finish taken as built; LEF matches GDS; scan_out[17:16] up to 11.7 ps early at SS; 24 exception checks not compared
 eco-part-1,e5a2193,tracker_part,routed ECO,+32.14,0,+6.86,,0,,OpenRCX on the lead build's routed partition (11:21 UTC): every target met before any change and 6_route.odb kept; sign-off setup +32.18 ps and hold +8.20 ps
 eco-top-1,e5a2193,tracker,routed ECO,+28.43,0,+7.14,,0,,OpenRCX on the lead build's routed top (11:29 UTC): every target met before any change and 6_route.odb kept; sign-off setup +28.43 ps and hold +11.22 ps
+handoff-part-2,346deb4,tracker_part,hand-off views,,,,,,,layouts of the sign-off runs; LEF matches GDS; view within 0.28 ps on setup and hold; side outputs up to 7.5 ps early at SS (71 arcs beyond 5 ps)
+handoff-top-2,346deb4,tracker,hand-off views,,,,,,,layouts of the sign-off runs; LEF matches GDS; scan_out[17:16] up to 13.9 ps early at SS (14.0 from scan_en); 24 exception checks not compared
