@@ -37,17 +37,13 @@ set pair_width [expr {2 * $strap_width + $strap_spacing}]
 # other net, so a pair keeps 0.3 um from the core pairs
 set pair_clearance [expr {$pair_width + 0.3}]
 
+# the core's own edges count as row ends too: the strap pitch left the last
+# pair 5.5 um from the right edge, and an input buffer there sat 4.65 mV low
 set row_ends {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set left [ord::dbu_to_microns [$box xMin]]
-  set right [ord::dbu_to_microns [$box xMax]]
-  if {$left > $core_x0 + 0.5} {
-    lappend row_ends [list $left 1]
-  }
-  if {$right < $core_x1 - 0.5} {
-    lappend row_ends [list $right -1]
-  }
+  lappend row_ends [list [ord::dbu_to_microns [$box xMin]] 1]
+  lappend row_ends [list [ord::dbu_to_microns [$box xMax]] -1]
 }
 set row_ends [lsort -unique $row_ends]
 
