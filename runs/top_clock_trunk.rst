@@ -25,8 +25,9 @@ before it):
 * A sample input is timed from a register at the mean arrival with the
   derates on both clock paths in full and no common path taken back (0 ps of
   reconvergence credit in the reports), about 25 ps at the fast corner. Each
-  sample data bit's port buffer is therefore an ``HB3xp67`` delay cell,
-  13 ps slower than a BUFx2 at FF and 26 ps at SS. The top's timing of the
+  sample data bit's port buffer is therefore a delay cell, first an
+  ``HB3xp67`` (13 ps slower than a BUFx2 at FF and 26 ps at SS) and from
+  commit 346deb4 an ``HB4xp67`` (21 ps and 43 ps). The top's timing of the
   sample inputs has 269 ps of setup slack, and the delay stays within the
   80 ps that the partition's input budget leaves the top.
 
@@ -148,3 +149,53 @@ Flat timing
 ``make flat-timing`` on the current build passes every group in both modes at
 both corners. The sample inputs have +9.5 ps of hold at FF (were -18.2 ps),
 and the worst setup is the offset broadcast at +3.1 ps at SS.
+
+Layouts of the sign-off runs
+----------------------------
+
+The build of the sign-off runs (commit 887ebc6, with the stage margins and RC
+tables of commit 8646d3d) balanced the taps the same way, but once routed the
+trunk put partitions 4 to 7 about 23 ps after partitions 0 to 3, the other
+way round from the build above. The taps of partitions 4 to 7 had taken one
+delay stage each against global routes that showed them 7 to 9 ps early.
+Between builds the routed halves of the strip have moved apart by 12 to 28 ps
+in either direction, more than a delay stage can place, so one insertion
+delay holds to about 25 ps and no better. Balancing the taps again on the
+extracted layout, in the routed ECO, would be the next step.
+
+.. list-table:: Mean register arrival in ps, sign-off layouts, router's extraction
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - partitions 0 to 3
+     - 576.9 to 580.0
+     - 391.0 to 393.9
+   * - partitions 4 to 7
+     - 600.2 to 602.0
+     - 403.9 to 405.6
+   * - hub
+     - 589.6
+     - 406.0
+   * - stations
+     - 580.4 to 611.3
+     - 383.4 to 406.8
+   * - read hops
+     - 578.5 to 607.1
+     - 383.5 to 400.4
+
+The worst setup path of the core clock is now the read wrap into
+``u_part7`` at +22.0 ps (82.6 ps without the derates, so they take 60.6 ps),
+and the worst hold path a sample input of ``u_part4`` at +20.0 ps (9.0 ps
+from the derates). These figures come from the router's extraction, which
+reads about 11% more capacitance than OpenRCX.
+
+The hold buffers rose to 3,899 (754 on the sample outputs, 3 on the sample
+inputs, 3,142 elsewhere), against 1,535 in the build above. The clock tree's
+hold margin at the top went from 22 to 30 ps (runs record Stage margins), and
+hold repair pads every end to it, while partitions 0 to 3, now early, send
+their sample outputs to ports timed from the later mean. The count is
+therefore no lower than the 3,896 of the build of sign-off run 4, and the
+part of it that the old imbalance called for can't be told apart from the
+part that the larger margin calls for.
