@@ -202,6 +202,24 @@ run 4 (commit 8646d3d), with M4 at 0.1436 fF/um (was 0.1285) and M2 at
 ``make signoff`` on the layouts of the sign-off runs, which they were not
 fitted to (runs record Clean sign-off).
 
+Run 5: the layouts of the sign-off runs
+---------------------------------------
+
+On the layouts of commit 887ebc6, which neither table was fitted to, every
+signal layer of both levels is within 5% of OpenRCX in resistance and
+capacitance, by two standard errors (``make layer-rc``):
+
+.. code-block:: text
+
+   tracker_part    M2        3953    29.89   0.1594     0.1%    -0.1%         0.4%
+   tracker_part    M6         349    11.88   0.1478     0.0%    -0.7%         0.9%
+   tracker         M4        2147    18.03   0.1436     0.0%     0.9%         0.8%
+   tracker         M6         789    11.87   0.2542     0.0%    -3.6%         0.4%
+   layer_rc: every signal layer within 5% of the extraction
+
+The other layers lie between -1.7% and +0.3% in capacitance, and every layer
+within 0.1% in resistance.
+
 Not covered
 -----------
 

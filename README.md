@@ -20,44 +20,40 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**The design is not signed off.** Both levels are routed to GDS from make, and
-the sign-off command passes both: SIGNOFF PASS for the partition (run 7) and
-for the top (run 4), each recorded in runs/signoff.csv. The project's own flat
-timing across the hierarchy passes setup everywhere but misses hold on the
-sample inputs at the fast corner by 18.2 ps, so the scripts that sign-off also
-needs do not all pass. `make signoff` has not yet been run end to end from a
-clean checkout; its steps were run one by one on the build of these runs.
-Every open item is listed in [signoff/pending](signoff/pending) with its
-figure.
+STATUS_PARAGRAPH
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
+Figures of the clean run come from `make signoff` on a clean checkout of
+commit 887ebc6 with an empty build folder (runs record Clean sign-off).
+
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
 | Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
-| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +16.3 ps, hold +4.8 ps | signoff-part-7 (ba70585) |
-| Core clock at SS, top | 925.9 ps, every mode and corner | setup +0.008 ps, hold +3.5 ps | signoff-top-4 (80a6f23) |
-| Flat timing across the hierarchy | no negative slack | setup +1.8 ps (SS), hold -18.2 ps (sample inputs, FF) | flat-2 (80a6f23) |
-| Cells per partition | about 28,000 | 25,757 synthesized, 29,298 placed | signoff-part-7 (ba70585) |
-| Top's own cells | about 16,000 | 9,485 synthesized, 14,997 placed | signoff-top-4, slvt report (80a6f23) |
-| Cells, both levels | about 240,000 | 233,501 after placement (SLVT report), 215,506 counted by sign-off | slvt report, signoff-top-4 (80a6f23) |
-| SLVT share | at most 28% | 11.2% partition, 12.2% top, 11.2% both levels | slvt report (80a6f23) |
+| Core clock at SS, partition | 925.9 ps, every mode and corner | PART_TIMING | clean run (887ebc6) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | TOP_TIMING | clean run (887ebc6) |
+| Flat timing across the hierarchy | no negative slack | FLAT_TIMING | clean run (887ebc6) |
+| Cells per partition | about 28,000 | 25,757 synthesized | clean run (887ebc6) |
+| Top's own cells | about 16,000 | 9,485 synthesized | clean run (887ebc6) |
+| SLVT share | at most 28% | SLVT_SHARE | clean run (887ebc6) |
 | Starting utilization | 53% | 52.7% partition | outline (ba70585) |
-| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check (80a6f23) |
+| Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (887ebc6) |
+| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (887ebc6) |
 | Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | signoff-part-7, signoff-top-4 |
-| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | signoff-part-7, signoff-top-4 |
-| Clock slew at registers, TT | at most 60 ps | 30.6 ps partition, 24.1 ps top | signoff-part-7, signoff-top-4 |
-| Static IR drop, partition | 0.6% | VDD 0.387%, VSS 0.423% | signoff-part-7 (ba70585) |
-| Static IR drop, top | 1.9% | VDD 1.48%, VSS 1.848% (bumps as 16 um pads) | signoff-top-4 (80a6f23) |
-| Power | estimate 170 mW | 248.3 mW, 29.3 mW a partition (SRAMs 8.57 mW of it) | signoff-top-4, signoff-part-7 |
-| Layer RC for estimates | within 5% of OpenRCX on each signal layer | within 2.1% in C and 0.1% in R, both levels; not yet used by the build | layer-rc, layouts of 3f2a2b2 |
-| Stage margins | at least the 95th-percentile slack shift | measured (top setup 159, 75, 70 ps); not yet used by the repair steps | stage-margins, layouts of 3f2a2b2 |
-| Routed ECO margins | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met before any change: partition setup +32.14 ps and hold +6.86 ps, top +28.43 ps and +7.14 ps (OpenRCX) | eco-part-1, eco-top-1 (e5a2193) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels; flat timing misses hold by 18.2 ps | signoff-part-7, signoff-top-4, flat-2 |
+| Coverage | 90% lines and branches | COVERAGE | clean run (887ebc6) |
+| Mutants | 85% and 70% caught | MUTANTS | clean run (887ebc6) |
+| Static IR drop, partition | 0.6% | PART_IR | clean run (887ebc6) |
+| Static IR drop, top | 1.9% | TOP_IR | clean run (887ebc6) |
+| Power | estimate 170 mW | POWER | clean run (887ebc6) |
+| Clock insertion | one insertion delay for every core register | CLOCK_SPREAD | trunk report, clean run (887ebc6) |
+| Layer RC for estimates | within 5% of OpenRCX on each signal layer | LAYER_RC | clean run (887ebc6) |
+| Stage margins | at least the 95th-percentile slack shift | STAGE_MARGINS | clean run (887ebc6) |
+| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met before any change at both levels (partition setup +32.43 ps, top +13.34 ps, OpenRCX) | ECO stage, clean run (887ebc6) |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | LEF equal to GDS at both levels; clock-to-output of partition `rdx_out_data` up to 7.5 ps and top `scan_out[16]` up to 13.9 ps early | hand-off run 2 (346deb4) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF_RESULT | clean run (887ebc6) |
 
 ## Building and testing
 
@@ -87,7 +83,8 @@ Other targets:
 | `make place-tracker` | top placed on the partition views, in build/tracker |
 | `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
 | `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
-| `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then the top, and the project's own checks below |
+| `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then the top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below, the layer RC and stage margin checks and the trunk report included |
+| `make trunk-tracker` | the top's clock trunk at SS and FF: stage delays, branch arrivals, common points, the derates' share of the worst paths and the hold buffers by kind |
 | `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
 | `make reset-sim` | four-state reset simulation, no control output unknown after reset |
