@@ -421,13 +421,16 @@ with a centre, a quarter and a pair, so that every buffer of the partitions'
 trunk drives the same loads, and its clock gates take their tap two stages
 ahead of its free registers. The tree builder works below the taps. A
 partition's views carry the latency of its own tree from its clock pin to its
-registers, 166.3 ps at SS and 108.7 ps at FF. The top's target for each
+registers, 165.9 ps at SS and 106.8 ps at FF in the views of the sign-off
+layouts (commit 887ebc6). The top's target for each
 partition clock pin is the partitions' mean register arrival less that
 latency, and every other tap of the core clock gets delay stages until its
 registers reach the same mean, so that the registers of both levels sit at
-one insertion delay. In the sign-off layout that is about 575 ps at SS and
-390 ps at FF, with every group of registers within 36 ps at SS (runs record
-Top clock trunk).
+one insertion delay. In the sign-off layouts that is about 590 ps at SS and
+400 ps at FF. Routed, the two halves of the strip come out up to 25 ps apart,
+more than the placement-time balance can foresee, and every group of core
+registers lies within 35 ps at SS and 24 ps at FF (runs record Top clock
+trunk).
 
 RTL freeze
 ----------
