@@ -205,6 +205,45 @@ every target before any change:
    tracker_part  eco: routed database, setup worst +32.43 ps with 0 ends short, hold worst +6.99 ps with 0 short, 0 slew, 0 cap and 0 fanout violators
    tracker       eco: routed database, setup worst +26.27 ps with 0 ends short, hold worst +8.22 ps with 0 short, 0 slew, 0 cap and 0 fanout violators
 
+A trial of a denser M7 grid at the top (pairs every 5.8 um, against the IR
+drop of the sign-off runs; not committed) routed the top with the read wrap
+25.9 ps short of setup. The stage then ran three rounds of vt swaps, all on
+the path's cells, with no net routed again and no routing violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Vt swaps
+     - Setup worst after (ps)
+     - Ends short of +5 ps
+     - Hold worst after (ps)
+     - Minutes
+   * - before
+     - 
+     - -25.90
+     - 5
+     - +12.74
+     - 2.3
+   * - 1
+     - 15
+     - -0.94
+     - 2
+     - +13.03
+     - 4.1
+   * - 2
+     - 2
+     - +3.45
+     - 2
+     - +12.77
+     - 4.5
+   * - 3
+     - 2
+     - +5.29
+     - 0
+     - +12.77
+     - 4.3
+
 Report check
 ------------
 

@@ -258,5 +258,40 @@ the top to 2.69 ps. The 24 checks of the reset inputs and of ``scan_en`` into th
 registers are listed and not compared.
 
 This record holds no read-back of the top's hand-off files, no checks on
-spoiled inputs and no run times for run 2. The layouts of run 2 are judged
-by the sign-off runs.
+spoiled inputs and no run times for run 2. The layouts of run 2 went
+through no sign-off run; those of run 3 did (runs record Clean sign-off).
+
+Hand-off run 3
+--------------
+
+``make handoff`` and ``make handoff-check`` on the layouts of the sign-off
+runs (build of commit 887ebc6, manifest at commit 012c47e, which changed only
+documents). Both LEF views match their GDS. The Liberty check fails as in
+run 2, on the same outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Figures beyond 5 ps
+     - Worst
+   * - partition, SS
+     - 65 of 5,000
+     - ``rdx_out_data`` clock-to-output, up to 7.5 ps early
+   * - partition, TT
+     - 2 of 5,000
+     - ``rdx_out_data``
+   * - partition, FF
+     - 0 of 5,000
+     - passes
+   * - top, SS
+     - 16 of 25,808
+     - ``scan_out[16]``, 10.6 ps early from ``clk`` and from ``scan_en``
+   * - top, TT
+     - 15 of 25,808
+     - ``scan_out[16]``
+   * - top, FF
+     - 4 of 25,808
+     - ``scan_out[16]``
+
+The figures of the integration notes were not taken again from this run.
