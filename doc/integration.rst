@@ -9,14 +9,17 @@ left end. It sits between the dispersion compensator, which drives
 ``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
 are specified in the Tracker interface document.
 
-The block is not signed off. Both levels passed the sign-off command on
-earlier layouts, but flat timing across the hierarchy still misses hold on
-the sample inputs (Open items).
+The block is not signed off. On the layouts of commit 887ebc6, built by
+``make signoff`` from a clean checkout, the partition passes the sign-off
+command and the top passes every check but static IR drop on VSS (1.934%
+against 1.9%). Flat timing across the hierarchy passes in both modes at SS and
+FF (runs record Clean sign-off).
 
-FIGURES FROM THE SIGN-OFF RUNS
-
-Figures of hand-off run 2 come from the layouts of the build at commit
-346deb4, the layouts of the sign-off runs (runs record Hand-off views).
+Figures of hand-off run 2 come from the layouts of commit 346deb4, which
+differ from those of the sign-off runs by one strap pair on the partition's
+right edge and what the rebuild changed with it. Hand-off run 3, on the
+layouts of the sign-off runs, repeated the checks only (runs record Hand-off
+views).
 
 Hand-off views
 --------------
@@ -358,19 +361,18 @@ partition and 1.9% at the top, since the drops of the two levels add.
      - Limit
      - Run
    * - partition
-     - 29.3 mW, of it 8.57 mW in the SRAMs
-     - 0.387%
-     - 0.423%
+     - 29.57 mW
+     - 0.398%
+     - 0.420%
      - 0.6%
-     - signoff-part-7 (runs record First whole sign-off of the partition)
+     - clean run of 887ebc6 (runs record Clean sign-off)
    * - top, whole block
-     - 248.3 mW
-     - 1.48%
-     - 1.848%
+     - 249.5 mW
+     - 1.492%
+     - 1.934%
      - 1.9%
-     - signoff-top-4 (runs record First whole sign-off of the top)
+     - clean run of 887ebc6 (runs record Clean sign-off)
 
-FIGURES FROM THE SIGN-OFF RUNS
 
 Each SRAM counts at 2.0 mW, an estimate, because the SRAM has only a typical
 view with placeholder energies. Power is taken on the workload run of the
@@ -402,15 +404,13 @@ views).
 Open items
 ----------
 
-FIGURES FROM THE SIGN-OFF RUNS
-
-* Flat timing misses hold on the sample inputs at FF by 18.2 ps (flat-2, on
-  the layouts of commit 80a6f23). Flat timing of the layouts of hand-off
-  run 1 has not been run.
-* The top of hand-off run 1 misses hold at FF by 3.96 ps on sample inputs
-  into ``u_part0``, timed through the partition's view, by its own finish
-  report and by a read-back of the hand-off files.
-* The power and drop figures above come from the sign-off runs of earlier
-  layouts. The layouts of hand-off run 1 have not been through sign-off.
+* Static IR drop at the top reads 1.934% on VSS against 1.9% (clean run of
+  887ebc6), at the clock and hold buffers of the horizontal channel under
+  partition 0, where 754 hold buffers serve the sample outputs of partitions
+  0 to 3.
+* The routed clock trunk puts partitions 4 to 7 about 23 ps after partitions
+  0 to 3 at SS. Every group of core registers lies within 34.4 ps at SS and
+  23.4 ps at FF, against one insertion delay.
 * The timing view check fails on the outputs named under Known limits.
-* ``make signoff`` has not been run end to end from a clean checkout.
+* ``signoff run --release`` passes at the partition and was not run at the
+  top.

@@ -30,3 +30,5 @@ eco-part-1,e5a2193,tracker_part,routed ECO,+32.14,0,+6.86,,0,,OpenRCX on the lea
 eco-top-1,e5a2193,tracker,routed ECO,+28.43,0,+7.14,,0,,OpenRCX on the lead build's routed top (11:29 UTC): every target met before any change and 6_route.odb kept; sign-off setup +28.43 ps and hold +11.22 ps
 handoff-part-2,346deb4,tracker_part,hand-off views,,,,,,,layouts of the sign-off runs; LEF matches GDS; view within 0.28 ps on setup and hold; side outputs up to 7.5 ps early at SS (71 arcs beyond 5 ps)
 handoff-top-2,346deb4,tracker,hand-off views,,,,,,,layouts of the sign-off runs; LEF matches GDS; scan_out[17:16] up to 13.9 ps early at SS (14.0 from scan_en); 24 exception checks not compared
+signoff-part-8,887ebc6,tracker_part,GDS,+27.8,,+8.1,0,0,4304,clean make signoff; SIGNOFF PASS recorded; IR 0.398/0.420%; 29.57 mW; --release passes (six faults caught)
+signoff-top-5,887ebc6,tracker,GDS,+13.3,0,+12.5,0,0,2834,clean make signoff; SIGNOFF FAIL on IR drop VSS 1.934% (1.9%), every other check passes; recorded; 249.5 mW; flat timing +16.6 / +8.3 ps

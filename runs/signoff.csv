@@ -3,33 +3,33 @@ tracker,bench_cycles,1000
 tracker,bench_latency_max_cycles,69
 tracker,bench_latency_min_cycles,69
 tracker,bench_throughput_bits_per_cycle,1536
-tracker,cell_area_um2,2849.7
+tracker,cell_area_um2,2834.24
 tracker,core_area_um2,99268.5
 tracker,die_area_um2,101225
 tracker,excepted_endpoints,264
 tracker,exceptions,12
-tracker,hold_slack_ns,0.003519
+tracker,hold_slack_ns,0.012478
 tracker,latency_spread_cycles,0
 tracker,max_delays_ns,0.9259
 tracker,period_ns,0.9259
-tracker,power_mw,248.328
-tracker,setup_slack_ns,8e-06
+tracker,power_mw,249.452
+tracker,setup_slack_ns,0.013344
 tracker,synth_cells,9485
 tracker,timed_endpoints,20202
-tracker,wire_length_um,250134
+tracker,wire_length_um,249436
 tracker_part,bench_cycles,1000
 tracker_part,bench_latency_max_cycles,69
 tracker_part,bench_latency_min_cycles,69
 tracker_part,bench_throughput_bits_per_cycle,1536
-tracker_part,cell_area_um2,4301.99
+tracker_part,cell_area_um2,4303.62
 tracker_part,core_area_um2,9987.42
 tracker_part,die_area_um2,10428.1
 tracker_part,excepted_endpoints,0
 tracker_part,exceptions,2
-tracker_part,hold_slack_ns,0.004761
+tracker_part,hold_slack_ns,0.008091
 tracker_part,period_ns,0.9259
-tracker_part,power_mw,29.3358
-tracker_part,setup_slack_ns,0.016347
+tracker_part,power_mw,29.5712
+tracker_part,setup_slack_ns,0.027849
 tracker_part,synth_cells,25757
 tracker_part,timed_endpoints,17910
-tracker_part,wire_length_um,131001
+tracker_part,wire_length_um,129605

@@ -1,0 +1,172 @@
+Clean sign-off
+==============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a fresh clone of commit
+887ebc6 with an empty build folder (a link to a new folder under
+/var/cache), eight threads in every layout session and ``SIGNOFF_JOBS=8``.
+It built both levels from the RTL to GDS, ran the sign-off command on the
+partition and then on the top, each with ``--record``, and then every own
+check of the target: the floorplan and scan checks, the SLVT share, the
+clock reports at both corners, the reset and scan shift simulations, flat
+timing in both modes at SS and FF, the layer RC tables, the stage margins and
+the trunk report.
+
+The run took 92 minutes (5,524 s) from the first stage to the last check:
+about 18 minutes to build both levels to GDS, 17 for the partition's
+sign-off run, 54 for the top's, and 3 for the own checks. The
+target ended with exit status 2, because the top's sign-off run failed.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop VDD / VSS
+   * - partition
+     - SIGNOFF PASS, 28 checks passed
+     - +27.8 ps
+     - +8.1 ps
+     - 29.57 mW
+     - 0.398% / 0.420% (0.6%)
+   * - top
+     - SIGNOFF FAIL, 28 checks passed, IR drop failed
+     - +13.3 ps
+     - +12.5 ps
+     - 249.5 mW
+     - 1.492% / 1.934% (1.9%)
+
+The top fails static IR drop on VSS by 0.034 points, 13.5 mV at
+``clkbuf_leaf_2_clk_tap_local0_out`` (78.57, 8.1 um) in the horizontal
+channel under partition 0. The drop along the channel rises from about
+8.5 mV, the share of the M8 and M9 straps and the bumps, to 13.5 mV between
+the M7 pairs at 73.7 and 85.4 um, where the channel's clock buffers and the
+754 hold buffers of the sample outputs of partitions 0 to 3 crowd the rows.
+Those partitions came 23 ps early out of the routed trunk (runs record Top
+clock trunk), so their sample outputs took hold buffers. Every other check
+passes, DRC included (0 violations beyond the 196,360 markers of the rules
+that stock blocks break too). Coverage is 99.5% of lines and 99.3% of
+branches, mutants 100% and 95%, and the core clock's mean arrival 560 ps at SS.
+
+A top with M7 pairs twice as dense (every 5.8 um, not committed) was built
+after this run to try the grid; its IR drop and timing are in the runs record
+Routed ECO and below when measured.
+
+Worst path of each group
+------------------------
+
+Read from the sign-off command's timing reports of the run (the first path of
+each group in ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). The shift
+mode runs both clocks at 10 ns.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Mode, check
+     - Slack
+     - Path
+     - What limits it
+   * - func, setup at SS
+     - +27.8 ps
+     - ``u_input.stage_b_lanes[90]`` to ``u_tone.middle_power_sum_t1[13]``
+     - the timing-tone power sum, an adder chain in one cycle from the input
+       stage
+   * - func, hold at FF
+     - +8.1 ps
+     - ``u_tone.on_power_x_t1[2]`` to ``u_tone.middle_power_x_t1[6]``
+     - a short register-to-register path, padded to the hold margin of the
+       repair steps
+   * - shift, setup at SS
+     - +5,717.8 ps
+     - ``u_input.stage_b_lanes[47]`` to ``scan_out[0]``
+     - the scan output's budget at the 10 ns shift clock
+   * - shift, hold at FF
+     - +8.1 ps
+     - as in func
+     - as in func
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Mode, check, group
+     - Slack
+     - Path
+     - What limits it
+   * - func, setup at SS, ``core_clk``
+     - +13.3 ps
+     - ``u_part0`` to ``u_part7`` (read wrap)
+     - the wire across the strip, a repeater chain of 725 um in one cycle,
+       with the derates on 400 ps of unshared clock
+   * - func, setup at SS, ``apb_clk``
+     - +4,809.9 ps
+     - ``apb_paddr[7]`` to ``u_hub.u_apb.apb_prdata[5]``
+     - the 4.5 ns port budget
+   * - func, setup at SS, path delay
+     - +300.5 ps
+     - ``u_hub.u_apb.held_window[3]`` to ``u_hub.u_core_set.core_reciprocal[7]``
+     - the one-period bound on the held register set
+   * - func, hold at FF, ``core_clk``
+     - +12.5 ps
+     - ``u_station0.sum_out[6]`` to ``u_hub.u_window.g_entry[13].entry[6]``
+     - a short path from the channel into the hub, padded to the hold margin
+   * - func, hold at FF, ``apb_clk``
+     - +27.9 ps
+     - ``u_hub.u_apb.gain[7]`` to ``u_hub.u_apb.committed_gain[7]``
+     - a register-to-register copy in the APB block
+   * - shift, setup at SS, ``core_clk``
+     - +4,941.1 ps
+     - ``u_part7`` to ``scan_out[14]``
+     - the scan output's budget at the 10 ns shift clock
+   * - shift, hold at FF
+     - as in func
+     - as in func
+     - as in func
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan, both levels
+     - all passed (port buffers in the band, channels 4.32 and 9.72 um, 18
+       chains stitched)
+   * - SLVT share
+     - 18.7% partition, 23.2% top, 19.0% both levels (at most 28%)
+   * - clock skew and insertion, SS
+     - partitions 25.1 ps apart (at most 48), levels 14.9 ps apart (at most 50)
+   * - clock skew and insertion, FF
+     - partitions 14.6 ps apart, levels 1.6 ps apart
+   * - reset, four states
+     - control outputs known 5 ``clk`` and 3 ``apb_pclk`` edges after each
+       release, APB first and core first
+   * - scan shift
+     - 2 chains of the partition and all 18 of the top, no wrong bit
+   * - flat timing, func
+     - setup +16.6 ps at SS, hold +8.3 ps at FF (sample inputs +17.3 ps)
+   * - flat timing, shift
+     - setup +293.6 ps at SS, hold +8.3 ps at FF
+   * - layer RC tables
+     - every signal layer of both levels within 5%, the worst the top's M6 capacitance at -3.6%
+   * - stage margins
+     - every committed margin covers the 95th percentile of its shift (runs record Stage margins, run 5)
+   * - trunk report
+     - branch arrivals and stage delays as in the runs record Top clock trunk, section Layouts of the sign-off runs; 3,899 hold buffers, 754 on the sample outputs
+
+Not checked
+-----------
+
+* ``signoff run --release`` ran on the partition of this commit (SIGNOFF
+  PASS, its six faults caught) in the working build, whose layouts equal
+  those of this run. It was not run at the top.
+* The timing views' check (``make handoff-check``) is not part of the
+  target; on these layouts it fails on the outputs listed in signoff/pending.
+* The layouts of this run stay in its build folder outside the repository;
+  the working build of the same commit holds the same databases.

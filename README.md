@@ -20,7 +20,15 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-STATUS_PARAGRAPH
+**The design is not signed off.** `make signoff` ran once end to end from a
+clean checkout of commit 887ebc6 with an empty build folder (runs record Clean
+sign-off). The partition gave SIGNOFF PASS. The top passed every check of the
+sign-off command but static IR drop, which reads 1.934% on VSS against the
+limit of 1.9%, at the clock and hold buffers of the horizontal channel under
+partition 0. Flat timing across the hierarchy, in both modes at SS and FF, and
+every own script pass on those layouts. `signoff run --release` passes at the
+partition; at the top it was not run. Every open item is listed in
+[signoff/pending](signoff/pending) with its figure.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
@@ -33,27 +41,27 @@ commit 887ebc6 with an empty build folder (runs record Clean sign-off).
 |---|---|---|---|
 | Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
 | Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
-| Core clock at SS, partition | 925.9 ps, every mode and corner | PART_TIMING | clean run (887ebc6) |
-| Core clock at SS, top | 925.9 ps, every mode and corner | TOP_TIMING | clean run (887ebc6) |
-| Flat timing across the hierarchy | no negative slack | FLAT_TIMING | clean run (887ebc6) |
+| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (887ebc6) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | setup +13.3 ps (read wrap), hold +12.5 ps; all timing checks pass | clean run (887ebc6) |
+| Flat timing across the hierarchy | no negative slack | setup +16.6 ps (SS), hold +8.3 ps (FF); sample inputs hold +17.3 ps at FF | clean run (887ebc6) |
 | Cells per partition | about 28,000 | 25,757 synthesized | clean run (887ebc6) |
 | Top's own cells | about 16,000 | 9,485 synthesized | clean run (887ebc6) |
-| SLVT share | at most 28% | SLVT_SHARE | clean run (887ebc6) |
+| SLVT share | at most 28% | 18.7% partition, 23.2% top, 19.0% both levels | clean run (887ebc6) |
 | Starting utilization | 53% | 52.7% partition | outline (ba70585) |
 | Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (887ebc6) |
 | Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (887ebc6) |
 | Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
-| Coverage | 90% lines and branches | COVERAGE | clean run (887ebc6) |
-| Mutants | 85% and 70% caught | MUTANTS | clean run (887ebc6) |
-| Static IR drop, partition | 0.6% | PART_IR | clean run (887ebc6) |
-| Static IR drop, top | 1.9% | TOP_IR | clean run (887ebc6) |
-| Power | estimate 170 mW | POWER | clean run (887ebc6) |
-| Clock insertion | one insertion delay for every core register | CLOCK_SPREAD | trunk report, clean run (887ebc6) |
-| Layer RC for estimates | within 5% of OpenRCX on each signal layer | LAYER_RC | clean run (887ebc6) |
-| Stage margins | at least the 95th-percentile slack shift | STAGE_MARGINS | clean run (887ebc6) |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (887ebc6) |
+| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (887ebc6) |
+| Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (887ebc6) |
+| Static IR drop, top | 1.9% | VDD 1.492%, VSS 1.934% (over; listed) | clean run (887ebc6) |
+| Power | estimate 170 mW | 249.5 mW, 29.57 mW a partition | clean run (887ebc6) |
+| Clock insertion | one insertion delay for every core register | core register groups within 34.4 ps at SS and 23.4 ps at FF; partitions 4 to 7 about 23 ps after 0 to 3 (listed) | trunk report, clean run (887ebc6) |
+| Layer RC for estimates | within 5% of OpenRCX on each signal layer | every signal layer of both levels within 3.6% in C and 0.1% in R, on layouts no table was fitted to | clean run (887ebc6) |
+| Stage margins | at least the 95th-percentile slack shift | every margin covers its 95th percentile (top setup 159, 75, 70 ps; hold 93, 30, 16 ps) | clean run (887ebc6) |
 | Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met before any change at both levels (partition setup +32.43 ps, top +13.34 ps, OpenRCX) | ECO stage, clean run (887ebc6) |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | LEF equal to GDS at both levels; clock-to-output of partition `rdx_out_data` up to 7.5 ps and top `scan_out[16]` up to 13.9 ps early | hand-off run 2 (346deb4) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF_RESULT | clean run (887ebc6) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | partition SIGNOFF PASS (also with `--release`); top fails static IR drop on VSS by 0.034%; flat timing and every own script pass | clean run (887ebc6) |
 
 ## Building and testing
 
