@@ -9,13 +9,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M7 straps come in VDD and VSS pairs, eight to a partition pitch and one
+# M7 straps come in VDD and VSS pairs, sixteen to a partition pitch and one
 # pair in the middle of each vertical channel, and reach the hub and channel
 # rails through stacks from M2. M6 stays free of straps in the channels for the
 # wraps. M9 straps lie 5 um apart, VSS on multiples of 10 um and VDD between,
 # so that the bumps of both rails, staggered by 25 um on their 50 um grid,
 # each land on a strap of their own.
-set pitch [expr {($outline_block_width_um + $outline_vertical_channel_um) / 8}]
+set pitch [expr {($outline_block_width_um + $outline_vertical_channel_um) / 16}]
 set strap_m7 0.544
 set pair_gap 1.456
 set first_pair [expr {[lindex $block_x 0] - $outline_vertical_channel_um / 2 - ($strap_m7 + $pair_gap) / 2}]
