@@ -27,8 +27,12 @@ sign-off command but static IR drop, which reads 1.934% on VSS against the
 limit of 1.9%, at the clock and hold buffers of the horizontal channel under
 partition 0. Flat timing across the hierarchy, in both modes at SS and FF, and
 every own script pass on those layouts. `signoff run --release` passes at the
-partition; at the top it was not run. Every open item is listed in
-[signoff/pending](signoff/pending) with its figure.
+partition; at the top it was not run. Commit c1a129e then puts the top's M7
+strap pairs twice as close; on a build of it the top's drop is 1.388% on VDD
+and 1.624% on VSS, with setup +5.3 ps and hold +15.1 ps (sign-off command,
+`--only ir,slack,electrical`), but no whole run of that layout is recorded
+yet. Every open item is listed in [signoff/pending](signoff/pending) with its
+figure.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
