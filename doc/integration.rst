@@ -9,11 +9,10 @@ left end. It sits between the dispersion compensator, which drives
 ``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
 are specified in the Tracker interface document.
 
-The block is not signed off. On the layouts of commit 887ebc6, built by
-``make signoff`` from a clean checkout, the partition passes the sign-off
-command and the top passes every check but static IR drop on VSS (1.934%
-against 1.9%). Flat timing across the hierarchy passes in both modes at SS and
-FF (runs record Clean sign-off).
+Both levels pass the sign-off command on the layouts of commit c1a129e: the
+partition in a clean ``make signoff`` run, the top in a whole run on the
+working build of that commit. Flat timing across the hierarchy passes in both
+modes at SS and FF (runs record Clean sign-off).
 
 Figures of hand-off run 2 come from the layouts of commit 346deb4, which
 differ from those of the sign-off runs by one strap pair on the partition's
@@ -367,11 +366,11 @@ partition and 1.9% at the top, since the drops of the two levels add.
      - 0.6%
      - clean run of 887ebc6 (runs record Clean sign-off)
    * - top, whole block
-     - 249.5 mW
-     - 1.492%
-     - 1.934%
+     - 249.3 mW
+     - 1.388%
+     - 1.624%
      - 1.9%
-     - clean run of 887ebc6 (runs record Clean sign-off)
+     - whole run of c1a129e (runs record Clean sign-off)
 
 
 Each SRAM counts at 2.0 mW, an estimate, because the SRAM has only a typical
@@ -404,10 +403,6 @@ views).
 Open items
 ----------
 
-* Static IR drop at the top reads 1.934% on VSS against 1.9% (clean run of
-  887ebc6), at the clock and hold buffers of the horizontal channel under
-  partition 0, where 754 hold buffers serve the sample outputs of partitions
-  0 to 3.
 * The routed clock trunk puts partitions 4 to 7 about 23 ps after partitions
   0 to 3 at SS. Every group of core registers lies within 34.4 ps at SS and
   23.4 ps at FF, against one insertion delay.

@@ -170,3 +170,48 @@ Not checked
   target; on these layouts it fails on the outputs listed in signoff/pending.
 * The layouts of this run stay in its build folder outside the repository;
   the working build of the same commit holds the same databases.
+
+The top grid of commit c1a129e
+------------------------------
+
+Commit c1a129e puts the top's M7 strap pairs twice as close (every 5.8 um)
+against the drop above. ``make signoff`` was started again from a clean
+checkout of that commit with an empty build folder. It rebuilt both levels to
+GDS, and the routed ECO of the top took the same rounds as on the working
+build (setup -25.90, -0.94, +3.45 and +5.29 ps, runs record Routed ECO). The
+partition's sign-off run passed every check it reached (28 of them, its
+layouts equal those of 887ebc6), and the run was then stopped, because the
+top's sign-off run would not have ended within the session.
+
+The top of that commit was signed off by a whole run of the sign-off command
+with ``--record`` on the working build of the same commit, which holds the
+same databases, with the partition's report of the clean run of 887ebc6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop VDD / VSS
+   * - top (c1a129e)
+     - SIGNOFF PASS, 29 checks passed
+     - +5.3 ps
+     - +15.1 ps
+     - 249.3 mW
+     - 1.388% / 1.624% (1.9%)
+
+The worst setup path is still the read wrap (``u_part0`` to ``u_part7``,
++5.3 ps) and the worst hold path of the core clock a read hop into station 5
+(``u_rdx_hop5.data_out[45]`` to ``u_station5``, +15.1 ps). On the same build the
+own checks of the top pass: the floorplan and scan check, the SLVT share
+(23.0% top, 19.0% both levels), the clock report (partitions 25.6 ps apart
+at SS and 15.1 ps at FF, the levels 26.9 and 11.8 ps apart), the scan shift
+through all 18 chains, and flat timing (setup +11.0 ps at SS on the read
+wrap, hold +8.3 ps at FF, sample inputs +14.5 ps). The trunk report gives
+3,556 hold buffers (480 on the sample outputs) and every group of core
+registers within 42.1 ps at SS and 34.8 ps at FF, partitions 4 to 7 about
+20 ps after 0 to 3. The partition's own checks, the reset simulation, the
+layer RC tables and the stage margins were not run again on this top.

@@ -32,3 +32,4 @@ handoff-part-2,346deb4,tracker_part,hand-off views,,,,,,,layouts of the sign-off
 handoff-top-2,346deb4,tracker,hand-off views,,,,,,,layouts of the sign-off runs; LEF matches GDS; scan_out[17:16] up to 13.9 ps early at SS (14.0 from scan_en); 24 exception checks not compared
 signoff-part-8,887ebc6,tracker_part,GDS,+27.8,,+8.1,0,0,4304,clean make signoff; SIGNOFF PASS recorded; IR 0.398/0.420%; 29.57 mW; --release passes (six faults caught)
 signoff-top-5,887ebc6,tracker,GDS,+13.3,0,+12.5,0,0,2834,clean make signoff; SIGNOFF FAIL on IR drop VSS 1.934% (1.9%), every other check passes; recorded; 249.5 mW; flat timing +16.6 / +8.3 ps
+signoff-top-6,c1a129e,tracker,GDS,+5.3,0,+15.1,0,0,,whole run on the working build; SIGNOFF PASS recorded; IR 1.388%/1.624%; 249.3 mW; M7 pairs every 5.8 um; flat timing +11.0 / +8.3 ps

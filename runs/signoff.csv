@@ -3,20 +3,20 @@ tracker,bench_cycles,1000
 tracker,bench_latency_max_cycles,69
 tracker,bench_latency_min_cycles,69
 tracker,bench_throughput_bits_per_cycle,1536
-tracker,cell_area_um2,2834.24
+tracker,cell_area_um2,2813.42
 tracker,core_area_um2,99268.5
 tracker,die_area_um2,101225
 tracker,excepted_endpoints,264
 tracker,exceptions,12
-tracker,hold_slack_ns,0.012478
+tracker,hold_slack_ns,0.015093
 tracker,latency_spread_cycles,0
 tracker,max_delays_ns,0.9259
 tracker,period_ns,0.9259
-tracker,power_mw,249.452
-tracker,setup_slack_ns,0.013344
+tracker,power_mw,249.326
+tracker,setup_slack_ns,0.005291
 tracker,synth_cells,9485
 tracker,timed_endpoints,20202
-tracker,wire_length_um,249436
+tracker,wire_length_um,251035
 tracker_part,bench_cycles,1000
 tracker_part,bench_latency_max_cycles,69
 tracker_part,bench_latency_min_cycles,69

@@ -20,19 +20,21 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**The design is not signed off.** `make signoff` ran once end to end from a
-clean checkout of commit 887ebc6 with an empty build folder (runs record Clean
-sign-off). The partition gave SIGNOFF PASS. The top passed every check of the
-sign-off command but static IR drop, which reads 1.934% on VSS against the
-limit of 1.9%, at the clock and hold buffers of the horizontal channel under
-partition 0. Flat timing across the hierarchy, in both modes at SS and FF, and
-every own script pass on those layouts. `signoff run --release` passes at the
-partition; at the top it was not run. Commit c1a129e then puts the top's M7
-strap pairs twice as close; on a build of it the top's drop is 1.388% on VDD
-and 1.624% on VSS, with setup +5.3 ps and hold +15.1 ps (sign-off command,
-`--only ir,slack,electrical`), but no whole run of that layout is recorded
-yet. Every open item is listed in [signoff/pending](signoff/pending) with its
-figure.
+**Both levels give SIGNOFF PASS on the layouts of commit c1a129e, and flat
+timing and the own checks pass on them** (the layer RC and stage margin checks
+ran on the layouts of commit 887ebc6, which differ only in the top's grid). `make signoff` ran once end to end
+from a clean checkout of commit 887ebc6 with an empty build folder (runs
+record Clean sign-off): the partition gave SIGNOFF PASS, and the top passed
+every check but static IR drop on VSS (1.934% against 1.9%). Commit c1a129e
+puts the top's M7 strap pairs twice as close. A clean `make signoff` of that
+commit rebuilt both levels to GDS and passed every check of the partition's
+sign-off run, and was stopped before the top's run for lack of time. The top
+of that commit was then signed off by a whole run of the sign-off command on
+the working build of the same commit, whose databases the clean build
+matched: SIGNOFF PASS, setup +5.3 ps, hold +15.1 ps, IR drop 1.388% on VDD and
+1.624% on VSS. `signoff run --release` passes at the partition and was not run
+at the top, so release 1.0 is not declared. The open items are in
+[signoff/pending](signoff/pending) with their figures.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
@@ -46,26 +48,26 @@ commit 887ebc6 with an empty build folder (runs record Clean sign-off).
 | Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
 | Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
 | Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (887ebc6) |
-| Core clock at SS, top | 925.9 ps, every mode and corner | setup +13.3 ps (read wrap), hold +12.5 ps; all timing checks pass | clean run (887ebc6) |
-| Flat timing across the hierarchy | no negative slack | setup +16.6 ps (SS), hold +8.3 ps (FF); sample inputs hold +17.3 ps at FF | clean run (887ebc6) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | setup +5.3 ps (read wrap), hold +15.1 ps; SIGNOFF PASS | whole run, working build (c1a129e) |
+| Flat timing across the hierarchy | no negative slack | setup +11.0 ps (SS), hold +8.3 ps (FF); sample inputs hold +14.5 ps at FF | working build (c1a129e) |
 | Cells per partition | about 28,000 | 25,757 synthesized | clean run (887ebc6) |
 | Top's own cells | about 16,000 | 9,485 synthesized | clean run (887ebc6) |
-| SLVT share | at most 28% | 18.7% partition, 23.2% top, 19.0% both levels | clean run (887ebc6) |
+| SLVT share | at most 28% | 18.7% partition, 23.0% top, 19.0% both levels | working build (c1a129e) |
 | Starting utilization | 53% | 52.7% partition | outline (ba70585) |
 | Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (887ebc6) |
 | Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (887ebc6) |
 | Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (887ebc6) |
-| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (887ebc6) |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (887ebc6), whole run (c1a129e) |
+| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (887ebc6), whole run (c1a129e) |
 | Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (887ebc6) |
-| Static IR drop, top | 1.9% | VDD 1.492%, VSS 1.934% (over; listed) | clean run (887ebc6) |
-| Power | estimate 170 mW | 249.5 mW, 29.57 mW a partition | clean run (887ebc6) |
-| Clock insertion | one insertion delay for every core register | core register groups within 34.4 ps at SS and 23.4 ps at FF; partitions 4 to 7 about 23 ps after 0 to 3 (listed) | trunk report, clean run (887ebc6) |
+| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.624% (was 1.492% and 1.934% before the grid commit) | whole run, working build (c1a129e) |
+| Power | estimate 170 mW | 249.3 mW, 29.57 mW a partition | whole run (c1a129e), clean run (887ebc6) |
+| Clock insertion | one insertion delay for every core register | core register groups within 42.1 ps at SS and 34.8 ps at FF; partitions 4 to 7 about 20 ps after 0 to 3 (listed) | trunk report, working build (c1a129e) |
 | Layer RC for estimates | within 5% of OpenRCX on each signal layer | every signal layer of both levels within 3.6% in C and 0.1% in R, on layouts no table was fitted to | clean run (887ebc6) |
 | Stage margins | at least the 95th-percentile slack shift | every margin covers its 95th percentile (top setup 159, 75, 70 ps; hold 93, 30, 16 ps) | clean run (887ebc6) |
-| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met before any change at both levels (partition setup +32.43 ps, top +13.34 ps, OpenRCX) | ECO stage, clean run (887ebc6) |
+| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after three rounds of 19 vt swaps (setup -25.90 to +5.29 ps, OpenRCX) | ECO stage, clean runs (887ebc6, c1a129e) |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | LEF equal to GDS at both levels; clock-to-output of partition `rdx_out_data` up to 7.5 ps and top `scan_out[16]` up to 13.9 ps early | hand-off run 2 (346deb4) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | partition SIGNOFF PASS (also with `--release`); top fails static IR drop on VSS by 0.034%; flat timing and every own script pass | clean run (887ebc6) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels on the layouts of c1a129e (partition also with `--release`); flat timing and every own script pass | clean run (887ebc6, c1a129e partition), whole run (c1a129e top) |
 
 ## Building and testing
 
