@@ -392,12 +392,11 @@ The 32 SRAMs (``fakeregfile_64x64``) have no layout in the kit. Their cells
 are empty in the GDS, and the chip must supply their layout. Their timing
 view is typical only and carries a 10% derate.
 
-The timing views leave the wire between an output's last buffer and its pin
-out of their delay arcs to outputs. The top's ``scan_out[16]`` and
-``scan_out[17]`` read up to 13.9 ps early at SS from their clocks and up to
-14.0 ps from ``scan_en``, and the partition's ``rdx_out_data`` up to 7.5 ps.
-Setup and hold agree with flat timing within 0.28 ps, and the top's sample,
-loop error and APB arcs within 3 ps (hand-off run 2, runs record Hand-off
+The timing views count the wire inside the block in each output pin's
+capacitance, which the reading timer adds to the external load. Read so,
+every arc of both levels agrees with flat timing within 5 ps at SS, TT and
+FF: setup and hold within 0.28 ps, delay arcs to outputs within 0.37 ps at
+the partition and 2.73 ps at the top (hand-off run 4, runs record Hand-off
 views).
 
 Open items
@@ -406,6 +405,5 @@ Open items
 * The routed clock trunk puts partitions 4 to 7 about 23 ps after partitions
   0 to 3 at SS. Every group of core registers lies within 34.4 ps at SS and
   23.4 ps at FF, against one insertion delay.
-* The timing view check fails on the outputs named under Known limits.
 * ``signoff run --release`` passes at the partition and was not run at the
   top.

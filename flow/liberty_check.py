@@ -116,6 +116,11 @@ def liberty_figures(path, conditions):
             pins += group.find("pin")
     figures = {}
     for pin in pins:
+        # the view lumps the wire inside the block into the output pin's
+        # capacitance, and a reader adds that to the external load, as it
+        # does for any driver pin: an arc is read at the sum
+        own_load = float(pin.attributes.get("capacitance", 0)) \
+            if pin.attributes.get("direction") == "output" else 0.0
         for timing in pin.find("timing"):
             timing_type = timing.attributes.get("timing_type")
             early = "sdf_cond" in timing.attributes
@@ -133,7 +138,7 @@ def liberty_figures(path, conditions):
                             "related_pin_transition": slew,
                             "constrained_pin_transition": slew,
                             "input_net_transition": slew,
-                            "total_output_net_capacitance": load,
+                            "total_output_net_capacitance": load + own_load,
                         }
                         key = (kind, pin.args[0], timing.attributes["related_pin"], transition, slew, load)
                         figures[key] = table.at(point)

@@ -295,3 +295,70 @@ run 2, on the same outputs:
      - ``scan_out[16]``
 
 The figures of the integration notes were not taken again from this run.
+
+Hand-off run 4: the check read the views at the wrong load
+----------------------------------------------------------
+
+Runs 1 to 3 read each output arc of a view at the external load alone. The
+view written by the place and route tool gives each output pin a
+capacitance, the wire and the internal loads of the port's net (3.655 fF for
+the partition's ``rdx_out_data[22]``), and its load axis starts at that
+value. A reader adds the pin's capacitance to the external load, as it does
+for any driver: the partition's slow view, instantiated alone in the timer
+with 4 fF on ``rdx_out_data[22]``, gives the net 7.655 fF of pin capacitance
+and times the arc at that load. Read at 7.655 fF, the view's early rise arc
+gives 243.87 ps against flat timing's 243.97 ps; read at 4 fF, as the check
+did, 237.26 ps. The views therefore count the wire, and the figures of runs
+1 to 3 for delay arcs to outputs measured the check's mistake, not the views.
+
+``flow/liberty_check.py`` now reads an output arc at the external load plus
+the pin's capacitance. On the partition's views of run 3, whose layout has
+not changed since, the figures at SS fall from 65 beyond 5 ps to none, and its worst delay arc
+from -7.04 to -0.37 ps. The check still fails on a bad input: the slow view
+with the capacitance of ``rdx_out_data[22]`` set to zero
+(``tests/faults/view_wire_dropped.py``, a release fault of the partition)
+gives five figures beyond 5 ps on that output, the worst -6.72 ps.
+
+``make handoff`` and ``make handoff-check`` then ran on the working build of
+commit c1a129e, the databases of the top's sign-off run with ``--record``
+(runs record Clean sign-off), with the check above; the top's three timing
+views were written again from that layout. Both levels pass: no figure
+beyond 5 ps at any corner, and both LEF views match their GDS
+(88.992 x 117.18 um with 628 pins and 670 pin shapes, 777.816 x 130.14 um
+with 3,211 pins and 3,363 pin shapes).
+
+.. list-table:: Run 4, largest difference, view less flat timing, in ps
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup and hold
+     - Delay arcs to outputs
+     - Figures, beyond 5 ps
+   * - partition, SS
+     - -0.28
+     - -0.37 (``scan_out[0]``)
+     - 5,000, none
+   * - partition, TT
+     - -0.28
+     - -0.23
+     - 5,000, none
+   * - partition, FF
+     - -0.28
+     - +0.22
+     - 5,000, none
+   * - top, SS
+     - -0.18
+     - +2.73 (``scan_out[12]``, 40 ps into 20 fF)
+     - 25,808, none
+   * - top, TT
+     - -0.18
+     - +2.28
+     - 25,808, none
+   * - top, FF
+     - -0.17
+     - +1.75
+     - 25,808, none
+
+The 24 checks of the reset inputs and of ``scan_en`` into the APB registers
+are listed and not compared, as before. The manifest of this run names the
+commit with ``-modified``, since the check's fix was not yet committed.

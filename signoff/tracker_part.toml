@@ -116,3 +116,11 @@ command = "python3 flow/liberty_check.py --liberty build/handoff/tracker_part/tr
 says = "FAIL setup offset[0] clk rise"
 needs = ["build/handoff/tracker_part/tracker_part_fast.lib", "build/handoff_check/tracker_part_fast.flat"]
 release = true
+
+[[fault]]
+name = "liberty_wire_part"
+build = "python3 tests/faults/view_wire_dropped.py build/handoff/tracker_part/tracker_part_slow.lib 'rdx_out_data[22]'"
+command = "python3 flow/liberty_check.py --liberty build/handoff/tracker_part/tracker_part_slow.lib --flat build/handoff_check/tracker_part_slow.flat --tolerance 5"
+says = "FAIL early rdx_out_data[22] clk rise"
+needs = ["build/handoff/tracker_part/tracker_part_slow.lib", "build/handoff_check/tracker_part_slow.flat"]
+release = true
