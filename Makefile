@@ -378,6 +378,10 @@ layer-rc-extract: finish-tracker_part finish-tracker
 layer-rc: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels)
 
+# clock nets against the unit RC that the stages before routing give them
+layer-rc-clock: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --clock
+
 # refits each level's table, then checks it
 layer-rc-table: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) $(foreach run,$(LAYER_RC_KEEP),--level $(run)) --write
@@ -445,7 +449,7 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
-	layer-rc-extract layer-rc layer-rc-table stage-margins-run stage-margins stage-margins-table
+	layer-rc-extract layer-rc layer-rc-clock layer-rc-table stage-margins-run stage-margins stage-margins-table
 
 # hand-off views and their checks
 include flow/handoff.mk

@@ -31,7 +31,7 @@ def read_def(path):
             if not tokens:
                 continue
             if tokens[0] == "-":
-                current = {"layers": {}, "vias": {}, "ndr": False, "name": tokens[1]}
+                current = {"layers": {}, "vias": {}, "ndr": False, "clock": False, "name": tokens[1]}
                 nets[tokens[1].replace("\\", "")] = current
                 tokens = tokens[2:]
             walk_route(tokens, current, scale)
@@ -53,6 +53,8 @@ def walk_route(tokens, net, scale):
             continue
         if token == "NONDEFAULTRULE":
             net["ndr"] = True
+        if token == "USE" and index + 1 < len(tokens) and tokens[index + 1] == "CLOCK":
+            net["clock"] = True
         if token == "RECT":
             index = tokens.index(")", index) + 1
             continue
@@ -129,13 +131,15 @@ def read_table(path):
     return table
 
 
-def load_level(directory):
+def load_level(directory, clock=False):
     wires = read_def(directory / "routed.def")
     extracted = read_spef(directory / "extracted.spef")
     rows = []
     missing = 0
     for name, net in wires.items():
-        if net["ndr"] or not net["layers"]:
+        if not net["layers"]:
+            continue
+        if clock != (net["clock"] or net["ndr"]):
             continue
         if name not in extracted:
             missing += 1
@@ -275,11 +279,53 @@ def check(levels, layers, cuts):
     return failures
 
 
+def check_clock(levels, layers, cuts):
+    # before routing a clock net is priced at M5's unit RC whatever its
+    # layers, and on global routes at each layer's; both against OpenRCX
+    failures = []
+    print(f"{'level':<16}{'estimate':<14}{'nets':>6}{'length um':>11}{'R error':>9}{'C error':>9}"
+          f"{'R std error':>13}{'C std error':>13}")
+    for level in levels:
+        name = level["name"]
+        data = level["clock"]
+        if len(data["r"]) < MIN_NETS:
+            failures.append(f"{name} clock: {len(data['r'])} routed clock nets, {MIN_NETS} needed to judge")
+            continue
+        table = read_table(level["table"])
+        if "M5" not in table or "c" not in table["M5"]:
+            failures.append(f"{name} clock: M5 not in {level['table']}")
+            continue
+        length = data["lengths"].sum(axis=1)
+        by_layer = predict(data, table, layers, cuts)
+        estimates = {
+            "M5 unit RC": (length * table["M5"]["r"], length * table["M5"]["c"]),
+            "layer table": by_layer,
+        }
+        for label, (r_predicted, c_predicted) in estimates.items():
+            r_error, r_spread = ratio_error(r_predicted, data["r"])
+            c_error, c_spread = ratio_error(c_predicted, data["c"])
+            print(f"{name:<16}{label:<14}{len(length):>6}{length.sum():>11.0f}{r_error:>9.1%}{c_error:>9.1%}"
+                  f"{r_spread:>13.1%}{c_spread:>13.1%}")
+            for kind, error, spread in (("R", r_error, r_spread), ("C", c_error, c_spread)):
+                if abs(error) + 2 * spread > TOLERANCE:
+                    failures.append(f"{name} clock, {label}: estimated {kind} off by {error:+.1%} "
+                                    f"(standard error {spread:.1%})")
+        print(f"{name:<16}clock unit RC extracted: {data['r'].sum() / length.sum():.2f} ohm/um and "
+              f"{data['c'].sum() / length.sum():.4f} fF/um, against M5's {table['M5']['r']:.2f} and "
+              f"{table['M5']['c']:.4f}")
+        shares = data["lengths"].sum(axis=0) / length.sum()
+        print(f"{name:<16}clock length by layer: "
+              + ", ".join(f"{layer} {share:.0%}" for layer, share in zip(layers, shares) if share >= 0.005))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True,
                         help="NAME:DIR:M2-M6:TABLE, DIR holding routed.def and extracted.spef")
     parser.add_argument("--write", action="store_true", help="fit each table from its levels first")
+    parser.add_argument("--clock", action="store_true",
+                        help="judge the clock nets' estimates instead of the signal layers")
     parser.add_argument("--holdout", metavar="DIR",
                         help="fit tables into DIR from half of the nets and check them on the other half")
     args = parser.parse_args()
@@ -287,6 +333,17 @@ def main():
     layers = [f"M{i}" for i in range(1, 8)]
     cuts = [f"V{i}" for i in range(1, 7)]
     levels = [parse_level(text) for text in args.level]
+    if args.clock:
+        for level in levels:
+            level["clock"] = design_matrix(load_level(level["directory"], clock=True), layers, cuts)
+        failures = check_clock(levels, layers, cuts)
+        for failure in failures:
+            print(f"layer_rc: FAIL {failure}")
+        if failures:
+            sys.exit(1)
+        print(f"layer_rc: every clock estimate within {TOLERANCE:.0%} of the extraction")
+        return
+
     for level in levels:
         rows = load_level(level["directory"])
         level["data"] = design_matrix(rows, layers, cuts)
