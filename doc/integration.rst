@@ -14,11 +14,11 @@ partition in a clean ``make signoff`` run, the top in a whole run on the
 working build of that commit. Flat timing across the hierarchy passes in both
 modes at SS and FF (runs record Clean sign-off).
 
-Figures of hand-off run 2 come from the layouts of commit 346deb4, which
-differ from those of the sign-off runs by one strap pair on the partition's
-right edge and what the rebuild changed with it. Hand-off run 3, on the
-layouts of the sign-off runs, repeated the checks only (runs record Hand-off
-views).
+The figures of the views, the clock trunk and the scan chains below come
+from hand-off run 4, which holds the layouts of commit c1a129e, those of the
+sign-off runs (runs record Hand-off views). ``make integration-figures``
+derives them from the hand-off files and from the trunk report of the same
+layouts, and a copy of its output is kept with these notes.
 
 Hand-off views
 --------------
@@ -95,7 +95,7 @@ the lower edge.
      - none
      -
 
-The exact pin shapes are those of ``tracker.lef`` (hand-off run 2, 3,209
+The exact pin shapes are those of ``tracker.lef`` (hand-off run 4, 3,209
 signal pins). Every sample input and output has its own port buffer within a
 few microns of its pin. The port buffer of each sample data input is an
 ``HB4xp67_ASAP7_75t_R`` delay cell instead of a BUFx2. It delays the data on
@@ -119,34 +119,42 @@ Clocks
      - ``core_clk``
      - 925.9 ps
      - 10 ns
-     - 465.8 to 567.4 ps
-     - 382.3 to 454.2 ps
-     - 333.3 to 390.1 ps
+     - 487.0 to 581.3 ps
+     - 399.2 to 469.7 ps
+     - 347.5 to 404.9 ps
    * - ``apb_pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 53.8 to 146.5 ps
-     - 42.5 to 108.1 ps
-     - 36.3 to 86.2 ps
+     - 51.1 to 144.6 ps
+     - 39.8 to 105.8 ps
+     - 33.6 to 83.9 ps
 
-The arrivals are the shortest and longest clock tree paths of the top's views
-at an ideal edge (hand-off run 2), partitions included. The two clocks are
-asynchronous. Every crossing between them is synchronized inside the block
-and bounded to one core period (Timing budgets, section Crossings), so the
-chip needs no relation between them. The SS view gives a minimum period of
-924.7 ps for ``clk`` (hand-off run 2).
+A register arrival is the clock path from a rising edge at the port to the
+clock pin of a flop or SRAM, and the table gives the shortest and the longest
+over every register of the block, partitions included. They were timed on the
+hand-off files read flat: both netlists, the top's SPEF and the partition's
+SPEF once for each copy, the functional constraints and one corner's Liberty
+a session. The edge is ideal (0 ps slew, without the constraints' port
+driver) and the derates are left out, as in the views' delay arcs. The top's
+views give the same range in their clock tree paths, within 0.1 ps. The two
+clocks are asynchronous. Every crossing between them is synchronized inside
+the block and bounded to one core period (Timing budgets, section
+Crossings), so the chip needs no relation between them. The SS view gives a
+minimum period of 913.6 ps for ``clk``.
 
 ``clk`` reaches the registers through a trunk of buffers along the horizontal
 channel. The hub has a branch of its own, and every tap other than the
 partitions' gets delay stages until its registers reach the partitions' mean
 arrival, so that every core register group of both levels sits at one
 insertion delay (Chenango-TR block plan, section Clocks, scan and clock
-gating). On the layouts of hand-off run 2, the top's trunk report
+gating). On the layouts of hand-off run 4, the top's trunk report
 (``make trunk-tracker``, on the router's own extraction) puts the mean
-arrivals of the core register groups within 48 ps of each other at SS and
-35 ps at FF, with partitions 4 to 7 about 28 ps at SS and 17 ps at FF after
-partitions 0 to 3.
+arrivals of the core register groups within 42.1 ps of each other at SS and
+34.8 ps at FF, with partitions 4 to 7 about 21 ps at SS and 11 ps at FF after
+partitions 0 to 3. The report times the clock from the constraints' BUFx2
+driver and with their derates, so its arrivals stand above those of the
+table.
 
 Port budgets
 ------------
@@ -188,10 +196,13 @@ port, which means that an input must hold until the mean register arrival.
 
 In ``shift`` every port has 4 ns against the clock of its own domain.
 
-Counted from the ``clk`` or ``apb_pclk`` pin, the views give the figures below
-at 0 ps input slew and 4 fF (hand-off run 2). A negative setup allows the
-data to arrive after the edge at the pin. APB inputs leave out
-``apb_presetn``, whose checks are described under Resets.
+Counted from the ``clk`` or ``apb_pclk`` pin, the top's views give the
+figures below for the worst port of each group, at 0 ps input slew and 4 fF
+of external load (hand-off run 4). An output arc is read at 4 fF plus the
+pin's own capacitance, which holds the block's wire to the pin, as a timer
+reading the view does. Flat timing of the same layouts agrees within 1 ps.
+A negative setup allows the data to arrive after the edge at the pin. APB
+inputs leave out ``apb_presetn``, whose checks are described under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -202,40 +213,40 @@ data to arrive after the edge at the pin. APB inputs leave out
      - Latest output at SS
      - Earliest output at FF
    * - ``smp_in_data``
-     - -203.6 ps
-     - 316.7 ps
+     - -222.5 ps
+     - 332.4 ps
      -
      -
    * - ``smp_in_valid``
-     - -165.1 ps
-     - 315.8 ps
+     - -233.8 ps
+     - 326.5 ps
      -
      -
    * - ``smp_out_data``
      -
      -
-     - 790.6 ps
-     - 434.4 ps
+     - 814.0 ps
+     - 450.4 ps
    * - ``smp_out_valid``
      -
      -
-     - 740.7 ps
-     - 443.5 ps
+     - 764.5 ps
+     - 463.1 ps
    * - ``loop_err``, ``loop_err_valid``
      -
      -
-     - 700.3 ps
-     - 430.3 ps
+     - 705.9 ps
+     - 434.5 ps
    * - APB inputs
-     - 524.8 ps
-     - 32.3 ps
+     - 522.3 ps
+     - 28.2 ps
      -
      -
    * - APB outputs
      -
      -
-     - 273.9 ps
-     - 117.6 ps
+     - 259.4 ps
+     - 115.1 ps
 
 Resets
 ------
@@ -333,7 +344,7 @@ order and the polarity of the value that each one holds.
      - 158
      - true
 
-The lengths are those of hand-off run 2, 36,411 cells in all.
+The lengths are those of hand-off run 4, 36,411 cells in all.
 
 Power
 -----
@@ -402,8 +413,8 @@ views).
 Open items
 ----------
 
-* The routed clock trunk puts partitions 4 to 7 about 23 ps after partitions
-  0 to 3 at SS. Every group of core registers lies within 34.4 ps at SS and
-  23.4 ps at FF, against one insertion delay.
+* The routed clock trunk puts partitions 4 to 7 about 21 ps after partitions
+  0 to 3 at SS. Every group of core registers lies within 42.1 ps at SS and
+  34.8 ps at FF, against one insertion delay (hand-off run 4).
 * ``signoff run --release`` passes at the partition and was not run at the
   top.

@@ -17,7 +17,7 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 handoff_files = $(call handoff_views,$(1)) $(call handoff_netlists,$(1)) $(call handoff_sdcs,$(1)) \
 	$(HANDOFF)/$(1)/$(1)_scan.json
 
-.PHONY: abstract-tracker handoff handoff-manifest handoff-check
+.PHONY: abstract-tracker handoff handoff-manifest handoff-check integration-figures
 
 # top views
 # each corner in a session of its own, like the partition's
@@ -137,3 +137,25 @@ handoff-check:
 	for check in $(foreach level,$(HANDOFF_LEVELS),check-lef-$(level) check-liberty-$(level)); do \
 		$(MAKE) --no-print-directory $$check || { echo "handoff-check: $$check failed"; status=1; }; \
 	done; exit $$status
+
+# figures of the integration notes
+# clock arrivals from the hand-off files read flat, one corner a session, then
+# the top's views, abstract and chains and the trunk report of the same layout
+# the manifest names the checkout that wrote the hand-off, which need not be
+# the commit of the layouts, so the heading names them from here
+INTEGRATION_LAYOUTS ?= commit c1a129e (hand-off run 4)
+INTEGRATION_FIGURES := $(HANDOFF_CHECK)/integration_figures.txt
+integration_files = tracker/tracker.v tracker/tracker.spef tracker/tracker_func.sdc \
+	tracker_part/tracker_part.v tracker_part/tracker_part.spef
+clock_arrivals_run = FLOW_TECH=$(TECH) FLOW_CORNER=$(1) FIGURES_HANDOFF=$(HANDOFF) \
+	FIGURES_OUT=$(HANDOFF_CHECK)/clock_arrivals_$(1).txt $(call pnr_run,flow/integration_figures.tcl)
+
+integration-figures: handoff trunk-tracker
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(STAGE) --name clock-arrivals --key $(HANDOFF_CHECK)/.clock_arrivals.key \
+		$(foreach f,flow/integration_figures.tcl $(TECH)/tech.tcl $(addprefix $(HANDOFF)/,$(integration_files)),--in $(f)) \
+		$(foreach corner,$(HANDOFF_CORNERS),--out $(HANDOFF_CHECK)/clock_arrivals_$(corner).txt) \
+		--log $(HANDOFF_CHECK)/clock_arrivals.log \
+		"$(foreach corner,$(HANDOFF_CORNERS),$(call clock_arrivals_run,$(corner)) &&) true"
+	$(PYTHON) flow/integration_figures.py --handoff $(HANDOFF) --trunk $(TRUNK_REPORTS) \
+		--arrivals $(HANDOFF_CHECK)/clock_arrivals_ --layouts '$(INTEGRATION_LAYOUTS)' --out $(INTEGRATION_FIGURES)

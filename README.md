@@ -108,6 +108,7 @@ Other targets:
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
 | `make handoff` | hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
+| `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `python3 model/detector_gain.py` | detector gain table over DGD and rotation |
 
