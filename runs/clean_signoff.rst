@@ -215,3 +215,86 @@ wrap, hold +8.3 ps at FF, sample inputs +14.5 ps). The trunk report gives
 registers within 42.1 ps at SS and 34.8 ps at FF, partitions 4 to 7 about
 20 ps after 0 to 3. The partition's own checks, the reset simulation, the
 layer RC tables and the stage margins were not run again on this top.
+
+Clean run of commit d5afc89
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran again on a fresh clone of commit
+d5afc89 with an empty build folder, eight threads in every layout session and
+``SIGNOFF_JOBS=8``. The commits after c1a129e changed documents and pending
+rows only, so this run builds the layouts of c1a129e. It rebuilt both levels
+from the RTL to GDS, ran the sign-off command on the partition and on the
+top with ``--record``, and then every own check of the target.
+
+The run took 121 minutes (7,277 s). For 86 of them the top's
+``signoff run --release`` on the working build ran beside it on six jobs, so
+the machine was oversubscribed and the time is longer than the 92 minutes of
+the clean run of 887ebc6. The routed databases of both levels and the top's
+SPEF are byte-equal to those of the working build of c1a129e, on which the
+release runs were made. The GDS files differ in their bytes and were not
+compared further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop VDD / VSS
+   * - partition
+     - SIGNOFF PASS, 28 checks passed
+     - +27.8 ps
+     - +8.1 ps
+     - 29.57 mW
+     - 0.398% / 0.420% (0.6%)
+   * - top
+     - SIGNOFF PASS, 29 checks passed
+     - +5.3 ps
+     - +15.1 ps
+     - 249.3 mW
+     - 1.388% / 1.624% (1.9%)
+
+The worst paths are those of the working build's run above: the read wrap
+from ``u_part0`` into ``u_part7`` at +5.3 ps of setup, and the read hop into
+station 5 at +15.1 ps of hold. The partition's are those of the run of
+887ebc6, whose partition layout this is.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan, both levels
+     - all passed
+   * - SLVT share
+     - 18.7% partition, 23.0% top, 19.0% both levels (at most 28%)
+   * - clock skew and insertion, SS
+     - partitions 25.6 ps apart (at most 48), levels 26.9 ps apart (at most 50)
+   * - clock skew and insertion, FF
+     - partitions 15.1 ps apart, levels 11.8 ps apart
+   * - reset, four states
+     - passed, APB first and core first
+   * - scan shift
+     - 2 chains of the partition and all 18 of the top, no wrong bit
+   * - flat timing, func
+     - setup +11.0 ps at SS (read wrap), hold +8.3 ps at FF (sample inputs +14.5 ps)
+   * - flat timing, shift
+     - setup +301.7 ps at SS, hold +8.3 ps at FF
+   * - layer RC tables
+     - FAIL on the top: M2 capacitance -5.6% (standard error 0.8%), M5 -3.8%
+       (0.6%) and M7 -4.3% (0.9%); the partition passes on every layer
+   * - stage margins
+     - FAIL on the top's placement hold margin: 93 ps kept, the 95th
+       percentile of this layout's shift is 99 ps; every other margin covers
+       its shift
+   * - trunk report
+     - 3,556 hold buffers, 480 of them on the sample outputs
+
+The target ended with exit status 2, on the layer RC and stage margin
+checks. The top's table was fitted to the layouts of 8646d3d, before the
+grid of c1a129e doubled the M7 strap pairs, and the three layers now read
+low. The placement hold margin is measured and not used, because hold is not
+repaired at placement. Both are flow bring-up results and are followed in
+the runs records Layer RC tables and Stage margins.

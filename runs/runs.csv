@@ -33,3 +33,9 @@ handoff-top-2,346deb4,tracker,hand-off views,,,,,,,layouts of the sign-off runs;
 signoff-part-8,887ebc6,tracker_part,GDS,+27.8,,+8.1,0,0,4304,clean make signoff; SIGNOFF PASS recorded; IR 0.398/0.420%; 29.57 mW; --release passes (six faults caught)
 signoff-top-5,887ebc6,tracker,GDS,+13.3,0,+12.5,0,0,2834,clean make signoff; SIGNOFF FAIL on IR drop VSS 1.934% (1.9%), every other check passes; recorded; 249.5 mW; flat timing +16.6 / +8.3 ps
 signoff-top-6,c1a129e,tracker,GDS,+5.3,0,+15.1,0,0,,whole run on the working build; SIGNOFF PASS recorded; IR 1.388%/1.624%; 249.3 mW; M7 pairs every 5.8 um; flat timing +11.0 / +8.3 ps
+handoff-part-4,da09948,tracker_part,hand-off views,,,,,,,layouts of c1a129e; check reads outputs at external load plus pin capacitance; every arc within 0.37 ps at SS TT FF; LEF matches GDS
+handoff-top-4,da09948,tracker,hand-off views,,,,,,,layouts of c1a129e; every arc within 2.73 ps at SS TT FF; LEF matches GDS; 24 exception checks not compared
+release-top-1,c1a129e,tracker,GDS,+5.3,0,+15.1,0,0,2813,signoff run --release on the working build: SIGNOFF PASS 31 checks; 8 faults caught; 86 min on 6 jobs
+release-part-2,c1a129e,tracker_part,GDS,+27.8,,+8.1,0,0,4304,signoff run --release on the working build: SIGNOFF PASS 30 checks; 7 faults caught
+signoff-part-9,d5afc89,tracker_part,GDS,+27.8,,+8.1,0,0,4304,clean make signoff; SIGNOFF PASS recorded; databases equal to the working build of c1a129e
+signoff-top-7,d5afc89,tracker,GDS,+5.3,0,+15.1,0,0,2813,clean make signoff; SIGNOFF PASS recorded; IR 1.388%/1.624%; own checks pass but layer RC (top M2 -5.6%) and stage margins (top place hold 99 ps needed; 93 kept); 121 min
