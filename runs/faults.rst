@@ -158,3 +158,36 @@ Liberty figures (``liberty-figures-tracker_part``), ``layer-rc-extract`` and
 Liberty figures, the extraction and the stage reports) were not damaged
 themselves, only the files that the comparing scripts read. The trunk report
 (``trunk-tracker``) gives no verdict and has no fault.
+
+Release runs
+------------
+
+``signoff run --release`` ran at both levels on the working build of commit
+c1a129e, whose routed databases equal those of the clean run of d5afc89
+(runs record Clean sign-off). The partition's configuration has one entry
+more than before, ``liberty_wire_part``: the slow view with the capacitance
+of ``rdx_out_data[22]`` set to zero, which the Liberty check must find
+(``tests/faults/view_wire_dropped.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Faults caught
+     - Time, jobs
+   * - top
+     - SIGNOFF PASS, 31 checks
+     - 8 of 8
+     - 86 minutes, 6
+   * - partition
+     - SIGNOFF PASS, 30 checks
+     - 7 of 7
+     - about 20 minutes, 6
+
+Each entry passed on the undamaged copy and failed on the damaged one with
+its text. The top's ``rc_scaled`` entry reads the extraction held in the
+working build's layer RC folder, which came from an earlier top than that of
+c1a129e and on which the top's table passes. On the extraction of the clean
+run's top the undamaged check fails (top M2, M5 and M7), so that entry can
+pass a release run there only once the table holds again.
