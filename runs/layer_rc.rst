@@ -229,3 +229,73 @@ keep ``set_wire_rc -clock -layer M5``, as the clock tree and routing steps
 set it. The clock wires themselves were not correlated, and the stage margins
 (runs record Stage margins) show that the estimate of the top's clock trunk
 was low.
+
+Run 6: the layouts of c1a129e
+-----------------------------
+
+The clean ``make signoff`` of commit d5afc89 builds the layouts of c1a129e,
+whose top has M7 strap pairs every 5.8 um instead of 11.7 um. Its layer RC
+check fails on the top (the partition's layout is that of run 5 and passes).
+From commit 13aff83 the check leaves out every net marked as a clock in the
+DEF, which the flow prices apart (below); before, only the clock nets on the
+nondefault rule were left out. With the clock nets left out:
+
+.. code-block:: text
+
+   tracker         M2        2405    29.71   0.1438     0.0%    -5.7%         0.8%
+   tracker         M4        2406    18.03   0.1436     0.0%    -2.3%         0.7%
+   tracker         M5        2352    18.98   0.1326     0.0%    -3.9%         0.6%
+   tracker         M6         761    11.87   0.2542     0.0%    -2.7%         0.3%
+   tracker         M7         123    12.51   0.0879    -0.0%    -3.5%         1.0%
+   layer_rc: FAIL tracker M2: estimated C off by -5.7% with a standard error of 0.8%, too loose to judge
+   layer_rc: FAIL tracker M5: estimated C off by -3.9% with a standard error of 0.6%, too loose to judge
+   layer_rc: FAIL tracker M7: estimated C off by -3.5% with a standard error of 1.0%, too loose to judge
+
+Every layer of the top now reads low, M2 beyond 5%. The denser M7 pairs
+bring twice the via stacks down to the rails, and the signal wires on the
+layers between run beside more supply metal. Resistance is unchanged.
+
+Clock nets
+----------
+
+``make layer-rc-clock`` prices every routed clock net as the stages before
+routing do and compares it with OpenRCX. Up to the clock tree stage, the
+timer prices a clock net at M5's unit RC whatever its layers
+(``set_wire_rc -clock -layer M5``). On global routes it takes each layer's
+values from the table. On the layouts of c1a129e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock nets, routed length
+     - M5's unit RC: R, C
+     - Layer table: R, C
+     - Extracted unit RC
+   * - partition
+     - 117, 5,263 um (M2 21%, M3 27%, M4 22%, M5 23%, M6 7%)
+     - -69.7%, +1.8%
+     - -0.1%, +11.5%
+     - 62.6 ohm/um, 0.1252 fF/um
+   * - top
+     - 356, 11,720 um (M2 6%, M3 13%, M4 35%, M5 10%, M6 13%, M7 23%)
+     - -48.3%, -5.0%
+     - 0.0%, +1.2%
+     - 36.7 ohm/um, 0.1395 fF/um
+
+The standard errors are 1.8% or less. Up to the clock tree stage the clock
+wires' resistance is estimated at less than half of what routing gives,
+because the nets run mostly below M5, on layers of 30 ohm/um. On global
+routes resistance is right. The partition's capacitance reads 11.5% high
+there, since its tree's upper nets take the wider clock rule, whose
+spacing the table of default-rule wires does not know. The check fails for
+both reasons and is not part of ``make signoff``.
+
+The error reaches timing through the clock tree stage, whose repair times
+the built tree on this estimate. Its margins, 36 and 75 ps of setup and 8
+and 30 ps of hold at the partition and the top, were measured from that
+stage's slack to extracted sign-off timing on these layouts (runs record
+Stage margins), and so they carry this error. Pricing the clock nets at
+the measured values (``set_wire_rc -clock`` with the extracted unit RC)
+would change both trees and needs new layouts. It is listed in
+signoff/pending.
