@@ -255,6 +255,39 @@ Every layer of the top now reads low, M2 beyond 5%. The denser M7 pairs
 bring twice the via stacks down to the rails, and the signal wires on the
 layers between run beside more supply metal. Resistance is unchanged.
 
+Trial: the top's table fitted to run 6
+--------------------------------------
+
+The top's table was fitted to the extraction of run 6 (signal nets alone:
+M2 0.1555 fF/um, was 0.1438; M4 0.1459, was 0.1436; M5 0.1387, was 0.1326;
+M7 0.0927, was 0.0879), and the top was rebuilt with it from a clean
+checkout on a branch of its own (commit 0c0b6c0, not merged). The partition,
+whose stages read the same margins file, was rebuilt byte-equal. The top
+came out of routing at -85.6 ps of setup, and three ECO rounds of 70 Vt
+swaps took it to +9.8 ps. On that top the refitted table fails the other
+way:
+
+.. code-block:: text
+
+   tracker         M2        2598    29.71   0.1555     0.0%    12.4%         0.7%
+   tracker         M4        2150    18.03   0.1459     0.0%     9.6%         0.7%
+   layer_rc: FAIL tracker M2: estimated C off by +12.4%
+   layer_rc: FAIL tracker M4: estimated C off by +9.6%
+
+Flat timing of that top also failed at SS, on the hub's broadcasts into the
+partitions (``weights`` -19.3 ps and ``offset`` -6.2 ps of setup), so its
+sign-off run was stopped and the branch was dropped. The table of commit
+8646d3d stays in the flow.
+
+A layer's capacitance is fitted so that the estimate of the nets that run
+mostly on it matches their extracted total, which takes in the pin and via
+capacitance that the estimate lacks. On the top that share moves with the
+mix of short nets that repair leaves on each layer, and the rebuilt tops of
+runs 4, 6 and this trial read M2 at -5.3%, -5.7% and +12.4% against the
+table of the build before. The top's M2 and M4 stay outside 5% after three
+fits, and the miss is listed in signoff/pending. A table that separates the
+pin capacitance from the wire is the next step.
+
 Clock nets
 ----------
 
