@@ -9,10 +9,10 @@ left end. It sits between the dispersion compensator, which drives
 ``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
 are specified in the Tracker interface document.
 
-Both levels pass the sign-off command on the layouts of commit c1a129e: the
-partition in a clean ``make signoff`` run, the top in a whole run on the
-working build of that commit. Flat timing across the hierarchy passes in both
-modes at SS and FF (runs record Clean sign-off).
+Both levels pass the sign-off command on the layouts of commit c1a129e, in a
+clean ``make signoff`` run of commit d5afc89, and with ``--release`` on the
+same databases. Flat timing across the hierarchy passes in both modes at SS
+and FF (runs record Clean sign-off).
 
 The figures of the views, the clock trunk and the scan chains below come
 from hand-off run 4, which holds the layouts of commit c1a129e, those of the
@@ -416,5 +416,9 @@ Open items
 * The routed clock trunk puts partitions 4 to 7 about 21 ps after partitions
   0 to 3 at SS. Every group of core registers lies within 42.1 ps at SS and
   34.8 ps at FF, against one insertion delay (hand-off run 4).
-* ``signoff run --release`` passes at the partition and was not run at the
-  top.
+* The clock nets are estimated before routing at M5's unit RC, which reads
+  their resistance 48% low at the top. The clock tree stage's margins carry
+  the error.
+* The top's layer RC table reads M2 capacitance 5.7% low on these layouts,
+  against a limit of 5%. The layouts are timed on extracted wires, so the
+  figures above do not depend on it.

@@ -570,12 +570,18 @@ of OpenRCX in both resistance and capacitance, by two standard errors. Every
 stage of both levels before extraction loads its level's table
 (flow/load_timing.tcl), and so does the writing of the partition's views.
 
-Clock nets are estimated apart. Their placement estimate prices a trunk net
-by the layers on which it will be routed, and the top's clock stage balances
-its taps on global routes, because the placement estimate put the routed
-partition pins some 50 ps early. The error left after routing is the spread
-of the branch arrivals in the runs record Top clock trunk (about 12 ps between
-the two halves of the strip), and the clock tree's stage margin carries it.
+Clock nets are estimated apart. Up to the clock tree stage the timer prices
+every clock net at M5's unit RC, and from global routing on at each layer's.
+Against OpenRCX on the layouts of c1a129e (``make layer-rc-clock``), the M5
+estimate reads clock wire resistance 48% low at the top and 70% low in the
+partition, because the routed clock nets run mostly below M5 (36.7 and
+62.6 ohm/um). Capacitance is within 5%. On global routes resistance is right,
+and capacitance reads 1.2% high at the top and 11.5% high in the partition,
+whose upper tree nets take the wider clock rule. The clock tree stage's
+margins were measured with this error in them and carry it. The top's clock
+stage balances its taps on global routes for the same reason. The error left
+after routing is the spread of the branch arrivals in the runs record Top
+clock trunk (partitions 4 to 7 about 20 ps after 0 to 3 at SS).
 
 Each repair step keeps a margin of slack at least as large as the 95th
 percentile of the endpoint slack shift from that stage to extracted sign-off
@@ -599,17 +605,17 @@ the extracted layout. The margins in ps:
      - Top hold
    * - Placement
      - 73
-     - 31
+     - 37
      - 159
      - 93
    * - Clock tree
      - 36
-     - 7
+     - 8
      - 75
-     - 24
+     - 30
    * - Global routing
      - 35
-     - 4
+     - 6
      - 70
      - 16
 
@@ -617,8 +623,19 @@ The first values came from two layouts of each level built at commit
 3f2a2b2 and before, with the kit's mean RC (runs records Layer RC tables and
 Stage margins). The first build with the tables and margins in the flow
 (commit 11297dd) raised six margins and found the partition's M6 capacitance
-4.5% low, so that table was fitted again to it. Both results are checked again
-on the layouts of the sign-off runs, which no table was fitted to.
+4.5% low, so that table was fitted again to it. Later builds raised the
+margins to the values above and refitted the top's table (commit 8646d3d).
+
+On the layouts of c1a129e, which no table was fitted to, the partition's
+table holds on every layer and every margin covers its shift but the top's
+placement hold margin (99 ps needed, 93 kept, used by no step). The top's
+grid of that commit doubled the M7 strap pairs, and its table reads M2
+capacitance 5.7% low, M5 3.9% and M7 3.5%. A table fitted to that layout
+read M2 12.4% high on the top rebuilt with it, so the top's table has not
+held across three fits (runs records Layer RC tables and Stage margins,
+run 6). The fitted capacitance takes in pin and via capacitance, whose share
+moves with the mix of nets that repair leaves. Both misses are listed as
+open items.
 
 Routed ECO
 ----------

@@ -20,20 +20,21 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**Both levels give SIGNOFF PASS on the layouts of commit c1a129e, and flat
-timing and the own checks pass on them** (the layer RC and stage margin checks
-ran on the layouts of commit 887ebc6, which differ only in the top's grid). `make signoff` ran once end to end
-from a clean checkout of commit 887ebc6 with an empty build folder (runs
-record Clean sign-off): the partition gave SIGNOFF PASS, and the top passed
-every check but static IR drop on VSS (1.934% against 1.9%). Commit c1a129e
-puts the top's M7 strap pairs twice as close. A clean `make signoff` of that
-commit rebuilt both levels to GDS and passed every check of the partition's
-sign-off run, and was stopped before the top's run for lack of time. The top
-of that commit was then signed off by a whole run of the sign-off command on
-the working build of the same commit, whose databases the clean build
-matched: SIGNOFF PASS, setup +5.3 ps, hold +15.1 ps, IR drop 1.388% on VDD and
-1.624% on VSS. `signoff run --release` passes at the partition and was not run
-at the top, so release 1.0 is not declared. The open items are in
+**Both levels give SIGNOFF PASS from `make signoff` on a clean checkout.**
+The run of commit d5afc89 (runs record Clean sign-off) built both levels from
+the RTL to GDS with an empty build folder, and the sign-off command passed the
+partition (setup +27.8 ps, hold +8.1 ps) and the top (setup +5.3 ps, hold
++15.1 ps, IR drop 1.388% on VDD and 1.624% on VSS). On the same layouts flat
+timing across the hierarchy, the scan shift through all 18 chains, the
+four-state reset, the SLVT share, the clock reports and the floorplan and
+scan checks pass. `signoff run --release` passes at both levels on databases
+equal to these (every fault of the configurations caught), and the hand-off
+views of both levels match flat timing within 2.73 ps and their GDS.
+
+Release 1.0 is commit ce1e445 (below). Two flow bring-up results do not hold
+on the top: its layer RC table reads M2 capacitance 5.7% low on these
+layouts, and its placement hold margin, which no step uses, is 6 ps under
+that stage's shift. Those and the other open items are in
 [signoff/pending](signoff/pending) with their figures.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
@@ -41,33 +42,34 @@ The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 ## Targets and results
 
 Figures of the clean run come from `make signoff` on a clean checkout of
-commit 887ebc6 with an empty build folder (runs record Clean sign-off).
+commit d5afc89 with an empty build folder, whose layouts are those of commit
+c1a129e (runs record Clean sign-off).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
 | Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
-| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (887ebc6) |
-| Core clock at SS, top | 925.9 ps, every mode and corner | setup +5.3 ps (read wrap), hold +15.1 ps; SIGNOFF PASS | whole run, working build (c1a129e) |
-| Flat timing across the hierarchy | no negative slack | setup +11.0 ps (SS), hold +8.3 ps (FF); sample inputs hold +14.5 ps at FF | working build (c1a129e) |
-| Cells per partition | about 28,000 | 25,757 synthesized | clean run (887ebc6) |
-| Top's own cells | about 16,000 | 9,485 synthesized | clean run (887ebc6) |
-| SLVT share | at most 28% | 18.7% partition, 23.0% top, 19.0% both levels | working build (c1a129e) |
+| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (d5afc89) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | setup +5.3 ps (read wrap), hold +15.1 ps, SIGNOFF PASS | clean run (d5afc89) |
+| Flat timing across the hierarchy | no negative slack | setup +11.0 ps (SS), hold +8.3 ps (FF); sample inputs hold +14.5 ps at FF | clean run (d5afc89) |
+| Cells per partition | about 28,000 | 25,757 synthesized | clean run (d5afc89) |
+| Top's own cells | about 16,000 | 9,485 synthesized | clean run (d5afc89) |
+| SLVT share | at most 28% | 18.7% partition, 23.0% top, 19.0% both levels | clean run (d5afc89) |
 | Starting utilization | 53% | 52.7% partition | outline (ba70585) |
-| Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (887ebc6) |
-| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (887ebc6) |
+| Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (d5afc89) |
+| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (d5afc89) |
 | Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (887ebc6), whole run (c1a129e) |
-| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (887ebc6), whole run (c1a129e) |
-| Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (887ebc6) |
-| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.624% (was 1.492% and 1.934% before the grid commit) | whole run, working build (c1a129e) |
-| Power | estimate 170 mW | 249.3 mW, 29.57 mW a partition | whole run (c1a129e), clean run (887ebc6) |
-| Clock insertion | one insertion delay for every core register | core register groups within 42.1 ps at SS and 34.8 ps at FF; partitions 4 to 7 about 20 ps after 0 to 3 (listed) | trunk report, working build (c1a129e) |
-| Layer RC for estimates | within 5% of OpenRCX on each signal layer | every signal layer of both levels within 3.6% in C and 0.1% in R, on layouts no table was fitted to | clean run (887ebc6) |
-| Stage margins | at least the 95th-percentile slack shift | every margin covers its 95th percentile (top setup 159, 75, 70 ps; hold 93, 30, 16 ps) | clean run (887ebc6) |
-| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after three rounds of 19 vt swaps (setup -25.90 to +5.29 ps, OpenRCX) | ECO stage, clean runs (887ebc6, c1a129e) |
-| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | LEF equal to GDS at both levels; clock-to-output of partition `rdx_out_data` up to 7.5 ps and top `scan_out[16]` up to 13.9 ps early | hand-off run 2 (346deb4) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels on the layouts of c1a129e (partition also with `--release`); flat timing and every own script pass | clean run (887ebc6, c1a129e partition), whole run (c1a129e top) |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (d5afc89) |
+| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (d5afc89) |
+| Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (d5afc89) |
+| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.624% | clean run (d5afc89) |
+| Power | estimate 170 mW | 249.3 mW, 29.57 mW a partition | clean run (d5afc89) |
+| Clock insertion | one insertion delay for every core register | core register groups within 42.1 ps at SS and 34.8 ps at FF; partitions 4 to 7 about 20 ps after 0 to 3 (listed) | trunk report, clean run (d5afc89) |
+| Layer RC for estimates | within 5% of OpenRCX on each signal layer | partition every layer within 1.1%; top M2 capacitance -5.7%, M5 -3.9%, M7 -3.5%, fails (listed); clock nets priced at M5 read 48% and 70% low in resistance (listed) | clean run (d5afc89) |
+| Stage margins | at least the 95th-percentile slack shift | every margin but the top's unused placement hold margin (93 ps, 99 needed; listed) | clean run (d5afc89) |
+| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after three rounds of 19 vt swaps (setup -25.90 to +5.29 ps, OpenRCX) | ECO stage, clean run (d5afc89) |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 2.73 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 4 (layouts of c1a129e) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, also with `--release`; flat timing and the own scripts pass but the layer RC and stage margin checks of the top | clean run (d5afc89), release runs (layouts of c1a129e) |
 
 ## Building and testing
 
@@ -106,6 +108,7 @@ Other targets:
 | `make check-tracker_part check-tracker` | floorplan and scan targets of each level (utilization, keep-outs, channels, pin sides, chains, layers) |
 | `make picture-tracker_part picture-tracker` | layout pictures and the channel congestion map |
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
+| `make layer-rc-clock` | the clock nets' estimates before routing against OpenRCX (fails, listed in signoff/pending) |
 | `make handoff` | hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
 | `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
