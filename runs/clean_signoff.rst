@@ -298,3 +298,26 @@ grid of c1a129e doubled the M7 strap pairs, and the three layers now read
 low. The placement hold margin is measured and not used, because hold is not
 repaired at placement. Both are flow bring-up results and are followed in
 the runs records Layer RC tables and Stage margins.
+
+Clean run of commit ce1e445, release 1.0
+----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more on a fresh clone of
+commit ce1e445, the release commit, with an empty build folder and the same
+thread counts. Against d5afc89 that commit changes the hand-off check, the
+layer RC script (clock nets left out of the signal layers, and the clock
+report), the integration figures, a release fault and documents, and no
+input of a layout stage. The run took 116 minutes (6,958 s). For part of it
+a trial build of the top, its sign-off run and a CI run shared the machine.
+
+Both levels gave SIGNOFF PASS with the figures of the run of d5afc89
+(partition +27.8 ps setup, +8.1 ps hold, 29.57 mW, IR 0.420%; top +5.3 ps,
++15.1 ps, 249.3 mW, IR 1.624%), and the routed databases of both levels and
+the top's SPEF are byte-equal to those of that run and of the working build.
+The top's ECO took the same rounds (setup -25.90 to +5.29 ps). The own checks
+gave the results of the run of d5afc89: floorplan and scan, SLVT (18.7%,
+23.0%, 19.0%), clock reports, reset, scan shift through all 18 chains and
+flat timing (setup +11.0 ps at SS, hold +8.3 ps at FF) pass, the trunk
+report counts 3,556 hold buffers, and the layer RC check (top M2 -5.7%,
+M5 -3.9%, M7 -3.5%) and the stage margin check (top placement hold, 99 ps
+needed, 93 kept) fail. The target ended with exit status 2 on those two.

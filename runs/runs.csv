@@ -39,3 +39,6 @@ release-top-1,c1a129e,tracker,GDS,+5.3,0,+15.1,0,0,2813,signoff run --release on
 release-part-2,c1a129e,tracker_part,GDS,+27.8,,+8.1,0,0,4304,signoff run --release on the working build: SIGNOFF PASS 30 checks; 7 faults caught
 signoff-part-9,d5afc89,tracker_part,GDS,+27.8,,+8.1,0,0,4304,clean make signoff; SIGNOFF PASS recorded; databases equal to the working build of c1a129e
 signoff-top-7,d5afc89,tracker,GDS,+5.3,0,+15.1,0,0,2813,clean make signoff; SIGNOFF PASS recorded; IR 1.388%/1.624%; own checks pass but layer RC (top M2 -5.6%) and stage margins (top place hold 99 ps needed; 93 kept); 121 min
+signoff-part-10,ce1e445,tracker_part,GDS,+27.8,,+8.1,0,0,4304,release 1.0: clean make signoff; SIGNOFF PASS recorded; databases equal to d5afc89
+signoff-top-8,ce1e445,tracker,GDS,+5.3,0,+15.1,0,0,2813,release 1.0: clean make signoff; SIGNOFF PASS recorded; own checks pass but layer RC (top M2 -5.7%) and stage margins (top place hold); 116 min
+trial-top-refit,0c0b6c0,tracker,GDS,+9.8,,+16.6,0,,,top table refitted to c1a129e: layer RC M2 +12.4% M4 +9.6% on the rebuilt top; flat timing weights -19.3 ps; sign-off stopped; not merged

@@ -71,6 +71,35 @@ c1a129e (runs record Clean sign-off).
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 2.73 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 4 (layouts of c1a129e) |
 | Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, also with `--release`; flat timing and the own scripts pass but the layer RC and stage margin checks of the top | clean run (d5afc89), release runs (layouts of c1a129e) |
 
+## Release 1.0
+
+Release 1.0 is commit ce1e445. `make signoff` ran on a clean checkout of it
+with an empty build folder in 116 minutes (runs record Clean sign-off): both
+levels gave SIGNOFF PASS with the figures of the table above, on databases
+byte-equal to those of the run of d5afc89. The commits after it change
+documents, run records and pending rows only.
+
+Closed in this release:
+
+- sign-off of both levels, and `signoff run --release` at both (every fault
+  of the configurations caught, 8 at the top and 7 in the partition)
+- flat timing in both modes at SS and FF, scan shift through all 18 chains,
+  four-state reset, SLVT share, clock skew and insertion, floorplan and scan
+  checks
+- hand-off views of both levels (`make handoff`), within 5 ps of flat timing
+  at every corner and equal to their GDS (`make handoff-check`), and the
+  integration notes in [doc/integration.rst](doc/integration.rst)
+
+Open, each in [signoff/pending](signoff/pending) with its figure:
+
+- one insertion delay: partitions 4 to 7 are clocked about 20 ps after 0 to 3,
+  which the read wrap's +5.3 ps of setup relies on
+- the top's layer RC table (M2 capacitance 5.7% low) and its placement hold
+  margin (6 ps under its shift, used by no step), so `make signoff` ends with
+  exit status 2 on those two own checks
+- the clock nets' estimate before routing (resistance 48% low at the top),
+  which the clock tree stage's margins carry
+
 ## Building and testing
 
 The project needs the installed ASAP7 kit and flow platform (`$FLOW_HOME`),
