@@ -362,3 +362,17 @@ with 3,211 pins and 3,363 pin shapes).
 The 24 checks of the reset inputs and of ``scan_en`` into the APB registers
 are listed and not compared, as before. The manifest of this run names the
 commit with ``-modified``, since the check's fix was not yet committed.
+
+Hand-off run 5: release 1.0
+---------------------------
+
+``make handoff handoff-check integration-figures`` ran in the build of the
+clean ``make signoff`` of the release commit ce1e445, after that target, in
+4 minutes 20 seconds. The manifest names commit
+ce1e445123585783fd6d6f4636f5c3e874437bf2 without ``-modified``. Both LEF
+views match their GDS with the pins of run 4, and every timing view passes
+at every corner with the worst figures of run 4 (5,000 figures for each
+partition view and 25,808 for each top view, none beyond 5 ps; the worst the
+top's ``scan_out[12]`` at +2.73 ps at SS). The integration figures equal
+those committed with the integration notes, line for line, but for the
+heading that names the layouts and the manifest's commit.
