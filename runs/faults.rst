@@ -191,3 +191,21 @@ working build's layer RC folder, which came from an earlier top than that of
 c1a129e and on which the top's table passes. On the extraction of the clean
 run's top the undamaged check fails (top M2, M5 and M7), so that entry can
 pass a release run there only once the table holds again.
+
+The release runs were made again in the build of the clean ``make signoff``
+of the release commit ce1e445, after ``make handoff handoff-check``, the
+top on eleven jobs and the partition on four, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS tracker_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   ERROR faults       7 of 8 items passed, 149 s
+           error rc_scaled: the command fails without the fault
+   SIGNOFF FAIL tracker (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, rebuilt
+
+The partition passes with its seven faults caught. At the top every check
+but ``faults`` passes, and seven of its eight faults are caught. The eighth,
+``rc_scaled``, runs the top's layer RC check first on the undamaged copy,
+and that fails on this build's extraction (M2 -5.7%, M5 -3.9%, M7 -3.5%,
+runs record Layer RC tables, run 6). It is the listed layer RC miss of the
+top, and the release at the top stays open on it.

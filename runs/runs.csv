@@ -43,3 +43,5 @@ signoff-part-10,ce1e445,tracker_part,GDS,+27.8,,+8.1,0,0,4304,release 1.0: clean
 signoff-top-8,ce1e445,tracker,GDS,+5.3,0,+15.1,0,0,2813,release 1.0: clean make signoff; SIGNOFF PASS recorded; own checks pass but layer RC (top M2 -5.7%) and stage margins (top place hold); 116 min
 trial-top-refit,0c0b6c0,tracker,GDS,+9.8,,+16.6,0,,,top table refitted to c1a129e: layer RC M2 +12.4% M4 +9.6% on the rebuilt top; flat timing weights -19.3 ps; sign-off stopped; not merged
 handoff-5,ce1e445,both,hand-off views,,,,,,,release 1.0: make handoff handoff-check integration-figures in the clean build; every check passes; figures equal those of run 4
+release-part-3,ce1e445,tracker_part,GDS,+27.8,,+8.1,0,0,4304,signoff run --release in the clean build of release 1.0: SIGNOFF PASS 30 checks; 7 faults caught
+release-top-2,ce1e445,tracker,GDS,+5.3,0,+15.1,0,0,2813,signoff run --release in the clean build of release 1.0: SIGNOFF FAIL on faults (rc_scaled fails undamaged: top layer RC miss); 30 checks pass; 7 of 8 faults caught

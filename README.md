@@ -27,9 +27,10 @@ partition (setup +27.8 ps, hold +8.1 ps) and the top (setup +5.3 ps, hold
 +15.1 ps, IR drop 1.388% on VDD and 1.624% on VSS). On the same layouts flat
 timing across the hierarchy, the scan shift through all 18 chains, the
 four-state reset, the SLVT share, the clock reports and the floorplan and
-scan checks pass. `signoff run --release` passes at both levels on databases
-equal to these (every fault of the configurations caught), and the hand-off
-views of both levels match flat timing within 2.73 ps and their GDS.
+scan checks pass. `signoff run --release` passes at the partition; at the top
+it fails only on the fault entry that runs the top's layer RC check, which
+fails undamaged (below). The hand-off views of both levels match flat timing
+within 2.73 ps and their GDS.
 
 Release 1.0 is commit ce1e445 (below). Two flow bring-up results do not hold
 on the top: its layer RC table reads M2 capacitance 5.7% low on these
@@ -69,7 +70,7 @@ c1a129e (runs record Clean sign-off).
 | Stage margins | at least the 95th-percentile slack shift | every margin but the top's unused placement hold margin (93 ps, 99 needed; listed) | clean run (d5afc89) |
 | Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after three rounds of 19 vt swaps (setup -25.90 to +5.29 ps, OpenRCX) | ECO stage, clean run (d5afc89) |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 2.73 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 4 (layouts of c1a129e) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, also with `--release`; flat timing and the own scripts pass but the layer RC and stage margin checks of the top | clean run (d5afc89), release runs (layouts of c1a129e) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels; `--release` passes at the partition and fails at the top on the layer RC fault entry; flat timing and the own scripts pass but the layer RC and stage margin checks of the top | clean runs (d5afc89, ce1e445) |
 
 ## Release 1.0
 
@@ -81,8 +82,11 @@ documents, run records and pending rows only.
 
 Closed in this release:
 
-- sign-off of both levels, and `signoff run --release` at both (every fault
-  of the configurations caught, 8 at the top and 7 in the partition)
+- sign-off of both levels, and `signoff run --release` at the partition (7
+  faults caught); at the top it passes on the working build's older
+  extraction (8 faults caught) and, in the clean build of this commit, fails
+  on one fault entry whose undamaged command is the top's layer RC check
+  (listed below)
 - flat timing in both modes at SS and FF, scan shift through all 18 chains,
   four-state reset, SLVT share, clock skew and insertion, floorplan and scan
   checks
@@ -96,7 +100,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   which the read wrap's +5.3 ps of setup relies on
 - the top's layer RC table (M2 capacitance 5.7% low) and its placement hold
   margin (6 ps under its shift, used by no step), so `make signoff` ends with
-  exit status 2 on those two own checks
+  exit status 2 on those two own checks, and the top's release run fails on
+  the fault entry that runs the layer RC check
 - the clock nets' estimate before routing (resistance 48% low at the top),
   which the clock tree stage's margins carry
 
