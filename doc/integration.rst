@@ -9,9 +9,8 @@ left end. It sits between the dispersion compensator, which drives
 ``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
 are specified in the Tracker interface document.
 
-Both levels pass the sign-off command on the layouts of commit c1a129e, in a
-clean ``make signoff`` run of commit d5afc89, and with ``--release`` on the
-same databases. Flat timing across the hierarchy passes in both modes at SS
+Both levels pass the sign-off command on the layouts of commit c1a129e, in
+clean ``make signoff`` runs of commits d5afc89 and ce1e445 (release 1.0). Flat timing across the hierarchy passes in both modes at SS
 and FF (runs record Clean sign-off).
 
 The figures of the views, the clock trunk and the scan chains below come
