@@ -9,6 +9,6 @@ set stage_margin(tracker_part,global_route,hold) 6
 set stage_margin(tracker,place,setup) 159
 set stage_margin(tracker,cts,setup) 75
 set stage_margin(tracker,global_route,setup) 70
-set stage_margin(tracker,place,hold) 93
+set stage_margin(tracker,place,hold) 99
 set stage_margin(tracker,cts,hold) 30
 set stage_margin(tracker,global_route,hold) 16
