@@ -607,7 +607,7 @@ the extracted layout. The margins in ps:
      - 73
      - 37
      - 159
-     - 93
+     - 99
    * - Clock tree
      - 36
      - 8
@@ -628,14 +628,19 @@ margins to the values above and refitted the top's table (commit 8646d3d).
 
 On the layouts of c1a129e, which no table was fitted to, the partition's
 table holds on every layer and every margin covers its shift but the top's
-placement hold margin (99 ps needed, 93 kept, used by no step). The top's
+placement hold margin (99 ps needed, 93 kept, used by no step). That margin
+was raised to 99 ps (commit 1e7608e); the clean build of that commit gave
+the same layouts, on which every margin covers its shift. The top's
 grid of that commit doubled the M7 strap pairs, and its table reads M2
 capacitance 5.7% low, M5 3.9% and M7 3.5%. A table fitted to that layout
 read M2 12.4% high on the top rebuilt with it, so the top's table has not
 held across three fits (runs records Layer RC tables and Stage margins,
-run 6). The fitted capacitance takes in pin and via capacitance, whose share
-moves with the mix of nets that repair leaves. Both misses are listed as
-open items.
+run 6). The top's M2 and M4 groups are three quarters long nets that repair
+strings along the horizontal channel, and their capacitance per micron moved
+by 13% between two builds, with how closely the router packed them (the next
+track taken along 24% and 7% of their M2 wire); the hub's nets held within
+2% (runs record Layer RC tables, Where the top's capacitance moves). The
+top's table is listed as an open item.
 
 Routed ECO
 ----------

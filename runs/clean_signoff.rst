@@ -321,3 +321,23 @@ flat timing (setup +11.0 ps at SS, hold +8.3 ps at FF) pass, the trunk
 report counts 3,556 hold buffers, and the layer RC check (top M2 -5.7%,
 M5 -3.9%, M7 -3.5%) and the stage margin check (top placement hold, 99 ps
 needed, 93 kept) fail. The target ended with exit status 2 on those two.
+
+Clean run of commit 1e7608e, placement hold margin
+--------------------------------------------------
+
+Commit 1e7608e raises the top's placement hold margin from 93 to 99 ps, the
+95th percentile that the run of d5afc89 measured (``flow/stage_margins.py
+--write``, which keeps every larger margin). No step uses that margin, but
+the margins file is an input of every stage of both levels, so ``make
+signoff`` ran on a fresh clone of 1e7608e with an empty build folder and
+rebuilt both levels from synthesis. The run took 100 minutes (6,011 s);
+from its fifth minute a trial build of the top shared the machine.
+
+The routed and final databases of both levels are byte-equal to those of
+the clean run of ce1e445 (layouts of c1a129e), as expected of a margin that
+no step reads. Both levels gave SIGNOFF PASS (partition 29 checks, top 30)
+with the figures above. The own checks gave the results of the run of
+ce1e445 but one: the stage margin check now passes at both levels
+(``stage_margins: every margin covers the 95th percentile of its slack
+shift``). The layer RC check still fails on the top (M2 -5.7%, M5 -3.9%,
+M7 -3.5%), so the target ended with exit status 2 on that check alone.

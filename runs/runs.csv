@@ -45,3 +45,4 @@ trial-top-refit,0c0b6c0,tracker,GDS,+9.8,,+16.6,0,,,top table refitted to c1a129
 handoff-5,ce1e445,both,hand-off views,,,,,,,release 1.0: make handoff handoff-check integration-figures in the clean build; every check passes; figures equal those of run 4
 release-part-3,ce1e445,tracker_part,GDS,+27.8,,+8.1,0,0,4304,signoff run --release in the clean build of release 1.0: SIGNOFF PASS 30 checks; 7 faults caught
 release-top-2,ce1e445,tracker,GDS,+5.3,0,+15.1,0,0,2813,signoff run --release in the clean build of release 1.0: SIGNOFF FAIL on faults (rc_scaled fails undamaged: top layer RC miss); 30 checks pass; 7 of 8 faults caught
+signoff-top-9,1e7608e,tracker,GDS,+5.3,0,+15.1,0,0,2813,clean make signoff after the placement hold margin raise: SIGNOFF PASS both levels on databases byte-equal to ce1e445; stage margins pass; layer RC (top M2 -5.7%) fails; 100 min

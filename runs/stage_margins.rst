@@ -351,6 +351,18 @@ The top's placement shifts rose with the grid (setup 92.8 to 110.5 ps, hold
 of the build, but the margins file is an input of every stage of both
 levels, so the levels are rebuilt with it.
 
+Run 7: the placement hold margin raised
+---------------------------------------
+
+The top's placement hold margin was raised to the 99 ps of run 6 by the
+generator (``flow/stage_margins.py --write`` on the measurement of run 6,
+which keeps every larger margin; commit 1e7608e). The clean ``make signoff``
+of that commit rebuilt both levels, whose databases came out byte-equal to
+those of run 6, and measured the shift again: the percentiles are those of
+run 6, and every committed margin covers its 95th percentile
+(``stage_margins: every margin covers the 95th percentile of its slack
+shift``). ``runs/stage_margins_shift.csv`` is unchanged.
+
 Not covered
 -----------
 

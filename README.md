@@ -32,11 +32,15 @@ it fails only on the fault entry that runs the top's layer RC check, which
 fails undamaged (below). The hand-off views of both levels match flat timing
 within 2.73 ps and their GDS.
 
-Release 1.0 is commit ce1e445 (below). Two flow bring-up results do not hold
-on the top: its layer RC table reads M2 capacitance 5.7% low on these
-layouts, and its placement hold margin, which no step uses, is 6 ps under
-that stage's shift. Those and the other open items are in
-[signoff/pending](signoff/pending) with their figures.
+Release 1.0 is commit ce1e445 (below). After it, commit 1e7608e raised the
+top's placement hold margin to the shift measured on these layouts; its
+clean `make signoff` rebuilt the same layouts byte for byte, and every stage
+margin now covers its shift. One flow bring-up result does not hold on the
+top: its layer RC table reads M2 capacitance 5.7% low on these layouts,
+because the long repair nets along the channel under the partitions change
+their capacitance with how closely the router packs them. That and the
+other open items are in [signoff/pending](signoff/pending) with their
+figures.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
@@ -66,11 +70,11 @@ c1a129e (runs record Clean sign-off).
 | Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.624% | clean run (d5afc89) |
 | Power | estimate 170 mW | 249.3 mW, 29.57 mW a partition | clean run (d5afc89) |
 | Clock insertion | one insertion delay for every core register | core register groups within 42.1 ps at SS and 34.8 ps at FF; partitions 4 to 7 about 20 ps after 0 to 3 (listed) | trunk report, clean run (d5afc89) |
-| Layer RC for estimates | within 5% of OpenRCX on each signal layer | partition every layer within 1.1%; top M2 capacitance -5.7%, M5 -3.9%, M7 -3.5%, fails (listed); clock nets priced at M5 read 48% and 70% low in resistance (listed) | clean run (d5afc89) |
-| Stage margins | at least the 95th-percentile slack shift | every margin but the top's unused placement hold margin (93 ps, 99 needed; listed) | clean run (d5afc89) |
+| Layer RC for estimates | within 5% of OpenRCX on each signal layer | partition every layer within 1.1%; top M2 capacitance -5.7%, M5 -3.9%, M7 -3.5%, fails (listed); clock nets priced at M5 read 48% and 70% low in resistance (listed) | clean runs (d5afc89, 1e7608e) |
+| Stage margins | at least the 95th-percentile slack shift | every margin of both levels covers its shift (top placement hold 99 ps for 98.1) | clean run (1e7608e) |
 | Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after three rounds of 19 vt swaps (setup -25.90 to +5.29 ps, OpenRCX) | ECO stage, clean run (d5afc89) |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 2.73 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 4 (layouts of c1a129e) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels; `--release` passes at the partition and fails at the top on the layer RC fault entry; flat timing and the own scripts pass but the layer RC and stage margin checks of the top | clean runs (d5afc89, ce1e445) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels; `--release` passes at the partition and fails at the top on the layer RC fault entry; flat timing and the own scripts pass but the layer RC check of the top | clean runs (d5afc89, ce1e445, 1e7608e) |
 
 ## Release 1.0
 
@@ -101,7 +105,9 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - the top's layer RC table (M2 capacitance 5.7% low) and its placement hold
   margin (6 ps under its shift, used by no step), so `make signoff` ends with
   exit status 2 on those two own checks, and the top's release run fails on
-  the fault entry that runs the layer RC check
+  the fault entry that runs the layer RC check; the margin was raised after
+  the release (commit 1e7608e, whose clean run passes the stage margin check
+  on the same layouts)
 - the clock nets' estimate before routing (resistance 48% low at the top),
   which the clock tree stage's margins carry
 
@@ -143,6 +149,7 @@ Other targets:
 | `make picture-tracker_part picture-tracker` | layout pictures and the channel congestion map |
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
 | `make layer-rc-clock` | the clock nets' estimates before routing against OpenRCX (fails, listed in signoff/pending) |
+| `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
 | `make handoff` | hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
 | `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
