@@ -382,6 +382,11 @@ layer-rc: layer-rc-extract
 layer-rc-clock: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --clock
 
+# the top's extracted capacitance per micron by layer group and region, and how
+# closely the long channel nets are packed
+layer-rc-regions: layer-rc-extract
+	$(PYTHON) flow/layer_rc_regions.py --dir $(LAYER_RC)/tracker --block tracker_part
+
 # refits each level's table, then checks it
 layer-rc-table: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) $(foreach run,$(LAYER_RC_KEEP),--level $(run)) --write
@@ -449,7 +454,7 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
-	layer-rc-extract layer-rc layer-rc-clock layer-rc-table stage-margins-run stage-margins stage-margins-table
+	layer-rc-extract layer-rc layer-rc-clock layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
 
 # hand-off views and their checks
 include flow/handoff.mk

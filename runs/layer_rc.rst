@@ -288,6 +288,83 @@ table of the build before. The top's M2 and M4 stay outside 5% after three
 fits, and the miss is listed in signoff/pending. A table that separates the
 pin capacitance from the wire is the next step.
 
+Where the top's capacitance moves
+---------------------------------
+
+``make layer-rc-regions`` (``flow/layer_rc_regions.py``) splits each layer
+group of the top by where its nets lie: the horizontal channel under the
+partitions (every point below 10.8 um, plus 1 um for the pins on the
+partitions' lower edge), the hub left of the partitions, and the rest. For
+the channel nets of 20 um span or more it also gives the share of their
+horizontal wire that has another wire on a next track (within one track
+pitch, 45 nm on M2 and 48 nm on M4). It was run on the layouts of c1a129e
+(the extraction of the clean build of ce1e445) and on the trial top above
+(commit 0c0b6c0):
+
+.. list-table:: Extracted capacitance per micron of the top's layer groups, by region (fF/um, share of the group's length)
+   :header-rows: 1
+
+   * - Group
+     - Region
+     - c1a129e
+     - Trial top
+   * - M2
+     - channel
+     - 0.1466 (72%)
+     - 0.1295 (80%)
+   * - M2
+     - hub
+     - 0.1623 (25%)
+     - 0.1617 (16%)
+   * - M4
+     - channel
+     - 0.1447 (78%)
+     - 0.1276 (75%)
+   * - M4
+     - hub
+     - 0.1652 (15%)
+     - 0.1677 (17%)
+   * - M5
+     - channel
+     - 0.1205 (41%)
+     - 0.1185 (40%)
+   * - M5
+     - hub
+     - 0.1619 (31%)
+     - 0.1612 (36%)
+   * - M5
+     - rest
+     - 0.1387 (27%)
+     - 0.1298 (24%)
+   * - M7
+     - rest
+     - 0.1540 (100%)
+     - 0.1541 (100%)
+
+.. code-block:: text
+
+   c1a129e    M2: 12904 um of horizontal wire, next track taken along 24.2%
+   c1a129e    M4: 36451 um of horizontal wire, next track taken along 37.9%
+   trial top  M2: 19680 um of horizontal wire, next track taken along 7.4%
+   trial top  M4: 29421 um of horizontal wire, next track taken along 14.3%
+
+The hub's nets keep their capacitance per micron within 2% on every layer,
+and so do the channel's nets on M5 and the M7 group. What moves is the
+channel on M2 and M4: the long nets that repair strings along it under the
+partitions make up three quarters of both groups, and the router packed
+them about three times as closely on c1a129e as on the trial top, which put
+13% more capacitance on each micron. The M5 group moves with its mix
+instead: its hub nets (0.16 fF/um) made up 31% of its length on one layout
+and 36% on the other, and its nets between the partitions read 7% apart. The earlier reading above, that the fit takes in pin and via
+capacitance that moves with the mix of short nets, is not what these
+figures show: the short hub nets hold steady and the long channel nets move.
+
+A table of one value per layer cannot follow how closely the router packs
+the channel, so a fit to any one build leaves the next build's M2 and M4 up
+to 13% off. Routing the long channel nets at twice the spacing would keep
+the next track empty in every build, and a table fitted to such a layout
+would hold for them; the mix of hub and channel nets on M5 would remain.
+
 Clock nets
 ----------
 
