@@ -47,6 +47,19 @@ foreach net [$block getNets] {
     lappend other_nets [$net getName]
   }
 }
+# the wrap nets on u_part7's right edge may also take M4 and M5, where the
+# partition's pins lie, since between the edge and the first M7 strap the
+# router found no way down to them from M6 for every pin: rerouting the
+# wraps near that edge of a routed top left two shorts on M6 at the
+# partition's edge, and none with M4 and M5 open to those nets
+set edge_nets {}
+foreach iterm [[$block findInst u_part7] getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {([string match rdx_in_data* $pin] || [string match ovl_out_* $pin]) && [$iterm getNet] ne "NULL"} {
+    lappend edge_nets [[$iterm getNet] getName]
+  }
+}
 set_net_routing -layers M2-M5 [get_nets $other_nets]
 set_net_routing -layers M6-M7 [get_nets $wrap_nets]
-puts "net layers: [llength $wrap_nets] wrap nets on M6-M7, [llength $other_nets] other nets on M2-M5"
+set_net_routing -layers M4-M7 [get_nets $edge_nets]
+puts "net layers: [llength $wrap_nets] wrap nets on M6-M7, [llength $edge_nets] of them at u_part7's right edge on M4-M7, [llength $other_nets] other nets on M2-M5"
