@@ -13,7 +13,7 @@ VIA_NAME = re.compile(r"^via(\d)_?(\d)", re.IGNORECASE)
 
 
 def read_def(path):
-    # net -> per-layer length (um), per-cut via count, nondefault flag
+    # net -> per-layer length (um), per-cut via count, clock flag
     nets = {}
     scale = None
     in_nets = False
@@ -31,7 +31,7 @@ def read_def(path):
             if not tokens:
                 continue
             if tokens[0] == "-":
-                current = {"layers": {}, "vias": {}, "ndr": False, "clock": False, "name": tokens[1]}
+                current = {"layers": {}, "vias": {}, "clock": False, "name": tokens[1]}
                 nets[tokens[1].replace("\\", "")] = current
                 tokens = tokens[2:]
             walk_route(tokens, current, scale)
@@ -51,8 +51,6 @@ def walk_route(tokens, net, scale):
             last = None
             index += 2
             continue
-        if token == "NONDEFAULTRULE":
-            net["ndr"] = True
         if token == "USE" and index + 1 < len(tokens) and tokens[index + 1] == "CLOCK":
             net["clock"] = True
         if token == "RECT":
@@ -139,7 +137,9 @@ def load_level(directory, clock=False):
     for name, net in wires.items():
         if not net["layers"]:
             continue
-        if clock != (net["clock"] or net["ndr"]):
+        # clock nets are priced apart; signal nets on a spacing rule are
+        # priced by the layer table like any other
+        if clock != net["clock"]:
             continue
         if name not in extracted:
             missing += 1

@@ -20,6 +20,93 @@ foreach hook {FLOW_PLACE_HOOK FLOW_CTS_HOOK} {
   }
 }
 
+# channel nets
+# repair strings the hub's broadcasts and other long nets along the
+# horizontal channel under the partitions, on M2 and M4. how closely the
+# router packs them there decides their capacitance: on two builds of one
+# floorplan the next track beside them was taken along 24% and 7% of their
+# M2 wire (38% and 14% on M4), and their capacitance per micron differed by
+# 13%, more than any one layer table can follow. at twice the spacing the
+# next track stays empty in every build. the wrap chains keep their own
+# rule-free wires on M6, and nets that reach a partition's side or top stay
+# as they are.
+proc channel_nets {min_span_um} {
+  set block [ord::get_db_block]
+  set channel_top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set y [[$inst getBBox] yMin]
+      if {$channel_top eq {} || $y < $channel_top} {
+        set channel_top $y
+      }
+    }
+  }
+  if {$channel_top eq {}} {
+    error "route: no partition found to bound the channel"
+  }
+  # pins on the partitions' lower edge count as the channel's
+  set edge [ord::microns_to_dbu 1.0]
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set xs {}
+    set inside 1
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [$box yMin]
+      }
+      if {$y > $channel_top + $edge} {
+        set inside 0
+        break
+      }
+      lappend xs $x
+    }
+    if {!$inside} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {[$box yMin] > $channel_top + $edge} {
+        set inside 0
+        break
+      }
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {!$inside || [llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    if {[lindex $xs end] - [lindex $xs 0] >= [ord::microns_to_dbu $min_span_um]} {
+      lappend chosen $net
+    }
+  }
+  return $chosen
+}
+
+# the rule goes on again before the second global route, for the nets that
+# repair adds in between
+proc space_channel_nets {} {
+  set rule [[ord::get_db_block] findNonDefaultRule channel_spacing]
+  set added 0
+  set nets [channel_nets 20.0]
+  foreach net $nets {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr added
+    }
+  }
+  puts "route: [llength $nets] channel nets of 20 um span or more at twice the spacing, $added new"
+}
+create_ndr -name channel_spacing \
+  -spacing [list ${layer_signal_min}:${layer_signal_max} *2] \
+  -width [list ${layer_signal_min}:${layer_signal_max} *1]
+space_channel_nets
+
 # global route
 global_route -guide_file $out/reports/6_route.guide -congestion_report_file $out/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
@@ -62,6 +149,7 @@ puts "route: $valid_swaps buffers of the sample valid tree made BUFx6f"
 join_regions
 detailed_placement
 check_placement -verbose
+space_channel_nets
 global_route -guide_file $out/reports/6_route.guide -congestion_report_file $out/reports/6_route_congestion.rpt
 
 # detailed route
