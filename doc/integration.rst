@@ -9,13 +9,13 @@ left end. It sits between the dispersion compensator, which drives
 ``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
 are specified in the Tracker interface document.
 
-Both levels pass the sign-off command on the layouts of commit c1a129e, in
-clean ``make signoff`` runs of commits d5afc89 and ce1e445 (release 1.0). Flat timing across the hierarchy passes in both modes at SS
+Both levels pass the sign-off command on the layouts of commit 34ae8f5, in
+the clean ``make signoff`` run of that commit (release 1.1). Flat timing across the hierarchy passes in both modes at SS
 and FF (runs record Clean sign-off).
 
 The figures of the views, the clock trunk and the scan chains below come
-from hand-off run 4, which holds the layouts of commit c1a129e, those of the
-sign-off runs (runs record Hand-off views). ``make integration-figures``
+from hand-off run 6, which holds the layouts of commit 34ae8f5, those of the
+sign-off run (runs record Hand-off views). ``make integration-figures``
 derives them from the hand-off files and from the trunk report of the same
 layouts, and a copy of its output is kept with these notes.
 
@@ -94,7 +94,7 @@ the lower edge.
      - none
      -
 
-The exact pin shapes are those of ``tracker.lef`` (hand-off run 4, 3,209
+The exact pin shapes are those of ``tracker.lef`` (hand-off run 6, 3,209
 signal pins). Every sample input and output has its own port buffer within a
 few microns of its pin. The port buffer of each sample data input is an
 ``HB4xp67_ASAP7_75t_R`` delay cell instead of a BUFx2. It delays the data on
@@ -118,16 +118,16 @@ Clocks
      - ``core_clk``
      - 925.9 ps
      - 10 ns
-     - 487.0 to 581.3 ps
-     - 399.2 to 469.7 ps
-     - 347.5 to 404.9 ps
+     - 483.5 to 570.2 ps
+     - 397.0 to 462.9 ps
+     - 342.1 to 400.3 ps
    * - ``apb_pclk``
      - ``apb_clk``
      - 10 ns
      - 10 ns
-     - 51.1 to 144.6 ps
-     - 39.8 to 105.8 ps
-     - 33.6 to 83.9 ps
+     - 55.9 to 145.0 ps
+     - 43.6 to 106.3 ps
+     - 36.6 to 84.5 ps
 
 A register arrival is the clock path from a rising edge at the port to the
 clock pin of a flop or SRAM, and the table gives the shortest and the longest
@@ -140,17 +140,17 @@ views give the same range in their clock tree paths, within 0.1 ps. The two
 clocks are asynchronous. Every crossing between them is synchronized inside
 the block and bounded to one core period (Timing budgets, section
 Crossings), so the chip needs no relation between them. The SS view gives a
-minimum period of 913.6 ps for ``clk``.
+minimum period of 923.7 ps for ``clk``.
 
 ``clk`` reaches the registers through a trunk of buffers along the horizontal
 channel. The hub has a branch of its own, and every tap other than the
 partitions' gets delay stages until its registers reach the partitions' mean
 arrival, so that every core register group of both levels sits at one
 insertion delay (Chenango-TR block plan, section Clocks, scan and clock
-gating). On the layouts of hand-off run 4, the top's trunk report
+gating). On the layouts of hand-off run 6, the top's trunk report
 (``make trunk-tracker``, on the router's own extraction) puts the mean
-arrivals of the core register groups within 42.1 ps of each other at SS and
-34.8 ps at FF, with partitions 4 to 7 about 21 ps at SS and 11 ps at FF after
+arrivals of the core register groups within 41.7 ps of each other at SS and
+36.4 ps at FF, with partitions 4 to 7 about 10 ps at SS and 8 ps at FF before
 partitions 0 to 3. The report times the clock from the constraints' BUFx2
 driver and with their derates, so its arrivals stand above those of the
 table.
@@ -197,9 +197,9 @@ In ``shift`` every port has 4 ns against the clock of its own domain.
 
 Counted from the ``clk`` or ``apb_pclk`` pin, the top's views give the
 figures below for the worst port of each group, at 0 ps input slew and 4 fF
-of external load (hand-off run 4). An output arc is read at 4 fF plus the
+of external load (hand-off run 6). An output arc is read at 4 fF plus the
 pin's own capacitance, which holds the block's wire to the pin, as a timer
-reading the view does. Flat timing of the same layouts agrees within 1 ps.
+reading the view does. Flat timing of the same layouts agrees within 2 ps.
 A negative setup allows the data to arrive after the edge at the pin. APB
 inputs leave out ``apb_presetn``, whose checks are described under Resets.
 
@@ -212,40 +212,40 @@ inputs leave out ``apb_presetn``, whose checks are described under Resets.
      - Latest output at SS
      - Earliest output at FF
    * - ``smp_in_data``
-     - -222.5 ps
-     - 332.4 ps
+     - -205.1 ps
+     - 314.2 ps
      -
      -
    * - ``smp_in_valid``
-     - -233.8 ps
-     - 326.5 ps
+     - -181.5 ps
+     - 309.3 ps
      -
      -
    * - ``smp_out_data``
      -
      -
-     - 814.0 ps
-     - 450.4 ps
+     - 784.3 ps
+     - 434.3 ps
    * - ``smp_out_valid``
      -
      -
-     - 764.5 ps
-     - 463.1 ps
+     - 756.1 ps
+     - 457.3 ps
    * - ``loop_err``, ``loop_err_valid``
      -
      -
-     - 705.9 ps
-     - 434.5 ps
+     - 712.9 ps
+     - 436.5 ps
    * - APB inputs
-     - 522.3 ps
-     - 28.2 ps
+     - 517.7 ps
+     - 29.6 ps
      -
      -
    * - APB outputs
      -
      -
-     - 259.4 ps
-     - 115.1 ps
+     - 279.8 ps
+     - 119.8 ps
 
 Resets
 ------
@@ -343,7 +343,7 @@ order and the polarity of the value that each one holds.
      - 158
      - true
 
-The lengths are those of hand-off run 4, 36,411 cells in all.
+The lengths are those of hand-off run 6, 36,411 cells in all.
 
 Power
 -----
@@ -376,11 +376,11 @@ partition and 1.9% at the top, since the drops of the two levels add.
      - 0.6%
      - clean run of 887ebc6 (runs record Clean sign-off)
    * - top, whole block
-     - 249.3 mW
+     - 249.1 mW
      - 1.388%
-     - 1.624%
+     - 1.622%
      - 1.9%
-     - whole run of c1a129e (runs record Clean sign-off)
+     - clean run of 34ae8f5 (runs record Clean sign-off)
 
 
 Each SRAM counts at 2.0 mW, an estimate, because the SRAM has only a typical
@@ -406,18 +406,17 @@ The timing views count the wire inside the block in each output pin's
 capacitance, which the reading timer adds to the external load. Read so,
 every arc of both levels agrees with flat timing within 5 ps at SS, TT and
 FF: setup and hold within 0.28 ps, delay arcs to outputs within 0.37 ps at
-the partition and 2.73 ps at the top (hand-off run 4, runs record Hand-off
+the partition and 3.02 ps at the top (hand-off run 6, runs record Hand-off
 views).
 
 Open items
 ----------
 
-* The routed clock trunk puts partitions 4 to 7 about 21 ps after partitions
-  0 to 3 at SS. Every group of core registers lies within 42.1 ps at SS and
-  34.8 ps at FF, against one insertion delay (hand-off run 4).
+* The routed clock trunk puts partitions 4 to 7 about 10 ps before
+  partitions 0 to 3 at SS. Every group of core registers lies within 41.7 ps
+  at SS and 36.4 ps at FF, against one insertion delay (hand-off run 6).
 * The clock nets are estimated before routing at M5's unit RC, which reads
   their resistance 48% low at the top. The clock tree stage's margins carry
   the error.
-* The top's layer RC table reads M2 capacitance 5.7% low on these layouts,
-  against a limit of 5%. The layouts are timed on extracted wires, so the
-  figures above do not depend on it.
+* The top's layer RC table holds on every layer of these layouts (within
+  3.7%), now that the long channel nets route at twice the spacing.

@@ -639,8 +639,21 @@ run 6). The top's M2 and M4 groups are three quarters long nets that repair
 strings along the horizontal channel, and their capacitance per micron moved
 by 13% between two builds, with how closely the router packed them (the next
 track taken along 24% and 7% of their M2 wire); the hub's nets held within
-2% (runs record Layer RC tables, Where the top's capacitance moves). The
-top's table is listed as an open item.
+2% (runs record Layer RC tables, Where the top's capacitance moves).
+
+The top's route stage therefore gives those nets, every signal net whose
+pins all lie in the horizontal channel and span 20 um or more, a rule of
+twice the spacing on every signal layer, before each global route
+(flow/top_route.tcl; the wrap chains keep their own wires). The next track
+beside them is then empty along all but 0.4% of their length in every
+build, their capacitance per micron stayed within 1% over four builds, and
+the timer prices them with the same table. The top's table was fitted to
+one such build and holds on every layer of the next, which it was not
+fitted to (runs record Layer RC tables, run 7), including the layout of the
+clean build of commit 34ae8f5 (release 1.1), on which every margin also
+covers its shift. The wrap nets on u_part7's
+right edge may also take M4 and M5, where that partition's pins lie
+within 0.9 um of the first M7 strap.
 
 Routed ECO
 ----------

@@ -143,7 +143,7 @@ handoff-check:
 # the top's views, abstract and chains and the trunk report of the same layout
 # the manifest names the checkout that wrote the hand-off, which need not be
 # the commit of the layouts, so the heading names them from here
-INTEGRATION_LAYOUTS ?= commit c1a129e (hand-off run 4)
+INTEGRATION_LAYOUTS ?= commit 34ae8f5 (hand-off run 6)
 INTEGRATION_FIGURES := $(HANDOFF_CHECK)/integration_figures.txt
 integration_files = tracker/tracker.v tracker/tracker.spef tracker/tracker_func.sdc \
 	tracker_part/tracker_part.v tracker_part/tracker_part.spef

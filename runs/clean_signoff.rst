@@ -341,3 +341,79 @@ ce1e445 but one: the stage margin check now passes at both levels
 (``stage_margins: every margin covers the 95th percentile of its slack
 shift``). The layer RC check still fails on the top (M2 -5.7%, M5 -3.9%,
 M7 -3.5%), so the target ended with exit status 2 on that check alone.
+
+Clean run of commit 34ae8f5, release 1.1
+----------------------------------------
+
+Commit 34ae8f5 routes the top's long channel nets at twice the spacing,
+fits the top's layer table to a top built so, and opens M4 and M5 to the
+wrap nets on u_part7's right edge (runs record Layer RC tables, run 7).
+``make signoff`` ran on a fresh clone of it with an empty build folder and
+ended with exit status 0, the first clean run in which every own check
+passes as well. It took 121 minutes (7,236 s); a release run and the
+hand-off build of trial build D shared the machine for most of it. The
+partition's databases are byte-equal to those of the runs before, and the
+top's to those of trial build D.
+
+.. list-table:: Sign-off command
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop VDD, VSS
+     - Power
+   * - partition
+     - SIGNOFF PASS, 29 checks
+     - +27.8 ps
+     - +8.1 ps
+     - 0.398%, 0.420%
+     - 29.57 mW
+   * - top
+     - SIGNOFF PASS, 30 checks
+     - +7.6 ps
+     - +18.9 ps
+     - 1.388%, 1.622%
+     - 249.1 mW
+
+The routing check notes that it holds nets on a non-default rule to the
+LEF's spacing, not to the rule's own; the rule's spacing on the channel
+nets is shown by ``make layer-rc-regions`` (next track taken along 0.2% of
+their M2 wire and 0.4% of their M4 wire, where the router tapers the rule
+at pins).
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan, both levels
+     - all passed
+   * - SLVT share
+     - 18.7% partition, 21.5% top, 18.9% both levels (at most 28%)
+   * - clock skew and insertion, SS
+     - partitions 13.5 ps apart (at most 48), levels 8.5 ps apart (at most 50)
+   * - clock skew and insertion, FF
+     - partitions 11.7 ps apart, levels 0.1 ps apart
+   * - reset, four states
+     - passed
+   * - scan shift
+     - 2 chains of the partition and all 18 of the top, no wrong bit
+   * - flat timing, func
+     - setup +2.1 ps at SS (gain broadcast into u_part7; read wrap +6.8 ps),
+       hold +8.3 ps at FF (sample inputs +17.4 ps)
+   * - flat timing, shift
+     - setup +331.9 ps at SS, hold +8.3 ps at FF
+   * - layer RC tables
+     - every signal layer of both levels within 5% by two standard errors;
+       top M2 +0.2%, M3 0.0%, M4 +0.8%, M5 -1.2%, M6 -3.7%, M7 -1.8%
+   * - stage margins
+     - every margin of both levels covers its 95th percentile
+   * - trunk report
+     - 3,887 hold buffers, 726 of them on the sample outputs
+
+The top's table was fitted to trial build C, and these layouts are those of
+trial build D, which it was not fitted to. The worst setup path of flat
+timing is now the hub's gain broadcast into u_part7 (+2.1 ps), which the
+trunk report shows with 64.1 ps of its 66.3 ps taken by the derates.

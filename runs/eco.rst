@@ -2,7 +2,7 @@ Routed ECO
 ==========
 
 The ECO stage (``make eco-tracker_part``, ``make eco-tracker``, plan section
-Routed ECO) was run on the routed databases of the lead build of both levels,
+Routed ECO) was run on the routed databases of the working build of both levels,
 with the sources of the ``eco`` branch and four threads. The partition's
 ``6_route.odb`` was built at 11:21 UTC and the top's at 11:29 UTC on the views
 of that partition. Each stage ran through its command in the Makefile, on a
@@ -16,7 +16,7 @@ Partition
 The routed partition met every target before any change, so the stage kept
 ``6_route.odb`` as ``6_eco.odb`` after one report (2.4 minutes in all). The
 finish stage read it and wrote a ``final.def`` equal byte for byte to that of
-the lead build.
+the working build.
 
 .. code-block:: text
 
@@ -29,7 +29,7 @@ Top
 The top also met every target before any change: setup +28.43 ps in the core
 clock group at SS with ``scan_en`` at 0, hold +7.14 ps at FF (a sample data
 input of ``u_part0``), and no pin over a limit. The stage kept ``6_route.odb``
-(2.9 minutes), and the finish stage again wrote the lead build's
+(2.9 minutes), and the finish stage again wrote the working build's
 ``final.def``.
 
 The first run of this report read the SDC only before extraction. The port
@@ -69,7 +69,7 @@ Trial with raised targets
 -------------------------
 
 Neither routed level of this build gave the change list any work, so the
-rounds were tried on the earlier routed partition (lead build of 09:42 UTC,
+rounds were tried on the earlier routed partition (working build of 09:42 UTC,
 setup +25.87 ps and hold +5.33 ps on OpenRCX) with targets of +40 ps setup and
 +8 ps hold, passed in a settings file of the trial. These are no design
 targets.
@@ -116,7 +116,7 @@ scan flop, SLVT cells and a port buffer under ``dont_touch``, and so leave
 nothing to swap. Every round routed clean, and the detailed route of a round
 took under two seconds.
 
-On the top, the rounds were tried with the design targets on the lead
+On the top, the rounds were tried with the design targets on the working
 build's routed top of 10:29 UTC, which had been placed on the earlier
 partition views and missed setup on the ``det_gain`` broadcast into
 ``u_part7`` and ``u_part6``.
@@ -264,7 +264,7 @@ Not checked
 -----------
 
 * The whole ``make`` chain: each stage ran through its own command, on copies
-  of the lead build, with four threads in place of the flow's eight.
+  of the working build, with four threads in place of the flow's eight.
 * Slew, capacitance and fanout repair from a report: neither level had a
   violator. One split of two load pins onto a new buffer was applied by hand
   and routed clean.

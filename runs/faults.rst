@@ -3,7 +3,7 @@ Faults of the own scripts
 
 Each own script that the sign-off command does not run was run on a damaged
 copy of the built files and on an undamaged copy, in the faults build folder.
-The routed layouts of both levels came from the lead's build of 11297dd
+The routed layouts of both levels came from the working build of 11297dd
 (stage keys matched, nothing was rebuilt); the placed netlists, the top's
 views, the hand-off files, the layer RC extraction and the stage margin
 reports were built there from this branch. A copy holds the project, every
@@ -152,7 +152,7 @@ Not checked
 
 The entries were validated with ``signoff validate`` but not run by the
 sign-off command, which runs them only with ``--release``. They need files
-that the lead's build holds only after ``make handoff``, the partition's
+that a build holds only after ``make handoff``, the partition's
 Liberty figures (``liberty-figures-tracker_part``), ``layer-rc-extract`` and
 ``clock-tracker_part``. The flow steps that write the checked files (the
 Liberty figures, the extraction and the stage reports) were not damaged
@@ -209,3 +209,34 @@ but ``faults`` passes, and seven of its eight faults are caught. The eighth,
 and that fails on this build's extraction (M2 -5.7%, M5 -3.9%, M7 -3.5%,
 runs record Layer RC tables, run 6). It is the listed layer RC miss of the
 top, and the release at the top stays open on it.
+
+Release 1.1
+-----------
+
+With the top's channel nets spaced and its table fitted to such a layout,
+the top's layer RC check passes undamaged on the layouts of commit 34ae8f5,
+so the fault entry ``rc_scaled`` can be judged again. A first
+``signoff run --release`` of the top ran on six jobs in the build of trial
+build D, whose top is byte-equal to that of 34ae8f5 but whose build held
+the partition copied from another build, without its own sign-off run,
+clock report or power figure:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tracker_part: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR faults       7 of 8 items passed, 162 s
+           error part_insertion_late: the command fails without the fault: ... couldn't read file "build/clock_report/tracker_part/clock_insertion.slow.tcl"
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 12.527, recorded as 249.33 (within 4.99)
+
+Those three come from the build folder, which lacked the partition's
+sign-off run, its clock report and so its power; ``rc_scaled`` and the six
+other faults were caught. The release runs of both levels in the build of
+the clean ``make signoff`` of 34ae8f5, which holds all of these, are
+recorded below when they have ended.
+
+``make layer-rc-regions`` gives no verdict, like the trunk report, and has
+no fault entry. Given a partition name that the DEF does not hold, it stops
+with ``layer_rc_regions: no instance of nonexistent in .../routed.def`` and
+exit status 1.

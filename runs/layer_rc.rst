@@ -365,6 +365,105 @@ to 13% off. Routing the long channel nets at twice the spacing would keep
 the next track empty in every build, and a table fitted to such a layout
 would hold for them; the mix of hub and channel nets on M5 would remain.
 
+Run 7: the top's channel nets at twice the spacing
+--------------------------------------------------
+
+From commit 34ae8f5 the top's route stage gives the long channel nets (every
+pin under the partitions, plus 1 um for the pins on their lower edge, and
+20 um of span or more; the wrap chains keep their own rule-free wires) a
+rule of twice the spacing on M2 to M7, before each global route
+(``flow/top_route.tcl``). The layer check now prices signal nets on a
+spacing rule with the table, as the timer does; clock nets are still left
+out. Four tops were built on a trial branch from the partition of c1a129e,
+each checked on a layout that its table was not fitted to:
+
+.. list-table:: Capacitance error of the top's table against OpenRCX, spaced channel nets (standard error in brackets)
+   :header-rows: 1
+
+   * - Build
+     - Table fitted to
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - A
+     - trial top (0c0b6c0)
+     - +11.6% (0.7)
+     - -1.7% (0.5)
+     - +10.3% (0.6)
+     - -0.2% (0.7)
+     - +4.1% (0.4)
+     - -2.1% (1.4)
+   * - B
+     - A
+     - +1.3% (0.5)
+     - -0.1% (0.6)
+     - -1.0% (0.5)
+     - -0.9% (0.7)
+     - -2.0% (0.3)
+     - -1.8% (1.3)
+   * - C
+     - A
+     - +0.5% (0.5)
+     - -0.2% (0.6)
+     - -2.4% (0.6)
+     - +0.4% (0.7)
+     - +3.2% (0.4)
+     - +3.2% (1.4)
+   * - D
+     - C
+     - +0.2% (0.5)
+     - 0.0% (0.6)
+     - +0.8% (0.6)
+     - -1.2% (0.7)
+     - -3.7% (0.3)
+     - -1.8% (1.3)
+
+Resistance was within 0.1% on every layer of every build. On all four the
+long channel wires have the next track taken along 0.2 to 0.4% of their
+length on M2 and M4 (``make layer-rc-regions``), against 7 to 38% without
+the rule, and their capacitance per micron is 0.1120 to 0.1123 fF/um on M2
+and 0.1121 to 0.1131 on M4, within 1% from build to build (13% apart on
+the two builds without it). Build A still carried the table of the
+unspaced trial top, which priced those wires 11% too high. B's table held
+on every layer. C changed the wrap nets' layers at u_part7's right edge
+(below), which moved nets out of the M7 group, and its M7 read +3.2% with
+a standard error of 1.4%, too loose to pass; the table fitted to C held on
+every layer of D, the layout that the flow now builds. The committed table
+(fitted to C) has M2 0.1144, M3 0.1369, M4 0.1218, M5 0.1399, M6 0.2359 and
+M7 0.1062 fF/um.
+
+The trial met two other faults, which the flow now mends:
+
+- Builds A and B each left one short on M6 where a wrap net meets a pin on
+  u_part7's right edge, which the ECO stage then refused to build on, so
+  B's top missed setup by 38 ps after routing. Rerouting the wrap nets near
+  that edge of the released top (layouts of c1a129e), with the rule or
+  without it, left two such shorts, and none with M4 and M5 open to the
+  nets on that edge: the pins lie on M4 within 0.9 um of the first M7
+  strap. The released top had routed clean by chance. From commit d54e5c4
+  those nets may take M4 to M7; C and D routed with no marker.
+- B's table moved the clock trunk's tap balancing, which put no delay
+  stage on partitions 4 to 7, and the read wrap from u_part0 into u_part7
+  missed setup by 33.4 ps in flat timing (at SS, u_part7's tap switched
+  56 ps before u_part0's). D's trunk came out the same way (67 ps), but its
+  read wrap passes at +6.8 ps: the data arrive 42 ps sooner, 26 ps of it on
+  the last net into u_part7, which now takes M4 and M5 to the pin. The
+  trunk's balance stays an open item in signoff/pending.
+
+On D, flat timing passes (setup +2.1 ps at SS on the hub's gain broadcast,
+read wrap +6.8 ps; hold +8.3 ps at FF), the routed ECO met its targets with
+one Vt swap (setup +7.58 ps on OpenRCX), and every stage margin covers its
+shift (runs record Stage margins, run 8).
+
+The clean ``make signoff`` of commit 34ae8f5 (release 1.1, runs record
+Clean sign-off) built a top byte-equal to D, and its layer RC check gave
+D's figures above: every signal layer of both levels within 5% by two
+standard errors (``layer_rc: every signal layer within 5% of the
+extraction``).
+
 Clock nets
 ----------
 

@@ -46,3 +46,8 @@ handoff-5,ce1e445,both,hand-off views,,,,,,,release 1.0: make handoff handoff-ch
 release-part-3,ce1e445,tracker_part,GDS,+27.8,,+8.1,0,0,4304,signoff run --release in the clean build of release 1.0: SIGNOFF PASS 30 checks; 7 faults caught
 release-top-2,ce1e445,tracker,GDS,+5.3,0,+15.1,0,0,2813,signoff run --release in the clean build of release 1.0: SIGNOFF FAIL on faults (rc_scaled fails undamaged: top layer RC miss); 30 checks pass; 7 of 8 faults caught
 signoff-top-9,1e7608e,tracker,GDS,+5.3,0,+15.1,0,0,2813,clean make signoff after the placement hold margin raise: SIGNOFF PASS both levels on databases byte-equal to ce1e445; stage margins pass; layer RC (top M2 -5.7%) fails; 100 min
+trial-spacing-A,0a50027,tracker,GDS,+15.5,0,+8.3,0,1,,flat timing figures (SS setup, FF hold); channel nets at twice the spacing with the unspaced trial top's table: layer RC M2 +11.6% M4 +10.3%; flat timing passes; one M6 short at u_part7's right edge
+trial-spacing-B,f29892d,tracker,GDS,-33.4,,+8.3,0,1,,flat timing figures (SS setup, FF hold); table fitted to A: layer RC within 2.0% on every layer; read wrap -33.4 ps in flat timing; one M6 short at u_part7's right edge stops the ECO
+trial-spacing-C,02e1afc,tracker,GDS,+8.7,0,+8.3,0,0,,flat timing figures (SS setup, FF hold); wrap nets at u_part7's right edge on M4 to M7: routes clean; layer RC M7 +3.2% with standard error 1.4% (undecided); ECO targets met
+trial-spacing-D,614d283,tracker,GDS,+2.1,0,+8.3,0,0,,flat timing figures (SS setup, FF hold); table fitted to C: layer RC within 3.7% on every layer; flat timing passes; ECO met with 1 vt swap; every stage margin covers its shift
+signoff-top-10,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: clean make signoff exit 0; SIGNOFF PASS both levels; IR 1.388%/1.622%; 249.1 mW; layer RC within 3.7% on every top layer; stage margins pass; flat timing +2.1/+8.3 ps; 121 min

@@ -20,61 +20,84 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**Both levels give SIGNOFF PASS from `make signoff` on a clean checkout.**
-The run of commit d5afc89 (runs record Clean sign-off) built both levels from
-the RTL to GDS with an empty build folder, and the sign-off command passed the
-partition (setup +27.8 ps, hold +8.1 ps) and the top (setup +5.3 ps, hold
-+15.1 ps, IR drop 1.388% on VDD and 1.624% on VSS). On the same layouts flat
-timing across the hierarchy, the scan shift through all 18 chains, the
-four-state reset, the SLVT share, the clock reports and the floorplan and
-scan checks pass. `signoff run --release` passes at the partition; at the top
-it fails only on the fault entry that runs the top's layer RC check, which
-fails undamaged (below). The hand-off views of both levels match flat timing
-within 2.73 ps and their GDS.
+**Both levels give SIGNOFF PASS from `make signoff` on a clean checkout, and
+every own check passes.** The run of commit 34ae8f5, release 1.1 (runs
+record Clean sign-off), built both levels from the RTL to GDS with an empty
+build folder and ended with exit status 0: the sign-off command passed the
+partition (setup +27.8 ps, hold +8.1 ps) and the top (setup +7.6 ps, hold
++18.9 ps, IR drop 1.388% on VDD and 1.622% on VSS), and on the same layouts
+flat timing across the hierarchy, the scan shift through all 18 chains, the
+four-state reset, the SLVT share, the clock reports, the floorplan and scan
+checks, the layer RC tables and the stage margins pass. The hand-off views
+of both levels match flat timing within 3.02 ps and their GDS.
 
-Release 1.0 is commit ce1e445 (below). After it, commit 1e7608e raised the
-top's placement hold margin to the shift measured on these layouts; its
-clean `make signoff` rebuilt the same layouts byte for byte, and every stage
-margin now covers its shift. One flow bring-up result does not hold on the
-top: its layer RC table reads M2 capacitance 5.7% low on these layouts,
-because the long repair nets along the channel under the partitions change
-their capacitance with how closely the router packs them. That and the
-other open items are in [signoff/pending](signoff/pending) with their
-figures.
+Both flow bring-up results hold on that run. The top's long nets along the
+channel under the partitions now route at twice the spacing, so that their
+capacitance no longer follows how closely the router packs them (it moved
+by 13% between two earlier builds), and the top's layer table, fitted to
+one such build, holds on every layer of the next (within 3.7%). Every stage
+margin covers its 95th-percentile shift. The open items, the clock trunk's
+balance and the clock nets' estimate before routing, are in
+[signoff/pending](signoff/pending) with their figures.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
 Figures of the clean run come from `make signoff` on a clean checkout of
-commit d5afc89 with an empty build folder, whose layouts are those of commit
-c1a129e (runs record Clean sign-off).
+commit 34ae8f5 (release 1.1) with an empty build folder (runs record Clean
+sign-off). The partition's layout is the one of every clean run since
+commit c1a129e.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
 | Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
-| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (d5afc89) |
-| Core clock at SS, top | 925.9 ps, every mode and corner | setup +5.3 ps (read wrap), hold +15.1 ps, SIGNOFF PASS | clean run (d5afc89) |
-| Flat timing across the hierarchy | no negative slack | setup +11.0 ps (SS), hold +8.3 ps (FF); sample inputs hold +14.5 ps at FF | clean run (d5afc89) |
-| Cells per partition | about 28,000 | 25,757 synthesized | clean run (d5afc89) |
-| Top's own cells | about 16,000 | 9,485 synthesized | clean run (d5afc89) |
-| SLVT share | at most 28% | 18.7% partition, 23.0% top, 19.0% both levels | clean run (d5afc89) |
+| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (34ae8f5) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | setup +7.6 ps, hold +18.9 ps, SIGNOFF PASS | clean run (34ae8f5) |
+| Flat timing across the hierarchy | no negative slack | setup +2.1 ps (SS, gain broadcast; read wrap +6.8 ps), hold +8.3 ps (FF); sample inputs hold +17.4 ps at FF | clean run (34ae8f5) |
+| Cells per partition | about 28,000 | 25,757 synthesized | clean run (34ae8f5) |
+| Top's own cells | about 16,000 | 9,485 synthesized | clean run (34ae8f5) |
+| SLVT share | at most 28% | 18.7% partition, 21.5% top, 18.9% both levels | clean run (34ae8f5) |
 | Starting utilization | 53% | 52.7% partition | outline (ba70585) |
-| Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (d5afc89) |
-| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (d5afc89) |
+| Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (34ae8f5) |
+| Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (34ae8f5) |
 | Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (d5afc89) |
-| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (d5afc89) |
-| Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (d5afc89) |
-| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.624% | clean run (d5afc89) |
-| Power | estimate 170 mW | 249.3 mW, 29.57 mW a partition | clean run (d5afc89) |
-| Clock insertion | one insertion delay for every core register | core register groups within 42.1 ps at SS and 34.8 ps at FF; partitions 4 to 7 about 20 ps after 0 to 3 (listed) | trunk report, clean run (d5afc89) |
-| Layer RC for estimates | within 5% of OpenRCX on each signal layer | partition every layer within 1.1%; top M2 capacitance -5.7%, M5 -3.9%, M7 -3.5%, fails (listed); clock nets priced at M5 read 48% and 70% low in resistance (listed) | clean runs (d5afc89, 1e7608e) |
-| Stage margins | at least the 95th-percentile slack shift | every margin of both levels covers its shift (top placement hold 99 ps for 98.1) | clean run (1e7608e) |
-| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after three rounds of 19 vt swaps (setup -25.90 to +5.29 ps, OpenRCX) | ECO stage, clean run (d5afc89) |
-| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 2.73 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 4 (layouts of c1a129e) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels; `--release` passes at the partition and fails at the top on the layer RC fault entry; flat timing and the own scripts pass but the layer RC check of the top | clean runs (d5afc89, ce1e445, 1e7608e) |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (34ae8f5) |
+| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (34ae8f5) |
+| Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (34ae8f5) |
+| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.622% | clean run (34ae8f5) |
+| Power | estimate 170 mW | 249.1 mW, 29.57 mW a partition | clean run (34ae8f5) |
+| Clock insertion | one insertion delay for every core register | core register groups within 41.7 ps at SS and 36.4 ps at FF; partitions 4 to 7 about 10 ps before 0 to 3; taps balanced on estimates (listed) | trunk report, clean run (34ae8f5) |
+| Layer RC for estimates | within 5% of OpenRCX on each signal layer | every signal layer within 5% by two standard errors: partition within 1.1%, top within 3.7% on a layout its table was not fitted to; clock nets priced at M5 before routing read 48% and 70% low in resistance (listed) | clean run (34ae8f5) |
+| Stage margins | at least the 95th-percentile slack shift | every margin of both levels covers its shift | clean runs (1e7608e, 34ae8f5) |
+| Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after one round of one vt swap (setup -0.13 to +7.58 ps, OpenRCX) | ECO stage, clean run (34ae8f5) |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 6 (layouts of 34ae8f5) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, and every own script passes (`make signoff` exit 0) | clean run (34ae8f5) |
+
+## Release 1.1
+
+Release 1.1 is commit 34ae8f5. Against release 1.0 it raises the top's
+placement hold margin to its measured shift (commit 1e7608e), routes the
+top's long channel nets at twice the spacing with a layer table fitted to
+such a layout, and opens M4 and M5 to the wrap nets on u_part7's right
+edge, where a reroute of the released top had left shorts (runs record
+Layer RC tables, run 7). The commits after it change documents, run
+records and pending rows only.
+
+Closed in this release: both flow bring-up results on the layouts of the
+clean run (layer RC tables of both levels within 5% on every signal layer,
+every stage margin at least its shift), so `make signoff` passes with every
+own check; the hand-off views rebuilt from these layouts (hand-off run 6).
+`signoff run --release` on this commit: runs record Faults, section Release 1.1.
+
+Open, each in [signoff/pending](signoff/pending) with its figure:
+
+- one insertion delay: the taps of the clock trunk are balanced on
+  estimates, and the routed trunk puts partitions 4 to 7 about 10 ps before
+  0 to 3 (core register groups within 41.7 ps at SS)
+- the clock nets' estimate before routing (resistance 48% low at the top),
+  which the clock tree stage's margins carry
 
 ## Release 1.0
 
