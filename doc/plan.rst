@@ -570,6 +570,50 @@ of OpenRCX in both resistance and capacitance, by two standard errors. Every
 stage of both levels before extraction loads its level's table
 (flow/load_timing.tcl), and so does the writing of the partition's views.
 
+.. list-table:: Committed layer tables, and the capacitance error of the estimate on the clean build of 34ae8f5 (release 1.1), which neither table was fitted to
+   :header-rows: 1
+
+   * - Layer
+     - Partition R, C
+     - Error
+     - Top R, C
+     - Error
+   * - M2
+     - 29.89 ohm/um, 0.1594 fF/um
+     - -1.1%
+     - 29.73 ohm/um, 0.1144 fF/um
+     - +0.2%
+   * - M3
+     - 31.29, 0.1303
+     - -0.5%
+     - 31.29, 0.1369
+     - 0.0%
+   * - M4
+     - 18.02, 0.1421
+     - 0.0%
+     - 18.04, 0.1218
+     - +0.8%
+   * - M5
+     - 18.98, 0.1274
+     - -0.8%
+     - 18.98, 0.1399
+     - -1.2%
+   * - M6
+     - 11.88, 0.1478
+     - -0.8%
+     - 11.87, 0.2359
+     - -3.7%
+   * - M7
+     - not a partition layer
+     -
+     - 12.51, 0.1062
+     - -1.8%
+
+Resistance is within 0.1% of OpenRCX on every layer. Via cuts take 17.5 to
+17.8 ohm on V1 to V3, 12.2 ohm on V4 and V5 and 8.6 ohm on V6. M1 carries no
+routed length and has no line in the tables; M8 and M9 carry only the
+supply.
+
 Clock nets are estimated apart. Up to the clock tree stage the timer prices
 every clock net at M5's unit RC, and from global routing on at each layer's.
 Against OpenRCX on the layouts of c1a129e (``make layer-rc-clock``), the M5
