@@ -232,9 +232,20 @@ clock report or power figure:
 
 Those three come from the build folder, which lacked the partition's
 sign-off run, its clock report and so its power; ``rc_scaled`` and the six
-other faults were caught. The release runs of both levels in the build of
-the clean ``make signoff`` of 34ae8f5, which holds all of these, are
-recorded below when they have ended.
+other faults were caught. The release runs of both levels were then made
+in the build of the clean ``make signoff`` of 34ae8f5, which holds all of
+these, after ``make handoff handoff-check integration-figures``, the top on
+eight jobs and the partition on four, side by side:
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 92 s
+   SIGNOFF PASS tracker_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       8 of 8 items passed, 146 s
+   SIGNOFF PASS tracker: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both levels pass with every fault caught, ``rc_scaled`` included: the
+partition in 35 minutes and the top in 68 minutes.
 
 ``make layer-rc-regions`` gives no verdict, like the trunk report, and has
 no fault entry. Given a partition name that the DEF does not hold, it stops

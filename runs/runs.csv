@@ -51,3 +51,5 @@ trial-spacing-B,f29892d,tracker,GDS,-33.4,,+8.3,0,1,,flat timing figures (SS set
 trial-spacing-C,02e1afc,tracker,GDS,+8.7,0,+8.3,0,0,,flat timing figures (SS setup, FF hold); wrap nets at u_part7's right edge on M4 to M7: routes clean; layer RC M7 +3.2% with standard error 1.4% (undecided); ECO targets met
 trial-spacing-D,614d283,tracker,GDS,+2.1,0,+8.3,0,0,,flat timing figures (SS setup, FF hold); table fitted to C: layer RC within 3.7% on every layer; flat timing passes; ECO met with 1 vt swap; every stage margin covers its shift
 signoff-top-10,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: clean make signoff exit 0; SIGNOFF PASS both levels; IR 1.388%/1.622%; 249.1 mW; layer RC within 3.7% on every top layer; stage margins pass; flat timing +2.1/+8.3 ps; 121 min
+release-part-4,34ae8f5,tracker_part,GDS,+27.8,,+8.1,0,0,4304,release 1.1: signoff run --release in the clean build: SIGNOFF PASS 30 checks; 7 faults caught; 35 min on 4 jobs
+release-top-3,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: signoff run --release in the clean build: SIGNOFF PASS 31 checks; 8 of 8 faults caught (rc_scaled included); 64 min on 8 jobs

@@ -73,7 +73,7 @@ commit c1a129e.
 | Stage margins | at least the 95th-percentile slack shift | every margin of both levels covers its shift | clean runs (1e7608e, 34ae8f5) |
 | Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after one round of one vt swap (setup -0.13 to +7.58 ps, OpenRCX) | ECO stage, clean run (34ae8f5) |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 6 (layouts of 34ae8f5) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, and every own script passes (`make signoff` exit 0) | clean run (34ae8f5) |
+| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, and every own script passes (`make signoff` exit 0); `--release` passes at both levels with every fault caught | clean run and release runs (34ae8f5) |
 
 ## Release 1.1
 
@@ -89,7 +89,7 @@ Closed in this release: both flow bring-up results on the layouts of the
 clean run (layer RC tables of both levels within 5% on every signal layer,
 every stage margin at least its shift), so `make signoff` passes with every
 own check; the hand-off views rebuilt from these layouts (hand-off run 6).
-`signoff run --release` on this commit: runs record Faults, section Release 1.1.
+`signoff run --release` passes at both levels in the clean build of this commit, with every fault caught (partition 7, top 8; runs record Faults, section Release 1.1).
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
