@@ -245,7 +245,7 @@ eight jobs and the partition on four, side by side:
    SIGNOFF PASS tracker: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Both levels pass with every fault caught, ``rc_scaled`` included: the
-partition in 35 minutes and the top in 68 minutes.
+partition in 35 minutes and the top in 64 minutes.
 
 ``make layer-rc-regions`` gives no verdict, like the trunk report, and has
 no fault entry. Given a partition name that the DEF does not hold, it stops
