@@ -226,8 +226,14 @@ place-tracker: scan-tracker
 		--out $(TOP)/4_place.odb --out $(TOP)/place.def --log $(TOP)/logs/4_place.log \
 		"$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) $(call pnr_run,flow/top_place.tcl)"
 
+# the checks of the top read CHECK_TOP (default the released top's layout),
+# CHECK_TOP_DEF its placement
+CHECK_TOP ?= $(TOP)
+CHECK_TOP_DEF ?= $(CHECK_TOP)/place.def
+CHECK_TOP_FLAGS ?=
+
 check-tracker: place-tracker
-	$(PYTHON) flow/check_floorplan.py --level tracker --def $(TOP)/place.def --outline $(TOP)/outline.json \
+	$(PYTHON) flow/check_floorplan.py --level tracker --def $(CHECK_TOP_DEF) $(CHECK_TOP_FLAGS) --outline $(TOP)/outline.json \
 		--layers $(TECH)/layers.json --settings flow/levels/tracker.json --lefs $(TECH)/lefs.txt \
 		--block-lef $(PART)/tracker_part.lef
 
@@ -318,14 +324,15 @@ gates-tracker_part: place-tracker_part
 	$(PYTHON) flow/gate_log.py $(PART)/logs/gates.log
 
 # continuous integration
-# the function checks, the partition through placement with its gates, its
-# equivalence with the RTL, the early sign-off of both levels and the
-# floorplan targets
+# the function checks (the status register change's on its patched copy), the
+# partition through placement with its gates, its equivalence with the RTL,
+# the early sign-off of both levels and the floorplan targets
 CI_JOBS ?= 8
 
-ci-function:
+ci-function: status-source
 	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker
 	signoff run signoff/tracker_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_part
+	signoff run signoff/tracker_status.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_status
 
 ci-early: place-tracker_part synth-tracker
 	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ci.tracker_part.early
@@ -342,9 +349,9 @@ slvt-tracker_part: place-tracker_part
 	$(PYTHON) flow/slvt_report.py --def $(PART)/place.def
 
 slvt-tracker: place-tracker
-	$(PYTHON) flow/slvt_report.py --def $(TOP)/place.def --block-def $(PART)/place.def
+	$(PYTHON) flow/slvt_report.py --def $(CHECK_TOP_DEF) --block-def $(PART)/place.def
 
-CLOCK_REPORTS := $(BUILD)/clock_report
+CLOCK_REPORTS ?= $(BUILD)/clock_report
 
 # each corner in a session of its own
 clock-tracker_part: finish-tracker_part
@@ -355,7 +362,7 @@ clock-tracker_part: finish-tracker_part
 
 clock-tracker: finish-tracker clock-tracker_part
 	for corner in slow fast; do \
-		$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
+		$(top_routed_env) FLOW_DB=$(CHECK_TOP)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(CLOCK_REPORTS)/tracker \
 			FLOW_BLOCK_CLOCK=$(CLOCK_REPORTS)/tracker_part/clock_insertion.$$corner.tcl \
 			$(call pnr_run,flow/clock_report.tcl) || exit 1; \
 	done
@@ -417,10 +424,10 @@ stage-margins-table: stage-margins-run
 		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write
 
 # flat timing across the hierarchy, each mode and corner in a session of its own
-FLAT := $(BUILD)/flat
+FLAT ?= $(BUILD)/flat
 flat_run = FLOW_TECH=$(TECH) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1).$(2) \
-	FLAT_PART_NETLIST=$(PART)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
-	FLAT_PART_SPEF=$(PART)/final.spef FLAT_TOP_SPEF=$(TOP)/final.spef \
+	FLAT_PART_NETLIST=$(PART)/final.v FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v \
+	FLAT_PART_SPEF=$(PART)/final.spef FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
 	$(call pnr_run,flow/flat_timing.tcl) > $(FLAT)/$(1).$(2).log 2>&1
 
 flat-timing: finish-tracker_part finish-tracker
@@ -444,13 +451,18 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker \
 	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc stage-margins trunk-tracker
 
-signoff: gds-tracker_part abstract-tracker_part gds-tracker
+# the top that ships is the released top with the status register change;
+# its own checks read its finished layout and the patched rtl
+STATUS_CHECKS := CHECK_TOP=$(STATUS_TOP) CHECK_TOP_DEF=$(STATUS_TOP)/final.def CHECK_TOP_FLAGS=--filled \
+	RESET_RTL_DIR=$(STATUS_SOURCE)/rtl FLAT=$(BUILD)/flat_status CLOCK_REPORTS=$(BUILD)/clock_report_status \
+	SCAN_PART_NETLIST=$(PART)/final.v SCAN_TOP_NETLIST=$(STATUS_TOP)/final.v
+
+signoff: gds-tracker_part abstract-tracker_part gds-tracker status-gds
 	@status=0; \
 	signoff run signoff/tracker_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker_part || status=1; \
-	signoff run signoff/tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker || status=1; \
+	signoff run signoff/tracker_status.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker_status || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check SCAN_PART_NETLIST=$(PART)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
-			|| { echo "signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check $(STATUS_CHECKS) || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
@@ -458,6 +470,9 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 
 # hand-off views and their checks
 include flow/handoff.mk
+
+# status register ECO
+include flow/status_eco.mk
 
 # layout damage for faults
 FAULT_SCRIPT ?=

@@ -395,7 +395,7 @@ def parse_rows(path):
     return rows
 
 
-def check_port_band(checks, outline, settings, rows, components, nets, pins, sizes):
+def check_port_band(checks, outline, settings, rows, components, nets, pins, sizes, filled=False):
     band_y = outline["port_band_y_um"]
     band_top = band_y + outline["port_band_um"]
     row_height = settings["site_um"][1]
@@ -416,8 +416,11 @@ def check_port_band(checks, outline, settings, rows, components, nets, pins, siz
         spans = [(x0, x1) for x0, ry, x1 in rows if abs(ry - y) < 1e-3]
         hub = any(x0 <= margin + 1e-3 and x1 >= hub_right - 1e-3 for x0, x1 in spans)
         over = [s for s in spans if any(s[0] < c[1] - 1e-3 and s[1] > c[0] + 1e-3 for c in covers)]
-        checks.expect(hub and not over, f"band row {index}",
-                      f"at {y:.3f} um, over the hub: {hub}, {len(over)} pieces over a partition")
+        # the finish stage lays the band rows across the whole width for fill,
+        # and the band contents below hold them to fill there
+        checks.expect(hub and (filled or not over), f"band row {index}",
+                      f"at {y:.3f} um, over the hub: {hub}, {len(over)} pieces over a partition"
+                      + (" (finished layout, fill alone there)" if filled else ""))
 
     by_port = {}
     for terms in nets.values():
@@ -492,6 +495,8 @@ def main():
     parser.add_argument("--settings", required=True, type=Path)
     parser.add_argument("--lefs", required=True, type=Path, help="file listing the LEFs, one a line")
     parser.add_argument("--block-lef", type=Path, help="abstract of the partition, for the top")
+    parser.add_argument("--filled", action="store_true",
+                        help="a finished layout: fill is left out, and band rows may cross the partitions with fill alone")
     args = parser.parse_args()
 
     checks = Checks()
@@ -504,6 +509,9 @@ def main():
             lefs.append(str(args.block_lef))
         sizes = read_lef_sizes(lefs)
         die, components, pins, nets, blockages = parse_def(args.def_file)
+        if args.filled:
+            components = {name: component for name, component in components.items()
+                          if not component[0].startswith("FILLER")}
     except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
         print(f"FAIL  inputs: {error}")
         return 1
@@ -512,7 +520,7 @@ def main():
     if args.level == "tracker":
         check_top_outline(checks, outline, settings, components, blockages, sizes)
         check_top_pins(checks, die, pins, components, settings, sizes)
-        check_port_band(checks, outline, settings, parse_rows(args.def_file), components, nets, pins, sizes)
+        check_port_band(checks, outline, settings, parse_rows(args.def_file), components, nets, pins, sizes, args.filled)
     else:
         check_utilization(checks, outline, settings, components, sizes)
         check_srams(checks, settings, components, blockages, sizes)

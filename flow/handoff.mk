@@ -1,11 +1,14 @@
 # hand-off views of both levels from their routed layouts
+# the top that ships is the released top with the status register change
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(STATUS_TOP)
+HANDOFF_TOP_STAGE ?= status-finish
 HANDOFF_LEVELS := tracker_part tracker
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMIT := $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
 
-level_dir = $(if $(filter tracker,$(1)),$(TOP),$(PART))
+level_dir = $(if $(filter tracker,$(1)),$(HANDOFF_TOP),$(PART))
 level_blocks = $(if $(filter tracker,$(1)),FLOW_BLOCKS=$(PART)/tracker_part)
 level_block_views = $(if $(filter tracker,$(1)),$(PART_VIEWS))
 level_sdc = $(SDC_DIR)/$(1).$(2).sdc $(wildcard $(SDC_DIR)/$(1).common*.sdc)
@@ -21,14 +24,14 @@ handoff_files = $(call handoff_views,$(1)) $(call handoff_netlists,$(1)) $(call 
 
 # top views
 # each corner in a session of its own, like the partition's
-TOP_VIEWS := $(TOP)/tracker.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/tracker_$(corner).lib)
-top_view_run = $(top_env) FLOW_CORNER=$(1) $(call pnr_run,flow/top_abstract.tcl)
+TOP_VIEWS := $(HANDOFF_TOP)/tracker.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/tracker_$(corner).lib)
+top_view_run = $(top_env) FLOW_OUT=$(HANDOFF_TOP) FLOW_CORNER=$(1) $(call pnr_run,flow/top_abstract.tcl)
 
-abstract-tracker: finish-tracker abstract-tracker_part
-	@$(STAGE) --name abstract-tracker --key $(TOP)/.abstract.key \
+abstract-tracker: $(HANDOFF_TOP_STAGE) abstract-tracker_part
+	@$(STAGE) --name abstract-tracker --key $(HANDOFF_TOP)/.abstract.key \
 		$(foreach f,flow/top_abstract.tcl flow/layer_rc_tracker.tcl $(TECH)/tech.tcl $(call level_sdc,tracker,func) \
-			$(PART_VIEWS) $(TOP)/final.odb $(TOP)/final.spef,--in $(f)) \
-		$(foreach f,$(TOP_VIEWS),--out $(f)) --log $(TOP)/logs/9_abstract.log \
+			$(PART_VIEWS) $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef,--in $(f)) \
+		$(foreach f,$(TOP_VIEWS),--out $(f)) --log $(HANDOFF_TOP)/logs/9_abstract.log \
 		"$(call top_view_run,slow) && $(call top_view_run,typical) && $(call top_view_run,fast)"
 
 # layout, abstract, timing views and parasitics
@@ -67,7 +70,8 @@ handoff-sdc-%: finish-% abstract-tracker_part
 
 # scan chains, traced through the hand-off netlists
 scan_netlists = $(HANDOFF)/$(1)/$(1).v $(if $(filter tracker,$(1)),$(HANDOFF)/tracker_part/tracker_part.v)
-scan_reports = --report $(call level_dir,$(1))/logs/3_scan.log \
+scan_log = $(if $(filter tracker,$(1)),$(TOP),$(PART))/logs/3_scan.log
+scan_reports = --report $(call scan_log,$(1)) \
 	$(if $(filter tracker,$(1)),--block-report $(PART)/logs/3_scan.log)
 
 handoff-scan-tracker_part: handoff-netlist-tracker_part handoff-sdc-tracker_part
@@ -75,7 +79,7 @@ handoff-scan-tracker: handoff-netlist-tracker handoff-netlist-tracker_part hando
 handoff-scan-%:
 	@$(STAGE) --name $@ --key $(call level_dir,$*)/.handoff_scan.key \
 		$(foreach f,tests/scan/chains.py $(call scan_netlists,$*) $(HANDOFF)/$*/$*_shift.sdc \
-			$(call level_dir,$*)/logs/3_scan.log $(if $(filter tracker,$*),$(PART)/logs/3_scan.log),--in $(f)) \
+			$(call scan_log,$*) $(if $(filter tracker,$*),$(PART)/logs/3_scan.log),--in $(f)) \
 		--out $(HANDOFF)/$*/$*_scan.json --log $(call level_dir,$*)/logs/handoff_scan.log \
 		"$(PYTHON) tests/scan/chains.py --top $* $(foreach f,$(call scan_netlists,$*),--netlist $(f)) $(call scan_reports,$*) \
 		--shift-sdc $(HANDOFF)/$*/$*_shift.sdc --describe $(HANDOFF)/$*/$*_scan.json"
@@ -106,8 +110,8 @@ LIBERTY_TOLERANCE_PS := 5
 LIBERTY_UNCOMPARED_tracker := rst_n:clk apb_presetn:apb_pclk scan_en:apb_pclk
 
 flat_netlists = FLAT_PART_NETLIST=$(PART)/final.v FLAT_PART_SPEF=$(PART)/final.spef \
-	$(if $(filter tracker,$(1)),FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP)/final.spef)
-flat_inputs = $(PART)/final.v $(PART)/final.spef $(if $(filter tracker,$(1)),$(TOP)/final.v $(TOP)/final.spef)
+	$(if $(filter tracker,$(1)),FLAT_TOP_NETLIST=$(HANDOFF_TOP)/final.v FLAT_TOP_SPEF=$(HANDOFF_TOP)/final.spef)
+flat_inputs = $(PART)/final.v $(PART)/final.spef $(if $(filter tracker,$(1)),$(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef)
 liberty_figures_run = FLOW_TECH=$(TECH) FLOW_LEVEL=$(1) FLOW_CORNER=$(2) FLOW_SDC=$(SDC_DIR)/$(1).func.sdc \
 	CHECK_OUT=$(HANDOFF_CHECK)/$(1)_$(2).flat CHECK_CONDITIONS='$(LIBERTY_CONDITIONS)' $(call flat_netlists,$(1)) \
 	$(call pnr_run,flow/liberty_check.tcl)
@@ -159,3 +163,8 @@ integration-figures: handoff trunk-tracker
 		"$(foreach corner,$(HANDOFF_CORNERS),$(call clock_arrivals_run,$(corner)) &&) true"
 	$(PYTHON) flow/integration_figures.py --handoff $(HANDOFF) --trunk $(TRUNK_REPORTS) \
 		--arrivals $(HANDOFF_CHECK)/clock_arrivals_ --layouts '$(INTEGRATION_LAYOUTS)' --out $(INTEGRATION_FIGURES)
+
+# the shipped top's own stages
+HANDOFF_TOP_GDS ?= status-gds
+handoff-views-tracker: $(HANDOFF_TOP_GDS)
+handoff-netlist-tracker handoff-sdc-tracker liberty-figures-tracker: $(HANDOFF_TOP_STAGE)

@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 # partition 5 tap delayed
-path = Path("build/tracker/final.v")
+path = Path(sys.argv[1] if len(sys.argv) > 1 else "build/tracker/final.v")
 text = path.read_text()
 tap = re.compile(r"^(\s*)\w+(\s+clk_tap_part5\s+\()", re.M)
 text, count = tap.subn(r"\g<1>HB4xp67_ASAP7_75t_R\g<2>", text, count=1)
