@@ -91,3 +91,35 @@ testbench) or flow run that covers the finding.
      - moderate
      - The window clear also drops the fill flags beside the products of T+4 and T+5, so the estimate register keeps the last value of the old set.
      - Bench run ``handshake``, whose output words must stay as they were from the edge at which ``loop_err_valid`` falls for a clear until the refill ends (seen to fail on the design before the change).
+
+Status register ECO
+-------------------
+
+The status register of release 1.2, added as an ECO on the released top, was
+reviewed in the same way against the requirements, the plan's section on the
+ECO and the released specification and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The released top is filled. Every free site beside the APB response registers holds a filler in the final database, so new cells can only go in by removing released cells, which the frozen placement check reports. The databases before fill either lack the routed ECO's Vt swap or have their band rows cut back, and a top filled from them failed the well-tap check before.
+     - serious
+     - The ECO starts from the released final database with its ``final.def`` as the frozen start, removes only the fillers on the sites that the new cells take and fills the gaps again. The sign-off placement comparison leaves filler cells out, so fill needs no exception in the frozen table (an exception that matches no change fails that check), and the size goals of the change count logic cells only.
+     - The ECO's sign-off run with the frozen check passing (no released cell moved or removed), and the runs record Status register ECO, which lists the fillers removed and added.
+   * - ECO-2
+     - A second sign-off configuration that includes the locked limits under another name was thought to fail the lock check.
+     - none
+     - Not a fault. A configuration of another name that includes the locked limits passes the lock check.
+     - Lock check of the ECO configuration (``signoff/tracker_status.toml``).
+   * - ECO-3
+     - SET_BUSY lags a core reset. After a set with bypass 1 has been taken and STATUS reads 0, a core reset of four ``clk`` edges makes the core run the reset set while the synchronized set wanted level is still low, so reads answered at the next two ``apb_pclk`` edges return 0. A core reset at the end of a handshake, with the two synchronizers resolving one edge apart, gives the same single read.
+     - minor
+     - The logic stays. The Tracker interface, section Set status, states that SET_BUSY follows a core reset after up to two ``apb_pclk`` edges, and the model gives the same edges.
+     - Bench case ``status_lag`` (two four-edge core resets after STATUS has read 0 with bypass 1, read on the first and on the second ``apb_pclk`` edge after the reset holds the hub and on every other edge around them, and a core reset at the end of a handshake with its single read of 0). Model unit test of the lag.

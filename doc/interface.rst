@@ -241,6 +241,13 @@ listed read as zero and are ignored on write.
      - 3:0 wX, 7:4 wY, 11:8 wS
      - 0x522
      - Two's complement scales of the X, Y and sum detectors
+   * - 0x10
+     - STATUS
+     - 0 SET_BUSY
+     - 1
+     - Read only, added in release 1.2. SET_BUSY is 1 while a set is due or
+       in flight, and 0 when the core runs the last committed set (see Set
+       status).
 
 Each partition applies the DET_GAIN scales with a sign of its own for each
 detector, taken from that detector's timing tone, and applies wS only while
@@ -250,8 +257,10 @@ and the selection follow the polarization state of the input within about
 detector, with the sum detector unused, when the core leaves reset.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
-``apb_pslverr`` and changes nothing. A read or write of any address other than
-the four above is answered with ``apb_pslverr``, reads 0 and changes nothing.
+``apb_pslverr`` and changes nothing. A write to STATUS, whatever its data, is
+answered with ``apb_pslverr`` and changes nothing. A read or write of any
+address other than the five above is answered with ``apb_pslverr``, reads 0
+and changes nothing.
 Writes to WINDOW, GAIN and DET_GAIN change only the APB copies. A write to CTRL
 changes the APB copy of bypass and commits the set (bypass, WINDOW, GAIN and
 DET_GAIN as the APB copies hold them after the write), which is then sent to
@@ -331,6 +340,51 @@ core runs the reset set until the first CTRL write has been sent.
 The core copy takes effect as given in the Chenango-TR block plan, section
 Register sets in the core.
 
+Set status
+----------
+
+STATUS (added in release 1.2) shows software when a committed set has reached
+the core. SET_BUSY is 1 while any of the following holds on the APB side:
+
+* a send is due, from a CTRL write or the APB reset until the first send
+  after it, or because the synchronized set wanted level is high,
+* the request is high,
+* the synchronized acknowledge is high.
+
+Each of these is a register or a synchronizer output of the APB domain. A read
+returns SET_BUSY as it stood before the edge at which the read is answered.
+SET_BUSY therefore stays 1 from a CTRL write until the synchronized
+acknowledge of the send that carries the write has fallen, and the core takes
+the set while the request is high. A read of 0 means that the core runs the
+last committed set, except in the lag after a core reset described below.
+
+The APB reset makes a send due, so the first read after the APB reset returns
+1 (the reset value). SET_BUSY falls once the core has taken the reset set and
+that handshake has ended.
+
+To change the core's set, software:
+
+1. writes WINDOW, GAIN and DET_GAIN as needed,
+2. writes CTRL, which commits the set,
+3. reads STATUS until SET_BUSY reads 0.
+
+The core then runs that set. The handshake of a send lasts at least five
+edges of ``apb_pclk``, so every read answered within six edges after the CTRL
+write completes, or after the last edge at which the APB reset holds the
+registers, returns 1. With no other set in flight, the first read that returns
+0 is answered at the seventh edge or later.
+
+SET_BUSY follows a core reset only once set wanted has passed its two-stage
+synchronizer. The core runs the reset set from the first edge at which the
+hub's registers are held in reset, but reads answered at the next two edges
+of ``apb_pclk`` can still return 0 if nothing else keeps SET_BUSY at 1. From
+the third edge on, SET_BUSY reads 1 until the committed set has been sent and
+taken again. A core reset at the end of a handshake gives one such read of 0
+at the second edge, when the synchronizer of the acknowledge has already seen
+its fall and that of set wanted has not yet seen its rise. Software that polls
+STATUS cannot tell this read from the end of a handshake. The logic is kept as
+it is, and the Design review lists the lag as ECO-3.
+
 Resets
 ------
 
@@ -348,13 +402,13 @@ run normally from edge N+1.
    * - Event
      - Effect
    * - ``rst_n`` low
-     - The core clears the pipeline valids, stages A and B, the pointers, the history, the window and the offset, and takes the reset set. Its acknowledge falls and set wanted rises. ``smp_in_valid`` is ignored and ``smp_out_valid`` and ``loop_err_valid`` are low. The APB side runs on and keeps its registers.
+     - The core clears the pipeline valids, stages A and B, the pointers, the history, the window and the offset, and takes the reset set. Its acknowledge falls and set wanted rises. ``smp_in_valid`` is ignored and ``smp_out_valid`` and ``loop_err_valid`` are low. The APB side runs on and keeps its registers. STATUS reads 1 from the third edge of ``apb_pclk`` after the reset holds the hub until the committed set has been taken again (see Set status).
    * - ``rst_n`` rises
      - The hub's synchronized reset is released at edge 2, so the hub runs from edge 3. If the request is high at edge 3, the core takes the held set there. Otherwise the APB side sends the committed set when it sees set wanted. The partitions' reset is released at edge 4, and the first word accepted is the one sampled at edge 5.
    * - ``apb_presetn`` low
      - The APB copies and the committed set return to their reset values, the request falls, nothing is sent and no transfer is answered. The core keeps its set and runs on. It can still take a set whose request rose before the reset took hold.
    * - ``apb_presetn`` rises
-     - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set as soon as the acknowledge of any earlier request has fallen, so the core then runs the set that the registers read back.
+     - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set as soon as the acknowledge of any earlier request has fallen, so the core then runs the set that the registers read back. A STATUS read answered at edge 3 returns 1.
 
 ``rst_n`` must stay low for at least four edges of ``clk``. Its length needs no
 relation to ``apb_pclk``, because set wanted holds the core's call for a set
@@ -380,3 +434,15 @@ Where requests meet
 * An APB reset while a set is in flight lowers the request. The core has taken
   the set at the rise of the request, lowers its acknowledge and takes nothing
   more, and the reset set is sent only after the acknowledge has fallen.
+  SET_BUSY reads 1 from the first read after the reset until the reset set
+  has been taken.
+* A STATUS read answered at the edge at which a send is made, the request
+  falls or a synchronizer output changes returns the value from before that
+  edge, and the next read sees the change. A send keeps SET_BUSY at 1 across
+  its edge, from the due send before it and from the request after it.
+* A level that changes in the core domain reaches the output of its
+  synchronizer at the second edge of ``apb_pclk`` after the change, or at the
+  third when the change falls too close to the first. Which read first shows
+  it is free within that edge.
+* A write to STATUS while a set is in flight is answered with
+  ``apb_pslverr`` and leaves the handshake and SET_BUSY unchanged.
