@@ -453,7 +453,7 @@ OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker cl
 
 # the top that ships is the released top with the status register change;
 # its own checks read its finished layout and the patched rtl
-STATUS_CHECKS := CHECK_TOP=$(STATUS_TOP) CHECK_TOP_DEF=$(STATUS_TOP)/final.def CHECK_TOP_FLAGS=--filled \
+STATUS_CHECKS = CHECK_TOP=$(STATUS_TOP) CHECK_TOP_DEF=$(STATUS_TOP)/final.def CHECK_TOP_FLAGS=--filled \
 	RESET_RTL_DIR=$(STATUS_SOURCE)/rtl FLAT=$(BUILD)/flat_status CLOCK_REPORTS=$(BUILD)/clock_report_status \
 	SCAN_PART_NETLIST=$(PART)/final.v SCAN_TOP_NETLIST=$(STATUS_TOP)/final.v
 
@@ -468,11 +468,11 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker status-gds
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
 	layer-rc-extract layer-rc layer-rc-clock layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
 
+# status register ECO, whose top is the one that ships
+include flow/status_eco.mk
+
 # hand-off views and their checks
 include flow/handoff.mk
-
-# status register ECO
-include flow/status_eco.mk
 
 # layout damage for faults
 FAULT_SCRIPT ?=
