@@ -294,11 +294,11 @@ picture-final-tracker: finish-tracker
 
 # trunk stages, branch arrivals, common points and the derates' share of the
 # worst paths, each corner in a session of its own
-TRUNK_REPORTS := $(BUILD)/trunk_report
+TRUNK_REPORTS ?= $(BUILD)/trunk_report
 trunk-tracker: finish-tracker
 	@mkdir -p $(TRUNK_REPORTS)
 	@for corner in slow fast; do \
-		$(top_routed_env) FLOW_DB=$(TOP)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(TRUNK_REPORTS) \
+		$(top_routed_env) FLOW_DB=$(CHECK_TOP)/final.odb FLOW_CORNER=$$corner FLOW_REPORTS=$(TRUNK_REPORTS) \
 			$(call pnr_run,flow/trunk_report.tcl) > $(TRUNK_REPORTS)/$$corner.log 2>&1 \
 			|| { echo "trunk report: $$corner failed, see $(TRUNK_REPORTS)/$$corner.log"; exit 1; }; \
 	done

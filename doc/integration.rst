@@ -9,15 +9,20 @@ left end. It sits between the dispersion compensator, which drives
 ``smp_out_*`` along its lower edge. The ports, registers and reset behaviour
 are specified in the Tracker interface document.
 
-Both levels pass the sign-off command on the layouts of commit 34ae8f5, in
-the clean ``make signoff`` run of that commit (release 1.1). Flat timing across the hierarchy passes in both modes at SS
-and FF (runs record Clean sign-off).
+Release 1.2 ships the partition of release 1.1 and release 1.1's top with
+one ECO, which adds the read-only STATUS register (Registers). The ECO adds
+26 cells beside the APB response registers of the hub and routes 85 nets
+again; no other cell moved and the clock tree is untouched (runs record
+Status register ECO). Both levels pass the sign-off command, the top as
+changed by the ECO, and flat timing across the hierarchy passes in both
+modes at SS and FF (runs records Clean sign-off and Flat timing).
 
 The figures of the views, the clock trunk and the scan chains below come
-from hand-off run 6, which holds the layouts of commit 34ae8f5, those of the
-sign-off run (runs record Hand-off views). ``make integration-figures``
+from hand-off run 7, which holds the changed top and the partition of
+release 1.1 (runs record Hand-off views). ``make integration-figures``
 derives them from the hand-off files and from the trunk report of the same
-layouts, and a copy of its output is kept with these notes.
+layouts, and a copy of its output is kept with these notes. Against release
+1.1 only the APB ports' timing moved (Port budgets).
 
 Hand-off views
 --------------
@@ -94,7 +99,7 @@ the lower edge.
      - none
      -
 
-The exact pin shapes are those of ``tracker.lef`` (hand-off run 6, 3,209
+The exact pin shapes are those of ``tracker.lef`` (hand-off run 7, 3,209
 signal pins). Every sample input and output has its own port buffer within a
 few microns of its pin. The port buffer of each sample data input is an
 ``HB4xp67_ASAP7_75t_R`` delay cell instead of a BUFx2. It delays the data on
@@ -147,7 +152,7 @@ channel. The hub has a branch of its own, and every tap other than the
 partitions' gets delay stages until its registers reach the partitions' mean
 arrival, so that every core register group of both levels sits at one
 insertion delay (Chenango-TR block plan, section Clocks, scan and clock
-gating). On the layouts of hand-off run 6, the top's trunk report
+gating). On the layouts of hand-off run 7, the top's trunk report
 (``make trunk-tracker``, on the router's own extraction) puts the mean
 arrivals of the core register groups within 41.7 ps of each other at SS and
 36.4 ps at FF, with partitions 4 to 7 about 10 ps at SS and 8 ps at FF before
@@ -197,7 +202,7 @@ In ``shift`` every port has 4 ns against the clock of its own domain.
 
 Counted from the ``clk`` or ``apb_pclk`` pin, the top's views give the
 figures below for the worst port of each group, at 0 ps input slew and 4 fF
-of external load (hand-off run 6). An output arc is read at 4 fF plus the
+of external load (hand-off run 7). An output arc is read at 4 fF plus the
 pin's own capacitance, which holds the block's wire to the pin, as a timer
 reading the view does. Flat timing of the same layouts agrees within 2 ps.
 A negative setup allows the data to arrive after the edge at the pin. APB
@@ -237,15 +242,22 @@ inputs leave out ``apb_presetn``, whose checks are described under Resets.
      - 712.9 ps
      - 436.5 ps
    * - APB inputs
-     - 517.7 ps
-     - 29.6 ps
+     - 615.2 ps
+     - 30.2 ps
      -
      -
    * - APB outputs
      -
      -
-     - 279.8 ps
-     - 119.8 ps
+     - 280.2 ps
+     - 119.6 ps
+
+The status register ECO of release 1.2 moved the APB inputs. Their
+address and write data buffers also drive the new cells, so the worst setup
+of the APB inputs rose from 517.7 to 615.2 ps at SS, with ``apb_pwdata`` up
+to 145.1 ps later on single ports and ``apb_paddr`` up to 101.1 ps, and the
+views' minimum period of ``apb_pclk`` from 840.4 to 894.4 ps. These stay far
+inside the 4.5 ns budget. The other ports moved by less than 0.5 ps.
 
 Resets
 ------
@@ -301,8 +313,17 @@ description is in the Tracker interface document, section Registers.
      - DET_GAIN
      - 0x522
      - Scales of the X, Y and sum detectors
+   * - 0x10
+     - STATUS
+     - 1
+     - Read only, from release 1.2. SET_BUSY (bit 0) is 1 while a set is due
+       or in flight; a write is answered with ``apb_pslverr``.
 
 Writes to WINDOW, GAIN and DET_GAIN take effect only when CTRL is written.
+After the CTRL write, software reads STATUS until SET_BUSY reads 0; the
+core then runs that set. For up to two edges of ``apb_pclk`` after a core
+reset begins, SET_BUSY can still read 0 while the core already runs the
+reset set (Tracker interface, section Set status).
 The reset values track jitter up to DGD T/2 under any linear polarization
 rotation, for symbols of about 13 LSB, except near the point given under
 Known limits.
@@ -343,7 +364,7 @@ order and the polarity of the value that each one holds.
      - 158
      - true
 
-The lengths are those of hand-off run 6, 36,411 cells in all.
+The lengths are those of hand-off run 7, 36,411 cells in all.
 
 Power
 -----
@@ -406,7 +427,7 @@ The timing views count the wire inside the block in each output pin's
 capacitance, which the reading timer adds to the external load. Read so,
 every arc of both levels agrees with flat timing within 5 ps at SS, TT and
 FF: setup and hold within 0.28 ps, delay arcs to outputs within 0.37 ps at
-the partition and 3.02 ps at the top (hand-off run 6, runs record Hand-off
+the partition and 3.02 ps at the top (hand-off run 7, runs record Hand-off
 views).
 
 Open items
@@ -414,7 +435,7 @@ Open items
 
 * The routed clock trunk puts partitions 4 to 7 about 10 ps before
   partitions 0 to 3 at SS. Every group of core registers lies within 41.7 ps
-  at SS and 36.4 ps at FF, against one insertion delay (hand-off run 6).
+  at SS and 36.4 ps at FF, against one insertion delay (hand-off run 7).
 * The clock nets are estimated before routing at M5's unit RC, which reads
   their resistance 48% low at the top. The clock tree stage's margins carry
   the error.

@@ -154,14 +154,18 @@ integration_files = tracker/tracker.v tracker/tracker.spef tracker/tracker_func.
 clock_arrivals_run = FLOW_TECH=$(TECH) FLOW_CORNER=$(1) FIGURES_HANDOFF=$(HANDOFF) \
 	FIGURES_OUT=$(HANDOFF_CHECK)/clock_arrivals_$(1).txt $(call pnr_run,flow/integration_figures.tcl)
 
-integration-figures: handoff trunk-tracker
+# the trunk report of the shipped top
+HANDOFF_TRUNK := $(BUILD)/trunk_report_handoff
+
+integration-figures: handoff
+	@$(MAKE) --no-print-directory trunk-tracker CHECK_TOP=$(HANDOFF_TOP) TRUNK_REPORTS=$(HANDOFF_TRUNK) > /dev/null
 	@mkdir -p $(HANDOFF_CHECK)
 	@$(STAGE) --name clock-arrivals --key $(HANDOFF_CHECK)/.clock_arrivals.key \
 		$(foreach f,flow/integration_figures.tcl $(TECH)/tech.tcl $(addprefix $(HANDOFF)/,$(integration_files)),--in $(f)) \
 		$(foreach corner,$(HANDOFF_CORNERS),--out $(HANDOFF_CHECK)/clock_arrivals_$(corner).txt) \
 		--log $(HANDOFF_CHECK)/clock_arrivals.log \
 		"$(foreach corner,$(HANDOFF_CORNERS),$(call clock_arrivals_run,$(corner)) &&) true"
-	$(PYTHON) flow/integration_figures.py --handoff $(HANDOFF) --trunk $(TRUNK_REPORTS) \
+	$(PYTHON) flow/integration_figures.py --handoff $(HANDOFF) --trunk $(HANDOFF_TRUNK) \
 		--arrivals $(HANDOFF_CHECK)/clock_arrivals_ --layouts '$(INTEGRATION_LAYOUTS)' --out $(INTEGRATION_FIGURES)
 
 # the shipped top's own stages

@@ -164,3 +164,87 @@ levels: the partition's sample inputs can carry the 50 ps of skew between
 the levels in their minimum delay, as their maximum delay already does
 (Timing budgets, section Partition ports), or the trunk can feed the hub from
 a branch of its own, so that the pair buffers carry equal loads.
+
+Releases 1.1 and 1.2
+--------------------
+
+Runs 1 and 2 timed layouts from before RTL freeze's last fixes. Every clean
+``make signoff`` since has run flat timing (``make flat-timing``) on its own
+layouts, and the runs record Clean sign-off keeps those figures: the read
+wrap and the sample inputs, which missed in runs 1 and 2, pass in all of
+them. The table gives the release 1.1 layouts (clean build of 34ae8f5) and,
+where they differ, the changed top of release 1.2 after the slash (the same
+partition, the top of commit 17ed46a with the status register ECO).
+
+.. list-table:: Worst slack in ps, releases 1.1 and 1.2
+   :header-rows: 1
+
+   * - Paths through
+     - func SS setup
+     - func FF hold
+     - shift SS setup
+     - shift FF hold
+   * - input wrap (``u_part0/ovl_in``)
+     - 203.9
+     - 226.1
+     - 9278.0
+     - 226.1
+   * - input hops
+     - 599.1
+     - 50.9
+     - 9673.2
+     - 50.9
+   * - read wrap (``u_part7/rdx_in_data``)
+     - 6.8
+     - 388.1
+     - 9080.9
+     - 388.1
+   * - read hops
+     - 567.3
+     - 32.2
+     - 9641.4
+     - 32.2
+   * - offset
+     - 46.0
+     - 76.6
+     - 9120.1
+     - 76.6
+   * - detector weights
+     - 2.1
+     - 92.7
+     - 9076.2
+     - 92.7
+   * - reset
+     - 83.4
+     - 97.5
+     - 9157.5
+     - 97.5
+   * - detector errors
+     - 683.9
+     - 22.4
+     - 9758.0
+     - 22.4
+   * - sample inputs
+     - 130.0
+     - 17.4
+     - 5570.6
+     - 17.5
+   * - sample outputs
+     - 229.0
+     - 32.9
+     - 5673.1
+     - 32.9
+   * - all paths
+     - 2.1
+     - 8.3
+     - 331.9 / 331.5
+     - 8.3
+
+Every group passes in both releases at both corners and in both modes (func
+FF setup +251.6 ps and SS hold +24.3 ps, shift FF setup +638.4 ps and
++638.2 ps). The worst setup path of both releases is the hub's gain
+broadcast into u_part7, whose 2.1 ps are thin: the trunk report gives 64.1 ps
+of its 66.3 ps to the derates. The ECO changes only the APB logic, which none
+of the exchange groups reaches, so every group keeps its figure. Only the
+worst setup path in shift, from the APB side's held set into the core, moves
+by 0.4 ps.

@@ -53,3 +53,4 @@ trial-spacing-D,614d283,tracker,GDS,+2.1,0,+8.3,0,0,,flat timing figures (SS set
 signoff-top-10,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: clean make signoff exit 0; SIGNOFF PASS both levels; IR 1.388%/1.622%; 249.1 mW; layer RC within 3.7% on every top layer; stage margins pass; flat timing +2.1/+8.3 ps; 121 min
 release-part-4,34ae8f5,tracker_part,GDS,+27.8,,+8.1,0,0,4304,release 1.1: signoff run --release in the clean build: SIGNOFF PASS 30 checks; 7 faults caught; 35 min on 4 jobs
 release-top-3,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: signoff run --release in the clean build: SIGNOFF PASS 31 checks; 8 of 8 faults caught (rc_scaled included); 64 min on 8 jobs
+eco-status-1,17ed46a,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,status register ECO on release 1.1's final database: 26 cells on 100 fill sites (13 fillers back); 87 nets rerouted; frozen and equiv pass; SIGNOFF PASS 30 checks in the working build; 59 min

@@ -33,3 +33,21 @@ tracker_part,setup_slack_ns,0.027849
 tracker_part,synth_cells,25757
 tracker_part,timed_endpoints,17910
 tracker_part,wire_length_um,129605
+tracker_status,bench_cycles,1000
+tracker_status,bench_latency_max_cycles,69
+tracker_status,bench_latency_min_cycles,69
+tracker_status,bench_throughput_bits_per_cycle,1536
+tracker_status,cell_area_um2,2834.45
+tracker_status,core_area_um2,99268.5
+tracker_status,die_area_um2,101225
+tracker_status,excepted_endpoints,264
+tracker_status,exceptions,12
+tracker_status,hold_slack_ns,0.018863
+tracker_status,latency_spread_cycles,0
+tracker_status,max_delays_ns,0.9259
+tracker_status,period_ns,0.9259
+tracker_status,power_mw,249.097
+tracker_status,setup_slack_ns,0.007578
+tracker_status,synth_cells,9403
+tracker_status,timed_endpoints,20202
+tracker_status,wire_length_um,253857

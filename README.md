@@ -20,25 +20,31 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**Both levels give SIGNOFF PASS from `make signoff` on a clean checkout, and
-every own check passes.** The run of commit 34ae8f5, release 1.1 (runs
-record Clean sign-off), built both levels from the RTL to GDS with an empty
-build folder and ended with exit status 0: the sign-off command passed the
-partition (setup +27.8 ps, hold +8.1 ps) and the top (setup +7.6 ps, hold
-+18.9 ps, IR drop 1.388% on VDD and 1.622% on VSS), and on the same layouts
-flat timing across the hierarchy, the scan shift through all 18 chains, the
-four-state reset, the SLVT share, the clock reports, the floorplan and scan
-checks, the layer RC tables and the stage margins pass. The hand-off views
-of both levels match flat timing within 3.02 ps and their GDS.
+**Release 1.2 is release 1.1 with one ECO, the read-only STATUS register
+at 0x10** ([doc/interface.rst](doc/interface.rst), section Set status).
+Software polls it after a CTRL write until the set has reached the core.
+The released RTL, constraints and scripts are unchanged: `make` still
+rebuilds release 1.1's databases, and the change (RTL, model, case
+generator, bench and new cases) is a set of patches in [eco/](eco/) that
+`make` applies to a copy under the build folder. A Python step compares the
+patched RTL's netlist with the released top's and writes the change list, and
+a Tcl stage applies it to release 1.1's final database: 26 cells on fill
+sites beside the APB response registers, 85 nets routed again, no released
+cell moved and the clock tree untouched (runs record Status register ECO).
+The changed top has a sign-off configuration of its own,
+[signoff/tracker_status.toml](signoff/tracker_status.toml), with the same
+locked limits, a frozen table that starts from release 1.1's `final.def`,
+and goals on the change's size.
 
-Both flow bring-up results hold on that run. The top's long nets along the
-channel under the partitions now route at twice the spacing, so that their
-capacitance no longer follows how closely the router packs them (it moved
-by 13% between two earlier builds), and the top's layer table, fitted to
-one such build, holds on every layer of the next (within 3.7%). Every stage
-margin covers its 95th-percentile shift. The open items, the clock trunk's
-balance and the clock nets' estimate before routing, are in
-[signoff/pending](signoff/pending) with their figures.
+The changed top gives SIGNOFF PASS (30 checks) with its frozen check
+passing (26 cells added, none removed, resized or moved, 87 nets routed
+again) and the changed netlist proved equal to the patched RTL's: setup
++7.6 ps, hold +18.9 ps, IR drop 1.388% on VDD and 1.622% on VSS, 249.1 mW,
+as in release 1.1. On it, flat timing across the hierarchy, the scan shift
+through all 18 chains, the four-state reset of the patched RTL, the SLVT
+share, the clock reports, the floorplan and scan checks and the hand-off
+check pass (runs record Status register ECO, working build of commit
+17ed46a). The partition is release 1.1's, which passes as before.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
@@ -148,7 +154,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, the partition through global placement with its layout gates
+levels, its lock, design and bench checks on the patched copy of the status
+register ECO (`signoff/tracker_status.toml`), the partition through global placement with its layout gates
 (constraints that match nothing, unconstrained endpoints, illegal macros,
 unconnected supplies), the equivalence of the placed partition with the RTL,
 the floorplan and scan check, and the early sign-off of both levels.
@@ -162,7 +169,9 @@ Other targets:
 | `make place-tracker` | top placed on the partition views, in build/tracker |
 | `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
 | `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
-| `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then the top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below, the layer RC and stage margin checks and the trunk report included |
+| `make status-gds` | the status register ECO: the patched copy of the sources (`status-source`), its synthesis (`status-synth`), the change list (`status-changes`), the change on release 1.1's final database (`status-apply`), fill, final views (`status-finish`) and GDS, in build/tracker_status |
+| `make status-verify` | the committed change list checked against both netlists on patterns of another seed |
+| `make signoff` | every level from its sources to GDS, the status register ECO, the sign-off command on the partition and then on the changed top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below on the changed top, the layer RC and stage margin checks of the released levels included |
 | `make trunk-tracker` | the top's clock trunk at SS and FF: stage delays, branch arrivals, common points, the derates' share of the worst paths and the hold buffers by kind |
 | `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
@@ -173,7 +182,7 @@ Other targets:
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
 | `make layer-rc-clock` | the clock nets' estimates before routing against OpenRCX (fails, listed in signoff/pending) |
 | `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
-| `make handoff` | hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff` | hand-off views of the partition and the changed top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
 | `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
@@ -190,6 +199,7 @@ Each stage reruns only when the content of its inputs changes.
 | tb/ | self-checking testbench of the top level |
 | model/ | bit-exact reference model, case generator, detector gain table |
 | tests/cases/ | bench stimulus and expected outputs, generated by model/gen_cases.py |
+| eco/ | the status register ECO as patches on the released RTL, model, case generator, bench and cases |
 | constraints/ | SDC by level and mode |
 | designs/, signoff/ | design descriptions and sign-off configurations, with the locked limits |
 | flow/ | technology set-up, floorplan, power grid, scan, placement, checks |
