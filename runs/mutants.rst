@@ -94,3 +94,28 @@ The ``apb_errors`` case now drives X.I between +31 and -31 with mid samples of
 -32 and +31, so the X tone is negative only through the square of -32. With
 the mutant applied by hand to rtl/part_tone.sv, that run failed at core edge
 190 (``loop_err`` expected 0028, got f5fd); the other runs passed.
+
+Status register ECO
+-------------------
+
+The sign-off run of the changed top (``signoff/tracker_status.toml``, working
+build of commit 17ed46a) drew its mutants from the patched RTL and caught 30
+of 30, and 19 of 20 control mutants. No mutant of that draw fell on a changed
+line of ``hub_apb``. The survivor, 104, inverts bit 1 of the partition's
+pointer increment and also survives in release 1.1 (above): every SRAM word
+is still read 60 edges after it was written.
+
+Two more draws of the mutant check on the patched copy, with seeds 2 and 3,
+put mutants on the changed lines (seed 2 mutant 108,
+seed 3 mutant 4), and the bench caught both. Seed 2 caught 29 of 30 against
+28 of 30 in release 1.1: mutant 22 in ``part_tone`` is now caught by the new
+cases. Its survivors, and those of seed 3, also survive in release 1.1: bit
+12 of ``on_power_y_t1`` held at 0 (a sign bit that a sum of two squares
+never sets), bit 1 of the offset line's pointer inverted (each entry is
+still read 21 edges after it is written), and the reset taken out of the
+clock-gate enable of offset entries 2 and 3 (the stale value reaches only
+outputs that the interface leaves undefined after a core reset).
+
+Thirty-eight mutants written by hand on the changed lines of ``hub_apb``
+were each caught by one of the new cases or by the regenerated
+``apb_errors`` run.
