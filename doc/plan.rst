@@ -751,3 +751,39 @@ A change never names a cell of the dont_use list, and SLVT cells stay within
 the share of 28%, counted as at placement. Cells under ``dont_touch`` are not
 changed. Where the capture register is one of them, the hold buffer goes in
 front of the last cell of the path that is free.
+
+Functional ECO of release 1.2
+-----------------------------
+
+The STATUS register (Tracker interface, section Set status) was asked for
+after release 1.1 was signed off, so it is made as an ECO on release 1.1's
+layout. The released RTL, constraints, bench, cases and scripts stay as they
+are, and ``make`` still rebuilds release 1.1's databases from them. The
+change is a set of patches in ``eco/`` (the RTL of ``hub_apb``, the model and
+case generator, the bench and the new cases), which ``make status-source``
+applies to a copy of the sources under the build folder.
+
+Every input of SET_BUSY is a register or a synchronizer output of the APB
+domain, so the change adds no crossing, and it changes only ``hub_apb``. The
+partition, its views and its GDS stay as released.
+
+The patched RTL is synthesized with the release's script, for the
+equivalence check and the change list alone. ``flow/status_changes.py``
+finds the register inputs whose function differs from the released final
+netlist's (those of ``apb_prdata[0]`` and ``apb_pslverr``), copies the cone
+of each from the patched netlist down to nets that the released netlist
+already has, and writes the change list. ``flow/status_apply.tcl`` applies it
+to release 1.1's ``final.odb``. The top is filled, so each new cell takes the
+fillers of a run of free sites beside the APB response registers, and only
+those fillers are removed. Only the nets whose pins changed are routed again,
+by incremental global and detailed routing; no released cell moves and the
+clock tree is not touched. The release's finish stage then fills the gaps
+and writes the final views, and the GDS follows.
+
+The changed top has a sign-off configuration of its own
+(``signoff/tracker_status.toml``). It includes the same locked limits, takes
+the patched copy as its design, and adds a frozen table whose start is
+release 1.1's ``final.def``, with placement, clock tree, pins, pin order and
+outline kept, and goals on the size of the change that follow from the
+change list. ``make signoff`` signs off the partition and the changed top,
+which is the top that ships, and runs the project's own checks on it.
