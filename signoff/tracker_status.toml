@@ -203,5 +203,23 @@ name = "status_change_crossed"
 build = "python3 tests/faults/status_change_crossed.py build/tracker_status/changes.csv"
 command = "make -o status-changes status-verify"
 says = "points unequal"
-needs = ["build/tracker/final.v", "build/tracker/final.def", "build/tracker_status/synth.v"]
+# the script reads every cell's function, so the liberty files over 1 MB go too
+needs = [
+    "build/tracker/final.v",
+    "build/tracker/final.def",
+    "build/tracker_status/synth.v",
+    "build/tracker_part/tracker_part_slow.lib",
+    "build/tech/lib/slow/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+    "build/tech/lib/slow/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    "build/tech/lib/slow/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+    "build/tech/lib/slow/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib",
+    "build/tech/lib/slow/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+]
 release = true
