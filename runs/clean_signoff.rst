@@ -417,3 +417,78 @@ The top's table was fitted to trial build C, and these layouts are those of
 trial build D, which it was not fitted to. The worst setup path of flat
 timing is now the hub's gain broadcast into u_part7 (+2.1 ps), which the
 trunk report shows with 64.1 ps of its 66.3 ps taken by the derates.
+
+Clean run of commit be37ab0, release 1.2
+----------------------------------------
+
+Commit be37ab0 adds the status register ECO (runs record Status register
+ECO). ``make signoff`` ran on a fresh clone of it with an empty build folder
+and ended with exit status 0 in 125 minutes (7,510 s), with the first
+release run of the changed top and a CI run sharing the machine for most of
+it. It rebuilt both levels of release 1.1 byte-equal to the clean build of
+34ae8f5 (the DEFs of both levels), applied the ECO with the same change list
+and came out with the changed top's DEF byte-equal to that of the working
+build in which the ECO was made. The sign-off command ran on the partition
+and on the changed top, which is the top that ships; the released top was
+not signed off again.
+
+.. list-table:: Sign-off command
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop VDD, VSS
+     - Power
+   * - partition
+     - SIGNOFF PASS, 29 checks
+     - +27.8 ps
+     - +8.1 ps
+     - 0.398%, 0.420%
+     - 29.57 mW
+   * - changed top
+     - SIGNOFF PASS, 31 checks
+     - +7.6 ps
+     - +18.9 ps
+     - 1.388%, 1.622%
+     - 249.1 mW
+
+The changed top's frozen check passed with the figures of the working
+build (26 cells added, none removed, resized or moved, 87 nets rerouted),
+its equivalence and rtl checks compared the changed netlist with the
+patched RTL, and its record check compared 20 figures with those recorded
+from the working build.
+
+.. list-table:: Own checks, on the changed top where the check reads the top
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan
+     - partition all passed; changed top all passed on its finished DEF
+       (``--filled``)
+   * - SLVT share
+     - 18.7% partition; the changed top's finished DEF 9.0% own cells, 17.9%
+       both levels (at most 28%)
+   * - clock skew and insertion, SS
+     - partitions 13.5 ps apart (at most 48), levels 8.5 ps apart (at most 50)
+   * - clock skew and insertion, FF
+     - partitions 11.7 ps apart, levels 0.1 ps apart
+   * - reset, four states, patched RTL
+     - control outputs known 5 ``clk`` and 3 ``apb_pclk`` edges after each
+       release, APB first and core first
+   * - scan shift
+     - 2 chains of the partition and all 18 of the changed top, no wrong bit
+   * - flat timing, func and shift
+     - every group passes at SS and FF (runs record Flat timing, releases
+       1.1 and 1.2)
+   * - layer RC tables (released levels)
+     - every signal layer within 5% of the extraction
+   * - stage margins (released levels)
+     - every margin covers the 95th percentile of its slack shift
+   * - trunk report (changed top)
+     - 3,887 hold buffers, 726 of them on the sample outputs
+
+The layer RC and stage margin checks judge the flow that built the released
+levels and ran on those; the ECO adds no stage that they cover.

@@ -251,3 +251,47 @@ partition in 35 minutes and the top in 64 minutes.
 no fault entry. Given a partition name that the DEF does not hold, it stops
 with ``layer_rc_regions: no instance of nonexistent in .../routed.def`` and
 exit status 1.
+
+Release 1.2
+-----------
+
+The changed top's configuration (``signoff/tracker_status.toml``) has seven
+faults of its own: six of the own scripts' faults above, planted in the
+changed top's finished DEF, netlist and hand-off LEF and in the patched RTL
+(``pslverr_unreset_status`` patches the released RTL, and the build step
+applies the ECO's patches on top of it), and ``status_change_crossed``,
+which swaps the new inputs of the two changed registers in the change list
+and expects ``make status-verify`` to fail (``points unequal``).
+
+The first ``signoff run --release`` of the changed top, in the working build
+of commit be37ab0 (67 minutes on 8 jobs, beside the clean run), passed every
+check but one fault:
+
+.. code-block:: text
+
+   ERROR faults       6 of 7 items passed, 109 s
+           error status_change_crossed: the command fails without the fault: make: *** [flow/status_eco.mk:78: status-verify] Error 1
+           note: the project is over 3 GB, so its copies lack 136 built files of over 1 MB; a fault's needs = [paths] adds some
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL tracker_status (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
+
+The copy lacked the cell libraries over 1 MB, so the script stopped on the
+undamaged copy as well (``no liberty for AND2x2_ASAP7_75t_L ...``), which is
+the failure a missing input must give. Commit 1604cc9 adds those libraries
+to the entry's ``needs``.
+
+The second release run, in the working build of commit 1604cc9 (70 minutes
+on 8 jobs, beside the clean run and a CI run), passed with every fault
+caught:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 122 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tracker_status: 32 passed; not applicable: antenna, rebuilt
+
+Commit 1604cc9 differs from be37ab0, whose clean ``make signoff`` is
+recorded in the runs record Clean sign-off, only in this ``needs`` list,
+which only a release run reads.

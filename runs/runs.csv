@@ -54,3 +54,5 @@ signoff-top-10,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: clean make
 release-part-4,34ae8f5,tracker_part,GDS,+27.8,,+8.1,0,0,4304,release 1.1: signoff run --release in the clean build: SIGNOFF PASS 30 checks; 7 faults caught; 35 min on 4 jobs
 release-top-3,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: signoff run --release in the clean build: SIGNOFF PASS 31 checks; 8 of 8 faults caught (rc_scaled included); 64 min on 8 jobs
 eco-status-1,17ed46a,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,status register ECO on release 1.1's final database: 26 cells on 100 fill sites (13 fillers back); 87 nets rerouted; frozen and equiv pass; SIGNOFF PASS 30 checks in the working build; 59 min
+signoff-top-11,be37ab0,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,release 1.2: clean make signoff exit 0; both levels of release 1.1 byte-equal; ECO applied with the same change list; SIGNOFF PASS partition and changed top; every own check passes on the changed top; 125 min
+release-top-4,1604cc9,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,release 1.2: signoff run --release of the changed top in the working build: SIGNOFF PASS 32 checks; 7 of 7 faults caught; 70 min (the run at be37ab0 before it failed one fault whose copy lacked the large liberty files)

@@ -53,8 +53,9 @@ The 18 released cells are the old next-state logic of the two registers.
 They stay in place, because the frozen placement allows no released cell to
 go, and they draw leakage only.
 
-Two earlier versions of the script were wrong, and the frozen sign-off
-checks found both. With 65,536 uniform patterns, a compare of the whole write
+Two earlier versions of the script were wrong. The structure check of a
+sign-off run found the first, and a check of its list on the patterns of
+other seeds found the second. With 65,536 uniform patterns, a compare of the whole write
 data word (``apb_pwdata`` above 48) read as constant 1, so the change list
 reused a net that lacks it, and the structure check found ``apb_pwdata[20]``
 to ``[31]`` unread. A second version looked for a single gate on the old

@@ -36,50 +36,91 @@ The changed top has a sign-off configuration of its own,
 locked limits, a frozen table that starts from release 1.1's `final.def`,
 and goals on the change's size.
 
-The changed top gives SIGNOFF PASS (30 checks) with its frozen check
-passing (26 cells added, none removed, resized or moved, 87 nets routed
-again) and the changed netlist proved equal to the patched RTL's: setup
-+7.6 ps, hold +18.9 ps, IR drop 1.388% on VDD and 1.622% on VSS, 249.1 mW,
-as in release 1.1. On it, flat timing across the hierarchy, the scan shift
-through all 18 chains, the four-state reset of the patched RTL, the SLVT
-share, the clock reports, the floorplan and scan checks and the hand-off
-check pass (runs record Status register ECO, working build of commit
-17ed46a). The partition is release 1.1's, which passes as before.
+**Both levels that ship give SIGNOFF PASS from `make signoff` on a clean
+checkout, and every own check passes.** The run of commit be37ab0 (release
+1.2 but for the file list of one fault entry; runs record Clean sign-off) built both levels from the RTL to GDS with
+an empty build folder, applied the ECO and ended with exit status 0
+(125 minutes). The sign-off command passed the partition (setup
++27.8 ps, hold +8.1 ps) and the changed top, with its frozen check (26 cells
+added, none removed, resized or moved, 87 nets routed again) and the changed
+netlist proved equal to the patched RTL's: setup +7.6 ps, hold +18.9 ps, IR
+drop 1.388% on VDD and 1.622% on VSS, 249.1 mW, as in release 1.1. On the
+changed top, flat timing across the hierarchy, the scan shift through all 18
+chains, the four-state reset of the patched RTL, the SLVT share, the clock
+reports and the floorplan and scan checks pass, and its hand-off views match
+flat timing within 3.02 ps and their GDS (hand-off run 7). Both levels'
+layouts and the change list came out byte-equal to those of the working
+build in which the ECO was made.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
 Figures of the clean run come from `make signoff` on a clean checkout of
-commit 34ae8f5 (release 1.1) with an empty build folder (runs record Clean
+commit be37ab0 (release 1.2) with an empty build folder (runs record Clean
 sign-off). The partition's layout is the one of every clean run since
-commit c1a129e.
+commit c1a129e, and the top is that of release 1.1 (34ae8f5) with the
+status register ECO; rows that only release 1.1's run measured name
+34ae8f5.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Throughput | 1,536 bits a cycle | 1,536 | bench `workload` (ba70585) |
 | Latency | constant, at most 72 cycles | 69 to 69 | bench, all twelve runs (ba70585) |
-| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (34ae8f5) |
-| Core clock at SS, top | 925.9 ps, every mode and corner | setup +7.6 ps, hold +18.9 ps, SIGNOFF PASS | clean run (34ae8f5) |
-| Flat timing across the hierarchy | no negative slack | setup +2.1 ps (SS, gain broadcast; read wrap +6.8 ps), hold +8.3 ps (FF); sample inputs hold +17.4 ps at FF | clean run (34ae8f5) |
+| Core clock at SS, partition | 925.9 ps, every mode and corner | setup +27.8 ps, hold +8.1 ps, SIGNOFF PASS | clean run (be37ab0) |
+| Core clock at SS, top | 925.9 ps, every mode and corner | changed top: setup +7.6 ps, hold +18.9 ps, SIGNOFF PASS | clean run (be37ab0) |
+| Status register ECO | frozen placement, clock tree, pins, pin order and outline; goals from the change list | 26 cells added (goal 26), none removed, resized or moved, 87 nets rerouted (goal at most 95); equivalence with the patched RTL proved | clean run (be37ab0) |
+| Flat timing across the hierarchy | no negative slack | setup +2.1 ps (SS, gain broadcast; read wrap +6.8 ps), hold +8.3 ps (FF); sample inputs hold +17.4 ps at FF | clean run (be37ab0) |
 | Cells per partition | about 28,000 | 25,757 synthesized | clean run (34ae8f5) |
 | Top's own cells | about 16,000 | 9,485 synthesized | clean run (34ae8f5) |
-| SLVT share | at most 28% | 18.7% partition, 21.5% top, 18.9% both levels | clean run (34ae8f5) |
+| SLVT share | at most 28% | 18.7% partition, 21.5% top and 18.9% both levels on the placed DEFs; the changed top's finished DEF 9.0% own cells, 17.9% both levels | clean runs (34ae8f5, be37ab0) |
 | Starting utilization | 53% | 52.7% partition | outline (ba70585) |
 | Die area (goal) | at most 10,430 um2 partition, 101,230 um2 top | 10,428 um2, 101,225 um2 | clean run (34ae8f5) |
 | Channels | at most 10 um | 4.32 um vertical, 9.72 um horizontal | floorplan check, clean run (34ae8f5) |
 | Outline | 6:1 strip | 777.816 x 130.14 um (5.98:1) | outline (ba70585) |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.5% and 99.3% | clean run (34ae8f5) |
-| Mutants | 85% and 70% caught | partition 100% and 85%, top 100% and 95% | clean run (34ae8f5) |
+| Coverage | 90% lines and branches | partition 100% and 100%, changed top 99.5% and 99.3% | clean run (be37ab0) |
+| Mutants | 85% and 70% caught | partition 100% and 85%, changed top 100% and 95% | clean run (be37ab0) |
 | Static IR drop, partition | 0.6% | VDD 0.398%, VSS 0.420% | clean run (34ae8f5) |
-| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.622% | clean run (34ae8f5) |
-| Power | estimate 170 mW | 249.1 mW, 29.57 mW a partition | clean run (34ae8f5) |
+| Static IR drop, top | 1.9% | VDD 1.388%, VSS 1.622% | clean run (be37ab0) |
+| Power | estimate 170 mW | 249.1 mW, 29.57 mW a partition | clean run (be37ab0) |
 | Clock insertion | one insertion delay for every core register | core register groups within 41.7 ps at SS and 36.4 ps at FF; partitions 4 to 7 about 10 ps before 0 to 3; taps balanced on estimates (listed) | trunk report, clean run (34ae8f5) |
 | Layer RC for estimates | within 5% of OpenRCX on each signal layer | every signal layer within 5% by two standard errors: partition within 1.1%, top within 3.7% on a layout its table was not fitted to; clock nets priced at M5 before routing read 48% and 70% low in resistance (listed) | clean run (34ae8f5) |
 | Stage margins | at least the 95th-percentile slack shift | every margin of both levels covers its shift | clean runs (1e7608e, 34ae8f5) |
 | Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after one round of one vt swap (setup -0.13 to +7.58 ps, OpenRCX) | ECO stage, clean run (34ae8f5) |
-| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 6 (layouts of 34ae8f5) |
-| Sign-off | SIGNOFF PASS at both levels, and the own scripts pass | SIGNOFF PASS at both levels, and every own script passes (`make signoff` exit 0); `--release` passes at both levels with every fault caught | clean run and release runs (34ae8f5) |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (changed top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 7 (changed top of 17ed46a, byte-equal to be37ab0's) |
+| Sign-off | SIGNOFF PASS at every level that ships, and the own scripts pass | SIGNOFF PASS for the partition and the changed top, and every own script passes (`make signoff` exit 0); `--release` passes for the changed top with every fault caught (7 of 7) | clean run (be37ab0), release runs (34ae8f5, 1604cc9) |
+
+## Release 1.2
+
+Release 1.2 is commit 1604cc9: release 1.1 with the status register ECO.
+The clean `make signoff` ran on commit be37ab0, from which 1604cc9 differs
+only in the files that one fault entry of the release run copies (runs
+record Faults, section Release 1.2).
+The released RTL, constraints, bench, cases and scripts are those of release
+1.1, so `make` rebuilds release 1.1's layouts (their DEFs byte for byte in
+the clean run); the ECO is
+the patches in `eco/`, the change list of `flow/status_changes.py` and the
+stage `flow/status_apply.tcl` on release 1.1's final database, and the
+changed top is signed off by `signoff/tracker_status.toml`. The commits
+after it change documents and run records only.
+
+Closed in this release: the STATUS register, specified (Tracker interface,
+section Set status, with the lag after a core reset, Design review ECO-3),
+modelled and tested (five new bench cases, 12 bench entries in the
+simulators, mutants of the patched `hub_apb` caught); the ECO on the
+released layout with its frozen check and size goals met; sign-off and every
+own check of the changed top in the clean run; `signoff run --release` for
+the changed top (7 of 7 faults caught, runs record Faults, section Release
+1.2); the hand-off views of the changed top (hand-off run 7), and the
+integration notes with STATUS and the APB port timing that moved (setup of the APB inputs up
+to 145 ps later at SS, within the 4.5 ns budget).
+
+Open, as in release 1.1, in [signoff/pending](signoff/pending): the clock
+trunk's balance on estimates, and the clock nets' estimate before routing.
+The ECO leaves 18 released cells of the old next-state logic in place,
+driving nothing, because the frozen placement allows no released cell to
+go; and the frozen table lists no exception for fill, which the sign-off
+placement comparison leaves out (runs record Status register ECO).
 
 ## Release 1.1
 
