@@ -58,6 +58,12 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Model self-test (model/test_model.py)
      - nine expected values changed one at a time
      - each failed its test
+   * - Change list of the status register ECO (flow/status_changes.py --verify)
+     - the change list with the new inputs of ``apb_prdata[0]`` and ``apb_pslverr`` swapped (also the release fault ``status_change_crossed``); a copy of the build without the large cell libraries
+     - ``the change list leaves 2 points unequal``; ``no liberty for AND2x2_ASAP7_75t_L ...``, exit 1
+   * - Floorplan check of a finished DEF (flow/check_floorplan.py --filled)
+     - the changed top's final DEF with one filler in the port band over u_part3 made a BUFx2
+     - ``FAIL band contents: 1 other cells in the band over the partitions``
 
 On the placed netlists all 18 chains shift without a wrong bit (2,012 and
 2,013 flops in each partition, 2,813 in chain 16 and 121 in chain 17), the
