@@ -20,6 +20,3 @@ HOLD_HOOK := tools/hooks/hold_repair.tcl
 
 # repair on extracted wires at the top
 TOP_ROUTE_HOOK := tools/hooks/top_routed_repair.tcl
-
-# layer ranges for the routes of the status register change
-STATUS_ROUTE_HOOK := tools/hooks/status_net_layers.tcl
