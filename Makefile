@@ -226,7 +226,7 @@ place-tracker: scan-tracker
 		--out $(TOP)/4_place.odb --out $(TOP)/place.def --log $(TOP)/logs/4_place.log \
 		"$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) $(call pnr_run,flow/top_place.tcl)"
 
-# the checks of the top read CHECK_TOP (default the released top's layout),
+# the checks of the top read CHECK_TOP (default the top's layout),
 # CHECK_TOP_DEF its placement
 CHECK_TOP ?= $(TOP)
 CHECK_TOP_DEF ?= $(CHECK_TOP)/place.def
@@ -324,15 +324,14 @@ gates-tracker_part: place-tracker_part
 	$(PYTHON) flow/gate_log.py $(PART)/logs/gates.log
 
 # continuous integration
-# the function checks (the status register change's on its patched copy), the
+# the function checks, the
 # partition through placement with its gates, its equivalence with the RTL,
 # the early sign-off of both levels and the floorplan targets
 CI_JOBS ?= 8
 
-ci-function: status-source
+ci-function:
 	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker
 	signoff run signoff/tracker_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_part
-	signoff run signoff/tracker_status.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_status
 
 ci-early: place-tracker_part synth-tracker
 	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ci.tracker_part.early
@@ -451,25 +450,16 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker \
 	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc stage-margins trunk-tracker
 
-# the top that ships is the released top with the status register change;
-# its own checks read its finished layout and the patched rtl
-STATUS_CHECKS = CHECK_TOP=$(STATUS_TOP) CHECK_TOP_DEF=$(STATUS_TOP)/final.def CHECK_TOP_FLAGS=--filled \
-	RESET_RTL_DIR=$(STATUS_SOURCE)/rtl FLAT=$(BUILD)/flat_status CLOCK_REPORTS=$(BUILD)/clock_report_status \
-	SCAN_PART_NETLIST=$(PART)/final.v SCAN_TOP_NETLIST=$(STATUS_TOP)/final.v
-
-signoff: gds-tracker_part abstract-tracker_part gds-tracker status-gds
+signoff: gds-tracker_part abstract-tracker_part gds-tracker
 	@status=0; \
 	signoff run signoff/tracker_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker_part || status=1; \
-	signoff run signoff/tracker_status.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker_status || status=1; \
+	signoff run signoff/tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check $(STATUS_CHECKS) || { echo "signoff: $$check failed"; status=1; }; \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
 	layer-rc-extract layer-rc layer-rc-clock layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
-
-# status register ECO, whose top is the one that ships
-include flow/status_eco.mk
 
 # hand-off views and their checks
 include flow/handoff.mk

@@ -65,7 +65,7 @@
       "+test=gaps",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_errors",
+      "+test=apb_errors+status_poll+status_release+status_handshake+status_lag+status_write",
       "+test=boundary",
       "+test=handshake +steady_error"
     ]

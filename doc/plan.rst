@@ -442,6 +442,19 @@ bench run that found DR-15. The whole sign-off runs after it called for no
 further RTL change. A later change to rtl/ needs a reason from a report, a
 review or a failing test, written in its commit.
 
+The status register of release 1.2 (STATUS at 0x10, Tracker interface,
+section Set status) went onto release 1.1's layout as an ECO, with the RTL,
+model, case generator, bench and cases changed by patches applied to a copy.
+For release 1.3, which lays out both levels again, the patches are applied to
+rtl/, tb/, tests/cases/, the model and the case generator themselves, so that
+the sources equal release 1.2's patched copy. The reason is the new layout:
+a change that is laid out again from the sources belongs in the sources, and
+the top is then signed off by its own configuration with the STATUS cases in
+its bench entries. The only RTL file that changes is rtl/hub_apb.sv, in the
+lines of the release 1.2 change (the STATUS decode and read path, and a
+write to it answered with ``apb_pslverr``). The function is that of release
+1.2. Release 1.2 is rebuilt from its tag (README, section Release 1.2).
+
 The frozen netlists give the outline at 53% utilization. The partition's
 synthesized cell area of 3,698.1 um2 with 304.7 um2 of scan flops and 8% for
 repair (4,323.1 um2) and its four SRAMs (936.3 um2) fill a core of

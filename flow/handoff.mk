@@ -1,8 +1,7 @@
 # hand-off views of both levels from their routed layouts
-# the top that ships is the released top with the status register change
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= $(STATUS_TOP)
-HANDOFF_TOP_STAGE ?= status-finish
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_STAGE ?= finish-tracker
 HANDOFF_LEVELS := tracker_part tracker
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -169,6 +168,6 @@ integration-figures: handoff
 		--arrivals $(HANDOFF_CHECK)/clock_arrivals_ --layouts '$(INTEGRATION_LAYOUTS)' --out $(INTEGRATION_FIGURES)
 
 # the shipped top's own stages
-HANDOFF_TOP_GDS ?= status-gds
+HANDOFF_TOP_GDS ?= gds-tracker
 handoff-views-tracker: $(HANDOFF_TOP_GDS)
 handoff-netlist-tracker handoff-sdc-tracker liberty-figures-tracker: $(HANDOFF_TOP_STAGE)

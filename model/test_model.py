@@ -201,5 +201,69 @@ class HandshakeTest(unittest.TestCase):
         self.assertEqual(tracker.core_set, tm.RESET_SET)
 
 
+class StatusTest(unittest.TestCase):
+    def run_model(self, operations, resets=((0, 40),), length=500):
+        stim = []
+        for j in range(length):
+            rst_n = 0 if any(first <= j < last for first, last in resets) else 1
+            stim.append((rst_n, 0, impulse_word(False)))
+        held = []
+        result = tm.simulate(stim, operations, trace=lambda tracker, j: held.append(tracker.hub_reset_copy == 0))
+        return result + (held,)
+
+    def answers(self, master, apb_expect, kind):
+        return [(i - 1, apb_expect[i - 1][2]) for i, op, *_ in master.log if op[0] == kind]
+
+    def test_decode(self):
+        self.assertFalse(tm.transfer_error(0, tm.ADDR_STATUS, 0))
+        self.assertTrue(tm.transfer_error(1, tm.ADDR_STATUS, 0))
+        self.assertTrue(tm.transfer_error(1, tm.ADDR_STATUS, 1))
+        self.assertTrue(tm.transfer_error(0, 0x14, 0))
+
+    def test_reset_value(self):
+        _, master, _, _, apb_expect, _ = self.run_model([("reset", 3), ("read", tm.ADDR_STATUS)])
+        self.assertEqual(self.answers(master, apb_expect, "read"), [(5, 1)])
+        self.assertEqual(apb_expect[5], (1, 0, 1))
+
+    def test_poll_after_ctrl_write(self):
+        operations = [("reset", 3), ("poll", tm.ADDR_STATUS, 0), ("write", tm.ADDR_WINDOW, 16),
+                      ("write", tm.ADDR_CTRL, 1), ("poll", tm.ADDR_STATUS, 0)]
+        tracker, master, _, _, apb_expect, _ = self.run_model(operations)
+        ctrl = [i for i, op, *_ in master.log if op[:2] == ("write", tm.ADDR_CTRL)][0]
+        polls = [(i, data) for i, data in self.answers(master, apb_expect, "poll") if i > ctrl]
+        # a send takes one edge, the acknowledge two edges each way through its synchronizer
+        self.assertEqual(polls, [(ctrl + 1, 1), (ctrl + 3, 1), (ctrl + 5, 1), (ctrl + 7, 0)])
+        taken = tracker.set_events[-1]
+        self.assertEqual(taken[1], (1, 16, tm.RESET_GAIN, tm.RESET_DET_GAIN))
+        self.assertLess(tm.core_edge_time(taken[0]), tm.apb_edge_time(ctrl + 7))
+
+    def test_write_changes_nothing(self):
+        operations = [("reset", 3), ("poll", tm.ADDR_STATUS, 0), ("write", tm.ADDR_STATUS, 0xffffffff),
+                      ("write", tm.ADDR_STATUS, 0), ("read", tm.ADDR_STATUS)]
+        tracker, master, _, _, apb_expect, _ = self.run_model(operations)
+        sets_taken = len(tracker.set_events)
+        for i, op, *_ in master.log[-3:-1]:
+            self.assertEqual(apb_expect[i - 1], (1, 1, 0))
+        self.assertEqual(self.answers(master, apb_expect, "read"), [(master.log[-1][0] - 1, 0)])
+        self.assertEqual((tracker.apb_set, tracker.committed_set, tracker.send_pending), (tm.RESET_SET, tm.RESET_SET, 0))
+        self.assertEqual(len(tracker.set_events), sets_taken)
+
+    def test_lag_after_short_core_reset(self):
+        # back-to-back reads answer every second edge, so the edges around the
+        # reset are read in two runs one edge apart
+        resets = ((0, 40), (300, 304))
+        first_held = 302
+        lag_edge = min(i for i in range(100) if tm.apb_edge_time(i) > tm.core_edge_time(first_held))
+        seen = {}
+        for start in (lag_edge - 6, lag_edge - 5):
+            operations = [("reset", 3), ("write", tm.ADDR_CTRL, 1), ("poll", tm.ADDR_STATUS, 0),
+                          ("until", tm.apb_edge_time(start))] + [("read", tm.ADDR_STATUS)] * 6
+            tracker, master, _, _, apb_expect, held = self.run_model(operations, resets)
+            self.assertEqual(held.index(True, 100), first_held)
+            seen.update(self.answers(master, apb_expect, "read"))
+        expected = {lag_edge + k: 0 if k < 2 else 1 for k in range(-6, 6)}
+        self.assertEqual(seen, expected)
+
+
 if __name__ == "__main__":
     unittest.main()

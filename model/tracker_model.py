@@ -21,6 +21,7 @@ ADDR_CTRL = 0x00
 ADDR_WINDOW = 0x04
 ADDR_GAIN = 0x08
 ADDR_DET_GAIN = 0x0C
+ADDR_STATUS = 0x10
 
 RESET_BYPASS = 0
 RESET_WINDOW = 48
@@ -612,7 +613,8 @@ class Tracker:
             error = transfer_error(pwrite, paddr, pwdata)
             new["pready"] = 1
             new["pslverr"] = 1 if error else 0
-            new["prdata"] = 0 if pwrite or error else register_value(self.apb_set, paddr)
+            # SET_BUSY as it stands before this edge
+            new["prdata"] = 0 if pwrite or error else register_value(self.apb_set, self.set_busy(), paddr)
 
         # a send carries the committed set as it stood before this edge
         idle = not self.request and not self.acknowledge_sync[1]
@@ -626,6 +628,9 @@ class Tracker:
         else:
             new["request"] = 0 if self.acknowledge_sync[1] else self.request
 
+    def set_busy(self):
+        return int(bool(self.send_pending or self.wanted_sync[1] or self.request or self.acknowledge_sync[1]))
+
     # outputs
 
     def core_outputs(self):
@@ -638,14 +643,16 @@ class Tracker:
 
 
 def transfer_error(pwrite, paddr, pwdata):
-    if paddr not in (ADDR_CTRL, ADDR_WINDOW, ADDR_GAIN, ADDR_DET_GAIN):
+    if paddr not in (ADDR_CTRL, ADDR_WINDOW, ADDR_GAIN, ADDR_DET_GAIN, ADDR_STATUS):
+        return True
+    if pwrite and paddr == ADDR_STATUS:
         return True
     return bool(pwrite) and paddr == ADDR_WINDOW and not 1 <= pwdata <= 48
 
 
-def register_value(register_set, paddr):
+def register_value(register_set, busy, paddr):
     bypass, length, gain, det_gain = register_set
-    return {ADDR_CTRL: bypass, ADDR_WINDOW: length, ADDR_GAIN: gain, ADDR_DET_GAIN: det_gain}[paddr]
+    return {ADDR_CTRL: bypass, ADDR_WINDOW: length, ADDR_GAIN: gain, ADDR_DET_GAIN: det_gain, ADDR_STATUS: busy}[paddr]
 
 
 class ApbMaster:
@@ -681,20 +688,26 @@ class ApbMaster:
             presetn = 0 if op[-1] == "reset" else 1
             return (presetn, 1, 0 if self.phase == "setup" else 1, write, op[1], data)
 
-    def after_edge(self, i, drive, pready_before):
+    def after_edge(self, i, drive, pready_before, prdata=None):
         op = self._current()
         if op[0] == "reset":
             self.remaining -= 1
             if self.remaining == 0:
                 self.remaining = None
                 self.index += 1
-        elif op[0] in ("write", "read"):
+        elif op[0] in ("write", "read", "poll"):
             if self.phase == "setup":
                 self.phase = "access"
             elif pready_before == 1:
-                self.log.append((i, op))
                 self.phase = "setup"
-                self.index += 1
+                # a poll reads its address again until it returns the value given
+                if op[0] == "poll":
+                    self.log.append((i, op, prdata))
+                    if prdata == op[2]:
+                        self.index += 1
+                else:
+                    self.log.append((i, op))
+                    self.index += 1
 
 
 def simulate(core_stim, apb_operations, det_symbols=DET_SYMBOLS, period=CORE_PERIOD_PS, trace=None):
@@ -718,7 +731,7 @@ def simulate(core_stim, apb_operations, det_symbols=DET_SYMBOLS, period=CORE_PER
             drive = master.drive(i)
             pready_before = tracker.pready
             tracker.apb_edge(*drive)
-            master.after_edge(i, drive, pready_before)
+            master.after_edge(i, drive, pready_before, tracker.prdata)
             apb_stim.append(drive)
             apb_expect.append(tracker.apb_outputs())
             i += 1

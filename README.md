@@ -53,6 +53,11 @@ layouts and the change list came out byte-equal to those of the working
 build in which the ECO was made.
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
+For release 1.3, a second layout of both levels, the status register change
+of release 1.2 is part of the sources: rtl/, tb/, tests/cases/ and the model
+are release 1.2's patched copy, and `signoff/tracker.toml` signs off the top
+with the STATUS cases in its bench entries. Release 1.2 is rebuilt from its
+tag (section Release 1.2).
 
 ## Targets and results
 
@@ -103,6 +108,15 @@ the patches in `eco/`, the change list of `flow/status_changes.py` and the
 stage `flow/status_apply.tcl` on release 1.1's final database, and the
 changed top is signed off by `signoff/tracker_status.toml`. The commits
 after it change documents and run records only.
+
+To rebuild release 1.2, check out its tag into a clean folder and run
+`make signoff` there (`git clone <repository> r12 && cd r12 && git checkout
+release-1.2 && make signoff`): `make` builds release 1.1's layouts, applies
+the patches of `eco/` to a copy under `build/status/source`, makes the
+change list, applies it to release 1.1's final database and signs off the
+partition and the changed top (`build/tracker_status`). On main the patches,
+the ECO's stages and `signoff/tracker_status.toml` are gone, since the
+sources hold the change (doc/plan.rst, section RTL freeze).
 
 Closed in this release: the STATUS register, specified (Tracker interface,
 section Set status, with the lag after a core reset, Design review ECO-3),
@@ -195,8 +209,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, its lock, design and bench checks on the patched copy of the status
-register ECO (`signoff/tracker_status.toml`), the partition through global placement with its layout gates
+levels (the top's bench with the STATUS cases), the partition through global placement with its layout gates
 (constraints that match nothing, unconstrained endpoints, illegal macros,
 unconnected supplies), the equivalence of the placed partition with the RTL,
 the floorplan and scan check, and the early sign-off of both levels.
@@ -210,9 +223,7 @@ Other targets:
 | `make place-tracker` | top placed on the partition views, in build/tracker |
 | `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
 | `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
-| `make status-gds` | the status register ECO: the patched copy of the sources (`status-source`), its synthesis (`status-synth`), the change list (`status-changes`), the change on release 1.1's final database (`status-apply`), fill, final views (`status-finish`) and GDS, in build/tracker_status |
-| `make status-verify` | the committed change list checked against both netlists on patterns of another seed |
-| `make signoff` | every level from its sources to GDS, the status register ECO, the sign-off command on the partition and then on the changed top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below on the changed top, the layer RC and stage margin checks of the released levels included |
+| `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then on the top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below |
 | `make trunk-tracker` | the top's clock trunk at SS and FF: stage delays, branch arrivals, common points, the derates' share of the worst paths and the hold buffers by kind |
 | `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
@@ -223,7 +234,7 @@ Other targets:
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
 | `make layer-rc-clock` | the clock nets' estimates before routing against OpenRCX (fails, listed in signoff/pending) |
 | `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
-| `make handoff` | hand-off views of the partition and the changed top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff` | hand-off views of the partition and the top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
 | `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
@@ -240,7 +251,6 @@ Each stage reruns only when the content of its inputs changes.
 | tb/ | self-checking testbench of the top level |
 | model/ | bit-exact reference model, case generator, detector gain table |
 | tests/cases/ | bench stimulus and expected outputs, generated by model/gen_cases.py |
-| eco/ | the status register ECO as patches on the released RTL, model, case generator, bench and cases |
 | constraints/ | SDC by level and mode |
 | designs/, signoff/ | design descriptions and sign-off configurations, with the locked limits |
 | flow/ | technology set-up, floorplan, power grid, scan, placement, checks |
