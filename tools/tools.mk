@@ -15,8 +15,8 @@ ROUTE_HOOK := tools/hooks/routed_repair.tcl
 # layer range of the sample valid's fan-out at the top, after the clock tree
 CTS_HOOK := tools/hooks/top_valid_layers.tcl
 
-# hold repair that pads only the ends that miss, at the top
-HOLD_HOOK := tools/hooks/hold_repair.tcl
-
 # repair on extracted wires at the top
 TOP_ROUTE_HOOK := tools/hooks/top_routed_repair.tcl
+
+# clock nets priced at the fitted per-length clock RC before global routing
+ESTIMATE_HOOK := tools/hooks/clock_estimate.tcl
