@@ -12,7 +12,7 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SRAM := fakeregfile_64x64
 sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM))
 
-.PHONY: all tech synth-tracker_part synth-tracker \
+.PHONY: all tech synth-tracker_part synth-tracker trunk-tracker-balance hold-tracker \
 	placement-tracker_part floorplan-tracker_part pdn-tracker_part scan-tracker_part place-tracker_part check-tracker_part \
 	picture-tracker_part abstract-tracker_part \
 	cts-tracker_part route-tracker_part eco-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
@@ -117,17 +117,27 @@ PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 routed_env = $(part_env) FLOW_RCX_RULES=$(RCX_RULES)
+
+# decap cells before detailed routing, and their capacitance from the kit's
+# netlists (make decap-cap writes the table)
+DECAP := flow/decap.tcl flow/decap_cap.txt
+KIT_ROOT ?= /opt/pdk/asap7
+
+decap-cap:
+	$(PYTHON) flow/decap_cap.py --kit $(KIT_ROOT) --out flow/decap_cap.txt
+
+.PHONY: decap-cap
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
 cts-tracker_part: place-tracker_part
 	@$(STAGE) --name cts-tracker_part --key $(PART)/.cts.key \
-		$(foreach f,flow/cts.tcl $(part_common) $(PART)/4_place.odb,--in $(f)) \
+		$(foreach f,flow/cts.tcl $(ESTIMATE_HOOK) $(part_common) $(PART)/4_place.odb,--in $(f)) \
 		--out $(PART)/5_cts.odb --log $(PART)/logs/5_cts.log \
-		"$(part_env) $(call pnr_run,flow/cts.tcl)"
+		"$(part_env) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(call pnr_run,flow/cts.tcl)"
 
 route-tracker_part: cts-tracker_part
 	@$(STAGE) --name route-tracker_part --key $(PART)/.route.key \
-		$(foreach f,flow/route.tcl $(ROUTE_HOOK) $(part_common) $(PART)/5_cts.odb,--in $(f)) \
+		$(foreach f,flow/route.tcl $(DECAP) $(ROUTE_HOOK) $(part_common) $(PART)/5_cts.odb,--in $(f)) \
 		--out $(PART)/6_route.odb --log $(PART)/logs/6_route.log \
 		"$(routed_env) FLOW_ROUTE_HOOK=$(ROUTE_HOOK) $(call pnr_run,flow/route.tcl)"
 
@@ -136,9 +146,9 @@ route-tracker_part: cts-tracker_part
 # flow/eco_settings.json are met or a round gains nothing
 ECO_SCRIPTS := flow/eco.py flow/eco_changes.py flow/eco_report.tcl flow/eco_apply.tcl flow/eco_settings.json
 ECO_REPORT_RUN := openroad -no_splash -exit flow/eco_report.tcl
-eco_inputs = $(ECO_SCRIPTS) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl $(TECH)/lefs.txt $(TECH)/dont_use.txt \
+eco_inputs = $(ECO_SCRIPTS) $(DECAP) $(RCX_RULES) $(PLATFORM_DIR)/setRC.tcl $(TECH)/lefs.txt $(TECH)/dont_use.txt \
 	$(foreach corner,slow fast,$(wildcard $(TECH)/lib/$(corner)/*.lib)) $(TECH)/$(SRAM).lib
-eco_run = $(PYTHON) flow/eco.py --level $(1) --out $(2) --settings flow/eco_settings.json \
+eco_run = $(PYTHON) flow/eco.py --level $(1) --out $(2) $(if $(3),--db $(3)) --settings flow/eco_settings.json \
 	--apply '$(call pnr_run,flow/eco_apply.tcl)' --report '$(ECO_REPORT_RUN)'
 
 eco-tracker_part: route-tracker_part
@@ -149,7 +159,7 @@ eco-tracker_part: route-tracker_part
 
 finish-tracker_part: eco-tracker_part
 	@$(STAGE) --name finish-tracker_part --key $(PART)/.finish.key \
-		$(foreach f,flow/finish.tcl $(part_common) $(PART)/6_eco.odb,--in $(f)) \
+		$(foreach f,flow/finish.tcl $(DECAP) $(part_common) $(PART)/6_eco.odb,--in $(f)) \
 		--out $(PART)/final.odb --out $(PART)/final.def --out $(PART)/final.v --out $(PART)/final.spef \
 		--log $(PART)/logs/7_finish.log \
 		"$(routed_env) $(call pnr_run,flow/finish.tcl)"
@@ -252,26 +262,39 @@ top_routed_env = $(top_env) FLOW_RCX_RULES=$(RCX_RULES)
 
 cts-tracker: place-tracker
 	@$(STAGE) --name cts-tracker --key $(TOP)/.cts.key \
-		$(foreach f,flow/top_cts.tcl flow/top_repair.tcl flow/top_clock.tcl $(CTS_HOOK) $(HOLD_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/4_place.odb,--in $(f)) \
+		$(foreach f,flow/top_cts.tcl flow/top_repair.tcl flow/top_clock.tcl $(CTS_HOOK) $(ESTIMATE_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/4_place.odb,--in $(f)) \
 		--out $(TOP)/5_cts.odb --log $(TOP)/logs/5_cts.log \
-		"$(top_env) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_HOLD_HOOK=$(HOLD_HOOK) $(call pnr_run,flow/top_cts.tcl)"
+		"$(top_env) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(call pnr_run,flow/top_cts.tcl)"
 
 route-tracker: cts-tracker
 	@$(STAGE) --name route-tracker --key $(TOP)/.route.key \
-		$(foreach f,flow/top_route.tcl flow/top_repair.tcl $(PLACE_HOOK) $(CTS_HOOK) $(HOLD_HOOK) $(TOP_ROUTE_HOOK) $(top_common) $(TOP)/5_cts.odb,--in $(f)) \
+		$(foreach f,flow/top_route.tcl flow/top_repair.tcl $(DECAP) $(PLACE_HOOK) $(CTS_HOOK) $(top_common) $(TOP)/5_cts.odb,--in $(f)) \
 		--out $(TOP)/6_route.odb --log $(TOP)/logs/6_route.log \
-		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_HOLD_HOOK=$(HOLD_HOOK) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call pnr_run,flow/top_route.tcl)"
+		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call pnr_run,flow/top_route.tcl)"
+
+# trunk balanced on the extracted layout
+trunk-tracker-balance: route-tracker
+	@$(STAGE) --name trunk-tracker-balance --key $(TOP)/.trunk.key \
+		--in $(TOP)/6_route.odb --out $(TOP)/6_trunk.odb \
+		"cp $(TOP)/6_route.odb $(TOP)/6_trunk.odb"
+
+# the top's hold repair, on extracted wires of the balanced trunk
+hold-tracker: trunk-tracker-balance
+	@$(STAGE) --name hold-tracker --key $(TOP)/.hold.key \
+		$(foreach f,flow/top_hold.tcl $(PLACE_HOOK) $(CTS_HOOK) $(TOP_ROUTE_HOOK) $(top_common) $(TOP)/6_trunk.odb,--in $(f)) \
+		--out $(TOP)/6_hold.odb --log $(TOP)/logs/6_hold.log \
+		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_ROUTE_HOOK=$(TOP_ROUTE_HOOK) $(call pnr_run,flow/top_hold.tcl)"
 
 # setup is judged with scan_en at 0, as in the route stage
-eco-tracker: route-tracker
+eco-tracker: hold-tracker
 	@$(STAGE) --name eco-tracker --key $(TOP)/.eco.key \
-		$(foreach f,$(eco_inputs) flow/top_repair.tcl $(PLACE_HOOK) $(CTS_HOOK) $(top_common) $(TOP)/6_route.odb,--in $(f)) \
+		$(foreach f,$(eco_inputs) flow/top_repair.tcl $(PLACE_HOOK) $(CTS_HOOK) $(top_common) $(TOP)/6_hold.odb,--in $(f)) \
 		--out $(TOP)/6_eco.odb --out $(TOP)/reports/eco/rounds.json --log $(TOP)/logs/6_eco.log \
-		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call eco_run,tracker,$(TOP))"
+		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call eco_run,tracker,$(TOP),6_hold.odb)"
 
 finish-tracker: eco-tracker
 	@$(STAGE) --name finish-tracker --key $(TOP)/.finish.key \
-		$(foreach f,flow/top_finish.tcl flow/top_clock.tcl $(top_common) $(TOP)/outline.tcl $(TOP)/6_eco.odb,--in $(f)) \
+		$(foreach f,flow/top_finish.tcl flow/top_clock.tcl $(DECAP) $(top_common) $(TOP)/outline.tcl $(TOP)/6_eco.odb,--in $(f)) \
 		--out $(TOP)/final.odb --out $(TOP)/final.def --out $(TOP)/final.v --out $(TOP)/final.spef --log $(TOP)/logs/7_finish.log \
 		"$(top_routed_env) $(call pnr_run,flow/top_finish.tcl)"
 
@@ -388,6 +411,10 @@ layer-rc: layer-rc-extract
 layer-rc-clock: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --clock
 
+# fits each level's per-length clock RC, vias included, then checks it
+layer-rc-clock-table: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --clock --write
+
 # the top's extracted capacitance per micron by layer group and region, and how
 # closely the long channel nets are packed
 layer-rc-regions: layer-rc-extract
@@ -402,7 +429,7 @@ layer-rc-table: layer-rc-extract
 STAGE_MARGINS := $(BUILD)/stage_margins
 STAGE_MARGIN_VALUES := flow/stage_margin_values.tcl
 margin_stages := place cts global_route signoff
-margin_run = MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) MARGIN_SPEF=$(LAYER_RC)/$(1)/extracted.spef \
+margin_run = FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) MARGIN_STAGE=$(2) MARGIN_OUT=$(STAGE_MARGINS)/$(1) MARGIN_SPEF=$(LAYER_RC)/$(1)/extracted.spef \
 	$(call pnr_run,flow/stage_margins.tcl) > $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
 # MARGIN_KEEP lists earlier measurements as NAME:DIR, whose larger margins the table keeps
 MARGIN_KEEP ?=
@@ -459,7 +486,7 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
-	layer-rc-extract layer-rc layer-rc-clock layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
+	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
 
 # hand-off views and their checks
 include flow/handoff.mk

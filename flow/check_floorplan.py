@@ -511,7 +511,7 @@ def main():
         die, components, pins, nets, blockages = parse_def(args.def_file)
         if args.filled:
             components = {name: component for name, component in components.items()
-                          if not component[0].startswith("FILLER")}
+                          if not component[0].startswith(("FILLER", "DECAP"))}
     except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
         print(f"FAIL  inputs: {error}")
         return 1

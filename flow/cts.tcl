@@ -49,10 +49,11 @@ set_dont_touch [get_cells $capture_registers]
 puts "cts: [llength $capture_registers] input capture registers in SLVT"
 
 # clock wires
-# the tree is routed on M4 to M6, so its wires are estimated on M5 instead of
-# the platform's mean, which is close to three times the resistance
+# the tree is routed on M4 to M6 but reaches its pins through vias, which make
+# up most of its resistance, so the layer table's per-length clock RC, fitted
+# on the routed level's clock nets, prices it rather than one layer's
 set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
-set_wire_rc -clock -layer M5
+source $::env(FLOW_ESTIMATE_HOOK)
 estimate_parasitics -placement
 
 # sram port registers

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--settings", required=True, type=Path)
+    parser.add_argument("--db", default="6_route.odb", help="the routed database in OUT that the rounds start from")
     parser.add_argument("--apply", required=True, help="command that runs flow/eco_apply.tcl")
     parser.add_argument("--report", required=True, help="command that runs flow/eco_report.tcl")
     args = parser.parse_args()
@@ -89,7 +90,7 @@ def main():
             sys.exit(f"eco: {error}")
 
     # starting point
-    db = args.out / "6_route.odb"
+    db = args.out / args.db
     _, export_seconds = apply("round0", db, None)
     current, report_seconds = report("round0")
     figures = summary(current)

@@ -91,6 +91,10 @@ if {[llength $lines]} {
     }
   }
 
+  # room for the new and resized cells
+  source $::env(FLOW_DIR)/decap.tcl
+  clear_decap [concat [lmap inst $added {$inst getName}] [dict keys $swapped]] 1.0
+
   # placement
   # every cell that was not changed is locked, so that only new and resized
   # cells move

@@ -364,7 +364,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [string match TAPCELL* $master]} {
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [regexp {^(TAPCELL|DECAP)} $master]} {
     continue
   }
   incr cells

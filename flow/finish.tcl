@@ -12,6 +12,8 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+source $::env(FLOW_DIR)/decap.tcl
+decap_report $out/reports/decap.rpt
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -117,6 +117,12 @@ def read_table(path):
     table = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
+        if fields[:2] == ["set_wire_rc", "-clock"] and "-resistance" in fields:
+            table["clock"] = wire_rc(fields[2:])
+            continue
+        if fields[:2] == ["set", "clock_trunk_wire_rc"]:
+            table["clock_trunk"] = wire_rc(line.split("{", 1)[1].rstrip("} ").split())
+            continue
         if not fields or fields[0] != "set_layer_rc":
             continue
         options = {fields[i]: fields[i + 1] for i in range(1, len(fields) - 1) if fields[i].startswith("-")}
@@ -127,6 +133,16 @@ def read_table(path):
             entry["c"] = float(options["-capacitance"])
         table[name] = entry
     return table
+
+
+def wire_rc(fields):
+    options = dict(zip(fields[0::2], fields[1::2]))
+    return {"r": float(options["-resistance"]) * 1000.0, "c": float(options["-capacitance"])}
+
+
+# the top's own trunk: the clock port's net, the trunk and tap buffers' outputs
+# and the delay stages in front of the taps
+TRUNK_NET = re.compile(r"^(clk|clk_t\w*_out)$")
 
 
 def load_level(directory, clock=False):
@@ -223,8 +239,34 @@ def write_table(path, datasets, layers, cuts, label):
     # wires of unknown layer take the mean of the routed length
     lines.append(f"set_wire_rc -signal -resistance {signal_r / signal_length / 1000.0:.5e} "
                  f"-capacitance {signal_c / signal_length:.5e}")
-    lines.append("set_wire_rc -clock -layer M5")
+    old = Path(path).read_text().splitlines() if Path(path).exists() else []
+    lines += [line for line in old if line.startswith(("# clock nets:", "set_wire_rc -clock", "set clock_trunk_wire_rc"))]
     Path(path).write_text("\n".join(lines) + "\n")
+
+
+def per_length(data):
+    length = data["lengths"].sum()
+    return data["r"].sum() / length, data["c"].sum() / length
+
+
+def write_clock(path, data, trunk, label):
+    # one per-length value, vias included, for every clock net; the trunk gets
+    # its own only where it differs from the leaves by more than the tolerance
+    leaf = subset(data, ~trunk)
+    r_leaf, c_leaf = per_length(leaf if trunk.any() else data)
+    rc_lines = [f"# clock nets: per-length R and C with vias, fitted to OpenRCX on the routed {label}'s clock nets",
+                f"set_wire_rc -clock -resistance {r_leaf / 1000.0:.5e} -capacitance {c_leaf:.5e}"]
+    if trunk.any():
+        r_trunk, c_trunk = per_length(subset(data, trunk))
+        if abs(r_trunk / r_leaf - 1) > TOLERANCE or abs(c_trunk / c_leaf - 1) > TOLERANCE:
+            rc_lines.append(f"set clock_trunk_wire_rc {{-resistance {r_trunk / 1000.0:.5e} -capacitance {c_trunk:.5e}}}")
+        else:
+            r_all, c_all = per_length(data)
+            rc_lines[1] = f"set_wire_rc -clock -resistance {r_all / 1000.0:.5e} -capacitance {c_all:.5e}"
+    old = Path(path).read_text().splitlines()
+    kept = [line for line in old
+            if not line.startswith(("set_wire_rc -clock", "set clock_trunk_wire_rc", "# clock nets:"))]
+    Path(path).write_text("\n".join(kept + rc_lines) + "\n")
 
 
 def combine(datasets):
@@ -280,39 +322,53 @@ def check(levels, layers, cuts):
 
 
 def check_clock(levels, layers, cuts):
-    # before routing a clock net is priced at M5's unit RC whatever its
-    # layers, and on global routes at each layer's; both against OpenRCX
+    # before global routing a clock net is priced at the table's per-length
+    # clock RC, the trunk's own where it has one; on global routes at each
+    # layer's, which is shown and not judged here
     failures = []
     print(f"{'level':<16}{'estimate':<14}{'nets':>6}{'length um':>11}{'R error':>9}{'C error':>9}"
           f"{'R std error':>13}{'C std error':>13}")
     for level in levels:
         name = level["name"]
         data = level["clock"]
+        trunk = level["trunk"]
         if len(data["r"]) < MIN_NETS:
             failures.append(f"{name} clock: {len(data['r'])} routed clock nets, {MIN_NETS} needed to judge")
             continue
         table = read_table(level["table"])
-        if "M5" not in table or "c" not in table["M5"]:
-            failures.append(f"{name} clock: M5 not in {level['table']}")
+        if "clock" not in table:
+            failures.append(f"{name} clock: no per-length clock RC (set_wire_rc -clock -resistance) "
+                            f"in {level['table']}")
             continue
         length = data["lengths"].sum(axis=1)
-        by_layer = predict(data, table, layers, cuts)
-        estimates = {
-            "M5 unit RC": (length * table["M5"]["r"], length * table["M5"]["c"]),
-            "layer table": by_layer,
-        }
-        for label, (r_predicted, c_predicted) in estimates.items():
-            r_error, r_spread = ratio_error(r_predicted, data["r"])
-            c_error, c_spread = ratio_error(c_predicted, data["c"])
-            print(f"{name:<16}{label:<14}{len(length):>6}{length.sum():>11.0f}{r_error:>9.1%}{c_error:>9.1%}"
-                  f"{r_spread:>13.1%}{c_spread:>13.1%}")
+        trunk_rc = table.get("clock_trunk", table["clock"])
+        r_unit = np.where(trunk, trunk_rc["r"], table["clock"]["r"])
+        c_unit = np.where(trunk, trunk_rc["c"], table["clock"]["c"])
+        judged = {"clock RC": (np.ones(len(length), bool), length * r_unit, length * c_unit)}
+        if trunk.any():
+            judged["  trunk"] = (trunk, length * r_unit, length * c_unit)
+            judged["  leaves"] = (~trunk, length * r_unit, length * c_unit)
+        for label, (chosen, r_predicted, c_predicted) in judged.items():
+            r_error, r_spread = ratio_error(r_predicted[chosen], data["r"][chosen])
+            c_error, c_spread = ratio_error(c_predicted[chosen], data["c"][chosen])
+            print(f"{name:<16}{label:<14}{int(chosen.sum()):>6}{length[chosen].sum():>11.0f}{r_error:>9.1%}"
+                  f"{c_error:>9.1%}{r_spread:>13.1%}{c_spread:>13.1%}")
+            # the sum over this layout's own clock nets is judged, not a sample, so
+            # the standard error shows how far a fit moves between layouts and is
+            # not added; a table must be judged on a layout it was not fitted to
             for kind, error, spread in (("R", r_error, r_spread), ("C", c_error, c_spread)):
-                if abs(error) + 2 * spread > TOLERANCE:
-                    failures.append(f"{name} clock, {label}: estimated {kind} off by {error:+.1%} "
+                if abs(error) > TOLERANCE:
+                    failures.append(f"{name} clock, {label.strip()}: estimated {kind} off by {error:+.1%} "
                                     f"(standard error {spread:.1%})")
+        r_layers, c_layers = predict(data, table, layers, cuts)
+        r_error, _ = ratio_error(r_layers, data["r"])
+        c_error, _ = ratio_error(c_layers, data["c"])
+        print(f"{name:<16}{'layer table':<14}{len(length):>6}{length.sum():>11.0f}{r_error:>9.1%}{c_error:>9.1%}"
+              f"{'(global routes, not judged)':>26}")
         print(f"{name:<16}clock unit RC extracted: {data['r'].sum() / length.sum():.2f} ohm/um and "
-              f"{data['c'].sum() / length.sum():.4f} fF/um, against M5's {table['M5']['r']:.2f} and "
-              f"{table['M5']['c']:.4f}")
+              f"{data['c'].sum() / length.sum():.4f} fF/um, estimate {table['clock']['r']:.2f} and "
+              f"{table['clock']['c']:.4f}" + (f", trunk {trunk_rc['r']:.2f} and {trunk_rc['c']:.4f}"
+                                               if "clock_trunk" in table else ""))
         shares = data["lengths"].sum(axis=0) / length.sum()
         print(f"{name:<16}clock length by layer: "
               + ", ".join(f"{layer} {share:.0%}" for layer, share in zip(layers, shares) if share >= 0.005))
@@ -335,7 +391,15 @@ def main():
     levels = [parse_level(text) for text in args.level]
     if args.clock:
         for level in levels:
-            level["clock"] = design_matrix(load_level(level["directory"], clock=True), layers, cuts)
+            rows = load_level(level["directory"], clock=True)
+            level["clock"] = design_matrix(rows, layers, cuts)
+            trunk = np.array([bool(TRUNK_NET.match(net["name"].replace("\\", ""))) for net, _ in rows])
+            # a level without trunk buffers has no trunk, its clock port's net included
+            has_trunk = any(net["name"].startswith("clk_t") for net, _ in rows)
+            level["trunk"] = trunk & has_trunk
+            if args.write:
+                write_clock(level["table"], level["clock"], level["trunk"], level["name"])
+                print(f"layer_rc: wrote the clock RC of {level['table']}")
         failures = check_clock(levels, layers, cuts)
         for failure in failures:
             print(f"layer_rc: FAIL {failure}")

@@ -13,4 +13,6 @@ set_layer_rc -via V4 -resistance 1.2255e-02
 set_layer_rc -via V5 -resistance 1.2198e-02
 set_layer_rc -via V6 -resistance 8.5869e-03
 set_wire_rc -signal -resistance 1.92150e-02 -capacitance 1.53979e-01
-set_wire_rc -clock -layer M5
+# clock nets: per-length R and C with vias, fitted to OpenRCX on the routed tracker's clock nets
+set_wire_rc -clock -resistance 4.91485e-02 -capacitance 1.38411e-01
+set clock_trunk_wire_rc {-resistance 2.03209e-02 -capacitance 1.37885e-01}

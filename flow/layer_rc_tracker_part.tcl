@@ -11,4 +11,5 @@ set_layer_rc -via V3 -resistance 1.7758e-02
 set_layer_rc -via V4 -resistance 1.2221e-02
 set_layer_rc -via V5 -resistance 1.2192e-02
 set_wire_rc -signal -resistance 2.47931e-02 -capacitance 1.38032e-01
-set_wire_rc -clock -layer M5
+# clock nets: per-length R and C with vias, fitted to OpenRCX on the routed tracker_part's clock nets
+set_wire_rc -clock -resistance 6.26089e-02 -capacitance 1.25183e-01

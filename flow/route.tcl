@@ -6,9 +6,8 @@ source $::env(FLOW_DIR)/load_timing.tcl
 file mkdir $out/reports
 
 # layers
-# clock nets keep to M4 and above, where the tree was estimated
+# clock nets keep to M4 and above
 set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
-set_wire_rc -clock -layer M5
 
 # global route
 global_route -congestion_report_file $out/reports/6_route_congestion.rpt
@@ -51,6 +50,9 @@ repair_timing -hold -hold_margin 0
 unset_dont_use $other_buffers
 detailed_placement
 check_placement -verbose
+
+source $::env(FLOW_DIR)/decap.tcl
+place_decap
 global_route -congestion_report_file $out/reports/6_route_congestion.rpt
 
 # detailed route

@@ -5,7 +5,7 @@ set cells {}
 set slvt {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [string match TAPCELL* $master]} {
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] || [regexp {^(TAPCELL|DECAP)} $master]} {
     continue
   }
   lappend cells $inst

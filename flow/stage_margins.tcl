@@ -47,8 +47,13 @@ switch $stage {
     set ::clock_tree_built 1
     source $::env(FLOW_DIR)/load_timing.tcl
     set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    source $::env(FLOW_ESTIMATE_HOOK)
+    if {[llength $block_views]} {
+      source $::env(FLOW_DIR)/top_clock.tcl
+      estimate_placement_parasitics
+    } else {
+      estimate_parasitics -placement
+    }
     read_sdc $sdc
   }
   global_route {
@@ -56,7 +61,6 @@ switch $stage {
     set ::clock_tree_built 1
     source $::env(FLOW_DIR)/load_timing.tcl
     set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
-    set_wire_rc -clock -layer M5
     foreach hook {FLOW_PLACE_HOOK FLOW_CTS_HOOK} {
       if {[info exists ::env($hook)] && $::env($hook) ne ""} {
         source $::env($hook)

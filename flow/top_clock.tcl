@@ -97,3 +97,43 @@ proc wrap_report {file} {
   puts $handle [format "read wrap: longest wire %.1f ps, from %s" $worst $worst_pin]
   close $handle
 }
+
+# trunk nets before global routing
+# the trunk's long runs on M4 and M7 carry fewer vias a micron than the leaf
+# nets, so once estimated its nets take the trunk's own per-length RC from the
+# layer table, as a pi model and one Elmore delay to each load
+proc estimate_placement_parasitics {} {
+  estimate_parasitics -placement
+  if {![info exists ::clock_trunk_wire_rc]} {
+    return
+  }
+  set unit_r [dict get $::clock_trunk_wire_rc -resistance]
+  set unit_c [dict get $::clock_trunk_wire_rc -capacitance]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clk_t* [$inst getName]]} {
+      continue
+    }
+    set driver [$inst findITerm Y]
+    set net [$driver getNet]
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set resistance [expr {max($unit_r * $length, 1e-6)}]
+    set capacitance [expr {max($unit_c * $length, 1e-6)}]
+    set driver_pin "[$inst getName]/Y"
+    sta::set_pi_model $driver_pin [expr {$capacitance / 2}] $resistance [expr {$capacitance / 2}]
+    foreach load $loads {
+      sta::set_elmore $driver_pin $load [expr {$resistance * $capacitance / 2}]
+    }
+  }
+}

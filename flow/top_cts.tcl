@@ -9,10 +9,10 @@ set block [ord::get_db_block]
 file mkdir $out/reports
 
 # clock wires
-# the trunk and the leaves are routed on M4 to M7, so their wires are
-# estimated on M5 instead of the platform's mean
+# the trunk and the leaves are routed on M4 to M7 and priced at the layer
+# table's per-length clock RC, vias included
 set_routing_layers -signal ${layer_signal_min}-${layer_signal_max} -clock M4-${layer_signal_max}
-set_wire_rc -clock -layer M5
+source $::env(FLOW_ESTIMATE_HOOK)
 estimate_parasitics -placement
 
 proc microns {value} {
@@ -250,7 +250,7 @@ set_dont_touch [get_cells clk_t*]
 global_connect
 join_regions
 detailed_placement
-estimate_parasitics -placement
+estimate_placement_parasitics
 
 latency_table $out/reports/5_cts_latency_tree.rpt
 
@@ -388,47 +388,22 @@ join_regions
 detailed_placement
 
 # repair
-estimate_parasitics -placement
+estimate_placement_parasitics
 repair_design
 join_regions
 detailed_placement
 
 set_case_analysis 0 $scan_enable
-estimate_parasitics -placement
+estimate_placement_parasitics
 repair_timing -setup -skip_pin_swap -setup_margin $stage_margin($level,cts,setup)
 join_regions
 detailed_placement
 
 # hold
-# paths into the partitions go first: the overlap hops between neighbours are
-# a few microns of wire, timed only through the views, and their buffers need
-# the room in the vertical channels.
+# the top's hold repair waits for extracted wires after the trunk stage,
+# because that stage moves clock arrivals by up to about 10 ps
 unset_case_analysis $scan_enable
-estimate_parasitics -placement
-set top_data_pins {}
-foreach pin [all_registers -data_pins] {
-  if {![string match u_part* [get_full_name $pin]]} {
-    lappend top_data_pins $pin
-  }
-}
-# the band over the partitions holds the sample inputs' port buffers alone,
-# which leaves no room for hold buffers on their paths. they are left out of
-# hold repair and take their hold from the clock.
-set sample_inputs [get_ports {smp_in_data[*]}]
-set_false_path -hold -from $sample_inputs
-set_false_path -hold -to $top_data_pins
-set_false_path -hold -to [all_outputs]
-repair_hold $stage_margin($level,cts,hold)
-unset_path_exceptions -hold -to $top_data_pins
-unset_path_exceptions -hold -to [all_outputs]
-repair_hold $stage_margin($level,cts,hold)
-unset_path_exceptions -hold -from $sample_inputs
-join_regions
-detailed_placement
-
-# hold repair makes room in the channels by moving cells, some of them far
-# from their loads, so slew repair has the last word
-estimate_parasitics -placement
+estimate_placement_parasitics
 repair_design
 join_regions
 detailed_placement
@@ -437,7 +412,7 @@ check_placement -verbose
 write_db $out/5_cts.odb
 
 # reports
-estimate_parasitics -placement
+estimate_placement_parasitics
 latency_table $out/reports/5_cts_latency.rpt
 report_clock_skew -setup -corner slow -include_internal_latency > $out/reports/5_cts_skew.rpt
 report_clock_skew -hold -corner fast -include_internal_latency >> $out/reports/5_cts_skew.rpt

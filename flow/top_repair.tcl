@@ -69,12 +69,3 @@ proc past_port_buffer {port} {
   }
   return $net
 }
-
-# hold repair, through the hook where the tool needs options of its own
-proc repair_hold {margin} {
-  if {[info exists ::env(FLOW_HOLD_HOOK)] && $::env(FLOW_HOLD_HOOK) ne ""} {
-    source $::env(FLOW_HOLD_HOOK)
-  } else {
-    repair_timing -hold -hold_margin $margin
-  }
-}

@@ -127,7 +127,7 @@ foreach group [lsort [dict keys $derated]] {
 close $handle
 puts "trunk report: [llength $trunk] trunk buffers at the $corner corner, reports in $reports"
 
-# hold buffers on the sample paths
+# hold buffers by cause
 # each buffer that repair named hold* is followed forward through buffers to
 # the pin it serves
 proc served_pin {inst} {
@@ -162,14 +162,27 @@ foreach inst [$block getInsts] {
   set pin [served_pin $inst]
   if {[regexp {^smp_out_} $pin]} {
     dict incr kinds "sample outputs"
+  } elseif {[regexp {^[^/]+$} $pin]} {
+    dict incr kinds "other outputs"
   } elseif {[regexp {^u_part\d/smp_in_} $pin]} {
     dict incr kinds "sample inputs"
+  } elseif {[regexp {^u_part\d/scan_} $pin]} {
+    dict incr kinds "partition scan inputs"
+  } elseif {[regexp {^u_part\d/} $pin]} {
+    dict incr kinds "partition inputs"
+  } elseif {[regexp {/SI$} $pin]} {
+    dict incr kinds "top scan shift"
+  } elseif {[regexp {/D$} $pin]} {
+    dict incr kinds "top register data"
   } else {
     dict incr kinds other
   }
 }
 set handle [open $reports/hold_buffers.rpt w]
+set total 0
 dict for {kind count} $kinds {
-  puts $handle [format "%-16s %6d" $kind $count]
+  puts $handle [format "%-22s %6d" $kind $count]
+  incr total $count
 }
+puts $handle [format "%-22s %6d" total $total]
 close $handle
