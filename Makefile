@@ -100,7 +100,7 @@ scan-tracker_part: pdn-tracker_part
 
 place-tracker_part: scan-tracker_part
 	@$(STAGE) --name place-tracker_part --key $(PART)/.place.key \
-		$(foreach f,flow/place.tcl flow/slvt_share.tcl $(part_common) $(PART)/3_scan.odb,--in $(f)) \
+		$(foreach f,flow/place.tcl flow/spares.tcl flow/slvt_share.tcl $(part_common) $(PART)/3_scan.odb,--in $(f)) \
 		--out $(PART)/4_place.odb --out $(PART)/place.def --log $(PART)/logs/4_place.log \
 		"$(part_env) $(call pnr_run,flow/place.tcl)"
 
@@ -232,7 +232,7 @@ scan-tracker: pdn-tracker
 
 place-tracker: scan-tracker
 	@$(STAGE) --name place-tracker --key $(TOP)/.place.key \
-		$(foreach f,flow/top_place.tcl flow/top_repair.tcl flow/slvt_share.tcl $(PLACE_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/3_scan.odb,--in $(f)) \
+		$(foreach f,flow/top_place.tcl flow/top_repair.tcl flow/spares.tcl flow/slvt_share.tcl $(PLACE_HOOK) $(top_common) $(TOP)/outline.tcl $(TOP)/3_scan.odb,--in $(f)) \
 		--out $(TOP)/4_place.odb --out $(TOP)/place.def --log $(TOP)/logs/4_place.log \
 		"$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) $(call pnr_run,flow/top_place.tcl)"
 

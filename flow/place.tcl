@@ -8,6 +8,7 @@ file mkdir $out/reports
 # global placement
 # starting from the stitching placement keeps the chains short
 global_placement -timing_driven -skip_initial_place -density 0.65
+source $::env(FLOW_DIR)/spares.tcl
 
 # repair
 # scan_en reaches every flop, and the fanout limit has repair build its tree

@@ -23,6 +23,7 @@ if {[info exists ::env(FLOW_PLACE_HOOK)] && $::env(FLOW_PLACE_HOOK) ne ""} {
 # global placement
 # starting from the stitching placement keeps the chains short
 global_placement -timing_driven -skip_initial_place -density 0.65
+source $::env(FLOW_DIR)/spares.tcl
 
 # repair
 # scan_en reaches every flop, and the fanout limit has repair build its tree
