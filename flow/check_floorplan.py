@@ -48,6 +48,33 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+                directions[macro] = {}
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                directions[macro][pin] = words[1]
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+    return directions
+
+
+def tie_net(net, nets, components, directions):
+    # driven by a tie cell and nothing else: every other term is a cell input
+    terms = nets.get(net, [])
+    drivers = [(inst, pin) for inst, pin in terms
+               if inst == "PIN" or directions.get(components.get(inst, ("",))[0], {}).get(pin) != "INPUT"]
+    return (len(drivers) == 1 and drivers[0][0] != "PIN"
+            and components.get(drivers[0][0], ("",))[0].startswith("TIE"))
+
+
 def def_sections(text):
     sections = {}
     for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END\s+\1",
@@ -207,16 +234,28 @@ def check_layers(checks, level, layers, pins):
                   "supply pins", f"{supply}")
 
 
-def check_scan(checks, components, nets, chains):
-    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
-    plain_flops = [n for n, c in components.items() if re.match(r"(DFF|ASYNC)", c[0])]
-    checks.expect(scan_flops and not plain_flops, "scan flops",
-                  f"{len(scan_flops)} scan flops, {len(plain_flops)} without scan")
-
+def check_scan(checks, components, nets, chains, directions):
     by_pin = {}
     for net, terms in nets.items():
         for inst, pin in terms:
             by_pin[(inst, pin)] = net
+
+    # spare flops
+    # a spare stays off the chains only while it is dead: D, SI, SE and CLK
+    # tied, QN open. one with a live pin is judged as any other flop.
+    def dead_spare(flop):
+        inputs = [by_pin.get((flop, pin)) for pin in ("D", "SI", "SE", "CLK")]
+        output = by_pin.get((flop, "QN"))
+        return (all(net is not None and tie_net(net, nets, components, directions) for net in inputs)
+                and (output is None or nets[output] == [(flop, "QN")]))
+
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    spares = {n for n in scan_flops if n.startswith("spare_") and dead_spare(n)}
+    scan_flops -= spares
+    print(f"info  spare flops: {len(spares)} set aside, with D, SI, SE and CLK tied and QN open")
+    plain_flops = [n for n, c in components.items() if re.match(r"(DFF|ASYNC)", c[0])]
+    checks.expect(scan_flops and not plain_flops, "scan flops",
+                  f"{len(scan_flops)} scan flops, {len(plain_flops)} without scan")
 
     def repeater(inst):
         return re.match(r"(BUF|HB|INV)", components.get(inst, ("",))[0])
@@ -508,6 +547,7 @@ def main():
         if args.level == "tracker":
             lefs.append(str(args.block_lef))
         sizes = read_lef_sizes(lefs)
+        directions = read_lef_directions(lefs)
         die, components, pins, nets, blockages = parse_def(args.def_file)
         if args.filled:
             components = {name: component for name, component in components.items()
@@ -526,7 +566,7 @@ def main():
         check_srams(checks, settings, components, blockages, sizes)
         check_pins(checks, die, pins)
     check_layers(checks, args.level, layers, pins)
-    members, by_pin = check_scan(checks, components, nets, SCAN_CHAINS[args.level])
+    members, by_pin = check_scan(checks, components, nets, SCAN_CHAINS[args.level], directions)
     if args.level == "tracker":
         check_chain_clocks(checks, components, nets, members, by_pin)
     print(f"{checks.failures} failed" if checks.failures else "all passed")
