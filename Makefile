@@ -373,6 +373,13 @@ slvt-tracker_part: place-tracker_part
 slvt-tracker: place-tracker
 	$(PYTHON) flow/slvt_report.py --def $(CHECK_TOP_DEF) --block-def $(PART)/place.def
 
+spares-tracker_part: place-tracker_part
+	$(PYTHON) flow/spare_report.py --def $(PART)/place.def --lefs $(TECH)/lefs.txt
+
+spares-tracker: place-tracker
+	$(PYTHON) flow/spare_report.py --level tracker --def $(CHECK_TOP_DEF) --lefs $(TECH)/lefs.txt \
+		--outline $(TOP)/outline.json --settings flow/levels/tracker.json
+
 CLOCK_REPORTS ?= $(BUILD)/clock_report
 
 # each corner in a session of its own
@@ -474,7 +481,8 @@ flat-timing: finish-tracker_part finish-tracker
 # a run repeats; SIGNOFF_FLAGS takes --record
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker \
+OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker \
+	clock-tracker_part clock-tracker \
 	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc stage-margins trunk-tracker
 
 signoff: gds-tracker_part abstract-tracker_part gds-tracker
@@ -485,7 +493,7 @@ signoff: gds-tracker_part abstract-tracker_part gds-tracker
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; exit $$status
 
-.PHONY: slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
+.PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
 	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
 
 # hand-off views and their checks

@@ -229,6 +229,7 @@ Other targets:
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
 | `make reset-sim` | four-state reset simulation, no control output unknown after reset |
 | `make slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker` | SLVT share (at most 28%), clock skew and insertion delay |
+| `make spares-tracker_part spares-tracker` | spare cell groups of each level: count and mix, share of the logic cells, distance from each logic cell to its nearest group (at most 20 um), outputs open and inputs tied |
 | `make check-tracker_part check-tracker` | floorplan and scan targets of each level (utilization, keep-outs, channels, pin sides, chains, layers) |
 | `make picture-tracker_part picture-tracker` | layout pictures and the channel congestion map |
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
