@@ -126,6 +126,14 @@ needs = ["build/tracker/place.def"]
 release = true
 
 [[fault]]
+name = "spare_live_top"
+build = "python3 tests/faults/spare_live.py build/tracker/place.def"
+command = "make -o place-tracker check-tracker"
+says = "1 scan flops off every chain"
+needs = ["build/tracker/place.def"]
+release = true
+
+[[fault]]
 name = "slvt_over_top"
 build = "python3 tests/faults/slvt_over.py build/tracker/place.def"
 command = "make -o place-tracker -o place-tracker_part slvt-tracker"

@@ -85,6 +85,14 @@ needs = ["build/tracker_part/place.def"]
 release = true
 
 [[fault]]
+name = "spare_live_part"
+build = "python3 tests/faults/spare_live.py build/tracker_part/place.def"
+command = "make -o place-tracker_part check-tracker_part"
+says = "1 scan flops off every chain"
+needs = ["build/tracker_part/place.def"]
+release = true
+
+[[fault]]
 name = "clock_cut_part"
 build = "make fault-layout FAULT_SCRIPT=tests/faults/part_clock_cut.tcl"
 command = "make -o finish-tracker_part clock-tracker_part"
