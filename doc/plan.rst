@@ -544,6 +544,73 @@ budgets, section Partition ports). In the layout of the top's sign-off run 3
 the chains are slower, about 60 ps a stage with the channel's M6 nearly full,
 and the read wrap took 525 ps.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes. A group
+contains the cells below, all RVT, so that spares never add to the SLVT share.
+A TIELO ties every input of the group, the clock and scan pins of its flops
+included, and every output is left open. Instance names start with
+``spare_`` and a group number (``spare_3_flop0``), and the tie net is
+``spare_N_low``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1
+     - one each
+   * - SDFHx1
+     - two
+   * - SDFHx2
+     - one
+   * - TIELOx1
+     - one
+
+Every logic cell must lie within 20 um of a group, measured from the cell's
+centre to the mean of the group's cell centres. The place stage adds the
+groups after global placement and before repair (flow/spares.tcl). Each area
+open to spares is cut into the fewest grid cells whose half diagonal is 17 um,
+and every grid cell that holds logic gets a group at its centre, in two rows.
+The 3 um kept in hand covers the moves of repair and legalization. A centre
+that falls on a macro or a placement blockage moves to the nearest logic
+cell, and logic left beyond reach gets further groups. Spare instances and
+their tie nets are dont_touch, so repair leaves them alone.
+
+The partition is one area. At the top the areas are the hub and the
+horizontal channel, and a group joins the region that it stands in. The
+sample port buffers in the band over the partitions are left out, because a
+group does not fit there. So are the cells of the vertical channels, which
+are 3.24 um wide inside the halos and hold cells all the way up to the band:
+only their lowest cells fall within reach of a group in the channel, and the
+spare report counts them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of logic cells
+     - Largest distance (um)
+   * - Partition
+     - 20
+     - 200
+     - 0.73%
+     - 16.9
+   * - Top (hub and horizontal channel)
+     - 30
+     - 300
+     - 1.93%
+     - 17.2
+
+Spares are added after the scan chains are stitched and stay off every chain.
+The floorplan check sets a ``spare_*`` scan flop aside only while its D, SI,
+SE and CLK pins sit on a net driven by a tie cell alone and its QN drives
+nothing. A spare flop that an ECO has put to use must be stitched into a
+chain, or scan coverage fails on it.
+
 Power
 -----
 
