@@ -101,7 +101,9 @@ proc wrap_report {file} {
 # trunk nets before global routing
 # the trunk's long runs on M4 and M7 carry fewer vias a micron than the leaf
 # nets, so once estimated its nets take the trunk's own per-length RC from the
-# layer table, as a pi model and one Elmore delay to each load
+# layer table. a trunk net fans out both ways along the channel, so each load
+# is priced as a branch of its own from the driver, and the driver sees the
+# wire of every branch as a pi model.
 proc estimate_placement_parasitics {} {
   estimate_parasitics -placement
   if {![info exists ::clock_trunk_wire_rc]} {
@@ -114,26 +116,34 @@ proc estimate_placement_parasitics {} {
       continue
     }
     set driver [$inst findITerm Y]
-    set net [$driver getNet]
-    set xs {}
-    set ys {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xCenter]
-      lappend ys [$box yCenter]
-      if {[$iterm isInputSignal]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set origin [$driver getBBox]
+    set branches {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set box [$iterm getBBox]
+      set length [ord::dbu_to_microns [expr {abs([$box xCenter] - [$origin xCenter])
+        + abs([$box yCenter] - [$origin yCenter])}]]
+      lappend branches "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {max($length, 0.1)}]
     }
-    set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    set resistance [expr {max($unit_r * $length, 1e-6)}]
-    set capacitance [expr {max($unit_c * $length, 1e-6)}]
+    if {![llength $branches]} {
+      continue
+    }
+    set total 0.0
+    foreach {load length} $branches {
+      set total [expr {$total + $length}]
+    }
+    # the branches side by side act as one line of their mean length's
+    # resistance shared among them, whose pi model is C/6, 12R/25, 5C/6
+    set count [expr {[llength $branches] / 2}]
+    set resistance [expr {$unit_r * $total / $count / $count}]
+    set capacitance [expr {$unit_c * $total}]
     set driver_pin "[$inst getName]/Y"
-    sta::set_pi_model $driver_pin [expr {$capacitance / 2}] $resistance [expr {$capacitance / 2}]
-    foreach load $loads {
-      sta::set_elmore $driver_pin $load [expr {$resistance * $capacitance / 2}]
+    sta::set_pi_model $driver_pin [expr {$capacitance / 6}] [expr {12.0 * $resistance / 25}] \
+      [expr {5.0 * $capacitance / 6}]
+    foreach {load length} $branches {
+      sta::set_elmore $driver_pin $load [expr {$unit_r * $length * $unit_c * $length / 2}]
     }
   }
 }
