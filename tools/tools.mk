@@ -20,3 +20,6 @@ TOP_ROUTE_HOOK := tools/hooks/top_routed_repair.tcl
 
 # clock nets priced at the fitted per-length clock RC before global routing
 ESTIMATE_HOOK := tools/hooks/clock_estimate.tcl
+
+# layer ranges for an incremental route of the top's clock trunk
+TRUNK_HOOK := tools/hooks/trunk_net_layers.tcl
