@@ -17,7 +17,7 @@ sram_model := $(if $(shell grep -l "module $(SRAM)\b" $(RTL) 2>/dev/null),$(SRAM
 	picture-tracker_part abstract-tracker_part \
 	cts-tracker_part route-tracker_part eco-tracker_part finish-tracker_part gds-tracker_part picture-final-tracker_part \
 	placement-tracker floorplan-tracker pdn-tracker scan-tracker place-tracker check-tracker picture-tracker early-tracker \
-	cts-tracker route-tracker eco-tracker finish-tracker gds-tracker picture-final-tracker timing-tracker
+	cts-tracker route-tracker trunk-tracker-balance eco-tracker finish-tracker gds-tracker picture-final-tracker timing-tracker
 
 all: place-tracker_part check-tracker_part place-tracker check-tracker
 
@@ -272,11 +272,24 @@ route-tracker: cts-tracker
 		--out $(TOP)/6_route.odb --log $(TOP)/logs/6_route.log \
 		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call pnr_run,flow/top_route.tcl)"
 
-# trunk balanced on the extracted layout
+# trunk balance on the routed top
+# passes of timing on extracted wires, one corner a session, then a change
+# list for the taps and a new route of the trunk nets that it changes, until
+# every group's mean lies within TRUNK_SPREAD ps of the others at both corners
+TRUNK_SPREAD ?= 15
+TRUNK_PASSES ?= 3
+TRUNK_MASTERS := $(foreach size,BUFx12f BUFx16f BUFx24,$(foreach vt,R L,$(size)_ASAP7_75t_$(vt)))
+TRUNK_SCRIPTS := flow/trunk_balance.py flow/trunk_balance_report.tcl flow/trunk_balance_apply.tcl flow/load_corner.tcl \
+	flow/top_clock.tcl flow/top_repair.tcl
+trunk_balance_run = $(PYTHON) flow/trunk_balance.py --out $(TOP) --passes $(TRUNK_PASSES) --spread $(TRUNK_SPREAD) \
+	--masters '$(TRUNK_MASTERS)' --apply '$(call pnr_run,flow/trunk_balance_apply.tcl)' \
+	--report 'openroad -no_splash -exit flow/trunk_balance_report.tcl'
+
 trunk-tracker-balance: route-tracker
 	@$(STAGE) --name trunk-tracker-balance --key $(TOP)/.trunk.key \
-		--in $(TOP)/6_route.odb --out $(TOP)/6_trunk.odb \
-		"cp $(TOP)/6_route.odb $(TOP)/6_trunk.odb"
+		$(foreach f,$(TRUNK_SCRIPTS) $(PLACE_HOOK) $(CTS_HOOK) $(TRUNK_HOOK) $(RCX_RULES) $(top_common) $(TOP)/outline.tcl $(TOP)/6_route.odb,--in $(f)) \
+		--out $(TOP)/6_trunk.odb --out $(TOP)/reports/trunk_balance/passes.json --log $(TOP)/logs/6_trunk.log \
+		"$(top_routed_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) FLOW_TRUNK_HOOK=$(TRUNK_HOOK) $(trunk_balance_run)"
 
 # the top's hold repair, on extracted wires of the balanced trunk
 hold-tracker: trunk-tracker-balance

@@ -19,7 +19,9 @@ if {[info exists ::env(FLOW_BLOCKS)]} {
 foreach view $block_views {
   read_lef $view.lef
 }
-read_db $::env(FLOW_DB)
+if {![info exists ::env(FLOW_DEF)]} {
+  read_db $::env(FLOW_DB)
+}
 
 set corner_libs(slow) $tech_slow_libs
 set corner_libs(fast) $tech_fast_libs
@@ -29,5 +31,10 @@ foreach lib $corner_libs($corner) {
 }
 foreach view $block_views {
   read_liberty ${view}_$corner.lib
+}
+# OpenROAD reads the router's layouts as DEF, and links a DEF only to the
+# cells that it has read by then
+if {[info exists ::env(FLOW_DEF)]} {
+  read_def $::env(FLOW_DEF)
 }
 source $::env(FLOW_DIR)/layer_rc_$level.tcl

@@ -221,6 +221,7 @@ Other targets:
 | `make place-tracker_part` | partition synthesized, floorplanned, scan-inserted and placed, in build/tracker_part |
 | `make abstract-tracker_part` | partition LEF and Liberty at SS, TT and FF |
 | `make place-tracker` | top placed on the partition views, in build/tracker |
+| `make trunk-tracker-balance` | the routed top's clock taps resized or given delay stages on extracted wires, until the core register groups lie within 15 ps at SS and FF or three passes are made; in build/tracker/6_trunk.odb, with a table a pass in build/tracker/reports/trunk_balance |
 | `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
 | `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
 | `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then on the top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below |
