@@ -135,14 +135,14 @@ if {[llength $changes]} {
   }
 
   # room for new and wider cells
-  # the route stage fills the gaps with decap cells, so those under a new or
-  # resized cell, or within one cell width beside it, are removed before it
-  # is legalized
+  # the route stage fills the gaps with decap cells and one-site fillers, so
+  # those under a new or resized cell, or within one cell width beside it, are
+  # removed before it is legalized
   foreach inst $moved {
     set box [$inst getBBox]
     set reach [$box dx]
     foreach other [$block getInsts] {
-      if {![string match DECAP* [[$other getMaster] getName]]} {
+      if {![string match DECAP* [[$other getMaster] getName]] && ![string match FILLER* [[$other getMaster] getName]]} {
         continue
       }
       set other_box [$other getBBox]
