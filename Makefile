@@ -496,7 +496,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker \
 	clock-tracker_part clock-tracker \
-	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc stage-margins trunk-tracker
+	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc layer-rc-clock stage-margins trunk-tracker
 
 signoff: gds-tracker_part abstract-tracker_part gds-tracker
 	@status=0; \
