@@ -498,12 +498,23 @@ OWN_CHECKS := check-tracker_part check-tracker slvt-tracker_part slvt-tracker sp
 	clock-tracker_part clock-tracker \
 	reset-sim scan-sim-tracker_part scan-sim-tracker flat-timing layer-rc layer-rc-clock stage-margins trunk-tracker
 
-signoff: gds-tracker_part abstract-tracker_part gds-tracker
-	@status=0; \
-	signoff run signoff/tracker_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker_part || status=1; \
-	signoff run signoff/tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tracker || status=1; \
+# the partition's run goes on while the top is built, and the top's while the
+# own checks run; each run's output follows when it ends
+signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
+	> $(BUILD)/signoff/$(1).log 2>&1 || touch $(BUILD)/signoff/$(1).failed; }
+
+signoff: gds-tracker_part abstract-tracker_part
+	@status=0; mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/*.failed; \
+	$(call signoff_run,tracker_part) & \
+	$(MAKE) --no-print-directory gds-tracker || status=1; \
+	wait; cat $(BUILD)/signoff/tracker_part.log; \
+	$(call signoff_run,tracker) & \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	wait; cat $(BUILD)/signoff/tracker.log; \
+	for level in tracker_part tracker; do \
+		if [ -e $(BUILD)/signoff/$$level.failed ]; then echo "signoff: $$level failed"; status=1; fi; \
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
