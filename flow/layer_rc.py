@@ -397,9 +397,14 @@ def main():
             # a level without trunk buffers has no trunk, its clock port's net included
             has_trunk = any(net["name"].startswith("clk_t") for net, _ in rows)
             level["trunk"] = trunk & has_trunk
-            if args.write:
-                write_clock(level["table"], level["clock"], level["trunk"], level["name"])
-                print(f"layer_rc: wrote the clock RC of {level['table']}")
+        if args.write:
+            # levels that share a table are fitted together
+            for table in {level["table"] for level in levels}:
+                users = [level for level in levels if level["table"] == table]
+                data = combine([level["clock"] for level in users])
+                trunk = np.concatenate([level["trunk"] for level in users])
+                write_clock(table, data, trunk, " and ".join(level["name"] for level in users))
+                print(f"layer_rc: wrote the clock RC of {table}")
         failures = check_clock(levels, layers, cuts)
         for failure in failures:
             print(f"layer_rc: FAIL {failure}")

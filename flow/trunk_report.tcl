@@ -128,7 +128,7 @@ close $handle
 puts "trunk report: [llength $trunk] trunk buffers at the $corner corner, reports in $reports"
 
 # hold buffers by cause
-# each buffer that repair named hold* is followed forward through buffers to
+# each buffer that repair or the ECO named hold is followed forward through buffers to
 # the pin it serves
 proc served_pin {inst} {
   while {1} {
@@ -156,7 +156,7 @@ proc served_pin {inst} {
 
 set kinds [dict create]
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} {
+  if {![regexp {(^|_)hold\d} [$inst getName]]} {
     continue
   }
   set pin [served_pin $inst]
