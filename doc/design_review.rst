@@ -123,3 +123,45 @@ ECO and the released specification and RTL.
      - minor
      - The logic stays. The Tracker interface, section Set status, states that SET_BUSY follows a core reset after up to two ``apb_pclk`` edges, and the model gives the same edges.
      - Bench case ``status_lag`` (two four-edge core resets after STATUS has read 0 with bypass 1, read on the first and on the second ``apb_pclk`` edge after the reset holds the hub and on every other edge around them, and a core reset at the end of a handshake with its single read of 0). Model unit test of the lag.
+
+Release 1.3
+-----------
+
+The plan for the second layout of both levels (plan, section Second layout
+of release 1.3) was reviewed against the requirements and the release 1.2
+project and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - Decap put in at finish lands after detailed routing. Its M1 shapes were never seen by the router, so a via landing or an M1 patch beside a gap can short or break spacing, and only the final routing check shows it.
+     - serious
+     - Decap goes in at the route stage of both levels, after global routing and repair and before detailed routing. The stages after routing take out decap and one-site fillers under and beside the cells that they add or widen. Fillers stay at finish.
+     - The routing, DRC and LVS checks of both levels in the sign-off runs of the clean build of 13c8a7f, and the decap count and capacitance in the runs record Spare cells and decap.
+   * - R13-2
+     - Spare scan flops kept off the chains fail the own scan check, which counts every scan flop and fails scan coverage on one that is on no chain.
+     - serious
+     - The floorplan and scan check sets a ``spare_*`` flop aside only while its D, SI, SE and CLK pins sit on a net driven by a tie cell alone and its QN drives nothing, and prints the count. Every other flop stays under the rule.
+     - The floorplan and scan check of both levels in the clean build (60 and 90 spare flops set aside), and the faults ``spare_live_part`` and ``spare_live_top``, in which a spare flop's D pin is on a live net and the check fails.
+   * - R13-3
+     - Clock nets priced at one layer's unit RC cannot come within 5%, because vias make up most of the resistance of the routed clock nets. The taps are balanced on global routes already, so the estimate alone does not fix the balance.
+     - serious
+     - Per-length resistance and capacitance with vias, fitted on each level's extracted clock nets, the top's trunk apart. A stage after detailed routing balances the taps on the extracted top.
+     - ``make layer-rc-clock`` on the clean build (runs record Clock estimate), and the runs record Trunk balance.
+   * - R13-4
+     - The hold-buffer aim cannot be met while the margin table keeps the largest of every measurement, and the trunk stage moves clock arrivals after any earlier hold repair.
+     - serious
+     - Every margin is taken from this release's own layouts and checked again on the clean build. The top repairs hold only on extracted wires, after the trunk stage.
+     - ``make stage-margins`` on the clean build, and the hold buffers by cause in the trunk report (runs record Hold buffers).
+   * - R13-5
+     - Covering every top cell within 20 um, the sample port buffers in the band included, needs about 2% of the top's cells, and the gaps between those buffers are too narrow for a flop.
+     - minor
+     - Coverage applies to the logic that a change can reach: the partition's logic, the hub and the horizontal channel. The port buffers are left out, and the count follows from coverage.
+     - ``make spares-tracker_part spares-tracker`` on the clean build (runs record Spare cells and decap).

@@ -694,27 +694,28 @@ Resistance is within 0.1% of OpenRCX on every layer. Via cuts take 17.5 to
 routed length and has no line in the tables; M8 and M9 carry only the
 supply.
 
-Clock nets are estimated apart. Up to the clock tree stage the timer prices
-every clock net at M5's unit RC, and from global routing on at each layer's.
-Against OpenRCX on the layouts of c1a129e (``make layer-rc-clock``), the M5
-estimate reads clock wire resistance 48% low at the top and 70% low in the
-partition, because the routed clock nets run mostly below M5 (36.7 and
-62.6 ohm/um). Capacitance is within 5%. On global routes resistance is right,
-and capacitance reads 1.2% high at the top and 11.5% high in the partition,
-whose upper tree nets take the wider clock rule. The clock tree stage's
-margins were measured with this error in them and carry it. The top's clock
-stage balances its taps on global routes for the same reason. The error left
-after routing is the spread of the branch arrivals in the runs record Top
-clock trunk (partitions 4 to 7 about 20 ps after 0 to 3 at SS).
+Clock nets are estimated apart. Up to release 1.2 the router priced the
+clock tree before global routing by the layers that it would take, which
+leaves out the vias, and the routed clock nets read 62.6 ohm/um in the
+partition and about 37 to 41 ohm/um at the top, against 18 to 19 ohm/um on
+M4 and M5. From release 1.3 each level's table carries a per-length clock
+resistance and capacitance with vias, fitted to the level's routed clock
+nets, the top's trunk apart (section Second layout of release 1.3, runs
+record Clock estimate). From global routing on, clock nets are priced at each
+layer's values like any other net. The top's clock stage balances its taps on
+global routes, and since release 1.3 a stage after detailed routing balances
+them again on the extracted layout.
 
 Each repair step keeps a margin of slack at least as large as the 95th
 percentile of the endpoint slack shift from that stage to extracted sign-off
 timing, with setup at SS and hold at FF (flow/stage_margin_values.tcl, written
-by flow/stage_margins.py, the largest of every measurement). Setup repair at
+by flow/stage_margins.py from the layouts of the current release, section
+Second layout of release 1.3). Setup repair at
 placement, at the clock tree and on global routes aims for the stage's setup
 margin (``repair_timing -setup_margin``). Hold is repaired from the clock tree
 on, with the stage's hold margin, and in the partition never below the 4 ps
-that flat timing at the top takes from a block. Hold is not repaired at
+that flat timing at the top takes from a block. From release 1.3 the top
+repairs hold only on extracted wires, after its trunk stage. Hold is not repaired at
 placement, where the clocks are ideal, so the placement hold margins are
 measured and not used. The routed ECO stage then aims for its own targets on
 the extracted layout. The margins in ps:
@@ -728,22 +729,24 @@ the extracted layout. The margins in ps:
      - Top setup
      - Top hold
    * - Placement
-     - 73
-     - 37
-     - 159
+     - 85
+     - 36
+     - 163
      - 99
    * - Clock tree
-     - 36
-     - 8
-     - 75
-     - 30
+     - 18
+     - 4
+     - 120
+     - 46 (not used)
    * - Global routing
-     - 35
-     - 6
-     - 70
-     - 16
+     - 14
+     - 4
+     - 44
+     - 13 (not used)
 
-The first values came from two layouts of each level built at commit
+These are the margins of release 1.3, from trial builds A and B (runs record
+Stage margins, section Release 1.3). Up to release 1.2 the table kept the
+largest of every measurement, as follows. The first values came from two layouts of each level built at commit
 3f2a2b2 and before, with the kit's mean RC (runs records Layer RC tables and
 Stage margins). The first build with the tables and margins in the flow
 (commit 11297dd) raised six margins and found the partition's M6 capacitance
@@ -836,8 +839,9 @@ Functional ECO of release 1.2
 -----------------------------
 
 The STATUS register (Tracker interface, section Set status) was asked for
-after release 1.1 was signed off, so it is made as an ECO on release 1.1's
-layout. The released RTL, constraints, bench, cases and scripts stay as they
+after release 1.1 was signed off, so release 1.2 made it as an ECO on release
+1.1's layout. The ECO's patches, stages and configuration stand at the tag
+release-1.2; from release 1.3 the change is in the sources. The released RTL, constraints, bench, cases and scripts stay as they
 are, and ``make`` still rebuilds release 1.1's databases from them. The
 change is a set of patches in ``eco/`` (the RTL of ``hub_apb``, the model and
 case generator, the bench and the new cases), which ``make status-source``
@@ -867,3 +871,79 @@ release 1.1's ``final.def``, with placement, clock tree, pins, pin order and
 outline kept, and goals on the size of the change that follow from the
 change list. ``make signoff`` signs off the partition and the changed top,
 which is the top that ships, and runs the project's own checks on it.
+
+Second layout of release 1.3
+----------------------------
+
+Release 1.3 lays out both levels again from sources that hold the status
+register (section RTL freeze). The function is that of release 1.2. The
+layout changes remove the causes that the release 1.2 top still carried: clock
+nets priced without their vias before global routing, taps balanced on
+estimates that the routed trunk departs from, hold buffers that follow a
+clock-tree margin rather than short paths, and no spare cells or decap for a
+metal-only change.
+
+Clock estimate
+~~~~~~~~~~~~~~
+
+The routed clock nets run from M2 to M6 or M7, and their vias make up most of
+their resistance. Before global routing each level now prices a clock net at
+one per-length resistance and capacitance, vias included, fitted to OpenRCX
+on that level's routed clock nets (``make layer-rc-clock-table``, the lines
+``set_wire_rc -clock`` of each layer table). At the top the trunk, whose long
+runs on M4 and M7 carry few vias, has its own value (``clock_trunk_wire_rc``),
+and each trunk net is priced branch by branch from its driver. The clock tree
+stages build both trees on these values. ``make layer-rc-clock`` compares the
+estimate with OpenRCX over each level's routed clock nets, trunk and leaves
+apart, and fails on a summed error over 5% in resistance or capacitance. The
+values must be judged on a layout that they were not fitted to (runs record
+Clock estimate).
+
+Trunk balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage balances the taps on global routes as before. After
+detailed routing, ``make trunk-tracker-balance`` extracts the routed top with
+OpenRCX, times the mean register arrival of every group of core registers at
+SS and at FF, one corner a session (each partition through its view, the hub,
+the hub's clock gates and the channel registers of each local tap), and
+resizes tap buffers or adds or removes a delay stage in front of them. Only
+the trunk nets that changed are routed again. The stage repeats until every
+group's mean lies within 15 ps of every other at both corners, for three
+passes at most (runs record Trunk balance).
+
+Hold repair and stage margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's hold repair runs once, after the trunk stage, on extracted wires
+(``make hold-tracker``), with the sample data inputs left out as before. The
+clock tree and global routing stages of the top no longer repair hold,
+because the trunk stage moves clock arrivals after them. The ECO stage then
+closes what remains in both modes. The partition repairs hold as before.
+
+Every stage margin is the 95th percentile of that stage's endpoint slack
+shift to extracted timing, measured on this release's own layouts and the
+largest over them. Older, larger measurements are no longer kept. The
+layouts are built again with the margins and measured again until each
+margin covers the shift of the layout that it built, which ``make
+stage-margins`` checks. Trial build A's margins built trial build B, and the
+margins of A and B built the clean build of commit 13c8a7f, on which eight
+margins still fall short by 1 to 10 ps (runs record Stage margins, section
+Release 1.3). The top's hold margins of the clock tree and global routing
+stages are measured and not used.
+
+Decap
+~~~~~
+
+Both route stages fill the gaps with decap cells (DECAPx1 to DECAPx10 of the
+three threshold voltages) after global routing and repair and before
+detailed routing, so that the router sees their M1 shapes
+(``flow/decap.tcl``). Gaps narrower than the smallest decap take a one-site
+filler. Every second decap cell of each row is taken out again, which leaves
+free sites spread over the rows for the stages after routing. A later stage
+that needs sites (the top's trunk and hold stages, and the ECO stages)
+removes decap and fillers under and beside the cells that it adds or widens.
+Finish fills the remaining gaps with fillers. The capacitance of each decap
+cell comes from an ngspice AC analysis of the kit's extracted cell netlists
+at TT and 0.7 V (``flow/decap_cap.py``, table ``flow/decap_cap.txt``), from
+0.56 fF for DECAPx1 to 5.36 fF for DECAPx10 in RVT.
