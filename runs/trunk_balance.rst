@@ -6,9 +6,9 @@ stage, against timing on global routes. Once routed, the trunk departs from
 that estimate, and the released top's core register groups lay 41.7 ps
 apart at SS and 36.4 ps at FF (runs record Top clock trunk).
 ``make trunk-tracker-balance`` now balances the taps again on the routed
-top, between the route stage and the ECO. The figures below come from the
-working build of commit ca3c4b8, whose stages up to routing are those of
-commit 5097c90.
+top, between the route stage and the hold stage. The first figures below
+come from the routed top of trial build 0 (commit 5097c90, release 1.2's
+flow, without decap) with the stage of commit 2ac9fc5.
 
 Method
 ------
@@ -155,16 +155,146 @@ pass. In the first two passes 42 and 10 nets outside the edits came out
 with new wires: channel nets, wrap repeater nets and, in the second pass,
 the pair net of partitions 6 and 7. Each changed by a few segments next to
 the new or wider cells, where the router moved it to clear its own markers.
-The router also takes off the wires of a cell that only changes flavor
-(GRT-1278) and lays them again, so the stage counts those nets as routed.
+The router also takes off the wires of a cell that only changes flavor and
+lays them again, so the stage counts those nets as routed.
 The layer ranges of the nets that kept their wires were dropped for the
 route, as in the status register ECO.
 
-What was not run
-----------------
+What was not run on trial build 0
+---------------------------------
 
-The ECO, finish and sign-off stages were not run on ``6_trunk.odb``, and
-neither was flat timing. The hold slack at FF fell by 3.9 ps and the
-setup slack at SS by 0.9 ps, which the ECO stage must still judge.
-Because ``flow/eco.py`` is an input of the partition's ECO stage as well,
-that stage runs once more on the next build.
+The ECO, finish and sign-off stages were not run on trial build 0's
+``6_trunk.odb``, and neither was flat timing. The release 1.3 builds below
+ran the whole flow after the stage.
+
+Release 1.3 builds
+------------------
+
+The stage ran on trial build B and on the clean build of commit 13c8a7f,
+whose decap it had to clear under new and wider taps. Both stopped at the pass
+limit short of 15 ps. The tables below are the stage's own pass reports of
+the clean build (``build/tracker/reports/trunk_balance/passN.rpt``, tap
+groups on OpenRCX wires, one corner a session).
+
+Pass 1, 23 changes:
+
+::
+
+    pass 1: targets SS 693.4 ps, FF 468.5 ps, predicted spread 24.4 ps
+    
+    group                 pins  SS before   SS after  FF before   FF after
+    clk_tap_part0            1      681.2      693.8      462.6      468.6
+    clk_tap_part1            1      678.7      691.9      460.5      466.8
+    clk_tap_part2            1      679.2      691.5      460.5      466.4
+    clk_tap_part3            1      677.5      689.6      459.1      464.8
+    clk_tap_part4            1      676.3      688.5      457.3      463.1
+    clk_tap_part5            1      675.2      694.2      456.3      466.9
+    clk_tap_part6            1      675.7      694.6      456.6      467.1
+    clk_tap_part7            1      676.3      688.9      456.9      462.9
+    clk_tap_hub            461      703.1      692.5      497.9      491.5
+    clk_tap_hub_gates     1251      710.0      706.2      486.9      484.6
+    clk_tap_local0         156      672.1      696.2      445.3      459.0
+    clk_tap_local1         185      689.6      695.9      457.6      461.9
+    clk_tap_local2         166      688.7      700.3      456.1      461.5
+    clk_tap_local3         147      669.1      700.9      444.9      461.3
+    clk_tap_local4         177      673.7      698.1      445.0      459.1
+    clk_tap_local5         109      681.5      700.3      449.6      460.1
+    clk_tap_local6          90      672.5      696.8      446.6      461.0
+    clk_tap_local7          71      684.7      697.1      453.1      458.9
+    spread                           40.9       17.7       53.0       32.6
+    worst setup                     -13.4      -14.5      251.0      253.4
+    worst hold                     -165.2     -165.2     -105.1     -105.1
+
+Pass 2, 17 changes:
+
+::
+
+    pass 2: targets SS 710.3 ps, FF 478.4 ps, predicted spread 24.1 ps
+    
+    group                 pins  SS before   SS after  FF before   FF after
+    clk_tap_part0            1      693.8      712.1      468.6      478.8
+    clk_tap_part1            1      691.9      710.1      466.8      476.9
+    clk_tap_part2            1      691.5      710.0      466.4      476.7
+    clk_tap_part3            1      689.6      708.4      464.8      475.2
+    clk_tap_part4            1      688.5      706.9      463.1      473.3
+    clk_tap_part5            1      694.2      706.1      466.9      472.5
+    clk_tap_part6            1      694.6      706.5      467.1      472.7
+    clk_tap_part7            1      688.9      707.0      462.9      473.0
+    clk_tap_hub            461      692.5      694.5      491.5      492.8
+    clk_tap_hub_gates     1251      706.2      706.2      484.6      484.6
+    clk_tap_local0         156      696.2      715.1      459.0      469.5
+    clk_tap_local1         185      695.9      714.6      461.9      472.3
+    clk_tap_local2         166      700.3      718.7      461.5      471.7
+    clk_tap_local3         147      700.9      720.2      461.3      471.9
+    clk_tap_local4         177      698.1      716.5      459.1      469.2
+    clk_tap_local5         109      700.3      719.5      460.1      470.7
+    clk_tap_local6          90      696.8      716.0      461.0      471.6
+    clk_tap_local7          71      697.1      716.0      458.9      469.2
+    spread                           17.7       25.7       32.6       23.6
+    worst setup                     -14.5      -17.1      253.4      252.0
+    worst hold                     -165.2     -165.2     -105.1     -105.1
+
+Pass 3, 3 changes:
+
+::
+
+    pass 3: targets SS 706.6 ps, FF 477.2 ps, predicted spread 24.0 ps
+    
+    group                 pins  SS before   SS after  FF before   FF after
+    clk_tap_part0            1      712.1      712.1      478.8      478.8
+    clk_tap_part1            1      710.1      710.1      476.9      476.9
+    clk_tap_part2            1      710.0      710.0      476.7      476.7
+    clk_tap_part3            1      708.4      708.4      475.2      475.2
+    clk_tap_part4            1      706.9      706.8      473.3      473.3
+    clk_tap_part5            1      706.1      705.8      472.5      472.4
+    clk_tap_part6            1      706.5      706.5      472.7      472.7
+    clk_tap_part7            1      707.0      707.0      473.0      473.0
+    clk_tap_hub            461      694.5      694.5      492.8      492.8
+    clk_tap_hub_gates     1251      706.2      706.2      484.6      484.6
+    clk_tap_local0         156      715.1      715.1      469.5      469.5
+    clk_tap_local1         185      714.6      714.6      472.3      472.3
+    clk_tap_local2         166      718.7      711.0      471.7      469.3
+    clk_tap_local3         147      720.2      712.7      471.9      469.6
+    clk_tap_local4         177      716.5      716.4      469.2      469.2
+    clk_tap_local5         109      719.5      717.2      470.7      469.1
+    clk_tap_local6          90      716.0      716.0      471.6      471.6
+    clk_tap_local7          71      716.0      716.0      469.2      469.2
+    spread                           25.7       22.7       23.6       23.7
+    worst setup                     -17.1      -17.1      252.0      252.0
+    worst hold                     -165.2     -165.2     -105.1     -105.1
+
+.. list-table:: Spread of the tap groups' mean arrivals in ps
+   :header-rows: 1
+
+   * - Build
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+     - Nets routed again
+   * - Trial build B
+     - 26.4
+     - 18.9
+     - 36.8
+     - 18.9
+     - 92 (50 outside the trunk edits)
+   * - Clean build of 13c8a7f
+     - 40.9
+     - 22.7
+     - 53.0
+     - 23.7
+     - 157 (82 outside the trunk edits)
+
+In both builds the hub's tap is the group that the passes cannot bring in:
+on the clean build it ends 22.7 ps before the latest channel tap at SS (694.5 against 717.2 ps) and
+23.7 ps after the earliest at FF (492.8 against 469.1 ps). The hub's branch carries the clock about 400 um
+back along the channel from the trunk's second leg to the hub, so it is early at SS and late at
+FF against the channel taps, whose branches are mostly cells, and a tap size
+or a delay stage moves both corners in the ratio of cell delay. The trunk
+report on the finished top (``make trunk-tracker``, module groups on the
+router's own extraction, after the hold and ECO stages) reads 30.9 ps at SS
+(``u_hub`` 687.5 ps against ``u_station1`` 718.4 ps) and 18.3 ps at FF. The
+aim of 15 ps is missed, and ``clock_balance`` stays in signoff/pending with
+these figures. A repeater that cuts the wire of the hub's branch, with delay
+stages in its place, would move the hub's SS and FF arrivals apart and is
+the next step; it was not tried.
