@@ -393,6 +393,12 @@ spares-tracker: place-tracker
 	$(PYTHON) flow/spare_report.py --level tracker --def $(CHECK_TOP_DEF) --lefs $(TECH)/lefs.txt \
 		--outline $(TOP)/outline.json --settings flow/levels/tracker.json
 
+# spare cells of the finished layouts with their places, for the hand-off notes
+spare-lists: finish-tracker_part finish-tracker
+	$(PYTHON) flow/spare_report.py --def $(PART)/final.def --lefs $(TECH)/lefs.txt --list doc/spare_cells_tracker_part.txt
+	$(PYTHON) flow/spare_report.py --level tracker --def $(CHECK_TOP)/final.def --lefs $(TECH)/lefs.txt \
+		--outline $(TOP)/outline.json --settings flow/levels/tracker.json --list doc/spare_cells_tracker.txt
+
 CLOCK_REPORTS ?= $(BUILD)/clock_report
 
 # each corner in a session of its own
@@ -517,7 +523,7 @@ signoff: gds-tracker_part abstract-tracker_part
 		if [ -e $(BUILD)/signoff/$$level.failed ]; then echo "signoff: $$level failed"; status=1; fi; \
 	done; exit $$status
 
-.PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
+.PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker spare-lists clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
 	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
 
 # hand-off views and their checks
