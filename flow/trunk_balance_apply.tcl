@@ -70,7 +70,7 @@ if {[llength $changes]} {
         }
         $inst setDoNotTouch 1
         # a flavor of the same size keeps the pins and stays in place. the
-        # router still takes off the wires of its nets (GRT-1278) and routes
+        # router still takes off the wires of its nets and routes
         # them again from what is left, so they count as routed.
         regsub {_(R|L|SL)$} $old_master {} old_base
         regsub {_(R|L|SL)$} $master {} new_base
