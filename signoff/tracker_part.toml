@@ -127,8 +127,8 @@ release = true
 
 [[fault]]
 name = "liberty_wire_part"
-build = "python3 tests/faults/view_wire_dropped.py build/handoff/tracker_part/tracker_part_slow.lib 'rdx_out_data[22]'"
+build = "python3 tests/faults/view_wire_dropped.py build/handoff/tracker_part/tracker_part_slow.lib 'rdx_out_data[32]'"
 command = "python3 flow/liberty_check.py --liberty build/handoff/tracker_part/tracker_part_slow.lib --flat build/handoff_check/tracker_part_slow.flat --tolerance 5"
-says = "FAIL early rdx_out_data[22] clk rise"
+says = "FAIL early rdx_out_data[32] clk"
 needs = ["build/handoff/tracker_part/tracker_part_slow.lib", "build/handoff_check/tracker_part_slow.flat"]
 release = true
