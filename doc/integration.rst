@@ -430,6 +430,92 @@ FF: setup and hold within 0.28 ps, delay arcs to outputs within 0.37 ps at
 the partition and 3.02 ps at the top (hand-off run 7, runs record Hand-off
 views).
 
+Release 1.3 in progress
+-----------------------
+
+Release 1.3 lays out both levels again (Chenango-TR block plan, section
+Second layout of release 1.3) and is not yet released. Its clean build of
+commit 13c8a7f was handed off as hand-off run 8 (``make handoff
+handoff-check``): the LEF of each level matches its GDS, and every arc of
+the timing views agrees with flat timing within 0.39 ps in the partition and
+2.95 ps at the top at SS, TT and FF. The figures below are those of
+``make integration-figures`` on that build; the copy kept with these notes
+stays that of release 1.2 until release 1.3 is made.
+
+The top's outline is 777.384 x 130.14 um, one placement grid step of
+0.432 um narrower than release 1.2's, because the netlist with the status
+register in the sources gives a hub of 28.728 um. The pins keep their
+edges, order and layers (3,209 signal pins, the same 18 scan chains of
+36,411 cells in all).
+
+The registers' clock arrivals moved with the new trees, and the port timing
+with them:
+
+.. list-table:: Top's views, worst port of each group, release 1.2 and release 1.3 (hand-off runs 7 and 8)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+     - Latest output at SS
+     - Earliest output at FF
+   * - ``smp_in_data``
+     - -205.1, -297.0 ps
+     - 314.2, 369.2 ps
+     -
+     -
+   * - ``smp_in_valid``
+     - -181.5, -236.3 ps
+     - 309.3, 351.3 ps
+     -
+     -
+   * - ``smp_out_data``
+     -
+     -
+     - 784.3, 882.0 ps
+     - 434.3, 478.9 ps
+   * - ``smp_out_valid``
+     -
+     -
+     - 756.1, 863.6 ps
+     - 457.3, 513.6 ps
+   * - ``loop_err``, ``loop_err_valid``
+     -
+     -
+     - 712.9, 833.8 ps
+     - 436.5, 508.2 ps
+   * - APB inputs
+     - 615.2, 623.6 ps
+     - 30.2, 121.9 ps
+     -
+     -
+   * - APB outputs
+     -
+     -
+     - 280.2, 558.7 ps
+     - 119.6, 185.1 ps
+
+Every port still meets its budget in sign-off, whose budgets count from the
+layout's own mean register arrival. Counted from the pins, as a neighbour
+reads the views, the sample outputs leave up to 98 ps later at SS and the
+sample inputs may arrive up to 92 ps later, and the hold needs at FF rose by
+55 ps on the sample inputs and by 92 ps on the APB inputs. The register arrivals of ``clk`` span
+499.6 to 674.1 ps at SS (483.5 to 570.2 ps in release 1.2) and those of
+``apb_pclk`` 69.1 to 300.1 ps (56.1 to 145.2 ps). The views' minimum
+period of ``clk`` is 926.0 ps at SS (923.7 ps), and that of ``apb_pclk``
+839.9 ps (894.4 ps).
+
+Metal-only changes can use the spare groups of both levels: 20 in each
+partition and 30 at the top, in the hub and along the horizontal channel,
+each an INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, two SDFHx1 and an
+SDFHx2 on a TIELOx1, named ``spare_N_*`` (runs record Spare cells and decap).
+``doc/spare_cells_tracker_part.txt`` and ``doc/spare_cells_tracker.txt`` list
+every spare cell with its master, place, orientation and the centre of its
+group, on the finished layouts of hand-off run 8 (written by ``make
+spare-lists``). The cells in the vertical channels between the partitions
+have no group within 20 um. A spare flop that is put to use must be stitched
+into a scan chain.
+
 Open items
 ----------
 

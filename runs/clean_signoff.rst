@@ -492,3 +492,86 @@ from the working build.
 
 The layer RC and stage margin checks judge the flow that built the released
 levels and ran on those; the ECO adds no stage that they cover.
+
+Clean run of commit 13c8a7f, release 1.3 in progress
+----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a fresh clone of commit
+13c8a7f with an empty build folder, from 16:59 to 18:49 (109 minutes). From this release
+the partition's sign-off run goes on while the top is built, and the top's
+while the own checks run. An earlier start of the same commit with
+``SIGNOFF_FLAGS="--release --record"`` was stopped, since the sign-off
+command refuses to write a record in a release run; the release runs follow
+the record, in runs of their own. The target ended with exit status 2.
+
+.. list-table:: Sign-off command
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS / FF
+     - Hold at SS / FF
+     - Power
+     - IR drop VDD / VSS
+   * - Partition
+     - SIGNOFF PASS, 28 checks passed
+     - +25.4 / +89.7 ps
+     - +20.3 / +5.8 ps
+     - 29.80 mW
+     - 0.463% / 0.333%
+   * - Top
+     - SIGNOFF FAIL, 28 checks passed, clocks failed
+     - +8.7 / +247.5 ps
+     - +9.4 / +3.7 ps
+     - 250.7 mW
+     - 1.391% / 1.684%
+
+The shift mode of the partition gives setup +5,684.0 ps at SS and hold as in
+func. The top's shift mode gives setup +292.4 ps at SS. The top fails the
+clock check alone: at TT the hub's registers see a clock slew of up to
+172.7 ps (``u_hub.u_estimate.loop_err_valid``), and 723 of its 2,971 register
+clock pins lie over the 60 ps limit (signoff/pending, ``top_clock_slew``).
+Every other check of the top passes, DRC, LVS and IR drop included. The
+record of both levels went to ``runs/signoff.csv``. The top's mutants are
+caught at 100% and 95%, with 99.5% of lines and 99.3% of branches covered.
+
+The partition's ``signoff run --release`` on the clean build, after ``make
+handoff handoff-check`` (hand-off run 8), gives SIGNOFF PASS with 8 of 8
+faults caught (runs record Faults, section Release 1.3). A first release run
+before the hand-off lacked the hand-off files that three faults need, and a
+second caught all but ``liberty_wire_part``, whose pin was moved to one that
+the new layout gives a long wire. The top's release run was not made, since
+its sign-off run fails the clock check.
+
+.. list-table:: Own checks of the run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan, both levels
+     - pass; 60 and 90 spare flops set aside
+   * - SLVT share
+     - pass: partition 19.9%, top's own cells 22.3%, both levels 20.1%
+   * - spare cells, both levels
+     - pass: largest distance 16.8 and 17.2 um on the placed DEFs
+   * - clock reports at SS and FF
+     - pass: partition skew 16.5 and 14.6 ps, level skew 15.2 and 0.6 ps
+   * - reset, four-state
+     - pass
+   * - scan shift, partition and top
+     - pass, 2 and 18 chains
+   * - flat timing
+     - FAIL: func SS setup -0.1 ps (detector weights into u_part7); func FF,
+       shift SS and shift FF pass; hold +9.3 ps at SS and +5.9 ps at FF
+   * - layer RC of the signal layers
+     - pass on both levels
+   * - clock estimate
+     - pass (runs record Clock estimate)
+   * - stage margins
+     - FAIL: eight of twelve short by 1 to 10 ps (runs record Stage margins)
+   * - trunk report
+     - runs; core groups 30.9 ps apart at SS and 18.3 ps at FF
+
+The bench was also run in Poppy by hand, with the platform's cell models for
+the clock gate: every one of the top's 12 bench entries ended with BENCH
+PASS.

@@ -295,3 +295,36 @@ caught:
 Commit 1604cc9 differs from be37ab0, whose clean ``make signoff`` is
 recorded in the runs record Clean sign-off, only in this ``needs`` list,
 which only a release run reads.
+
+Release 1.3
+-----------
+
+The partition's ``signoff run --release`` ran on the clean build of commit
+13c8a7f after its hand-off (hand-off run 8), with the fault list of commit
+00baf81. All 8 faults were caught, the new ``spare_live_part`` among them:
+its build moves one spare flop's D pin onto a live net of the placed DEF,
+and the floorplan and scan check then fails scan coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - before the hand-off
+     - 5 of 8; ``lef_pin_moved_part``, ``liberty_arc_part`` and
+       ``liberty_wire_part`` failed without the fault, since the hand-off
+       files that they damage did not exist yet
+   * - after the hand-off, fault list of 13c8a7f
+     - 7 of 8; ``liberty_wire_part`` dropped the wire inside the block of
+       ``rdx_out_data[22]``, which holds 1.56 fF on this layout, and the view
+       stayed within the check's 5 ps
+   * - after the hand-off, fault list of 00baf81
+     - 8 of 8, SIGNOFF PASS; the fault now drops the 3.46 fF of
+       ``rdx_out_data[32]``, which moves the view by up to 6.3 ps
+
+The top's release run, with ``spare_live_top`` among its faults, was not
+made: the top's sign-off run of the clean build fails the clock check. The
+top's fault was run by hand on the placed DEF of the first top built with
+spare groups, where the floorplan and scan check failed with one scan flop
+off every chain and the scan enable check with one flop off the scan_en
+tree.

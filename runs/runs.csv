@@ -56,3 +56,8 @@ release-top-3,34ae8f5,tracker,GDS,+7.6,0,+18.9,0,0,2832,release 1.1: signoff run
 eco-status-1,17ed46a,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,status register ECO on release 1.1's final database: 26 cells on 100 fill sites (13 fillers back); 87 nets rerouted; frozen and equiv pass; SIGNOFF PASS 30 checks in the working build; 59 min
 signoff-top-11,be37ab0,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,release 1.2: clean make signoff exit 0; both levels of release 1.1 byte-equal; ECO applied with the same change list; SIGNOFF PASS partition and changed top; every own check passes on the changed top; 125 min
 release-top-4,1604cc9,tracker_status,GDS,+7.6,0,+18.9,0,0,2834,release 1.2: signoff run --release of the changed top in the working build: SIGNOFF PASS 32 checks; 7 of 7 faults caught; 70 min (the run at be37ab0 before it failed one fault whose copy lacked the large liberty files)
+trial-0,5097c90,both,GDS,,,,0,0,,release 1.2 flow on the sources with the status register: fit of the clock nets (partition 62.6 ohm/um; top leaves 49.2 and trunk 20.3); top 3778 hold buffers; trunk stage trial 39.4/35.7 to 13.1/13.2 ps at SS/FF
+trial-A,c0cb4c6,both,GDS,-1.1,,+2.6,0,0,,first release 1.3 flow without spares or trunk stage: top 169 hold buffers; clock estimate within 2.5%; top layer table refit (M5 +5.6% and M7 -6.0% before); margins of A written
+trial-B,1b16c98,both,GDS,+5.8,0,+1.9,0,0,4354,whole release 1.3 flow: partition SIGNOFF PASS (+23.2/+6.6 ps); trunk 26.4/36.8 to 18.9/18.9 ps; top 1443 hold buffers; top clock leaves +46.6% against the estimate; eight margins short; clock slew 152 ps at the hub
+clean-1.3,13c8a7f,tracker_part,GDS,+25.4,0,+5.8,0,0,4371,clean make signoff --record: SIGNOFF PASS 28 checks; release run after hand-off run 8 SIGNOFF PASS with 8 of 8 faults
+clean-1.3,13c8a7f,tracker,GDS,+8.7,0,+3.7,0,0,2679,clean make signoff --record (109 min exit 2): SIGNOFF FAIL on clocks (hub clock slew 172.7 ps at TT); trunk 22.7/23.7 ps; 1217 hold buffers; flat timing -0.1 ps; eight margins short; clock estimate and layer RC pass

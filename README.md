@@ -20,37 +20,21 @@ The routed top (eight partitions as hardened blocks, the hub at the left end,
 the wrap chains in the channel along the lower edge); the routed partition is
 in [runs/tracker_part_final.png](runs/tracker_part_final.png).
 
-**Release 1.2 is release 1.1 with one ECO, the read-only STATUS register
-at 0x10** ([doc/interface.rst](doc/interface.rst), section Set status).
-Software polls it after a CTRL write until the set has reached the core.
-The released RTL, constraints and scripts are unchanged: `make` still
-rebuilds release 1.1's databases, and the change (RTL, model, case
-generator, bench and new cases) is a set of patches in [eco/](eco/) that
-`make` applies to a copy under the build folder. A Python step compares the
-patched RTL's netlist with the released top's and writes the change list, and
-a Tcl stage applies it to release 1.1's final database: 26 cells on fill
-sites beside the APB response registers, 85 nets routed again, no released
-cell moved and the clock tree untouched (runs record Status register ECO).
-The changed top has a sign-off configuration of its own,
-[signoff/tracker_status.toml](signoff/tracker_status.toml), with the same
-locked limits, a frozen table that starts from release 1.1's `final.def`,
-and goals on the change's size.
+**Release 1.2 (tag release-1.2) is the latest release: release 1.1 with one
+ECO, the read-only STATUS register at 0x10** ([doc/interface.rst](doc/interface.rst),
+section Set status). Its figures are in the table below and in section
+Release 1.2, and it is rebuilt from its tag.
 
-**Both levels that ship give SIGNOFF PASS from `make signoff` on a clean
-checkout, and every own check passes.** The run of commit be37ab0 (release
-1.2 but for the file list of one fault entry; runs record Clean sign-off) built both levels from the RTL to GDS with
-an empty build folder, applied the ECO and ended with exit status 0
-(125 minutes). The sign-off command passed the partition (setup
-+27.8 ps, hold +8.1 ps) and the changed top, with its frozen check (26 cells
-added, none removed, resized or moved, 87 nets routed again) and the changed
-netlist proved equal to the patched RTL's: setup +7.6 ps, hold +18.9 ps, IR
-drop 1.388% on VDD and 1.622% on VSS, 249.1 mW, as in release 1.1. On the
-changed top, flat timing across the hierarchy, the scan shift through all 18
-chains, the four-state reset of the patched RTL, the SLVT share, the clock
-reports and the floorplan and scan checks pass, and its hand-off views match
-flat timing within 3.02 ps and their GDS (hand-off run 7). Both levels'
-layouts and the change list came out byte-equal to those of the working
-build in which the ECO was made.
+**Main holds the work on release 1.3, a second layout of both levels, which is
+not yet released** (section Release 1.3 in progress). The status register is
+in the sources, both clock trees are built on a clock estimate with vias, the
+top's trunk is balanced again on the extracted layout, the top repairs hold on
+extracted wires only (1,217 hold buffers against release 1.1's 3,887), and
+both levels carry spare cells and decap. Its clean build of commit 13c8a7f
+gives SIGNOFF PASS for the partition but not for the top, whose hub clock
+tree breaks the clock slew limit, and four own checks fail or miss their
+aims (flat timing by 0.1 ps, the stage margins, the trunk balance, and the
+spare reach of the vertical channels).
 
 The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
 For release 1.3, a second layout of both levels, the status register change
@@ -66,7 +50,8 @@ commit be37ab0 (release 1.2) with an empty build folder (runs record Clean
 sign-off). The partition's layout is the one of every clean run since
 commit c1a129e, and the top is that of release 1.1 (34ae8f5) with the
 status register ECO; rows that only release 1.1's run measured name
-34ae8f5.
+34ae8f5. These are release 1.2's figures; those of the release 1.3 work are in
+section Release 1.3 in progress.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -94,6 +79,42 @@ status register ECO; rows that only release 1.1's run measured name
 | Routed ECO targets | setup +5 ps, hold +4 ps partition and +2 ps top, no limit violator | met: partition with no change (setup +32.43 ps), top after one round of one vt swap (setup -0.13 to +7.58 ps, OpenRCX) | ECO stage, clean run (34ae8f5) |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (changed top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 7 (changed top of 17ed46a, byte-equal to be37ab0's) |
 | Sign-off | SIGNOFF PASS at every level that ships, and the own scripts pass | SIGNOFF PASS for the partition and the changed top, and every own script passes (`make signoff` exit 0); `--release` passes for the changed top with every fault caught (7 of 7) | clean run (be37ab0), release runs (34ae8f5, 1604cc9) |
+
+## Release 1.3 in progress
+
+Release 1.3 lays out both levels again (doc/plan.rst, section Second layout
+of release 1.3). Main builds it from its sources, and every figure below
+comes from one clean `make signoff SIGNOFF_FLAGS=--record` of commit 13c8a7f
+in an empty build folder (runs record Clean sign-off, section Release 1.3).
+The commits after it change documents, run records and the comments of one
+script only. The target ended with exit status 2, so release 1.3 is not
+made: the top fails the sign-off command's clock check, and the own checks
+of flat timing and stage margins fail.
+
+| Item | Aim | Clean build of 13c8a7f |
+|---|---|---|
+| Status register in the sources | rtl/, tb/, tests/cases/ and the model equal to release 1.2's patched copy; eco/ and its stages gone | done; lock passes, the top's 12 bench entries pass in the sign-off command's simulator and in Poppy, mutants 100% and 95% (release 1.2: 100% and 95%) |
+| Clock estimate | within 5% of OpenRCX in R and C on each level's routed clock nets | met: partition +0.4% and +1.3%, top leaves -1.3% and -2.1%, trunk -2.1% and -2.9% (runs record Clock estimate) |
+| Trunk balanced on extraction | every core register group within 15 ps of every other at SS and FF | missed: 22.7 ps at SS and 23.7 ps at FF after three passes of the trunk stage (from 40.9 and 53.0 ps); trunk report on the finished top 30.9 and 18.3 ps (runs record Trunk balance) |
+| Hold buffers at the top | at most 1,943 | 1,217 (release 1.1: 3,887), counted by cause (runs record Hold buffers); partition 1,729 (release 1.1: 1,348) |
+| Stage margins | each covers its 95th-percentile shift on the clean build | missed: eight of twelve short by 1 to 10 ps after two builds (runs record Stage margins) |
+| Spare cells | every logic cell of the partition and of the top's hub and channel within 20 um of a group | met: 20 groups (0.68%) and 30 groups (1.78%), largest distance 16.9 and 17.4 um; 780 cells of the vertical channels beyond reach (runs record Spare cells and decap) |
+| Decap | at the route stage, before detailed routing | 9,613 cells and 32.5 pF a partition, 19,874 cells and 87.1 pF at the top |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: setup +25.4 ps, hold +5.8 ps, 29.80 mW, IR drop 0.463% and 0.333% |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the clock check alone: setup +8.7 ps, hold +3.7 ps, 250.7 mW, IR drop 1.391% and 1.684%, DRC and LVS clean; the hub clock slew reaches 172.7 ps against 60 ps |
+| Flat timing | no negative slack in both modes at SS and FF | func SS setup -0.1 ps on the detector weight broadcast into u_part7; hold +9.3 ps at SS and +5.9 ps at FF; shift passes |
+| Own checks | all pass | pass: floorplan and scan (60 and 90 spare flops set aside), SLVT share (19.9%, 22.3%, 20.1% over both levels), spares, clock reports, reset, scan shift through all 18 chains, layer RC of the signal layers, clock estimate; fail: flat timing, stage margins |
+| Hand-off | views rebuilt, hand-off check passes | hand-off run 8: every arc within 0.39 ps (partition) and 2.95 ps (top) of flat timing at SS, TT and FF, LEF equal to GDS; port timing that moved is in doc/integration.rst |
+| Release runs | `signoff run --release` passes at both levels | partition: SIGNOFF PASS with 8 of 8 faults caught (runs record Faults, section Release 1.3); top: not made, since its sign-off run fails |
+
+The partition's run and hand-off pass. The top's hub clock tree reaches 723
+of its 2,971 register clock pins with a slew of about 170 ps against the
+limit of 60 ps, at every corner; the sign-off clock check fails it at TT.
+Trial build A of the same flow, without spare groups and with the earlier
+margins, had 37.7 ps at worst, and trial build B and the clean build 152 and
+164 ps. Their hub leaf nets came out about twice as long as A's. The cause
+was not found, and it is the first item of the next build. The open items
+are listed with their figures in [signoff/pending](signoff/pending).
 
 ## Release 1.2
 
@@ -222,10 +243,11 @@ Other targets:
 | `make abstract-tracker_part` | partition LEF and Liberty at SS, TT and FF |
 | `make place-tracker` | top placed on the partition views, in build/tracker |
 | `make trunk-tracker-balance` | the routed top's clock taps resized or given delay stages on extracted wires, until the core register groups lie within 15 ps at SS and FF or three passes are made; in build/tracker/6_trunk.odb, with a table a pass in build/tracker/reports/trunk_balance |
+| `make hold-tracker` | the top's hold repair on extracted wires after the trunk stage, in build/tracker/6_hold.odb |
 | `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
 | `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
-| `make signoff` | every level from its sources to GDS, the sign-off command on the partition and then on the top (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures), and the project's own checks below |
-| `make trunk-tracker` | the top's clock trunk at SS and FF: stage delays, branch arrivals, common points, the derates' share of the worst paths and the hold buffers by kind |
+| `make signoff` | every level from its sources to GDS, the sign-off command on the partition while the top is built and on the top while the project's own checks below run (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures; a release run, `--release`, compares with the record and is made on its own) |
+| `make trunk-tracker` | the top's clock trunk at SS and FF: stage delays, branch arrivals, common points, the derates' share of the worst paths and the hold buffers by the pin they serve |
 | `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain |
 | `make reset-sim` | four-state reset simulation, no control output unknown after reset |
@@ -234,7 +256,10 @@ Other targets:
 | `make check-tracker_part check-tracker` | floorplan and scan targets of each level (utilization, keep-outs, channels, pin sides, chains, layers) |
 | `make picture-tracker_part picture-tracker` | layout pictures and the channel congestion map |
 | `make layer-rc stage-margins` | layer RC tables checked against OpenRCX, and the stage margins, on the routed levels |
-| `make layer-rc-clock` | the clock nets' estimates before routing against OpenRCX (fails, listed in signoff/pending) |
+| `make layer-rc-clock` | the clock nets' per-length estimates before global routing against OpenRCX, the top's trunk and leaves apart |
+| `make layer-rc-clock-table` | fits each level's per-length clock RC with vias (lines `set_wire_rc -clock` and `clock_trunk_wire_rc` of the layer tables), then checks it |
+| `make spare-lists` | every spare cell of both finished layouts with its master, place and group, in doc/spare_cells_*.txt |
+| `make decap-cap` | capacitance of each decap cell from ngspice on the kit's cell netlists, in flow/decap_cap.txt |
 | `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
 | `make handoff` | hand-off views of the partition and the top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
