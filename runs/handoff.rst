@@ -435,3 +435,23 @@ and ``apb_penable`` rose by 48.8, 39.8 and 7.0 ps, ``scan_in[17]`` moved by
 3.6 ps and the minimum period of ``apb_pclk`` by 54 ps (840.4 to 894.4 ps).
 The arcs of every other port, and every output arc, are within 0.5 ps of
 run 6.
+
+Run 8: the clean build of release 1.3's work
+--------------------------------------------
+
+``make handoff handoff-check integration-figures`` ran on the clean build of
+commit 13c8a7f, in a second clean checkout of that commit that shares the
+build folder, so the manifest names the commit without changes. Both LEFs
+match their GDS (3,209 signal pins at the top), and every timing view passes
+at every corner with none of its 25,808 (top) or 5,000 (partition) figures
+beyond 5 ps. The worst differences from flat timing are 2.95 ps (SS),
+2.25 ps (TT) and 1.68 ps (FF) on the top's delay arcs to ``scan_out``, and
+0.39 ps on the partition's.
+
+The top's outline is one grid step narrower (777.384 um), and its port
+timing moved with the new clock trees: the sample outputs leave up to 98 ps
+later at SS, the sample inputs' setup moved by up to 92 ps and their hold by
+55 ps, and the APB inputs' hold by 92 ps (integration notes, section
+Release 1.3 in progress). The views' minimum period of ``clk`` is 926.0 ps
+at SS. The top's sign-off run of the same layouts fails its clock check
+(runs record Clean sign-off), so these views are not released.

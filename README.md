@@ -107,6 +107,10 @@ of flat timing and stage margins fail.
 | Hand-off | views rebuilt, hand-off check passes | hand-off run 8: every arc within 0.39 ps (partition) and 2.95 ps (top) of flat timing at SS, TT and FF, LEF equal to GDS; port timing that moved is in doc/integration.rst |
 | Release runs | `signoff run --release` passes at both levels | partition: SIGNOFF PASS with 8 of 8 faults caught (runs record Faults, section Release 1.3); top: not made, since its sign-off run fails |
 
+The routed top and partition of that build are in
+[runs/tracker_final_r13.png](runs/tracker_final_r13.png) and
+[runs/tracker_part_final_r13.png](runs/tracker_part_final_r13.png).
+
 The partition's run and hand-off pass. The top's hub clock tree reaches 723
 of its 2,971 register clock pins with a slew of about 170 ps against the
 limit of 60 ps, at every corner; the sign-off clock check fails it at TT.
