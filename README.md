@@ -116,8 +116,11 @@ of its 2,971 register clock pins with a slew of about 170 ps against the
 limit of 60 ps, at every corner; the sign-off clock check fails it at TT.
 Trial build A of the same flow, without spare groups and with the earlier
 margins, had 37.7 ps at worst, and trial build B and the clean build 152 and
-164 ps. Their hub leaf nets came out about twice as long as A's. The cause
-was not found, and it is the first item of the next build. The open items
+164 ps. Their hub leaf nets came out about twice as long as A's, and at the
+clock tree stage already the hub tap's 12 leaf nets span 1,123 um of
+half-perimeter against 289 um on A: the tree builder grouped the hub's
+registers differently. Why was not found, and it is the first item of the
+next build. The open items
 are listed with their figures in [signoff/pending](signoff/pending).
 
 ## Release 1.2
