@@ -2,8 +2,8 @@ import os
 import sys
 
 from qpsk_signal import DpQpskSource
-from tracker_model import (DET_SYMBOLS, RESET_DET_GAIN, TONE_SHIFT, steer, sum_selected, symbol_errors,
-                           symbol_products, symbol_tones, weighted_error)
+from tracker_model import (DET_SYMBOLS, RESET_DET_GAIN, RESET_GAIN, TONE_SHIFT, WEIGHT_ONE, converged_weights,
+                           steer, symbol_errors, symbol_products, symbol_tones, weighted_error)
 
 SYMBOLS = 8192
 STEP = 1.0 / 32.0
@@ -12,6 +12,8 @@ DGDS = (0.0, 0.125, 0.25, 0.375, 0.5)
 ROTATIONS = tuple(range(0, 181, 5))
 PHASES = (0, 90)
 FIXED_DET_GAIN = 0x023
+# noise of 1 LSB rms takes the samples off the rounding grid, as in a real receiver
+TABLE_NOISE = 1.0
 
 
 def means(source, polarizations):
@@ -29,7 +31,7 @@ def means(source, polarizations):
     return [e / count for e in errors], [t / count for t in tones]
 
 
-def measure(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED, step=STEP):
+def measure(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED, step=STEP, noise=0.0):
     # slopes of eX, eY, eS from offsets of +-step, and the mean tones taken midway between them
     streams = []
     for sign in (-1, 1):
@@ -38,19 +40,18 @@ def measure(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED,
     points = {}
     for rotation in rotations:
         for phase in phases:
-            results = [means(DpQpskSource(seed, dgd=dgd, rotation_deg=rotation, phase_deg=phase), stream)
+            results = [means(DpQpskSource(seed, dgd=dgd, rotation_deg=rotation, phase_deg=phase, noise=noise), stream)
                        for stream in streams]
             (low, low_tones), (high, high_tones) = results
             slopes = tuple((h - l) / (2 * step) for l, h in zip(low, high))
             tones = tuple((l + h) / 2 for l, h in zip(low_tones, high_tones))
-            points[(rotation, phase)] = (slopes, tones)
+            points[(rotation, phase)] = (slopes, tones, (low, low_tones, high, high_tones, step))
     return points
 
 
 def converged(tones):
     # a leaky accumulator settles at 2^TONE_SHIFT times the mean tone
-    accumulators = tuple(int(round(t * (1 << TONE_SHIFT))) for t in tones)
-    return accumulators, sum_selected(accumulators)
+    return converged_weights(tuple(int(round(t * (1 << TONE_SHIFT))) for t in tones))
 
 
 def fixed_slope(point, det_gain):
@@ -58,19 +59,26 @@ def fixed_slope(point, det_gain):
 
 
 def adapted_slope(point, det_gain):
-    accumulators, select = converged(point[1])
-    return weighted_error(steer(point[0], accumulators, select), det_gain)
+    return weighted_error(steer(point[0], converged(point[1])), det_gain) / WEIGHT_ONE
+
+
+def followed_slope(point, det_gain):
+    # the weights settled at each offset, as under an offset that changes slowly against the accumulators
+    low, low_tones, high, high_tones, step = point[2]
+    values = [weighted_error(steer(errors, converged(tones)), det_gain) / WEIGHT_ONE
+              for errors, tones in ((low, low_tones), (high, high_tones))]
+    return (values[1] - values[0]) / (2 * step)
 
 
 def sweep():
-    return {dgd: measure(dgd) for dgd in DGDS}
+    return {dgd: measure(dgd, noise=TABLE_NOISE) for dgd in DGDS}
 
 
 def sign_rule_check(table):
     # every detector whose tone stands clear of the noise has a slope of the opposite sign
     checked = broken = 0
     for points in table.values():
-        for slopes, tones in points.values():
+        for slopes, tones, _ in points.values():
             for slope, tone in zip(slopes, tones):
                 if abs(tone) >= 4.0:
                     checked += 1
@@ -78,9 +86,9 @@ def sign_rule_check(table):
     return checked, broken
 
 
-def loop_gain(det_gain, window, dgd=0.0, rotation=0, phase=0, det_symbols=DET_SYMBOLS, symbols=SYMBOLS):
+def loop_gain(det_gain, window, dgd=0.0, rotation=0, phase=0, det_symbols=DET_SYMBOLS, symbols=SYMBOLS, noise=0.0):
     # full correction is tau = -128 * offset, with the offset in symbol periods
-    point = measure(dgd, (rotation,), (phase,), symbols)[(rotation, phase)]
+    point = measure(dgd, (rotation,), (phase,), symbols, noise=noise)[(rotation, phase)]
     per_word = det_symbols * adapted_slope(point, det_gain)
     gain = round(-128 * 2 ** 24 / (window * per_word))
     return max(-(1 << 19), min((1 << 19) - 1, gain)), per_word
@@ -106,16 +114,18 @@ def report(table):
     lines.append("raised-cosine pulse, roll-off 0.35, symbols of 13 LSB, 6-bit samples, model arithmetic.")
     lines.append("")
     lines.append("fixed: weights (3, 2, 0), DET_GAIN 0x%03x, applied as they are" % FIXED_DET_GAIN)
-    lines.append("adapted: DET_GAIN 0x%03x, each weight steered by the sign of its detector's tone accumulator," % RESET_DET_GAIN)
-    lines.append("S used only where its accumulator exceeds 1.5 times the sum of those of X and Y,")
+    lines.append("steered: DET_GAIN 0x%03x, each weight scaled by its detector's steering weight, from the" % RESET_DET_GAIN)
     lines.append("accumulators at their converged value 2^%d times the mean tone" % TONE_SHIFT)
-    lines.append("nominal slope per symbol: fixed %.0f, adapted %.0f" % (fixed_nominal, adapted_nominal))
+    lines.append("followed: the steered design with the weights settled at each offset, the gain against an offset")
+    lines.append("that changes much more slowly than the accumulators' time constant")
+    lines.append("samples: noise of %.1f LSB rms added before rounding, so that they do not sit on the rounding grid" % TABLE_NOISE)
+    lines.append("nominal slope per symbol: fixed %.0f, steered %.0f" % (fixed_nominal, adapted_nominal))
     lines.append("")
     lines.append("sign rule: a detector's error slope has the sign opposite to its mean tone |on-time|^2 - |mid|^2")
     lines.append("detectors with |mean tone| >= 4: %d, with the rule broken: %d" % (checked, broken))
     lines.append("")
     for phase in PHASES:
-        lines.append("phase %d deg       fixed (3, 2, 0)                              adapted 0x%03x" % (phase, RESET_DET_GAIN))
+        lines.append("phase %d deg       fixed (3, 2, 0)                              steered 0x%03x" % (phase, RESET_DET_GAIN))
         lines.append("  rotation  " + " ".join("%7.3f" % d for d in DGDS) + "    " + " ".join("%7.3f" % d for d in DGDS))
         for r in ROTATIONS:
             old = [fixed_slope(table[d][(r, phase)], FIXED_DET_GAIN) / fixed_nominal for d in DGDS]
@@ -123,24 +133,27 @@ def report(table):
             lines.append("  %8d  " % r + " ".join("%7.2f" % v for v in old) + "    " + " ".join("%7.2f" % v for v in new))
         lines.append("")
     lines.append("minimum and maximum gain over the rotations 0 to 180 deg, with the rotation where they occur")
-    lines.append("  phase  DGD T    fixed min        fixed max        adapted min      adapted max")
+    lines.append("  phase  DGD T    fixed min        fixed max        steered min      steered max      followed min     followed max")
     for phase in PHASES:
         old = extremes(table, fixed_slope, FIXED_DET_GAIN, phase, fixed_nominal)
         new = extremes(table, adapted_slope, RESET_DET_GAIN, phase, adapted_nominal)
-        for (dgd, old_min, old_max), (_, new_min, new_max) in zip(old, new):
-            lines.append("  %5d  %5.3f  " % (phase, dgd) + "  ".join("%6.2f at %3d" % v for v in (old_min, old_max, new_min, new_max)))
+        slow = extremes(table, followed_slope, RESET_DET_GAIN, phase, adapted_nominal)
+        for (dgd, old_min, old_max), (_, new_min, new_max), (_, slow_min, slow_max) in zip(old, new, slow):
+            lines.append("  %5d  %5.3f  " % (phase, dgd) + "  ".join("%6.2f at %3d" % v for v in (old_min, old_max, new_min, new_max, slow_min, slow_max)))
     lines.append("")
     weak = adapted_slope(table[0.5][(45, 90)], RESET_DET_GAIN) / adapted_nominal
-    slopes, tones = table[0.5][(45, 90)]
-    lines.append("DGD T/2, rotation 45 deg, phase 90 deg: adapted gain %.2f. X, Y and (X+Y)/2 carry no timing" % weak)
+    slopes, tones, _ = table[0.5][(45, 90)]
+    lines.append("DGD T/2, rotation 45 deg, phase 90 deg: steered gain %.2f. X, Y and (X+Y)/2 carry no timing" % weak)
     lines.append("tone there (mean tones %s), so no weighting of the three detectors has gain."
                  % ", ".join("%.1f" % t for t in tones))
     lines.append("")
-    gain, per_word = loop_gain(RESET_DET_GAIN, 48)
+    gain, per_word = loop_gain(RESET_DET_GAIN, 48, noise=TABLE_NOISE)
     lines.append("word error slope at DGD 0 with DET_GAIN 0x%03x: %.0f per symbol period" % (RESET_DET_GAIN, per_word))
     lines.append("GAIN for WINDOW 48: %d (0x%05x). GAIN is positive because the detector error falls when the" % (gain, gain & 0xFFFFF))
     lines.append("samples are late and tau = -128 * offset corrects an offset in symbol periods. It scales with")
-    lines.append("the square of the signal level.")
+    lines.append("the inverse square of the signal level. The reset GAIN of %d corrects %.2f of a constant offset"
+                 % (RESET_GAIN, RESET_GAIN / gain))
+    lines.append("at DGD 0 on this signal.")
     return lines
 
 

@@ -316,6 +316,66 @@ def run_jitter_rotated():
     return run
 
 
+def quiet_then_sinusoid(amplitude, period, first_word):
+    start = tm.LANES * first_word
+    samples = period * tm.LANES
+    return lambda n: 0.0 if n < start else amplitude * math.sin(2.0 * math.pi * (n - start) / samples)
+
+
+def rms_about_mean(values):
+    mean = sum(values) / len(values)
+    return math.sqrt(sum((v - mean) ** 2 for v in values) / len(values))
+
+
+QUARTER_QUIET_BOUND = 4
+QUARTER_RESIDUAL_LIMIT = 0.5
+
+
+def run_dgd_quarter():
+    # reset values throughout; the undelayed state on X at its optimum and the state delayed by T/4 on Y
+    settle, jitter_start, length = 1000, 3000, 6100
+    amplitude, period, dgd = 0.06, 1500, 0.25
+    seed = 232
+    offset = quiet_then_sinusoid(amplitude, period, jitter_start)
+    source = DpQpskSource(seed, dgd=dgd, offset=offset)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["jitter amplitude_symbols %.3f period_words %d dgd_symbols %.3f rotation_deg 0 from word %d"
+             % (amplitude, period, dgd, jitter_start)]
+    run = Run("dgd_quarter", "DGD T/4 with the principal states on X and Y and the reset values, no jitter up to word"
+              " %d and slow sinusoidal jitter from it" % jitter_start,
+              stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes).simulate()
+
+    # no jitter: the offset stays within the bound around its mean
+    quiet = [run.offset_for_word(w) for w in range(settle, jitter_start)]
+    mean = sum(quiet) / len(quiet)
+    deviation = max(abs(tau - mean) for tau in quiet)
+    met = deviation <= QUARTER_QUIET_BOUND
+    run.info.append("quiet_words %d to %d offset_mean %.2f/64 largest_deviation %.2f/64 bound %d/64 %s"
+                    % (settle, jitter_start - 1, mean, deviation, QUARTER_QUIET_BOUND, "met" if met else "MISSED"))
+    if not met:
+        run.problems.append("offset wanders by %.2f/64 without jitter, bound %d/64" % (deviation, QUARTER_QUIET_BOUND))
+
+    # slow jitter: the residual about its mean stays well below the input
+    first, last = jitter_start + 500, length - LATENCY
+    words = [w for w in range(first, last) if run.offset_for_word(w) is not None]
+    applied = [128.0 * offset(tm.LANES * w + tm.LANES // 2) for w in words]
+    residual = [a + run.offset_for_word(w) for a, w in zip(applied, words)]
+    ratio = rms_about_mean(residual) / rms_about_mean(applied)
+    met = ratio <= QUARTER_RESIDUAL_LIMIT
+    run.info.append("jitter_words %d to %d input_rms %.2f/64 residual_rms %.2f/64 residual_mean %.2f/64 ratio %.3f "
+                    "limit %.2f %s" % (words[0], words[-1], rms_about_mean(applied), rms_about_mean(residual),
+                                       sum(residual) / len(residual), ratio, QUARTER_RESIDUAL_LIMIT,
+                                       "met" if met else "MISSED"))
+    if not met:
+        run.problems.append("residual jitter %.3f of the input, limit %.2f" % (ratio, QUARTER_RESIDUAL_LIMIT))
+    os.makedirs(os.path.join(CASES, "dgd_quarter"), exist_ok=True)
+    with open(os.path.join(CASES, "dgd_quarter", "jitter.txt"), "w") as handle:
+        for w in range(length):
+            handle.write("%d %.3f\n" % (w, 128.0 * offset(tm.LANES * w + tm.LANES // 2)))
+    return run
+
+
 def run_bypass():
     length = 1100
     source, offset = jitter_source(303, 0.2, 300)
@@ -756,7 +816,7 @@ def run_status_write():
     return run
 
 
-RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "bypass", "sets", "gaps", "core_reset", "apb_reset",
+RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "bypass", "sets", "gaps", "core_reset", "apb_reset",
         "apb_errors", "boundary", "handshake", "status_poll", "status_release", "status_handshake", "status_lag",
         "status_write")
 

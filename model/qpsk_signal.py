@@ -46,8 +46,10 @@ class DpQpskSource:
     # sample n is taken at n/2 + offset(n) symbols, and the second launched
     # polarization lags by dgd symbols ahead of the rotation onto X and Y
     def __init__(self, seed, dgd=0.0, rotation_deg=0.0, phase_deg=0.0, offset=None,
-                 amplitude=AMPLITUDE, rolloff=ROLLOFF):
+                 amplitude=AMPLITUDE, rolloff=ROLLOFF, noise=0.0):
         self.random = random.Random(seed)
+        self.noise = noise
+        self.noise_random = random.Random(seed + 7919)
         self.dgd = dgd
         self.offset = offset or (lambda n: 0.0)
         self.amplitude = amplitude
@@ -89,7 +91,7 @@ class DpQpskSource:
         y = self.mix[2] * first + self.mix[3] * second
         out = []
         for value in (x.real, x.imag, y.real, y.imag):
-            level = quantize(self.amplitude * value)
+            level = quantize(self.amplitude * value + (self.noise_random.gauss(0.0, self.noise) if self.noise else 0.0))
             if level in (31, -32):
                 self.clipped += 1
             out.append(level)

@@ -26,10 +26,11 @@ def farrow_float(samples, tau):
 
 
 def impulse_word(has_error):
+    # on-time samples of 20 alone carry a timing tone and no error, so the steering weights are set up
     lanes = []
     for lane in range(tm.LANES):
         s = lane // 2
-        value = 0
+        value = 20 if lane % 2 == 0 else 0
         if has_error and lane < 62:
             value = (20 if s % 2 == 0 else -20) if lane % 2 == 0 else (10 if s % 2 == 0 else -10)
         lanes.append((value, value, 0, 0))
@@ -64,9 +65,10 @@ class ArithmeticTest(unittest.TestCase):
 
     def test_detector_valid_gating(self):
         lanes = [(10, -5, 3, 7), (4, 2, -1, 6), (-6, 1, 5, -2)] + [tm.ZERO_LANE] * 7
-        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201, select=True), 340 >> 3)
+        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201, weights=(16, 16, 16)), 340 >> 3)
         self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201), 208 >> 3)
-        self.assertEqual(tm.detector_word(lanes, 0, 1, 0x201, select=True), 0)
+        self.assertEqual(tm.detector_word(lanes, 1, 1, 0x201, weights=(8, -32, 3)), (4 * 52 * 8 + 2 * 66 * 3) >> 7)
+        self.assertEqual(tm.detector_word(lanes, 0, 1, 0x201, weights=(16, 16, 16)), 0)
 
     def test_tone_hand_values(self):
         self.assertEqual(tm.symbol_tones((10, -5, 3, 7), (4, 2, -1, 6)), (105, 21, 100))
@@ -84,29 +86,47 @@ class ArithmeticTest(unittest.TestCase):
 
     def test_steering(self):
         errors = (52, 56, 66)
-        self.assertEqual(tm.steer(errors, (0, -1, 5), True), (52, -56, 66))
-        self.assertEqual(tm.steer(errors, (-7, 3, -5), True), (-52, 56, -66))
-        self.assertEqual(tm.steer(errors, (-7, 3, -5), False), (-52, 56, 0))
+        self.assertEqual(tm.steer(errors, (16, -16, 0)), (832, -896, 0))
+        self.assertEqual(tm.steer(errors, (-3, 32, -1)), (-156, 1792, -66))
 
-    def test_sum_selection(self):
-        # magnitudes are one's complement, so -302 counts as 301
-        self.assertTrue(tm.sum_selected((100, 100, 301)))
-        self.assertFalse(tm.sum_selected((100, 100, 300)))
-        self.assertTrue(tm.sum_selected((-101, 100, -302)))
-        self.assertFalse(tm.sum_selected((-101, 100, -301)))
-        self.assertFalse(tm.sum_selected((0, 0, 0)))
+    def test_steering_weights(self):
+        # equal X and Y take the nominal weight each; one's complement magnitudes
+        self.assertEqual(tm.converged_weights((5000, -5001, 0)), (16, -16, 0))
+        self.assertEqual(tm.converged_weights((10000, 0, 0)), (32, 0, 0))
+        self.assertEqual(tm.converged_weights((0, 0, 0)), (0, 0, 0))
+        self.assertEqual(tm.converged_weights((-1, 0, 0)), (0, 0, 0))
+        # the sum detector takes the part beyond X and Y together
+        self.assertEqual(tm.converged_weights((100, 100, 200)), (16, 16, 0))
+        self.assertEqual(tm.converged_weights((100, 100, 300)), (11, 11, 11))
+        self.assertEqual(tm.converged_weights((100, 100, -500)), (6, 6, -19))
+        self.assertEqual(tm.converged_weights((0, 0, 7)), (0, 0, 32))
+        # small totals are shifted up, large ones down, to an 8-bit mantissa
+        self.assertEqual(tm.normalized_terms(((False,) * 3, (3, 1, 0), 4)), ((False,) * 3, (96, 32, 0), 128))
+        self.assertEqual(tm.converged_weights((3, 1, 0)), (24, 8, 0))
+        self.assertEqual(tm.converged_weights((3000000, -1000000, 0)), (24, -8, 0))
+
+    def test_weight_bound(self):
+        # the magnitudes of the three weights add up to twice nominal, within rounding
+        import random
+        generator = random.Random(5)
+        for _ in range(2000):
+            accumulators = tuple(generator.randrange(-(1 << bits), 1 << bits) for bits in (22, 22, 24))
+            weights = tm.converged_weights(accumulators)
+            self.assertLessEqual(sum(abs(w) for w in weights), 2 * tm.WEIGHT_ONE + 2, accumulators)
+            self.assertLessEqual(max(abs(w) for w in weights), 2 * tm.WEIGHT_ONE, accumulators)
 
 
 class ToneSignTest(unittest.TestCase):
     def test_tone_against_slope(self):
         from detector_gain import measure
         points = measure(0.5, (0, 22, 67), (0,), symbols=1024)
-        for (rotation, _), (slopes, tones) in points.items():
+        for (rotation, _), (slopes, tones, _) in points.items():
             for c in range(3):
                 if abs(tones[c]) > 10:
                     self.assertEqual(slopes[c] < 0, tones[c] > 0, (rotation, c, slopes, tones))
-        slopes, tones = points[(22, 0)]
-        adapted = tm.steer(slopes, tones, False)
+        slopes, tones, _ = points[(22, 0)]
+        weights = tm.converged_weights(tuple(int(round(t * (1 << tm.TONE_SHIFT))) for t in tones))
+        adapted = tm.steer(slopes, weights)
         self.assertTrue(adapted[0] < 0 and adapted[1] < 0, adapted)
 
     def test_recip(self):

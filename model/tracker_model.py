@@ -111,6 +111,7 @@ TONE_SHIFT = 10
 TONE_ON_LANE = 2
 TONE_MID_LANE = 3
 ZERO_TONES = (0, 0, 0)
+ZERO_TERMS = ((False, False, False), (0, 0, 0), 0)
 
 
 def symbol_tones(on, mid):
@@ -133,24 +134,57 @@ def magnitude(value):
     return ~value if value < 0 else value
 
 
-def sum_selected(accumulators):
-    x_and_y = magnitude(accumulators[0]) + magnitude(accumulators[1])
-    return magnitude(accumulators[2]) > x_and_y + (x_and_y >> 1)
+# steering weights: a detector's weight follows its accumulator, and the sum
+# detector takes only the part of its accumulator beyond those of X and Y together
+
+WEIGHT_ONE = 16
+MANTISSA_BITS = 8
+RECIPROCAL = tuple((16384 + d // 2) // d for d in range(128, 256))
 
 
-def steer(errors, accumulators, select):
-    e_x, e_y, e_s = (-e if a < 0 else e for e, a in zip(errors, accumulators))
-    return e_x, e_y, e_s if select else 0
+def steering_terms(accumulators):
+    m_x, m_y, m_s = (magnitude(a) for a in accumulators)
+    m = m_x + m_y
+    excess = m_s - m
+    m_s = excess if excess > 0 else 0
+    signs = tuple(a < 0 for a in accumulators)
+    return signs, (m_x, m_y, m_s), m + m_s
 
 
-def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS, accumulators=ZERO_TONES,
-                  select=False):
+def normalized_terms(terms):
+    signs, magnitudes, total = terms
+    shift = total.bit_length() - MANTISSA_BITS
+    if shift >= 0:
+        return signs, tuple(m >> shift for m in magnitudes), total >> shift
+    return signs, tuple(m << -shift for m in magnitudes), total << -shift
+
+
+def steering_weights(normalized):
+    signs, magnitudes, total = normalized
+    reciprocal = RECIPROCAL[total & 127]
+    weights = ((m * reciprocal + 256) >> 9 for m in magnitudes)
+    return tuple(-w if negative else w for w, negative in zip(weights, signs))
+
+
+def converged_weights(accumulators):
+    return steering_weights(normalized_terms(steering_terms(accumulators)))
+
+
+def steer(errors, weights):
+    return tuple(e * w for e, w in zip(errors, weights))
+
+
+ERROR_SHIFT = 7
+NOMINAL_WEIGHTS = (WEIGHT_ONE, WEIGHT_ONE, 0)
+
+
+def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS, weights=NOMINAL_WEIGHTS):
     total = 0
     for s in range(det_symbols):
         if valid_own and (s > 0 or valid_left):
             errors = symbol_errors(symbol_products(lanes[2 * s], lanes[2 * s + 1], lanes[2 * s + 2]))
-            total += weighted_error(steer(errors, accumulators, select), det_gain)
-    return total >> 3
+            total += weighted_error(steer(errors, weights), det_gain)
+    return total >> ERROR_SHIFT
 
 
 # interpolator arithmetic
@@ -233,7 +267,9 @@ class Tracker:
         self.tones = [X] * count
         self.tones_valid = [X] * count
         self.accumulators = [X] * count
-        self.select = [X] * count
+        self.steering_terms = [X] * count
+        self.normalized_terms = [X] * count
+        self.steering_weights = [X] * count
         self.d1 = [X] * count
         self.d1_valid = [(X, X)] * count
         self.d2 = [X] * count
@@ -340,7 +376,8 @@ class Tracker:
     def _partitions_edge(self, new, valid_in, lanes_in):
         count = PARTITIONS
         fields = ("part_reset_pin", "gain_pin", "a_lanes", "a_valid", "b_lanes", "b_valid_left", "b_valid_own",
-                  "tones", "tones_valid", "accumulators", "select", "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
+                  "tones", "tones_valid", "accumulators", "steering_terms", "normalized_terms",
+                  "steering_weights", "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
                   "pointer", "read_count", "sram_q", "sram_q_mask", "r_lanes", "r_valid", "r2_lanes", "r2_valid",
                   "r3_lanes", "r3_valid", "r3_offset", "interp_lanes", "interp_valid", "out_lanes", "out_valid")
         for name in fields:
@@ -384,15 +421,18 @@ class Tracker:
             else:
                 step = tone_step(accumulators, self.tones[p]) if self.tones_valid[p] else accumulators
             new["accumulators"][p] = pick(reset, ZERO_TONES, step)
-            new["select"][p] = pick(reset, False, X if accumulators is None else sum_selected(accumulators))
-            if self.d1[p] is None or accumulators is None or self.select[p] is None:
+            terms, normalized, weights = self.steering_terms[p], self.normalized_terms[p], self.steering_weights[p]
+            new["steering_terms"][p] = pick(reset, ZERO_TERMS, X if accumulators is None else steering_terms(accumulators))
+            new["normalized_terms"][p] = pick(reset, ZERO_TERMS, X if terms is None else normalized_terms(terms))
+            new["steering_weights"][p] = pick(reset, ZERO_TONES, X if normalized is None else steering_weights(normalized))
+            if self.d1[p] is None or weights is None:
                 new["d2"][p] = X
             else:
-                new["d2"][p] = tuple(steer(symbol_errors(q), accumulators, self.select[p]) for q in self.d1[p])
+                new["d2"][p] = tuple(steer(symbol_errors(q), weights) for q in self.d1[p])
             new["d2_valid"][p] = tuple(pick(reset, 0, v) for v in self.d1_valid[p])
             new["d3"][p] = self._weighted(self.d2[p], self.d2_valid[p], self.gain_pin[p])
             new["d3_valid"][p] = tuple(pick(reset, 0, v) for v in self.d2_valid[p])
-            new["det_err"][p] = X if self.d3[p] is None else sum(self.d3[p]) >> 3
+            new["det_err"][p] = X if self.d3[p] is None else sum(self.d3[p]) >> ERROR_SHIFT
             new["det_valid"][p] = pick(reset, 0, self.d3_valid[p][1])
 
             # delay memory

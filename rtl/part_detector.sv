@@ -6,11 +6,10 @@ module part_detector (
     input  logic [23:0]        current_lane,
     input  logic               symbol_valid,
     input  logic [11:0]        detector_gain,
-    input  logic               negate_x,
-    input  logic               negate_y,
-    input  logic               negate_sum,
-    input  logic               sum_selected,
-    output logic signed [19:0] weighted_error
+    input  logic signed [6:0]  weight_x,
+    input  logic signed [6:0]  weight_y,
+    input  logic signed [6:0]  weight_sum,
+    output logic signed [25:0] weighted_error
 );
 
   logic [1:0][11:0] product_x;
@@ -63,13 +62,13 @@ module part_detector (
     end
   end
 
-  // d2 errors, steered by the tone signs
+  // d2 errors scaled by the steering weights
   logic signed [12:0] total_x;
   logic signed [12:0] total_y;
   logic signed [14:0] total_sum;
-  logic signed [12:0] error_x;
-  logic signed [12:0] error_y;
-  logic signed [14:0] error_sum;
+  logic signed [19:0] error_x;
+  logic signed [19:0] error_y;
+  logic signed [21:0] error_sum;
   logic               symbol_valid_d2;
 
   assign total_x = 13'(signed'(product_x[0])) + 13'(signed'(product_x[1]));
@@ -77,15 +76,9 @@ module part_detector (
   assign total_sum = 15'(signed'(product_sum[0])) + 15'(signed'(product_sum[1]));
 
   always_ff @(posedge clk) begin
-    error_x <= negate_x ? -total_x : total_x;
-    error_y <= negate_y ? -total_y : total_y;
-    if (!sum_selected) begin
-      error_sum <= '0;
-    end else if (negate_sum) begin
-      error_sum <= -total_sum;
-    end else begin
-      error_sum <= total_sum;
-    end
+    error_x <= 20'(total_x) * 20'(weight_x);
+    error_y <= 20'(total_y) * 20'(weight_y);
+    error_sum <= 22'(total_sum) * 22'(weight_sum);
   end
 
   always_ff @(posedge clk) begin
@@ -97,22 +90,22 @@ module part_detector (
   end
 
   // d3 weighted error
-  logic signed [3:0]  weight_x;
-  logic signed [3:0]  weight_y;
-  logic signed [3:0]  weight_sum;
-  logic signed [16:0] scaled_x;
-  logic signed [16:0] scaled_y;
-  logic signed [18:0] scaled_sum;
-  logic signed [19:0] weighted_total;
+  logic signed [3:0]  gain_x;
+  logic signed [3:0]  gain_y;
+  logic signed [3:0]  gain_sum;
+  logic signed [23:0] scaled_x;
+  logic signed [23:0] scaled_y;
+  logic signed [25:0] scaled_sum;
+  logic signed [25:0] weighted_total;
 
-  assign weight_x = detector_gain[3:0];
-  assign weight_y = detector_gain[7:4];
-  assign weight_sum = detector_gain[11:8];
+  assign gain_x = detector_gain[3:0];
+  assign gain_y = detector_gain[7:4];
+  assign gain_sum = detector_gain[11:8];
 
-  assign scaled_x = 17'(weight_x) * 17'(error_x);
-  assign scaled_y = 17'(weight_y) * 17'(error_y);
-  assign scaled_sum = 19'(weight_sum) * 19'(error_sum);
-  assign weighted_total = (20'(scaled_x) <<< 2) + (20'(scaled_y) <<< 2) + 20'(scaled_sum);
+  assign scaled_x = 24'(gain_x) * 24'(error_x);
+  assign scaled_y = 24'(gain_y) * 24'(error_y);
+  assign scaled_sum = 26'(gain_sum) * 26'(error_sum);
+  assign weighted_total = (26'(scaled_x) <<< 2) + (26'(scaled_y) <<< 2) + scaled_sum;
 
   always_ff @(posedge clk) begin
     if (symbol_valid_d2) begin

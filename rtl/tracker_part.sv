@@ -54,10 +54,9 @@ module tracker_part #(
   );
 
   // detector steering from the timing tone of symbol 1
-  logic negate_x;
-  logic negate_y;
-  logic negate_sum;
-  logic sum_selected;
+  logic signed [6:0] weight_x;
+  logic signed [6:0] weight_y;
+  logic signed [6:0] weight_sum;
 
   part_tone u_tone (
       .clk          (clk),
@@ -65,14 +64,13 @@ module tracker_part #(
       .on_time_lane (stage_b_lanes[2]),
       .middle_lane  (stage_b_lanes[3]),
       .lane_valid   (stage_b_own_valid),
-      .negate_x     (negate_x),
-      .negate_y     (negate_y),
-      .negate_sum   (negate_sum),
-      .sum_selected (sum_selected)
+      .weight_x     (weight_x),
+      .weight_y     (weight_y),
+      .weight_sum   (weight_sum)
   );
 
   // detectors
-  logic signed [19:0] weighted_error [DET_SYMBOLS];
+  logic signed [25:0] weighted_error [DET_SYMBOLS];
 
   for (genvar s = 0; s < DET_SYMBOLS; s++) begin : g_symbol
     logic symbol_valid;
@@ -91,24 +89,23 @@ module tracker_part #(
         .current_lane  (stage_b_lanes[2*s+2]),
         .symbol_valid  (symbol_valid),
         .detector_gain (detector_gain),
-        .negate_x      (negate_x),
-        .negate_y      (negate_y),
-        .negate_sum    (negate_sum),
-        .sum_selected  (sum_selected),
+        .weight_x      (weight_x),
+        .weight_y      (weight_y),
+        .weight_sum    (weight_sum),
         .weighted_error(weighted_error[s])
     );
   end
 
-  logic signed [21:0] partial_sum [DET_SYMBOLS+1];
+  logic signed [27:0] partial_sum [DET_SYMBOLS+1];
 
   assign partial_sum[0] = '0;
 
   for (genvar s = 0; s < DET_SYMBOLS; s++) begin : g_sum
-    assign partial_sum[s+1] = partial_sum[s] + 22'(weighted_error[s]);
+    assign partial_sum[s+1] = partial_sum[s] + 28'(weighted_error[s]);
   end
 
   always_ff @(posedge clk) begin
-    det_err <= partial_sum[DET_SYMBOLS][21:3];
+    det_err <= partial_sum[DET_SYMBOLS][25:7];
   end
 
   logic detector_valid_d1;
