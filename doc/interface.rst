@@ -389,12 +389,13 @@ Resets
 ------
 
 Each reset input passes a two-stage synchronizer in its own domain, for
-assertion as for release. The hub's registers are held from the second edge at
-which ``rst_n`` is sampled low and the partitions' from the fourth, so the
-output valids fall four edges after ``rst_n``. Edge 1 is
-the first rising edge of the domain's clock after the reset input rises. A reset
-that is released at edge N holds the registers behind it at that edge, and they
-run normally from edge N+1.
+assertion as for release. The hub's registers take their reset values from the
+third edge at which ``rst_n`` is sampled low and the partitions' from the
+fifth, so the output valids are low after the fifth edge. The APB registers
+take theirs from the third edge at which ``apb_presetn`` is sampled low. Edge 1
+is the first rising edge of the domain's clock after the reset input rises. A
+reset that is released at edge N holds the registers behind it at that edge,
+and they run normally from edge N+1.
 
 .. list-table::
    :header-rows: 1
