@@ -151,19 +151,19 @@ and every output comes from a register.
    * - ``ovl_out_valid``, ``ovl_out_data``
      - 1, 48
      - out
-     - Stage A valid and own lanes 6 and 7
+     - Stage A valid and own lanes 6 and 7 (lower lane in bits 23:0)
    * - ``ovl_in_valid``, ``ovl_in_data``
      - 1, 48
      - in
-     - Lanes 8p-2 and 8p-1 and their valid, from the left neighbour
+     - Lanes 8p-2 and 8p-1 (lower lane in bits 23:0) and their valid, from the left neighbour
    * - ``rdx_out_data``
      - 48
      - out
-     - Stage R own lanes 0 and 1
+     - Stage R own lanes 0 and 1 (lower lane in bits 23:0)
    * - ``rdx_in_data``
      - 48
      - in
-     - Lanes 8p+8 and 8p+9, from the right neighbour
+     - Lanes 8p+8 and 8p+9 (lower lane in bits 23:0), from the right neighbour
    * - ``det_gain``
      - 12
      - in
