@@ -271,8 +271,9 @@ that takes one entry every cycle through a clock gate on each entry. An entry
 holds zero for a word without valid.
 
 Let t be the newest word in station 0. When a = 0 (L = 47 or 48), the
-insertion tap is taken from station 0's register instead of the history. The window sum takes the words from
-t-a-L+1 to t-a, with a = floor((48-L)/2), which places the window that
+insertion tap is taken from station 0's register, as zero for a word without
+valid, instead of the history. The window sum takes the words from t-a-L+1 to
+t-a, with a = floor((48-L)/2), which places the window that
 corrects word c on the words c-floor(L/2) to c+ceil(L/2)-1 for every L. The
 corrected word is therefore always c = t-23, so the latency from the detectors
 to the offset does not depend on L. With T the edge at which E(t) enters
