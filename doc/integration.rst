@@ -265,12 +265,13 @@ Resets
 ``rst_n`` resets the core and ``apb_presetn`` the APB registers. Both are
 active low and asynchronous at the port, and each passes a two-stage
 synchronizer in the hub. Every register behind them resets synchronously, so
-the clock of the domain must run while its reset is low. At power-up:
+the clock of the domain must run while its reset is low. ``rst_n`` must stay
+low for at least four edges of ``clk`` and ``apb_presetn`` for at least three
+edges of ``apb_pclk``, in operation as at power-up. At power-up:
 
 1. Start both clocks and hold both resets low.
-2. Keep ``rst_n`` low for at least four edges of ``clk``, and until
-   ``apb_presetn`` has been low for at least three edges of ``apb_pclk``, so
-   that the core never samples an unreset request.
+2. Keep ``rst_n`` low until ``apb_presetn`` has been low for its three edges,
+   so that the core never samples an unreset request.
 3. After ``apb_presetn`` rises, the first transfer can start. One whose setup
    phase is in progress at the second edge is answered at the third.
 4. After ``rst_n`` rises, the first word that the block accepts is the one

@@ -411,11 +411,13 @@ and they run normally from edge N+1.
    * - ``apb_presetn`` rises
      - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set as soon as the acknowledge of any earlier request has fallen, so the core then runs the set that the registers read back. A STATUS read answered at edge 3 returns 1.
 
-``rst_n`` must stay low for at least four edges of ``clk``. Its length needs no
-relation to ``apb_pclk``, because set wanted holds the core's call for a set
-until it is served. At power-up, ``rst_n`` must stay low until ``apb_presetn``
-has been low for at least three edges of ``apb_pclk``, so that the core never
-samples an unreset request.
+``rst_n`` must stay low for at least four edges of ``clk``, and
+``apb_presetn`` must stay low for at least three edges of ``apb_pclk``, in
+operation as at power-up. The length of ``rst_n`` needs no relation to
+``apb_pclk``, because set wanted holds the core's call for a set until it is
+served. At power-up, ``rst_n`` must also stay low until ``apb_presetn`` has
+been low for those three edges, so that the core never samples an unreset
+request.
 
 Where requests meet
 -------------------
