@@ -151,19 +151,19 @@ and every output comes from a register.
    * - ``ovl_out_valid``, ``ovl_out_data``
      - 1, 48
      - out
-     - Stage A valid and own lanes 6 and 7
+     - Stage A valid and own lanes 6 and 7 (lower lane in bits 23:0)
    * - ``ovl_in_valid``, ``ovl_in_data``
      - 1, 48
      - in
-     - Lanes 8p-2 and 8p-1 and their valid, from the left neighbour
+     - Lanes 8p-2 and 8p-1 (lower lane in bits 23:0) and their valid, from the left neighbour
    * - ``rdx_out_data``
      - 48
      - out
-     - Stage R own lanes 0 and 1
+     - Stage R own lanes 0 and 1 (lower lane in bits 23:0)
    * - ``rdx_in_data``
      - 48
      - in
-     - Lanes 8p+8 and 8p+9, from the right neighbour
+     - Lanes 8p+8 and 8p+9 (lower lane in bits 23:0), from the right neighbour
    * - ``det_gain``
      - 12
      - in
@@ -389,12 +389,13 @@ Resets
 ------
 
 Each reset input passes a two-stage synchronizer in its own domain, for
-assertion as for release. The hub's registers are held from the second edge at
-which ``rst_n`` is sampled low and the partitions' from the fourth, so the
-output valids fall four edges after ``rst_n``. Edge 1 is
-the first rising edge of the domain's clock after the reset input rises. A reset
-that is released at edge N holds the registers behind it at that edge, and they
-run normally from edge N+1.
+assertion as for release. The hub's registers take their reset values from the
+third edge at which ``rst_n`` is sampled low and the partitions' from the
+fifth, so the output valids are low after the fifth edge. The APB registers
+take theirs from the third edge at which ``apb_presetn`` is sampled low. Edge 1
+is the first rising edge of the domain's clock after the reset input rises. A
+reset that is released at edge N holds the registers behind it at that edge,
+and they run normally from edge N+1.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +411,13 @@ run normally from edge N+1.
    * - ``apb_presetn`` rises
      - The APB domain's synchronized reset is released at edge 2. A transfer whose setup phase is in progress at edge 2 is answered at edge 3 and completes at edge 4. The APB side sends the reset set as soon as the acknowledge of any earlier request has fallen, so the core then runs the set that the registers read back. A STATUS read answered at edge 3 returns 1.
 
-``rst_n`` must stay low for at least four edges of ``clk``. Its length needs no
-relation to ``apb_pclk``, because set wanted holds the core's call for a set
-until it is served. At power-up, ``rst_n`` must stay low until ``apb_presetn``
-has been low for at least three edges of ``apb_pclk``, so that the core never
-samples an unreset request.
+``rst_n`` must stay low for at least four edges of ``clk``, and
+``apb_presetn`` must stay low for at least three edges of ``apb_pclk``, in
+operation as at power-up. The length of ``rst_n`` needs no relation to
+``apb_pclk``, because set wanted holds the core's call for a set until it is
+served. At power-up, ``rst_n`` must also stay low until ``apb_presetn`` has
+been low for those three edges, so that the core never samples an unreset
+request.
 
 Where requests meet
 -------------------
