@@ -326,8 +326,9 @@ core then runs that set. For up to two edges of ``apb_pclk`` after a core
 reset begins, SET_BUSY can still read 0 while the core already runs the
 reset set (Tracker interface, section Set status).
 The reset values track jitter up to DGD T/2 under any linear polarization
-rotation, for symbols of about 13 LSB, except near the point given under
-Known limits.
+rotation, for symbols of about 13 LSB, except near the points given under
+Known limits. The reset GAIN corrects about 1.2 of a constant offset at DGD 0
+on a signal whose samples do not sit on the rounding grid.
 GAIN scales with the inverse square of the signal level and with 1/L, and
 must be set again with every change of WINDOW or DET_GAIN.
 
@@ -419,6 +420,14 @@ below 0.25 of nominal from about 40 to 50 degrees. The jitter is not tracked
 there. The requirements fix the detector set, and no weighting of these
 three detectors removes the limit (Chenango-TR block plan, section Detector
 weights, and Design review, DR-14).
+
+The steering weights follow offsets that change slowly against their
+accumulators (time constant 1,024 words). At DGD 3T/8 and linear rotations
+of about 30 to 60 degrees, jitter with a period of many thousands of words is
+therefore not reduced: in the model, jitter with a period of 10,000 words
+leaves the tracker 1.24 times larger at 45 degrees (0.72 at 3,000 words). The
+clock loop must remove jitter that slow (Chenango-TR block plan, section
+Detector weights).
 
 The 32 SRAMs (``fakeregfile_64x64``) have no layout in the kit. Their cells
 are empty in the GDS, and the chip must supply their layout. Their timing

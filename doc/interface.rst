@@ -249,12 +249,12 @@ listed read as zero and are ignored on write.
        in flight, and 0 when the core runs the last committed set (see Set
        status).
 
-Each partition applies the DET_GAIN scales with a sign of its own for each
-detector, taken from that detector's timing tone, and applies wS only while
-the sum detector's tone exceeds 1.5 times that of X and Y together. The signs
-and the selection follow the polarization state of the input within about
-1,000 valid words and are not visible to software. They start as +1 for every
-detector, with the sum detector unused, when the core leaves reset.
+Each partition scales the DET_GAIN weights by steering weights of its own,
+one for each detector, in proportion to that detector's timing tone (the sum
+detector's by its tone beyond that of X and Y together). The steering weights
+follow the polarization state of the input within about 1,000 valid words and
+are not visible to software. They are zero when the core leaves reset and
+take their values from the first valid words.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A write to STATUS, whatever its data, is

@@ -70,8 +70,9 @@ setting, and the limit is 72 cycles.
 
 The detectors run on stage B. Their stages D1, D2 and D3 load at edges k+2,
 k+3 and k+4, and ``det_err`` loads at k+5. The powers of the timing tone of
-the same word load at k+2 (T1), the tone accumulators at k+3 and the sum
-selection at k+4.
+the same word load at k+2 (T1) and the tone accumulators at k+3. The steering
+weights follow in stages T3, T4 and T5, which load at every edge, so the tone
+of word k reaches the weights at k+6.
 
 SRAM delay line
 ---------------
@@ -119,18 +120,20 @@ half-sum (X+Y)/2 and lies within 15 bits. The weighted error of the symbol is
 
 .. code-block:: text
 
-   u = 4 * wX * sX * eX + 4 * wY * sY * eY + wS * sS * bS * eS
+   u = 4 * wX * qX * eX + 4 * wY * qY * eY + wS * qS * eS
 
-with the 4-bit two's complement weights wX, wY and wS of ``det_gain``, the
-steering signs sX, sY and sS (+1 or -1) and the sum selection bS (0 or 1) of
-the partition. u is zero when any of b[2s], b[2s+1], b[2s+2] belongs to a word
-without valid (b[0] and b[1] take the valid from ``ovl_in``, the others the own
-valid). u lies within 20 bits. The partition adds the weighted errors of its
-symbols into a 22-bit sum U and registers ``det_err = U >>> 3`` (arithmetic
-shift, 19 bits) with ``det_valid`` equal to stage B's own valid.
+with the 4-bit two's complement weights wX, wY and wS of ``det_gain`` and the
+steering weights qX, qY and qS of the partition (7-bit, -32 to 32, 16 for a
+nominal detector). u is zero when any of b[2s], b[2s+1], b[2s+2] belongs to a
+word without valid (b[0] and b[1] take the valid from ``ovl_in``, the others
+the own valid). u lies within 26 bits. The partition adds the weighted errors
+of its symbols into a 28-bit sum U and registers ``det_err = U >>> 7``
+(arithmetic shift, bits 25:7, 19 bits) with ``det_valid`` equal to stage B's
+own valid. With every steering weight at 16 this is the error of the plain
+weights, ``det_err = (4 wX eX + 4 wY eY + wS eS summed) >>> 3``.
 
-D1 holds the products. D2 holds sX * eX, sY * eY and sS * bS * eS of each
-symbol, formed with the steering as it stands at that edge. D3 holds the
+D1 holds the products. D2 holds qX * eX, qY * eY and qS * eS of each symbol,
+formed with the steering weights as they stand at that edge. D3 holds the
 weighted errors u, formed with the ``det_gain`` register of the partition pins.
 The valid of each symbol travels with D1 and D2, and the error is zeroed at
 D3. ``det_err`` takes the sum.
@@ -158,99 +161,164 @@ and it holds otherwise. AX and AY are 23-bit and AS is 25-bit, which bounds
 them at 2^10 times the largest tone. The accumulators are cleared to zero while
 the partition is in reset, and a DET_GAIN change does not clear them.
 
-The steering sign sP is -1 while AP is negative and +1 otherwise. The sum
-selection register loads at every edge
+The steering weights are formed from the accumulators in three register
+stages, which are cleared by reset:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   bS = |AS| > M + (M >> 1),  M = |AX| + |AY|
+   * - Stage
+     - Content
+   * - T3
+     - the signs of AX, AY and AS, the one's complement magnitudes MX = |AX|
+       and MY = |AY| (a negative A counts as -A-1), the sum detector's excess
+       MS = |AS| - (MX + MY) where that is positive and 0 otherwise, and the
+       total D = MX + MY + MS (24 bits each)
+   * - T4
+     - MX, MY, MS and D shifted left by the number of leading zeros of D in
+       24 bits, each cut to its bits 23:16, so that D becomes a mantissa m
+       of 128 to 255 (all four are zero when D is zero)
+   * - T5
+     - qP = (nP * R + 256) >> 9 for each scaled term nP, with
+       R = round(16384 / m) from a table of the 128 mantissas, negated where
+       the accumulator is negative
 
-where the magnitudes are one's complement (a negative A counts as -A-1). bS is
-cleared by reset, so the partition starts with sX = sY = sS = +1 and bS = 0.
+So qX is 32 |AX| / D within rounding, and qY and qS alike. X and Y take 16
+each where their tones are equal, a detector that carries all of the tone
+takes 32, and one that carries none takes 0. The magnitudes of the three
+weights add up to 32 within rounding (at most 34). The weights are zero until
+the first valid tones have passed T3 to T5 after a partition reset.
 
 A detector's mean tone is the in-phase part of the symbol-rate line of its
 signal at the sampling phase, and its mean Gardner error is the quadrature
-part, so the slope of eP against a late offset has the sign opposite to tP.
-Steering by the tone sign therefore makes every detector add gain of the
-nominal sign. The sum detector is used only where it carries clearly more tone
-than X and Y together, which is where their own gain has collapsed. The
-threshold of 1.5 stays clear of DGD 0, where AS is close to AX + AY.
+part. The slope of eP against a late offset therefore has the sign opposite
+to tP and a size in proportion to it, so a weight in proportion to the tone
+takes every detector with the nominal sign and in proportion to its slope.
+Where a detector's tone is zero, its mean error is at its largest. For
+example, with the state delayed by T/4 on Y, Y is sampled a quarter symbol
+from its optimum. A weight that switched there, by sign or by taking a
+detector in or out, would turn the data noise and any slow jitter in the
+accumulator into steps of twice that mean error. A weight in proportion to
+the tone goes through zero instead. The sum detector takes only the part of
+its tone beyond that of X and Y together, which is zero at DGD 0, where AS is
+close to AX + AY, and all of it where X and Y have lost their tone (DGD T/2
+near a rotation of 45 degrees).
 
 With a leak of 2^-10 per word the accumulators have a time constant of 1,024
-valid words. The signs and bS are right much earlier, because all three
-accumulators start from zero and rise together. A change of a sign or of bS is
-not followed by a window clear. A sign changes only where that detector's
-tone, and so its gain, is small. A change of bS at the threshold about doubles
-or halves the word error slope, and the window mixes the two for 48 words.
-Near the threshold the accumulator noise can switch bS back and forth, and the
-slope stays within the range of the table below either way. After a partition
-reset bS is 0 until the accumulators have taken their first valid words, so
-the first words after the reset are formed without the sum detector, and the
-first window that ``loop_err_valid`` marks after a core reset can hold them.
+valid words. The weights depend on ratios of the accumulators, which start
+from zero and rise together, so they are right long before the accumulators
+settle. A change of the weights is not followed by a window clear.
+
+An offset that changes slowly against the accumulators moves the tones, and
+the weights follow it. The detector gain table gives the gain with the
+weights held at their converged values (steered) and with the weights
+settled at each offset (followed). Jitter of period P words meets
+g + H (f - g), with the steered gain g, the followed gain f and
+H = 1 / (1 + j 2 pi 1024 / P).
 
 Detector weights
 ^^^^^^^^^^^^^^^^
 
-At half-symbol DGD with the principal states u and v rotated linearly by an
-angle a onto X and Y, the mean errors are eX = eu cos 2a, eY = -eu cos 2a and
-e(X+Y)/2 = -(eu/2) sin 2a. Fixed weights give a slope proportional to
-(wX - wY) cos 2a - (wS/2) sin 2a, which is zero where tan 2a = 2(wX - wY)/wS,
-so every fixed set loses all gain at some rotation (at 22.5 degrees for
-(1, 0, 2)). The steering removes the sign changes, and the sum selection
-restores gain near a = 45 degrees.
+The principal states u and v reach X and Y as
+
+.. code-block:: text
+
+   X =  u cos a + v e^(j phi) sin a
+   Y = -u e^(-j phi) sin a + v cos a
+
+with the rotation a and the relative phase phi, where v lags u by the DGD
+and zero offset is the optimum of u. At half-symbol DGD and phi = 0 the mean
+errors are eX = eu cos 2a, eY = -eu cos 2a and e(X+Y)/2 = -(eu/2) sin 2a.
+Fixed weights give a slope in proportion to (wX - wY) cos 2a - (wS/2) sin 2a,
+which is zero where tan 2a = 2(wX - wY)/wS, so every fixed set loses all gain
+at some rotation (at 22.5 degrees for (1, 0, 2)). The steering weights remove
+the sign changes, and the sum detector restores gain near a = 45 degrees.
 
 The model's gain table (model/detector_gain.py, output in
 model/detector_gain.txt) measures the slope of the weighted error against a
 common timing offset, relative to the same design at DGD 0 and a = 0, for a
-from 0 to 180 degrees in steps of 5 degrees, a relative phase of 0 and 90
-degrees between the states, and DGD from 0 to T/2. Zero offset is the optimum
-of the undelayed state. The accumulators are taken at their converged value.
+from 0 to 180 degrees in steps of 5 degrees, phi of 0 and 90 degrees, and DGD
+from 0 to T/2. The samples carry noise of 1 LSB rms before rounding, so that
+they do not sit on the rounding grid. Steered is the gain with the
+accumulators at their converged values, followed the gain with the weights
+settled at each offset.
 
 .. list-table::
    :header-rows: 1
 
    * - DGD
      - Phase
-     - Fixed (3, 2, 0), min to max
-     - Steered 0x522, min to max
+     - Fixed (3, 2, 0)
+     - Steered 0x522
+     - Followed 0x522
    * - 0
      - 0 and 90
-     - 1.00 to 1.27
-     - 1.00 to 1.26
+     - 0.99 to 1.02
+     - 0.96 to 1.05
+     - 0.96 to 1.05
    * - T/4
      - 0
-     - 0.39 to 0.74
-     - 0.49 to 1.38
+     - 0.40 to 0.61
+     - 0.49 to 1.00
+     - -0.11 to 0.65
    * - T/2
      - 0
-     - -0.25 to 0.24
-     - 0.77 to 1.29
+     - -0.20 to 0.20
+     - 0.67 to 1.25
+     - 0.68 to 1.25
    * - T/4
      - 90
-     - 0.39 to 0.74
-     - 0.49 to 0.63
+     - 0.39 to 0.61
+     - 0.50 to 1.01
+     - -0.08 to 0.55
    * - T/2
      - 90
-     - -0.24 to 0.25
-     - 0.01 to 1.22
+     - -0.20 to 0.20
+     - 0.01 to 1.01
+     - -0.08 to 1.01
 
 For every linear rotation the steered gain keeps its sign and stays within
-0.49 to 1.38 of nominal up to DGD T/2. The limit at T/4 is that of the X and Y
-detectors at the undelayed state's optimum, where the lagging state's slope is
-zero.
+0.49 to 1.25 of nominal up to DGD T/2 (0.54 to 1.09 at 3T/8). The lowest
+point at T/4 is at 45 degrees, where X and Y each carry half of both states
+and the sum detector has no tone.
 
 With a relative phase of 90 degrees the sum detector carries no tone at T/2,
 and at a = 45 degrees neither do X and Y. None of the three detectors has
 gain at that point (0.01 of nominal), and at DGD 3T/8 and T/2 the gain is
-below 0.25 of nominal from about 40 to 50 degrees. This is a limit of the detector set that the
-requirements fix, and no weighting of X, Y and (X+Y)/2 removes it.
+below 0.25 of nominal from about 40 to 50 degrees. This is a limit of the
+detector set that the requirements fix, and no weighting of X, Y and (X+Y)/2
+removes it.
+
+The followed gain is the gain against offsets that change much more slowly
+than the accumulators. It is close to zero at T/4 within about 15 degrees
+of 0 and 90 degrees, where the undelayed state's detector alone has slope and
+the other detector's weight follows the offset, and close to zero or negative
+from about 30 to 60 degrees at 3T/8 (-0.26 at 45 degrees with phi = 0). At
+3T/8 and 45 degrees the model's closed runs leave 0.72 of jitter with a
+period of 3,000 words and 1.24 of jitter with a period of 10,000 words, so
+jitter that slow is not reduced there. The clock loop, which reads
+``loop_err``, must remove it.
+
+DGD T/4 with u on X, v on Y and the reset values is the case of the
+bound that the testbench checks (case ``dgd_quarter``). X carries all of the
+tone (qX = 32, qY close to 0), so the steered gain is 1.00 and the followed
+gain close to 0. Jitter of 1,500 words then meets 1 - H, and since the reset
+GAIN corrects a constant offset at DGD 0 of that signal in full, the residual
+is |H| = 0.23 of the input, to which the data noise and the 1/64 steps of the
+offset add. The case allows 0.5. Without jitter the offset moves only with
+qY, the noise of AY over D. One unit of qY moves the offset by 2/pi of 1/64
+sample in that partition (Y's mean error is the slope's 1/(2 pi) of a symbol),
+so a deviation of 4/64 needs qY of about 6 in every partition at once, which
+is AY at 19% of D and six times the noise of AY in the model's run. The case
+allows 4/64.
 
 The reset weights are (2, 2, 5), DET_GAIN = 0x522. The scale of the sum
-detector is 2.5 times that of X and Y, which keeps the gain within the range
-above when bS switches. The reset GAIN of 2393 (0x00959) tracks with these
-weights and L = 48 at DGD 0 for symbols of 13 LSB. GAIN is positive because
+detector is 2.5 times that of X and Y. The reset GAIN of 2393 (0x00959)
+corrects a constant offset at DGD 0 in full with these weights and L = 48 for
+symbols of exactly 13 LSB whose samples sit on the rounding grid, and 1.22 of
+it on the signal of the table, whose samples do not. GAIN is positive because
 the detector error falls when the samples are taken late, and it scales with
-the square of the signal level.
+the inverse square of the signal level.
 
 Sum chain
 ---------
