@@ -13,6 +13,20 @@ module tracker_tb;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
   localparam int STATUS_DUE_EDGES = 6;
 
+  // tracking bound of dgd_quarter
+  // the error of word t reaches station 0 at edge k+13 and loop_err six edges
+  // later, from the window that sets the offset of word t-23, so loop_err
+  // after edge k+42 belongs to the word sampled at edge k
+  localparam int ESTIMATE_EDGES = 42;
+  localparam int RESET_GAIN = 2393;
+  localparam int RECIP_48 = 1365;
+  localparam int QUIET_FIRST = 1000;
+  localparam int QUIET_LAST = 2999;
+  localparam real QUIET_BOUND = 4.0;
+  localparam int SLOW_FIRST = 3500;
+  localparam int SLOW_LAST = 6030;
+  localparam real RATIO_LIMIT = 0.5;
+
   logic clk;
   logic rst_n;
   logic smp_in_valid;
@@ -142,6 +156,12 @@ module tracker_tb;
   int apb_resets_before_reset;
   int reset_check_edge;
 
+  // tracking bound
+  bit tracking_case;
+  real input_offset[];
+  real derived_offset[];
+  bit derived_known[];
+
   // $finish only takes effect once the calling process waits, so park it on an event that never fires
   event never_event;
 
@@ -257,6 +277,24 @@ module tracker_tb;
     return ok && wide[1535:1] == '0;
   endfunction
 
+  function automatic bit decimal_text(input string text);
+    int digits;
+    int points;
+    int character;
+    digits = 0;
+    points = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      character = int'(text.getc(i));
+      if (character >= "0" && character <= "9")
+        digits++;
+      else if (character == "." && points == 0)
+        points++;
+      else if (!(character == "-" && i == 0))
+        return 1'b0;
+    end
+    return digits > 0;
+  endfunction
+
   task automatic malformed(input string name, input int number, input string line);
     if (line.len() > 80)
       line = {line.substr(0, 79), "..."};
@@ -270,6 +308,143 @@ module tracker_tb;
       2: return "Y.I";
       default: return "Y.Q";
     endcase
+  endfunction
+
+  // tracking bound
+
+  task automatic read_input_offsets();
+    int fd;
+    int lines;
+    string line;
+    string fields[6];
+    bit well_formed;
+    real value;
+
+    lines = count_lines("jitter.txt");
+    if (lines < 0)
+      fail($sformatf("%s/jitter.txt cannot be read", case_dir));
+    if (lines != core_lines)
+      fail($sformatf("%s: jitter.txt has %0d lines and core.stim %0d", case_dir, lines, core_lines));
+    fd = open_case_file("jitter.txt");
+    input_offset = new[lines];
+    for (int w = 0; w < lines; w++) begin
+      read_line(fd, "jitter.txt", w, line);
+      well_formed = split_line(line, fields) == 2;
+      well_formed &= fields[0] == $sformatf("%0d", w);
+      well_formed &= decimal_text(fields[1]);
+      well_formed &= $sscanf(fields[1], "%f", value) == 1;
+      if (!well_formed) begin
+        $fclose(fd);
+        malformed("jitter.txt", w, line);
+      end
+      input_offset[w] = value;
+    end
+    $fclose(fd);
+    derived_offset = new[lines];
+    derived_known = new[lines];
+  endtask
+
+  // rounded and clamped as in the estimate register, to give the offset
+  // that the interpolator takes
+  function automatic real offset_from_error(input logic [15:0] error);
+    real offset;
+    offset = real'(int'($signed(error))) * 65536.0 * RESET_GAIN / (RECIP_48 * 16777216.0);
+    offset = $floor(offset + 0.5);
+    if (offset < -64.0)
+      offset = -64.0;
+    if (offset > 63.0)
+      offset = 63.0;
+    return offset;
+  endfunction
+
+  task automatic record_offset(input int edge_index);
+    int word;
+    word = edge_index - ESTIMATE_EDGES;
+    if (word < 0 || loop_err_valid !== 1'b1 || $isunknown(loop_err))
+      return;
+    derived_offset[word] = offset_from_error(loop_err);
+    derived_known[word] = 1'b1;
+  endtask
+
+  function automatic string missing_word(input int first, input int last);
+    for (int w = first; w <= last; w++)
+      if (w >= derived_known.size() || !derived_known[w])
+        return $sformatf("%s: no valid loop_err for word %0d at edge %0d", case_name, w, w + ESTIMATE_EDGES);
+    return "";
+  endfunction
+
+  function automatic real mean_of(input real values[$]);
+    real sum;
+    sum = 0.0;
+    foreach (values[i])
+      sum += values[i];
+    return sum / values.size();
+  endfunction
+
+  function automatic real rms_about_mean(input real values[$]);
+    real mean;
+    real sum;
+    mean = mean_of(values);
+    sum = 0.0;
+    foreach (values[i])
+      sum += (values[i] - mean) * (values[i] - mean);
+    return $sqrt(sum / values.size());
+  endfunction
+
+  // returns the bounds missed, empty when both are met
+  function automatic string check_tracking();
+    string problem;
+    real quiet[$];
+    real applied[$];
+    real residual[$];
+    real mean;
+    real distance;
+    real largest;
+    real input_rms;
+    real residual_rms;
+    real ratio;
+
+    if (ctrl_writes != 0)
+      return $sformatf("%s: a CTRL write commits a set, and the check takes GAIN and WINDOW at reset", case_name);
+    problem = missing_word(QUIET_FIRST, QUIET_LAST);
+    if (problem == "")
+      problem = missing_word(SLOW_FIRST, SLOW_LAST);
+    if (problem != "")
+      return problem;
+
+    // no jitter
+    for (int w = QUIET_FIRST; w <= QUIET_LAST; w++)
+      quiet.push_back(derived_offset[w]);
+    mean = mean_of(quiet);
+    largest = 0.0;
+    foreach (quiet[i]) begin
+      distance = quiet[i] > mean ? quiet[i] - mean : mean - quiet[i];
+      if (distance > largest)
+        largest = distance;
+    end
+    $display("%s quiet words %0d to %0d offset_mean %.2f/64 largest_deviation %.2f/64 bound %.0f/64",
+             case_name, QUIET_FIRST, QUIET_LAST, mean, largest, QUIET_BOUND);
+
+    // slow jitter
+    for (int w = SLOW_FIRST; w <= SLOW_LAST; w++) begin
+      applied.push_back(input_offset[w]);
+      residual.push_back(input_offset[w] + derived_offset[w]);
+    end
+    input_rms = rms_about_mean(applied);
+    residual_rms = rms_about_mean(residual);
+    if (input_rms == 0.0)
+      return $sformatf("%s: jitter.txt holds no jitter in words %0d to %0d", case_name, SLOW_FIRST, SLOW_LAST);
+    ratio = residual_rms / input_rms;
+    $display("%s jitter words %0d to %0d input_rms %.2f/64 residual_rms %.2f/64 ratio %.3f limit %.2f",
+             case_name, SLOW_FIRST, SLOW_LAST, input_rms, residual_rms, ratio, RATIO_LIMIT);
+
+    problem = "";
+    if (largest > QUIET_BOUND)
+      problem = $sformatf("%s: offset wanders by %.2f/64 without jitter, bound %.0f/64", case_name, largest, QUIET_BOUND);
+    if (ratio > RATIO_LIMIT)
+      problem = {problem, problem == "" ? "" : "\n",
+                 $sformatf("%s: residual jitter %.3f of the input, limit %.2f", case_name, ratio, RATIO_LIMIT)};
+    return problem;
   endfunction
 
   // core domain
@@ -381,6 +556,8 @@ module tracker_tb;
       count_error();
     end
     check_set_rules(edge_index, hub_reset);
+    if (tracking_case)
+      record_offset(edge_index);
     if (!core_judged)
       return;
 
@@ -865,6 +1042,7 @@ module tracker_tb;
     int stim_lines;
     int expect_lines;
     int number;
+    string tracking_problem;
 
     clear_case_state();
     case_dir = {case_root, "/", case_name};
@@ -884,6 +1062,9 @@ module tracker_tb;
     if (stim_lines == 0 || stim_lines != expect_lines)
       fail($sformatf("%s: apb.stim has %0d lines and apb.expect %0d", case_dir, stim_lines, expect_lines));
     apb_lines = stim_lines;
+    tracking_case = case_name == "dgd_quarter";
+    if (tracking_case)
+      read_input_offsets();
 
     core_stim_fd = open_case_file("core.stim");
     core_expect_fd = open_case_file("core.expect");
@@ -934,8 +1115,11 @@ module tracker_tb;
     $display("%s: %0d core edges, %0d apb edges, %0d sample words and %0d apb responses compared, %0d latencies measured, %0d transfers (%0d with pslverr), %0d STATUS reads, %0d mismatches",
              case_name, core_lines, apb_lines, words_compared, apb_responses_compared, words_measured,
              transfers_completed, transfer_errors, status_reads, errors);
+    tracking_problem = tracking_case ? check_tracking() : "";
     if (errors != 0)
       fail($sformatf("%s: %0d errors", case_name, errors));
+    if (tracking_problem != "")
+      fail(tracking_problem);
   endtask
 
   // run
