@@ -40,6 +40,9 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Testbench, other checks
      - corrupted case copies (a flipped data bit, changed ``loop_err`` and ``apb_prdata``, a malformed line, a missing and a short file) and stand-in designs (70-cycle latency, dropped words, ``loop_err_valid`` high in reset, ``apb_pready`` in reset, ``apb_pslverr`` without ``apb_pready``)
      - BENCH FAIL in every case
+   * - Testbench, tracking bound of ``dgd_quarter``
+     - the previous design, which steered by the tone's sign, with the case that its own model generated; copies of that case with ``jitter.txt`` missing, cut to 100 lines, with a malformed line or without jitter, with every file cut to 6,050 edges, and the ``workload`` case under its name (a CTRL write)
+     - ``offset wanders by 7.99/64 without jitter, bound 4/64`` and ``residual jitter 1.589 of the input, limit 0.50`` with 0 mismatches, BENCH FAIL at both levels; BENCH FAIL in every other case
    * - Scan shift simulation (make scan-sim-tracker_part, scan-sim-tracker)
      - a partition netlist with one flop's scan enable tied low; one with a scan input left open; a chain length that disagrees with the layout's report; a top netlist with a chain 17 flop's scan enable tied low; a 2 s time limit
      - SCAN FAIL with 2,013 and 63 wrong bits, the chain tracer stopping after 1,236 flops, a length mismatch, exit 124 on the time limit
