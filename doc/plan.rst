@@ -71,8 +71,8 @@ setting, and the limit is 72 cycles.
 The detectors run on stage B. Their stages D1, D2 and D3 load at edges k+2,
 k+3 and k+4, and ``det_err`` loads at k+5. The powers of the timing tone of
 the same word load at k+2 (T1) and the tone accumulators at k+3. The steering
-weights follow in stages T3, T4 and T5, which load at every edge, so the tone
-of word k reaches the weights at k+6.
+weights and coefficients follow in stages T3, T4 and T5, which load at every
+edge, so the tone of word k reaches the coefficients at k+6.
 
 SRAM delay line
 ---------------
@@ -116,27 +116,28 @@ polarization P of X, Y and S, with I and Q components:
 
 X and Y are 6-bit, so eX and eY lie within 13 bits. S.I = X.I + Y.I and
 S.Q = X.Q + Y.Q are 7-bit, so eS is exactly four times the error of the
-half-sum (X+Y)/2 and lies within 15 bits. The weighted error of the symbol is
+half-sum (X+Y)/2 and lies within 15 bits. The weighted error of the partition is
 
 .. code-block:: text
 
-   u = 4 * wX * qX * eX + 4 * wY * qY * eY + wS * qS * eS
+   EP = sum of eP over the symbols s
+   U  = cX * EX + cY * EY + cS * ES,  cX = 4 wX qX,  cY = 4 wY qY,  cS = wS qS
 
 with the 4-bit two's complement weights wX, wY and wS of ``det_gain`` and the
 steering weights qX, qY and qS of the partition (7-bit, -32 to 32, 16 for a
-nominal detector). u is zero when any of b[2s], b[2s+1], b[2s+2] belongs to a
-word without valid (b[0] and b[1] take the valid from ``ovl_in``, the others
-the own valid). u lies within 26 bits. The partition adds the weighted errors
-of its symbols into a 28-bit sum U and registers ``det_err = U >>> 7``
-(arithmetic shift, bits 25:7, 19 bits) with ``det_valid`` equal to stage B's
-own valid. With every steering weight at 16 this is the error of the plain
-weights, ``det_err = (4 wX eX + 4 wY eY + wS eS summed) >>> 3``.
+nominal detector). A symbol's errors count as zero when any of b[2s],
+b[2s+1], b[2s+2] belongs to a word without valid (b[0] and b[1] take the
+valid from ``ovl_in``, the others the own valid). EX and EY lie within 15
+bits and ES within 17, the coefficients within 10 bits, and U within 26 bits.
+The partition registers ``det_err = U >>> 7`` (arithmetic shift, bits 25:7,
+19 bits) with ``det_valid`` equal to stage B's own valid. With every steering
+weight at 16 this is the error of the plain weights,
+``(4 wX EX + 4 wY EY + wS ES) >>> 3``.
 
-D1 holds the products. D2 holds qX * eX, qY * eY and qS * eS of each symbol,
-formed with the steering weights as they stand at that edge. D3 holds the
-weighted errors u, formed with the ``det_gain`` register of the partition pins.
-The valid of each symbol travels with D1 and D2, and the error is zeroed at
-D3. ``det_err`` takes the sum.
+D1 holds the products and D2 the errors eX, eY and eS of each symbol, zero
+for a symbol without valid. D3 holds the sums EX, EY and ES, and ``det_err``
+takes U from D3 and the coefficients as they stand at edge k+5, which were
+formed from ``det_gain`` as it stood at edge k+4.
 
 Timing tone and steering
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -161,8 +162,9 @@ and it holds otherwise. AX and AY are 23-bit and AS is 25-bit, which bounds
 them at 2^10 times the largest tone. The accumulators are cleared to zero while
 the partition is in reset, and a DET_GAIN change does not clear them.
 
-The steering weights are formed from the accumulators in three register
-stages, which are cleared by reset:
+The steering weights are formed from the accumulators in two register
+stages, and the partition's coefficients in a third. All three load at every
+edge, and T3 and T4 are cleared by reset.
 
 .. list-table::
    :header-rows: 1
@@ -170,24 +172,31 @@ stages, which are cleared by reset:
    * - Stage
      - Content
    * - T3
-     - the signs of AX, AY and AS, the one's complement magnitudes MX = |AX|
-       and MY = |AY| (a negative A counts as -A-1), the sum detector's excess
-       MS = |AS| - (MX + MY) where that is positive and 0 otherwise, and the
-       total D = MX + MY + MS (24 bits each)
+     - the signs of AX, AY and AS, and the terms below, shifted left by the
+       number of leading zeros of D in 16 bits: the one's complement
+       magnitudes MX and MY of AX >>> 8 and AY >>> 8 (a negative value counts
+       as -A-1), the sum detector's excess MS, which is the magnitude of
+       AS >>> 8 less MX + MY where that is positive and 0 otherwise, and
+       their total D = MX + MY + MS. T3 keeps bits 15:7 of each term (nX, nY
+       and nS) and bits 15:9 of D (the mantissa m, 64 to 127, or 0 when D is
+       0)
    * - T4
-     - MX, MY, MS and D shifted left by the number of leading zeros of D in
-       24 bits, each cut to its bits 23:16, so that D becomes a mantissa m
-       of 128 to 255 (all four are zero when D is zero)
+     - qP = (nP * R + 512) >> 10 for P of X, Y and S, negated where the
+       accumulator is negative, with R = round(16384 / (2m + 1)) from a table
+       of the 64 mantissas
    * - T5
-     - qP = (nP * R + 256) >> 9 for each scaled term nP, with
-       R = round(16384 / m) from a table of the 128 mantissas, negated where
-       the accumulator is negative
+     - the coefficients cX = 4 wX qX, cY = 4 wY qY and cS = wS qS, from the
+       ``det_gain`` register of the partition pins
 
-So qX is 32 |AX| / D within rounding, and qY and qS alike. X and Y take 16
+So qX is 32 MX / D within rounding, and qY and qS alike. X and Y take 16
 each where their tones are equal, a detector that carries all of the tone
 takes 32, and one that carries none takes 0. The magnitudes of the three
-weights add up to 32 within rounding (at most 34). The weights are zero until
-the first valid tones have passed T3 to T5 after a partition reset.
+weights add up to 32 within rounding (at most 34). R is the reciprocal of the
+middle of the mantissa's step, so the truncation of D does not bias the
+weights. The weights are zero until the accumulators pass 2^8 after a
+partition reset. On a steady input they take their final values within
+about 60 valid words of tones of 96 or more a word, and small steps of one
+unit can occur later while the accumulators still rise.
 
 A detector's mean tone is the in-phase part of the symbol-rate line of its
 signal at the sampling phase, and its mean Gardner error is the quadrature
@@ -264,13 +273,13 @@ settled at each offset.
    * - T/2
      - 0
      - -0.20 to 0.20
-     - 0.67 to 1.25
-     - 0.68 to 1.25
+     - 0.70 to 1.25
+     - 0.69 to 1.25
    * - T/4
      - 90
      - 0.39 to 0.61
-     - 0.50 to 1.01
-     - -0.08 to 0.55
+     - 0.51 to 1.01
+     - -0.11 to 0.52
    * - T/2
      - 90
      - -0.20 to 0.20
@@ -293,10 +302,11 @@ The followed gain is the gain against offsets that change much more slowly
 than the accumulators. It is close to zero at T/4 within about 15 degrees
 of 0 and 90 degrees, where the undelayed state's detector alone has slope and
 the other detector's weight follows the offset, and close to zero or negative
-from about 30 to 60 degrees at 3T/8 (-0.26 at 45 degrees with phi = 0). At
-3T/8 and 45 degrees the model's closed runs leave 0.72 of jitter with a
-period of 3,000 words and 1.24 of jitter with a period of 10,000 words, so
-jitter that slow is not reduced there. The clock loop, which reads
+from about 30 to 60 degrees at 3T/8 (-0.19 at 30 degrees and -0.17 at 45
+degrees with phi = 0). At 3T/8 and 45 degrees a closed simulation of the
+detectors, window and estimate leaves 0.72 of jitter with a period of 3,000
+words and 1.24 of jitter with a period of 10,000 words, so jitter that slow
+is not reduced there. The clock loop, which reads
 ``loop_err``, must remove it.
 
 DGD T/4 with u on X, v on Y and the reset values is the case of the
@@ -422,7 +432,7 @@ q be the edge at which the core copy changes.
   in the estimate register.
   The first error formed with the new weights enters the history at edge
   q+13. It takes four edges to reach ``det_err`` (the hub's ``det_gain``
-  register, the partition's pin register, the weighting and ``det_err``
+  register, the partition's pin register, the coefficients and ``det_err``
   itself), eight through the sum chain and one into the history. The 16
   edges therefore cover every error formed with the old weights, with four
   edges to spare. The estimate register holds until the fill flag is set

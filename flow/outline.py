@@ -72,6 +72,10 @@ def main():
     aspect = settings["aspect_height_over_width"]
     width = round_up(math.sqrt(core_area / aspect), settings["width_step_um"])
     height = round_up(width * aspect, settings["height_step_um"])
+
+    # the outline frozen with the die area goal holds for later netlists
+    if "frozen_core_um" in settings:
+        width, height = settings["frozen_core_um"]
     margin = settings["core_margin_um"]
 
     outline = {

@@ -90,20 +90,25 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(tm.steer(errors, (-3, 32, -1)), (-156, 1792, -66))
 
     def test_steering_weights(self):
-        # equal X and Y take the nominal weight each; one's complement magnitudes
-        self.assertEqual(tm.converged_weights((5000, -5001, 0)), (16, -16, 0))
-        self.assertEqual(tm.converged_weights((10000, 0, 0)), (32, 0, 0))
+        # accumulators count above bit 8; equal X and Y take the nominal weight each
+        self.assertEqual(tm.converged_weights((5000 << 10, -5001 << 10, 0)), (16, -16, 0))
+        self.assertEqual(tm.converged_weights((10000 << 10, 0, 0)), (32, 0, 0))
         self.assertEqual(tm.converged_weights((0, 0, 0)), (0, 0, 0))
-        self.assertEqual(tm.converged_weights((-1, 0, 0)), (0, 0, 0))
+        self.assertEqual(tm.converged_weights((255, -256, 0)), (0, 0, 0))
         # the sum detector takes the part beyond X and Y together
-        self.assertEqual(tm.converged_weights((100, 100, 200)), (16, 16, 0))
-        self.assertEqual(tm.converged_weights((100, 100, 300)), (11, 11, 11))
-        self.assertEqual(tm.converged_weights((100, 100, -500)), (6, 6, -19))
-        self.assertEqual(tm.converged_weights((0, 0, 7)), (0, 0, 32))
-        # small totals are shifted up, large ones down, to an 8-bit mantissa
-        self.assertEqual(tm.normalized_terms(((False,) * 3, (3, 1, 0), 4)), ((False,) * 3, (96, 32, 0), 128))
-        self.assertEqual(tm.converged_weights((3, 1, 0)), (24, 8, 0))
-        self.assertEqual(tm.converged_weights((3000000, -1000000, 0)), (24, -8, 0))
+        self.assertEqual(tm.converged_weights((100 << 10, 100 << 10, 200 << 10)), (16, 16, 0))
+        self.assertEqual(tm.converged_weights((100 << 10, 100 << 10, 300 << 10)), (11, 11, 11))
+        self.assertEqual(tm.converged_weights((100 << 10, 100 << 10, -500 << 10)), (6, 6, -19))
+        self.assertEqual(tm.converged_weights((0, 0, 7 << 10)), (0, 0, 32))
+        # small totals are shifted up, large ones down, to a 6-bit mantissa
+        self.assertEqual(tm.normalized_terms((3 << 10, 1 << 10, 0)), ((False,) * 3, (192, 64, 0), 64))
+        self.assertEqual(tm.normalized_terms((3000 << 10, 1000 << 10, 0)), ((False,) * 3, (375, 125, 0), 125))
+        self.assertEqual(tm.converged_weights((3 << 10, 1 << 10, 0)), (24, 8, 0))
+        self.assertEqual(tm.converged_weights((3000 << 10, -1000 << 10, 0)), (24, -8, 0))
+
+    def test_coefficients(self):
+        self.assertEqual(tm.coefficients((16, -16, 0), 0x522), (128, -128, 0))
+        self.assertEqual(tm.coefficients((32, 5, -3), 0x8F7), (896, -20, 24))
 
     def test_weight_bound(self):
         # the magnitudes of the three weights add up to twice nominal, within rounding

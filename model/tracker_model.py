@@ -138,36 +138,48 @@ def magnitude(value):
 # detector takes only the part of its accumulator beyond those of X and Y together
 
 WEIGHT_ONE = 16
-MANTISSA_BITS = 8
-RECIPROCAL = tuple((16384 + d // 2) // d for d in range(128, 256))
+STEERING_SHIFT = 8
+MANTISSA_BITS = 7
+TERM_BITS = 9
+# reciprocals of the middle of each mantissa step, so that truncating the total does not bias the weights
+RECIPROCAL = tuple((16384 + (2 * m + 1) // 2) // (2 * m + 1) for m in range(64, 128))
 
 
-def steering_terms(accumulators):
-    m_x, m_y, m_s = (magnitude(a) for a in accumulators)
+def scaled(value, bits, length):
+    shift = length - bits
+    return value >> shift if shift >= 0 else value << -shift
+
+
+def normalized_terms(accumulators):
+    m_x, m_y, m_s = (magnitude(a >> STEERING_SHIFT) for a in accumulators)
     m = m_x + m_y
     excess = m_s - m
     m_s = excess if excess > 0 else 0
+    total = m + m_s
+    length = total.bit_length()
     signs = tuple(a < 0 for a in accumulators)
-    return signs, (m_x, m_y, m_s), m + m_s
-
-
-def normalized_terms(terms):
-    signs, magnitudes, total = terms
-    shift = total.bit_length() - MANTISSA_BITS
-    if shift >= 0:
-        return signs, tuple(m >> shift for m in magnitudes), total >> shift
-    return signs, tuple(m << -shift for m in magnitudes), total << -shift
+    return (signs, tuple(scaled(t, TERM_BITS, length) for t in (m_x, m_y, m_s)),
+            scaled(total, MANTISSA_BITS, length))
 
 
 def steering_weights(normalized):
-    signs, magnitudes, total = normalized
-    reciprocal = RECIPROCAL[total & 127]
-    weights = ((m * reciprocal + 256) >> 9 for m in magnitudes)
+    signs, terms, mantissa = normalized
+    reciprocal = RECIPROCAL[mantissa & 63]
+    weights = ((t * reciprocal + 512) >> 10 for t in terms)
     return tuple(-w if negative else w for w, negative in zip(weights, signs))
 
 
 def converged_weights(accumulators):
-    return steering_weights(normalized_terms(steering_terms(accumulators)))
+    return steering_weights(normalized_terms(accumulators))
+
+
+def coefficients(weights, det_gain):
+    return tuple(w * g for w, g in zip(weights, detector_weights(det_gain)))
+
+
+def detector_weights(det_gain):
+    w_x, w_y, w_s = weights(det_gain)
+    return 4 * w_x, 4 * w_y, w_s
 
 
 def steer(errors, weights):
@@ -178,13 +190,22 @@ ERROR_SHIFT = 7
 NOMINAL_WEIGHTS = (WEIGHT_ONE, WEIGHT_ONE, 0)
 
 
-def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS, weights=NOMINAL_WEIGHTS):
-    total = 0
+def gated_errors(lanes, valid_left, valid_own, det_symbols=DET_SYMBOLS):
+    totals = [0, 0, 0]
     for s in range(det_symbols):
         if valid_own and (s > 0 or valid_left):
             errors = symbol_errors(symbol_products(lanes[2 * s], lanes[2 * s + 1], lanes[2 * s + 2]))
-            total += weighted_error(steer(errors, weights), det_gain)
-    return total >> ERROR_SHIFT
+            for c in range(3):
+                totals[c] += errors[c]
+    return tuple(totals)
+
+
+def combined_error(totals, coefficient_set):
+    return sum(c * e for c, e in zip(coefficient_set, totals)) >> ERROR_SHIFT
+
+
+def detector_word(lanes, valid_left, valid_own, det_gain, det_symbols=DET_SYMBOLS, weights=NOMINAL_WEIGHTS):
+    return combined_error(gated_errors(lanes, valid_left, valid_own, det_symbols), coefficients(weights, det_gain))
 
 
 # interpolator arithmetic
@@ -267,9 +288,9 @@ class Tracker:
         self.tones = [X] * count
         self.tones_valid = [X] * count
         self.accumulators = [X] * count
-        self.steering_terms = [X] * count
         self.normalized_terms = [X] * count
         self.steering_weights = [X] * count
+        self.coefficients = [X] * count
         self.d1 = [X] * count
         self.d1_valid = [(X, X)] * count
         self.d2 = [X] * count
@@ -376,8 +397,8 @@ class Tracker:
     def _partitions_edge(self, new, valid_in, lanes_in):
         count = PARTITIONS
         fields = ("part_reset_pin", "gain_pin", "a_lanes", "a_valid", "b_lanes", "b_valid_left", "b_valid_own",
-                  "tones", "tones_valid", "accumulators", "steering_terms", "normalized_terms",
-                  "steering_weights", "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
+                  "tones", "tones_valid", "accumulators", "normalized_terms", "steering_weights",
+                  "coefficients", "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
                   "pointer", "read_count", "sram_q", "sram_q_mask", "r_lanes", "r_valid", "r2_lanes", "r2_valid",
                   "r3_lanes", "r3_valid", "r3_offset", "interp_lanes", "interp_valid", "out_lanes", "out_valid")
         for name in fields:
@@ -421,18 +442,17 @@ class Tracker:
             else:
                 step = tone_step(accumulators, self.tones[p]) if self.tones_valid[p] else accumulators
             new["accumulators"][p] = pick(reset, ZERO_TONES, step)
-            terms, normalized, weights = self.steering_terms[p], self.normalized_terms[p], self.steering_weights[p]
-            new["steering_terms"][p] = pick(reset, ZERO_TERMS, X if accumulators is None else steering_terms(accumulators))
-            new["normalized_terms"][p] = pick(reset, ZERO_TERMS, X if terms is None else normalized_terms(terms))
+            normalized, weights = self.normalized_terms[p], self.steering_weights[p]
+            new["normalized_terms"][p] = pick(reset, ZERO_TERMS, X if accumulators is None else normalized_terms(accumulators))
             new["steering_weights"][p] = pick(reset, ZERO_TONES, X if normalized is None else steering_weights(normalized))
-            if self.d1[p] is None or weights is None:
-                new["d2"][p] = X
-            else:
-                new["d2"][p] = tuple(steer(symbol_errors(q), weights) for q in self.d1[p])
+            new["coefficients"][p] = (X if weights is None or self.gain_pin[p] is None
+                                      else coefficients(weights, self.gain_pin[p]))
+            new["d2"][p] = self._gated(self.d1[p], self.d1_valid[p])
             new["d2_valid"][p] = tuple(pick(reset, 0, v) for v in self.d1_valid[p])
-            new["d3"][p] = self._weighted(self.d2[p], self.d2_valid[p], self.gain_pin[p])
+            new["d3"][p] = X if self.d2[p] is None else tuple(sum(e[c] for e in self.d2[p]) for c in range(3))
             new["d3_valid"][p] = tuple(pick(reset, 0, v) for v in self.d2_valid[p])
-            new["det_err"][p] = X if self.d3[p] is None else sum(self.d3[p]) >> ERROR_SHIFT
+            new["det_err"][p] = (X if self.d3[p] is None or self.coefficients[p] is None
+                                 else combined_error(self.d3[p], self.coefficients[p]))
             new["det_valid"][p] = pick(reset, 0, self.d3_valid[p][1])
 
             # delay memory
@@ -475,16 +495,13 @@ class Tracker:
         if running:
             self.partition_run_edges.append(self.core_edges)
 
-    def _weighted(self, errors, valids, det_gain):
+    def _gated(self, products, valids):
         valid_left, valid_own = valids
         out = []
         for s in range(self.det_symbols):
             valid = valid_own if s > 0 else (X if valid_own is None or valid_left is None else valid_own and valid_left)
-            if errors is None or det_gain is None:
-                value = X
-            else:
-                value = weighted_error(errors[s], det_gain)
-            out.append(pick(valid, value, 0))
+            value = X if products is None else symbol_errors(products[s])
+            out.append(pick(valid, value, (0, 0, 0)))
         return X if any(v is None for v in out) else tuple(out)
 
     def _channel_edge(self, new, hub_reset):

@@ -5,11 +5,9 @@ module part_detector (
     input  logic [23:0]        middle_lane,
     input  logic [23:0]        current_lane,
     input  logic               symbol_valid,
-    input  logic [11:0]        detector_gain,
-    input  logic signed [6:0]  weight_x,
-    input  logic signed [6:0]  weight_y,
-    input  logic signed [6:0]  weight_sum,
-    output logic signed [25:0] weighted_error
+    output logic signed [12:0] error_x,
+    output logic signed [12:0] error_y,
+    output logic signed [14:0] error_sum
 );
 
   logic [1:0][11:0] product_x;
@@ -62,56 +60,16 @@ module part_detector (
     end
   end
 
-  // d2 errors scaled by the steering weights
-  logic signed [12:0] total_x;
-  logic signed [12:0] total_y;
-  logic signed [14:0] total_sum;
-  logic signed [19:0] error_x;
-  logic signed [19:0] error_y;
-  logic signed [21:0] error_sum;
-  logic               symbol_valid_d2;
-
-  assign total_x = 13'(signed'(product_x[0])) + 13'(signed'(product_x[1]));
-  assign total_y = 13'(signed'(product_y[0])) + 13'(signed'(product_y[1]));
-  assign total_sum = 15'(signed'(product_sum[0])) + 15'(signed'(product_sum[1]));
-
+  // d2 errors, zero for a symbol without valid
   always_ff @(posedge clk) begin
-    error_x <= 20'(total_x) * 20'(weight_x);
-    error_y <= 20'(total_y) * 20'(weight_y);
-    error_sum <= 22'(total_sum) * 22'(weight_sum);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      symbol_valid_d2 <= 1'b0;
+    if (symbol_valid_d1) begin
+      error_x <= 13'(signed'(product_x[0])) + 13'(signed'(product_x[1]));
+      error_y <= 13'(signed'(product_y[0])) + 13'(signed'(product_y[1]));
+      error_sum <= 15'(signed'(product_sum[0])) + 15'(signed'(product_sum[1]));
     end else begin
-      symbol_valid_d2 <= symbol_valid_d1;
-    end
-  end
-
-  // d3 weighted error
-  logic signed [3:0]  gain_x;
-  logic signed [3:0]  gain_y;
-  logic signed [3:0]  gain_sum;
-  logic signed [23:0] scaled_x;
-  logic signed [23:0] scaled_y;
-  logic signed [25:0] scaled_sum;
-  logic signed [25:0] weighted_total;
-
-  assign gain_x = detector_gain[3:0];
-  assign gain_y = detector_gain[7:4];
-  assign gain_sum = detector_gain[11:8];
-
-  assign scaled_x = 24'(gain_x) * 24'(error_x);
-  assign scaled_y = 24'(gain_y) * 24'(error_y);
-  assign scaled_sum = 26'(gain_sum) * 26'(error_sum);
-  assign weighted_total = (26'(scaled_x) <<< 2) + (26'(scaled_y) <<< 2) + scaled_sum;
-
-  always_ff @(posedge clk) begin
-    if (symbol_valid_d2) begin
-      weighted_error <= weighted_total;
-    end else begin
-      weighted_error <= '0;
+      error_x <= '0;
+      error_y <= '0;
+      error_sum <= '0;
     end
   end
 

@@ -85,111 +85,84 @@ module part_tone (
     end
   end
 
-  // t3 one's complement magnitudes, the sum detector's part beyond X and Y
-  logic [21:0] magnitude_x;
-  logic [21:0] magnitude_y;
-  logic [23:0] magnitude_sum;
-  logic [22:0] magnitude_x_and_y;
-  logic [23:0] sum_excess;
+  // t3 magnitudes of the accumulators above bit 8, scaled so that their total has its leading one in bit 15
+  logic [13:0] magnitude_x;
+  logic [13:0] magnitude_y;
+  logic [15:0] magnitude_sum;
+  logic [14:0] magnitude_x_and_y;
+  logic [15:0] sum_excess;
+  logic [15:0] total;
 
-  assign magnitude_x = accumulator_x[22] ? ~accumulator_x[21:0] : accumulator_x[21:0];
-  assign magnitude_y = accumulator_y[22] ? ~accumulator_y[21:0] : accumulator_y[21:0];
-  assign magnitude_sum = accumulator_sum[24] ? ~accumulator_sum[23:0] : accumulator_sum[23:0];
-  assign magnitude_x_and_y = 23'(magnitude_x) + 23'(magnitude_y);
-  assign sum_excess = magnitude_sum > 24'(magnitude_x_and_y) ? magnitude_sum - 24'(magnitude_x_and_y) : '0;
+  assign magnitude_x = accumulator_x[22] ? ~accumulator_x[21:8] : accumulator_x[21:8];
+  assign magnitude_y = accumulator_y[22] ? ~accumulator_y[21:8] : accumulator_y[21:8];
+  assign magnitude_sum = accumulator_sum[24] ? ~accumulator_sum[23:8] : accumulator_sum[23:8];
+  assign magnitude_x_and_y = 15'(magnitude_x) + 15'(magnitude_y);
+  assign sum_excess = 16'(magnitude_sum) > 16'(magnitude_x_and_y) ? 16'(magnitude_sum) - 16'(magnitude_x_and_y) : '0;
+  assign total = 16'(magnitude_x_and_y) + sum_excess;
 
-  logic [2:0]  negative_t3;
-  logic [23:0] term_x_t3;
-  logic [23:0] term_y_t3;
-  logic [23:0] term_sum_t3;
-  logic [23:0] total_t3;
+  logic [4:0] leading_zeros;
+
+  always_comb begin
+    leading_zeros = 5'd16;
+    for (int i = 0; i < 16; i++) begin
+      if (total[i]) leading_zeros = 5'(15 - i);
+    end
+  end
+
+  logic [15:0] total_scaled;
+  logic [15:0] term_x_scaled;
+  logic [15:0] term_y_scaled;
+  logic [15:0] term_sum_scaled;
+
+  assign total_scaled = total << leading_zeros;
+  assign term_x_scaled = 16'(magnitude_x) << leading_zeros;
+  assign term_y_scaled = 16'(magnitude_y) << leading_zeros;
+  assign term_sum_scaled = sum_excess << leading_zeros;
+
+  logic [2:0] negative_t3;
+  logic [6:0] mantissa_t3;
+  logic [8:0] term_x_t3;
+  logic [8:0] term_y_t3;
+  logic [8:0] term_sum_t3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       negative_t3 <= '0;
+      mantissa_t3 <= '0;
       term_x_t3 <= '0;
       term_y_t3 <= '0;
       term_sum_t3 <= '0;
-      total_t3 <= '0;
     end else begin
       negative_t3 <= {accumulator_sum[24], accumulator_y[22], accumulator_x[22]};
-      term_x_t3 <= 24'(magnitude_x);
-      term_y_t3 <= 24'(magnitude_y);
-      term_sum_t3 <= sum_excess;
-      total_t3 <= 24'(magnitude_x_and_y) + sum_excess;
+      mantissa_t3 <= total_scaled[15:9];
+      term_x_t3 <= term_x_scaled[15:7];
+      term_y_t3 <= term_y_scaled[15:7];
+      term_sum_t3 <= term_sum_scaled[15:7];
     end
   end
 
-  // t4 terms scaled so that the total has its leading one in bit 23
-  logic [4:0] leading_zeros;
-
-  always_comb begin
-    leading_zeros = 5'd24;
-    for (int i = 0; i < 24; i++) begin
-      if (total_t3[i]) leading_zeros = 5'(23 - i);
-    end
-  end
-
-  logic [23:0] total_scaled;
-  logic [23:0] term_x_scaled;
-  logic [23:0] term_y_scaled;
-  logic [23:0] term_sum_scaled;
-
-  assign total_scaled = total_t3 << leading_zeros;
-  assign term_x_scaled = term_x_t3 << leading_zeros;
-  assign term_y_scaled = term_y_t3 << leading_zeros;
-  assign term_sum_scaled = term_sum_t3 << leading_zeros;
-
-  logic [2:0] negative_t4;
-  logic [7:0] mantissa_t4;
-  logic [7:0] term_x_t4;
-  logic [7:0] term_y_t4;
-  logic [7:0] term_sum_t4;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      negative_t4 <= '0;
-      mantissa_t4 <= '0;
-      term_x_t4 <= '0;
-      term_y_t4 <= '0;
-      term_sum_t4 <= '0;
-    end else begin
-      negative_t4 <= negative_t3;
-      mantissa_t4 <= total_scaled[23:16];
-      term_x_t4 <= term_x_scaled[23:16];
-      term_y_t4 <= term_y_scaled[23:16];
-      term_sum_t4 <= term_sum_scaled[23:16];
-    end
-  end
-
-  // t5 weights, 16 for a nominal detector, from the reciprocal of the mantissa
-  typedef logic [7:0] reciprocal_table_t [128];
+  // t4 weights, 16 for a nominal detector, from the reciprocal of the middle of the mantissa's step
+  typedef logic [6:0] reciprocal_table_t [64];
 
   function automatic reciprocal_table_t reciprocal_table();
     reciprocal_table_t table_out;
-    for (int i = 0; i < 128; i++) begin
-      table_out[i] = 8'((16384 + (128 + i) / 2) / (128 + i));
+    for (int i = 0; i < 64; i++) begin
+      table_out[i] = 7'((16384 + (129 + 2 * i) / 2) / (129 + 2 * i));
     end
     return table_out;
   endfunction
 
   localparam reciprocal_table_t RECIPROCAL = reciprocal_table();
 
-  logic [7:0]  reciprocal;
-  logic [16:0] product_x;
-  logic [16:0] product_y;
-  logic [16:0] product_sum;
-  logic [5:0]  magnitude_weight_x;
-  logic [5:0]  magnitude_weight_y;
-  logic [5:0]  magnitude_weight_sum;
+  logic [6:0]  reciprocal;
+  logic [15:0] product_x;
+  logic [15:0] product_y;
+  logic [15:0] product_sum;
 
-  assign reciprocal = RECIPROCAL[mantissa_t4[6:0]];
-  assign product_x = 17'(term_x_t4) * 17'(reciprocal) + 17'd256;
-  assign product_y = 17'(term_y_t4) * 17'(reciprocal) + 17'd256;
-  assign product_sum = 17'(term_sum_t4) * 17'(reciprocal) + 17'd256;
-  assign magnitude_weight_x = product_x[14:9];
-  assign magnitude_weight_y = product_y[14:9];
-  assign magnitude_weight_sum = product_sum[14:9];
+  assign reciprocal = RECIPROCAL[mantissa_t3[5:0]];
+  assign product_x = 16'(term_x_t3) * 16'(reciprocal) + 16'd512;
+  assign product_y = 16'(term_y_t3) * 16'(reciprocal) + 16'd512;
+  assign product_sum = 16'(term_sum_t3) * 16'(reciprocal) + 16'd512;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -197,9 +170,9 @@ module part_tone (
       weight_y <= '0;
       weight_sum <= '0;
     end else begin
-      weight_x <= negative_t4[0] ? -7'(magnitude_weight_x) : 7'(magnitude_weight_x);
-      weight_y <= negative_t4[1] ? -7'(magnitude_weight_y) : 7'(magnitude_weight_y);
-      weight_sum <= negative_t4[2] ? -7'(magnitude_weight_sum) : 7'(magnitude_weight_sum);
+      weight_x <= negative_t3[0] ? -7'(product_x[15:10]) : 7'(product_x[15:10]);
+      weight_y <= negative_t3[1] ? -7'(product_y[15:10]) : 7'(product_y[15:10]);
+      weight_sum <= negative_t3[2] ? -7'(product_sum[15:10]) : 7'(product_sum[15:10]);
     end
   end
 

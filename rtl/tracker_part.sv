@@ -70,7 +70,9 @@ module tracker_part #(
   );
 
   // detectors
-  logic signed [25:0] weighted_error [DET_SYMBOLS];
+  logic signed [12:0] error_x [DET_SYMBOLS];
+  logic signed [12:0] error_y [DET_SYMBOLS];
+  logic signed [14:0] error_sum [DET_SYMBOLS];
 
   for (genvar s = 0; s < DET_SYMBOLS; s++) begin : g_symbol
     logic symbol_valid;
@@ -82,30 +84,57 @@ module tracker_part #(
     end
 
     part_detector u_detector (
-        .clk           (clk),
-        .reset_n       (reset_n),
-        .previous_lane (stage_b_lanes[2*s]),
-        .middle_lane   (stage_b_lanes[2*s+1]),
-        .current_lane  (stage_b_lanes[2*s+2]),
-        .symbol_valid  (symbol_valid),
-        .detector_gain (detector_gain),
-        .weight_x      (weight_x),
-        .weight_y      (weight_y),
-        .weight_sum    (weight_sum),
-        .weighted_error(weighted_error[s])
+        .clk          (clk),
+        .reset_n      (reset_n),
+        .previous_lane(stage_b_lanes[2*s]),
+        .middle_lane  (stage_b_lanes[2*s+1]),
+        .current_lane (stage_b_lanes[2*s+2]),
+        .symbol_valid (symbol_valid),
+        .error_x      (error_x[s]),
+        .error_y      (error_y[s]),
+        .error_sum    (error_sum[s])
     );
   end
 
-  logic signed [27:0] partial_sum [DET_SYMBOLS+1];
+  // d3 errors summed over the symbols, and the weights of each detector
+  logic signed [14:0] partial_x [DET_SYMBOLS+1];
+  logic signed [14:0] partial_y [DET_SYMBOLS+1];
+  logic signed [16:0] partial_sum [DET_SYMBOLS+1];
 
+  assign partial_x[0] = '0;
+  assign partial_y[0] = '0;
   assign partial_sum[0] = '0;
 
   for (genvar s = 0; s < DET_SYMBOLS; s++) begin : g_sum
-    assign partial_sum[s+1] = partial_sum[s] + 28'(weighted_error[s]);
+    assign partial_x[s+1] = partial_x[s] + 15'(error_x[s]);
+    assign partial_y[s+1] = partial_y[s] + 15'(error_y[s]);
+    assign partial_sum[s+1] = partial_sum[s] + 17'(error_sum[s]);
   end
 
+  logic signed [14:0] total_x;
+  logic signed [14:0] total_y;
+  logic signed [16:0] total_sum;
+  logic signed [9:0]  coefficient_x;
+  logic signed [9:0]  coefficient_y;
+  logic signed [9:0]  coefficient_sum;
+
   always_ff @(posedge clk) begin
-    det_err <= partial_sum[DET_SYMBOLS][25:7];
+    total_x <= partial_x[DET_SYMBOLS];
+    total_y <= partial_y[DET_SYMBOLS];
+    total_sum <= partial_sum[DET_SYMBOLS];
+    coefficient_x <= 10'(signed'(detector_gain[3:0])) * 10'(weight_x);
+    coefficient_y <= 10'(signed'(detector_gain[7:4])) * 10'(weight_y);
+    coefficient_sum <= 10'(signed'(detector_gain[11:8])) * 10'(weight_sum);
+  end
+
+  // weighted error, 16 times that of the plain weights at nominal steering
+  logic signed [27:0] weighted_total;
+
+  assign weighted_total = (28'(coefficient_x) * 28'(total_x) <<< 2) + (28'(coefficient_y) * 28'(total_y) <<< 2)
+      + 28'(coefficient_sum) * 28'(total_sum);
+
+  always_ff @(posedge clk) begin
+    det_err <= weighted_total[25:7];
   end
 
   logic detector_valid_d1;
