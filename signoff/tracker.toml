@@ -152,7 +152,7 @@ release = true
 [[fault]]
 name = "scan_enable_top"
 build = "python3 tests/faults/scan_enable_cut.py build/tracker/final.v 'u_hub.u_apb.det_gain[6]'"
-command = "make -o netlist-tracker -o netlist-tracker_part scan-sim-tracker SCAN_PART_NETLIST=build/tracker_part/final.v SCAN_TOP_NETLIST=build/tracker/final.v"
+command = "make -o finish-tracker -o finish-tracker_part scan-sim-tracker"
 says = "SCAN FAIL: 1 of 18 chains wrong"
 needs = ["build/tracker/final.v", "build/tracker_part/final.v"]
 release = true

@@ -103,7 +103,7 @@ release = true
 [[fault]]
 name = "scan_enable_part"
 build = "python3 tests/faults/scan_enable_cut.py build/tracker_part/final.v 'det_err[10]'"
-command = "make -o netlist-tracker_part scan-sim-tracker_part SCAN_PART_NETLIST=build/tracker_part/final.v"
+command = "make -o finish-tracker_part scan-sim-tracker_part"
 says = "SCAN FAIL: 1 of 2 chains wrong"
 needs = ["build/tracker_part/final.v"]
 release = true
