@@ -360,14 +360,14 @@ gates-tracker_part: place-tracker_part
 	$(PYTHON) flow/gate_log.py $(PART)/logs/gates.log
 
 # continuous integration
-# the function checks, the
-# partition through placement with its gates, its equivalence with the RTL,
-# the early sign-off of both levels and the floorplan targets
+# the function checks with coverage, the partition through placement with its
+# gates, its equivalence with the RTL, the early sign-off of both levels and
+# the floorplan targets
 CI_JOBS ?= 8
 
 ci-function:
-	signoff run signoff/tracker.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker
-	signoff run signoff/tracker_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_part
+	signoff run signoff/tracker.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker
+	signoff run signoff/tracker_part.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci.tracker_part
 
 ci-early: place-tracker_part synth-tracker
 	signoff run signoff/tracker_part.toml --early $(PART)/place.def --out $(BUILD)/signoff/ci.tracker_part.early

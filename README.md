@@ -236,8 +236,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
-levels (the top's bench with the STATUS cases), the partition through global placement with its layout gates
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+on both levels (the top's bench with the STATUS cases), the partition through global placement with its layout gates
 (constraints that match nothing, unconstrained endpoints, illegal macros,
 unconnected supplies), the equivalence of the placed partition with the RTL,
 the floorplan and scan check, and the early sign-off of both levels.
