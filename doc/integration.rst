@@ -425,7 +425,7 @@ The steering weights follow offsets that change slowly against their
 accumulators (time constant 1,024 words). At DGD 3T/8 and linear rotations
 of about 30 to 60 degrees, jitter with a period of many thousands of words is
 therefore not reduced: in the model, jitter with a period of 10,000 words
-leaves the tracker 1.24 times larger at 45 degrees (0.72 at 3,000 words). The
+leaves the tracker 1.19 times larger at 45 degrees (0.63 at 3,000 words). The
 clock loop must remove jitter that slow (Chenango-TR block plan, section
 Detector weights).
 

@@ -303,10 +303,12 @@ than the accumulators. It is close to zero at T/4 within about 15 degrees
 of 0 and 90 degrees, where the undelayed state's detector alone has slope and
 the other detector's weight follows the offset, and close to zero or negative
 from about 30 to 60 degrees at 3T/8 (-0.19 at 30 degrees and -0.17 at 45
-degrees with phi = 0). At 3T/8 and 45 degrees a closed simulation of the
-detectors, window and estimate leaves 0.72 of jitter with a period of 3,000
-words and 1.24 of jitter with a period of 10,000 words, so jitter that slow
-is not reduced there. The clock loop, which reads
+degrees with phi = 0). The model's closed runs with the reset values
+(model/slow_jitter.py, output in model/slow_jitter.txt) leave 0.63 of the
+jitter at 3T/8 and 45 degrees with a period of 3,000 words, but 1.19 with a
+period of 10,000 words, so jitter that slow is not reduced there. At T/4 and
+0 degrees they leave 0.56 and 0.91, at T/2 and 45 degrees 0.43, and at DGD 0
+0.25 at 10,000 words. The clock loop, which reads
 ``loop_err``, must remove it.
 
 DGD T/4 with u on X, v on Y and the reset values is the case of the
