@@ -27,6 +27,14 @@ module tracker_tb;
   localparam int SLOW_LAST = 6030;
   localparam real RATIO_LIMIT = 0.5;
 
+  // steady error start
+  // the steering weights settle within about 60 valid words of the steady
+  // word, taken as 80 with margin. Words are sampled on every edge from the
+  // one after release_edge, and loop_err holds a 48-word window 19 edges
+  // after its newest word is sampled.
+  localparam int STEERING_WORDS = 80;
+  localparam int STEADY_EDGES = 1 + STEERING_WORDS + 47 + 19;
+
   logic clk;
   logic rst_n;
   logic smp_in_valid;
@@ -641,10 +649,10 @@ module tracker_tb;
       release_edge = edge_index;
 
     // loop error
-    // the detector steering starts again from its reset state after a core
-    // reset and settles within a few words, so the first window after a
-    // release is not held to the constant
-    if (loop_err_valid === 1'b1 && edge_index - release_edge > 100) begin
+    // the steering weights restart from zero at every release, so loop_err
+    // is held to the constant only once the window holds no word from before
+    // they settled
+    if (loop_err_valid === 1'b1 && edge_index - release_edge >= STEADY_EDGES) begin
       if (!error_constant_known) begin
         error_constant = loop_err;
         error_constant_known = 1'b1;
