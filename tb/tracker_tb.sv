@@ -923,9 +923,9 @@ module tracker_tb;
     apb_held_next = edge_index >= 1 && !presetn_trail[1];
     if (domain_reset) begin
       window_copy = 6'd48;
-      det_gain_copy = 12'h023;
+      det_gain_copy = 12'h522;
       committed_window = 6'd48;
-      committed_det_gain = 12'h023;
+      committed_det_gain = 12'h522;
     end
     if (apb_judged) begin
       check_slave(edge_index, domain_reset);
@@ -1019,9 +1019,9 @@ module tracker_tb;
     last_ctrl_changed = 1'b0;
     previous_domain_reset = 1'b1;
     window_copy = 6'd48;
-    det_gain_copy = 12'h023;
+    det_gain_copy = 12'h522;
     committed_window = 6'd48;
-    committed_det_gain = 12'h023;
+    committed_det_gain = 12'h522;
     status_due_edge = -100;
     status_reads = 0;
     previous_error_valid = 1'b0;
