@@ -43,6 +43,9 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Testbench, tracking bound of ``dgd_quarter``
      - the previous design, which steered by the tone's sign, with the case that its own model generated; copies of that case with ``jitter.txt`` missing, cut to 100 lines, with a malformed line or without jitter, with every file cut to 6,050 edges, and the ``workload`` case under its name (a CTRL write)
      - ``offset wanders by 7.99/64 without jitter, bound 4/64`` and ``residual jitter 1.589 of the input, limit 0.50`` with 0 mismatches, BENCH FAIL at both levels; BENCH FAIL in every other case
+   * - Testbench, steady-error start after a release (run ``handshake``)
+     - copies of the steered design with bit 5 of the tone stage's mantissa held at 1, and with no window clear on a change of DET_GAIN alone, each run with the case's ``loop_err`` columns left undefined; a copy with bit 3 of the X weight held at 0; the clean design under the former start of 100 edges
+     - ``core edge 351: loop_err 2640 is neither 2600 nor its negative`` and ``core edge 510: loop_err 2a00 is neither 3800 nor its negative``, BENCH FAIL; the held weight bit only changes the constant, which the comparison with the model reports from core edge 227 and this check cannot; the former start failed the clean design at core edges 1008 to 1010 and 1440 to 1442
    * - Scan shift simulation (make scan-sim-tracker_part, scan-sim-tracker)
      - a partition netlist with one flop's scan enable tied low; one with a scan input left open; a chain length that disagrees with the layout's report; a top netlist with a chain 17 flop's scan enable tied low; a 2 s time limit
      - SCAN FAIL with 2,013 and 63 wrong bits, the chain tracer stopping after 1,236 flops, a length mismatch, exit 124 on the time limit

@@ -119,3 +119,36 @@ outputs that the interface leaves undefined after a core reset).
 Thirty-eight mutants written by hand on the changed lines of ``hub_apb``
 were each caught by one of the new cases or by the regenerated
 ``apb_errors`` run.
+
+Steered detectors
+-----------------
+
+``signoff run --only coverage,mutants -j 4`` on both levels at commit
+cbde3b2, the steered design with the steady-error check starting 147 edges
+after a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - All modules
+     - Control logic
+   * - Top
+     - 397 of 397 (100%)
+     - 144 of 144 (100%)
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+   * - Partition
+     - 172 of 172 (100%)
+     - 54 of 54 (100%)
+     - 30 of 30 (100%), one more proved equivalent
+     - 17 of 20 (85%)
+
+The partition's survivors are 96, 106 and 108 above. The top's control
+survivor is 104, the pointer increment above. Its other survivor, mutant 26,
+sets bit 1 of the reset value of ``negative_t3``, the sign of Y in stage T3
+of the steering weights. The terms of T3 reset with it, so the first T4
+after a release negates a weight of zero, and the mutant is not visible at
+the ports.
