@@ -440,28 +440,30 @@ FF: setup and hold within 0.28 ps, delay arcs to outputs within 0.37 ps at
 the partition and 3.02 ps at the top (hand-off run 7, runs record Hand-off
 views).
 
-Release 1.3 in progress
------------------------
+Layout of the steering weights
+------------------------------
 
-Release 1.3 lays out both levels again (Chenango-TR block plan, section
-Second layout of release 1.3) and is not yet released. Its clean build of
-commit 13c8a7f was handed off as hand-off run 8 (``make handoff
-handoff-check``): the LEF of each level matches its GDS, and every arc of
-the timing views agrees with flat timing within 0.39 ps in the partition and
-2.95 ps at the top at SS, TT and FF. The figures below are those of
-``make integration-figures`` on that build; the copy kept with these notes
-stays that of release 1.2 until release 1.3 is made.
+Main holds a second layout of both levels, with the steering weights of the
+detectors (Chenango-TR block plan, section Timing tone and steering), which
+is not released. The layouts of commit 4eb8dbc were handed off as hand-off
+run 9 (``make handoff handoff-check``): the LEF of each level matches its
+GDS, and every arc of the timing views agrees with flat timing within
+0.49 ps in the partition and 2.94 ps at the top at SS, TT and FF. The figures
+below are those of ``make integration-figures`` on those layouts; the copy
+kept with these notes stays that of release 1.2.
 
-The top's outline is 777.384 x 130.14 um, one placement grid step of
-0.432 um narrower than release 1.2's, because the netlist with the status
-register in the sources gives a hub of 28.728 um. The pins keep their
-edges, order and layers (3,209 signal pins, the same 18 scan chains of
-36,411 cells in all).
+The partition keeps release 1.2's outline of 88.992 x 117.18 um, and the
+top's outline is 777.384 x 130.14 um, one placement grid step of 0.432 um
+narrower than release 1.2's, because the netlist with the status register in
+the sources gives a hub of 28.728 um. The pins keep their edges, order and
+layers (3,209 signal pins). The 18 scan chains hold 36,803 cells, and each
+partition's second chain now leaves its ``scan_out`` inverted (chains 1, 3,
+... 15 of the top).
 
 The registers' clock arrivals moved with the new trees, and the port timing
 with them:
 
-.. list-table:: Top's views, worst port of each group, release 1.2 and release 1.3 (hand-off runs 7 and 8)
+.. list-table:: Top's views, worst port of each group, release 1.2 and the steering weights (hand-off runs 7 and 9)
    :header-rows: 1
 
    * - Ports
@@ -470,50 +472,52 @@ with them:
      - Latest output at SS
      - Earliest output at FF
    * - ``smp_in_data``
-     - -205.1, -297.0 ps
-     - 314.2, 369.2 ps
+     - -205.1, -300.8 ps
+     - 314.2, 360.8 ps
      -
      -
    * - ``smp_in_valid``
-     - -181.5, -236.3 ps
-     - 309.3, 351.3 ps
+     - -181.5, -271.0 ps
+     - 309.3, 367.6 ps
      -
      -
    * - ``smp_out_data``
      -
      -
-     - 784.3, 882.0 ps
-     - 434.3, 478.9 ps
+     - 784.3, 889.9 ps
+     - 434.3, 494.8 ps
    * - ``smp_out_valid``
      -
      -
-     - 756.1, 863.6 ps
-     - 457.3, 513.6 ps
+     - 756.1, 836.6 ps
+     - 457.3, 502.5 ps
    * - ``loop_err``, ``loop_err_valid``
      -
      -
-     - 712.9, 833.8 ps
-     - 436.5, 508.2 ps
+     - 712.9, 830.9 ps
+     - 436.5, 514.0 ps
    * - APB inputs
-     - 615.2, 623.6 ps
-     - 30.2, 121.9 ps
+     - 615.2, 634.6 ps
+     - 30.2, 117.9 ps
      -
      -
    * - APB outputs
      -
      -
-     - 280.2, 558.7 ps
-     - 119.6, 185.1 ps
+     - 280.2, 475.9 ps
+     - 119.6, 180.9 ps
 
 Every port still meets its budget in sign-off, whose budgets count from the
 layout's own mean register arrival. Counted from the pins, as a neighbour
-reads the views, the sample outputs leave up to 98 ps later at SS and the
-sample inputs may arrive up to 92 ps later, and the hold needs at FF rose by
-55 ps on the sample inputs and by 92 ps on the APB inputs. The register arrivals of ``clk`` span
-499.6 to 674.1 ps at SS (483.5 to 570.2 ps in release 1.2) and those of
-``apb_pclk`` 69.1 to 300.1 ps (56.1 to 145.2 ps). The views' minimum
-period of ``clk`` is 926.0 ps at SS (923.7 ps), and that of ``apb_pclk``
-839.9 ps (894.4 ps).
+reads the views, the sample outputs leave up to 106 ps later at SS and the
+sample inputs may arrive up to 96 ps later, and the hold needs at FF rose by
+47 ps on the sample inputs and by 88 ps on the APB inputs. The register
+arrivals of ``clk`` span 499.3 to 676.0 ps at SS (483.5 to 570.2 ps in
+release 1.2) and those of ``apb_pclk`` 68.5 to 303.6 ps (56.1 to 145.2 ps).
+The views' minimum period of ``clk`` is 939.2 ps at SS (923.7 ps), over the
+period of 925.9 ps by the detector weight path from the hub into
+``u_part7`` that flat timing misses, and that of ``apb_pclk`` 905.0 ps
+(894.4 ps).
 
 Metal-only changes can use the spare groups of both levels: 20 in each
 partition and 30 at the top, in the hub and along the horizontal channel,
@@ -521,7 +525,7 @@ each an INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, two SDFHx1 and an
 SDFHx2 on a TIELOx1, named ``spare_N_*`` (runs record Spare cells and decap).
 ``doc/spare_cells_tracker_part.txt`` and ``doc/spare_cells_tracker.txt`` list
 every spare cell with its master, place, orientation and the centre of its
-group, on the finished layouts of hand-off run 8 (written by ``make
+group, on the finished layouts of hand-off run 9 (written by ``make
 spare-lists``). The cells in the vertical channels between the partitions
 have no group within 20 um. A spare flop that is put to use must be stitched
 into a scan chain.
@@ -529,11 +533,15 @@ into a scan chain.
 Open items
 ----------
 
-* The routed clock trunk puts partitions 4 to 7 about 10 ps before
-  partitions 0 to 3 at SS. Every group of core registers lies within 41.7 ps
-  at SS and 36.4 ps at FF, against one insertion delay (hand-off run 7).
-* The clock nets are estimated before routing at M5's unit RC, which reads
-  their resistance 48% low at the top. The clock tree stage's margins carry
-  the error.
-* The top's layer RC table holds on every layer of these layouts (within
-  3.7%), now that the long channel nets route at twice the spacing.
+These layouts are not signed off. The open items, with their figures, are
+listed in ``signoff/pending``:
+
+* The top's hub clock tree breaks the clock slew limit (162.6 ps at TT
+  against 60 ps, 759 of 2,971 register clock pins).
+* Flat timing misses setup at SS by 13.4 ps on the detector weight path
+  into ``u_part7`` and by 2.4 ps on the read wrap.
+* The core register groups of the top lie within 17.0 ps at SS and 23.5 ps
+  at FF, against 15 ps.
+* The top's trunk clock nets are estimated 6.4% low in capacitance before
+  routing, and the partition's M6 estimate reads 3.7% high (standard error
+  0.8%).

@@ -575,3 +575,96 @@ its sign-off run fails the clock check.
 The bench was also run in Poppy by hand, with the platform's cell models for
 the clock gate: every one of the top's 12 bench entries ended with BENCH
 PASS.
+
+Steering weights, layout of commit 4eb8dbc
+------------------------------------------
+
+Commit 4eb8dbc replaces the detector steering signs by steering weights
+(runs record Detector steering). Its layouts were built with ``make
+gds-tracker_part abstract-tracker_part gds-tracker`` in an empty build folder
+from a clone of 4eb8dbc (28 minutes), and ``make signoff
+SIGNOFF_FLAGS=--record`` then ran in the same folder from the clone brought
+to commit 1dcca15. The commits between them change the testbench, the model's
+notes and tests, documents, the scan shift targets and CI, and no input of a
+layout stage, so make kept every stage (``inputs unchanged, kept``) and the
+target ran the sign-off command and the own checks on those layouts. It took
+38 minutes and ended with exit status 2. The figures are recorded in
+runs/signoff.csv.
+
+.. list-table:: Sign-off command
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS
+     - Hold
+     - IR drop VDD, VSS
+     - Power
+   * - partition
+     - SIGNOFF PASS, 28 checks
+     - +22.4 ps
+     - +7.4 ps
+     - 0.334%, 0.428%
+     - 29.77 mW
+   * - top
+     - SIGNOFF FAIL on clocks, 28 checks pass
+     - +6.4 ps (read wrap)
+     - +4.0 ps
+     - 1.391%, 1.637%
+     - 251.2 mW
+
+The top's clock check fails the slew at TT in both modes::
+
+    fail slew/func/TT: 162.59 ps (at most 60), u_hub.u_core_set.core_reciprocal[9]$_SDFFE_PP0P_/CLK; 759 of 2971 pins over
+
+as on release 1.3's clean build (172.7 ps). The partition's die is the
+frozen 88.992 x 117.18 um (10,428 um2, goal 10,430) at a placed
+utilization of 54.7%, and the top's 777.384 x 130.14 um (101,169 um2, goal
+101,230). Coverage is 100% of lines and branches at both levels, and the
+mutant checks catch 100% and 85% in the partition and 96.7% and 95% at the
+top.
+
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan, both levels
+     - pass; start utilization 54.0% in the partition; 60 and 90 spare flops set aside
+   * - SLVT share
+     - pass: partition 21.6%, top's own cells 18.5%, both levels 21.4%
+   * - spare cells
+     - pass: largest distance 16.75 and 17.29 um; 787 cells of the vertical channels beyond 20 um (listed)
+   * - clock reports
+     - pass: partitions 6.8 and 5.3 ps apart at SS and FF, levels 0.7 and 7.1 ps
+   * - reset, four states
+     - pass
+   * - scan shift
+     - pass: ``tracker_part_scan_tb: passed on build/tracker_part/final.v`` (2 chains) and ``tracker_scan_tb: passed on build/tracker_part/final.v build/tracker/final.v`` (18 chains)
+   * - flat timing
+     - FAIL: func SS setup -13.4 ps on the detector weights (u_hub.det_gain[7] into u_part7) and -2.4 ps on the read wrap; hold +14.4 ps at SS and +6.1 ps at FF; func FF and shift pass
+   * - layer RC of the signal layers
+     - FAIL: partition M6 C +3.7% with a standard error of 0.8%, not judged within 5%; every other layer passes
+   * - clock estimate
+     - FAIL: top trunk C -6.4% (standard error 3.5%); partition and top leaves pass
+   * - stage margins
+     - FAIL: four of twelve short (partition tree and global-route hold, top placement and global-route setup)
+   * - trunk report
+     - runs; core groups 17.0 ps apart at SS and 23.5 ps at FF; 3,262 hold buffers, 2,037 of them on the sample outputs
+
+The detector weight path is the one that release 1.3's build missed by
+0.1 ps. The hub's register is now clocked 90 ps after u_part7's register at
+SS, behind the five delay stages that the trunk stage gave the hub's branch,
+and three of the partition's hold buffers sit on its ``detector_gain``
+input::
+
+    675.14 ^ u_hub.det_gain[7]$_SDFF_PP0_/CLK
+    1506.26  data arrival time (u_part7/detector_gain[7]$_DFF_P_/D)
+    1492.82  data required time
+
+The sample outputs took no hold buffers on release 1.3's build and 2,037
+here; the hold stage found 1,959 endpoints at up to -174 ps before its
+repair. Which change of the partition's output timing caused it was not
+read. Each miss stands in signoff/pending with its figure. The hand-off of
+these layouts is hand-off run 9 (runs record Hand-off views). No release run
+was made.

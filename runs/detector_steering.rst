@@ -105,3 +105,13 @@ The gain table (model/detector_gain.txt) is now measured on samples with
 1 LSB rms of noise, so that they do not sit on the rounding grid: the steered
 gain lies within 0.49 to 1.25 of nominal for every linear rotation up to DGD
 T/2.
+
+Layout
+------
+
+The layouts of 4eb8dbc and a ``make signoff`` at 1dcca15 (runs record Clean
+sign-off, section Steering weights) give SIGNOFF PASS for the partition
+(setup +22.4 ps, hold +7.4 ps, 100% and 85% of the mutants caught) in the
+frozen outline. The top fails the clock check on the hub's clock slew, as
+release 1.3's clean build did, and the own checks of flat timing, layer and
+clock RC and stage margins fail; each miss is listed in signoff/pending.

@@ -455,3 +455,22 @@ later at SS, the sample inputs' setup moved by up to 92 ps and their hold by
 Release 1.3 in progress). The views' minimum period of ``clk`` is 926.0 ps
 at SS. The top's sign-off run of the same layouts fails its clock check
 (runs record Clean sign-off), so these views are not released.
+
+Run 9: the layouts of the steering weights
+------------------------------------------
+
+``make handoff handoff-check integration-figures`` ran on the layouts of
+commit 4eb8dbc in the build folder of the sign-off run at 1dcca15 (runs
+record Clean sign-off), so the manifest names 1dcca15 with the sign-off
+record's change. Both LEFs match their GDS (3,209 signal pins at the top),
+and every timing view passes at every corner with none of its 25,808 (top)
+or 5,000 (partition) figures beyond 5 ps. The worst differences from flat
+timing are 2.94 ps on the top's delay arcs to ``scan_out`` and 0.49 ps on
+the partition's.
+
+The views' minimum period of ``clk`` is 939.2 ps at SS, 13.3 ps over the
+period, which is the detector weight path that flat timing misses. The
+sample outputs leave up to 106 ps later at SS than on release 1.3's build
+(889.9 ps), and the sample inputs' setup moved by 96 ps (-300.8 ps). The
+figures are in the integration notes, section Layout of the steering
+weights. These views are not released.

@@ -61,3 +61,7 @@ trial-A,c0cb4c6,both,GDS,-1.1,,+2.6,0,0,,first release 1.3 flow without spares o
 trial-B,1b16c98,both,GDS,+5.8,0,+1.9,0,0,4354,whole release 1.3 flow: partition SIGNOFF PASS (+23.2/+6.6 ps); trunk 26.4/36.8 to 18.9/18.9 ps; top 1443 hold buffers; top clock leaves +46.6% against the estimate; eight margins short; clock slew 152 ps at the hub
 clean-1.3,13c8a7f,tracker_part,GDS,+25.4,0,+5.8,0,0,4371,clean make signoff --record: SIGNOFF PASS 28 checks; release run after hand-off run 8 SIGNOFF PASS with 8 of 8 faults
 clean-1.3,13c8a7f,tracker,GDS,+8.7,0,+3.7,0,0,2679,clean make signoff --record (109 min exit 2): SIGNOFF FAIL on clocks (hub clock slew 172.7 ps at TT); trunk 22.7/23.7 ps; 1217 hold buffers; flat timing -0.1 ps; eight margins short; clock estimate and layer RC pass
+synth-steering-1,6edc885,tracker_part,outline,,,,,,5244,steering weights first form: 30864 cells (release 1.3: 25757); outline grew to 94.608 x 124.2 um beyond the die area goal; the top's clock tree stage then failed detailed placement (DPL-0036 401 sites short)
+synth-steering-2,4eb8dbc,tracker_part,synthesis,-68,,,,,4731,steering weights second form: 26617 cells; 54.0% start utilization in the frozen core of 86.832 x 115.02 um
+steering-layout,4eb8dbc,tracker_part,GDS,+22.4,0,+7.4,0,0,4463,layouts of 4eb8dbc and make signoff --record at 1dcca15 (38 min exit 2): SIGNOFF PASS 28 checks; frozen outline 10428 um2 at 54.7% placed
+steering-layout,4eb8dbc,tracker,GDS,+6.4,0,+4.0,0,0,2856,same run: SIGNOFF FAIL on clocks (hub clock slew 162.6 ps at TT); flat timing -13.4 ps (weights into u_part7); trunk 17.0/23.5 ps; 3262 hold buffers; layer RC partition M6 and clock trunk C miss; four margins short; hand-off run 9 passes

@@ -25,23 +25,23 @@ ECO, the read-only STATUS register at 0x10** ([doc/interface.rst](doc/interface.
 section Set status). Its figures are in the table below and in section
 Release 1.2, and it is rebuilt from its tag.
 
-**Main holds the work on release 1.3, a second layout of both levels, which is
-not yet released** (section Release 1.3 in progress). The status register is
-in the sources, both clock trees are built on a clock estimate with vias, the
-top's trunk is balanced again on the extracted layout, the top repairs hold on
-extracted wires only (1,217 hold buffers against release 1.1's 3,887), and
-both levels carry spare cells and decap. Its clean build of commit 13c8a7f
-gives SIGNOFF PASS for the partition but not for the top, whose hub clock
-tree breaks the clock slew limit, and four own checks fail or miss their
-aims (flat timing by 0.1 ps, the stage margins, the trunk balance, and the
-spare reach of the vertical channels).
+**Main holds a second layout of both levels, with the detectors' steering
+weights, which is not released** (section Layout of the steering weights).
+Each partition scales every detector's error by a weight in proportion to
+its timing tone instead of the tone's sign, which removes the wander and the
+amplified jitter at DGD T/4 ([doc/plan.rst](doc/plan.rst), section Timing
+tone and steering). Both levels keep their outlines; the status register is
+in the sources, the clock trees are built on a clock estimate with vias, and
+both levels carry spare cells and decap. The partition gives SIGNOFF PASS,
+but the top does not: its hub clock tree breaks the clock slew limit, and
+flat timing, the trunk balance, the layer and clock RC estimates, the stage
+margins and the hold buffer count miss their targets ([signoff/pending](signoff/pending)).
 
-The RTL is frozen at commit ba70585 (doc/plan.rst, section RTL freeze).
-For release 1.3, a second layout of both levels, the status register change
-of release 1.2 is part of the sources: rtl/, tb/, tests/cases/ and the model
-are release 1.2's patched copy, and `signoff/tracker.toml` signs off the top
-with the STATUS cases in its bench entries. Release 1.2 is rebuilt from its
-tag (section Release 1.2).
+The RTL was frozen at commit ba70585 (doc/plan.rst, section RTL freeze) and
+has changed since in two places: the status register of release 1.2 is part
+of the sources, and the detectors' steering weights replace the steering
+signs (commits 6edc885 and 4eb8dbc). Release 1.2 is rebuilt from its tag
+(section Release 1.2).
 
 ## Targets and results
 
@@ -50,8 +50,8 @@ commit be37ab0 (release 1.2) with an empty build folder (runs record Clean
 sign-off). The partition's layout is the one of every clean run since
 commit c1a129e, and the top is that of release 1.1 (34ae8f5) with the
 status register ECO; rows that only release 1.1's run measured name
-34ae8f5. These are release 1.2's figures; those of the release 1.3 work are in
-section Release 1.3 in progress.
+34ae8f5. These are release 1.2's figures; those of main's layout are in section
+Layout of the steering weights.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -80,48 +80,41 @@ section Release 1.3 in progress.
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (changed top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 7 (changed top of 17ed46a, byte-equal to be37ab0's) |
 | Sign-off | SIGNOFF PASS at every level that ships, and the own scripts pass | SIGNOFF PASS for the partition and the changed top, and every own script passes (`make signoff` exit 0); `--release` passes for the changed top with every fault caught (7 of 7) | clean run (be37ab0), release runs (34ae8f5, 1604cc9) |
 
-## Release 1.3 in progress
+## Layout of the steering weights
 
-Release 1.3 lays out both levels again (doc/plan.rst, section Second layout
-of release 1.3). Main builds it from its sources, and every figure below
-comes from one clean `make signoff SIGNOFF_FLAGS=--record` of commit 13c8a7f
-in an empty build folder (runs record Clean sign-off, section Release 1.3).
-The commits after it change documents, run records and the comments of one
-script only. The target ended with exit status 2, so release 1.3 is not
-made: the top fails the sign-off command's clock check, and the own checks
-of flat timing and stage margins fail.
+Every figure below comes from the layouts of commit 4eb8dbc, built in an
+empty build folder, and one `make signoff SIGNOFF_FLAGS=--record` at commit
+1dcca15 in the same folder, which kept every layout stage because none of
+its inputs changed (runs record Clean sign-off, section Steering weights).
+The target ended with exit status 2, so these layouts are not signed off.
 
-| Item | Aim | Clean build of 13c8a7f |
+| Item | Target | Result |
 |---|---|---|
-| Status register in the sources | rtl/, tb/, tests/cases/ and the model equal to release 1.2's patched copy; eco/ and its stages gone | done; lock passes, the top's 12 bench entries pass in the sign-off command's simulator and in Poppy, mutants 100% and 95% (release 1.2: 100% and 95%) |
-| Clock estimate | within 5% of OpenRCX in R and C on each level's routed clock nets | met: partition +0.4% and +1.3%, top leaves -1.3% and -2.1%, trunk -2.1% and -2.9% (runs record Clock estimate) |
-| Trunk balanced on extraction | every core register group within 15 ps of every other at SS and FF | missed: 22.7 ps at SS and 23.7 ps at FF after three passes of the trunk stage (from 40.9 and 53.0 ps); trunk report on the finished top 30.9 and 18.3 ps (runs record Trunk balance) |
-| Hold buffers at the top | at most 1,943 | 1,217 (release 1.1: 3,887), counted by cause (runs record Hold buffers); partition 1,729 (release 1.1: 1,348) |
-| Stage margins | each covers its 95th-percentile shift on the clean build | missed: eight of twelve short by 1 to 10 ps after two builds (runs record Stage margins) |
-| Spare cells | every logic cell of the partition and of the top's hub and channel within 20 um of a group | met: 20 groups (0.68%) and 30 groups (1.78%), largest distance 16.9 and 17.4 um; 780 cells of the vertical channels beyond reach (runs record Spare cells and decap) |
-| Decap | at the route stage, before detailed routing | 9,613 cells and 32.5 pF a partition, 19,874 cells and 87.1 pF at the top |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: setup +25.4 ps, hold +5.8 ps, 29.80 mW, IR drop 0.463% and 0.333% |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the clock check alone: setup +8.7 ps, hold +3.7 ps, 250.7 mW, IR drop 1.391% and 1.684%, DRC and LVS clean; the hub clock slew reaches 172.7 ps against 60 ps |
-| Flat timing | no negative slack in both modes at SS and FF | func SS setup -0.1 ps on the detector weight broadcast into u_part7; hold +9.3 ps at SS and +5.9 ps at FF; shift passes |
-| Own checks | all pass | pass: floorplan and scan (60 and 90 spare flops set aside), SLVT share (19.9%, 22.3%, 20.1% over both levels), spares, clock reports, reset, scan shift through all 18 chains, layer RC of the signal layers, clock estimate; fail: flat timing, stage margins |
-| Hand-off | views rebuilt, hand-off check passes | hand-off run 8: every arc within 0.39 ps (partition) and 2.95 ps (top) of flat timing at SS, TT and FF, LEF equal to GDS; port timing that moved is in doc/integration.rst |
-| Release runs | `signoff run --release` passes at both levels | partition: SIGNOFF PASS with 8 of 8 faults caught (runs record Faults, section Release 1.3); top: not made, since its sign-off run fails |
+| Detector steering at DGD T/4, states on X and Y, reset values | steady offset without jitter, less jitter out than in | bench case `dgd_quarter`: the offset stays within 1.70/64 sample of its mean (bound 4/64) and jitter of 1,500 words leaves 0.407 of the input (limit 0.5); the sign steering gave 7.99/64 and 1.59 (runs record Detector steering) |
+| Steered gain | keeps its sign for every linear rotation up to DGD T/2 | 0.49 to 1.25 of nominal on samples off the rounding grid (model/detector_gain.txt); jitter slower than about 10,000 words is not reduced at DGD 3T/8 near 45 degrees (1.19 of the input, model/slow_jitter.txt) |
+| Cells per partition, outline | about 28,000; die area goal 10,430 um2 | 26,617 synthesized; 10,428 um2 at a start utilization of 54.0% (release 1.3: 25,757 at 52.7%) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: setup +22.4 ps, hold +7.4 ps, 29.77 mW, IR drop 0.334% and 0.428%, coverage 100% and 100%, mutants 100% and 85% |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the clock check alone: the hub's clock slew reaches 162.6 ps against 60 ps; setup +6.4 ps, hold +4.0 ps, 251.2 mW, IR drop 1.391% and 1.637%, DRC and LVS clean, coverage 100% and 100%, mutants 96.7% and 95% |
+| Scan shift | every chain of the netlists that ship | pass on the finish stages' netlists: 2 chains of build/tracker_part/final.v and 18 chains of build/tracker/final.v with the partition's |
+| Flat timing | no negative slack in both modes at SS and FF | func SS setup -13.4 ps on the detector weights into u_part7 and -2.4 ps on the read wrap; hold +14.4 ps at SS and +6.1 ps at FF |
+| Trunk balance | core register groups within 15 ps at SS and FF | 17.0 ps at SS and 23.5 ps at FF |
+| Hold buffers at the top | at most 1,943 | 3,262, of them 2,037 on the sample outputs (release 1.3: 1,217) |
+| Layer and clock RC | within 5% of OpenRCX | partition M6 C +3.7% with a standard error of 0.8%, not judged within 5%; top trunk clock C -6.4% |
+| Stage margins | each covers its 95th-percentile shift | four of twelve short |
+| Other own checks | pass | floorplan and scan, SLVT share (21.6%, 18.5%, 21.4% over both levels), spares (16.75 and 17.29 um), clock reports, reset |
+| Hand-off | views rebuilt, hand-off check passes | hand-off run 9: every arc within 0.49 ps (partition) and 2.94 ps (top) of flat timing at SS, TT and FF, LEF equal to GDS; the views' minimum period of `clk` is 939.2 ps at SS ([doc/integration.rst](doc/integration.rst), section Layout of the steering weights) |
+| Release runs | `signoff run --release` at both levels | not made |
 
-The routed top and partition of that build are in
-[runs/tracker_final_r13.png](runs/tracker_final_r13.png) and
-[runs/tracker_part_final_r13.png](runs/tracker_part_final_r13.png).
+The routed top and partition are in
+[runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
+[runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
-The partition's run and hand-off pass. The top's hub clock tree reaches 723
-of its 2,971 register clock pins with a slew of about 170 ps against the
-limit of 60 ps, at every corner; the sign-off clock check fails it at TT.
-Trial build A of the same flow, without spare groups and with the earlier
-margins, had 37.7 ps at worst, and trial build B and the clean build 152 and
-164 ps. Their hub leaf nets came out about twice as long as A's, and at the
-clock tree stage already the hub tap's 12 leaf nets span 1,123 um of
-half-perimeter against 289 um on A: the tree builder grouped the hub's
-registers differently. Why was not found, and it is the first item of the
-next build. The open items
-are listed with their figures in [signoff/pending](signoff/pending).
+The hub's clock tree reaches 759 of its 2,971 register clock pins with a
+slew over 60 ps, as on release 1.3's clean build of 13c8a7f (172.7 ps), whose
+trial build A had 37.7 ps; at the clock tree stage the tree builder groups
+the hub's registers into leaves several times as long as A's, and why was not
+found. The open items are listed with their figures in
+[signoff/pending](signoff/pending).
 
 ## Release 1.2
 
@@ -273,6 +266,7 @@ Other targets:
 | `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `python3 model/detector_gain.py` | detector gain table over DGD and rotation |
+| `python3 model/slow_jitter.py` | closed model runs with the reset values: residual of slow sinusoidal jitter at chosen DGD, rotation and period, in model/slow_jitter.txt |
 
 Each stage reruns only when the content of its inputs changes.
 
