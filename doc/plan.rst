@@ -965,7 +965,7 @@ clock-tree margin rather than short paths, and no spare cells or decap for a
 metal-only change.
 
 Clock estimate
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The routed clock nets run from M2 to M6 or M7, and their vias make up most of
 their resistance. Before global routing each level now prices a clock net at
@@ -981,7 +981,7 @@ values must be judged on a layout that they were not fitted to (runs record
 Clock estimate).
 
 Trunk balance after routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The clock tree stage balances the taps on global routes as before. After
 detailed routing, ``make trunk-tracker-balance`` extracts the routed top with
@@ -994,7 +994,7 @@ group's mean lies within 15 ps of every other at both corners, for three
 passes at most (runs record Trunk balance).
 
 Hold repair and stage margins
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The top's hold repair runs once, after the trunk stage, on extracted wires
 (``make hold-tracker``), with the sample data inputs left out as before. The
@@ -1014,7 +1014,7 @@ Release 1.3). The top's hold margins of the clock tree and global routing
 stages are measured and not used.
 
 Decap
-~~~~~
+^^^^^
 
 Both route stages fill the gaps with decap cells (DECAPx1 to DECAPx10 of the
 three threshold voltages) after global routing and repair and before
