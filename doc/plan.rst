@@ -316,7 +316,7 @@ bound that the testbench checks (case ``dgd_quarter``). X carries all of the
 tone (qX = 32, qY close to 0), so the steered gain is 1.00 and the followed
 gain close to 0. Jitter of 1,500 words then meets 1 - H, and since the reset
 GAIN corrects a constant offset at DGD 0 of that signal in full, the residual
-is |H| = 0.23 of the input, to which the data noise and the 1/64 steps of the
+is the magnitude of H, 0.23 of the input, to which the data noise and the 1/64 steps of the
 offset add. The case allows 0.5. Without jitter the offset moves only with
 qY, the noise of AY over D. One unit of qY moves the offset by 2/pi of 1/64
 sample in that partition (Y's mean error is the slope's 1/(2 pi) of a symbol),
