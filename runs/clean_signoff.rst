@@ -668,3 +668,12 @@ repair. Which change of the partition's output timing caused it was not
 read. Each miss stands in signoff/pending with its figure. The hand-off of
 these layouts is hand-off run 9 (runs record Hand-off views). No release run
 was made.
+
+A second ``make signoff``, without ``--record``, then ran on a fresh clone of
+commit fcf7d3f with an empty build folder and rebuilt every stage. It took 55
+minutes and ended with exit status 2 on the same checks. Its finished DEFs
+of both levels are byte-equal to those above, the record checks of both
+levels pass (18 and 20 figures within 2% of runs/signoff.csv), the partition
+gives SIGNOFF PASS with 29 checks and the top SIGNOFF FAIL on the clock check
+alone with 29 passed. Its own checks pass and fail as listed above, with the
+same figures.

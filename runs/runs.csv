@@ -65,3 +65,4 @@ synth-steering-1,6edc885,tracker_part,outline,,,,,,5244,steering weights first f
 synth-steering-2,4eb8dbc,tracker_part,synthesis,-68,,,,,4731,steering weights second form: 26617 cells; 54.0% start utilization in the frozen core of 86.832 x 115.02 um
 steering-layout,4eb8dbc,tracker_part,GDS,+22.4,0,+7.4,0,0,4463,layouts of 4eb8dbc and make signoff --record at 1dcca15 (38 min exit 2): SIGNOFF PASS 28 checks; frozen outline 10428 um2 at 54.7% placed
 steering-layout,4eb8dbc,tracker,GDS,+6.4,0,+4.0,0,0,2856,same run: SIGNOFF FAIL on clocks (hub clock slew 162.6 ps at TT); flat timing -13.4 ps (weights into u_part7); trunk 17.0/23.5 ps; 3262 hold buffers; layer RC partition M6 and clock trunk C miss; four margins short; hand-off run 9 passes
+steering-clean,fcf7d3f,both,GDS,+6.4,0,+4.0,0,0,,clean make signoff in an empty build folder (55 min exit 2): DEFs byte-equal to the layouts of 4eb8dbc; record checks pass at both levels; partition SIGNOFF PASS 29 checks; top SIGNOFF FAIL on clocks alone

@@ -85,8 +85,10 @@ Layout of the steering weights.
 Every figure below comes from the layouts of commit 4eb8dbc, built in an
 empty build folder, and one `make signoff SIGNOFF_FLAGS=--record` at commit
 1dcca15 in the same folder, which kept every layout stage because none of
-its inputs changed (runs record Clean sign-off, section Steering weights).
-The target ended with exit status 2, so these layouts are not signed off.
+its inputs changed. A clean `make signoff` of commit fcf7d3f in an empty
+build folder (55 minutes) rebuilt byte-equal layouts and repeated every
+figure (runs record Clean sign-off, section Steering weights). Both runs
+ended with exit status 2, so these layouts are not signed off.
 
 | Item | Target | Result |
 |---|---|---|
