@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=jitter",
-      "+test=jitter_dgd+dgd_quarter",
+      "+test=jitter_dgd+dgd_quarter+dgd_quarter_held",
       "+test=jitter_rotated",
       "+test=bypass",
       "+test=sets",

@@ -1,3 +1,5 @@
+import cmath
+import math
 import os
 import sys
 
@@ -45,44 +47,124 @@ def measure(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED,
             (low, low_tones), (high, high_tones) = results
             slopes = tuple((h - l) / (2 * step) for l, h in zip(low, high))
             tones = tuple((l + h) / 2 for l, h in zip(low_tones, high_tones))
-            points[(rotation, phase)] = (slopes, tones, (low, low_tones, high, high_tones, step))
+            errors = tuple((l + h) / 2 for l, h in zip(low, high))
+            points[(rotation, phase)] = (slopes, tones, errors, (low, low_tones, high, high_tones, step))
     return points
 
 
-def converged(tones):
-    # a leaky accumulator settles at 2^TONE_SHIFT times the mean tone
-    return converged_weights(tuple(int(round(t * (1 << TONE_SHIFT))) for t in tones))
+LINE_OFFSETS = 8
+GRID = 256
+FOLLOW_STEP = 1.0 / 32.0
 
 
-def fixed_slope(point, det_gain):
-    return weighted_error(point[0], det_gain)
+def measure_lines(dgd, rotations=ROTATIONS, phases=PHASES, symbols=SYMBOLS, seed=SEED, noise=0.0):
+    # each detector's mean tone and error at offsets across a symbol, fitted by its symbol-rate line
+    streams = []
+    for k in range(LINE_OFFSETS):
+        source = DpQpskSource(seed, dgd=dgd, offset=lambda n, d=k / LINE_OFFSETS: d)
+        streams.append([source.polarizations(n) for n in range(2 * symbols + 2)])
+    lines = {}
+    for rotation in rotations:
+        for phase in phases:
+            tone_line = [0j, 0j, 0j]
+            error_line = [0j, 0j, 0j]
+            for k, stream in enumerate(streams):
+                source = DpQpskSource(seed, dgd=dgd, rotation_deg=rotation, phase_deg=phase, noise=noise)
+                errors, tones = means(source, stream)
+                turn = cmath.exp(-2j * math.pi * k / LINE_OFFSETS) * 2 / LINE_OFFSETS
+                for c in range(3):
+                    tone_line[c] += tones[c] * turn
+                    error_line[c] += errors[c] * turn
+            lines[(rotation, phase)] = (tuple(tone_line), tuple(error_line))
+    return lines
+
+
+def value_at(line, offset):
+    return (line * cmath.exp(2j * math.pi * offset)).real
+
+
+def slope_at(line, offset):
+    return -2 * math.pi * (line * cmath.exp(2j * math.pi * offset)).imag
+
+
+def weights_at(point, offset, steered):
+    if not steered:
+        return (WEIGHT_ONE, WEIGHT_ONE, WEIGHT_ONE)
+    tone_line, error_line = point
+    return converged(tuple(value_at(l, offset) for l in tone_line), tuple(value_at(l, offset) for l in error_line))
+
+
+def weighted(point, offset, weights, det_gain, of=value_at):
+    errors = tuple(of(l, offset) for l in point[1])
+    return weighted_error(steer(errors, weights), det_gain) / WEIGHT_ONE
+
+
+def followed_error(point, offset, det_gain, steered):
+    return weighted(point, offset, weights_at(point, offset, steered), det_gain)
+
+
+def lock_points(point, det_gain, steered):
+    # falling zeros of the mean weighted error with the weights settled at each offset
+    values = [followed_error(point, i / GRID, det_gain, steered) for i in range(GRID)]
+    span = max(abs(v) for v in values)
+    locks = []
+    for i in range(GRID):
+        high, low = values[i], values[(i + 1) % GRID]
+        if high > 0 >= low and high - low < 0.25 * span:
+            left, right = i / GRID, (i + 1) / GRID
+            for _ in range(30):
+                middle = (left + right) / 2
+                if followed_error(point, middle, det_gain, steered) > 0:
+                    left = middle
+                else:
+                    right = middle
+            locks.append((left + right) / 2)
+    return locks
+
+
+def lock_gains(point, det_gain, steered=True):
+    # the gain at each lock point, with the weights held (steered) and settled at each offset (followed),
+    # as slopes per symbol of a falling error
+    gains = []
+    for lock in lock_points(point, det_gain, steered):
+        held = -weighted(point, lock, weights_at(point, lock, steered), det_gain, slope_at)
+        settled = -(followed_error(point, lock + FOLLOW_STEP, det_gain, steered)
+                    - followed_error(point, lock - FOLLOW_STEP, det_gain, steered)) / (2 * FOLLOW_STEP)
+        gains.append((lock, held, settled))
+    return gains
+
+
+def lowest_gains(point, det_gain, steered=True):
+    gains = lock_gains(point, det_gain, steered)
+    if not gains:
+        return None, 0.0, 0.0
+    lock, held, settled = min(gains, key=lambda g: min(g[1], g[2]))
+    return lock, held, settled
+
+
+def converged(tones, errors):
+    # a leaky accumulator settles at 2^TONE_SHIFT times the mean tone or error
+    return converged_weights(tuple(int(round(t * (1 << TONE_SHIFT))) for t in tones),
+                             tuple(int(round(e * (1 << TONE_SHIFT))) for e in errors))
 
 
 def adapted_slope(point, det_gain):
-    return weighted_error(steer(point[0], converged(point[1])), det_gain) / WEIGHT_ONE
-
-
-def followed_slope(point, det_gain):
-    # the weights settled at each offset, as under an offset that changes slowly against the accumulators
-    low, low_tones, high, high_tones, step = point[2]
-    values = [weighted_error(steer(errors, converged(tones)), det_gain) / WEIGHT_ONE
-              for errors, tones in ((low, low_tones), (high, high_tones))]
-    return (values[1] - values[0]) / (2 * step)
+    return weighted_error(steer(point[0], converged(point[1], point[2])), det_gain) / WEIGHT_ONE
 
 
 def sweep():
-    return {dgd: measure(dgd, noise=TABLE_NOISE) for dgd in DGDS}
+    return {dgd: measure_lines(dgd, noise=TABLE_NOISE) for dgd in DGDS}
 
 
 def sign_rule_check(table):
-    # every detector whose tone stands clear of the noise has a slope of the opposite sign
+    # every detector whose tone stands clear of the noise has an error slope of the opposite sign
     checked = broken = 0
     for points in table.values():
-        for slopes, tones, _ in points.values():
-            for slope, tone in zip(slopes, tones):
-                if abs(tone) >= 4.0:
+        for tone_line, error_line in points.values():
+            for tone, error in zip(tone_line, error_line):
+                if abs(value_at(tone, 0.0)) >= 4.0:
                     checked += 1
-                    broken += (slope < 0) != (tone > 0)
+                    broken += (slope_at(error, 0.0) < 0) != (value_at(tone, 0.0) > 0)
     return checked, broken
 
 
@@ -94,57 +176,72 @@ def loop_gain(det_gain, window, dgd=0.0, rotation=0, phase=0, det_symbols=DET_SY
     return max(-(1 << 19), min((1 << 19) - 1, gain)), per_word
 
 
-def extremes(table, slope, det_gain, phase, nominal):
+def table_gains(table, nominals):
+    # fixed, steered and followed gain of every point, relative to DGD 0 and rotation 0
+    gains = {}
+    for dgd, points in table.items():
+        for key, point in points.items():
+            _, fixed, _ = lowest_gains(point, FIXED_DET_GAIN, steered=False)
+            _, steered, followed = lowest_gains(point, RESET_DET_GAIN)
+            gains[(dgd, key)] = (fixed / nominals[0], steered / nominals[1], followed / nominals[1])
+    return gains
+
+
+def extremes(gains, column, phase):
     rows = []
     for dgd in DGDS:
-        values = [(slope(table[dgd][(r, phase)], det_gain) / nominal, r) for r in ROTATIONS]
+        values = [(gains[(dgd, (r, phase))][column], r) for r in ROTATIONS]
         rows.append((dgd, min(values), max(values)))
     return rows
 
 
 def report(table):
-    fixed_nominal = fixed_slope(table[0.0][(0, 0)], FIXED_DET_GAIN)
-    adapted_nominal = adapted_slope(table[0.0][(0, 0)], RESET_DET_GAIN)
+    nominal_point = table[0.0][(0, 0)]
+    nominals = (lowest_gains(nominal_point, FIXED_DET_GAIN, steered=False)[1],
+                lowest_gains(nominal_point, RESET_DET_GAIN)[1])
+    gains = table_gains(table, nominals)
     checked, broken = sign_rule_check(table)
     lines = ["generated by model/detector_gain.py", ""]
-    lines.append("gain: slope of the mean weighted symbol error u against a common timing offset at zero offset,")
-    lines.append("divided by the same design's slope at DGD 0, rotation 0. Zero offset is the optimum of the")
-    lines.append("undelayed principal state, and the other state lags by the DGD. The states are rotated onto X")
-    lines.append("and Y by the rotation a and the relative phase phi. %d symbols a point, offsets +-T/32," % SYMBOLS)
-    lines.append("raised-cosine pulse, roll-off 0.35, symbols of 13 LSB, 6-bit samples, model arithmetic.")
+    lines.append("gain: slope of the mean weighted symbol error u against a common timing offset at the lock point,")
+    lines.append("divided by the same design's slope at DGD 0, rotation 0. The lock point is a falling zero of u")
+    lines.append("with the weights settled at each offset, where a clock loop that reads loop_err holds the phase;")
+    lines.append("where u falls through zero twice in a symbol, the lower gain is given. The undelayed principal")
+    lines.append("state has its optimum at zero offset, and the other state lags by the DGD. The states are rotated")
+    lines.append("onto X and Y by the rotation a and the relative phase phi. Each detector's mean tone and error are")
+    lines.append("taken at %d offsets across the symbol, %d symbols each, and fitted by the symbol-rate line."
+                 % (LINE_OFFSETS, SYMBOLS))
+    lines.append("Raised-cosine pulse, roll-off 0.35, symbols of 13 LSB, 6-bit samples, model arithmetic.")
     lines.append("")
     lines.append("fixed: weights (3, 2, 0), DET_GAIN 0x%03x, applied as they are" % FIXED_DET_GAIN)
     lines.append("steered: DET_GAIN 0x%03x, each weight scaled by its detector's steering weight, from the" % RESET_DET_GAIN)
-    lines.append("accumulators at their converged value 2^%d times the mean tone" % TONE_SHIFT)
+    lines.append("accumulators at their converged values, 2^%d times the mean tone and error, held at the lock" % TONE_SHIFT)
     lines.append("followed: the steered design with the weights settled at each offset, the gain against an offset")
-    lines.append("that changes much more slowly than the accumulators' time constant")
+    lines.append("that changes much more slowly than the accumulators' time constant (slope over +-T/32)")
     lines.append("samples: noise of %.1f LSB rms added before rounding, so that they do not sit on the rounding grid" % TABLE_NOISE)
-    lines.append("nominal slope per symbol: fixed %.0f, steered %.0f" % (fixed_nominal, adapted_nominal))
+    lines.append("nominal slope per symbol: fixed %.0f, steered %.0f" % nominals)
     lines.append("")
     lines.append("sign rule: a detector's error slope has the sign opposite to its mean tone |on-time|^2 - |mid|^2")
-    lines.append("detectors with |mean tone| >= 4: %d, with the rule broken: %d" % (checked, broken))
+    lines.append("detectors with |mean tone| >= 4 at zero offset: %d, with the rule broken: %d" % (checked, broken))
     lines.append("")
     for phase in PHASES:
         lines.append("phase %d deg       fixed (3, 2, 0)                              steered 0x%03x" % (phase, RESET_DET_GAIN))
         lines.append("  rotation  " + " ".join("%7.3f" % d for d in DGDS) + "    " + " ".join("%7.3f" % d for d in DGDS))
         for r in ROTATIONS:
-            old = [fixed_slope(table[d][(r, phase)], FIXED_DET_GAIN) / fixed_nominal for d in DGDS]
-            new = [adapted_slope(table[d][(r, phase)], RESET_DET_GAIN) / adapted_nominal for d in DGDS]
+            old = [gains[(d, (r, phase))][0] for d in DGDS]
+            new = [gains[(d, (r, phase))][1] for d in DGDS]
             lines.append("  %8d  " % r + " ".join("%7.2f" % v for v in old) + "    " + " ".join("%7.2f" % v for v in new))
         lines.append("")
     lines.append("minimum and maximum gain over the rotations 0 to 180 deg, with the rotation where they occur")
     lines.append("  phase  DGD T    fixed min        fixed max        steered min      steered max      followed min     followed max")
     for phase in PHASES:
-        old = extremes(table, fixed_slope, FIXED_DET_GAIN, phase, fixed_nominal)
-        new = extremes(table, adapted_slope, RESET_DET_GAIN, phase, adapted_nominal)
-        slow = extremes(table, followed_slope, RESET_DET_GAIN, phase, adapted_nominal)
-        for (dgd, old_min, old_max), (_, new_min, new_max), (_, slow_min, slow_max) in zip(old, new, slow):
+        rows = zip(extremes(gains, 0, phase), extremes(gains, 1, phase), extremes(gains, 2, phase))
+        for (dgd, old_min, old_max), (_, new_min, new_max), (_, slow_min, slow_max) in rows:
             lines.append("  %5d  %5.3f  " % (phase, dgd) + "  ".join("%6.2f at %3d" % v for v in (old_min, old_max, new_min, new_max, slow_min, slow_max)))
     lines.append("")
-    weak = adapted_slope(table[0.5][(45, 90)], RESET_DET_GAIN) / adapted_nominal
-    slopes, tones, _ = table[0.5][(45, 90)]
+    weak = gains[(0.5, (45, 90))][1]
+    tones = [abs(line) for line in table[0.5][(45, 90)][0]]
     lines.append("DGD T/2, rotation 45 deg, phase 90 deg: steered gain %.2f. X, Y and (X+Y)/2 carry no timing" % weak)
-    lines.append("tone there (mean tones %s), so no weighting of the three detectors has gain."
+    lines.append("tone there (tone line amplitudes %s), so no weighting of the three detectors has gain."
                  % ", ".join("%.1f" % t for t in tones))
     lines.append("")
     gain, per_word = loop_gain(RESET_DET_GAIN, 48, noise=TABLE_NOISE)

@@ -356,8 +356,13 @@ def run_dgd_quarter():
     if not met:
         run.problems.append("offset wanders by %.2f/64 without jitter, bound %d/64" % (deviation, QUARTER_QUIET_BOUND))
 
-    # slow jitter: the residual about its mean stays well below the input
-    first, last = jitter_start + 500, length - LATENCY
+    check_slow_jitter(run, offset, jitter_start + 500, length - LATENCY)
+    write_input_offsets(run, offset, length)
+    return run
+
+
+def check_slow_jitter(run, offset, first, last):
+    # the residual about its mean stays well below the input
     words = [w for w in range(first, last) if run.offset_for_word(w) is not None]
     applied = [128.0 * offset(tm.LANES * w + tm.LANES // 2) for w in words]
     residual = [a + run.offset_for_word(w) for a, w in zip(applied, words)]
@@ -369,10 +374,77 @@ def run_dgd_quarter():
                                        "met" if met else "MISSED"))
     if not met:
         run.problems.append("residual jitter %.3f of the input, limit %.2f" % (ratio, QUARTER_RESIDUAL_LIMIT))
-    os.makedirs(os.path.join(CASES, "dgd_quarter"), exist_ok=True)
-    with open(os.path.join(CASES, "dgd_quarter", "jitter.txt"), "w") as handle:
+
+
+def write_input_offsets(run, offset, length):
+    # input offset of every word in 1/64 sample, which the testbench reads beside loop_err
+    os.makedirs(os.path.join(CASES, run.name), exist_ok=True)
+    with open(os.path.join(CASES, run.name, "jitter.txt"), "w") as handle:
         for w in range(length):
             handle.write("%d %.3f\n" % (w, 128.0 * offset(tm.LANES * w + tm.LANES // 2)))
+
+
+HELD_LEVELS = (-0.75, -0.5, -0.25, 0.0, 0.25, 0.5, 0.75, 1.0)
+HELD_MEAN_WORDS = 1000
+HELD_FALL_BOUND = 4.4
+
+
+def held_then_sinusoid(hold_words, settle_words, centre, amplitude, period):
+    # offsets in samples, returned in symbols as the source takes them
+    first_hold = tm.LANES * TRAFFIC_START
+    settle_start = first_hold + tm.LANES * hold_words * len(HELD_LEVELS)
+    jitter_start = settle_start + tm.LANES * settle_words
+    samples = tm.LANES * period
+
+    def offset(n):
+        if n < settle_start:
+            return HELD_LEVELS[max(n - first_hold, 0) // (tm.LANES * hold_words)] / 2.0
+        if n < jitter_start:
+            return centre / 2.0
+        return (centre + amplitude * math.sin(2.0 * math.pi * (n - jitter_start) / samples)) / 2.0
+    return offset
+
+
+def run_dgd_quarter_held():
+    # reset values throughout, the principal states on X and Y as in dgd_quarter
+    hold, settle, period = 2000, 2500, 10000
+    centre, amplitude, dgd = 0.25, 0.12, 0.25
+    seed = 242
+    jitter_start = TRAFFIC_START + len(HELD_LEVELS) * hold + settle
+    length = jitter_start + period + LATENCY
+    offset = held_then_sinusoid(hold, settle, centre, amplitude, period)
+    source = DpQpskSource(seed, dgd=dgd, rotation_deg=0.0, phase_deg=0.0, offset=offset)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["held_offsets_samples %s words %d each from word %d"
+             % (" ".join("%+.2f" % level for level in HELD_LEVELS), hold, TRAFFIC_START),
+             "jitter centre_samples %+.2f amplitude_samples %.2f period_words %d dgd_symbols %.3f rotation_deg 0"
+             " phase_deg 0 from word %d" % (centre, amplitude, period, dgd, jitter_start)]
+    run = Run("dgd_quarter_held", "DGD T/4 with the principal states on X and Y and the reset values, offsets held"
+              " over one symbol in quarter-sample steps, then slow sinusoidal jitter from word %d" % jitter_start,
+              stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes).simulate()
+
+    # held offsets
+    means = []
+    for k, level in enumerate(HELD_LEVELS):
+        last = TRAFFIC_START + (k + 1) * hold
+        taus = [run.offset_for_word(w) for w in range(last - HELD_MEAN_WORDS, last)]
+        means.append(sum(taus) / len(taus))
+        run.info.append("held_offset %+.2f sample words %d to %d offset_mean %.2f/64"
+                        % (level, last - HELD_MEAN_WORDS, last - 1, means[-1]))
+    falls = [earlier - later for earlier, later in zip(means, means[1:])]
+    steepest = max(range(len(falls)), key=lambda k: falls[k])
+    largest = falls[steepest]
+    met = largest >= HELD_FALL_BOUND
+    run.info.append("held_largest_fall %.2f/64 from %+.2f to %+.2f sample bound %.1f/64 %s"
+                    % (largest, HELD_LEVELS[steepest], HELD_LEVELS[steepest + 1], HELD_FALL_BOUND,
+                       "met" if met else "MISSED"))
+    if not met:
+        run.problems.append("held offsets give a largest fall of %.2f/64, bound %.1f/64" % (largest, HELD_FALL_BOUND))
+
+    # slow jitter
+    check_slow_jitter(run, offset, jitter_start + 500, jitter_start + period)
+    write_input_offsets(run, offset, length)
     return run
 
 
@@ -816,9 +888,9 @@ def run_status_write():
     return run
 
 
-RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "bypass", "sets", "gaps", "core_reset", "apb_reset",
-        "apb_errors", "boundary", "handshake", "status_poll", "status_release", "status_handshake", "status_lag",
-        "status_write")
+RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "dgd_quarter_held", "bypass", "sets",
+        "gaps", "core_reset", "apb_reset", "apb_errors", "boundary", "handshake", "status_poll", "status_release",
+        "status_handshake", "status_lag", "status_write")
 
 
 def make(name):

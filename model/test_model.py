@@ -90,21 +90,43 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(tm.steer(errors, (-3, 32, -1)), (-156, 1792, -66))
 
     def test_steering_weights(self):
-        # accumulators count above bit 8; equal X and Y take the nominal weight each
-        self.assertEqual(tm.converged_weights((5000 << 10, -5001 << 10, 0)), (16, -16, 0))
-        self.assertEqual(tm.converged_weights((10000 << 10, 0, 0)), (32, 0, 0))
-        self.assertEqual(tm.converged_weights((0, 0, 0)), (0, 0, 0))
-        self.assertEqual(tm.converged_weights((255, -256, 0)), (0, 0, 0))
-        # the sum detector takes the part beyond X and Y together
-        self.assertEqual(tm.converged_weights((100 << 10, 100 << 10, 200 << 10)), (16, 16, 0))
-        self.assertEqual(tm.converged_weights((100 << 10, 100 << 10, 300 << 10)), (11, 11, 11))
-        self.assertEqual(tm.converged_weights((100 << 10, 100 << 10, -500 << 10)), (6, 6, -19))
-        self.assertEqual(tm.converged_weights((0, 0, 7 << 10)), (0, 0, 32))
-        # small totals are shifted up, large ones down, to a 6-bit mantissa
-        self.assertEqual(tm.normalized_terms((3 << 10, 1 << 10, 0)), ((False,) * 3, (192, 64, 0), 64))
-        self.assertEqual(tm.normalized_terms((3000 << 10, 1000 << 10, 0)), ((False,) * 3, (375, 125, 0), 125))
-        self.assertEqual(tm.converged_weights((3 << 10, 1 << 10, 0)), (24, 8, 0))
-        self.assertEqual(tm.converged_weights((3000 << 10, -1000 << 10, 0)), (24, -8, 0))
+        # lines in phase: X and Y take the nominal weight each, and the sum detector none
+        self.assertEqual(tm.converged_weights((5000 << 10, 5000 << 10, 10000 << 10), (0, 0, 0)), (16, 16, 0))
+        self.assertEqual(tm.converged_weights((10000 << 10, 0, 10000 << 10), (0, 0, 0)), (32, 0, 0))
+        self.assertEqual(tm.converged_weights((0, 0, 0), (0, 0, 0)), (0, 0, 0))
+        self.assertEqual(tm.converged_weights((255, -256, 0), (-256, 255, 0)), (0, 0, 0))
+        self.assertEqual(tm.converged_weights((0, 0, 7 << 10), (0, 0, 0)), (0, 0, 32))
+        # lines in quadrature with the sum between them (DGD T/4): the axis lies along the sum
+        line = 100 << 10
+        self.assertEqual(tm.converged_weights((line, 0, line), (0, line, line)), (16, 16, 0))
+        # opposite lines (DGD T/2): Y takes the weight of the opposite sign
+        self.assertEqual(tm.converged_weights((line, -line, 0), (0, 0, 0)), (16, -16, 0))
+        # the axis is taken on the side of the sampling phase
+        self.assertEqual(tm.converged_weights((-line, -line, -2 * line), (0, 0, 0)), (-16, -16, 0))
+        # projections count above bit 2, and the total goes to a 6-bit mantissa
+        self.assertEqual(tm.normalized_terms((3 << 12, 1 << 12, 0)), ((False,) * 3, (192, 64, 0), 64))
+        self.assertEqual(tm.normalized_terms((-(3 << 12), 1 << 12, 5 << 12)), ((True, False, False), (191, 64, 64), 80))
+
+    def test_steering_frame(self):
+        # one frame from reset: AX = 200 and BY = 100 above bit 8, the axis on the in-phase side
+        frame = tm.SteeringFrame()
+        lines = (200 << 8, 0, 0, 0, 100 << 8, 0)
+        for _ in range(7):
+            frame.edge(lines)
+        self.assertEqual((frame.shift, frame.projections), (8, (200 * 128, 0, 0)))
+        for _ in range(6):
+            frame.edge(lines)
+        # the axis sums take the projections above bit 9: 25600 >> 9 = 50
+        self.assertEqual((frame.real, frame.imaginary), (200 * 50, 0))
+        frame.edge(lines)
+        self.assertEqual(frame.axis, ((False, 10000 >> 6), (False, 0)))
+        frame = tm.SteeringFrame()
+        lines = (200 << 8, 0, 150 << 8, 0, 100 << 8, 150 << 8)
+        for _ in range(16):
+            frame.edge(lines)
+        # cS = 150 * 128, then (200 * 50 + 150 * 37, 150 * 37) scaled by 2^-6
+        self.assertEqual(frame.projections, (25600, 0, 19200))
+        self.assertEqual(frame.axis, ((False, 15550 >> 6), (False, 5550 >> 6)))
 
     def test_coefficients(self):
         self.assertEqual(tm.coefficients((16, -16, 0), 0x522), (128, -128, 0))
@@ -115,22 +137,23 @@ class ArithmeticTest(unittest.TestCase):
         import random
         generator = random.Random(5)
         for _ in range(2000):
-            accumulators = tuple(generator.randrange(-(1 << bits), 1 << bits) for bits in (22, 22, 24))
-            weights = tm.converged_weights(accumulators)
-            self.assertLessEqual(sum(abs(w) for w in weights), 2 * tm.WEIGHT_ONE + 2, accumulators)
-            self.assertLessEqual(max(abs(w) for w in weights), 2 * tm.WEIGHT_ONE, accumulators)
+            lines = tuple(generator.randrange(-(1 << bits), 1 << bits) for bits in (22, 22, 24, 22, 22, 24))
+            weights = tm.converged_weights(lines[:3], lines[3:], frames=8)
+            self.assertLessEqual(sum(abs(w) for w in weights), 2 * tm.WEIGHT_ONE + 2, lines)
+            self.assertLessEqual(max(abs(w) for w in weights), 2 * tm.WEIGHT_ONE, lines)
 
 
 class ToneSignTest(unittest.TestCase):
     def test_tone_against_slope(self):
         from detector_gain import measure
         points = measure(0.5, (0, 22, 67), (0,), symbols=1024)
-        for (rotation, _), (slopes, tones, _) in points.items():
+        for (rotation, _), (slopes, tones, _, _) in points.items():
             for c in range(3):
                 if abs(tones[c]) > 10:
                     self.assertEqual(slopes[c] < 0, tones[c] > 0, (rotation, c, slopes, tones))
-        slopes, tones, _ = points[(22, 0)]
-        weights = tm.converged_weights(tuple(int(round(t * (1 << tm.TONE_SHIFT))) for t in tones))
+        slopes, tones, errors, _ = points[(22, 0)]
+        weights = tm.converged_weights(tuple(int(round(t * (1 << tm.TONE_SHIFT))) for t in tones),
+                                       tuple(int(round(e * (1 << tm.TONE_SHIFT))) for e in errors))
         adapted = tm.steer(slopes, weights)
         self.assertTrue(adapted[0] < 0 and adapted[1] < 0, adapted)
 

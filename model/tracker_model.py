@@ -1,3 +1,4 @@
+import copy
 import math
 
 DET_SYMBOLS = 4
@@ -110,6 +111,7 @@ def weighted_error(errors, det_gain):
 TONE_SHIFT = 10
 TONE_ON_LANE = 2
 TONE_MID_LANE = 3
+TONE_SYMBOL = 1
 ZERO_TONES = (0, 0, 0)
 ZERO_TERMS = ((False, False, False), (0, 0, 0), 0)
 
@@ -134,15 +136,31 @@ def magnitude(value):
     return ~value if value < 0 else value
 
 
-# steering weights: a detector's weight follows its accumulator, and the sum
-# detector takes only the part of its accumulator beyond those of X and Y together
+# steering weights: each detector's line (tone accumulator in phase, error accumulator in
+# quadrature) is projected onto the principal axis of the three lines, which a power
+# iteration tracks once a frame, and the sum detector takes only the part of its
+# projection beyond those of X and Y together
 
 WEIGHT_ONE = 16
-STEERING_SHIFT = 8
 MANTISSA_BITS = 7
 TERM_BITS = 9
+PROJECTION_SHIFT = 2
 # reciprocals of the middle of each mantissa step, so that truncating the total does not bias the weights
 RECIPROCAL = tuple((16384 + (2 * m + 1) // 2) // (2 * m + 1) for m in range(64, 128))
+
+FRAME_STEPS = 16
+AXIS_STEP = 13
+# the terms load once a frame, after the last projection, so that the three weights change together
+TERMS_STEP = 7
+OPERAND_BITS = 8
+OPERAND_MAX = (1 << OPERAND_BITS) - 1
+OPERAND_SHIFT_MIN = 8
+FEEDBACK_SHIFT = 9
+AXIS_ONE = 128
+RESET_AXIS = ((False, AXIS_ONE), (False, 0))
+# operands of steps 1 to 12, as indices into (AX, AY, AS, BX, BY, BS)
+FRAME_ORDER = (0, 3, 1, 4, 2, 5)
+ZERO_COEFFICIENTS = (0, 0, 0)
 
 
 def scaled(value, bits, length):
@@ -150,16 +168,19 @@ def scaled(value, bits, length):
     return value >> shift if shift >= 0 else value << -shift
 
 
-def normalized_terms(accumulators):
-    m_x, m_y, m_s = (magnitude(a >> STEERING_SHIFT) for a in accumulators)
+def terms_of(signs, magnitudes):
+    m_x, m_y, m_s = magnitudes
     m = m_x + m_y
     excess = m_s - m
     m_s = excess if excess > 0 else 0
     total = m + m_s
     length = total.bit_length()
-    signs = tuple(a < 0 for a in accumulators)
-    return (signs, tuple(scaled(t, TERM_BITS, length) for t in (m_x, m_y, m_s)),
+    return (tuple(signs), tuple(scaled(t, TERM_BITS, length) for t in (m_x, m_y, m_s)),
             scaled(total, MANTISSA_BITS, length))
+
+
+def normalized_terms(projections):
+    return terms_of((v < 0 for v in projections), (magnitude(v) >> PROJECTION_SHIFT for v in projections))
 
 
 def steering_weights(normalized):
@@ -169,8 +190,96 @@ def steering_weights(normalized):
     return tuple(-w if negative else w for w, negative in zip(weights, signs))
 
 
-def converged_weights(accumulators):
-    return steering_weights(normalized_terms(accumulators))
+def operand_shift(accumulators):
+    bits = 0
+    for value in accumulators:
+        bits |= magnitude(value)
+    return max(bits.bit_length() - OPERAND_BITS, OPERAND_SHIFT_MIN)
+
+
+def operand(value, shift):
+    return value < 0, min(magnitude(value) >> shift, OPERAND_MAX)
+
+
+def feedback(projection):
+    return projection < 0, magnitude(projection) >> FEEDBACK_SHIFT
+
+
+def signed_product(first, second):
+    product = first[1] * second[1]
+    return -product if first[0] != second[0] else product
+
+
+def normalized_axis(real, imaginary):
+    # the axis is taken on the side of the sampling phase, its real part positive
+    m_r, m_i = magnitude(real), magnitude(imaginary)
+    length = (m_r | m_i).bit_length()
+    return (False, scaled(m_r, OPERAND_BITS, length)), ((imaginary < 0) != (real < 0), scaled(m_i, OPERAND_BITS, length))
+
+
+class SteeringFrame:
+    # one partition's projection datapath: one multiplier, stepped through a frame of 16 edges
+    def __init__(self):
+        self.step = 0
+        self.shift = OPERAND_SHIFT_MIN
+        self.real = X
+        self.imaginary = X
+        self.projections = ZERO_COEFFICIENTS
+        self.axis = RESET_AXIS
+
+    def reset(self):
+        self.step = 0
+        self.shift = OPERAND_SHIFT_MIN
+        self.projections = ZERO_COEFFICIENTS
+        self.axis = RESET_AXIS
+
+    def state(self):
+        return (self.step, self.shift, self.real, self.imaginary, self.projections, self.axis)
+
+    def edge(self, lines):
+        # lines: (AX, AY, AS, BX, BY, BS) as they stand before the edge
+        step, shift, real, imaginary, projections, axis = self.state()
+        self.step = (step + 1) % FRAME_STEPS
+        if step == 0:
+            self.shift = operand_shift(lines)
+        elif 1 <= step <= 12:
+            k = step - 1
+            first = operand(lines[FRAME_ORDER[k % 6]], shift)
+            if k < 6:
+                product = signed_product(first, axis[k % 2])
+                if k % 2 == 0:
+                    self.real = product
+                else:
+                    values = list(projections)
+                    values[k // 2] = real + product
+                    self.projections = tuple(values)
+            else:
+                product = signed_product(first, feedback(projections[(k - 6) // 2]))
+                if k == 6:
+                    self.real = product
+                elif k == 7:
+                    self.imaginary = product
+                elif k % 2 == 0:
+                    self.real = real + product
+                else:
+                    self.imaginary = imaginary + product
+        elif step == AXIS_STEP:
+            if magnitude(real) | magnitude(imaginary):
+                self.axis = normalized_axis(real, imaginary)
+
+
+def converged_state(tone_lines, error_lines, frames=64):
+    # the frame run against held accumulators until the axis settles
+    frame = SteeringFrame()
+    frame.reset()
+    lines = tuple(tone_lines) + tuple(error_lines)
+    for _ in range(frames * FRAME_STEPS):
+        frame.edge(lines)
+    return frame
+
+
+def converged_weights(tone_lines, error_lines, frames=64):
+    return steering_weights(normalized_terms(converged_state(tone_lines, error_lines, frames).projections))
 
 
 def coefficients(weights, det_gain):
@@ -288,6 +397,8 @@ class Tracker:
         self.tones = [X] * count
         self.tones_valid = [X] * count
         self.accumulators = [X] * count
+        self.error_accumulators = [X] * count
+        self.frames = [X] * count
         self.normalized_terms = [X] * count
         self.steering_weights = [X] * count
         self.coefficients = [X] * count
@@ -397,7 +508,7 @@ class Tracker:
     def _partitions_edge(self, new, valid_in, lanes_in):
         count = PARTITIONS
         fields = ("part_reset_pin", "gain_pin", "a_lanes", "a_valid", "b_lanes", "b_valid_left", "b_valid_own",
-                  "tones", "tones_valid", "accumulators", "normalized_terms", "steering_weights",
+                  "tones", "tones_valid", "accumulators", "error_accumulators", "frames", "normalized_terms", "steering_weights",
                   "coefficients", "d1", "d1_valid", "d2", "d2_valid", "d3", "d3_valid", "det_err", "det_valid",
                   "pointer", "read_count", "sram_q", "sram_q_mask", "r_lanes", "r_valid", "r2_lanes", "r2_valid",
                   "r3_lanes", "r3_valid", "r3_offset", "interp_lanes", "interp_valid", "out_lanes", "out_valid")
@@ -442,8 +553,28 @@ class Tracker:
             else:
                 step = tone_step(accumulators, self.tones[p]) if self.tones_valid[p] else accumulators
             new["accumulators"][p] = pick(reset, ZERO_TONES, step)
+            errors, error_accumulators = self.d2[p], self.error_accumulators[p]
+            error_valid = self.d2_valid[p][1]
+            if error_valid is None or (error_valid and (errors is None or error_accumulators is None)):
+                step = X
+            else:
+                step = tone_step(error_accumulators, errors[TONE_SYMBOL]) if error_valid else error_accumulators
+            new["error_accumulators"][p] = pick(reset, ZERO_TONES, step)
+            frame = self.frames[p]
+            if reset is True:
+                new_frame = SteeringFrame()
+            elif reset is None or frame is None or accumulators is None or error_accumulators is None:
+                new_frame = X
+            else:
+                new_frame = copy.copy(frame)
+                new_frame.edge(accumulators + error_accumulators)
+            new["frames"][p] = new_frame
             normalized, weights = self.normalized_terms[p], self.steering_weights[p]
-            new["normalized_terms"][p] = pick(reset, ZERO_TERMS, X if accumulators is None else normalized_terms(accumulators))
+            if frame is None:
+                terms = X
+            else:
+                terms = normalized_terms(frame.projections) if frame.step == TERMS_STEP else self.normalized_terms[p]
+            new["normalized_terms"][p] = pick(reset, ZERO_TERMS, terms)
             new["steering_weights"][p] = pick(reset, ZERO_TONES, X if normalized is None else steering_weights(normalized))
             new["coefficients"][p] = (X if weights is None or self.gain_pin[p] is None
                                       else coefficients(weights, self.gain_pin[p]))

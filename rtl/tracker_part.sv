@@ -53,7 +53,13 @@ module tracker_part #(
       .stage_b_own_valid (stage_b_own_valid)
   );
 
-  // detector steering from the timing tone of symbol 1
+  // detector steering from the timing tone and the error of symbol 1
+  logic signed [12:0] error_x [DET_SYMBOLS];
+  logic signed [12:0] error_y [DET_SYMBOLS];
+  logic signed [14:0] error_sum [DET_SYMBOLS];
+  logic               detector_valid_d1;
+  logic               detector_valid_d2;
+  logic               detector_valid_d3;
   logic signed [6:0] weight_x;
   logic signed [6:0] weight_y;
   logic signed [6:0] weight_sum;
@@ -64,15 +70,16 @@ module tracker_part #(
       .on_time_lane (stage_b_lanes[2]),
       .middle_lane  (stage_b_lanes[3]),
       .lane_valid   (stage_b_own_valid),
+      .error_x      (error_x[1]),
+      .error_y      (error_y[1]),
+      .error_sum    (error_sum[1]),
+      .error_valid  (detector_valid_d2),
       .weight_x     (weight_x),
       .weight_y     (weight_y),
       .weight_sum   (weight_sum)
   );
 
   // detectors
-  logic signed [12:0] error_x [DET_SYMBOLS];
-  logic signed [12:0] error_y [DET_SYMBOLS];
-  logic signed [14:0] error_sum [DET_SYMBOLS];
 
   for (genvar s = 0; s < DET_SYMBOLS; s++) begin : g_symbol
     logic symbol_valid;
@@ -136,10 +143,6 @@ module tracker_part #(
   always_ff @(posedge clk) begin
     det_err <= weighted_total[25:7];
   end
-
-  logic detector_valid_d1;
-  logic detector_valid_d2;
-  logic detector_valid_d3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -27,12 +27,27 @@ module tracker_tb;
   localparam int SLOW_LAST = 6030;
   localparam real RATIO_LIMIT = 0.5;
 
+  // held response of dgd_quarter_held
+  // eight offsets a quarter sample apart from the first valid word, then a
+  // settle at the stable zero and one period of slow jitter
+  localparam int HELD_FIRST = 170;
+  localparam int HELD_WORDS = 2000;
+  localparam int HELD_COUNT = 8;
+  localparam real HELD_STEP = 16.0;
+  localparam int HELD_MEAN_WORDS = 1000;
+  localparam real FALL_BOUND = 4.4;
+  localparam int HELD_SETTLE_WORDS = 2500;
+  localparam int HELD_PERIOD = 10000;
+  localparam int HELD_JITTER_FIRST = HELD_FIRST + HELD_COUNT * HELD_WORDS + HELD_SETTLE_WORDS;
+  localparam int HELD_SLOW_FIRST = HELD_JITTER_FIRST + 500;
+  localparam int HELD_SLOW_LAST = HELD_JITTER_FIRST + HELD_PERIOD - 1;
+
   // steady error start
-  // the steering weights settle within about 60 valid words of the steady
-  // word, taken as 80 with margin. Words are sampled on every edge from the
-  // one after release_edge, and loop_err holds a 48-word window 19 edges
+  // the steering weights settle within eleven frames (176 valid words) of the
+  // steady word, taken as 240 with margin. Words are sampled on every edge from
+  // the one after release_edge, and loop_err holds a 48-word window 19 edges
   // after its newest word is sampled.
-  localparam int STEERING_WORDS = 80;
+  localparam int STEERING_WORDS = 240;
   localparam int STEADY_EDGES = 1 + STEERING_WORDS + 47 + 19;
 
   logic clk;
@@ -399,21 +414,38 @@ module tracker_tb;
     return $sqrt(sum / values.size());
   endfunction
 
-  // returns the bounds missed, empty when both are met
-  function automatic string check_tracking();
-    string problem;
-    real quiet[$];
+  // slow jitter against the input, as a residual ratio about the means
+  function automatic string check_residual(input int first, input int last);
     real applied[$];
     real residual[$];
-    real mean;
-    real distance;
-    real largest;
     real input_rms;
     real residual_rms;
     real ratio;
 
-    if (ctrl_writes != 0)
-      return $sformatf("%s: a CTRL write commits a set, and the check takes GAIN and WINDOW at reset", case_name);
+    for (int w = first; w <= last; w++) begin
+      applied.push_back(input_offset[w]);
+      residual.push_back(input_offset[w] + derived_offset[w]);
+    end
+    input_rms = rms_about_mean(applied);
+    residual_rms = rms_about_mean(residual);
+    if (input_rms == 0.0)
+      return $sformatf("%s: jitter.txt holds no jitter in words %0d to %0d", case_name, first, last);
+    ratio = residual_rms / input_rms;
+    $display("%s jitter words %0d to %0d input_rms %.2f/64 residual_rms %.2f/64 ratio %.3f limit %.2f",
+             case_name, first, last, input_rms, residual_rms, ratio, RATIO_LIMIT);
+    if (ratio > RATIO_LIMIT)
+      return $sformatf("%s: residual jitter %.3f of the input, limit %.2f", case_name, ratio, RATIO_LIMIT);
+    return "";
+  endfunction
+
+  function automatic string check_quarter();
+    string problem;
+    string residual_problem;
+    real quiet[$];
+    real mean;
+    real distance;
+    real largest;
+
     problem = missing_word(QUIET_FIRST, QUIET_LAST);
     if (problem == "")
       problem = missing_word(SLOW_FIRST, SLOW_LAST);
@@ -434,25 +466,83 @@ module tracker_tb;
              case_name, QUIET_FIRST, QUIET_LAST, mean, largest, QUIET_BOUND);
 
     // slow jitter
-    for (int w = SLOW_FIRST; w <= SLOW_LAST; w++) begin
-      applied.push_back(input_offset[w]);
-      residual.push_back(input_offset[w] + derived_offset[w]);
-    end
-    input_rms = rms_about_mean(applied);
-    residual_rms = rms_about_mean(residual);
-    if (input_rms == 0.0)
-      return $sformatf("%s: jitter.txt holds no jitter in words %0d to %0d", case_name, SLOW_FIRST, SLOW_LAST);
-    ratio = residual_rms / input_rms;
-    $display("%s jitter words %0d to %0d input_rms %.2f/64 residual_rms %.2f/64 ratio %.3f limit %.2f",
-             case_name, SLOW_FIRST, SLOW_LAST, input_rms, residual_rms, ratio, RATIO_LIMIT);
+    residual_problem = check_residual(SLOW_FIRST, SLOW_LAST);
 
     problem = "";
     if (largest > QUIET_BOUND)
       problem = $sformatf("%s: offset wanders by %.2f/64 without jitter, bound %.0f/64", case_name, largest, QUIET_BOUND);
-    if (ratio > RATIO_LIMIT)
-      problem = {problem, problem == "" ? "" : "\n",
-                 $sformatf("%s: residual jitter %.3f of the input, limit %.2f", case_name, ratio, RATIO_LIMIT)};
+    if (residual_problem != "")
+      problem = {problem, problem == "" ? "" : "\n", residual_problem};
     return problem;
+  endfunction
+
+  function automatic string check_held();
+    string problem;
+    real hold[$];
+    real means[HELD_COUNT];
+    real fall;
+    real largest;
+    int first;
+    int last;
+    int steepest;
+
+    problem = missing_word(HELD_FIRST + HELD_WORDS - HELD_MEAN_WORDS, HELD_FIRST + HELD_COUNT * HELD_WORDS - 1);
+    if (problem == "")
+      problem = missing_word(HELD_SLOW_FIRST, HELD_SLOW_LAST);
+    if (problem != "")
+      return problem;
+
+    // the input must hold each offset and step by a quarter sample between holds
+    for (int k = 0; k < HELD_COUNT; k++) begin
+      first = HELD_FIRST + k * HELD_WORDS;
+      last = first + HELD_WORDS - 1;
+      for (int w = first; w <= last; w++)
+        if (input_offset[w] != input_offset[first])
+          return $sformatf("%s: jitter.txt changes within the hold of words %0d to %0d", case_name, first, last);
+      if (k > 0 && input_offset[first] - input_offset[first - 1] != HELD_STEP)
+        return $sformatf("%s: jitter.txt steps by %.3f/64 at word %0d, not %.0f/64", case_name,
+                         input_offset[first] - input_offset[first - 1], first, HELD_STEP);
+    end
+
+    // held offsets
+    for (int k = 0; k < HELD_COUNT; k++) begin
+      last = HELD_FIRST + (k + 1) * HELD_WORDS - 1;
+      first = last - HELD_MEAN_WORDS + 1;
+      hold.delete();
+      for (int w = first; w <= last; w++)
+        hold.push_back(derived_offset[w]);
+      means[k] = mean_of(hold);
+      $display("%s held input %.0f/64 words %0d to %0d offset_mean %.2f/64", case_name, input_offset[first],
+               first, last, means[k]);
+    end
+    largest = means[0] - means[1];
+    steepest = 0;
+    for (int k = 1; k < HELD_COUNT - 1; k++) begin
+      fall = means[k] - means[k + 1];
+      if (fall > largest) begin
+        largest = fall;
+        steepest = k;
+      end
+    end
+    $display("%s largest fall %.2f/64 from input %.0f/64 to %.0f/64 bound %.1f/64", case_name, largest,
+             input_offset[HELD_FIRST + steepest * HELD_WORDS], input_offset[HELD_FIRST + (steepest + 1) * HELD_WORDS],
+             FALL_BOUND);
+
+    // slow jitter
+    problem = check_residual(HELD_SLOW_FIRST, HELD_SLOW_LAST);
+    if (largest < FALL_BOUND)
+      problem = {$sformatf("%s: largest fall %.2f/64 between held offsets, bound %.1f/64", case_name, largest,
+                           FALL_BOUND), problem == "" ? "" : "\n", problem};
+    return problem;
+  endfunction
+
+  // returns the bounds missed, empty when all are met
+  function automatic string check_tracking();
+    if (ctrl_writes != 0)
+      return $sformatf("%s: a CTRL write commits a set, and the check takes GAIN and WINDOW at reset", case_name);
+    if (case_name == "dgd_quarter")
+      return check_quarter();
+    return check_held();
   endfunction
 
   // core domain
@@ -1070,7 +1160,7 @@ module tracker_tb;
     if (stim_lines == 0 || stim_lines != expect_lines)
       fail($sformatf("%s: apb.stim has %0d lines and apb.expect %0d", case_dir, stim_lines, expect_lines));
     apb_lines = stim_lines;
-    tracking_case = case_name == "dgd_quarter";
+    tracking_case = case_name == "dgd_quarter" || case_name == "dgd_quarter_held";
     if (tracking_case)
       read_input_offsets();
 
