@@ -129,8 +129,13 @@ def parse_def(path):
 def check_utilization(checks, outline, settings, components, sizes):
     start = outline["start_utilization"]
     target = settings["utilization"]
-    checks.expect(abs(start - target) <= UTILIZATION_TOLERANCE, "start utilization",
-                  f"{start:.3f} against {target:.3f} +- {UTILIZATION_TOLERANCE}")
+    if "frozen_core_um" in settings:
+        # a frozen core must hold the netlist with its scan and repair allowances below the placed limit
+        checks.expect(start <= PLACED_UTILIZATION_MAX, "start utilization",
+                      f"{start:.3f} in the frozen core, at most {PLACED_UTILIZATION_MAX}")
+    else:
+        checks.expect(abs(start - target) <= UTILIZATION_TOLERANCE, "start utilization",
+                      f"{start:.3f} against {target:.3f} +- {UTILIZATION_TOLERANCE}")
     core = outline["core_width_um"] * outline["core_height_um"]
     used = 0.0
     missing = set()

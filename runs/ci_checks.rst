@@ -70,6 +70,12 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Floorplan check of a finished DEF (flow/check_floorplan.py --filled)
      - the changed top's final DEF with one filler in the port band over u_part3 made a BUFx2
      - ``FAIL band contents: 1 other cells in the band over the partitions``
+   * - Start utilization of a frozen core (flow/check_floorplan.py)
+     - the partition's outline of commit e28b907 with its start utilization set to 0.650
+     - ``FAIL start utilization: 0.650 in the frozen core, at most 0.62``, exit 1
+   * - Held offsets and slow jitter of case ``dgd_quarter_held`` (tb/tracker_tb.sv, model/gen_cases.py)
+     - the case made and run on the design before commit e28b907; copies of the case with a value changed within a hold, a step of 17/64 between holds, ``jitter.txt`` cut to 100 lines, every file cut to 19,000 edges, and no jitter
+     - ``largest fall 2.67/64 between held offsets, bound 4.4/64`` and ``residual jitter 0.861 of the input, limit 0.50``; BENCH FAIL on each copy
 
 On the placed netlists all 18 chains shift without a wrong bit (2,012 and
 2,013 flops in each partition, 2,813 in chain 16 and 121 in chain 17), the
