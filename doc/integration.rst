@@ -327,7 +327,9 @@ reset begins, SET_BUSY can still read 0 while the core already runs the
 reset set (Tracker interface, section Set status).
 The reset values track jitter up to DGD T/2 under any linear polarization
 rotation, for symbols of about 13 LSB, except near the points given under
-Known limits. The reset GAIN corrects about 1.2 of a constant offset at DGD 0
+Known limits. The steering weights hold under an offset that lasts, so
+``loop_err`` keeps its slope against slow offsets and jitter slower than the
+weights' time constant of 1,024 words is reduced as faster jitter is. The reset GAIN corrects about 1.2 of a constant offset at DGD 0
 on a signal whose samples do not sit on the rounding grid.
 GAIN scales with the inverse square of the signal level and with 1/L, and
 must be set again with every change of WINDOW or DET_GAIN.
@@ -415,19 +417,20 @@ Known limits
 
 With a phase of 90 degrees between the principal states, a linear rotation
 of 45 degrees and DGD of T/2, none of the three detectors (X, Y and
-(X+Y)/2) has gain (0.01 of nominal), and at DGD 3T/8 and T/2 the gain stays
-below 0.25 of nominal from about 40 to 50 degrees. The jitter is not tracked
-there. The requirements fix the detector set, and no weighting of these
-three detectors removes the limit (Chenango-TR block plan, section Detector
-weights, and Design review, DR-14).
+(X+Y)/2) has gain (0.03 of nominal), and at DGD T/2 the gain stays below
+0.25 of nominal from about 40 to 50 degrees. The jitter is not tracked
+there. At 3T/8 the gain is 0.39 of nominal or more, and DGD between 3T/8 and
+T/2 was not measured. The requirements fix the detector set, and no
+weighting of these three detectors removes the limit (Chenango-TR block
+plan, section Detector weights, and Design review, DR-14).
 
-The steering weights follow offsets that change slowly against their
-accumulators (time constant 1,024 words). At DGD 3T/8 and linear rotations
-of about 30 to 60 degrees, jitter with a period of many thousands of words is
-therefore not reduced: in the model, jitter with a period of 10,000 words
-leaves the tracker 1.19 times larger at 45 degrees (0.63 at 3,000 words). The
-clock loop must remove jitter that slow (Chenango-TR block plan, section
-Detector weights).
+The tracker samples where ``loop_err`` crosses zero falling. With DGD the
+two states' optima lie apart, and this lock point lies between them, along
+the line of the detector that carries most of the timing tone, so a clock
+loop that holds ``loop_err`` at zero does not hold the optimum of either
+state. At DGD T/4 with the states on X and Y it lies a quarter sample from
+each optimum. The steering weights turn over with the sampling phase, so the
+response repeats every half symbol and there are two lock points a symbol.
 
 The 32 SRAMs (``fakeregfile_64x64``) have no layout in the kit. Their cells
 are empty in the GDS, and the chip must supply their layout. Their timing

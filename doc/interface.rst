@@ -250,11 +250,13 @@ listed read as zero and are ignored on write.
        status).
 
 Each partition scales the DET_GAIN weights by steering weights of its own,
-one for each detector, in proportion to that detector's timing tone (the sum
-detector's by its tone beyond that of X and Y together). The steering weights
-follow the polarization state of the input within about 1,000 valid words and
-are not visible to software. They are zero when the core leaves reset and
-take their values from the first valid words.
+one for each detector, in proportion to the part of that detector's timing
+line (tone and error) that lies along the principal axis of the three lines
+(the sum detector's by its part beyond that of X and Y together). The
+steering weights follow the polarization state of the input within about
+1,000 valid words, hold under a common timing offset, and are not visible to
+software. They are zero when the core leaves reset and take their values from
+the first valid words.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A write to STATUS, whatever its data, is

@@ -69,10 +69,11 @@ setting, and the limit is 72 cycles.
      - own 8 lanes and valid, at the partition pins
 
 The detectors run on stage B. Their stages D1, D2 and D3 load at edges k+2,
-k+3 and k+4, and ``det_err`` loads at k+5. The powers of the timing tone of
-the same word load at k+2 (T1) and the tone accumulators at k+3. The steering
-weights and coefficients follow in stages T3, T4 and T5, which load at every
-edge, so the tone of word k reaches the coefficients at k+6.
+k+3 and k+4, and ``det_err`` loads at k+5. The timing tones of the same word
+load at k+2 (T1) and the tone accumulators at k+3, and the error accumulators
+take the errors of D2 at k+4. The steering weights are formed from the
+accumulators once in every frame of 16 edges, and the coefficients follow in
+stages T4 and T5, which load at every edge.
 
 SRAM delay line
 ---------------
@@ -128,7 +129,8 @@ steering weights qX, qY and qS of the partition (7-bit, -32 to 32, 16 for a
 nominal detector). A symbol's errors count as zero when any of b[2s],
 b[2s+1], b[2s+2] belongs to a word without valid (b[0] and b[1] take the
 valid from ``ovl_in``, the others the own valid). EX and EY lie within 15
-bits and ES within 17, the coefficients within 10 bits, and U within 26 bits.
+bits and ES within 17, cX and cY within 12 bits and cS within 10, and U within
+26 bits.
 The partition registers ``det_err = U >>> 7`` (arithmetic shift, bits 25:7,
 19 bits) with ``det_valid`` equal to stage B's own valid. With every steering
 weight at 16 this is the error of the plain weights,
@@ -142,29 +144,59 @@ formed from ``det_gain`` as it stood at edge k+4.
 Timing tone and steering
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each partition measures the symbol-rate timing tone of the three detectors on
+Each partition measures the symbol-rate line of the three detectors on
 symbol 1 of every word, with b[2] as the on-time sample and b[3] as the mid
-sample:
+sample. The timing tone is the line's in-phase part,
 
 .. code-block:: text
 
    tP = P.I[on]^2 + P.Q[on]^2 - P.I[mid]^2 - P.Q[mid]^2
 
-tX and tY lie within 13 bits and tS within 15 bits. The on-time and mid
-powers are registered at T1 with the own valid of stage B. At every edge at
-which T1 holds a valid word, each accumulator takes
+and the Gardner error eP of symbol 1 (held in D2) is its quadrature part.
+tX and tY lie within 13 bits and tS within 15 bits. The tones are registered
+at T1 with the own valid of stage B. At every edge at which T1 holds a valid
+word, each tone accumulator takes
 
 .. code-block:: text
 
    AP = AP + tP - (AP >>> 10)
 
-and it holds otherwise. AX and AY are 23-bit and AS is 25-bit, which bounds
-them at 2^10 times the largest tone. The accumulators are cleared to zero while
-the partition is in reset, and a DET_GAIN change does not clear them.
+and at every edge at which D2 holds a valid word, each error accumulator
+takes BP = BP + eP - (BP >>> 10). Each holds otherwise. AX, AY, BX and BY
+are 23-bit and AS and BS 25-bit, which bounds them at 2^10 times the largest
+tone or error. The six accumulators are cleared to zero while the partition
+is in reset, and a DET_GAIN change does not clear them.
 
-The steering weights are formed from the accumulators in two register
-stages, and the partition's coefficients in a third. All three load at every
-edge, and T3 and T4 are cleared by reset.
+The steering weights come from the projections of the three lines (AP, BP)
+onto their principal axis (nR, nI), which a power iteration tracks. One
+multiplier steps through a frame of 16 edges, counted by a step register
+that is cleared by reset and advances at every edge. The operands are
+magnitudes of 8 bits with a sign, and a negative value counts as -A-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+   * - 0
+     - the operand shift s, which is the bit length of the largest magnitude
+       of the six accumulators less 8, and at least 8
+   * - 1 to 6
+     - the projections cP = aP nR + bP nI for P of X, Y and S in turn
+       (18 bits), with aP and bP the magnitudes of AP >>> s and BP >>> s,
+       limited to 255, as the accumulators stand at that step
+   * - 7 to 12
+     - the axis sums R = aX fX + aY fY + aS fS and I = bX fX + bY fY + bS fS,
+       with fP the magnitude of cP above bit 9 and the sign of cP
+   * - 13
+     - the new axis, R and I shifted together so that the larger magnitude
+       takes bits 7:0 with its leading one in bit 7, nR taken positive and nI
+       with the sign of R times the sign of I. The axis holds where both
+       magnitudes are zero
+
+The axis resets to (128, 0), the in-phase direction. The partition's
+coefficients follow in three register stages, and T3 and T4 are cleared by
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -172,58 +204,62 @@ edge, and T3 and T4 are cleared by reset.
    * - Stage
      - Content
    * - T3
-     - the signs of AX, AY and AS, and the terms below, shifted left by the
-       number of leading zeros of D in 16 bits: the one's complement
-       magnitudes MX and MY of AX >>> 8 and AY >>> 8 (a negative value counts
-       as -A-1), the sum detector's excess MS, which is the magnitude of
-       AS >>> 8 less MX + MY where that is positive and 0 otherwise, and
-       their total D = MX + MY + MS. T3 keeps bits 15:7 of each term (nX, nY
-       and nS) and bits 15:9 of D (the mantissa m, 64 to 127, or 0 when D is
-       0)
+     - loads at step 7: the signs of cX, cY and cS, and the terms below,
+       shifted left by the number of leading zeros of D in 16 bits: the
+       magnitudes MX and MY of cX >>> 2 and cY >>> 2, the sum detector's
+       excess MS, which is the magnitude of cS >>> 2 less MX + MY where that
+       is positive and 0 otherwise, and their total D = MX + MY + MS. T3
+       keeps bits 15:7 of each term (nX, nY and nS) and bits 15:9 of D (the
+       mantissa m, 64 to 127, or 0 when D is 0)
    * - T4
-     - qP = (nP * R + 512) >> 10 for P of X, Y and S, negated where the
-       accumulator is negative, with R = round(16384 / (2m + 1)) from a table
-       of the 64 mantissas
+     - loads at every edge: qP = (nP * R + 512) >> 10 for P of X, Y and S,
+       negated where the projection is negative, with R = round(16384 / (2m + 1))
+       from a table of the 64 mantissas
    * - T5
-     - the coefficients cX = 4 wX qX, cY = 4 wY qY and cS = wS qS, from the
-       ``det_gain`` register of the partition pins
+     - loads at every edge: the coefficients cX = 4 wX qX, cY = 4 wY qY and
+       cS = wS qS, from the ``det_gain`` register of the partition pins
 
 So qX is 32 MX / D within rounding, and qY and qS alike. X and Y take 16
-each where their tones are equal, a detector that carries all of the tone
-takes 32, and one that carries none takes 0. The magnitudes of the three
-weights add up to 32 within rounding (at most 34). R is the reciprocal of the
-middle of the mantissa's step, so the truncation of D does not bias the
-weights. The weights are zero until the accumulators pass 2^8 after a
-partition reset. On a steady input they take their final values within
-about 60 valid words of tones of 96 or more a word, and small steps of one
-unit can occur later while the accumulators still rise.
+each where their projections are equal, a detector that carries all of the
+line along the axis takes 32, and one that carries none takes 0. The
+magnitudes of the three weights add up to 32 within rounding (at most 34).
+R is the reciprocal of the middle of the mantissa's step, so the truncation
+of D does not bias the weights. T3 loads once a frame, after the last
+projection, so the three weights change together. The weights are zero until
+the accumulators pass 2^8 after a partition reset. On the steady inputs of
+the model's runs they take their final values within eleven frames (176
+valid words), and a step of one unit can occur later while the accumulators
+still rise.
 
-A detector's mean tone is the in-phase part of the symbol-rate line of its
-signal at the sampling phase, and its mean Gardner error is the quadrature
-part. The slope of eP against a late offset therefore has the sign opposite
-to tP and a size in proportion to it, so a weight in proportion to the tone
-takes every detector with the nominal sign and in proportion to its slope.
-Where a detector's tone is zero, its mean error is at its largest. For
-example, with the state delayed by T/4 on Y, Y is sampled a quarter symbol
-from its optimum. A weight that switched there, by sign or by taking a
-detector in or out, would turn the data noise and any slow jitter in the
-accumulator into steps of twice that mean error. A weight in proportion to
-the tone goes through zero instead. The sum detector takes only the part of
-its tone beyond that of X and Y together, which is zero at DGD 0, where AS is
-close to AX + AY, and all of it where X and Y have lost their tone (DGD T/2
-near a rotation of 45 degrees).
+A detector's mean tone and mean Gardner error are the in-phase and
+quadrature parts of the symbol-rate line of its signal at the sampling
+phase. With the reset pulse (raised cosine, roll-off 0.35) the mean error
+swings 0.975 times as far as the mean tone, so each line (AP, BP) turns on
+close to a circle as the sampling phase moves. A common offset turns the
+three lines by the same angle, and the principal axis turns with them, so
+the projections and the weights do not change with an offset that lasts.
+The response of ``det_err`` to a lasting offset is therefore that of the
+weights held at their values, and slow jitter meets the same gain as fast
+jitter. The weights take every detector with the sign and share of its line
+along the axis. Where a detector's line lies across the axis, its weight goes
+through zero, and no weight switches while the lines turn.
+
+The power iteration moves the axis towards the principal axis at the ratio
+of the two eigenvalues of the lines' spread in every frame, from any start
+that is not at right angles to it. The axis is taken on the side of the
+sampling phase, so the partitions agree on its sign. Where the sampling
+phase stands at right angles to the axis, midway between two lock points
+half a symbol apart, the axis turns over and the three weights change sign
+together. That point lies a quarter symbol from either lock point, where the
+error is at its largest, as the tone weights of the earlier design turned
+over at DGD 0. The sum detector takes only the part of its projection beyond
+those of X and Y together, which is zero at DGD 0 and all of it where X and
+Y have lost their line (DGD T/2 near a rotation of 45 degrees).
 
 With a leak of 2^-10 per word the accumulators have a time constant of 1,024
-valid words. The weights depend on ratios of the accumulators, which start
-from zero and rise together, so they are right long before the accumulators
-settle. A change of the weights is not followed by a window clear.
-
-An offset that changes slowly against the accumulators moves the tones, and
-the weights follow it. The detector gain table gives the gain with the
-weights held at their converged values (steered) and with the weights
-settled at each offset (followed). Jitter of period P words meets
-g + H (f - g), with the steered gain g, the followed gain f and
-H = 1 / (1 + j 2 pi 1024 / P).
+valid words. The weights depend on the directions of the lines, which are
+right long before the accumulators settle. A change of the weights is not
+followed by a window clear.
 
 Detector weights
 ^^^^^^^^^^^^^^^^
@@ -245,12 +281,16 @@ the sign changes, and the sum detector restores gain near a = 45 degrees.
 
 The model's gain table (model/detector_gain.py, output in
 model/detector_gain.txt) measures the slope of the weighted error against a
-common timing offset, relative to the same design at DGD 0 and a = 0, for a
-from 0 to 180 degrees in steps of 5 degrees, phi of 0 and 90 degrees, and DGD
-from 0 to T/2. The samples carry noise of 1 LSB rms before rounding, so that
-they do not sit on the rounding grid. Steered is the gain with the
-accumulators at their converged values, followed the gain with the weights
-settled at each offset.
+common timing offset at the lock point, a falling zero of the error with the
+weights settled at each offset, where a clock loop that reads ``loop_err``
+holds the phase. It is taken relative to the same design at DGD 0 and
+a = 0, for a from 0 to 180 degrees in steps of 5 degrees, phi of 0 and 90
+degrees, and DGD from 0 to T/2 in steps of T/8. Each detector's mean tone and
+error are measured at eight offsets across the symbol and fitted by the
+symbol-rate line. The samples carry noise of 1 LSB rms before rounding, so
+that they do not sit on the rounding grid. Steered is the gain with the
+weights held at their values at the lock point, and followed the gain with
+the weights settled at each offset.
 
 .. list-table::
    :header-rows: 1
@@ -262,67 +302,92 @@ settled at each offset.
      - Followed 0x522
    * - 0
      - 0 and 90
-     - 0.99 to 1.02
-     - 0.96 to 1.05
-     - 0.96 to 1.05
+     - 0.99 to 1.01
+     - 0.97 to 1.05
+     - 0.96 to 1.04
    * - T/4
      - 0
-     - 0.40 to 0.61
-     - 0.49 to 1.00
-     - -0.11 to 0.65
+     - 0.71 to 0.73
+     - 0.71 to 0.88
+     - 0.59 to 0.88
    * - T/2
      - 0
-     - -0.20 to 0.20
-     - 0.70 to 1.25
-     - 0.69 to 1.25
+     - 0.00 to 0.20
+     - 0.67 to 1.26
+     - 0.67 to 1.25
    * - T/4
      - 90
-     - 0.39 to 0.61
-     - 0.51 to 1.01
-     - -0.11 to 0.52
+     - 0.70 to 0.73
+     - 0.69 to 0.72
+     - 0.59 to 0.71
    * - T/2
      - 90
-     - -0.20 to 0.20
-     - 0.01 to 1.01
-     - -0.08 to 1.01
+     - 0.01 to 0.20
+     - 0.03 to 1.00
+     - 0.03 to 1.00
 
-For every linear rotation the steered gain keeps its sign and stays within
-0.49 to 1.25 of nominal up to DGD T/2 (0.54 to 1.09 at 3T/8). The lowest
-point at T/4 is at 45 degrees, where X and Y each carry half of both states
-and the sum detector has no tone.
+For every linear rotation the steered gain stays within 0.67 to 1.26 of
+nominal up to DGD T/2 and the followed gain within 0.59 to 1.25 (0.70 to 1.09
+and 0.67 to 1.09 at 3T/8). The followed gain is the gain against offsets
+that change much more slowly than the accumulators. Since the weights hold
+under a common offset, it differs from the steered gain only by the steps of
+one unit in which the quantized axis moves the weights, and it is at most
+0.13 lower. At T/4 the lowest points are at 0 and 90 degrees, where the
+lines of X and Y stand at right angles and the axis lies along the sum
+detector's line, midway between the optima of the two states.
 
-With a relative phase of 90 degrees the sum detector carries no tone at T/2,
+With a relative phase of 90 degrees the sum detector has no line at T/2,
 and at a = 45 degrees neither do X and Y. None of the three detectors has
-gain at that point (0.01 of nominal), and at DGD 3T/8 and T/2 the gain is
-below 0.25 of nominal from about 40 to 50 degrees. This is a limit of the
-detector set that the requirements fix, and no weighting of X, Y and (X+Y)/2
-removes it.
+gain at that point (0.03 of nominal), and at DGD T/2 the gain is below 0.25
+of nominal from about 40 to 50 degrees. At 3T/8 it is 0.39 or more (followed
+0.32). The table does not sample DGD between 3T/8 and T/2. This is a limit
+of the detector set that the requirements fix, and no weighting of X, Y and
+(X+Y)/2 removes it.
 
-The followed gain is the gain against offsets that change much more slowly
-than the accumulators. It is close to zero at T/4 within about 15 degrees
-of 0 and 90 degrees, where the undelayed state's detector alone has slope and
-the other detector's weight follows the offset, and close to zero or negative
-from about 30 to 60 degrees at 3T/8 (-0.19 at 30 degrees and -0.17 at 45
-degrees with phi = 0). The model's closed runs with the reset values
-(model/slow_jitter.py, output in model/slow_jitter.txt) leave 0.63 of the
-jitter at 3T/8 and 45 degrees with a period of 3,000 words, but 1.19 with a
-period of 10,000 words, so jitter that slow is not reduced there. At T/4 and
-0 degrees they leave 0.56 and 0.91, at T/2 and 45 degrees 0.43, and at DGD 0
-0.25 at 10,000 words. The clock loop, which reads
-``loop_err``, must remove it.
+The model's closed runs with the reset values (model/slow_jitter.py, output
+in model/slow_jitter.txt) centre sinusoidal jitter of 0.06 symbol on the
+lock point. At 3T/8 and 45 degrees they leave 0.32 of the jitter with a
+period of 3,000 words and 0.37 with 10,000 words, at 30 degrees 0.13, at T/4
+and 0 degrees 0.37 and 0.38, at T/2 and 45 degrees 0.44, and at DGD 0 0.25
+at 10,000 words. Jitter slower than the accumulators is reduced as faster
+jitter is.
 
-DGD T/4 with u on X, v on Y and the reset values is the case of the
-bound that the testbench checks (case ``dgd_quarter``). X carries all of the
-tone (qX = 32, qY close to 0), so the steered gain is 1.00 and the followed
-gain close to 0. Jitter of 1,500 words then meets 1 - H, and since the reset
-GAIN corrects a constant offset at DGD 0 of that signal in full, the residual
-is the magnitude of H, 0.23 of the input, to which the data noise and the 1/64 steps of the
-offset add. The case allows 0.5. Without jitter the offset moves only with
-qY, the noise of AY over D. One unit of qY moves the offset by 2/pi of 1/64
-sample in that partition (Y's mean error is the slope's 1/(2 pi) of a symbol),
-so a deviation of 4/64 needs qY of about 6 in every partition at once, which
-is AY at 19% of D and six times the noise of AY in the model's run. The case
-allows 4/64.
+DGD T/4 with u on X, v on Y and the reset values is the signal of the two
+bounds that the testbench checks (cases ``dgd_quarter`` and
+``dgd_quarter_held``). Its symbols are exactly 13 LSB and its samples sit on
+the rounding grid, so the reset GAIN corrects a constant offset at DGD 0 of
+that signal in full, and the offset that a nominal detector applies falls by
+64/64 per sample of lateness. The lines of X and Y are equal and at right
+angles, and the sum detector's line lies between them, 1.41 times as long.
+The axis lies along the sum's line, the projections of X and Y are equal and
+the sum takes no excess, so the weights are 16, 16 and 0 and the gain at the
+lock point is 1/1.41 = 0.71 of nominal. The lock points lie at +0.25 and
+-0.75 sample, midway between the optima of u and v, and the response to a
+held offset repeats every half symbol.
+
+Case ``dgd_quarter`` holds the optimum of u, 0.12 symbol from the lock
+point, where the slope is cos 43 degrees of that at the lock point, 0.52 of
+nominal. The tracker then applies a constant offset towards the lock point,
+and jitter of 1,500 words meets that gain, so about 0.48 of it remains, to
+which the data noise and the 1/64 steps of the offset add. The case allows
+0.5, which leaves little margin. Without jitter the offset moves only with
+the steps of the weights. There X is at its optimum and Y's mean error at its
+largest (the slope's 1/(2 pi) of a symbol), so one unit of weight moved
+between X and Y moves the offset by 2/pi of 1/64 sample in that partition,
+and a deviation of 4/64 needs steps of about six units in every partition at
+once. The case allows 4/64.
+
+Case ``dgd_quarter_held`` holds the input offset at eight points a quarter
+sample apart across one symbol (-0.75 to +1.00 sample, 2,000 words each),
+and takes the mean offset that the tracker applies over the last 1,000 words
+of each hold. With the response repeating every half symbol, the holds lie a
+quarter of its period apart, and the largest fall between two adjacent holds
+is at least sin(pi/4)/(pi/4) = 0.90 of the slope times their spacing. A gain
+of 0.25 of nominal at some phase gives a fall of at least
+0.25 x 0.90 x 64 x 0.25 = 3.6/64, which is the case's bound. The case then
+centres jitter of 0.12 sample and 10,000 words on the lock point at +0.25
+sample, which meets the gain of 0.71 and keeps 1 - 0.71 = 0.29 of its size,
+to which noise and the 1/64 steps add. The case allows 0.5.
 
 The reset weights are (2, 2, 5), DET_GAIN = 0x522. The scale of the sum
 detector is 2.5 times that of X and Y. The reset GAIN of 2393 (0x00959)
@@ -473,7 +538,9 @@ synchronizer in the hub. The hub's core registers reset synchronously on the
 synchronized core reset. A hub register copies it to every partition's
 ``rst_n``, and each partition registers that at its pin, so the partitions
 leave reset two edges after the hub. The stations' valids reset with the hub.
-Station data, the hop registers and the input-wrap register have no reset.
+Station data, the hop registers, the input-wrap register and the two sums of
+each partition's steering frame, which every frame writes before it reads
+them, have no reset.
 Resets are synchronous everywhere else,
 because no ASAP7 scan flop has an asynchronous reset. Every clock gate enable
 includes its domain's reset and any clear, so gating never stops a reset.
@@ -545,6 +612,14 @@ repair) at 53% over the full height need a hub of 28.78 um, which the
 placement grid makes 29.16 um. With the channels and margins of the Floorplan
 section below and the band of port buffers along the upper edge, the die is
 777.816 x 130.14 um, an area of 101,225 um2 (0.101 mm2), a strip of 5.98:1.
+
+The detector steering of the current sources (Timing tone and steering)
+changes rtl/part_tone.sv and the detector's error outputs in
+rtl/tracker_part.sv. The partition keeps its core of 86.832 x 115.02 um,
+which holds the die area goal. Its netlist of 4,057.9 um2 of cells with
+318.6 um2 of scan flops and the allowance for repair starts at 56.7% there.
+A frozen core is held to the placed limit of 62% at that start, and the 53%
+target applies only to an outline derived from its netlist.
 
 Timing budgets
 --------------

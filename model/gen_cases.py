@@ -386,7 +386,7 @@ def write_input_offsets(run, offset, length):
 
 HELD_LEVELS = (-0.75, -0.5, -0.25, 0.0, 0.25, 0.5, 0.75, 1.0)
 HELD_MEAN_WORDS = 1000
-HELD_FALL_BOUND = 4.4
+HELD_FALL_BOUND = 3.6
 
 
 def held_then_sinusoid(hold_words, settle_words, centre, amplitude, period):

@@ -35,7 +35,7 @@ module tracker_tb;
   localparam int HELD_COUNT = 8;
   localparam real HELD_STEP = 16.0;
   localparam int HELD_MEAN_WORDS = 1000;
-  localparam real FALL_BOUND = 4.4;
+  localparam real FALL_BOUND = 3.6;
   localparam int HELD_SETTLE_WORDS = 2500;
   localparam int HELD_PERIOD = 10000;
   localparam int HELD_JITTER_FIRST = HELD_FIRST + HELD_COUNT * HELD_WORDS + HELD_SETTLE_WORDS;
