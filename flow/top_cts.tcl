@@ -105,6 +105,11 @@ set hub_feed [clock_buffer clk_trunk_hub $trunk_cell $hub_x $trunk_y $hub_pair]
 set tap(hub) [clock_buffer clk_tap_hub $trunk_cell $hub_x $hub_y $hub_feed]
 set tap(hub_gates) [clock_buffer clk_tap_hub_gates $trunk_cell $hub_x [expr {$hub_y + 20.0}] $hub_quarter]
 
+# the root, the hub's feed and its taps stand inside the hub's fence, and
+# legalization would push them out of it into the channel unless they join
+# the hub's group
+join_regions
+
 # sinks onto the taps
 # each partition pin has a tap of its own, so that all eight stand the same
 # stages from the root whatever the registers around them. the hub takes every
@@ -152,8 +157,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the tree builder keeps its buffers out of every fence, even as a guide. with
+# the hub fenced, its leaf buffers stood in the channel under u_part0 and drove
+# wires up to 100 um into the hub, with edges of up to 186 ps. the hub's fence
+# is therefore taken off while the trees are built and set up again after,
+# with the buffers that landed in it as members
+set hub_region [$block findRegion hub]
+set hub_group [$block findGroup hub]
+set hub_members [$hub_group getInsts]
+set hub_box [lindex [$hub_region getBoundaries] 0]
+set hub_bounds [list [$hub_box xMin] [$hub_box yMin] [$hub_box xMax] [$hub_box yMax]]
+foreach inst $hub_members {
+  $hub_group removeInst $inst
+}
+odb::dbGroup_destroy $hub_group
+odb::dbRegion_destroy $hub_region
+
 set_cts_config -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -max_skew 20 -max_sink_slew 55 -apply_ndr none
+
+set hub_region [odb::dbRegion_create $block hub]
+$hub_region setRegionType INCLUSIVE
+odb::dbBox_create $hub_region {*}$hub_bounds
+set hub_group [odb::dbGroup_create $hub_region hub]
+foreach inst $hub_members {
+  $hub_group addInst $inst
+}
+join_regions
 
 # register clock pins below a net of the tree
 proc clock_sinks {net} {
