@@ -33,9 +33,16 @@ set_output_delay {*}$core -min 0 [get_ports {smp_out_valid smp_out_data[*]}]
 set strip_inputs [get_ports {ovl_in_valid ovl_in_data[*] rdx_in_data[*] det_gain[*] offset[*] rst_n}]
 set strip_outputs [get_ports {ovl_out_valid ovl_out_data[*] rdx_out_data[*] det_err[*] det_valid}]
 set_input_delay {*}$core -max 700 $strip_inputs
-set_input_delay {*}$core -min 0 $strip_inputs
+set_input_delay {*}$core -min 0 [get_ports {ovl_in_valid ovl_in_data[*] rdx_in_data[*] offset[*] rst_n}]
 set_output_delay {*}$core -max 730 $strip_outputs
 set_output_delay {*}$core -min 0 $strip_outputs
+
+# the detector weights come only from the hub's register, through the
+# broadcast's repeaters, and reach even u_part0 about 60 ps after the mean
+# clock arrival at FF. half of that is their minimum, so that the partition
+# puts no hold cells on the weights that the setup path across the strip
+# would pay for
+set_input_delay {*}$core -min 30 [get_ports {det_gain[*]}]
 
 # scan
 set scan_budget [expr {0.4 * $core_period}]

@@ -18,5 +18,9 @@ set port_budget [expr {0.4 * $shift_period}]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max $port_budget $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
+
+# the detector weights keep the minimum of the func mode, since their capture
+# registers check hold on the data pin in shift too
+set_input_delay {*}$core -min 30 [get_ports {det_gain[*]}]
 set_output_delay {*}$core -max $port_budget [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -142,6 +142,14 @@ takes the data bits' budget.
      - 370.4 ps (40%)
      - BUFx2_ASAP7_75t_R, 4 fF
 
+The detector weights ``det_gain`` have a minimum delay of 30 ps in both modes
+instead of 0. They never come from a neighbour: the hub's register drives them
+through the broadcast's repeaters, and they reach the nearest partition,
+``u_part0``, about 60 ps after the mean clock arrival at FF. Held to 0, each
+weight took three hold cells in front of its capture register, which cost
+about 50 ps at SS on the broadcast into ``u_part7``, the strip's longest
+setup path. Flat timing checks the minimum at the top (group ``weights``).
+
 In ``shift`` every partition port has 4 ns. These budgets stand in the
 partition's sign-off configuration, since the locked limits of the partition
 give only its clocks.

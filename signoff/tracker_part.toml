@@ -43,9 +43,15 @@ output_ns = [0.0, 0.450]
 load_ff = 4.0
 
 [[timing.port]]
-name = ["ovl_in_*", "rdx_in_data", "det_gain", "offset", "rst_n"]
+name = ["ovl_in_*", "rdx_in_data", "offset", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.700]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["det_gain"]
+modes = ["func", "shift"]
+input_ns = [0.030, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
