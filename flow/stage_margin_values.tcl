@@ -4,8 +4,8 @@ set stage_margin(tracker_part,place,setup) 83
 set stage_margin(tracker_part,cts,setup) 24
 set stage_margin(tracker_part,global_route,setup) 24
 set stage_margin(tracker_part,place,hold) 33
-set stage_margin(tracker_part,cts,hold) 5
-set stage_margin(tracker_part,global_route,hold) 6
+set stage_margin(tracker_part,cts,hold) 10
+set stage_margin(tracker_part,global_route,hold) 14
 set stage_margin(tracker,place,setup) 107
 set stage_margin(tracker,cts,setup) 64
 set stage_margin(tracker,global_route,setup) 27
