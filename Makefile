@@ -461,12 +461,14 @@ margin_run = FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) MARGIN_STAGE=$(2) MARGIN_OUT=$(
 MARGIN_KEEP ?=
 margin_levels = --level tracker_part:$(STAGE_MARGINS)/tracker_part --level tracker:$(STAGE_MARGINS)/tracker
 
-stage-margins-run: layer-rc-extract
-	@mkdir -p $(STAGE_MARGINS)/tracker_part $(STAGE_MARGINS)/tracker
-	@for stage in $(margin_stages); do \
+margin_measure = mkdir -p $(STAGE_MARGINS)/tracker_part $(STAGE_MARGINS)/tracker; \
+	for stage in $(margin_stages); do \
 		$(part_env) $(call margin_run,tracker_part,$$stage) || exit 1; \
 		$(top_env) FLOW_PLACE_HOOK=$(PLACE_HOOK) FLOW_CTS_HOOK=$(CTS_HOOK) $(call margin_run,tracker,$$stage) || exit 1; \
 	done
+
+stage-margins-run: layer-rc-extract
+	@$(margin_measure)
 
 stage-margins: stage-margins-run
 	$(PYTHON) flow/stage_margins.py $(margin_levels) --values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv
@@ -474,6 +476,25 @@ stage-margins: stage-margins-run
 stage-margins-table: stage-margins-run
 	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
 		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write
+
+# refits on the final layouts of a release
+# the signal layers first, then the clock values, then the stage margins, each
+# stage timed with the new tables as the next build will time it. the
+# extraction and the shifts are kept in FITS/FIT_NAME, for LAYER_RC_KEEP and
+# MARGIN_KEEP of a later refit. the layouts built on the new tables are then
+# checked by layer-rc, layer-rc-clock and stage-margins, since a table is
+# judged on a layout that it was not fitted to
+FITS ?= $(BUILD)/fits
+FIT_NAME ?= last
+
+refit-tables: layer-rc-extract
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) $(foreach run,$(LAYER_RC_KEEP),--level $(run)) --write
+	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --clock --write
+	@$(margin_measure)
+	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
+		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write
+	@rm -rf $(FITS)/$(FIT_NAME) && mkdir -p $(FITS)/$(FIT_NAME)
+	cp -r $(LAYER_RC) $(STAGE_MARGINS) $(FITS)/$(FIT_NAME)/
 
 # flat timing across the hierarchy, each mode and corner in a session of its own
 FLAT ?= $(BUILD)/flat
@@ -524,7 +545,8 @@ signoff: gds-tracker_part abstract-tracker_part
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker spare-lists clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
-	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table
+	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table \
+	refit-tables
 
 # hand-off views and their checks
 include flow/handoff.mk
