@@ -567,7 +567,9 @@ then quarters and pairs to one tap under each partition's clock pin and one
 tap for the channel's registers beside it. The hub has a branch of its own
 with a centre, a quarter and a pair, so that every buffer of the partitions'
 trunk drives the same loads, and its clock gates take their tap two stages
-ahead of its free registers. The tree builder works below the taps. A
+ahead of its free registers. The tree builder works below the taps. The
+hub's fence is lifted while it runs, so that the hub's tree buffers stand among
+the registers that they clock and not in the channel outside the fence. A
 partition's views carry the latency of its own tree from its clock pin to its
 registers, 165.9 ps at SS and 106.8 ps at FF in the views of the sign-off
 layouts (commit 887ebc6). The top's target for each

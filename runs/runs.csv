@@ -66,3 +66,5 @@ synth-steering-2,4eb8dbc,tracker_part,synthesis,-68,,,,,4731,steering weights se
 steering-layout,4eb8dbc,tracker_part,GDS,+22.4,0,+7.4,0,0,4463,layouts of 4eb8dbc and make signoff --record at 1dcca15 (38 min exit 2): SIGNOFF PASS 28 checks; frozen outline 10428 um2 at 54.7% placed
 steering-layout,4eb8dbc,tracker,GDS,+6.4,0,+4.0,0,0,2856,same run: SIGNOFF FAIL on clocks (hub clock slew 162.6 ps at TT); flat timing -13.4 ps (weights into u_part7); trunk 17.0/23.5 ps; 3262 hold buffers; layer RC partition M6 and clock trunk C miss; four margins short; hand-off run 9 passes
 steering-clean,fcf7d3f,both,GDS,+6.4,0,+4.0,0,0,,clean make signoff in an empty build folder (55 min exit 2): DEFs byte-equal to the layouts of 4eb8dbc; record checks pass at both levels; partition SIGNOFF PASS 29 checks; top SIGNOFF FAIL on clocks alone
+hub-fence,2475056,tracker_part,finish,+23.6,0,+7.4,0,0,,RTL of 4eb8dbc with det_gain held to a 30 ps minimum: det_gain[7] keeps one hold cell of three (setup +93.6 ps against +64.1 ps); view setup requirement on det_gain 38 to 43 ps easier at SS; sign-off slack, sdc and clocks pass
+hub-fence,2475056,tracker,finish,+32.2,0,+3.5,0,0,,same build: hub fence lifted for the tree builder; clocks PASS (hub slew 31.4 ps at TT); flat timing weights +96.5 and read wrap +30.6 at SS and hold +0.9 at FF; 155 hold buffers; top M6 C and clock leaves miss until refitted; one margin short

@@ -112,11 +112,17 @@ The routed top and partition are in
 [runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
 The hub's clock tree reaches 759 of its 2,971 register clock pins with a
-slew over 60 ps, as on release 1.3's clean build of 13c8a7f (172.7 ps), whose
-trial build A had 37.7 ps; at the clock tree stage the tree builder groups
-the hub's registers into leaves several times as long as A's, and why was not
-found. The open items are listed with their figures in
-[signoff/pending](signoff/pending).
+slew over 60 ps in these layouts. The cause is the hub's fence, outside which
+the tree builder put every buffer of the hub's trees, 60 to 100 um from their
+registers. The flow now lifts the fence while the trees are built, and the
+partition gives the detector weights a minimum input delay of 30 ps, since
+they come only from the hub. On the same RTL the new build gives a hub clock
+slew of 31.4 ps at TT, flat timing +96.5 ps on the weights and +30.6 ps on
+the read wrap, and 155 hold buffers at the top (runs record
+[Hub clock tree and the detector weights](runs/hub_clock_tree.rst)). The
+layer and clock RC tables and the stage margins are refitted on the final
+layouts (`make refit-tables`). The open items are listed with their figures
+in [signoff/pending](signoff/pending).
 
 ## Release 1.2
 
@@ -262,6 +268,7 @@ Other targets:
 | `make layer-rc-clock-table` | fits each level's per-length clock RC with vias (lines `set_wire_rc -clock` and `clock_trunk_wire_rc` of the layer tables), then checks it |
 | `make spare-lists` | every spare cell of both finished layouts with its master, place and group, in doc/spare_cells_*.txt |
 | `make decap-cap` | capacitance of each decap cell from ngspice on the kit's cell netlists, in flow/decap_cap.txt |
+| `make refit-tables` | on the final layouts, the layer tables of both levels, then the clock values, then the stage margins timed with the new tables; extraction and shifts kept in build/fits/FIT_NAME |
 | `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
 | `make handoff` | hand-off views of the partition and the top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
