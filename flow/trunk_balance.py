@@ -21,6 +21,10 @@ STAGE_PENALTY = 3.0
 # which leaves room for the new routes
 DEADBAND_SHARE = 0.3
 MARGIN_SHARE = 0.3
+# the hub's taps stand in the hub's fence, whose rows hold no room for a wider
+# cell or a new stage beside them, so they take only another flavor of their
+# own size or lose a stage
+FENCED_TAPS = ("clk_tap_hub", "clk_tap_hub_gates")
 
 
 def run(command, env, log):
@@ -70,11 +74,14 @@ def options(tap, reports, stage_delay):
     slow, fast = reports["slow"], reports["fast"]
     own = slow["masters"][tap]
     found = []
+    fenced = tap in FENCED_TAPS
     for master in slow["trials"][tap]:
+        if fenced and master.rsplit("_", 1)[0] != own.rsplit("_", 1)[0]:
+            continue
         base = {corner: reports[corner]["trials"][tap][master] for corner in CORNERS}
         if master == own:
             base = {corner: reports[corner]["groups"][tap] for corner in CORNERS}
-        steps = [0, 1]
+        steps = [0] if fenced else [0, 1]
         if slow["stages"][tap]:
             steps.append(-1)
         for step in steps:
