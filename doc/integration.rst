@@ -446,6 +446,12 @@ views).
 Layout of the steering weights
 ------------------------------
 
+The figures of this section and of Open items are those of the layouts of
+commit 4eb8dbc. Main's current layouts (commit 87f1777, steering by
+projections) give SIGNOFF PASS at both levels but were not handed off, so no
+view, spare list or integration figure has been made from them; their
+open items are in ``signoff/pending``.
+
 Main holds a second layout of both levels, with the steering weights of the
 detectors (Chenango-TR block plan, section Timing tone and steering), which
 is not released. The layouts of commit 4eb8dbc were handed off as hand-off

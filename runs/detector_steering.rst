@@ -106,8 +106,127 @@ The gain table (model/detector_gain.txt) is now measured on samples with
 gain lies within 0.49 to 1.25 of nominal for every linear rotation up to DGD
 T/2.
 
-Layout
-------
+Steering by projections
+-----------------------
+
+The steering weights of 4eb8dbc lost ``loop_err``'s response to offsets that
+last. Each weight was in proportion to its tone accumulator, and the
+accumulator follows any offset that lasts longer than its 1,024 words. With
+the weights formed again at the offset, the settled error is in proportion
+to the sum of tP eP over the detectors, and since eP is the quadrature part
+of the line whose in-phase part is tP, that sum is half the derivative of
+the sum of tP^2 against the sampling phase. At DGD T/4 with u on X and v on
+Y, tX follows the cosine and tY the sine of the phase and the sum detector
+takes no excess, so the sum of squares is the same at every phase and the
+settled error is zero at every offset. The model's held runs (offset held
+for 3,000 words, ``loop_err`` averaged over the next 1,500) gave means within
+about +-300 over the whole symbol, against a fall of 8,634 per sample at
+DGD 0.
+
+The repair (e28b907) accumulates the Gardner error of symbol 1 beside the
+tone, which gives each detector's whole line, and projects the three lines
+onto their principal axis once a frame of 16 edges (block plan, Timing tone
+and steering). A common offset turns the lines and the axis together, so
+the weights hold. The first form of the axis kept whatever sign the power
+iteration started with: in the held runs at a = 90 degrees three of the
+eight partitions settled on the opposite sign, and the held fall was 2,393
+per sample (0.28 of nominal). Taking the axis on the side of the sampling
+phase makes every partition agree, and the falls became 6,600 to 7,500 per
+sample at a = 90 degrees and 6,200 to 7,800 at a = 0.
+
+Two faults were found by the bench on the way, before any layout. The one's
+complement magnitudes of the 23-bit accumulators were written with a
+conditional inside a 24-bit cast, which widens the operand before the
+inversion, so every negative accumulator gave a magnitude above 2^22 and an
+operand shift of 16 (all twelve runs mismatched at their first estimate).
+The three projections were written at steps 2, 4 and 6, and T3 read them at
+every edge, so for four edges of each frame the weights mixed old and new
+projections (steps of the weights such as 5, 8, 19 to 5, 5, 22 on the steady
+word of run ``handshake``). T3 now loads once a frame, at step 7. On that
+steady word the weights then settle within eleven frames, and the bench's
+steady-error check starts after 240 words instead of 80.
+
+.. list-table:: Partition synthesis
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Flops
+     - Cell area
+     - Start utilization in the frozen outline
+   * - steering weights (4eb8dbc)
+     - 26,621
+     - 4,229
+     - 4,730.7 um2
+     - 54.0%
+   * - projections (e28b907)
+     - 28,682
+     - 4,411
+     - 5,022.2 um2
+     - 56.7%
+
+The growth is the three error accumulators, the frame's registers and its
+multiplier. Registering the three tones at T1 instead of the six powers
+saved 41 flops. The start utilization is now judged against the placed limit
+of 62% for a frozen core (a0315ba).
+
+.. list-table:: Model runs with the reset values, before and after
+   :header-rows: 1
+
+   * - Run
+     - Steering weights (4eb8dbc)
+     - Projections (e28b907)
+   * - DGD T/4, states on X and Y, held offsets: largest fall of ``loop_err`` over DGD 0's
+     - 0.04 to 0.11
+     - 0.72 to 0.90
+   * - ``dgd_quarter_held``: largest fall between holds (bound 3.6/64)
+     - 2.67/64
+     - 13.72/64
+   * - ``dgd_quarter_held``: jitter of 10,000 words at the lock point, residual over input (limit 0.5)
+     - 0.861
+     - 0.330
+   * - ``dgd_quarter``, no jitter: largest deviation of the offset (bound 4/64)
+     - 1.70/64
+     - 1.61/64
+   * - ``dgd_quarter``, jitter of 1,500 words: residual over input (limit 0.5)
+     - 0.407
+     - 0.440
+   * - ``jitter_rotated``, DGD T/2 at 22.5 and 45 degrees (limit 0.5)
+     - 0.306 and 0.115
+     - 0.300 and 0.110
+   * - DGD T/4, 0 degrees, jitter of 10,000 words at +0.12 symbol
+     - 0.89
+     - 0.38
+   * - DGD 3T/8, 45 degrees, jitter of 10,000 words at each design's lock point
+     - 0.24 (at -0.135 symbol)
+     - 0.37 (at -0.132 symbol)
+   * - DGD 3T/8, 45 degrees, jitter of 3,000 words at each design's lock point
+     - 0.26
+     - 0.32
+
+The earlier record's slow-jitter figures (1.19 at 3T/8 and 45 degrees) were
+taken around the optimum of u, where the earlier design's held ``loop_err``
+was far from zero. Around its own lock point, 0.27 sample earlier, it leaves
+0.24, and the repaired design leaves 0.37 around its lock point. There the
+repaired gain is 1.09 of nominal, and the reset GAIN, which corrects 1.22 of
+a constant offset at DGD 0 on this signal, over-corrects it. ``dgd_quarter``
+now samples 43 degrees from the lock point, where the gain is 0.52 of
+nominal, so its residual of 0.440 leaves little margin against 0.5.
+
+The gain table now gives each design's gain at its lock point, from lines
+fitted at eight offsets: steered 0.67 to 1.26 and followed 0.59 to 1.25 of
+nominal over every linear rotation up to DGD T/2. The mutation runs of both
+levels pass. The top's one survivor is mutant 100, the reset of
+``detector_valid_d2`` in ``u_part3`` held off: D1's valid is cleared at the
+same reset edge, so D2 takes 0 from the second edge of a reset, and every
+partition reset lasts longer than that. The mutant is equivalent by that
+reasoning, which was not proved. The partition's two survivors are its
+mutant 103 (reset of ``stage_r3_valid``) and mutant 2, bit 4 of the bit
+length of the lines, which moves the operand shift of every operand alike
+and leaves the weights, which are ratios, unchanged but for rounding.
+
+Layout of the steering weights
+------------------------------
 
 The layouts of 4eb8dbc and a ``make signoff`` at 1dcca15 (runs record Clean
 sign-off, section Steering weights) give SIGNOFF PASS for the partition

@@ -68,3 +68,5 @@ steering-layout,4eb8dbc,tracker,GDS,+6.4,0,+4.0,0,0,2856,same run: SIGNOFF FAIL 
 steering-clean,fcf7d3f,both,GDS,+6.4,0,+4.0,0,0,,clean make signoff in an empty build folder (55 min exit 2): DEFs byte-equal to the layouts of 4eb8dbc; record checks pass at both levels; partition SIGNOFF PASS 29 checks; top SIGNOFF FAIL on clocks alone
 hub-fence,2475056,tracker_part,finish,+23.6,0,+7.4,0,0,,RTL of 4eb8dbc with det_gain held to a 30 ps minimum: det_gain[7] keeps one hold cell of three (setup +93.6 ps against +64.1 ps); view setup requirement on det_gain 38 to 43 ps easier at SS; sign-off slack, sdc and clocks pass
 hub-fence,2475056,tracker,finish,+32.2,0,+3.5,0,0,,same build: hub fence lifted for the tree builder; clocks PASS (hub slew 31.4 ps at TT); flat timing weights +96.5 and read wrap +30.6 at SS and hold +0.9 at FF; 155 hold buffers; top M6 C and clock leaves miss until refitted; one margin short
+steer-proj,87f1777,tracker_part,GDS,+19.5,0,+16.1,0,0,,steering by projections: make signoff --record at 87f1777 (exit 2 on own checks): SIGNOFF PASS 28 checks; 28682 cells at 56.7% start utilization in the frozen core
+steer-proj,87f1777,tracker,GDS,+11.7,0,+1.8,0,0,,same run: SIGNOFF PASS 29 checks; 139 hold buffers; trunk 19.1/21.2 ps; flat timing -0.2 ps func SS; top trunk clock R -7.5%; seven stage margins short

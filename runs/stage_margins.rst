@@ -495,6 +495,70 @@ Placement repairs no hold, and the top repairs hold only on extracted wires,
 so those hold margins are measured and not used. A shift over such a margin
 does not change the layout, but the check still fails it.
 
+Partition of the steering projections
+-------------------------------------
+
+The partition of the steering projections (e28b907 and later) was built
+five times in a row from the same RTL, each time with the table measured on
+the builds before it (``MARGIN_KEEP`` over every measured build). The table
+below gives the 95th percentile of each shift in ps and the margin that the
+build was made with.
+
+.. list-table:: Partition, 95th percentile of the shift (margin kept) in ps
+   :header-rows: 1
+
+   * - Stage and check
+     - Build at e3f8fc5
+     - 5016a6f
+     - 7be8fbe
+     - e74552f
+     - Final table
+   * - placement setup
+     - 77.4 (85)
+     - 82.3 (78)
+     - 78.4 (83)
+     - 77.1 (83)
+     - 91.2 (83)
+   * - clock tree setup
+     - 16.6 (18)
+     - 15.2 (17)
+     - 23.2 (17)
+     - 18.7 (24)
+     - 27.3 (24)
+   * - global route setup
+     - 15.8 (14)
+     - 12.3 (16)
+     - 23.3 (16)
+     - 16.6 (24)
+     - 26.8 (24)
+   * - placement hold
+     - 32.7 (36)
+     - 21.9 (33)
+     - 30.4 (33)
+     - 24.2 (33)
+     - 23.3 (33)
+   * - clock tree hold
+     - 4.2 (4)
+     - 2.7 (5)
+     - 2.9 (5)
+     - 9.2 (5)
+     - 4.9 (10)
+   * - global route hold
+     - 5.7 (4)
+     - 2.7 (6)
+     - 2.9 (6)
+     - 13.2 (6)
+     - 5.0 (14)
+
+Every build missed one to three margins by 1 to 9 ps, and each one that the
+table raised moved another. The margins change the repair, so they change
+the population of endpoints near the margin whose tail the 95th percentile
+reads, and the shifts moved by up to 14 ps between builds that differ only
+in their margins. The last build, with the largest margins of four builds,
+still misses the placement, clock tree and global-route setup margins by 9,
+4 and 3 ps. Its figures are the ones listed in signoff/pending. The top's
+table is that of the first top built on these partitions.
+
 Not covered
 -----------
 

@@ -25,17 +25,16 @@ ECO, the read-only STATUS register at 0x10** ([doc/interface.rst](doc/interface.
 section Set status). Its figures are in the table below and in section
 Release 1.2, and it is rebuilt from its tag.
 
-**Main holds a second layout of both levels, with the detectors' steering
-weights, which is not released** (section Layout of the steering weights).
-Each partition scales every detector's error by a weight in proportion to
-its timing tone instead of the tone's sign, which removes the wander and the
-amplified jitter at DGD T/4 ([doc/plan.rst](doc/plan.rst), section Timing
-tone and steering). Both levels keep their outlines; the status register is
-in the sources, the clock trees are built on a clock estimate with vias, and
-both levels carry spare cells and decap. The partition gives SIGNOFF PASS,
-but the top does not: its hub clock tree breaks the clock slew limit, and
-flat timing, the trunk balance, the layer and clock RC estimates, the stage
-margins and the hold buffer count miss their targets ([signoff/pending](signoff/pending)).
+**Main holds a layout of both levels with the detectors' steering by
+projections, which is not released** (section Layout of the steering
+projections). Each partition projects every detector's timing line (tone and
+error) onto the lines' principal axis and weights the detectors by their
+projections, so the weights hold under an offset that lasts and `loop_err`
+keeps its slope against slow offsets at DGD T/4 ([doc/plan.rst](doc/plan.rst),
+section Timing tone and steering). Both levels keep their outlines and give
+SIGNOFF PASS; the trunk balance, the top trunk's clock estimate, seven stage
+margins and flat timing (-0.2 ps) miss their own targets
+([signoff/pending](signoff/pending)).
 
 The RTL was frozen at commit ba70585 (doc/plan.rst, section RTL freeze) and
 has changed since in two places: the status register of release 1.2 is part
@@ -51,7 +50,7 @@ sign-off). The partition's layout is the one of every clean run since
 commit c1a129e, and the top is that of release 1.1 (34ae8f5) with the
 status register ECO; rows that only release 1.1's run measured name
 34ae8f5. These are release 1.2's figures; those of main's layout are in section
-Layout of the steering weights.
+Layout of the steering projections.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -80,49 +79,32 @@ Layout of the steering weights.
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (changed top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 7 (changed top of 17ed46a, byte-equal to be37ab0's) |
 | Sign-off | SIGNOFF PASS at every level that ships, and the own scripts pass | SIGNOFF PASS for the partition and the changed top, and every own script passes (`make signoff` exit 0); `--release` passes for the changed top with every fault caught (7 of 7) | clean run (be37ab0), release runs (34ae8f5, 1604cc9) |
 
-## Layout of the steering weights
+## Layout of the steering projections
 
-Every figure below comes from the layouts of commit 4eb8dbc, built in an
-empty build folder, and one `make signoff SIGNOFF_FLAGS=--record` at commit
-1dcca15 in the same folder, which kept every layout stage because none of
-its inputs changed. A clean `make signoff` of commit fcf7d3f in an empty
-build folder (55 minutes) rebuilt byte-equal layouts and repeated every
-figure (runs record Clean sign-off, section Steering weights). Both runs
-ended with exit status 2, so these layouts are not signed off.
+Every figure below comes from the layouts of commit 87f1777 in one build
+folder and `make signoff SIGNOFF_FLAGS=--record` at 87f1777 (exit 2, on the
+own checks alone). No one-off ECO or metal change is used by these layouts;
+the status register ECO of release 1.2 runs at its tag. No clean repeat,
+hand-off or release run was made on these layouts.
 
 | Item | Target | Result |
 |---|---|---|
-| Detector steering at DGD T/4, states on X and Y, reset values | steady offset without jitter, less jitter out than in | bench case `dgd_quarter`: the offset stays within 1.70/64 sample of its mean (bound 4/64) and jitter of 1,500 words leaves 0.407 of the input (limit 0.5); the sign steering gave 7.99/64 and 1.59 (runs record Detector steering) |
-| Steered gain | keeps its sign for every linear rotation up to DGD T/2 | 0.49 to 1.25 of nominal on samples off the rounding grid (model/detector_gain.txt); jitter slower than about 10,000 words is not reduced at DGD 3T/8 near 45 degrees (1.19 of the input, model/slow_jitter.txt) |
-| Cells per partition, outline | about 28,000; die area goal 10,430 um2 | 26,617 synthesized; 10,428 um2 at a start utilization of 54.0% (release 1.3: 25,757 at 52.7%) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: setup +22.4 ps, hold +7.4 ps, 29.77 mW, IR drop 0.334% and 0.428%, coverage 100% and 100%, mutants 100% and 85% |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the clock check alone: the hub's clock slew reaches 162.6 ps against 60 ps; setup +6.4 ps, hold +4.0 ps, 251.2 mW, IR drop 1.391% and 1.637%, DRC and LVS clean, coverage 100% and 100%, mutants 96.7% and 95% |
-| Scan shift | every chain of the netlists that ship | pass on the finish stages' netlists: 2 chains of build/tracker_part/final.v and 18 chains of build/tracker/final.v with the partition's |
-| Flat timing | no negative slack in both modes at SS and FF | func SS setup -13.4 ps on the detector weights into u_part7 and -2.4 ps on the read wrap; hold +14.4 ps at SS and +6.1 ps at FF |
-| Trunk balance | core register groups within 15 ps at SS and FF | 17.0 ps at SS and 23.5 ps at FF |
-| Hold buffers at the top | at most 1,943 | 3,262, of them 2,037 on the sample outputs (release 1.3: 1,217) |
-| Layer and clock RC | within 5% of OpenRCX | partition M6 C +3.7% with a standard error of 0.8%, not judged within 5%; top trunk clock C -6.4% |
-| Stage margins | each covers its 95th-percentile shift | four of twelve short |
-| Other own checks | pass | floorplan and scan, SLVT share (21.6%, 18.5%, 21.4% over both levels), spares (16.75 and 17.29 um), clock reports, reset |
-| Hand-off | views rebuilt, hand-off check passes | hand-off run 9: every arc within 0.49 ps (partition) and 2.94 ps (top) of flat timing at SS, TT and FF, LEF equal to GDS; the views' minimum period of `clk` is 939.2 ps at SS ([doc/integration.rst](doc/integration.rst), section Layout of the steering weights) |
-| Release runs | `signoff run --release` at both levels | not made |
+| Held offsets at DGD T/4, states on X and Y, reset values | `loop_err` falls with lateness by at least 0.25 of nominal at some phase | bench case `dgd_quarter_held`: largest fall 13.72/64 between holds (bound 3.6/64), jitter of 10,000 words at the lock point leaves 0.330 (limit 0.5); the steering weights of 4eb8dbc gave 2.67/64 and 0.861 (runs record Detector steering) |
+| Case `dgd_quarter` | within its bounds | deviation 1.61/64 (bound 4/64), residual 0.440 (limit 0.5, little margin) |
+| Gain at the lock point | nominal sign for every linear rotation up to DGD T/2 | steered 0.67 to 1.26, followed 0.59 to 1.25 of nominal (model/detector_gain.txt) |
+| Cells per partition, outline | die area goal 10,430 um2 | 28,682 synthesized; 10,428 um2 at a start utilization of 56.7% (frozen core, placed limit 62%) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: setup +19.5 ps, hold +16.1 ps, 31.01 mW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +11.7 ps, hold +1.8 ps, 260.17 mW, DRC and LVS clean; hub clock slew 38.1 ps at SS in the finish stage |
+| Flat timing | no negative slack | func SS -0.2 ps on its worst path over all groups (weights +6.3 ps, read wrap +15.5 ps); func FF and shift pass |
+| Hold buffers at the top | at most 1,943 | 139, 36 of them on the sample outputs |
+| Trunk balance | core groups within 15 ps | 19.1 ps at SS and 21.2 ps at FF in the trunk stage |
+| Layer and clock RC | within 5% of OpenRCX | every signal layer of both levels passes; top trunk clock R -7.5% (standard error 5.0%) |
+| Stage margins | each covers its 95th-percentile shift | seven of twelve short by 4 to 58 ps (runs record Stage margins) |
+| Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass |
 
-The routed top and partition are in
-[runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
-[runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
-
-The hub's clock tree reaches 759 of its 2,971 register clock pins with a
-slew over 60 ps in these layouts. The cause is the hub's fence, outside which
-the tree builder put every buffer of the hub's trees, 60 to 100 um from their
-registers. The flow now lifts the fence while the trees are built, and the
-partition gives the detector weights a minimum input delay of 30 ps, since
-they come only from the hub. On the same RTL the new build gives a hub clock
-slew of 31.4 ps at TT, flat timing +96.5 ps on the weights and +30.6 ps on
-the read wrap, and 155 hold buffers at the top (runs record
-[Hub clock tree and the detector weights](runs/hub_clock_tree.rst)). The
-layer and clock RC tables and the stage margins are refitted on the final
-layouts (`make refit-tables`). The open items are listed with their figures
-in [signoff/pending](signoff/pending).
+The causes of the hub clock slew, the weights' path and the hold buffers,
+and their fixes, are in runs record [Hub clock tree and the detector
+weights](runs/hub_clock_tree.rst).
 
 ## Release 1.2
 
