@@ -14,5 +14,5 @@ set_layer_rc -via V5 -resistance 1.2189e-02
 set_layer_rc -via V6 -resistance 8.5889e-03
 set_wire_rc -signal -resistance 1.91678e-02 -capacitance 1.54361e-01
 # clock nets: per-length R and C with vias, fitted to OpenRCX on the routed tracker's clock nets
-set_wire_rc -clock -resistance 4.86796e-02 -capacitance 1.36730e-01
-set clock_trunk_wire_rc {-resistance 2.06728e-02 -capacitance 1.34069e-01}
+set_wire_rc -clock -resistance 4.90179e-02 -capacitance 1.38147e-01
+set clock_trunk_wire_rc {-resistance 2.23413e-02 -capacitance 1.34255e-01}

@@ -12,4 +12,4 @@ set_layer_rc -via V4 -resistance 1.2232e-02
 set_layer_rc -via V5 -resistance 1.2211e-02
 set_wire_rc -signal -resistance 2.47927e-02 -capacitance 1.42162e-01
 # clock nets: per-length R and C with vias, fitted to OpenRCX on the routed tracker_part's clock nets
-set_wire_rc -clock -resistance 6.16859e-02 -capacitance 1.24929e-01
+set_wire_rc -clock -resistance 6.20148e-02 -capacitance 1.23391e-01
