@@ -459,6 +459,11 @@ margin_run = FLOW_ESTIMATE_HOOK=$(ESTIMATE_HOOK) MARGIN_STAGE=$(2) MARGIN_OUT=$(
 	$(call pnr_run,flow/stage_margins.tcl) > $(STAGE_MARGINS)/$(1)/$(2).log 2>&1
 # MARGIN_KEEP lists earlier measurements as NAME:DIR, whose larger margins the table keeps
 MARGIN_KEEP ?=
+# ps that a written table adds to each measured margin: between rebuilds of one
+# RTL that differed only in their margins, a setup shift moved by up to 14.1 ps
+# and a hold shift by up to 10.3 ps (runs record Stage margins, section
+# Partition of the steering projections)
+MARGIN_HEADROOM ?= setup:15 hold:11
 margin_levels = --level tracker_part:$(STAGE_MARGINS)/tracker_part --level tracker:$(STAGE_MARGINS)/tracker
 
 margin_measure = mkdir -p $(STAGE_MARGINS)/tracker_part $(STAGE_MARGINS)/tracker; \
@@ -475,7 +480,7 @@ stage-margins: stage-margins-run
 
 stage-margins-table: stage-margins-run
 	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
-		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write
+		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write $(foreach h,$(MARGIN_HEADROOM),--headroom $(h))
 
 # refits on the final layouts of a release
 # the signal layers first, then the clock values, then the stage margins, each
@@ -492,7 +497,7 @@ refit-tables: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) --clock --write
 	@$(margin_measure)
 	$(PYTHON) flow/stage_margins.py $(margin_levels) $(foreach run,$(MARGIN_KEEP),--level $(run)) \
-		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write
+		--values $(STAGE_MARGIN_VALUES) --csv $(STAGE_MARGINS)/shift.csv --write $(foreach h,$(MARGIN_HEADROOM),--headroom $(h))
 	@rm -rf $(FITS)/$(FIT_NAME) && mkdir -p $(FITS)/$(FIT_NAME)
 	cp -r $(LAYER_RC) $(STAGE_MARGINS) $(FITS)/$(FIT_NAME)/
 

@@ -60,7 +60,16 @@ def main():
     parser.add_argument("--write", action="store_true",
                         help="write the measured margins first, the largest over the layouts given")
     parser.add_argument("--csv", help="percentiles of each shift distribution, written here")
+    parser.add_argument("--headroom", action="append", default=[],
+                        help="CHECK:PS, ps that --write adds to each measured margin of that check, for the "
+                             "shift's change between rebuilds")
     args = parser.parse_args()
+    headroom = {}
+    for text in args.headroom:
+        check, value = text.split(":")
+        if check not in CHECKS:
+            sys.exit(f"stage_margins: --headroom {text}: no check {check}")
+        headroom[check] = math.ceil(float(value))
 
     results = {}
     rows = []
@@ -106,7 +115,10 @@ def main():
                  "sign-off timing, do not edit",
                  f"# ps of slack kept at each stage, the {PERCENTILE}th percentile of the endpoint slack shift, "
                  "the largest over the layouts measured for this table"]
-        lines += [f"set stage_margin({level},{stage},{check}) {margin}"
+        if headroom:
+            lines.append("# with headroom for the shift's change between rebuilds that differ only in their margins: "
+                         + ", ".join(f"{check} {value} ps" for check, value in headroom.items()))
+        lines += [f"set stage_margin({level},{stage},{check}) {margin + headroom.get(check, 0)}"
                   for (level, stage, check), margin in results.items()]
         Path(args.values).write_text("\n".join(lines) + "\n")
         print(f"stage_margins: wrote {args.values}")
