@@ -220,6 +220,41 @@ if {[llength $changes]} {
     }
     {*}$route
   }
+
+  # where markers are left, the wires of the nets that they name go and the
+  # route runs again, at most twice: a wrap net beside u_part7's edge, moved by
+  # the router from outside the edits, once kept a short on M6 against the
+  # partition and the whole pass was dropped
+  for {set retry 1} {$retry <= 2} {incr retry} {
+    set marked {}
+    if {[file exists $::env(TRUNK_DRC)]} {
+      set channel [open $::env(TRUNK_DRC)]
+      foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        lappend marked $name
+      }
+      close $channel
+    }
+    set marked [lsort -unique $marked]
+    if {![llength $marked]} {
+      break
+    }
+    puts "trunk balance: route retry $retry, rerouting [llength $marked] nets named by markers: [join $marked { }]"
+    global_route -start_incremental
+    foreach name $marked {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "trunk balance: marker names net $name, which the block does not hold"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::routed $name
+    }
+    global_route -end_incremental
+    # the router may write no report where it leaves no marker
+    file delete $::env(TRUNK_DRC)
+    {*}$route
+  }
 }
 
 set drc_count 0
