@@ -232,7 +232,7 @@ Other targets:
 | `make place-tracker_part` | partition synthesized, floorplanned, scan-inserted and placed, in build/tracker_part |
 | `make abstract-tracker_part` | partition LEF and Liberty at SS, TT and FF |
 | `make place-tracker` | top placed on the partition views, in build/tracker |
-| `make trunk-tracker-balance` | the routed top's clock taps resized or given delay stages on extracted wires, until the core register groups lie within 15 ps at SS and FF or three passes are made; in build/tracker/6_trunk.odb, with a table a pass in build/tracker/reports/trunk_balance |
+| `make trunk-tracker-balance` | the routed top's clock taps resized or given delay stages on extracted wires, until the core register groups lie within 15 ps at SS and FF or three passes are made; a pass whose route leaves markers reroutes the nets they name, at most twice, and is dropped if markers stay; in build/tracker/6_trunk.odb, with a table a pass in build/tracker/reports/trunk_balance |
 | `make hold-tracker` | the top's hold repair on extracted wires after the trunk stage, in build/tracker/6_hold.odb |
 | `make eco-tracker_part eco-tracker` | ECO rounds on each routed level against the targets of flow/eco_settings.json, record in build/<level>/reports/eco/rounds.json |
 | `make gds-tracker_part gds-tracker` | both levels through clock tree, routing, ECO, fill and GDS |
@@ -251,6 +251,7 @@ Other targets:
 | `make spare-lists` | every spare cell of both finished layouts with its master, place and group, in doc/spare_cells_*.txt |
 | `make decap-cap` | capacitance of each decap cell from ngspice on the kit's cell netlists, in flow/decap_cap.txt |
 | `make refit-tables` | on the final layouts, the layer tables of both levels, then the clock values, then the stage margins timed with the new tables; extraction and shifts kept in build/fits/FIT_NAME |
+| `make stage-margins-table` | the stage margins measured on the routed levels and written to flow/stage_margin_values.tcl, each 95th percentile with the headroom of `MARGIN_HEADROOM` (15 ps setup, 11 ps hold), then checked |
 | `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
 | `make handoff` | hand-off views of the partition and the top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
