@@ -677,3 +677,34 @@ levels pass (18 and 20 figures within 2% of runs/signoff.csv), the partition
 gives SIGNOFF PASS with 29 checks and the top SIGNOFF FAIL on the clock check
 alone with 29 passed. Its own checks pass and fail as listed above, with the
 same figures.
+
+Steering by projections: clean run of 00a4aef
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+00a4aef with an empty build folder, from 16:29 to 17:35 on this machine,
+and ended with exit 2 on the layer RC check alone; every other own check
+passed. Excerpts of the two sign-off runs follow (the partition's, then the
+top's, last lines of each log).
+
+.. code-block:: text
+
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69 
+   bench_throughput_bits_per_cycle=1536 synth_cells=28430 die_area_um2=10428 core_area_um2=9987.4 
+   cell_area_um2=4862.6 wire_length_um=1.4455e+05 power_mw=31.055 period_ns=0.9259 
+   setup_slack_ns=0.015886 hold_slack_ns=0.015734 timed_endpoints=18682 exceptions=2 
+   excepted_endpoints=0
+   SIGNOFF PASS tracker_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, 
+   record
+   PASS  equiv        6 of 6 items passed, 85 s
+   PASS  slack        36 of 36 items passed, 93 s
+   PASS  lvs          7 of 7 items passed, 452 s
+   PASS  clocks       16 of 16 items passed, 655 s
+   PASS  mutants      2 of 2 items passed, 888 s
+   PASS  drc          3 of 3 items passed, 1880 s
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69 
+   bench_throughput_bits_per_cycle=1536 synth_cells=9403 die_area_um2=1.0117e+05 core_area_um2=99213 
+   cell_area_um2=2611.5 wire_length_um=2.4675e+05 power_mw=260.66 period_ns=0.9259 
+   setup_slack_ns=0.009401 hold_slack_ns=0.000122 timed_endpoints=20202 exceptions=12 
+   excepted_endpoints=264 max_delays_ns=0.9259 latency_spread_cycles=0
+   SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

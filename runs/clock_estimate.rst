@@ -100,6 +100,14 @@ was not fitted to.
      - +0.4%, +1.3%
      - -1.3%, -2.1%
      - -2.1%, -2.9%
+   * - Layouts of 87f1777, values fitted at e3f8fc5
+     - -0.5%, +1.2%
+     - -0.7%, -1.0%
+     - -7.5% (standard error 5.0%) in R
+   * - Clean build of 00a4aef, values fitted on a rebuild of 87f1777 (0b97eb6)
+     - -0.4%, -0.7%
+     - +1.2%, -1.0%
+     - -0.9%, +1.3%
 
 On the clean build every estimate lies within 5% of OpenRCX, so the clock
 estimate is closed for both levels. Over all the top's clock nets the error
@@ -117,3 +125,16 @@ in its margins and tables, kept B's leaf lengths (14,275 um). From global
 routing on, clock nets are priced by the layer table, whose capacitance reads
 7.0% low at the top and 12.0% high in the partition on the clock nets, which
 this check shows and does not judge.
+
+Steering by projections
+-----------------------
+
+On the layouts of 87f1777 the top trunk's resistance read 7.5% under the
+extraction with the values fitted on the top built at e3f8fc5, so
+``layer-rc-clock`` failed. ``make layer-rc-clock-table`` on a rebuild of
+those layouts (the same figures) fitted the trunk at 22.34 ohm/um and
+0.1343 fF/um (was 20.67 and 0.1341), the top's leaves at 49.02 ohm/um and
+0.1381 fF/um and the partition at 62.01 ohm/um and 0.1234 fF/um (commit
+0b97eb6). On the clean build of 00a4aef, whose layouts the values were not
+fitted to, every clock estimate of both levels lies within 1.3% of OpenRCX
+(table above), and the check passes.

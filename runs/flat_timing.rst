@@ -248,3 +248,34 @@ of its 66.3 ps to the derates. The ECO changes only the APB logic, which none
 of the exchange groups reaches, so every group keeps its figure. Only the
 worst setup path in shift, from the APB side's held set into the core, moves
 by 0.4 ps.
+
+Steering by projections
+-----------------------
+
+``make flat-timing`` on a rebuild of the layouts of 87f1777 gave the
+figures recorded for that commit: func at SS -0.2 ps on the worst setup
+path over all groups, with every named group passing (weights +6.3 ps, read
+wrap +15.5 ps, input wrap +9.4 ps). That path lies inside one partition,
+from ``u_part4/u_tone.accumulator_y[10]`` to
+``u_part4/u_tone.accumulator_y[22]``, both on the same leaf buffer of the
+partition's tree; launch and capture clocks agree within 0.74 ps once the
+reconvergence pessimism is taken off, as they do in the partition alone.
+
+The same path reads +26.52 ps in the partition alone, and +26.52 ps in a
+session that loads the same netlists, parasitics and constraints as the
+check and asks for it by its endpoint (``report_checks -to``). The 26.7 ps
+lie in two cells, ``_42411_`` (FAx1, carry output) with 42.34 ps against
+28.47 ps and ``_42423_`` (MAJx2) with 35.62 ps against 23.66 ps; every other
+stage agrees within 0.1 ps. The check's whole-design query runs after its
+group queries, which trace paths through the partition pins; its report
+does not show input pins, so the arc of ``_42411_`` that gave 42.34 ps is
+not known, and the cause of the difference was not found. The check's
+figure stands as the result of that run.
+
+On the clean build of 00a4aef every group passes in both modes at SS and
+FF. In func at SS the worst setup path over all groups is the read wrap's,
++6.9 ps (weights +24.0 ps, input wrap +98.8 ps, offset +37.0 ps), and hold
++6.3 ps; at FF setup +251.0 ps and hold +0.1 ps over all paths, with the
+sample inputs at +22.0 ps. The shift mode passes (SS setup +279.8 ps, FF
+hold +0.1 ps). The hold figure at FF is thin, as is the top's sign-off hold
+of +0.1 ps on the same layouts.

@@ -472,5 +472,22 @@ The views' minimum period of ``clk`` is 939.2 ps at SS, 13.3 ps over the
 period, which is the detector weight path that flat timing misses. The
 sample outputs leave up to 106 ps later at SS than on release 1.3's build
 (889.9 ps), and the sample inputs' setup moved by 96 ps (-300.8 ps). The
-figures are in the integration notes, section Layout of the steering
-weights. These views are not released.
+integration notes gave these figures until run 10 replaced them. These views
+are not released.
+
+Run 10: the layouts of the steering projections
+-----------------------------------------------
+
+``make handoff handoff-check integration-figures spare-lists`` ran on the
+layouts of the clean ``make signoff`` of commit 00a4aef, in its build
+folder, so the manifest names 00a4aef with the sign-off record's change.
+Both LEFs match their GDS (628 pins of the partition, 3,209 signal pins at
+the top), and every timing view passes at every corner with none of its
+25,808 (top) or 5,000 (partition) figures beyond 5 ps. The worst
+differences from flat timing are 2.18 ps on the top's delay arcs to
+``scan_out`` and 0.48 ps on the partition's.
+
+The views' minimum period of ``clk`` is 918.6 ps at SS, 7.3 ps within the
+period (run 9: 939.2 ps), and that of ``apb_pclk`` 608.4 ps. The figures
+are in the integration notes, section Layout of the steering projections.
+These views are not released.

@@ -508,3 +508,24 @@ Stage margins), and so they carry this error. Pricing the clock nets at
 the measured values (``set_wire_rc -clock`` with the extracted unit RC)
 would change both trees and needs new layouts. It is listed in
 signoff/pending.
+
+Steering by projections
+-----------------------
+
+``make layer-rc`` in the clean ``make signoff`` of commit 00a4aef fails on
+two layers that it cannot judge: the partition's M6 capacitance reads +3.4%
+with a standard error of 0.9%, and the top's M7 +2.5% with a standard error
+of 1.8%, so neither lies within 5% by two standard errors. Every other
+signal layer of both levels passes (partition within 1.6% and top within
+1.8% in capacitance; resistance within 0.1% on every layer). The tables are
+those fitted before the clock RC refit and the new stage margins changed
+both levels' layouts.
+
+Fitted over build C2 (main's build after the trunk stage's route retry) and
+the clean build together, each of the two reads within 1.2% on every layer
+(commit 426598b). A clean ``make signoff`` of that commit stopped in the
+top's trunk stage: the first pass resized ``clk_tap_part0`` to a BUFx24,
+and the detailed placer found no place for it (DPL-0036), which ends the
+stage with an error. That fit was therefore never judged on a layout of its
+own, and commit 59f646d takes it back, so that main's tables are those of
+the clean build. ``layer_rc`` stays in signoff/pending.

@@ -70,3 +70,8 @@ hub-fence,2475056,tracker_part,finish,+23.6,0,+7.4,0,0,,RTL of 4eb8dbc with det_
 hub-fence,2475056,tracker,finish,+32.2,0,+3.5,0,0,,same build: hub fence lifted for the tree builder; clocks PASS (hub slew 31.4 ps at TT); flat timing weights +96.5 and read wrap +30.6 at SS and hold +0.9 at FF; 155 hold buffers; top M6 C and clock leaves miss until refitted; one margin short
 steer-proj,87f1777,tracker_part,GDS,+19.5,0,+16.1,0,0,,steering by projections: make signoff --record at 87f1777 (exit 2 on own checks): SIGNOFF PASS 28 checks; 28682 cells at 56.7% start utilization in the frozen core
 steer-proj,87f1777,tracker,GDS,+11.7,0,+1.8,0,0,,same run: SIGNOFF PASS 29 checks; 139 hold buffers; trunk 19.1/21.2 ps; flat timing -0.2 ps func SS; top trunk clock R -7.5%; seven stage margins short
+refit-c,0b97eb6,both,finish,,,,,,,rebuild with the clock RC refitted on 87f1777's layouts and the margins of 02f386a: trunk pass 1 dropped on one M6 short of a wrap net against u_part7 (trunk 36.3/44.8 ps; 2547 hold buffers); partition placement setup shift 85.7 ps
+refit-c2,8c71914,tracker,finish,+5.9,0,-22.8,0,0,,C with the trunk route retry: the short rerouted, trunk 18.2/20.3 ps, 1050 hold buffers; top shifts 111.9/83.5/51.1 ps setup measured for the margin table (stage-margin timing: hold -22.8 ps on one SE pin)
+proj-clean,00a4aef,tracker_part,GDS,+15.9,0,+15.7,0,0,,clean make signoff --record (exit 2 on layer RC alone): SIGNOFF PASS 28 checks; 31.06 mW; margins with headroom all covered (placement setup 100.1 against 101)
+proj-clean,00a4aef,tracker,GDS,+9.4,0,+0.1,0,0,,same run: SIGNOFF PASS 29 checks; 260.66 mW; flat timing SS +6.9 and FF hold +0.1 ps; clock RC within 1.3%; trunk 20.5/22.6 ps; 420 hold cells; hand-off run 10 within 2.18 ps, clk minimum period 918.6 ps; layer RC partition M6 and top M7 undecided
+layer-refit,426598b,tracker,route,,,,,,,layer tables fitted over C2 and the clean build of 00a4aef: trunk stage stopped on DPL-0036 (clk_tap_part0 to BUFx24); not judged; reverted in 59f646d

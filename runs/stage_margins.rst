@@ -559,6 +559,107 @@ still misses the placement, clock tree and global-route setup margins by 9,
 4 and 3 ps. Its figures are the ones listed in signoff/pending. The top's
 table is that of the first top built on these partitions.
 
+Headroom over the shift
+-----------------------
+
+The table is no longer the bare 95th percentile. ``make stage-margins-table``
+(``flow/stage_margins.py --write``) now adds the headroom of
+``MARGIN_HEADROOM`` to each measured percentile: 15 ps for setup and 11 ps for
+hold, the largest change of one shift seen above between rebuilds that
+differed only in their margins (placement setup 77.1 to 91.2 ps, global-route
+hold 2.9 to 13.2 ps). The check, ``make stage-margins``, still compares each
+margin with the 95th percentile of the layout that it judges.
+
+The table was measured on two builds of the RTL of the steering projections,
+both made with the clock values refitted on a rebuild of 87f1777's layouts
+(commit 0b97eb6) and with the margins of 02f386a. Build C's trunk stage
+dropped its first pass on a route marker and kept 36.3 and 44.8 ps of spread,
+so its top was not used; build C2 is C with the trunk stage's route retry
+(commit 8c71914), and its partition is C's.
+
+.. list-table:: 95th percentile of the shift and the margin written, ps
+   :header-rows: 1
+
+   * - Level, stage, check
+     - Shift (build)
+     - Margin written
+   * - Partition, placement, setup
+     - 85.7 (C)
+     - 101
+   * - Partition, clock tree, setup
+     - 23.1 (C)
+     - 39
+   * - Partition, global route, setup
+     - 21.4 (C)
+     - 37
+   * - Partition, placement, hold
+     - 25.3 (C)
+     - 37 (not used)
+   * - Partition, clock tree, hold
+     - 3.4 (C)
+     - 15
+   * - Partition, global route, hold
+     - 2.5 (C)
+     - 14
+   * - Top, placement, setup
+     - 111.9 (C2)
+     - 127
+   * - Top, clock tree, setup
+     - 83.5 (C2)
+     - 99
+   * - Top, global route, setup
+     - 51.1 (C2)
+     - 67
+   * - Top, placement, hold
+     - 74.2 (C2)
+     - 86 (not used)
+   * - Top, clock tree, hold
+     - 40.2 (C2)
+     - 52 (not used)
+   * - Top, global route, hold
+     - 8.1 (C2)
+     - 20 (not used)
+
+On C's top, with its trunk left unbalanced, the top's shifts read 132.5,
+102.7 and 68.9 ps in setup at placement, tree and global routing, 18 to
+21 ps above C2's: the final slack that a shift is measured against moves
+with the trunk.
+
+The clean ``make signoff`` of commit 00a4aef, built on this table, passes
+``make stage-margins``: every margin of both levels covers its 95th
+percentile.
+
+.. list-table:: Clean build of 00a4aef, 95th percentile of the shift against the margin, ps
+   :header-rows: 1
+
+   * - Stage and check
+     - Partition
+     - Top
+   * - placement setup
+     - 100.1 (101)
+     - 106.3 (127)
+   * - clock tree setup
+     - 15.8 (39)
+     - 77.5 (99)
+   * - global route setup
+     - 15.3 (37)
+     - 42.5 (67)
+   * - placement hold
+     - 23.6 (37)
+     - 77.7 (86)
+   * - clock tree hold
+     - 5.1 (15)
+     - 36.3 (52)
+   * - global route hold
+     - 6.4 (14)
+     - 8.4 (20)
+
+The partition's placement setup shift rose with its margin, from 85.7 ps on
+C (margin 83) to 100.1 ps (margin 101), and leaves 0.9 ps: at placement the
+repair lifts most endpoints to the margin, so that shift follows the margin
+and the headroom does not hold it off. The next build may miss it. The other
+eleven margins lie 7.6 to 24.5 ps above their shifts.
+
 Not covered
 -----------
 

@@ -298,3 +298,34 @@ aim of 15 ps is missed, and ``clock_balance`` stays in signoff/pending with
 these figures. A repeater that cuts the wire of the hub's branch, with delay
 stages in its place, would move the hub's SS and FF arrivals apart and is
 the next step; it was not tried.
+
+Route retry
+-----------
+
+A pass's route changes the taps' nets and lets the router move neighbours
+too (54 nets outside the trunk edits in pass 1 of build C, the first top
+built with the clock values refitted at commit 0b97eb6). On build C that
+pass left one marker, an M6 short of the wrap net ``wrap_repeater_136_out``
+against ``u_part7``'s edge, and the stage dropped the pass: the trunk kept
+36.3 ps of spread at SS and 44.8 ps at FF, and the hold stage then added
+2,547 hold buffers. Since commit 8c71914 the stage takes the nets that the
+markers name, removes their wires and routes again, at most twice, and
+drops the pass only if markers remain. On the same routed top (build C2)
+the retry rerouted that one net and left no marker, and the three passes
+ended at 18.2 ps at SS and 20.3 ps at FF, with 1,050 hold buffers after the
+hold stage.
+
+Clean build of 00a4aef and a stop on a resized tap
+--------------------------------------------------
+
+In the clean ``make signoff`` of commit 00a4aef the stage kept two passes
+(20.5 ps at SS and 22.6 ps at FF after pass 2) and dropped the third, which
+gained nothing; no pass left a marker. The trunk report on the finished top
+reads 27.7 ps at SS and 15.1 ps at FF, against the aim of 15 ps, so
+``clock_balance`` stays in signoff/pending.
+
+The clean build of commit 426598b (the layer tables refitted) stopped in this
+stage: pass 1 resized ``clk_tap_part0`` to a BUFx24, the detailed placer
+found no legal place for it (DPL-0036), and the error ends
+the stage and the build. The stage drops a pass that leaves route markers,
+but not one whose placement fails; that weakness is open.

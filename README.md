@@ -32,9 +32,10 @@ error) onto the lines' principal axis and weights the detectors by their
 projections, so the weights hold under an offset that lasts and `loop_err`
 keeps its slope against slow offsets at DGD T/4 ([doc/plan.rst](doc/plan.rst),
 section Timing tone and steering). Both levels keep their outlines and give
-SIGNOFF PASS; the trunk balance, the top trunk's clock estimate, seven stage
-margins and flat timing (-0.2 ps) miss their own targets
-([signoff/pending](signoff/pending)).
+SIGNOFF PASS in a clean run, and flat timing, the hand-off views, the clock
+estimates and the stage margins meet their targets; the trunk balance, the
+layer RC of two layers and the spare reach of the vertical channels miss
+their own targets ([signoff/pending](signoff/pending)).
 
 The RTL was frozen at commit ba70585 (doc/plan.rst, section RTL freeze) and
 has changed since in two places: the status register of release 1.2 is part
@@ -81,30 +82,39 @@ Layout of the steering projections.
 
 ## Layout of the steering projections
 
-Every figure below comes from the layouts of commit 87f1777 in one build
-folder and `make signoff SIGNOFF_FLAGS=--record` at 87f1777 (exit 2, on the
-own checks alone). No one-off ECO or metal change is used by these layouts;
-the status register ECO of release 1.2 runs at its tag. No clean repeat,
-hand-off or release run was made on these layouts.
+Every figure below comes from one clean run: `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 00a4aef with an empty
+build folder (exit 2, on the layer RC check alone), then `make handoff
+handoff-check integration-figures spare-lists` on the same layouts (hand-off
+run 10). No one-off ECO or metal change is used by these layouts; the status
+register ECO of release 1.2 runs at its tag. The runs that led to this flow
+(the clock RC refit, the trunk stage's route retry, the margins with
+headroom) are in runs records Stage margins, Trunk balance and Clock estimate; a refit of the layer tables whose clean build stopped in the trunk stage is in runs record Layer RC tables.
 
 | Item | Target | Result |
 |---|---|---|
 | Held offsets at DGD T/4, states on X and Y, reset values | `loop_err` falls with lateness by at least 0.25 of nominal at some phase | bench case `dgd_quarter_held`: largest fall 13.72/64 between holds (bound 3.6/64), jitter of 10,000 words at the lock point leaves 0.330 (limit 0.5); the steering weights of 4eb8dbc gave 2.67/64 and 0.861 (runs record Detector steering) |
 | Case `dgd_quarter` | within its bounds | deviation 1.61/64 (bound 4/64), residual 0.440 (limit 0.5, little margin) |
 | Gain at the lock point | nominal sign for every linear rotation up to DGD T/2 | steered 0.67 to 1.26, followed 0.59 to 1.25 of nominal (model/detector_gain.txt) |
-| Cells per partition, outline | die area goal 10,430 um2 | 28,682 synthesized; 10,428 um2 at a start utilization of 56.7% (frozen core, placed limit 62%) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: setup +19.5 ps, hold +16.1 ps, 31.01 mW |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +11.7 ps, hold +1.8 ps, 260.17 mW, DRC and LVS clean; hub clock slew 38.1 ps at SS in the finish stage |
-| Flat timing | no negative slack | func SS -0.2 ps on its worst path over all groups (weights +6.3 ps, read wrap +15.5 ps); func FF and shift pass |
-| Hold buffers at the top | at most 1,943 | 139, 36 of them on the sample outputs |
-| Trunk balance | core groups within 15 ps | 19.1 ps at SS and 21.2 ps at FF in the trunk stage |
-| Layer and clock RC | within 5% of OpenRCX | every signal layer of both levels passes; top trunk clock R -7.5% (standard error 5.0%) |
-| Stage margins | each covers its 95th-percentile shift | seven of twelve short by 4 to 58 ps (runs record Stage margins) |
+| Cells per partition, outline | die area goal 10,430 um2 | 28,430 synthesized (sign-off count); 10,428 um2 at a start utilization of 56.7% (frozen core, placed limit 62%) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +15.9 ps, hold +15.7 ps, 31.06 mW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +9.4 ps, hold +0.1 ps, 260.66 mW, DRC and LVS clean |
+| Flat timing | no negative slack | func SS setup +6.9 ps (read wrap +6.9 ps, weights +24.0 ps), hold +6.3 ps; func FF hold +0.1 ps; shift passes at SS and FF |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.48 ps (partition) and 2.18 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; minimum period of `clk` 918.6 ps at SS |
+| Hold buffers at the top | at most 1,943 | 420: 341 from the hold stage and 79 from the two ECO rounds; 325 of them on the sample outputs (trunk report) |
+| Trunk balance | core groups within 15 ps | 20.5 ps at SS and 22.6 ps at FF in the trunk stage; 27.7 and 15.1 ps in the trunk report on the finished top |
+| Layer RC | within 5% of OpenRCX on each signal layer | every layer within 5% by two standard errors except the partition's M6 C, +3.4% (standard error 0.9%), and the top's M7 C, +2.5% (1.8%), which the check cannot judge |
+| Clock RC | within 5% of OpenRCX | partition -0.4% R, -0.7% C; top trunk -0.9% and +1.3%, leaves +1.2% and -1.0% |
+| Stage margins | each covers its 95th-percentile shift | every margin of both levels covers its shift (closest: partition placement setup, 100.1 ps against 101) |
 | Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass |
 
-The causes of the hub clock slew, the weights' path and the hold buffers,
-and their fixes, are in runs record [Hub clock tree and the detector
-weights](runs/hub_clock_tree.rst).
+The open items, with their figures, are in [signoff/pending](signoff/pending):
+the trunk balance, the layer RC of two layers and the spare reach of the
+vertical channels. The causes of the hub clock slew, the weights' path and
+the hold buffers, and their fixes, are in runs record [Hub clock tree and
+the detector weights](runs/hub_clock_tree.rst). The routed pictures are
+[runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
+[runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
 ## Release 1.2
 
