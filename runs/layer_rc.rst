@@ -526,6 +526,17 @@ the clean build together, each of the two reads within 1.2% on every layer
 (commit 426598b). A clean ``make signoff`` of that commit stopped in the
 top's trunk stage: the first pass resized ``clk_tap_part0`` to a BUFx24,
 and the detailed placer found no place for it (DPL-0036), which ends the
-stage with an error. That fit was therefore never judged on a layout of its
-own, and commit 59f646d takes it back, so that main's tables are those of
-the clean build. ``layer_rc`` stays in signoff/pending.
+stage with an error. Commit 59f646d takes it back, so that main's tables are
+those of the clean build.
+
+A second clean ``make signoff`` then ran on a branch that held the same
+tables and a trunk stage that applies a pass again without the taps whose
+new cells the placer cannot place (build E2, not on main). There every
+signal layer of both levels passed (partition within 1.2%, top within 0.8%
+in capacitance; top M7 -0.8% with a standard error of 1.3%), and the
+partition gave SIGNOFF PASS (setup +19.4 ps, hold +16.1 ps). But flat timing
+missed hold at FF by 5.7 ps over all paths (every named group passed), and
+the top's placement setup shift rose to 165.3 ps against the margin of
+127 ps, so the run was stopped before the top's sign-off and its layouts
+were not taken. ``layer_rc`` stays in signoff/pending with the clean build's
+figures.

@@ -75,3 +75,4 @@ refit-c2,8c71914,tracker,finish,+5.9,0,-22.8,0,0,,C with the trunk route retry: 
 proj-clean,00a4aef,tracker_part,GDS,+15.9,0,+15.7,0,0,,clean make signoff --record (exit 2 on layer RC alone): SIGNOFF PASS 28 checks; 31.06 mW; margins with headroom all covered (placement setup 100.1 against 101)
 proj-clean,00a4aef,tracker,GDS,+9.4,0,+0.1,0,0,,same run: SIGNOFF PASS 29 checks; 260.66 mW; flat timing SS +6.9 and FF hold +0.1 ps; clock RC within 1.3%; trunk 20.5/22.6 ps; 420 hold cells; hand-off run 10 within 2.18 ps, clk minimum period 918.6 ps; layer RC partition M6 and top M7 undecided
 layer-refit,426598b,tracker,route,,,,,,,layer tables fitted over C2 and the clean build of 00a4aef: trunk stage stopped on DPL-0036 (clk_tap_part0 to BUFx24); not judged; reverted in 59f646d
+layer-refit-e2,branch off dc12887,both,finish,+19.4,0,+16.1,0,0,,426598b's tables with a trunk stage that leaves out taps the placer cannot place: every layer RC passes; partition SIGNOFF PASS; flat timing FF hold -5.7 ps; top placement setup shift 165.3 against 127; stopped before the top's sign-off; not taken

@@ -328,4 +328,8 @@ The clean build of commit 426598b (the layer tables refitted) stopped in this
 stage: pass 1 resized ``clk_tap_part0`` to a BUFx24, the detailed placer
 found no legal place for it (DPL-0036), and the error ends
 the stage and the build. The stage drops a pass that leaves route markers,
-but not one whose placement fails; that weakness is open.
+but not one whose placement fails; that weakness is open on main. In build
+E2 (runs record Layer RC tables, not on main) a stage that applies the pass
+again without the taps that the placer names kept passes 1 and 2 with
+``clk_tap_part0`` left out of each (22.6 ps at SS and 21.0 ps at FF), and
+stopped at pass 3 with no change left that places.

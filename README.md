@@ -89,7 +89,7 @@ handoff-check integration-figures spare-lists` on the same layouts (hand-off
 run 10). No one-off ECO or metal change is used by these layouts; the status
 register ECO of release 1.2 runs at its tag. The runs that led to this flow
 (the clock RC refit, the trunk stage's route retry, the margins with
-headroom) are in runs records Stage margins, Trunk balance and Clock estimate; a refit of the layer tables whose clean build stopped in the trunk stage is in runs record Layer RC tables.
+headroom) are in runs records Stage margins, Trunk balance and Clock estimate; two builds with the layer tables refitted, which were not taken, are in runs record Layer RC tables.
 
 | Item | Target | Result |
 |---|---|---|
