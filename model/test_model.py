@@ -96,37 +96,63 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(tm.converged_weights((0, 0, 0), (0, 0, 0)), (0, 0, 0))
         self.assertEqual(tm.converged_weights((255, -256, 0), (-256, 255, 0)), (0, 0, 0))
         self.assertEqual(tm.converged_weights((0, 0, 7 << 10), (0, 0, 0)), (0, 0, 32))
-        # lines in quadrature with the sum between them (DGD T/4): the axis lies along the sum
+        # lines in quadrature with the sum between them (DGD T/4): the class after reset takes the
+        # state that leads, here X, and the other class would take Y
         line = 100 << 10
-        self.assertEqual(tm.converged_weights((line, 0, line), (0, line, line)), (16, 16, 0))
+        self.assertEqual(tm.converged_weights((line, 0, line), (0, line, line)), (32, 0, 0))
+        self.assertEqual(tm.converged_weights((0, line, line), (line, 0, line)), (0, 32, 0))
         # opposite lines (DGD T/2): Y takes the weight of the opposite sign
         self.assertEqual(tm.converged_weights((line, -line, 0), (0, 0, 0)), (16, -16, 0))
         # the axis is taken on the side of the sampling phase
         self.assertEqual(tm.converged_weights((-line, -line, -2 * line), (0, 0, 0)), (-16, -16, 0))
-        # projections count above bit 2, and the total goes to a 6-bit mantissa
+        # terms count above bit 4, and the total goes to a 6-bit mantissa
         self.assertEqual(tm.normalized_terms((3 << 12, 1 << 12, 0)), ((False,) * 3, (192, 64, 0), 64))
-        self.assertEqual(tm.normalized_terms((-(3 << 12), 1 << 12, 5 << 12)), ((True, False, False), (191, 64, 64), 80))
+        self.assertEqual(tm.normalized_terms((-(3 << 12), 1 << 12, 5 << 12)), ((True, False, False), (95, 32, 160), 71))
+
+    def test_cross_term(self):
+        # the sum detector takes the cross term beyond half the difference, with the class's sign
+        self.assertEqual(tm.cross_term(False, 1000, 400, 900), 700)
+        self.assertEqual(tm.cross_term(True, -1000, 400, 900), ~700)
+        # in the wrong class it takes nothing unless the cross term is at least twice the common part
+        self.assertEqual(tm.cross_term(True, 1000, 400, 900), 0)
+        self.assertEqual(tm.cross_term(True, 400, 400, 900), ~700)
+        self.assertEqual(tm.cross_term(False, 1000, 2000, 900), 0)
+
+    def test_class_counts(self):
+        self.assertTrue(tm.class_counts(True, 1000, 400, 901))
+        self.assertFalse(tm.class_counts(False, 1000, 400, 901))
+        # the cross term must exceed 3/4 of the difference and be clear of the common part
+        self.assertFalse(tm.class_counts(True, 1000, 1200, 900))
+        self.assertFalse(tm.class_counts(True, 300, 400, 901))
 
     def test_steering_frame(self):
-        # one frame from reset: AX = 200 and BY = 100 above bit 8, the axis on the in-phase side
+        # one frame from reset: AX = 200 and BY = 100 above bit 8, the axis (128, 0), class 1
         frame = tm.SteeringFrame()
         lines = (200 << 8, 0, 0, 0, 100 << 8, 0)
-        for _ in range(7):
+        for _ in range(tm.TERMS_STEP):
             frame.edge(lines)
-        self.assertEqual((frame.shift, frame.projections), (8, (200 * 128, 0, 0)))
-        for _ in range(6):
-            frame.edge(lines)
-        # the axis sums take the projections above bit 9: 25600 >> 9 = 50
-        self.assertEqual((frame.real, frame.imaginary), (200 * 50, 0))
+        # X + Y projects 200 * 128 onto n and X - Y 100 * 128 onto j n, the class turning Y's part back
+        self.assertEqual(frame.shift, 8)
+        self.assertEqual(frame.sums, (25600, -12800, 25600, 12800, -12800))
+        # the next axis takes AX with the factors (4, 5) and BY with (3, 4)
+        self.assertEqual(frame.axis_sum, (1100, 1400))
         frame.edge(lines)
-        self.assertEqual(frame.axis, ((False, 10000 >> 6), (False, 0)))
+        self.assertEqual(frame.axis, ((False, 1100 >> 3), (False, 1400 >> 3)))
+        self.assertEqual((frame.negative_class, frame.alignment, frame.count), (True, (False, False, True), 0))
+
+    def test_class_change(self):
+        # held lines that call for the other class change it after CLASS_FRAMES frames in a row
+        lines = (200 << 8, 200 << 8, 0, 0, 0, 300 << 8)
         frame = tm.SteeringFrame()
-        lines = (200 << 8, 0, 150 << 8, 0, 100 << 8, 150 << 8)
-        for _ in range(16):
+        changed = None
+        for edge in range((tm.CLASS_FRAMES + 8) * tm.FRAME_STEPS):
+            before = frame.negative_class
             frame.edge(lines)
-        # cS = 150 * 128, then (200 * 50 + 150 * 37, 150 * 37) scaled by 2^-6
-        self.assertEqual(frame.projections, (25600, 0, 19200))
-        self.assertEqual(frame.axis, ((False, 15550 >> 6), (False, 5550 >> 6)))
+            if frame.negative_class != before and changed is None:
+                changed = edge
+        self.assertIsNotNone(changed)
+        self.assertEqual(changed % tm.FRAME_STEPS, tm.TERMS_STEP)
+        self.assertGreaterEqual(changed // tm.FRAME_STEPS, tm.CLASS_FRAMES - 1)
 
     def test_coefficients(self):
         self.assertEqual(tm.coefficients((16, -16, 0), 0x522), (128, -128, 0))

@@ -136,30 +136,41 @@ def magnitude(value):
     return ~value if value < 0 else value
 
 
-# steering weights: each detector's line (tone accumulator in phase, error accumulator in
-# quadrature) is projected onto the principal axis of the three lines, which a power
-# iteration tracks once a frame, and the sum detector takes only the part of its
-# projection beyond those of X and Y together
+# steering weights: the three lines are taken in the frame of their common line, the line of
+# X + Y, whose direction n a frame of 16 edges tracks from three vectors that lie along it (the
+# line of X + Y, and the lines of X - Y and of X + Y - S turned a quarter turn). X and Y take
+# their projections onto n plus c times their projections onto j n, and the sum detector takes
+# c times the projection of S - X - Y onto j n, where c = +1 or -1 is the frame's class
 
 WEIGHT_ONE = 16
 MANTISSA_BITS = 7
 TERM_BITS = 9
-PROJECTION_SHIFT = 2
+PROJECTION_SHIFT = 4
 # reciprocals of the middle of each mantissa step, so that truncating the total does not bias the weights
 RECIPROCAL = tuple((16384 + (2 * m + 1) // 2) // (2 * m + 1) for m in range(64, 128))
 
 FRAME_STEPS = 16
-AXIS_STEP = 13
-# the terms load once a frame, after the last projection, so that the three weights change together
-TERMS_STEP = 7
+# each projection is registered before it enters the sums, and the terms, the axis and the
+# class load at step 12, after the last projection has entered
+TERMS_STEP = 12
 OPERAND_BITS = 8
 OPERAND_MAX = (1 << OPERAND_BITS) - 1
 OPERAND_SHIFT_MIN = 8
-FEEDBACK_SHIFT = 9
 AXIS_ONE = 128
 RESET_AXIS = ((False, AXIS_ONE), (False, 0))
-# operands of steps 1 to 12, as indices into (AX, AY, AS, BX, BY, BS)
-FRAME_ORDER = (0, 3, 1, 4, 2, 5)
+# class changes: a frame counts towards a change where the class is wrong, the projection of
+# S - X - Y onto j n exceeds 3/4 of that of X - Y, and four times the projection of X + Y exceeds
+# both; the class changes after CLASS_FRAMES such frames in a row
+CLASS_FRAMES = 256
+# the class after reset takes the state that leads, where X and Y each carry one state
+RESET_CLASS = True
+# the sum detector takes the part of the projection of S - X - Y beyond half that of X - Y
+CROSS_FLOOR_SHIFT = 1
+# operands of steps 1 to 10, as indices into (AX, AY, AS, BX, BY, BS), and the axis part each takes:
+# 0 the in-phase part nR, 1 the quadrature part nI, 2 the quadrature part negated. X and Y take
+# alternate steps, so that the accumulators rise by only one word between their products
+FRAME_ORDER = (0, 1, 3, 4, 0, 1, 3, 4, 2, 5)
+FRAME_AXIS = (0, 0, 1, 1, 2, 2, 0, 0, 2, 0)
 ZERO_COEFFICIENTS = (0, 0, 0)
 
 
@@ -169,13 +180,10 @@ def scaled(value, bits, length):
 
 
 def terms_of(signs, magnitudes):
-    m_x, m_y, m_s = magnitudes
-    m = m_x + m_y
-    excess = m_s - m
-    m_s = excess if excess > 0 else 0
-    total = m + m_s
+    magnitudes = tuple(magnitudes)
+    total = sum(magnitudes)
     length = total.bit_length()
-    return (tuple(signs), tuple(scaled(t, TERM_BITS, length) for t in (m_x, m_y, m_s)),
+    return (tuple(signs), tuple(scaled(t, TERM_BITS, length) for t in magnitudes),
             scaled(total, MANTISSA_BITS, length))
 
 
@@ -201,8 +209,8 @@ def operand(value, shift):
     return value < 0, min(magnitude(value) >> shift, OPERAND_MAX)
 
 
-def feedback(projection):
-    return projection < 0, magnitude(projection) >> FEEDBACK_SHIFT
+def signed_value(part):
+    return -part[1] if part[0] else part[1]
 
 
 def signed_product(first, second):
@@ -210,11 +218,47 @@ def signed_product(first, second):
     return -product if first[0] != second[0] else product
 
 
-def normalized_axis(real, imaginary):
-    # the axis is taken on the side of the sampling phase, its real part positive
+def normalized_axis(real, imaginary, negative_class):
+    # the larger part takes bits 7:0; the axis is turned over where nR - c nI is negative
     m_r, m_i = magnitude(real), magnitude(imaginary)
     length = (m_r | m_i).bit_length()
-    return (False, scaled(m_r, OPERAND_BITS, length)), ((imaginary < 0) != (real < 0), scaled(m_i, OPERAND_BITS, length))
+    axis = [real < 0, scaled(m_r, OPERAND_BITS, length)], [imaginary < 0, scaled(m_i, OPERAND_BITS, length)]
+    turned = signed_value(axis[1]) if negative_class else -signed_value(axis[1])
+    if signed_value(axis[0]) + turned < 0:
+        axis[0][0] = not axis[0][0]
+        axis[1][0] = not axis[1][0]
+    return tuple(tuple(part) for part in axis)
+
+
+def class_wrong(negative_class, common, cross):
+    return ((cross < 0) != (common < 0)) != negative_class
+
+
+def class_counts(negative_class, common, difference, cross):
+    m_common, m_difference, m_cross = magnitude(common), magnitude(difference), magnitude(cross)
+    clear = 4 * m_cross > 3 * m_difference and 4 * m_common > m_difference + m_cross
+    return class_wrong(negative_class, common, cross) and clear
+
+
+def cross_term(negative_class, common, difference, cross):
+    # the sum detector's term: zero where the class is wrong, unless the projection of S - X - Y
+    # is at least twice that of X + Y
+    m_common, m_difference, m_cross = magnitude(common), magnitude(difference), magnitude(cross)
+    if class_wrong(negative_class, common, cross) and m_cross < 2 * m_common:
+        return 0
+    excess = max(m_cross - (m_difference >> CROSS_FLOOR_SHIFT), 0)
+    # a negative term is written in one's complement, as the projections are
+    return ~excess if (cross < 0) != negative_class else excess
+
+
+def axis_parts(step, alignment):
+    # the parts of the next axis that the operand of a step adds: four times the line of X + Y
+    # with the sign g0 and j(X - Y) with g1, and j(X + Y - S) with g2, where each g is the sign
+    # of that vector's projection. The cross term of S carries the most data noise, and it
+    # leaves the line of X + Y where X and Y carry the same data, so it takes a quarter weight
+    g0, g1, g2 = (-1 if negative else 1 for negative in alignment)
+    return {1: (4 * g0, 4 * g1 + g2), 3: (-4 * g1 - g2, 4 * g0), 2: (4 * g0, g2 - 4 * g1), 4: (4 * g1 - g2, 4 * g0),
+            9: (0, -g2), 10: (g2, 0)}.get(step, (0, 0))
 
 
 class SteeringFrame:
@@ -222,64 +266,113 @@ class SteeringFrame:
     def __init__(self):
         self.step = 0
         self.shift = OPERAND_SHIFT_MIN
-        self.real = X
-        self.imaginary = X
-        self.projections = ZERO_COEFFICIENTS
+        self.partial_x = X
+        self.partial_y = X
+        self.projection = X
+        self.sums = (X, X, X, X, X)
+        self.axis_sum = (X, X)
         self.axis = RESET_AXIS
+        self.alignment = (False, False, False)
+        self.negative_class = RESET_CLASS
+        self.count = 0
 
     def reset(self):
         self.step = 0
         self.shift = OPERAND_SHIFT_MIN
-        self.projections = ZERO_COEFFICIENTS
         self.axis = RESET_AXIS
+        self.alignment = (False, False, False)
+        self.negative_class = RESET_CLASS
+        self.count = 0
 
-    def state(self):
-        return (self.step, self.shift, self.real, self.imaginary, self.projections, self.axis)
+    @property
+    def projections(self):
+        # the terms of X, Y and S as T3 takes them at step 11
+        q_x, q_y, common, difference, cross = self.sums
+        return (q_x, q_y, cross_term(self.negative_class, common, difference, cross))
 
     def edge(self, lines):
         # lines: (AX, AY, AS, BX, BY, BS) as they stand before the edge
-        step, shift, real, imaginary, projections, axis = self.state()
+        step = self.step
         self.step = (step + 1) % FRAME_STEPS
+        if step in (4, 5, 8, 9, 11):
+            self.add_projection(step)
         if step == 0:
             self.shift = operand_shift(lines)
-        elif 1 <= step <= 12:
+        elif 1 <= step <= 10:
             k = step - 1
-            first = operand(lines[FRAME_ORDER[k % 6]], shift)
-            if k < 6:
-                product = signed_product(first, axis[k % 2])
-                if k % 2 == 0:
-                    self.real = product
-                else:
-                    values = list(projections)
-                    values[k // 2] = real + product
-                    self.projections = tuple(values)
+            first = operand(lines[FRAME_ORDER[k]], self.shift)
+            part = FRAME_AXIS[k]
+            second = self.axis[1] if part else self.axis[0]
+            if part == 2:
+                second = (not second[0], second[1])
+            product = signed_product(first, second)
+            real_parts = axis_parts(step, self.alignment)
+            value = signed_value(first)
+            if step == 1:
+                self.axis_sum = (real_parts[0] * value, real_parts[1] * value)
             else:
-                product = signed_product(first, feedback(projections[(k - 6) // 2]))
-                if k == 6:
-                    self.real = product
-                elif k == 7:
-                    self.imaginary = product
-                elif k % 2 == 0:
-                    self.real = real + product
-                else:
-                    self.imaginary = imaginary + product
-        elif step == AXIS_STEP:
+                self.axis_sum = (self.axis_sum[0] + real_parts[0] * value, self.axis_sum[1] + real_parts[1] * value)
+            if step in (1, 5, 9):
+                self.partial_x = product
+                return
+            if step in (2, 6):
+                self.partial_y = product
+                return
+            self.projection = (self.partial_y if step in (4, 8) else self.partial_x) + product
+        elif step == TERMS_STEP:
+            _, _, common, difference, cross = self.sums
+            real, imaginary = self.axis_sum
             if magnitude(real) | magnitude(imaginary):
-                self.axis = normalized_axis(real, imaginary)
+                self.axis = normalized_axis(real, imaginary, self.negative_class)
+            if class_counts(self.negative_class, common, difference, cross):
+                self.count += 1
+                if self.count == CLASS_FRAMES:
+                    self.negative_class = not self.negative_class
+                    self.count = 0
+            else:
+                self.count = 0
+            self.alignment = (common < 0, difference < 0, cross < 0)
+
+    def add_projection(self, step):
+        # the projection registered at the step before
+        projection = self.projection
+        q_x, q_y, common, difference, cross = self.sums
+        sign = -1 if self.negative_class else 1
+        if step == 4:
+            self.sums = (projection, q_y, projection, difference, cross)
+        elif step == 5:
+            self.sums = (q_x, projection, common + projection, difference, cross)
+        elif step == 8:
+            self.sums = (q_x + sign * projection, q_y, common, -projection, -projection)
+        elif step == 9:
+            self.sums = (q_x, q_y + sign * projection, common, difference + projection, cross - projection)
+        else:
+            self.sums = (q_x, q_y, common, difference, cross + projection)
 
 
 def converged_state(tone_lines, error_lines, frames=64):
-    # the frame run against held accumulators until the axis settles
+    # the frame run against held accumulators until the axis settles, and on through every
+    # change of class that the held lines call for
     frame = SteeringFrame()
     frame.reset()
     lines = tuple(tone_lines) + tuple(error_lines)
-    for _ in range(frames * FRAME_STEPS):
-        frame.edge(lines)
+    for _ in range(3):
+        for _ in range(frames * FRAME_STEPS):
+            frame.edge(lines)
+        if frame.count == 0:
+            break
+        for _ in range((CLASS_FRAMES - frame.count) * FRAME_STEPS):
+            frame.edge(lines)
     return frame
 
 
 def converged_weights(tone_lines, error_lines, frames=64):
-    return steering_weights(normalized_terms(converged_state(tone_lines, error_lines, frames).projections))
+    frame = converged_state(tone_lines, error_lines, frames)
+    # run to the step at which T3 loads
+    lines = tuple(tone_lines) + tuple(error_lines)
+    while frame.step != TERMS_STEP:
+        frame.edge(lines)
+    return steering_weights(normalized_terms(frame.projections))
 
 
 def coefficients(weights, det_gain):

@@ -99,9 +99,10 @@ module part_tone (
     end
   end
 
-  // projection frame of 16 edges: the shift at step 0, the projections of the
-  // lines onto the axis in steps 1 to 6, the axis times the projections in steps
-  // 7 to 12, and the new axis at step 13
+  // frame of 16 edges: the shift at step 0, the projections of the lines onto the axis n and
+  // onto j n in steps 1 to 10, and the terms, the class and the new axis at step 12. The axis
+  // tracks the line of X + Y from three vectors along it: that line, and the lines of X - Y
+  // and of X + Y - S turned a quarter turn
   logic [3:0] step;
   logic [3:0] operand_shift;
 
@@ -159,12 +160,12 @@ module part_tone (
 
   always_comb begin
     case (step)
-      4'd1, 4'd7:  line_select = 3'd0;
-      4'd2, 4'd8:  line_select = 3'd1;
-      4'd3, 4'd9:  line_select = 3'd2;
-      4'd4, 4'd10: line_select = 3'd3;
-      4'd5, 4'd11: line_select = 3'd4;
-      default:     line_select = 3'd5;
+      4'd1, 4'd5: line_select = 3'd0;
+      4'd2, 4'd6: line_select = 3'd2;
+      4'd3, 4'd7: line_select = 3'd1;
+      4'd4, 4'd8: line_select = 3'd3;
+      4'd9:       line_select = 3'd4;
+      default:    line_select = 3'd5;
     endcase
   end
 
@@ -172,111 +173,244 @@ module part_tone (
   assign first_magnitude = |line_shifted[23:8] ? 8'hff : line_shifted[7:0];
   assign first_negative = line_negative[line_select];
 
-  // second operand, the axis in steps 1 to 6 and the projection above bit 9 in steps 7 to 12
-  logic signed [17:0] projection [3];
-  logic        axis_imaginary_negative;
-  logic [7:0]  axis_real;
-  logic [7:0]  axis_imaginary;
-  logic [1:0]  feedback_select;
-  logic [16:0] feedback_magnitude;
-  logic [7:0]  second_magnitude;
-  logic        second_negative;
+  // second operand, a part of the axis: nR at steps 1, 2, 7, 8 and 10, nI at 3 and 4, -nI at 5, 6 and 9
+  logic       axis_real_negative;
+  logic       axis_imaginary_negative;
+  logic [7:0] axis_real;
+  logic [7:0] axis_imaginary;
+  logic       second_real;
+  logic [7:0] second_magnitude;
+  logic       second_negative;
 
-  assign feedback_select = step < 4'd9 ? 2'd0 : step < 4'd11 ? 2'd1 : 2'd2;
-  assign feedback_magnitude = projection[feedback_select][17] ? ~projection[feedback_select][16:0]
-                                                              : projection[feedback_select][16:0];
-
-  always_comb begin
-    if (step > 4'd6) begin
-      second_magnitude = feedback_magnitude[16:9];
-      second_negative = projection[feedback_select][17];
-    end else if (step[0]) begin
-      second_magnitude = axis_real;
-      second_negative = 1'b0;
-    end else begin
-      second_magnitude = axis_imaginary;
-      second_negative = axis_imaginary_negative;
-    end
-  end
+  assign second_real = step == 4'd1 || step == 4'd2 || step == 4'd7 || step == 4'd8 || step == 4'd10;
+  assign second_magnitude = second_real ? axis_real : axis_imaginary;
+  assign second_negative = second_real ? axis_real_negative
+                                       : axis_imaginary_negative ^ (step == 4'd5 || step == 4'd6 || step == 4'd9);
 
   logic [15:0]        product_magnitude;
-  logic signed [18:0] product;
+  logic signed [17:0] product;
+  logic signed [17:0] partial_x;
+  logic signed [17:0] partial_y;
+  logic signed [17:0] projection;
+  logic signed [17:0] projection_registered;
 
   assign product_magnitude = first_magnitude * second_magnitude;
-  assign product = first_negative ^ second_negative ? -19'(product_magnitude) : 19'(product_magnitude);
+  assign product = first_negative ^ second_negative ? -18'(product_magnitude) : 18'(product_magnitude);
+  assign projection = (step == 4'd4 || step == 4'd8 ? partial_y : partial_x) + product;
 
-  // projections and the axis sums
-  logic signed [18:0] real_sum;
-  logic signed [18:0] imaginary_sum;
+  // X and Y take alternate steps, so that the accumulators rise by only one word between their products
+  always_ff @(posedge clk) begin
+    if (step == 4'd1 || step == 4'd5 || step == 4'd9) partial_x <= product;
+    if (step == 4'd2 || step == 4'd6) partial_y <= product;
+    projection_registered <= projection;
+  end
 
+  // the class: 1 takes X and Y with j n turned back, 0 with j n as it stands
+  logic negative_class;
+
+  // sums of the projections: X and Y's terms, and the vectors' projections onto the axis
+  logic signed [18:0] term_x;
+  logic signed [18:0] term_y;
+  logic signed [18:0] common;
+  logic signed [18:0] difference;
+  logic signed [19:0] cross_sum;
+  logic signed [18:0] turned_projection;
+
+  assign turned_projection = negative_class ? -19'(projection_registered) : 19'(projection_registered);
+
+  // each projection is registered before it enters the sums
   always_ff @(posedge clk) begin
     case (step)
-      4'd1, 4'd3, 4'd5, 4'd7: real_sum <= product;
-      4'd9, 4'd11:            real_sum <= real_sum + product;
-      4'd8:                   imaginary_sum <= product;
-      4'd10, 4'd12:           imaginary_sum <= imaginary_sum + product;
+      4'd4: begin
+        term_x <= 19'(projection_registered);
+        common <= 19'(projection_registered);
+      end
+      4'd5: begin
+        term_y <= 19'(projection_registered);
+        common <= common + 19'(projection_registered);
+      end
+      4'd8: begin
+        term_x <= term_x + turned_projection;
+        difference <= -19'(projection_registered);
+        cross_sum <= -20'(projection_registered);
+      end
+      4'd9: begin
+        term_y <= term_y + turned_projection;
+        difference <= difference + 19'(projection_registered);
+        cross_sum <= cross_sum - 20'(projection_registered);
+      end
+      4'd11: cross_sum <= cross_sum + 20'(projection_registered);
       default: ;
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      projection[0] <= '0;
-      projection[1] <= '0;
-      projection[2] <= '0;
-    end else if (step == 4'd2 || step == 4'd4 || step == 4'd6) begin
-      projection[step[2:1] - 2'd1] <= 18'(real_sum + product);
-    end
-  end
+  // the next axis: four times the line of X + Y and j(X - Y) and once j(X + Y - S), each with
+  // the sign of its projection in the frame before, read from the operands of steps 1 to 4, 9
+  // and 10. The cross term of S carries the most data noise, and it leaves the line of X + Y
+  // where X and Y carry the same data, so it takes a quarter weight
+  logic [2:0]         alignment;
+  logic signed [3:0]  sign_common;
+  logic signed [3:0]  sign_difference;
+  logic signed [3:0]  sign_cross;
+  logic signed [3:0]  real_factor;
+  logic signed [3:0]  imaginary_factor;
+  logic signed [8:0]  first_value;
+  logic signed [13:0] real_axis_sum;
+  logic signed [13:0] imaginary_axis_sum;
 
-  // new axis, scaled so that its larger part takes 8 bits
-  logic [17:0] real_magnitude;
-  logic [17:0] imaginary_magnitude;
-  logic [17:0] axis_bits;
-  logic [4:0]  axis_length;
-  logic [25:0] real_scaled;
-  logic [25:0] imaginary_scaled;
-
-  assign real_magnitude = real_sum[18] ? ~real_sum[17:0] : real_sum[17:0];
-  assign imaginary_magnitude = imaginary_sum[18] ? ~imaginary_sum[17:0] : imaginary_sum[17:0];
-  assign axis_bits = real_magnitude | imaginary_magnitude;
+  assign sign_common = alignment[0] ? -4'sd1 : 4'sd1;
+  assign sign_difference = alignment[1] ? -4'sd1 : 4'sd1;
+  assign sign_cross = alignment[2] ? -4'sd1 : 4'sd1;
+  assign first_value = first_negative ? -9'(first_magnitude) : 9'(first_magnitude);
 
   always_comb begin
-    axis_length = 5'd0;
-    for (int i = 0; i < 18; i++) begin
-      if (axis_bits[i]) axis_length = 5'(i + 1);
+    case (step)
+      4'd1: begin
+        real_factor = 4'sd4 * sign_common;
+        imaginary_factor = 4'sd4 * sign_difference + sign_cross;
+      end
+      4'd2: begin
+        real_factor = 4'sd4 * sign_common;
+        imaginary_factor = sign_cross - 4'sd4 * sign_difference;
+      end
+      4'd3: begin
+        real_factor = -4'sd4 * sign_difference - sign_cross;
+        imaginary_factor = 4'sd4 * sign_common;
+      end
+      4'd4: begin
+        real_factor = 4'sd4 * sign_difference - sign_cross;
+        imaginary_factor = 4'sd4 * sign_common;
+      end
+      4'd9: begin
+        real_factor = 4'sd0;
+        imaginary_factor = -sign_cross;
+      end
+      4'd10: begin
+        real_factor = sign_cross;
+        imaginary_factor = 4'sd0;
+      end
+      default: begin
+        real_factor = 4'sd0;
+        imaginary_factor = 4'sd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == 4'd1) begin
+      real_axis_sum <= 14'(real_factor) * 14'(first_value);
+      imaginary_axis_sum <= 14'(imaginary_factor) * 14'(first_value);
+    end else begin
+      real_axis_sum <= real_axis_sum + 14'(real_factor) * 14'(first_value);
+      imaginary_axis_sum <= imaginary_axis_sum + 14'(imaginary_factor) * 14'(first_value);
     end
   end
 
-  assign real_scaled = (26'(real_magnitude) << 8) >> axis_length;
-  assign imaginary_scaled = (26'(imaginary_magnitude) << 8) >> axis_length;
+  // one's complement magnitudes of the sums
+  logic [17:0] term_x_magnitude;
+  logic [17:0] term_y_magnitude;
+  logic [17:0] common_magnitude;
+  logic [17:0] difference_magnitude;
+  logic [18:0] cross_magnitude;
+
+  assign term_x_magnitude = term_x[18] ? ~term_x[17:0] : term_x[17:0];
+  assign term_y_magnitude = term_y[18] ? ~term_y[17:0] : term_y[17:0];
+  assign common_magnitude = common[18] ? ~common[17:0] : common[17:0];
+  assign difference_magnitude = difference[18] ? ~difference[17:0] : difference[17:0];
+  assign cross_magnitude = cross_sum[19] ? ~cross_sum[18:0] : cross_sum[18:0];
+
+  // the class is wrong where the sign of cross_sum times common differs from it; the sum
+  // detector takes no term there unless cross_sum is at least twice common, and otherwise the
+  // part of cross_sum beyond half of difference
+  logic        class_wrong;
+  logic        cross_open;
+  logic [19:0] cross_floor;
+  logic [18:0] cross_excess;
+  logic        cross_negative;
+
+  assign class_wrong = (cross_sum[19] ^ common[18]) ^ negative_class;
+  assign cross_open = !class_wrong || {1'b0, cross_magnitude} >= {1'b0, common_magnitude, 1'b0};
+  assign cross_floor = {1'b0, cross_magnitude} - {2'b00, difference_magnitude[17:1]};
+  assign cross_excess = cross_open && !cross_floor[19] ? cross_floor[18:0] : '0;
+  assign cross_negative = cross_sum[19] ^ negative_class;
+
+  // a frame counts towards a change of class where the class is wrong, 4 |cross_sum| > 3 |difference|
+  // and 4 |common| > |difference| + |cross_sum|; the class changes after 256 such frames in a row
+  logic [7:0]  class_count;
+  logic        class_counts;
+  logic        next_class;
+
+  assign class_counts = class_wrong && {cross_magnitude, 2'b00} > 21'({difference_magnitude, 1'b0} + 21'(difference_magnitude))
+                        && {common_magnitude, 2'b00} > 20'(difference_magnitude) + 20'(cross_magnitude);
+  assign next_class = negative_class ^ (class_counts && &class_count);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      negative_class <= 1'b1;
+      class_count <= '0;
+      alignment <= '0;
+    end else if (step == 4'd12) begin
+      negative_class <= next_class;
+      class_count <= class_counts ? class_count + 8'd1 : 8'd0;
+      alignment <= {cross_sum[19], difference[18], common[18]};
+    end
+  end
+
+  // new axis, scaled so that its larger part takes 8 bits, and turned over where nR - c nI is
+  // negative, with c = -1 for class 1 and +1 for class 0, as the class stands
+  logic [12:0] real_axis_magnitude;
+  logic [12:0] imaginary_axis_magnitude;
+  logic [12:0] axis_bits;
+  logic [3:0]  axis_length;
+  logic [20:0] real_scaled;
+  logic [20:0] imaginary_scaled;
+  logic signed [9:0] real_value;
+  logic signed [9:0] imaginary_value;
+  logic signed [9:0] side;
+  logic        turn_over;
+
+  assign real_axis_magnitude = real_axis_sum[13] ? ~real_axis_sum[12:0] : real_axis_sum[12:0];
+  assign imaginary_axis_magnitude = imaginary_axis_sum[13] ? ~imaginary_axis_sum[12:0] : imaginary_axis_sum[12:0];
+  assign axis_bits = real_axis_magnitude | imaginary_axis_magnitude;
+
+  always_comb begin
+    axis_length = 4'd0;
+    for (int i = 0; i < 13; i++) begin
+      if (axis_bits[i]) axis_length = 4'(i + 1);
+    end
+  end
+
+  assign real_scaled = (21'(real_axis_magnitude) << 8) >> axis_length;
+  assign imaginary_scaled = (21'(imaginary_axis_magnitude) << 8) >> axis_length;
+  assign real_value = real_axis_sum[13] ? -10'(real_scaled[7:0]) : 10'(real_scaled[7:0]);
+  assign imaginary_value = imaginary_axis_sum[13] ? -10'(imaginary_scaled[7:0]) : 10'(imaginary_scaled[7:0]);
+  assign side = negative_class ? real_value + imaginary_value : real_value - imaginary_value;
+  assign turn_over = side[9];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       axis_real <= 8'd128;
       axis_imaginary <= '0;
+      axis_real_negative <= 1'b0;
       axis_imaginary_negative <= 1'b0;
-    end else if (step == 4'd13 && |axis_bits) begin
+    end else if (step == 4'd12 && |axis_bits) begin
       axis_real <= real_scaled[7:0];
       axis_imaginary <= imaginary_scaled[7:0];
-      axis_imaginary_negative <= imaginary_sum[18] ^ real_sum[18];
+      axis_real_negative <= real_axis_sum[13] ^ turn_over;
+      axis_imaginary_negative <= imaginary_axis_sum[13] ^ turn_over;
     end
   end
 
-  // t3 magnitudes of the projections above bit 2, scaled so that their total has its leading one in bit 15
-  logic [14:0] magnitude_x;
-  logic [14:0] magnitude_y;
+  // t3 magnitudes of the terms above bit 4, scaled so that their total has its leading one in bit 15
+  logic [13:0] magnitude_x;
+  logic [13:0] magnitude_y;
   logic [14:0] magnitude_sum;
-  logic [15:0] magnitude_x_and_y;
-  logic [15:0] sum_excess;
   logic [15:0] total;
 
-  assign magnitude_x = projection[0][17] ? ~projection[0][16:2] : projection[0][16:2];
-  assign magnitude_y = projection[1][17] ? ~projection[1][16:2] : projection[1][16:2];
-  assign magnitude_sum = projection[2][17] ? ~projection[2][16:2] : projection[2][16:2];
-  assign magnitude_x_and_y = 16'(magnitude_x) + 16'(magnitude_y);
-  assign sum_excess = 16'(magnitude_sum) > magnitude_x_and_y ? 16'(magnitude_sum) - magnitude_x_and_y : '0;
-  assign total = magnitude_x_and_y + sum_excess;
+  assign magnitude_x = term_x_magnitude[17:4];
+  assign magnitude_y = term_y_magnitude[17:4];
+  assign magnitude_sum = cross_excess[18:4];
+  assign total = 16'(magnitude_x) + 16'(magnitude_y) + 16'(magnitude_sum);
 
   logic [4:0] leading_zeros;
 
@@ -295,7 +429,7 @@ module part_tone (
   assign total_scaled = total << leading_zeros;
   assign term_x_scaled = 16'(magnitude_x) << leading_zeros;
   assign term_y_scaled = 16'(magnitude_y) << leading_zeros;
-  assign term_sum_scaled = sum_excess << leading_zeros;
+  assign term_sum_scaled = 16'(magnitude_sum) << leading_zeros;
 
   logic [2:0] negative_t3;
   logic [6:0] mantissa_t3;
@@ -310,8 +444,8 @@ module part_tone (
       term_x_t3 <= '0;
       term_y_t3 <= '0;
       term_sum_t3 <= '0;
-    end else if (step == 4'd7) begin
-      negative_t3 <= {projection[2][17], projection[1][17], projection[0][17]};
+    end else if (step == 4'd12) begin
+      negative_t3 <= {cross_negative && cross_open, term_y[18], term_x[18]};
       mantissa_t3 <= total_scaled[15:9];
       term_x_t3 <= term_x_scaled[15:7];
       term_y_t3 <= term_y_scaled[15:7];
