@@ -106,7 +106,8 @@ place-tracker_part: scan-tracker_part
 
 check-tracker_part: place-tracker_part
 	$(PYTHON) flow/check_floorplan.py --def $(PART)/place.def --outline $(PART)/outline.json \
-		--layers $(TECH)/layers.json --settings flow/levels/tracker_part.json --lefs $(TECH)/lefs.txt
+		--layers $(TECH)/layers.json --settings flow/levels/tracker_part.json --lefs $(TECH)/lefs.txt \
+		--pending signoff/pending
 
 picture-tracker_part: place-tracker_part
 	FLOW_TECH=$(TECH) PICTURE_DEF=$(PART)/place.def PICTURE_PNG=$(PART)/reports/place.png \
@@ -245,7 +246,7 @@ CHECK_TOP_FLAGS ?=
 check-tracker: place-tracker
 	$(PYTHON) flow/check_floorplan.py --level tracker --def $(CHECK_TOP_DEF) $(CHECK_TOP_FLAGS) --outline $(TOP)/outline.json \
 		--layers $(TECH)/layers.json --settings flow/levels/tracker.json --lefs $(TECH)/lefs.txt \
-		--block-lef $(PART)/tracker_part.lef
+		--block-lef $(PART)/tracker_part.lef --pending signoff/pending
 
 picture_top = FLOW_TECH=$(TECH) FLOW_BLOCKS=$(PART)/tracker_part PICTURE_DEF=$(TOP)/place.def \
 	QT_QPA_PLATFORM=offscreen

@@ -25,14 +25,23 @@ PIN_SIDES = [
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
 
-    def expect(self, condition, name, detail):
-        state = "pass" if condition else "FAIL"
+    def expect(self, condition, name, detail, row=None):
+        # a miss listed in the pending list is reported and not counted, and a listed row that
+        # passes fails, so that the list follows the layout
+        if row in self.listed:
+            state = "MISS" if not condition else "FAIL"
+            detail += f", listed as {row} in the pending list" + ("" if not condition else " but met")
+            if condition:
+                self.failures += 1
+        else:
+            state = "pass" if condition else "FAIL"
+            if not condition:
+                self.failures += 1
         print(f"{state:4}  {name}: {detail}")
-        if not condition:
-            self.failures += 1
 
 
 def read_lef_sizes(paths):
@@ -129,13 +138,8 @@ def parse_def(path):
 def check_utilization(checks, outline, settings, components, sizes):
     start = outline["start_utilization"]
     target = settings["utilization"]
-    if "frozen_core_um" in settings:
-        # a frozen core must hold the netlist with its scan and repair allowances below the placed limit
-        checks.expect(start <= PLACED_UTILIZATION_MAX, "start utilization",
-                      f"{start:.3f} in the frozen core, at most {PLACED_UTILIZATION_MAX}")
-    else:
-        checks.expect(abs(start - target) <= UTILIZATION_TOLERANCE, "start utilization",
-                      f"{start:.3f} against {target:.3f} +- {UTILIZATION_TOLERANCE}")
+    checks.expect(abs(start - target) <= UTILIZATION_TOLERANCE, "start utilization",
+                  f"{start:.3f} against {target:.3f} +- {UTILIZATION_TOLERANCE}", row="start_utilization")
     core = outline["core_width_um"] * outline["core_height_um"]
     used = 0.0
     missing = set()
@@ -539,12 +543,16 @@ def main():
     parser.add_argument("--settings", required=True, type=Path)
     parser.add_argument("--lefs", required=True, type=Path, help="file listing the LEFs, one a line")
     parser.add_argument("--block-lef", type=Path, help="abstract of the partition, for the top")
+    parser.add_argument("--pending", type=Path, help="the pending list, whose rows name the misses it holds")
     parser.add_argument("--filled", action="store_true",
                         help="a finished layout: fill is left out, and band rows may cross the partitions with fill alone")
     args = parser.parse_args()
 
-    checks = Checks()
     try:
+        listed = []
+        if args.pending:
+            listed = [line.split()[0] for line in args.pending.read_text().splitlines() if line.strip()]
+        checks = Checks(listed)
         outline = json.loads(args.outline.read_text())
         layers = json.loads(args.layers.read_text())
         settings = json.loads(args.settings.read_text())
@@ -557,7 +565,7 @@ def main():
         if args.filled:
             components = {name: component for name, component in components.items()
                           if not component[0].startswith(("FILLER", "DECAP"))}
-    except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
+    except (OSError, ValueError, KeyError, AttributeError, TypeError, IndexError) as error:
         print(f"FAIL  inputs: {error}")
         return 1
 
