@@ -5,6 +5,7 @@ import json
 import os
 import shutil
 import statistics
+import re
 import subprocess
 import sys
 import time
@@ -27,14 +28,21 @@ MARGIN_SHARE = 0.3
 FENCED_TAPS = ("clk_tap_hub", "clk_tap_hub_gates")
 
 
-def run(command, env, log):
+def run(command, env, log, may_fail=False):
     started = time.monotonic()
     log.parent.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as output:
         result = subprocess.run(["bash", "-c", command], env=env, stdout=output, stderr=subprocess.STDOUT)
-    if result.returncode:
+    if result.returncode and not may_fail:
         sys.exit(f"trunk balance: {command} failed with exit code {result.returncode}, see {log}")
-    return time.monotonic() - started
+    return time.monotonic() - started, result.returncode == 0
+
+
+def unplaced_cells(log):
+    # the cells that detailed placement names before it stops with DPL-0036
+    names = re.findall(r"\[INFO DPL-0035\]\s+(\S+)", Path(log).read_text())
+    failed = "DPL-0036" in Path(log).read_text()
+    return names if failed else []
 
 
 def read_report(path):
@@ -259,13 +267,15 @@ def main():
     env = dict(os.environ, TRUNK_MASTERS=args.masters)
     started = time.monotonic()
 
-    def apply(tag, db_in, changes, db_out=None):
+    def apply(tag, db_in, changes, db_out=None, may_fail=False):
         step = dict(env, TRUNK_DB_IN=str(db_in), TRUNK_CHANGES=str(changes or ""),
                     TRUNK_DEF_OUT=str(work / f"{tag}.def"), TRUNK_SUMMARY=str(work / f"{tag}.apply"),
                     TRUNK_DRC=str(reports_dir / f"{tag}_drc.rpt"))
         if db_out:
             step["TRUNK_DB_OUT"] = str(db_out)
-        seconds = run(args.apply, step, logs / f"{tag}_apply.log")
+        seconds, done = run(args.apply, step, logs / f"{tag}_apply.log", may_fail)
+        if not done:
+            return None, unplaced_cells(logs / f"{tag}_apply.log"), seconds
         counts, routed = {}, []
         for line in (work / f"{tag}.apply").read_text().splitlines():
             fields = line.split("\t")
@@ -281,7 +291,7 @@ def main():
         for corner in CORNERS:
             step = dict(env, FLOW_DEF=str(work / f"{tag}.def"), FLOW_CORNER=corner, TRUNK_WORK=str(work / tag),
                         TRUNK_REPORT=str(reports_dir / f"{tag}.{corner}.tsv"))
-            seconds += run(args.report, step, logs / f"{tag}_{corner}.log")
+            seconds += run(args.report, step, logs / f"{tag}_{corner}.log")[0]
             found[corner] = read_report(reports_dir / f"{tag}.{corner}.tsv")
         return found, seconds
 
@@ -303,9 +313,28 @@ def main():
         if not changes:
             stop = "no change left to make"
             break
+        # where detailed placement finds no room for a changed tap, the pass runs
+        # again without the changes of the taps it names, at most twice
         changes_file = work / f"{tag}_changes.csv"
-        changes_file.write_text("kind,tap,master\n" + "".join(f"{k},{t},{m}\n" for k, t, m in changes))
-        counts, routed, _ = apply(tag, db, changes_file, work / f"{tag}.odb")
+        dropped = []
+        for attempt in range(3):
+            changes_file.write_text("kind,tap,master\n" + "".join(f"{k},{t},{m}\n" for k, t, m in changes))
+            counts, routed, _ = apply(tag, db, changes_file, work / f"{tag}.odb", may_fail=attempt < 2)
+            if counts is not None:
+                break
+            unplaced = [name for name in routed if any(name == tap for _, tap, _ in changes)]
+            if not unplaced:
+                sys.exit(f"trunk balance: {tag} failed with no changed tap named by the placer, see "
+                         f"{logs / (tag + '_apply.log')}")
+            print(f"trunk balance: {tag}: detailed placement found no room for {' '.join(unplaced)}, "
+                  f"the pass runs again without their changes")
+            dropped += unplaced
+            changes = [change for change in changes if change[1] not in unplaced]
+            if not changes:
+                break
+        if counts is None or not changes:
+            stop = "no change left that placement can take"
+            break
         after, _ = report(tag)
 
         # nets whose wires differ from the pass before, against those that
@@ -325,6 +354,7 @@ def main():
             "stage_delay_ps": {LABELS[c]: round(stage_delay[c], 2) for c in CORNERS},
             "predicted_spread_ps": round(predicted, 2),
             "changes": [list(change) for change in changes],
+            "taps_without_room": dropped,
             "decaps_removed": counts["decap"],
             "nets_rerouted": changed,
             "other_nets_rerouted": others,
