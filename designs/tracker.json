@@ -58,8 +58,8 @@
     "plusargs": [
       "+test=workload",
       "+test=jitter",
-      "+test=jitter_dgd+dgd_quarter+dgd_quarter_held",
-      "+test=jitter_rotated",
+      "+test=jitter_dgd+dgd_quarter+dgd_quarter_held+dgd_five_sixteenths",
+      "+test=jitter_rotated+class_change+small_signal",
       "+test=bypass",
       "+test=sets",
       "+test=gaps",

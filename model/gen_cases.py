@@ -4,7 +4,7 @@ import random
 import sys
 
 import tracker_model as tm
-from detector_gain import loop_gain
+from detector_gain import lock_points, loop_gain, measure_lines
 from qpsk_signal import DpQpskSource, random_word, sinusoid
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -327,8 +327,8 @@ def rms_about_mean(values):
     return math.sqrt(sum((v - mean) ** 2 for v in values) / len(values))
 
 
-QUARTER_QUIET_BOUND = 4
-QUARTER_RESIDUAL_LIMIT = 0.5
+QUIET_BOUND = 4
+RESIDUAL_LIMIT = 0.5
 
 
 def run_dgd_quarter():
@@ -346,19 +346,86 @@ def run_dgd_quarter():
               " %d and slow sinusoidal jitter from it" % jitter_start,
               stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes).simulate()
 
-    # no jitter: the offset stays within the bound around its mean
-    quiet = [run.offset_for_word(w) for w in range(settle, jitter_start)]
-    mean = sum(quiet) / len(quiet)
-    deviation = max(abs(tau - mean) for tau in quiet)
-    met = deviation <= QUARTER_QUIET_BOUND
-    run.info.append("quiet_words %d to %d offset_mean %.2f/64 largest_deviation %.2f/64 bound %d/64 %s"
-                    % (settle, jitter_start - 1, mean, deviation, QUARTER_QUIET_BOUND, "met" if met else "MISSED"))
-    if not met:
-        run.problems.append("offset wanders by %.2f/64 without jitter, bound %d/64" % (deviation, QUARTER_QUIET_BOUND))
-
+    check_quiet(run, settle, jitter_start)
     check_slow_jitter(run, offset, jitter_start + 500, length - LATENCY)
     write_input_offsets(run, offset, length)
     return run
+
+
+def design_lock(dgd, rotation=0.0, phase=0):
+    # lock point nearest the optimum of the undelayed state, in symbols, for a signal without noise
+    point = measure_lines(dgd, (rotation,), (phase,), symbols=4096)[(rotation, phase)]
+    locks = [lock - round(lock) for lock in lock_points(point, tm.RESET_DET_GAIN, True)]
+    return min(locks, key=abs)
+
+
+def run_dgd_five_sixteenths():
+    # reset values throughout, the input held at the lock point and the principal states on X and Y
+    settle, jitter_start, period = 1000, 11000, 3000
+    amplitude, dgd = 0.06, 0.3125
+    seed = 252
+    length = jitter_start + 2 * period + LATENCY
+    lock = design_lock(dgd)
+    jitter = quiet_then_sinusoid(amplitude, period, jitter_start)
+    offset = lambda n: lock + jitter(n)
+    source = DpQpskSource(seed, dgd=dgd, rotation_deg=0.0, phase_deg=0.0, offset=offset)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["lock_offset_symbols %+.4f (%+.2f/64 sample)" % (lock, 128.0 * lock),
+             "jitter centre_symbols %+.4f amplitude_symbols %.3f period_words %d dgd_symbols %.4f rotation_deg 0"
+             " phase_deg 0 from word %d" % (lock, amplitude, period, dgd, jitter_start)]
+    run = Run("dgd_five_sixteenths", "DGD 5T/16 with the principal states on X and Y and the reset values, the input"
+              " held at the lock point up to word %d and slow sinusoidal jitter around it from there" % jitter_start,
+              stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes).simulate()
+
+    check_quiet(run, settle, jitter_start)
+    check_slow_jitter(run, offset, jitter_start + 500, length - LATENCY)
+    write_input_offsets(run, offset, length)
+    return run
+
+
+def run_class_change():
+    # reset values, DGD T/4 with the states rotated by 45 degrees: the sum detector carries the
+    # state that lags, so every partition changes class once its count has passed
+    length = 6500
+    seed = 262
+    source = DpQpskSource(seed, dgd=0.25, rotation_deg=45.0, phase_deg=0.0)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["dgd_symbols 0.250 rotation_deg 45 phase_deg 0, no jitter, reset values"]
+    run = Run("class_change", "DGD T/4 with the states rotated by 45 degrees and the reset values, long enough for"
+              " the partitions to change class", stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n,
+              notes).simulate()
+    for first, last in ((1000, 3000), (5500, length - LATENCY)):
+        taus = [run.offset_for_word(w) for w in range(first, last)]
+        run.info.append("words %d to %d offset_mean %.2f/64" % (first, last - 1, sum(taus) / len(taus)))
+    return run
+
+
+def run_small_signal():
+    # reset values and symbols of 6 LSB, so that the accumulators stay below 2^15 and the
+    # operand shift stays at its least
+    length = 1500
+    seed = 272
+    source, offset = jitter_source(seed, 0.2, 300)
+    source.amplitude = 6.0
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["symbols of 6 LSB, jitter amplitude_symbols 0.200 period_words 300, reset values"]
+    return Run("small_signal", "symbols of 6 LSB with the reset values, so that the steering runs on accumulators"
+               " below 2^15", stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes)
+
+
+def check_quiet(run, first, last):
+    # no jitter: the offset stays within the bound around its mean
+    quiet = [run.offset_for_word(w) for w in range(first, last)]
+    mean = sum(quiet) / len(quiet)
+    deviation = max(abs(tau - mean) for tau in quiet)
+    met = deviation <= QUIET_BOUND
+    run.info.append("quiet_words %d to %d offset_mean %.2f/64 largest_deviation %.2f/64 bound %d/64 %s"
+                    % (first, last - 1, mean, deviation, QUIET_BOUND, "met" if met else "MISSED"))
+    if not met:
+        run.problems.append("offset wanders by %.2f/64 without jitter, bound %d/64" % (deviation, QUIET_BOUND))
 
 
 def check_slow_jitter(run, offset, first, last):
@@ -367,13 +434,13 @@ def check_slow_jitter(run, offset, first, last):
     applied = [128.0 * offset(tm.LANES * w + tm.LANES // 2) for w in words]
     residual = [a + run.offset_for_word(w) for a, w in zip(applied, words)]
     ratio = rms_about_mean(residual) / rms_about_mean(applied)
-    met = ratio <= QUARTER_RESIDUAL_LIMIT
+    met = ratio <= RESIDUAL_LIMIT
     run.info.append("jitter_words %d to %d input_rms %.2f/64 residual_rms %.2f/64 residual_mean %.2f/64 ratio %.3f "
                     "limit %.2f %s" % (words[0], words[-1], rms_about_mean(applied), rms_about_mean(residual),
-                                       sum(residual) / len(residual), ratio, QUARTER_RESIDUAL_LIMIT,
+                                       sum(residual) / len(residual), ratio, RESIDUAL_LIMIT,
                                        "met" if met else "MISSED"))
     if not met:
-        run.problems.append("residual jitter %.3f of the input, limit %.2f" % (ratio, QUARTER_RESIDUAL_LIMIT))
+        run.problems.append("residual jitter %.3f of the input, limit %.2f" % (ratio, RESIDUAL_LIMIT))
 
 
 def write_input_offsets(run, offset, length):
@@ -888,9 +955,10 @@ def run_status_write():
     return run
 
 
-RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "dgd_quarter_held", "bypass", "sets",
-        "gaps", "core_reset", "apb_reset", "apb_errors", "boundary", "handshake", "status_poll", "status_release",
-        "status_handshake", "status_lag", "status_write")
+RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "dgd_quarter_held", "dgd_five_sixteenths",
+        "class_change", "small_signal",
+        "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors", "boundary", "handshake", "status_poll",
+        "status_release", "status_handshake", "status_lag", "status_write")
 
 
 def make(name):
@@ -912,7 +980,7 @@ def main(names):
             run.info.extend(held_offsets(run))
         problems = run.write()
         status = "ok" if not problems else "FAILED %d, first: %s" % (len(problems), problems[0])
-        print("%-16s cycles %5d  apb %4d  %s" % (name, len(run.stim), len(run.apb_stim), status))
+        print("%-20s cycles %5d  apb %4d  %s" % (name, len(run.stim), len(run.apb_stim), status))
         failures += bool(problems)
     return 1 if failures else 0
 

@@ -27,6 +27,14 @@ module tracker_tb;
   localparam int SLOW_LAST = 6030;
   localparam real RATIO_LIMIT = 0.5;
 
+  // tracking bound of dgd_five_sixteenths
+  // the input sits at the lock point throughout, with slow jitter around it
+  // from word 11000
+  localparam int FIVE_QUIET_FIRST = 1000;
+  localparam int FIVE_QUIET_LAST = 10999;
+  localparam int FIVE_SLOW_FIRST = 11500;
+  localparam int FIVE_SLOW_LAST = 16999;
+
   // held response of dgd_quarter_held
   // eight offsets a quarter sample apart from the first valid word, then a
   // settle at the stable zero and one period of slow jitter
@@ -43,10 +51,10 @@ module tracker_tb;
   localparam int HELD_SLOW_LAST = HELD_JITTER_FIRST + HELD_PERIOD - 1;
 
   // steady error start
-  // the steering weights settle within eleven frames (176 valid words) of the
-  // steady word, taken as 240 with margin. Words are sampled on every edge from
-  // the one after release_edge, and loop_err holds a 48-word window 19 edges
-  // after its newest word is sampled.
+  // on the steady word the steering weights settle within three frames
+  // (48 valid words) of the first valid word, taken as 240 with margin. Words
+  // are sampled on every edge from the one after release_edge, and loop_err
+  // holds a 48-word window 19 edges after its newest word is sampled.
   localparam int STEERING_WORDS = 240;
   localparam int STEADY_EDGES = 1 + STEERING_WORDS + 47 + 19;
 
@@ -438,7 +446,8 @@ module tracker_tb;
     return "";
   endfunction
 
-  function automatic string check_quarter();
+  function automatic string check_quiet_then_slow(input int quiet_first, input int quiet_last, input int slow_first,
+                                                  input int slow_last);
     string problem;
     string residual_problem;
     real quiet[$];
@@ -446,14 +455,14 @@ module tracker_tb;
     real distance;
     real largest;
 
-    problem = missing_word(QUIET_FIRST, QUIET_LAST);
+    problem = missing_word(quiet_first, quiet_last);
     if (problem == "")
-      problem = missing_word(SLOW_FIRST, SLOW_LAST);
+      problem = missing_word(slow_first, slow_last);
     if (problem != "")
       return problem;
 
     // no jitter
-    for (int w = QUIET_FIRST; w <= QUIET_LAST; w++)
+    for (int w = quiet_first; w <= quiet_last; w++)
       quiet.push_back(derived_offset[w]);
     mean = mean_of(quiet);
     largest = 0.0;
@@ -463,10 +472,10 @@ module tracker_tb;
         largest = distance;
     end
     $display("%s quiet words %0d to %0d offset_mean %.2f/64 largest_deviation %.2f/64 bound %.0f/64",
-             case_name, QUIET_FIRST, QUIET_LAST, mean, largest, QUIET_BOUND);
+             case_name, quiet_first, quiet_last, mean, largest, QUIET_BOUND);
 
     // slow jitter
-    residual_problem = check_residual(SLOW_FIRST, SLOW_LAST);
+    residual_problem = check_residual(slow_first, slow_last);
 
     problem = "";
     if (largest > QUIET_BOUND)
@@ -541,7 +550,9 @@ module tracker_tb;
     if (ctrl_writes != 0)
       return $sformatf("%s: a CTRL write commits a set, and the check takes GAIN and WINDOW at reset", case_name);
     if (case_name == "dgd_quarter")
-      return check_quarter();
+      return check_quiet_then_slow(QUIET_FIRST, QUIET_LAST, SLOW_FIRST, SLOW_LAST);
+    if (case_name == "dgd_five_sixteenths")
+      return check_quiet_then_slow(FIVE_QUIET_FIRST, FIVE_QUIET_LAST, FIVE_SLOW_FIRST, FIVE_SLOW_LAST);
     return check_held();
   endfunction
 
@@ -1160,7 +1171,8 @@ module tracker_tb;
     if (stim_lines == 0 || stim_lines != expect_lines)
       fail($sformatf("%s: apb.stim has %0d lines and apb.expect %0d", case_dir, stim_lines, expect_lines));
     apb_lines = stim_lines;
-    tracking_case = case_name == "dgd_quarter" || case_name == "dgd_quarter_held";
+    tracking_case = case_name == "dgd_quarter" || case_name == "dgd_quarter_held" ||
+                    case_name == "dgd_five_sixteenths";
     if (tracking_case)
       read_input_offsets();
 
