@@ -8,9 +8,10 @@ from qpsk_signal import DpQpskSource
 
 # closed runs of the model with the reset values: sinusoidal jitter of 0.06 symbol around the lock point
 POINTS = ((0.375, 45.0, 3000), (0.375, 45.0, 10000), (0.375, 30.0, 10000), (0.25, 0.0, 3000), (0.25, 0.0, 10000),
-          (0.5, 45.0, 10000), (0.0, 0.0, 10000))
+          (0.3125, 0.0, 3000), (0.3125, 0.0, 20000), (0.5, 45.0, 10000), (0.0, 0.0, 10000))
 AMPLITUDE = 0.06
-SETTLE = 3000
+# a partition changes class 256 frames after the lines first call for it, so the runs settle longer
+SETTLE = 9000
 
 
 def lock_offset(dgd, rotation):
