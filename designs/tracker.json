@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=jitter",
       "+test=jitter_dgd+dgd_quarter+dgd_quarter_held+dgd_five_sixteenths",
-      "+test=jitter_rotated+class_change+small_signal",
+      "+test=jitter_rotated+class_change+small_signal+large_signal",
       "+test=bypass",
       "+test=sets",
       "+test=gaps",

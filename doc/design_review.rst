@@ -84,7 +84,7 @@ testbench) or flow run that covers the finding.
    * - DR-14
      - Every fixed weight set loses all gain at half-symbol DGD at the linear rotation a where tan 2a = 2(wX - wY)/wS. For (1, 0, 2) that is 22.5 degrees, and the reset weights (3, 2, 0) reversed the sign beyond 45 degrees (-0.25 of nominal at 85 degrees). At 22.5 degrees with those weights a sinusoidal jitter kept 0.85 of its RMS after tracking.
      - serious
-     - Each partition scales every detector's weight by a steering weight from the projection of its timing line (tone and error) onto the principal axis of the three lines, the sum detector's by its projection beyond that of X and Y together. The gain at the lock point stays within 0.67 to 1.26 of nominal for every linear rotation up to DGD T/2, and within 0.59 to 1.25 against offsets that last (samples off the rounding grid). With a 90 degree phase between the states, a rotation of 45 degrees and DGD T/2, none of X, Y and (X+Y)/2 has gain, which is a limit of the detector set that the requirements fix.
+     - Each partition scales every detector's weight by a steering weight from the projections of the timing lines (tone and error) onto the line of X + Y and onto that line turned a quarter turn, with a class that picks the principal state the partition follows. The gain at the lock point stays within 0.74 to 1.26 of nominal for every linear rotation up to DGD T/2 in steps of T/32, and within 0.70 to 1.25 against offsets that last (Chenango-TR block plan, section Detector weights). With a 90 degree phase between the states and a rotation of 45 degrees the three detectors see the same mixture of the states, and the gain is cos(pi DGD/T) of nominal, 0.03 at DGD T/2, which is a limit of the detector set that the requirements fix.
      - Model gain table over rotation 0 to 180 degrees at phase 0 and 90 degrees. Bench run ``jitter_rotated`` (DGD T/2, rotation 22.5 degrees and then 45 degrees, tracked residual at most half the untracked one in each part).
    * - DR-15
      - A set that cleared the window and changed GAIN at once let the two estimates already past the fill flag take the old window sum times the new GAIN, and the offset then held that product through the refill instead of the last estimate of the old set (seen in the run ``handshake``).

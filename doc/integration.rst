@@ -329,7 +329,9 @@ The reset values track jitter up to DGD T/2 under any linear polarization
 rotation, for symbols of about 13 LSB, except near the points given under
 Known limits. The steering weights hold under an offset that lasts, so
 ``loop_err`` keeps its slope against slow offsets and jitter slower than the
-weights' time constant of 1,024 words is reduced as faster jitter is. The reset GAIN corrects about 1.2 of a constant offset at DGD 0
+weights' time constant of 1,024 words is reduced as faster jitter is. Held
+at the lock point, the offset moves only with the steps of the weights and
+with a partition's change of class (Known limits). The reset GAIN corrects about 1.2 of a constant offset at DGD 0
 on a signal whose samples do not sit on the rounding grid.
 GAIN scales with the inverse square of the signal level and with 1/L, and
 must be set again with every change of WINDOW or DET_GAIN.
@@ -415,22 +417,32 @@ testbench.
 Known limits
 ------------
 
-With a phase of 90 degrees between the principal states, a linear rotation
-of 45 degrees and DGD of T/2, none of the three detectors (X, Y and
-(X+Y)/2) has gain (0.03 of nominal), and at DGD T/2 the gain stays below
-0.25 of nominal from about 40 to 50 degrees. The jitter is not tracked
-there. At 3T/8 the gain is 0.39 of nominal or more, and DGD between 3T/8 and
-T/2 was not measured. The requirements fix the detector set, and no
+With a phase of 90 degrees between the principal states and a linear
+rotation of 45 degrees, X, Y and (X+Y)/2 see the same mixture of the two
+states, and the gain is cos(pi DGD/T) of nominal: 0.37 at 3T/8, below 0.25
+from 7T/16 at 40 to 50 and 130 to 140 degrees, and 0.03 at T/2. The jitter
+is not tracked there. The requirements fix the detector set, and no
 weighting of these three detectors removes the limit (Chenango-TR block
 plan, section Detector weights, and Design review, DR-14).
 
 The tracker samples where ``loop_err`` crosses zero falling. With DGD the
-two states' optima lie apart, and this lock point lies between them, along
-the line of the detector that carries most of the timing tone, so a clock
-loop that holds ``loop_err`` at zero does not hold the optimum of either
-state. At DGD T/4 with the states on X and Y it lies a quarter sample from
-each optimum. The steering weights turn over with the sampling phase, so the
-response repeats every half symbol and there are two lock points a symbol.
+two states' optima lie apart. Where X and Y each carry one state (rotations
+of 0 and 90 degrees), the partitions follow the state that leads, and the
+lock point lies at or near its optimum (at DGD T/4 at the optimum, at 5T/16
+0.024 symbol from it). At other rotations it lies between the line of X + Y
+and the optimum of the state that the partitions follow. The steering
+weights turn over with the sampling phase, so the response repeats every
+half symbol and there are two lock points a symbol.
+
+Each partition picks the state it follows (its class) from the sum
+detector's cross term, and changes it only after the lines have called for
+the other state in 256 frames (4,096 edges) in a row. After a reset or a
+change of polarization the offset can therefore step once per partition
+several thousand words later. Where the call is marginal (about 18 and 72
+degrees at phase 0, and 30 to 60 degrees near 3T/8), the partitions change
+at different times, and the offset moves in up to eight steps over many
+thousand words before it holds (15.6/64 sample in all in a model run at
+5T/16 and 20 degrees).
 
 The 32 SRAMs (``fakeregfile_64x64``) have no layout in the kit. Their cells
 are empty in the GDS, and the chip must supply their layout. Their timing

@@ -250,13 +250,16 @@ listed read as zero and are ignored on write.
        status).
 
 Each partition scales the DET_GAIN weights by steering weights of its own,
-one for each detector, in proportion to the part of that detector's timing
-line (tone and error) that lies along the principal axis of the three lines
-(the sum detector's by its part beyond that of X and Y together). The
-steering weights follow the polarization state of the input within about
-1,000 valid words, hold under a common timing offset, and are not visible to
-software. They are zero when the core leaves reset and take their values from
-the first valid words.
+one for each detector, from the projections of the detectors' timing lines
+(tone and error) onto the line of X + Y and onto that line turned a quarter
+turn (Chenango-TR block plan, section Timing tone and steering). The steering
+weights follow the polarization state of the input within about 1,000 valid
+words, hold under a common timing offset, and are not visible to software.
+They are zero when the core leaves reset and take their values from the
+first valid words. Where X and Y each carry one principal state, a partition
+follows the state that leads, and it changes to the other state only where
+the sum detector's cross term calls for it in 256 frames (4,096 edges) in a
+row.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A write to STATUS, whatever its data, is

@@ -167,11 +167,24 @@ are 23-bit and AS and BS 25-bit, which bounds them at 2^10 times the largest
 tone or error. The six accumulators are cleared to zero while the partition
 is in reset, and a DET_GAIN change does not clear them.
 
-The steering weights come from the projections of the three lines (AP, BP)
-onto their principal axis (nR, nI), which a power iteration tracks. One
-multiplier steps through a frame of 16 edges, counted by a step register
-that is cleared by reset and advances at every edge. The operands are
-magnitudes of 8 bits with a sign, and a negative value counts as -A-1.
+The steering weights come from the lines (AP, BP) taken in the frame of their
+common line. With two principal states of equal power the lines of X, Y and S
+are
+
+.. code-block:: text
+
+   LX = A + k B,   LY = A - k B,   LS = 2A - 2s B
+
+where A is half the sum of the two states' lines, B half their difference, k
+and s depend only on the rotation (k = cos 2a, s = sin 2a cos phi), and B
+stands at right angles to A whatever the rotation and DGD. So LX + LY, the
+line of X - Y turned a quarter turn and the line of X + Y - S turned a quarter
+turn all lie along A. The partition tracks the direction n of A from these
+three vectors, and takes the projections of the lines onto n and onto j n (n
+turned a quarter turn). One multiplier steps through a frame of 16 edges,
+counted by a step register that is cleared by reset and advances at every
+edge. The operands are magnitudes of 8 bits with a sign, and a negative value
+counts as -A-1.
 
 .. list-table::
    :header-rows: 1
@@ -181,22 +194,51 @@ magnitudes of 8 bits with a sign, and a negative value counts as -A-1.
    * - 0
      - the operand shift s, which is the bit length of the largest magnitude
        of the six accumulators less 8, and at least 8
-   * - 1 to 6
-     - the projections cP = aP nR + bP nI for P of X, Y and S in turn
-       (18 bits), with aP and bP the magnitudes of AP >>> s and BP >>> s,
-       limited to 255, as the accumulators stand at that step
-   * - 7 to 12
-     - the axis sums R = aX fX + aY fY + aS fS and I = bX fX + bY fY + bS fS,
-       with fP the magnitude of cP above bit 9 and the sign of cP
-   * - 13
-     - the new axis, R and I shifted together so that the larger magnitude
-       takes bits 7:0 with its leading one in bit 7, nR taken positive and nI
-       with the sign of R times the sign of I. The axis holds where both
-       magnitudes are zero
+   * - 1 to 10
+     - the products of the accumulators above the shift, limited to 255, as
+       they stand at that step, with nR, nI or -nI: AX nR, AY nR, BX nI,
+       BY nI, -AX nI, -AY nI, BX nR, BY nR, -AS nI and BS nR. Steps 3, 4, 7, 8
+       and 10 complete the projections aX and aY onto n and bX, bY and bS
+       onto j n, each registered one edge before it enters the sums
+   * - 12
+     - the terms (T3), the class, the signs of the three vectors'
+       projections and the new axis
 
-The axis resets to (128, 0), the in-phase direction. The partition's
-coefficients follow in three register stages, and T3 and T4 are cleared by
-reset.
+X and Y take alternate steps, so the accumulators rise by only one word
+between the products of X and those of Y. The sums are
+
+.. code-block:: text
+
+   MX = aX + c bX,   MY = aY + c bY
+   PA = aX + aY,   PD = bY - bX,   PC = bS - bX - bY
+
+PA is the projection of LX + LY onto n, and PD and PC are those of the other
+two vectors. The class c is +1 or -1 (class 0 or 1). It picks which state the
+partition follows where X and Y each carry one: class 1, the reset value,
+takes the state that leads, and class 0 the state that lags.
+
+The next axis is 4 gA (LX + LY) + 4 gD j(LX - LY) + gC j(LX + LY - LS), with
+gA, gD and gC the signs of PA, PD and PC in the frame before, read from the
+operands of steps 1 to 4, 9 and 10. Its parts are shifted together so that
+the larger magnitude takes bits 7:0 with its leading one in bit 7, and the
+axis is turned over where nR - c nI is negative, with c as the class stands.
+The axis resets to (128, 0) and holds where both parts are zero. The cross
+term of S carries the most data noise of the three vectors, and where X and Y
+carry the same data it leaves the line of X + Y, so it takes a quarter
+weight.
+
+The sum detector's term MS is c times the part of PC beyond half of |PD|,
+and zero where PC is smaller. Where the sign of PC PA differs from c (the
+class is wrong for the sum detector) MS is zero, unless |PC| is at least
+twice |PA|. A frame counts towards a change of class where the class is
+wrong, 4 |PC| > 3 |PD| and 4 |PA| > |PD| + |PC|. The class changes after 256
+such frames in a row and keeps its value otherwise, and reset sets class 1.
+Near a rotation of 0 or 90 degrees PC carries only data noise, which the
+count of 256 frames, 16 times the accumulators' time constant, keeps from
+changing the class.
+
+The partition's coefficients follow in three register stages, and T3 and T4
+are cleared by reset.
 
 .. list-table::
    :header-rows: 1
@@ -204,61 +246,50 @@ reset.
    * - Stage
      - Content
    * - T3
-     - loads at step 7: the signs of cX, cY and cS, and the terms below,
-       shifted left by the number of leading zeros of D in 16 bits: the
-       magnitudes MX and MY of cX >>> 2 and cY >>> 2, the sum detector's
-       excess MS, which is the magnitude of cS >>> 2 less MX + MY where that
-       is positive and 0 otherwise, and their total D = MX + MY + MS. T3
-       keeps bits 15:7 of each term (nX, nY and nS) and bits 15:9 of D (the
-       mantissa m, 64 to 127, or 0 when D is 0)
+     - loads at step 12: the signs of MX, MY and MS, and their magnitudes
+       above bit 4, shifted left by the number of leading zeros of their
+       total D in 16 bits. T3 keeps bits 15:7 of each term (nX, nY and nS)
+       and bits 15:9 of D (the mantissa m, 64 to 127, or 0 when D is 0)
    * - T4
      - loads at every edge: qP = (nP * R + 512) >> 10 for P of X, Y and S,
-       negated where the projection is negative, with R = round(16384 / (2m + 1))
+       negated where the term is negative, with R = round(16384 / (2m + 1))
        from a table of the 64 mantissas
    * - T5
      - loads at every edge: the coefficients cX = 4 wX qX, cY = 4 wY qY and
        cS = wS qS, from the ``det_gain`` register of the partition pins
 
-So qX is 32 MX / D within rounding, and qY and qS alike. X and Y take 16
-each where their projections are equal, a detector that carries all of the
-line along the axis takes 32, and one that carries none takes 0. The
-magnitudes of the three weights add up to 32 within rounding (at most 34).
-R is the reciprocal of the middle of the mantissa's step, so the truncation
-of D does not bias the weights. T3 loads once a frame, after the last
-projection, so the three weights change together. The weights are zero until
-the accumulators pass 2^8 after a partition reset. On the steady inputs of
-the model's runs they take their final values within eleven frames (176
-valid words), and a step of one unit can occur later while the accumulators
-still rise.
+So qX is 32 |MX| / D within rounding, and qY and qS alike. The magnitudes of
+the three weights add up to 32 within rounding (at most 34), and X and Y take
+16 each where their lines are equal. R is the reciprocal of the middle of
+the mantissa's step, so the truncation of D does not bias the weights. T3
+loads once a frame, after the last projection has entered the sums, so the
+three weights change together. The weights are zero until the accumulators
+pass 2^8 after a partition reset.
 
-A detector's mean tone and mean Gardner error are the in-phase and
-quadrature parts of the symbol-rate line of its signal at the sampling
-phase. With the reset pulse (raised cosine, roll-off 0.35) the mean error
-swings 0.975 times as far as the mean tone, so each line (AP, BP) turns on
-close to a circle as the sampling phase moves. A common offset turns the
-three lines by the same angle, and the principal axis turns with them, so
-the projections and the weights do not change with an offset that lasts.
-The response of ``det_err`` to a lasting offset is therefore that of the
-weights held at their values, and slow jitter meets the same gain as fast
-jitter. The weights take every detector with the sign and share of its line
-along the axis. Where a detector's line lies across the axis, its weight goes
-through zero, and no weight switches while the lines turn.
-
-The power iteration moves the axis towards the principal axis at the ratio
-of the two eigenvalues of the lines' spread in every frame, from any start
-that is not at right angles to it. The axis is taken on the side of the
-sampling phase, so the partitions agree on its sign. Where the sampling
-phase stands at right angles to the axis, midway between two lock points
-half a symbol apart, the axis turns over and the three weights change sign
-together. That point lies a quarter symbol from either lock point, where the
-error is at its largest, as the tone weights of the earlier design turned
-over at DGD 0. The sum detector takes only the part of its projection beyond
-those of X and Y together, which is zero at DGD 0 and all of it where X and
-Y have lost their line (DGD T/2 near a rotation of 45 degrees).
+A common offset turns the three lines and A by the same angle, and the frame
+turns with them, so the weights do not change with an offset that lasts. The
+response of ``det_err`` to a lasting offset is that of the weights held at
+their values, and slow jitter meets the same gain as fast jitter. In the
+frame of A the weighted error of X and Y lies along n with its part
+A.A = |A|^2 and along j n with c times k^2 |B|^2, and the sum detector, in
+the class that suits it, adds to both parts, so the lock point lies between
+the line of X + Y at DGD 0 and j n at DGD T/2, on the side that c picks. The
+axis is defined wherever one of the three vectors is, which is everywhere but
+where every detector has lost its line. Where X and Y each carry one state
+(a rotation of 0 or 90 degrees), c makes the partition follow one of them.
+X and Y then take |A| + |B| and |A| - |B| in proportion, so at DGD T/4 the
+detector of the followed state works alone, and the lock point lies at the
+optimum of that state. No weight switches
+while the lines turn, except that the three change sign together where the
+axis turns over, which is between 45 and 135 degrees of line angle from the
+lock point, and a change of class, which happens only once the count has
+passed.
 
 With a leak of 2^-10 per word the accumulators have a time constant of 1,024
 valid words. The weights depend on the directions of the lines, which are
-right long before the accumulators settle. A change of the weights is not
+right long before the accumulators settle. On steady inputs the weights take
+their final values within a few frames, and a step of one unit can occur
+later while the accumulators still rise. A change of the weights is not
 followed by a window clear.
 
 Detector weights
@@ -285,12 +316,13 @@ common timing offset at the lock point, a falling zero of the error with the
 weights settled at each offset, where a clock loop that reads ``loop_err``
 holds the phase. It is taken relative to the same design at DGD 0 and
 a = 0, for a from 0 to 180 degrees in steps of 5 degrees, phi of 0 and 90
-degrees, and DGD from 0 to T/2 in steps of T/8. Each detector's mean tone and
-error are measured at eight offsets across the symbol and fitted by the
+degrees, and DGD from 0 to T/2 in steps of T/32. Each detector's mean tone
+and error are measured at eight offsets across the symbol and fitted by the
 symbol-rate line. The samples carry noise of 1 LSB rms before rounding, so
 that they do not sit on the rounding grid. Steered is the gain with the
 weights held at their values at the lock point, and followed the gain with
-the weights settled at each offset.
+the weights settled at each offset. The weights are those of the class that
+the held lines settle in.
 
 .. list-table::
    :header-rows: 1
@@ -303,54 +335,83 @@ the weights settled at each offset.
    * - 0
      - 0 and 90
      - 0.99 to 1.01
-     - 0.97 to 1.05
-     - 0.96 to 1.04
+     - 0.97 to 1.01
+     - 0.98 to 1.00
    * - T/4
      - 0
      - 0.71 to 0.73
-     - 0.71 to 0.88
-     - 0.59 to 0.88
+     - 0.84 to 1.00
+     - 0.84 to 1.00
+   * - 5T/16
+     - 0
+     - 0.56 to 0.58
+     - 0.81 to 0.91
+     - 0.75 to 0.90
+   * - 3T/8
+     - 0
+     - 0.38 to 0.43
+     - 0.75 to 0.95
+     - 0.70 to 0.96
    * - T/2
      - 0
      - 0.00 to 0.20
-     - 0.67 to 1.26
-     - 0.67 to 1.25
+     - 0.75 to 1.26
+     - 0.75 to 1.25
    * - T/4
      - 90
      - 0.70 to 0.73
-     - 0.69 to 0.72
-     - 0.59 to 0.71
+     - 0.69 to 1.00
+     - 0.68 to 1.00
+   * - 3T/8
+     - 90
+     - 0.38 to 0.43
+     - 0.37 to 0.97
+     - 0.37 to 0.96
    * - T/2
      - 90
      - 0.01 to 0.20
      - 0.03 to 1.00
      - 0.03 to 1.00
 
-For every linear rotation the steered gain stays within 0.67 to 1.26 of
-nominal up to DGD T/2 and the followed gain within 0.59 to 1.25 (0.70 to 1.09
-and 0.67 to 1.09 at 3T/8). The followed gain is the gain against offsets
-that change much more slowly than the accumulators. Since the weights hold
-under a common offset, it differs from the steered gain only by the steps of
-one unit in which the quantized axis moves the weights, and it is at most
-0.13 lower. At T/4 the lowest points are at 0 and 90 degrees, where the
-lines of X and Y stand at right angles and the axis lies along the sum
-detector's line, midway between the optima of the two states.
+For every linear rotation and every DGD step up to T/2 the steered gain stays
+within 0.74 and 1.26 of nominal and the followed gain within 0.70 and 1.25.
+The followed gain is the gain against offsets that change much more slowly
+than the accumulators. Since the weights hold under a common offset, it
+differs from the steered gain only by the steps of one unit in which the
+quantized axis moves the weights, and the lowest followed gain of each DGD
+step is at most 0.06 below the lowest steered gain.
 
-With a relative phase of 90 degrees the sum detector has no line at T/2,
-and at a = 45 degrees neither do X and Y. None of the three detectors has
-gain at that point (0.03 of nominal), and at DGD T/2 the gain is below 0.25
-of nominal from about 40 to 50 degrees. At 3T/8 it is 0.39 or more (followed
-0.32). The table does not sample DGD between 3T/8 and T/2. This is a limit
-of the detector set that the requirements fix, and no weighting of X, Y and
-(X+Y)/2 removes it.
+With a relative phase of 90 degrees the sum detector has no differential
+part, and at a = 45 degrees X and Y see the same mixture of the two states,
+so all three lines carry only the common part A. The gain there is that of
+A, cos(pi DGD / T) of nominal: 0.37 at 3T/8, below 0.25 from 7T/16 (40 to 50
+and 130 to 140 degrees) and 0.03 at T/2. This is a limit of the detector set
+that the requirements fix, and no weighting of X, Y and (X+Y)/2 removes it.
 
 The model's closed runs with the reset values (model/slow_jitter.py, output
 in model/slow_jitter.txt) centre sinusoidal jitter of 0.06 symbol on the
-lock point. At 3T/8 and 45 degrees they leave 0.32 of the jitter with a
-period of 3,000 words and 0.37 with 10,000 words, at 30 degrees 0.13, at T/4
-and 0 degrees 0.37 and 0.38, at T/2 and 45 degrees 0.44, and at DGD 0 0.25
-at 10,000 words. Jitter slower than the accumulators is reduced as faster
-jitter is.
+lock point, after 9,000 words in which the partitions take their class.
+At 3T/8 and 45 degrees they leave 0.15 of the jitter with a period of 3,000
+words and 0.21 with 10,000 words, at 3T/8 and 30 degrees, where the class
+condition is marginal, 0.40, at T/4 and 0 degrees 0.22, at 5T/16 and 0
+degrees 0.18 with 3,000 words and 0.19 with 20,000 words, at T/2 and 45
+degrees 0.38, and at DGD 0 0.25 at 10,000 words. Jitter slower than the
+accumulators is reduced as faster jitter is.
+
+Held at its lock point without jitter, the offset that the tracker applies
+moves with the steps of the weights and with the data noise. In model runs
+of 26,000 words (the first 10,000 to settle) at DGD 3T/16 to 7T/16 it stays
+within 3.2/64 sample of its mean at rotations of 0, 10, 45, 90 and 135
+degrees, and at 30 and 60 degrees up to 11T/32. A change of class moves the
+lock point of the partition that changes. Where the lines stand near the
+condition for a change (the cross term near 3/4 of the difference term,
+about 18 and 72 degrees at phi = 0, or the common part near a quarter of
+the other two, as at 3T/8 and 30 or 60 degrees), the count of 256 frames
+passes at different times in different partitions, so the offset moves in up
+to eight such steps over many thousand words, and then holds. In a run at
+5T/16 and 20 degrees the partitions changed class between 4,600 and 19,700
+words and the offset moved by 15.6/64 sample in all, and at 3T/8 and 30
+degrees it moved by 8.0/64 in the 16,000 words measured.
 
 DGD T/4 with u on X, v on Y and the reset values is the signal of the two
 bounds that the testbench checks (cases ``dgd_quarter`` and
@@ -358,20 +419,15 @@ bounds that the testbench checks (cases ``dgd_quarter`` and
 the rounding grid, so the reset GAIN corrects a constant offset at DGD 0 of
 that signal in full, and the offset that a nominal detector applies falls by
 64/64 per sample of lateness. The lines of X and Y are equal and at right
-angles, and the sum detector's line lies between them, 1.41 times as long.
-The axis lies along the sum's line, the projections of X and Y are equal and
-the sum takes no excess, so the weights are 16, 16 and 0 and the gain at the
-lock point is 1/1.41 = 0.71 of nominal. The lock points lie at +0.25 and
--0.75 sample, midway between the optima of u and v, and the response to a
-held offset repeats every half symbol.
+angles, and the partitions follow u (class 1), so X takes the whole weight,
+32, 0 and 0, and the gain at the lock point is 1.0 of nominal. The lock
+point is the optimum of u, and the response to a held offset repeats every
+half symbol.
 
-Case ``dgd_quarter`` holds the optimum of u, 0.12 symbol from the lock
-point, where the slope is cos 43 degrees of that at the lock point, 0.52 of
-nominal. The tracker then applies a constant offset towards the lock point,
-and jitter of 1,500 words meets that gain, so about 0.48 of it remains, to
-which the data noise and the 1/64 steps of the offset add. The case allows
-0.5, which leaves little margin. Without jitter the offset moves only with
-the steps of the weights. There X is at its optimum and Y's mean error at its
+Case ``dgd_quarter`` holds the optimum of u, so jitter of 1,500 words meets
+the full gain, and what remains is the data noise and the 1/64 steps of the
+offset. The case allows 0.5. Without jitter the offset moves only with the
+steps of the weights. There X is at its optimum and Y's mean error at its
 largest (the slope's 1/(2 pi) of a symbol), so one unit of weight moved
 between X and Y moves the offset by 2/pi of 1/64 sample in that partition,
 and a deviation of 4/64 needs steps of about six units in every partition at
@@ -385,9 +441,22 @@ quarter of its period apart, and the largest fall between two adjacent holds
 is at least sin(pi/4)/(pi/4) = 0.90 of the slope times their spacing. A gain
 of 0.25 of nominal at some phase gives a fall of at least
 0.25 x 0.90 x 64 x 0.25 = 3.6/64, which is the case's bound. The case then
-centres jitter of 0.12 sample and 10,000 words on the lock point at +0.25
-sample, which meets the gain of 0.71 and keeps 1 - 0.71 = 0.29 of its size,
-to which noise and the 1/64 steps add. The case allows 0.5.
+centres jitter of 0.12 sample and 10,000 words at +0.25 sample, an eighth of
+a symbol from the lock point, where the slope is cos 45 degrees = 0.71 of
+that at the lock point, so about 0.29 of the jitter remains, to which noise
+and the 1/64 steps add. The case allows 0.5.
+
+Case ``dgd_five_sixteenths`` uses the same signal at DGD 5T/16 and holds the
+lock point nearest the optimum of u (-0.024 symbol in the model) for 10,000
+words, then centres jitter of 0.12 sample and 3,000 words on it. The
+partitions follow u, so X and Y take (|A| + |B|, |A| - |B|) in proportion,
+about 27 and -5, and Y's mean error at the lock point is sin(112.5 degrees) =
+0.92 of its largest. One unit moved between X and Y then moves the offset by
+0.92 x 2/pi = 0.59 of 1/64 sample in that partition, and a deviation of 4/64
+needs steps of about seven units in every partition at once. The case allows
+4/64. The steered gain at the lock point is 0.91 of nominal, so about 0.1 of
+the jitter remains with the noise and the 1/64 steps, and the case allows
+0.5.
 
 The reset weights are (2, 2, 5), DET_GAIN = 0x522. The scale of the sum
 detector is 2.5 times that of X and Y. The reset GAIN of 2393 (0x00959)
@@ -618,10 +687,11 @@ section below and the band of port buffers along the upper edge, the die is
 The detector steering of the current sources (Timing tone and steering)
 changes rtl/part_tone.sv and the detector's error outputs in
 rtl/tracker_part.sv. The partition keeps its core of 86.832 x 115.02 um,
-which holds the die area goal. Its netlist of 4,057.9 um2 of cells with
-318.6 um2 of scan flops and the allowance for repair starts at 56.7% there.
-A frozen core is held to the placed limit of 62% at that start, and the 53%
-target applies only to an outline derived from its netlist.
+which holds the die area goal, so it cannot grow. Its netlist of 4,204.5 um2
+of cells with 326.2 um2 of scan flops and the allowance for repair starts at
+58.4% there, against the 53% target. The steering takes about 430 um2 more
+than the netlist that set the outline, and the start utilization is a listed
+miss.
 
 Timing budgets
 --------------
@@ -968,7 +1038,7 @@ database then goes to the finish stage.
      - +5 ps
    * - Hold slack at FF
      - +4 ps
-     - +2 ps
+     - +15 ps
    * - Pins over their slew, capacitance or fanout limit
      - none
      - none
@@ -976,7 +1046,10 @@ database then goes to the finish stage.
 The 5 ps of setup leave room for the next change to the layout. The partition
 keeps 4 ps of hold because flat timing across the hierarchy reads hold inside
 a block 4 to 6 ps worse than the block alone, and its input capture registers
-leave no room for more. The top keeps 2 ps.
+leave no room for more. The top keeps 15 ps because flat timing read the hold
+of two input port paths 3 to 9 ps worse than the ECO's own timing with the
+partitions' views, and the cause of that difference was not read (runs
+record Flat timing, section Steering in the frame of the common line).
 
 Each level is timed in the modes of its route stage. The top times setup with
 ``scan_en`` at 0, as the ``func`` mode of sign-off does, and the partition with

@@ -416,6 +416,20 @@ def run_small_signal():
                " below 2^15", stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes)
 
 
+def run_large_signal():
+    # reset values and symbols of 20 LSB, so that the accumulators pass 2^17 and the operand
+    # shift takes larger values
+    length = 1500
+    seed = 282
+    source, offset = jitter_source(seed, 0.2, 300)
+    source.amplitude = 20.0
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["symbols of 20 LSB, jitter amplitude_symbols 0.200 period_words 300, reset values"]
+    return Run("large_signal", "symbols of 20 LSB with the reset values, so that the steering runs on accumulators"
+               " above 2^17", stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n, notes)
+
+
 def check_quiet(run, first, last):
     # no jitter: the offset stays within the bound around its mean
     quiet = [run.offset_for_word(w) for w in range(first, last)]
@@ -956,7 +970,7 @@ def run_status_write():
 
 
 RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "dgd_quarter_held", "dgd_five_sixteenths",
-        "class_change", "small_signal",
+        "class_change", "small_signal", "large_signal",
         "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors", "boundary", "handshake", "status_poll",
         "status_release", "status_handshake", "status_lag", "status_write")
 

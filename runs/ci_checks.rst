@@ -70,9 +70,12 @@ failed it. The bad inputs were copies under build/, never committed.
    * - Floorplan check of a finished DEF (flow/check_floorplan.py --filled)
      - the changed top's final DEF with one filler in the port band over u_part3 made a BUFx2
      - ``FAIL band contents: 1 other cells in the band over the partitions``
-   * - Start utilization of a frozen core (flow/check_floorplan.py)
-     - the partition's outline of commit e28b907 with its start utilization set to 0.650
-     - ``FAIL start utilization: 0.650 in the frozen core, at most 0.62``, exit 1
+   * - Start utilization against 53% +- 1.5%, with the pending list (flow/check_floorplan.py --pending)
+     - the partition's outline of commit 316f034 (start 0.584) with a copy of the pending list that lacks the row start_utilization; the same outline with the list and the start set to 0.530
+     - ``FAIL start utilization: 0.584 against 0.530 +- 0.015``, exit 1; ``FAIL start utilization: 0.530 against 0.530 +- 0.015, listed as start_utilization in the pending list but met``, exit 1
+   * - Tracking bound of case ``dgd_five_sixteenths`` (tb/tracker_tb.sv, model/gen_cases.py)
+     - the case run on the steering of d324845 (its model, and its part_tone.sv in the testbench)
+     - model ``largest_deviation 10.45/64 bound 4/64 MISSED`` and ``ratio 0.721 limit 0.50 MISSED``; testbench ``offset wanders by 10.47/64 without jitter, bound 4/64`` and ``residual jitter 0.776 of the input, limit 0.50``, BENCH FAIL
    * - Held offsets and slow jitter of case ``dgd_quarter_held`` (tb/tracker_tb.sv, model/gen_cases.py)
      - the case made and run on the design before commit e28b907; copies of the case with a value changed within a hold, a step of 17/64 between holds, ``jitter.txt`` cut to 100 lines, every file cut to 19,000 edges, and no jitter
      - ``largest fall 2.67/64 between held offsets, bound 4.4/64`` and ``residual jitter 0.861 of the input, limit 0.50``; BENCH FAIL on each copy

@@ -234,3 +234,106 @@ sign-off, section Steering weights) give SIGNOFF PASS for the partition
 frozen outline. The top fails the clock check on the hub's clock slew, as
 release 1.3's clean build did, and the own checks of flat timing, layer and
 clock RC and stage margins fail; each miss is listed in signoff/pending.
+
+Steering in the frame of the common line
+----------------------------------------
+
+The projections of e28b907 let the applied offset wander near DGD T/3 with
+the states on X and Y. The power iteration tracks the principal axis of the
+three lines, and with the states on X and Y the spread of the lines has the
+eigenvalue 3(1 + cos theta) along the sum's line and 1 - cos theta across
+it (theta = 2 pi DGD/T). The two are equal at T/3, and near it the axis
+follows the data noise of the accumulators, and the weights with it. The
+model's held runs at 5T/16 (input held at the lock point, words 3,000 to
+24,000) deviated from their mean by 14.1/64 sample. Any rule that projects
+the lines onto one axis has such a point somewhere, because the axis must
+turn from the sum's line at DGD 0 to the difference's at T/2 and nothing
+tells it which way.
+
+The repair (316f034) takes the lines in the frame of their common part.
+With two equal principal states, every line is the common part A plus a
+multiple of a differential part B, and B stands at right angles to A, so the
+line of X + Y and the lines of X - Y and X + Y - S turned a quarter turn all
+lie along A. The frame tracks A from those three vectors, which is defined
+wherever a detector has a line. X and Y take their projections onto A plus
+c times their projections onto jA, and the sum detector takes c times the
+projection of S - X - Y onto jA where it exceeds half that of X - Y. The
+class c picks which state the partition follows, and it changes only after
+256 frames in a row in which the cross term of S calls for the other class.
+
+Three faults of the first form were found in the model and the bench before
+the layout:
+
+- A class that followed the sign of the cross term at every frame took
+  different values in different partitions at rotation 0, where the cross
+  term carries only data noise (0.25 to 0.4 of the difference term after
+  1,024 words), and the offset deviated by 12.6/64 at T/4. The class now
+  needs 4 |PC| > 3 |PD| in 256 frames in a row, and the sum detector takes
+  nothing in the class that does not suit it.
+- On the steady word of run ``handshake`` (X and Y carry the same data) the
+  cross term's vector stands at right angles to the others, and the
+  quarter-weighted axis and the X and Y products on alternate steps were
+  needed before the weights settled (16, 16, 0 from the third frame; the
+  bench's steady-error check failed at edge 525 before).
+- Synthesis estimated -301.8 ps on the path from the step register through
+  the multiplier and two adders into the sums. Each projection is now
+  registered before it enters the sums (-63.3 ps estimated, against -70.2 ps
+  for the interpolator path of release 1.3's netlist, which the layout
+  closes).
+
+.. list-table:: Model, seed 500, no added noise, input held at the lock point, words 3,000 to 24,000
+   :header-rows: 1
+
+   * - Point
+     - Projections (e28b907)
+     - Common line (316f034)
+   * - DGD T/4, rotation 0
+     - not run
+     - deviation 1.15/64, means of 1,000 words within 0.80/64
+   * - DGD 5T/16, rotation 0
+     - deviation 14.13/64, means of 1,000 words within 16.78/64
+     - deviation 1.56/64, means of 1,000 words within 0.98/64
+   * - DGD 5T/16, jitter of 0.06 symbol and 3,000 words
+     - not run
+     - 0.221 of the jitter remains
+
+The case generator's runs, reset values: ``dgd_quarter`` deviation 1.66/64
+(bound 4/64) and residual 0.250 (limit 0.5), was 1.61/64 and 0.440;
+``dgd_quarter_held`` largest fall 17.57/64 (bound 3.6/64), residual 0.275;
+the new case ``dgd_five_sixteenths`` deviation 1.15/64 and residual 0.205,
+which on e28b907 gives 10.47/64 and 0.776 in the testbench.
+
+A grid of held runs (26,000 words, the first 10,000 to settle, DGD 3T/16 to
+7T/16, rotations 0 to 135 degrees) stays within 3.2/64 except where the
+class condition is marginal. There the partitions change class at different
+times: at 5T/16 and 20 degrees between 4,600 and 19,700 words (15.4/64 in
+the measured words), at 3T/8 and 30 degrees 8.0/64. Each partition changes
+once, since the other class is then the one that suits the lines.
+
+The gain table is now sampled in DGD steps of T/32. At phase 0 the steered
+gain is 0.74 to 1.26 and the followed gain 0.70 to 1.25 over every rotation
+and DGD; e28b907 had 0.56 at 5T/16 and rotation 0 in the same analysis.
+At phase 90 and 45 degrees the lines carry only the common part, and the
+gain is that of fixed weights, below 0.25 from 7T/16.
+
+.. list-table:: Partition synthesis
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Flops
+     - Cell area
+     - Start utilization in the frozen core
+   * - projections (e28b907)
+     - 28,682
+     - 4,411
+     - 4,057.9 um2 (outline count)
+     - 56.7%
+   * - common line (316f034)
+     - 29,672
+     - 4,475
+     - 4,204.5 um2 (outline count)
+     - 58.4%
+
+The floorplan check judges every outline against 53% +- 1.5% again, as the
+requirements ask; the partition's start utilization is a listed miss.

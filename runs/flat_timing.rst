@@ -279,3 +279,44 @@ FF. In func at SS the worst setup path over all groups is the read wrap's,
 sample inputs at +22.0 ps. The shift mode passes (SS setup +279.8 ps, FF
 hold +0.1 ps). The hold figure at FF is thin, as is the top's sign-off hold
 of +0.1 ps on the same layouts.
+
+Steering in the frame of the common line
+----------------------------------------
+
+On the clean build of 58dc740 (the new steering, the top's routed ECO at a
+hold target of 2 ps) flat timing passed at SS in both modes (func worst
+setup +4.2 ps on the weights, hold +13.6 ps) and missed hold at FF in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's ECO hold target
+     - ECO's own worst hold
+     - Flat hold at FF, worst
+     - Sample inputs
+   * - 2 ps (58dc740)
+     - +2.08 ps
+     - -1.26 ps, ``scan_in[16]`` into ``u_hub.u_core_reset_sync.first_stage`` (SI)
+     - -0.86 ps, ``smp_in_valid`` into ``u_part4/u_input.stage_a_valid``
+   * - 4 ps
+     - +4.03 ps
+     - -1.47 ps, the same scan path
+     - -1.07 ps
+   * - 8 ps
+     - +8.06 ps
+     - -0.86 ps, the sample valid path
+     - -0.86 ps
+   * - 16 ps
+     - +15.95 ps (target missed by 0.05 ps)
+     - +7.7 ps
+     - passes
+
+The rows after the first reran the top's ECO and what follows it on copies
+of that build. Both paths launch from the input delay, which counts from the
+mean register arrival (``at_mean_arrival``), at 374 ps at FF, and the
+capture clocks arrive at 447 and 433 ps. The ECO had already put five hold
+buffers on the scan path and the partition two on the sample valid path;
+by its own timing, with the partitions' views, both met the target, while
+flat timing read them 3 to 9 ps worse. The cause of that difference was not
+read. The top's hold target is now 15 ps (8354bd8), which costs 728 hold
+cells in the 16 ps trial against 91 with 2 ps.

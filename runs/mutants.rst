@@ -152,3 +152,36 @@ sets bit 1 of the reset value of ``negative_t3``, the sign of Y in stage T3
 of the steering weights. The terms of T3 reset with it, so the first T4
 after a release negates a weight of zero, and the mutant is not visible at
 the ports.
+
+Steering in the frame of the common line
+----------------------------------------
+
+``make ci-function CI_JOBS=4`` at commit be38322 (the steering of 316f034
+with cases ``dgd_five_sixteenths``, ``class_change`` and
+``small_signal``): lock, design, bench, coverage and mutants pass at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivors
+   * - Top
+     - 100 (control): ``u_part3.detector_valid_d2`` without its reset
+   * - Partition
+     - 9 (all): bit 4 of a constant of the priority loop of ``line_length``
+
+Mutant 100 takes the reset away from the valid bit of stage D2. During a
+reset that bit loads D1's valid, which the reset clears, so from the second
+edge of a reset the two agree, and the interface asks for resets of four
+edges. Mutant 9 changes the length that the loop gives for one bit position.
+The operand shift is the length less 16 and at least 0, and for the bit
+position where the constant is 16 the mutant gives 0, which sets the same
+shift of 0. Neither is visible at the ports for a legal reset.
+
+The first draw on commit 316f034 left control mutant 108 alive, which sets
+bit 6 of the reset value of the class count, so a partition changes class
+after 192 frames instead of 256. No case changed class then. Case
+``class_change`` (DGD T/4, rotation 45 degrees, 6,500 words) lets every
+partition change class, and it catches that mutant, since the weights then
+change 64 frames earlier than in the model.

@@ -327,9 +327,30 @@ reads 27.7 ps at SS and 15.1 ps at FF, against the aim of 15 ps, so
 The clean build of commit 426598b (the layer tables refitted) stopped in this
 stage: pass 1 resized ``clk_tap_part0`` to a BUFx24, the detailed placer
 found no legal place for it (DPL-0036), and the error ends
-the stage and the build. The stage drops a pass that leaves route markers,
-but not one whose placement fails; that weakness is open on main. In build
-E2 (runs record Layer RC tables, not on main) a stage that applies the pass
-again without the taps that the placer names kept passes 1 and 2 with
-``clk_tap_part0`` left out of each (22.6 ps at SS and 21.0 ps at FF), and
-stopped at pass 3 with no change left that places.
+the stage and the build. The stage dropped a pass that left route markers,
+but not one whose placement failed. In build E2 (runs record Layer RC
+tables, not on main) a stage that applies the pass again without the taps
+that the placer names kept passes 1 and 2 with ``clk_tap_part0`` left out
+of each (22.6 ps at SS and 21.0 ps at FF), and stopped at pass 3 with no
+change left that places.
+
+Taps without room
+-----------------
+
+Since commit 58dc740 the stage does the same on main: where detailed
+placement stops with DPL-0036, the pass runs again without the changes of
+the taps that DPL-0035 names, at most twice, and the pass record lists them
+(``taps_without_room``). In the clean build of 58dc740 every pass named
+``clk_tap_part0``::
+
+   trunk balance: routed top, SS spread 21.2 ps, setup +22.6 ps, hold -86.6 ps, FF spread 36.1 ps, ...
+   trunk balance: pass1: detailed placement found no room for clk_tap_part0, the pass runs again without their changes
+   trunk balance: pass1: 18 changes, 62 nets rerouted (29 outside the trunk edits), 52 decaps removed, 0 DRC; SS spread 18.3 ps, ... FF spread 22.7 ps, ...; kept
+   trunk balance: pass2: detailed placement found no room for clk_tap_part0, the pass runs again without their changes
+   trunk balance: pass2: 5 changes, 12 nets rerouted (4 outside the trunk edits), 16 decaps removed, 0 DRC; SS spread 20.1 ps, ... FF spread 19.5 ps, ...; kept
+   trunk balance: pass3: detailed placement found no room for clk_tap_part0, the pass runs again without their changes
+   trunk balance: stopped, no change left that placement can take; pass2.odb kept as 6_trunk.odb
+   trunk balance: SPREAD MISSED, groups more than 15.0 ps apart
+
+The build went on to sign-off. The spread of 20.1 ps at SS and 19.5 ps at
+FF still misses 15 ps, so ``clock_balance`` stays in signoff/pending.
