@@ -174,10 +174,19 @@ levels.
 Mutant 100 takes the reset away from the valid bit of stage D2. During a
 reset that bit loads D1's valid, which the reset clears, so from the second
 edge of a reset the two agree, and the interface asks for resets of four
-edges. Mutant 9 changes the length that the loop gives for one bit position.
-The operand shift is the length less 16 and at least 0, and for the bit
-position where the constant is 16 the mutant gives 0, which sets the same
-shift of 0. Neither is visible at the ports for a legal reset.
+edges; it is not visible at the ports for a legal reset.
+
+Mutant 9 inverts bit 4 of one constant of the loop that gives the length of
+the largest accumulator, and the report does not say which bit position the
+constant belongs to. The operand shift is the length less 16, and at least
+0. For the constant 16 (top bit 15) the mutant gives 0 and the same shift of
+0. The constants 1 to 15 would give shifts of 1 to 15 where the design gives
+0, which case ``small_signal`` (accumulators below 2^15) would show; 17 is
+reached by the sum detector's accumulator on the 13-LSB cases, and 18 by
+case ``large_signal`` (accumulators up to 181,615). So the mutant is either
+the constant 16, which gives the same shift, or one of 19 to 24, which only
+accumulators of 2^18 or more reach; no case reaches them, and this stays a
+listed weakness of the bench.
 
 The first draw on commit 316f034 left control mutant 108 alive, which sets
 bit 6 of the reset value of the class count, so a partition changes class
