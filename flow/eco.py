@@ -120,8 +120,7 @@ def main():
         applied, apply_seconds = apply(tag, db, changes, work / f"{tag}.odb")
         after, report_seconds = report(tag)
         after_figures = summary(after)
-        # a round that meets every target is kept, however little it gained
-        gained = score(after_figures) < score(figures) - 0.1 or (missed(figures) and not missed(after_figures))
+        gained = score(after_figures) < score(figures) - 0.1
         clean = applied["drc"] == 0
         entry = {
             "round": number,
