@@ -708,3 +708,69 @@ top's, last lines of each log).
    setup_slack_ns=0.009401 hold_slack_ns=0.000122 timed_endpoints=20202 exceptions=12 
    excepted_endpoints=264 max_delays_ns=0.9259 latency_spread_cycles=0
    SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Steering in the frame of the common line: clean run of 8354bd8
+--------------------------------------------------------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 58dc740 (build F,
+from 22:07 to 23:01 on this machine) gave SIGNOFF PASS at both levels and
+ended with exit 2 on flat timing (FF hold -1.26 ps) and the layer RC check.
+The top's routed ECO then took a higher hold target (runs record Flat
+timing), and main's layouts come from a second clean run: a clean clone of
+commit 03ba94f with an empty build folder (build G), brought up to commit
+8354bd8, which changes only the top's hold target, before the top's routed
+ECO ran. It ended with exit 2 on the layer RC check alone; flat timing,
+clock RC, stage margins, the scan shift and reset simulations, the
+floorplan checks (with the start utilization reported as the listed miss)
+and the SLVT check passed. Its partition equals build F's. Excerpts of the
+two sign-off runs follow (the partition's, then the top's, last lines).
+
+.. code-block:: text
+
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69
+   bench_throughput_bits_per_cycle=1536 synth_cells=29672 die_area_um2=10428 core_area_um2=9987.4
+   cell_area_um2=4963.6 wire_length_um=1.4905e+05 power_mw=30.97 period_ns=0.9259
+   setup_slack_ns=0.035069 hold_slack_ns=0.013841 timed_endpoints=19102 exceptions=2
+   excepted_endpoints=0
+   SIGNOFF PASS tracker_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69
+   bench_throughput_bits_per_cycle=1536 synth_cells=9403 die_area_um2=1.0117e+05 core_area_um2=99213
+   cell_area_um2=2645.5 wire_length_um=2.4507e+05 power_mw=260.04 period_ns=0.9259
+   setup_slack_ns=0.037725 hold_slack_ns=0.012099 timed_endpoints=20202 exceptions=12
+   excepted_endpoints=264 max_delays_ns=0.9259 latency_spread_cycles=0
+   SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bench entries of that run are those of 8354bd8, before case
+``large_signal``; ``make ci-function`` at be38322 and the CI run of the
+landed head run the later cases. The top's ECO stopped 0.07 ps short of its
+own hold target of 15 ps (round 3, which met it, gained less than 0.1 ps and
+was dropped). The trunk stage left ``clk_tap_part0`` out of every pass for
+want of room (runs record Trunk balance). The mutant draws of this run left
+the partition's survivor 9 and the top's control survivor 100 (runs record
+Coverage and mutants). No release run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Projections (00a4aef)
+     - Common line (8354bd8)
+   * - Partition setup, hold
+     - +15.9, +15.7 ps
+     - +35.1, +13.8 ps
+   * - Top setup, hold
+     - +9.4, +0.1 ps
+     - +37.7, +12.1 ps
+   * - Flat timing, SS setup and FF hold
+     - +6.9, +0.1 ps
+     - +3.9, +7.9 ps
+   * - Hold buffers at the top
+     - 420
+     - 860
+   * - Minimum period of ``clk`` in the views
+     - 918.6 ps
+     - 922.0 ps
+   * - Power
+     - 31.06 and 260.66 mW
+     - 30.97 and 260.04 mW

@@ -540,3 +540,23 @@ the top's placement setup shift rose to 165.3 ps against the margin of
 127 ps, so the run was stopped before the top's sign-off and its layouts
 were not taken. ``layer_rc`` stays in signoff/pending with the clean build's
 figures.
+
+Steering in the frame of the common line
+----------------------------------------
+
+The clean build of 58dc740 and that of 8354bd8 (main's layouts) share one
+partition, whose M6 capacitance reads +4.8% against the table with a
+standard error of 0.8%, so the check cannot judge it within 5%; every other
+layer of both levels passes (the top's M6 +3.6%, M7 +0.3%).
+
+A refit of the partition's table alone on that partition (M6 C 0.1461 fF/um,
+was 0.1571; M4 C 0.1378, was 0.1409) was built from a clean folder on a
+branch off 8354bd8, brought up to 8ecc602 before the top's routed ECO ran
+(build H, not on main), and stopped during the top's sign-off. On its partition every layer then
+read within 0.8% (M6 +0.3%, standard error 0.8%), but the new partition
+changed the top, whose M7 C read +3.5% with a standard error of 1.3% on 111
+nets, which the check cannot judge either, and flat timing at SS missed by
+0.3 ps on the detector weights path (func, ``all setup -0.3``). The
+partition signed off (setup +20.6 ps, hold +16.3 ps) and every stage margin
+covered its shift. The refit was not taken, so main keeps the tables of
+00a4aef and ``layer_rc`` stays in signoff/pending with the partition's M6.

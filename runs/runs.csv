@@ -76,3 +76,7 @@ proj-clean,00a4aef,tracker_part,GDS,+15.9,0,+15.7,0,0,,clean make signoff --reco
 proj-clean,00a4aef,tracker,GDS,+9.4,0,+0.1,0,0,,same run: SIGNOFF PASS 29 checks; 260.66 mW; flat timing SS +6.9 and FF hold +0.1 ps; clock RC within 1.3%; trunk 20.5/22.6 ps; 420 hold cells; hand-off run 10 within 2.18 ps, clk minimum period 918.6 ps; layer RC partition M6 and top M7 undecided
 layer-refit,426598b,tracker,route,,,,,,,layer tables fitted over C2 and the clean build of 00a4aef: trunk stage stopped on DPL-0036 (clk_tap_part0 to BUFx24); not judged; reverted in 59f646d
 layer-refit-e2,branch off dc12887,both,finish,+19.4,0,+16.1,0,0,,426598b's tables with a trunk stage that leaves out taps the placer cannot place: every layer RC passes; partition SIGNOFF PASS; flat timing FF hold -5.7 ps; top placement setup shift 165.3 against 127; stopped before the top's sign-off; not taken
+common-line-f,58dc740,both,GDS,+35.1,0,+13.8,0,0,,steering in the frame of the common line: partition SIGNOFF PASS (28); top SIGNOFF PASS setup +38.3 hold +0.4 ps; flat FF hold -1.26 ps (scan_in[16]) and sample valid -0.86 ps; layer RC partition M6 +4.8% (SE 0.8) undecided; trunk stage retried without clk_tap_part0; not taken
+eco-hold-trials,copies of 58dc740's build,tracker,finish,,,,,,,top ECO hold target 4/8/16 ps: flat FF hold -1.47/-0.86/+7.7 ps; 16 ps stopped 0.05 ps short by the ECO's own timing
+common-line-g,8354bd8 (clean folder from 03ba94f),both,GDS,+37.7,0,+12.1,0,0,,main's layouts: partition SIGNOFF PASS setup +35.1 hold +13.8 ps 30.97 mW; top SIGNOFF PASS 29 checks 260.04 mW; flat SS setup +3.9 FF hold +7.9 ps; 860 hold cells at the top; trunk 20.1/19.5 ps; layer RC partition M6 +4.8% undecided; hand-off run 11 within 3.07 ps; clk minimum period 922.0 ps
+layer-refit-h,branch off 8354bd8 then 8ecc602,both,GDS,+20.6,0,+16.3,0,0,,partition table refitted on G: partition layers within 0.8%; top M7 +3.5% (SE 1.3) undecided; flat SS setup -0.3 ps (weights); stopped during the top's sign-off; not taken

@@ -25,22 +25,22 @@ ECO, the read-only STATUS register at 0x10** ([doc/interface.rst](doc/interface.
 section Set status). Its figures are in the table below and in section
 Release 1.2, and it is rebuilt from its tag.
 
-**Main holds a layout of both levels with the detectors' steering by
-projections, which is not released** (section Layout of the steering
-projections). Each partition projects every detector's timing line (tone and
-error) onto the lines' principal axis and weights the detectors by their
-projections, so the weights hold under an offset that lasts and `loop_err`
-keeps its slope against slow offsets at DGD T/4 ([doc/plan.rst](doc/plan.rst),
-section Timing tone and steering). Both levels keep their outlines and give
-SIGNOFF PASS in a clean run, and flat timing, the hand-off views, the clock
-estimates and the stage margins meet their targets; the trunk balance, the
-layer RC of two layers and the spare reach of the vertical channels miss
-their own targets ([signoff/pending](signoff/pending)).
+**Main holds a layout of both levels with the detectors' steering in the
+frame of the common line, which is not released** (section Layout of the
+steering in the frame of the common line). Each partition takes every
+detector's timing line (tone and error) in the frame of the line of X + Y,
+which three vectors of the lines define wherever a detector has a line, and
+a class bit picks the principal state that it follows, so the weights hold
+under an offset that lasts and stay steady at the lock point at every DGD up
+to T/2 ([doc/plan.rst](doc/plan.rst), section Timing tone and steering).
+The figures of that layout, and the targets it misses, are in that section
+and in [signoff/pending](signoff/pending).
 
 The RTL was frozen at commit ba70585 (doc/plan.rst, section RTL freeze) and
 has changed since in two places: the status register of release 1.2 is part
 of the sources, and the detectors' steering weights replace the steering
-signs (commits 6edc885 and 4eb8dbc). Release 1.2 is rebuilt from its tag
+signs (commits 6edc885 and 4eb8dbc), which now take the lines in the frame
+of their common line (316f034). Release 1.2 is rebuilt from its tag
 (section Release 1.2).
 
 ## Targets and results
@@ -51,7 +51,7 @@ sign-off). The partition's layout is the one of every clean run since
 commit c1a129e, and the top is that of release 1.1 (34ae8f5) with the
 status register ECO; rows that only release 1.1's run measured name
 34ae8f5. These are release 1.2's figures; those of main's layout are in section
-Layout of the steering projections.
+Layout of the steering in the frame of the common line.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -80,39 +80,41 @@ Layout of the steering projections.
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS | every arc within 0.37 ps (partition) and 3.02 ps (changed top) at SS, TT and FF; LEF equal to GDS at both levels | hand-off run 7 (changed top of 17ed46a, byte-equal to be37ab0's) |
 | Sign-off | SIGNOFF PASS at every level that ships, and the own scripts pass | SIGNOFF PASS for the partition and the changed top, and every own script passes (`make signoff` exit 0); `--release` passes for the changed top with every fault caught (7 of 7) | clean run (be37ab0), release runs (34ae8f5, 1604cc9) |
 
-## Layout of the steering projections
+## Layout of the steering in the frame of the common line
 
 Every figure below comes from one clean run: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 00a4aef with an empty
-build folder (exit 2, on the layer RC check alone), then `make handoff
-handoff-check integration-figures spare-lists` on the same layouts (hand-off
-run 10). No one-off ECO or metal change is used by these layouts; the status
-register ECO of release 1.2 runs at its tag. The runs that led to this flow
-(the clock RC refit, the trunk stage's route retry, the margins with
-headroom) are in runs records Stage margins, Trunk balance and Clock estimate; two builds with the layer tables refitted, which were not taken, are in runs record Layer RC tables.
+SIGNOFF_FLAGS=--record` on a clean clone of commit 03ba94f with an empty
+build folder, brought up to 8354bd8 (which changes only the top's ECO hold
+target) before the top's routed ECO ran (exit 2, on the layer RC check
+alone), then `make handoff handoff-check integration-figures spare-lists` on
+the same layouts (hand-off run 11). Main's flow builds these layouts. No
+one-off ECO or metal change is used by them; the status register ECO of
+release 1.2 runs at its tag. The design, the runs that led to it and the
+two builds that were not taken are in runs records Detector steering, Flat
+timing, Trunk balance and Layer RC tables.
 
 | Item | Target | Result |
 |---|---|---|
-| Held offsets at DGD T/4, states on X and Y, reset values | `loop_err` falls with lateness by at least 0.25 of nominal at some phase | bench case `dgd_quarter_held`: largest fall 13.72/64 between holds (bound 3.6/64), jitter of 10,000 words at the lock point leaves 0.330 (limit 0.5); the steering weights of 4eb8dbc gave 2.67/64 and 0.861 (runs record Detector steering) |
-| Case `dgd_quarter` | within its bounds | deviation 1.61/64 (bound 4/64), residual 0.440 (limit 0.5, little margin) |
-| Gain at the lock point | nominal sign for every linear rotation up to DGD T/2 | steered 0.67 to 1.26, followed 0.59 to 1.25 of nominal (model/detector_gain.txt) |
-| Cells per partition, outline | die area goal 10,430 um2 | 28,430 synthesized (sign-off count); 10,428 um2 at a start utilization of 56.7% (frozen core, placed limit 62%) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +15.9 ps, hold +15.7 ps, 31.06 mW |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +9.4 ps, hold +0.1 ps, 260.66 mW, DRC and LVS clean |
-| Flat timing | no negative slack | func SS setup +6.9 ps (read wrap +6.9 ps, weights +24.0 ps), hold +6.3 ps; func FF hold +0.1 ps; shift passes at SS and FF |
-| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.48 ps (partition) and 2.18 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; minimum period of `clk` 918.6 ps at SS |
-| Hold buffers at the top | at most 1,943 | 420: 341 from the hold stage and 79 from the two ECO rounds; 325 of them on the sample outputs (trunk report) |
-| Trunk balance | core groups within 15 ps | 20.5 ps at SS and 22.6 ps at FF in the trunk stage; 27.7 and 15.1 ps in the trunk report on the finished top |
-| Layer RC | within 5% of OpenRCX on each signal layer | every layer within 5% by two standard errors except the partition's M6 C, +3.4% (standard error 0.9%), and the top's M7 C, +2.5% (1.8%), which the check cannot judge |
-| Clock RC | within 5% of OpenRCX | partition -0.4% R, -0.7% C; top trunk -0.9% and +1.3%, leaves +1.2% and -1.0% |
-| Stage margins | each covers its 95th-percentile shift | every margin of both levels covers its shift (closest: partition placement setup, 100.1 ps against 101) |
-| Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass |
+| Held lock point at DGD 5T/16, states on X and Y, reset values | the offset moves only by the steps of the weights; jitter reduced as the steered gain says | bench case `dgd_five_sixteenths`: deviation 1.15/64 (bound 4/64), jitter of 3,000 words leaves 0.205 (limit 0.5); the steering of e28b907 gave 10.47/64 and 0.776 |
+| Held offsets at DGD T/4, states on X and Y, reset values | `loop_err` falls with lateness by at least 0.25 of nominal at some phase | bench case `dgd_quarter_held`: largest fall 17.57/64 between holds (bound 3.6/64), jitter of 10,000 words leaves 0.275 (limit 0.5) |
+| Case `dgd_quarter` | within its bounds | deviation 1.66/64 (bound 4/64), residual 0.250 (limit 0.5) |
+| Gain at the lock point, DGD in steps of T/32 | nominal sign for every linear rotation up to DGD T/2, table's ranges | steered 0.74 to 1.26, followed 0.70 to 1.25 of nominal at phase 0 (model/detector_gain.txt); at phase 90 and 45 degrees below 0.25 from 7T/16, a limit of the detector set |
+| Start utilization, partition | 53% starting | **missed**: 58.4% in the frozen core of 86.832 x 115.02 um (4,204.5 um2 of cells, 326.2 um2 of scan flops, 8% for repair, four SRAMs); the core holds the die area goal and cannot grow |
+| Cells per partition, outline | die area goal 10,430 um2 | 29,672 synthesized (sign-off count); 10,428 um2 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.1 ps, hold +13.8 ps, 30.97 mW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +37.7 ps, hold +12.1 ps, 260.04 mW, DRC and LVS clean |
+| Flat timing | no negative slack | func SS setup +3.9 ps (weights; read wrap +55.2 ps), hold +15.5 ps; func FF hold +7.9 ps, sample inputs +9.1 ps; shift passes (SS setup +248.1 ps, FF hold +7.9 ps) |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.39 ps (partition) and 3.07 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; minimum period of `clk` 922.0 ps at SS |
+| Hold buffers at the top | at most 1,943 | 860 (trunk report): 519 on the top's scan shift paths and 252 on the sample outputs; the routed ECO, at a hold target of 15 ps, put in 582 and stopped at +14.93 ps by its own timing, 0.07 ps short of that target |
+| Trunk balance | core groups within 15 ps | 20.1 ps at SS and 19.5 ps at FF in the trunk stage; 29.2 and 17.7 ps in the trunk report on the finished top |
+| Layer RC | within 5% of OpenRCX on each signal layer | every layer within 5% by two standard errors except the partition's M6 C, +4.8% (standard error 0.8%), which the check cannot judge |
+| Clock RC | within 5% of OpenRCX | partition -0.2% R, -1.3% C; top trunk +0.1% and -0.6%, leaves +1.8% and 0.0% |
+| Stage margins | each covers its 95th-percentile shift | every margin of both levels covers its shift (closest: partition placement setup, 93.4 ps against 101; top global route hold, 9.1 ps against 20) |
+| Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass, with the start utilization reported as the listed miss |
 
 The open items, with their figures, are in [signoff/pending](signoff/pending):
-the trunk balance, the layer RC of two layers and the spare reach of the
-vertical channels. The causes of the hub clock slew, the weights' path and
-the hold buffers, and their fixes, are in runs record [Hub clock tree and
-the detector weights](runs/hub_clock_tree.rst). The routed pictures are
+the start utilization, the trunk balance, the layer RC of the partition's
+M6 and the spare reach of the vertical channels. The routed pictures are
 [runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
 [runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
