@@ -742,8 +742,8 @@ two sign-off runs follow (the partition's, then the top's, last lines).
    SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The bench entries of that run are those of 8354bd8, before case
-``large_signal``; ``make ci-function`` at be38322 and the CI run of the
-landed head run the later cases. The top's ECO stopped 0.07 ps short of its
+``large_signal``; CI on a clean clone of commit 15788fb runs every case,
+``large_signal`` with them. The top's ECO stopped 0.07 ps short of its
 own hold target of 15 ps (round 3, which met it, gained less than 0.1 ps and
 was dropped). The trunk stage left ``clk_tap_part0`` out of every pass for
 want of room (runs record Trunk balance). The mutant draws of this run left

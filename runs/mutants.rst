@@ -156,10 +156,11 @@ the ports.
 Steering in the frame of the common line
 ----------------------------------------
 
-``make ci-function CI_JOBS=4`` at commit be38322 (the steering of 316f034
-with cases ``dgd_five_sixteenths``, ``class_change`` and
-``small_signal``): lock, design, bench, coverage and mutants pass at both
-levels.
+``make ci-function CI_JOBS=4`` on the tree of commit 0f297c7 (the steering
+of 316f034 with cases ``dgd_five_sixteenths``, ``class_change`` and
+``small_signal``), and CI (``bash .ci/run``) on a clean clone of commit
+15788fb, which adds case ``large_signal``: lock, design, bench, coverage and
+mutants pass at both levels, with the same two survivors.
 
 .. list-table::
    :header-rows: 1
