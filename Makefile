@@ -447,6 +447,12 @@ layer-rc-clock-table: layer-rc-extract
 layer-rc-regions: layer-rc-extract
 	$(PYTHON) flow/layer_rc_regions.py --dir $(LAYER_RC)/tracker --block tracker_part
 
+# each level's layer groups: capacitance per micron, and the share of their
+# wire with another wire on a next track
+layer-rc-packing: layer-rc-extract
+	$(PYTHON) flow/layer_rc_packing.py --dir $(LAYER_RC)/tracker_part --layers M2,M3,M4,M5,M6
+	$(PYTHON) flow/layer_rc_packing.py --dir $(LAYER_RC)/tracker --layers M2,M3,M4,M5,M6,M7
+
 # refits each level's table, then checks it
 layer-rc-table: layer-rc-extract
 	$(PYTHON) flow/layer_rc.py $(layer_rc_levels) $(foreach run,$(LAYER_RC_KEEP),--level $(run)) --write
@@ -551,7 +557,7 @@ signoff: gds-tracker_part abstract-tracker_part
 	done; exit $$status
 
 .PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker spare-lists clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
-	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-table stage-margins-run stage-margins stage-margins-table \
+	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-packing layer-rc-table stage-margins-run stage-margins stage-margins-table \
 	refit-tables
 
 # hand-off views and their checks

@@ -265,6 +265,7 @@ Other targets:
 | `make refit-tables` | on the final layouts, the layer tables of both levels, then the clock values, then the stage margins timed with the new tables; extraction and shifts kept in build/fits/FIT_NAME |
 | `make stage-margins-table` | the stage margins measured on the routed levels and written to flow/stage_margin_values.tcl, each 95th percentile with the headroom of `MARGIN_HEADROOM` (15 ps setup, 11 ps hold), then checked |
 | `make layer-rc-regions` | the top's extracted capacitance per micron by layer group and region (channel, hub, rest), and how closely the long channel nets are packed |
+| `make layer-rc-packing` | each level's extracted capacitance per micron by layer group, and the share of each group's wire with another wire on a next track, with the loosely and closely packed nets apart |
 | `make handoff` | hand-off views of the partition and the top in build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, SDC of both modes, scan chain description and manifest ([doc/integration.rst](doc/integration.rst)) |
 | `make handoff-check` | each level's timing views against flat timing at every corner, and its LEF against its GDS |
 | `make integration-figures` | figures of the integration notes from the hand-off files and the trunk report: register arrivals, minimum period, trunk balance, port timing, pins and chains, in build/handoff_check/integration_figures.txt |
