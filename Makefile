@@ -510,20 +510,26 @@ refit-tables: layer-rc-extract
 
 # flat timing across the hierarchy, each mode and corner in a session of its own
 FLAT ?= $(BUILD)/flat
-flat_run = FLOW_TECH=$(TECH) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT)/$(1).$(2) \
+# the router's extraction (final.spef) by default; flat-timing-rcx reads the
+# OpenRCX extraction of make layer-rc-extract instead, the one that sign-off
+# and the routed ECO read
+flat_run = FLOW_TECH=$(TECH) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3)/$(1).$(2) \
 	FLAT_PART_NETLIST=$(PART)/final.v FLAT_TOP_NETLIST=$(CHECK_TOP)/final.v \
-	FLAT_PART_SPEF=$(PART)/final.spef FLAT_TOP_SPEF=$(CHECK_TOP)/final.spef \
-	$(call pnr_run,flow/flat_timing.tcl) > $(FLAT)/$(1).$(2).log 2>&1
-
-flat-timing: finish-tracker_part finish-tracker
-	@mkdir -p $(FLAT)
-	@status=0; \
+	FLAT_PART_SPEF=$(4) FLAT_TOP_SPEF=$(5) \
+	$(call pnr_run,flow/flat_timing.tcl) > $(3)/$(1).$(2).log 2>&1
+flat_runs = @mkdir -p $(1); status=0; \
 	for run in "func slow" "func fast" "shift slow" "shift fast"; do \
 		set -- $$run; \
-		if $(call flat_run,$$1,$$2); then echo "flat timing $$1 $$2: passed"; \
-		else echo "flat timing $$1 $$2: FAILED, see $(FLAT)/$$1.$$2"; status=1; fi; \
-		cat $(FLAT)/$$1.$$2/summary.txt 2>/dev/null | sed 's/^/  /'; \
+		if $(call flat_run,$$1,$$2,$(1),$(2),$(3)); then echo "flat timing $$1 $$2: passed"; \
+		else echo "flat timing $$1 $$2: FAILED, see $(1)/$$1.$$2"; status=1; fi; \
+		cat $(1)/$$1.$$2/summary.txt 2>/dev/null | sed 's/^/  /'; \
 	done; exit $$status
+
+flat-timing: finish-tracker_part finish-tracker
+	$(call flat_runs,$(FLAT),$(PART)/final.spef,$(CHECK_TOP)/final.spef)
+
+flat-timing-rcx: layer-rc-extract
+	$(call flat_runs,$(BUILD)/flat_rcx,$(LAYER_RC)/tracker_part/extracted.spef,$(LAYER_RC)/tracker/extracted.spef)
 
 # sign-off
 # every level from its sources to GDS, the sign-off command on the partition and
@@ -556,7 +562,7 @@ signoff: gds-tracker_part abstract-tracker_part
 		if [ -e $(BUILD)/signoff/$$level.failed ]; then echo "signoff: $$level failed"; status=1; fi; \
 	done; exit $$status
 
-.PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker spare-lists clock-tracker_part clock-tracker flat-timing signoff trunk-tracker \
+.PHONY: slvt-tracker_part slvt-tracker spares-tracker_part spares-tracker spare-lists clock-tracker_part clock-tracker flat-timing flat-timing-rcx signoff trunk-tracker \
 	layer-rc-extract layer-rc layer-rc-clock layer-rc-clock-table layer-rc-regions layer-rc-packing layer-rc-table stage-margins-run stage-margins stage-margins-table \
 	refit-tables
 

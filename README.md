@@ -251,6 +251,7 @@ Other targets:
 | `make signoff` | every level from its sources to GDS, the sign-off command on the partition while the top is built and on the top while the project's own checks below run (`SIGNOFF_JOBS`, 8 by default; `SIGNOFF_FLAGS=--record` records the figures; a release run, `--release`, compares with the record and is made on its own) |
 | `make trunk-tracker` | the top's clock trunk at SS and FF: stage delays, branch arrivals, common points, the derates' share of the worst paths and the hold buffers by the pin they serve |
 | `make flat-timing` | both levels linked with their parasitics, each mode at SS and FF |
+| `make flat-timing-rcx` | the same on the OpenRCX extraction of `make layer-rc-extract`, which sign-off and the routed ECO read, in place of the router's extraction in each level's `final.spef` |
 | `make scan-sim-tracker_part scan-sim-tracker` | scan shift simulation through every chain of each level's netlist from its finish stage (build/tracker_part/final.v, and build/tracker/final.v with the partition's netlist in all eight places). The result line names the netlists simulated. |
 | `make reset-sim` | four-state reset simulation, no control output unknown after reset |
 | `make slvt-tracker_part slvt-tracker clock-tracker_part clock-tracker` | SLVT share (at most 28%), clock skew and insertion delay |
