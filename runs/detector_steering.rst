@@ -268,7 +268,7 @@ the layout:
   different values in different partitions at rotation 0, where the cross
   term carries only data noise (0.25 to 0.4 of the difference term after
   1,024 words), and the offset deviated by 12.6/64 at T/4. The class now
-  needs 4 |PC| > 3 |PD| in 256 frames in a row, and the sum detector takes
+  needs 4 \|PC\| > 3 \|PD\| in 256 frames in a row, and the sum detector takes
   nothing in the class that does not suit it.
 - On the steady word of run ``handshake`` (X and Y carry the same data) the
   cross term's vector stands at right angles to the others, and the
