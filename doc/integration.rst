@@ -461,12 +461,13 @@ Layout of the steering in the frame of the common line
 Main holds a layout of both levels with the detectors' steering in the frame
 of the common line (Chenango-TR block plan, section Timing tone and
 steering), which is not released. Its layouts come from a clean ``make
-signoff`` of commit 8354bd8 and were handed off from the same build folder
-as hand-off run 11 (``make handoff handoff-check``): the LEF of each level
-matches its GDS, and every arc of the timing views agrees with flat timing
-within 0.39 ps in the partition and 3.07 ps at the top at SS, TT and FF. The
-figures below are those of ``make integration-figures`` on those layouts;
-the copy kept with these notes stays that of release 1.2.
+signoff`` of commit b121a96, whose layer tables main holds from commit
+0531089, and were handed off from the same build folder as hand-off run 12
+(``make handoff handoff-check``): the LEF of each level matches its GDS, and
+every arc of the timing views agrees with flat timing within 0.37 ps in the
+partition and 3.00 ps at the top at SS, TT and FF. The figures below are
+those of ``make integration-figures`` on those layouts; the copy kept with
+these notes stays that of release 1.2.
 
 The partition keeps release 1.2's outline of 88.992 x 117.18 um, and the
 top's outline is 777.384 x 130.14 um, one placement grid step of 0.432 um
@@ -480,7 +481,7 @@ cells); the APB chain (158 cells) is not inverted.
 The registers' clock arrivals moved with the new partition, and the port
 timing with them:
 
-.. list-table:: Top's views, worst port of each group, release 1.2 and the steering in the frame of the common line (hand-off runs 7 and 11)
+.. list-table:: Top's views, worst port of each group, release 1.2 and the steering in the frame of the common line (hand-off runs 7 and 12)
    :header-rows: 1
 
    * - Ports
@@ -489,52 +490,52 @@ timing with them:
      - Latest output at SS
      - Earliest output at FF
    * - ``smp_in_data``
-     - -205.1, -244.6 ps
-     - 314.2, 340.8 ps
+     - -205.1, -214.5 ps
+     - 314.2, 323.9 ps
      -
      -
    * - ``smp_in_valid``
-     - -181.5, -225.2 ps
-     - 309.3, 353.1 ps
+     - -181.5, -212.8 ps
+     - 309.3, 347.3 ps
      -
      -
    * - ``smp_out_data``
      -
      -
-     - 784.3, 852.6 ps
-     - 434.3, 462.1 ps
+     - 784.3, 835.5 ps
+     - 434.3, 449.6 ps
    * - ``smp_out_valid``
      -
      -
-     - 756.1, 835.9 ps
-     - 457.3, 500.0 ps
+     - 756.1, 816.4 ps
+     - 457.3, 488.1 ps
    * - ``loop_err``, ``loop_err_valid``
      -
      -
-     - 712.9, 754.0 ps
-     - 436.5, 470.4 ps
+     - 712.9, 741.7 ps
+     - 436.5, 459.8 ps
    * - APB inputs
-     - 615.2, 664.0 ps
-     - 30.2, 41.4 ps
+     - 615.2, 669.4 ps
+     - 30.2, 41.2 ps
      -
      -
    * - APB outputs
      -
      -
-     - 280.2, 255.5 ps
-     - 119.6, 99.2 ps
+     - 280.2, 252.6 ps
+     - 119.6, 99.9 ps
 
 Every port meets its budget in sign-off, whose budgets count from the
 layout's own mean register arrival. Counted from the pins, as a neighbour
-reads the views, the sample outputs leave up to 80 ps later at SS and the
-sample inputs may arrive up to 44 ps later than in release 1.2, and the hold
-needs at FF rose by up to 44 ps on the sample inputs and by 11 ps on the APB
-inputs. The register arrivals of ``clk`` span 527.7 to 607.0 ps at SS
-(483.5 to 570.2 ps in release 1.2) and those of ``apb_pclk`` 49.4 to
-143.2 ps (56.1 to 145.2 ps). The views' minimum period of ``clk`` is
-922.0 ps at SS (923.7 ps), within the period of 925.9 ps, and that of
-``apb_pclk`` 603.2 ps (894.4 ps). The trunk report on the finished top puts
-the core register groups within 29.2 ps at SS and 17.7 ps at FF.
+reads the views, the sample outputs leave up to 60 ps later at SS and the
+sample inputs may arrive up to 31 ps later than in release 1.2, and the hold
+needs at FF rose by up to 38 ps on the sample inputs and by 11 ps on the APB
+inputs. The register arrivals of ``clk`` span 522.0 to 599.4 ps at SS
+(483.5 to 570.2 ps in release 1.2) and those of ``apb_pclk`` 49.8 to
+147.9 ps (56.1 to 145.2 ps). The views' minimum period of ``clk`` is
+896.9 ps at SS (923.7 ps), within the period of 925.9 ps, and that of
+``apb_pclk`` 600.2 ps (894.4 ps). The trunk report on the finished top puts
+the core register groups within 30.7 ps at SS and 18.1 ps at FF.
 
 Metal-only changes can use the spare groups of both levels: 20 in each
 partition and 30 at the top, in the hub and along the horizontal channel,
@@ -542,11 +543,11 @@ each an INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, two SDFHx1 and an
 SDFHx2 on a TIELOx1, named ``spare_N_*`` (runs record Spare cells and decap).
 ``doc/spare_cells_tracker_part.txt`` and ``doc/spare_cells_tracker.txt`` list
 every spare cell with its master, place, orientation and the centre of its
-group, on the finished layouts of hand-off run 11 (written by ``make
-spare-lists``). Every logic cell of the partition lies within 16.83 um of a
+group, on the finished layouts of hand-off run 12 (written by ``make
+spare-lists``). Every logic cell of the partition lies within 16.86 um of a
 group, and every one of the top outside the port band and the vertical
-channels within 17.29 um. The cells in the vertical channels between the
-partitions mostly have no group within 20 um (776 of 803). A spare flop that
+channels within 17.23 um. The cells in the vertical channels between the
+partitions mostly have no group within 20 um (762 of 786). A spare flop that
 is put to use must be stitched into a scan chain.
 
 Open items
@@ -558,9 +559,11 @@ that they miss are listed, with their figures, in ``signoff/pending``:
 * The partition's frozen core starts at 58.4% utilization against the 53%
   target, because the steering takes about 430 um2 more than the netlist
   that set the outline, and the core holds the die area goal.
-* The core register groups of the top lie within 20.1 ps at SS and 19.5 ps
+* The core register groups of the top lie within 25.4 ps at SS and 21.7 ps
   at FF in the trunk stage, against 15 ps.
-* The layer RC check cannot judge the partition's M6 capacitance within 5%
-  of OpenRCX: it reads +4.8% with a standard error of 0.8%.
+* The top's placement setup margin of 127 ps is short of the 139.9 ps that
+  its slack shift needs at the 95th percentile, from the hub's window
+  entries behind their clock gates; the top still signs off with +25.7 ps of
+  setup.
 * The cells in the vertical channels between the partitions lie beyond
   20 um of a spare group.

@@ -227,11 +227,11 @@ term of S carries the most data noise of the three vectors, and where X and Y
 carry the same data it leaves the line of X + Y, so it takes a quarter
 weight.
 
-The sum detector's term MS is c times the part of PC beyond half of |PD|,
+The sum detector's term MS is c times the part of PC beyond half of \|PD\|,
 and zero where PC is smaller. Where the sign of PC PA differs from c (the
-class is wrong for the sum detector) MS is zero, unless |PC| is at least
-twice |PA|. A frame counts towards a change of class where the class is
-wrong, 4 |PC| > 3 |PD| and 4 |PA| > |PD| + |PC|. The class changes after 256
+class is wrong for the sum detector) MS is zero, unless \|PC\| is at least
+twice \|PA\|. A frame counts towards a change of class where the class is
+wrong, 4 \|PC\| > 3 \|PD\| and 4 \|PA\| > \|PD\| + \|PC\|. The class changes after 256
 such frames in a row and keeps its value otherwise, and reset sets class 1.
 Near a rotation of 0 or 90 degrees PC carries only data noise, which the
 count of 256 frames, 16 times the accumulators' time constant, keeps from
@@ -258,7 +258,7 @@ are cleared by reset.
      - loads at every edge: the coefficients cX = 4 wX qX, cY = 4 wY qY and
        cS = wS qS, from the ``det_gain`` register of the partition pins
 
-So qX is 32 |MX| / D within rounding, and qY and qS alike. The magnitudes of
+So qX is 32 \|MX\| / D within rounding, and qY and qS alike. The magnitudes of
 the three weights add up to 32 within rounding (at most 34), and X and Y take
 16 each where their lines are equal. R is the reciprocal of the middle of
 the mantissa's step, so the truncation of D does not bias the weights. T3
@@ -271,13 +271,13 @@ turns with them, so the weights do not change with an offset that lasts. The
 response of ``det_err`` to a lasting offset is that of the weights held at
 their values, and slow jitter meets the same gain as fast jitter. In the
 frame of A the weighted error of X and Y lies along n with its part
-A.A = |A|^2 and along j n with c times k^2 |B|^2, and the sum detector, in
+A.A = \|A\|^2 and along j n with c times k^2 \|B\|^2, and the sum detector, in
 the class that suits it, adds to both parts, so the lock point lies between
 the line of X + Y at DGD 0 and j n at DGD T/2, on the side that c picks. The
 axis is defined wherever one of the three vectors is, which is everywhere but
 where every detector has lost its line. Where X and Y each carry one state
 (a rotation of 0 or 90 degrees), c makes the partition follow one of them.
-X and Y then take |A| + |B| and |A| - |B| in proportion, so at DGD T/4 the
+X and Y then take \|A\| + \|B\| and \|A\| - \|B\| in proportion, so at DGD T/4 the
 detector of the followed state works alone, and the lock point lies at the
 optimum of that state. No weight switches
 while the lines turn, except that the three change sign together where the
@@ -449,7 +449,7 @@ and the 1/64 steps add. The case allows 0.5.
 Case ``dgd_five_sixteenths`` uses the same signal at DGD 5T/16 and holds the
 lock point nearest the optimum of u (-0.024 symbol in the model) for 10,000
 words, then centres jitter of 0.12 sample and 3,000 words on it. The
-partitions follow u, so X and Y take (|A| + |B|, |A| - |B|) in proportion,
+partitions follow u, so X and Y take (\|A\| + \|B\|, \|A\| - \|B\|) in proportion,
 about 27 and -5, and Y's mean error at the lock point is sin(112.5 degrees) =
 0.92 of its largest. One unit moved between X and Y then moves the offset by
 0.92 x 2/pi = 0.59 of 1/64 sample in that partition, and a deviation of 4/64
@@ -878,7 +878,7 @@ of OpenRCX in both resistance and capacitance, by two standard errors. Every
 stage of both levels before extraction loads its level's table
 (flow/load_timing.tcl), and so does the writing of the partition's views.
 
-.. list-table:: Committed layer tables, and the capacitance error of the estimate on the clean build of 34ae8f5 (release 1.1), which neither table was fitted to
+.. list-table:: Committed layer tables, fitted over two clean builds of the steering in the frame of the common line (commit 0531089), and the capacitance error of the estimate on build I, main's layouts, which neither table was fitted to (runs record Layer RC tables)
    :header-rows: 1
 
    * - Layer
@@ -887,37 +887,37 @@ stage of both levels before extraction loads its level's table
      - Top R, C
      - Error
    * - M2
-     - 29.89 ohm/um, 0.1594 fF/um
-     - -1.1%
-     - 29.73 ohm/um, 0.1144 fF/um
-     - +0.2%
+     - 29.86 ohm/um, 0.1601 fF/um
+     - -0.4%
+     - 29.73 ohm/um, 0.1174 fF/um
+     - +0.3%
    * - M3
-     - 31.29, 0.1303
-     - -0.5%
-     - 31.29, 0.1369
-     - 0.0%
+     - 31.29, 0.1349
+     - -0.9%
+     - 31.29, 0.1289
+     - +1.1%
    * - M4
-     - 18.02, 0.1421
-     - 0.0%
-     - 18.04, 0.1218
-     - +0.8%
+     - 18.02, 0.1375
+     - -0.1%
+     - 18.05, 0.1208
+     - -0.4%
    * - M5
-     - 18.98, 0.1274
-     - -0.8%
-     - 18.98, 0.1399
+     - 18.98, 0.1340
      - -1.2%
+     - 18.98, 0.1304
+     - -0.1%
    * - M6
-     - 11.88, 0.1478
-     - -0.8%
-     - 11.87, 0.2359
-     - -3.7%
+     - 11.87, 0.1455
+     - -0.1%
+     - 11.87, 0.2313
+     - -1.5%
    * - M7
      - not a partition layer
      -
-     - 12.51, 0.1062
-     - -1.8%
+     - 12.51, 0.1149
+     - -0.2%
 
-Resistance is within 0.1% of OpenRCX on every layer. Via cuts take 17.5 to
+Resistance is within 0.1% of OpenRCX on every layer. Via cuts take 17.6 to
 17.8 ohm on V1 to V3, 12.2 ohm on V4 and V5 and 8.6 ohm on V6. M1 carries no
 routed length and has no line in the tables; M8 and M9 carry only the
 supply.
@@ -937,8 +937,7 @@ them again on the extracted layout.
 Each repair step keeps a margin of slack at least as large as the 95th
 percentile of the endpoint slack shift from that stage to extracted sign-off
 timing, with setup at SS and hold at FF (flow/stage_margin_values.tcl, written
-by flow/stage_margins.py from the layouts of the current release, section
-Second layout of release 1.3). Setup repair at
+by flow/stage_margins.py from measured layouts, with headroom). Setup repair at
 placement, at the clock tree and on global routes aims for the stage's setup
 margin (``repair_timing -setup_margin``). Hold is repaired from the clock tree
 on, with the stage's hold margin, and in the partition never below the 4 ps
@@ -957,29 +956,37 @@ the extracted layout. The margins in ps:
      - Top setup
      - Top hold
    * - Placement
-     - 85
-     - 36
-     - 163
-     - 99
+     - 101
+     - 37 (not used)
+     - 127
+     - 86 (not used)
    * - Clock tree
-     - 18
-     - 4
-     - 120
-     - 46 (not used)
+     - 39
+     - 15
+     - 99
+     - 52 (not used)
    * - Global routing
+     - 37
      - 14
-     - 4
-     - 44
-     - 13 (not used)
+     - 67
+     - 20 (not used)
 
-These are the margins of release 1.3, from trial builds A and B (runs record
-Stage margins, section Release 1.3). Up to release 1.2 the table kept the
-largest of every measurement, as follows. The first values came from two layouts of each level built at commit
-3f2a2b2 and before, with the kit's mean RC (runs records Layer RC tables and
-Stage margins). The first build with the tables and margins in the flow
-(commit 11297dd) raised six margins and found the partition's M6 capacitance
-4.5% low, so that table was fitted again to it. Later builds raised the
-margins to the values above and refitted the top's table (commit 8646d3d).
+These are the margins of commit 00a4aef, written from the layouts of the
+steering by projections with a headroom of 15 ps for setup and 11 ps for hold
+(runs record Stage margins, section Headroom over the shift). On main's
+layouts (build I) every one covers its shift but the top's placement setup
+margin, whose shift is 139.9 ps at the 95th percentile; margins written from
+that build gave new layouts that missed flat timing and were not taken (runs
+record Stage margins, section Steering in the frame of the common line, tables
+fitted over two layouts). Release 1.3's margins came from trial builds A and B
+(runs record Stage margins, section Release 1.3). Up to release 1.2 the table
+kept the largest of every measurement, as follows. The first values came from
+two layouts of each level built at commit 3f2a2b2 and before, with the kit's
+mean RC (runs records Layer RC tables and Stage margins). The first build with
+the tables and margins in the flow (commit 11297dd) raised six margins and
+found the partition's M6 capacitance 4.5% low, so that table was fitted again
+to it. Later builds raised the margins to the values above and refitted the
+top's table (commit 8646d3d).
 
 On the layouts of c1a129e, which no table was fitted to, the partition's
 table holds on every layer and every margin covers its shift but the top's

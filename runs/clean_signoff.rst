@@ -716,7 +716,8 @@ A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 58dc740 (build F,
 from 22:07 to 23:01 on this machine) gave SIGNOFF PASS at both levels and
 ended with exit 2 on flat timing (FF hold -1.26 ps) and the layer RC check.
 The top's routed ECO then took a higher hold target (runs record Flat
-timing), and main's layouts come from a second clean run: a clean clone of
+timing), and the layouts that main held until commit 0531089 came from a
+second clean run: a clean clone of
 commit 03ba94f with an empty build folder (build G), brought up to commit
 8354bd8, which changes only the top's hold target, before the top's routed
 ECO ran. It ended with exit 2 on the layer RC check alone; flat timing,
@@ -774,3 +775,76 @@ Coverage and mutants). No release run was made.
    * - Power
      - 31.06 and 260.66 mW
      - 30.97 and 260.04 mW
+
+Tables fitted over two layouts: clean run of b121a96 (build I)
+--------------------------------------------------------------
+
+Commit b121a96 is commit 11583cd with both layer tables fitted over two
+clean builds of that commit's RTL (runs record Layer RC tables, section
+Tables fitted over two layouts of the steering in the frame of the common
+line); main's commit 0531089 holds the same tables, so main's flow builds
+these layouts. ``make signoff`` ran on a clean checkout of b121a96 with an
+empty build folder (build I) in 63 minutes, and ended with exit 2 on the
+stage margin check alone (the top's placement setup, 139.9 ps of shift
+against 127 ps kept; runs record Stage margins). Flat timing, the layer RC
+and clock RC checks, the scan shift and reset simulations, the floorplan
+checks (with the start utilization reported as the listed miss), the SLVT,
+spare and clock checks and the trunk report passed. Both levels gave
+SIGNOFF PASS in that run. ``signoff run --record`` of both levels then ran
+on the same layouts, one after the other, and wrote runs/signoff.csv; its
+last lines (the partition's, then the top's):
+
+.. code-block:: text
+
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69
+   bench_throughput_bits_per_cycle=1536 synth_cells=29672 die_area_um2=10428 core_area_um2=9987.4
+   cell_area_um2=5003.2 wire_length_um=1.5009e+05 power_mw=31.191 period_ns=0.9259
+   setup_slack_ns=0.021611 hold_slack_ns=0.015845 timed_endpoints=19102 exceptions=2
+   excepted_endpoints=0
+   SIGNOFF PASS tracker_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69
+   bench_throughput_bits_per_cycle=1536 synth_cells=9403 die_area_um2=1.0117e+05 core_area_um2=99213
+   cell_area_um2=2641.2 wire_length_um=2.4676e+05 power_mw=261.79 period_ns=0.9259
+   setup_slack_ns=0.025719 hold_slack_ns=0.011179 timed_endpoints=20202 exceptions=12
+   excepted_endpoints=264 max_delays_ns=0.9259 latency_spread_cycles=0
+   SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's routed ECO met every target in two rounds (hold +15.01 ps by its
+own timing, 477 hold buffers). The trunk stage kept two of three passes and
+left ``clk_tap_part0`` out of the second and third for want of room (runs
+record Trunk balance). No release run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Common line (8354bd8, build G)
+     - Tables over two layouts (b121a96, build I)
+   * - Partition setup, hold
+     - +35.1, +13.8 ps
+     - +21.6, +15.8 ps
+   * - Top setup, hold
+     - +37.7, +12.1 ps
+     - +25.7, +11.2 ps
+   * - Flat timing, SS setup and FF hold
+     - +3.9, +7.9 ps
+     - +29.4, +6.1 ps
+   * - Layer RC
+     - partition M6 C +4.8% (standard error 0.8%), undecided
+     - every signal layer passes
+   * - Stage margins
+     - every margin covers its shift
+     - top placement setup short (139.9 against 127 ps)
+   * - Hold buffers at the top
+     - 860
+     - 758
+   * - Trunk stage, SS and FF
+     - 20.1, 19.5 ps
+     - 25.4, 21.7 ps
+   * - Minimum period of ``clk`` in the views
+     - 922.0 ps
+     - 896.9 ps
+   * - Power
+     - 30.97 and 260.04 mW
+     - 31.19 and 261.79 mW

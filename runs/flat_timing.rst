@@ -320,3 +320,101 @@ by its own timing, with the partitions' views, both met the target, while
 flat timing read them 3 to 9 ps worse. The cause of that difference was not
 read. The top's hold target is now 15 ps (8354bd8), which costs 728 hold
 cells in the 16 ps trial against 91 with 2 ps.
+
+Tables fitted over two layouts
+------------------------------
+
+``make flat-timing`` on the clean builds of runs record Layer RC tables,
+section Tables fitted over two layouts of the steering in the frame of the
+common line, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - SS setup, worst
+     - Weights
+     - Read wrap
+     - Offset
+     - FF hold, worst
+   * - G2 (main's layouts until 0531089)
+     - +3.9 ps (weights)
+     - +3.9 ps
+     - +55.2 ps
+     - +71.6 ps
+     - +7.9 ps
+   * - H2
+     - -0.3 ps (weights)
+     - -0.3 ps
+     - +27.8 ps
+     - +2.2 ps
+     - +25.9 ps
+   * - I (main's layouts)
+     - +29.4 ps (read wrap)
+     - +66.9 ps
+     - +29.4 ps
+     - +57.7 ps
+     - +6.1 ps (sample inputs)
+   * - K
+     - -19.6 ps (weights)
+     - -19.6 ps
+     - +4.1 ps
+     - -16.0 ps
+     - +9.8 ps
+
+On I every group passes in both modes at SS and FF: func SS hold +13.8 ps,
+shift SS setup +276.2 ps and FF hold +7.7 ps.
+
+The router's extraction and OpenRCX
+-----------------------------------
+
+``make flat-timing`` reads each level's ``final.spef``, which the finish
+stage writes with the router's own extraction. Sign-off and the routed ECO
+read OpenRCX instead. On G2 the router's extraction holds 40.10 pF on the
+top against OpenRCX's 37.18 pF (+7.8%) and 23.10 pF on the partition against
+20.86 pF (+10.7%). ``make flat-timing-rcx`` runs the same flat timing on
+OpenRCX's extraction of both levels (``make layer-rc-extract``). On G2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G2, router's extraction
+     - G2, OpenRCX
+     - I, router's extraction
+     - I, OpenRCX
+   * - func SS setup, worst
+     - +3.9 ps (weights)
+     - +23.4 ps (inside u_part4 and u_part6, detector error into the error accumulator)
+     - +29.4 ps (read wrap)
+     - +23.5 ps (read wrap)
+   * - func SS setup, weights
+     - +3.9 ps
+     - +37.3 ps
+     - +66.9 ps
+     - +100.0 ps
+   * - func FF hold, worst
+     - +7.9 ps (``scan_in[16]`` into the core reset synchronizer)
+     - +2.2 ps (the same path)
+     - +6.1 ps (sample inputs)
+     - +5.2 ps (sample inputs)
+   * - func FF hold, sample inputs
+     - +9.1 ps
+     - +9.2 ps
+     - +6.1 ps
+     - +5.2 ps
+
+On OpenRCX the weights path from ``u_hub.det_gain[7]`` into u_part7 reads
++37.3 ps, within 0.5 ps of the top's routed ECO, which times it through the
+partitions' views on its own OpenRCX extraction (+37.8 ps). The flat check's
+thin setup on the hub's broadcasts is therefore the router's extraction,
+whose 7.8% more capacitance lies on the eight buffered wires of that path
+(433.9 ps from the hub's inverter to u_part7's pin, against 405.1 ps in the
+ECO). For hold the router's extraction is the kinder one: the scan input
+path into the reset synchronizer has 5.7 ps less hold on OpenRCX. The flat
+check keeps the router's extraction, the one that the views and the
+hand-off SPEF are written from; every group passes on both extractions of
+G2 and of I, in both modes at SS and FF. The partitions'
+views are written from the same ``final.spef``, so the top's sign-off reads
+the partitions through views made on the router's extraction, while it
+extracts the top itself with OpenRCX. This was not changed here.

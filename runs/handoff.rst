@@ -515,3 +515,23 @@ The views' minimum period of ``clk`` is 922.0 ps at SS, 3.9 ps within the
 period (run 10: 918.6 ps), and that of ``apb_pclk`` 603.2 ps. The figures
 are in the integration notes, section Layout of the steering in the frame of
 the common line. These views are not released.
+
+Run 12: the layouts with the layer tables fitted over two layouts
+-----------------------------------------------------------------
+
+``make handoff handoff-check integration-figures spare-lists`` ran on the
+layouts of build I, the clean ``make signoff`` of commit b121a96, in its
+build folder, so the manifest names b121a96. Main's commit 0531089 holds the
+same layer tables and builds the same layouts. Both LEFs match their GDS
+(626 signal pins of the partition, 3,209 at the top), and every timing view
+passes at every corner with none of its 25,808 (top) or 5,000 (partition)
+figures beyond 5 ps. The worst differences from flat timing are 3.00 ps on
+the top's delay arcs to ``scan_out`` at SS and 0.37 ps on the partition's
+(``scan_out[0]`` at SS). The heading of the run's figures again names the
+make variable's default layouts (commit 34ae8f5, hand-off run 6), which were
+not the ones read.
+
+The views' minimum period of ``clk`` is 896.9 ps at SS, 29.0 ps within the
+period (run 11: 922.0 ps), and that of ``apb_pclk`` 600.2 ps. The figures
+are in the integration notes, section Layout of the steering in the frame of
+the common line. These views are not released.

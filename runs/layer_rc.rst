@@ -538,13 +538,14 @@ partition gave SIGNOFF PASS (setup +19.4 ps, hold +16.1 ps). But flat timing
 missed hold at FF by 5.7 ps over all paths (every named group passed), and
 the top's placement setup shift rose to 165.3 ps against the margin of
 127 ps, so the run was stopped before the top's sign-off and its layouts
-were not taken. ``layer_rc`` stays in signoff/pending with the clean build's
+were not taken. ``layer_rc`` stayed in signoff/pending with the clean build's
 figures.
 
 Steering in the frame of the common line
 ----------------------------------------
 
-The clean build of 58dc740 and that of 8354bd8 (main's layouts) share one
+The clean build of 58dc740 and that of 8354bd8 (main's layouts until commit
+0531089) share one
 partition, whose M6 capacitance reads +4.8% against the table with a
 standard error of 0.8%, so the check cannot judge it within 5%; every other
 layer of both levels passes (the top's M6 +3.6%, M7 +0.3%).
@@ -558,5 +559,128 @@ changed the top, whose M7 C read +3.5% with a standard error of 1.3% on 111
 nets, which the check cannot judge either, and flat timing at SS missed by
 0.3 ps on the detector weights path (func, ``all setup -0.3``). The
 partition signed off (setup +20.6 ps, hold +16.3 ps) and every stage margin
-covered its shift. The refit was not taken, so main keeps the tables of
-00a4aef and ``layer_rc`` stays in signoff/pending with the partition's M6.
+covered its shift. The refit was not taken, so main kept the tables of
+00a4aef and ``layer_rc`` stayed in signoff/pending with the partition's M6
+until the fit over two layouts below.
+
+Tables fitted over two layouts of the steering in the frame of the common line
+-------------------------------------------------------------------------------
+
+Four builds followed, each a clean ``make signoff`` from an empty build folder
+on this machine, all with the RTL of main's layouts:
+
+- build G2: commit 11583cd as it stood, to reproduce the layouts that main
+  then held. It gave
+  the figures recorded above for them: the partition's M6 C +4.8% (standard
+  error 0.8%), the top's M6 +3.6% and M7 +0.3% (standard error 1.4%), flat
+  timing at SS +3.9 ps on the weights and at FF +7.9 ps of hold, and the
+  partition's sign-off figures to the last digit.
+- build H2: the partition's table alone refitted to G2's partition (commit
+  on a branch, not on main). It gave build H's figures: the partition within
+  0.8% (M6 +0.3%), the top's M7 +3.5% with a standard error of 1.3% on 111
+  nets, and flat timing at SS -0.3 ps on the weights.
+- build I: both tables fitted over G2 and H2 together (``flow/layer_rc.py
+  --write`` with the four extractions, on a branch; main's commit 0531089
+  holds the same tables). Every layer of both levels passes on
+  build I's own layouts, which neither table was fitted to. These are main's
+  layouts (runs record Clean sign-off).
+- build K: build I's tables and stage margins written from G2's and I's
+  shifts (runs record Stage margins). It failed the top's M6 C (-5.0%,
+  standard error 0.3%) and the top trunk's clock R (-5.2%), and was not
+  taken.
+
+.. list-table:: Capacitance error of the estimate against OpenRCX (standard error in brackets)
+   :header-rows: 1
+
+   * - Build
+     - Partition M2 to M5
+     - Partition M6
+     - Top M2 to M5
+     - Top M6
+     - Top M7
+   * - G2
+     - +0.6 to +1.7%
+     - +4.8% (0.8)
+     - +0.3 to +1.7%
+     - +3.6% (0.4)
+     - +0.3% (1.4)
+   * - H2
+     - -0.8 to +0.3%
+     - +0.3% (0.8)
+     - -0.5 to +1.0%
+     - +3.0% (0.5)
+     - +3.5% (1.3)
+   * - I
+     - -1.2 to -0.1%
+     - -0.1% (0.7)
+     - -0.4 to +1.1%
+     - -1.5% (0.4)
+     - -0.2% (1.7)
+   * - K
+     - -1.7 to -0.4%
+     - -1.0% (0.9)
+     - -1.5 to +0.3%
+     - -5.0% (0.3)
+     - -1.9% (1.4)
+
+Resistance was within 0.1% on every layer of every build. On build I the
+check reads:
+
+.. code-block:: text
+
+   tracker_part    M6         403    11.87   0.1455     0.0%    -0.1%         0.7%
+   tracker         M6         739    11.87   0.2313    -0.0%    -1.5%         0.4%
+   tracker         M7         101    12.51   0.1149    -0.0%    -0.2%         1.7%
+   layer_rc: every signal layer within 5% of the extraction
+
+``make layer-rc-packing`` (``flow/layer_rc_packing.py``) shows where a
+group's capacitance per micron comes from: the share of the group's wire in
+the layer's preferred direction that has another wire on a next track, and
+the nets with less than a quarter of their wire so packed against the rest.
+On G2 and H2:
+
+.. list-table:: Extracted capacitance per micron of a layer group (fF/um), loosely and closely packed nets
+   :header-rows: 1
+
+   * - Group
+     - Build
+     - Nets
+     - Next track taken
+     - Nets below 25%
+     - Nets from 25%
+   * - partition M6
+     - G2
+     - 397
+     - 17.9%
+     - 0.1333 (295 nets)
+     - 0.1691 (102 nets)
+   * - partition M6
+     - H2
+     - 402
+     - 16.3%
+     - 0.1338 (314 nets)
+     - 0.1682 (88 nets)
+   * - top M7
+     - G2
+     - 95
+     - 16.1%
+     - 0.1442 (68 nets)
+     - 0.1793 (27 nets)
+   * - top M7
+     - H2
+     - 111
+     - 11.5%
+     - 0.1433 (90 nets)
+     - 0.1789 (21 nets)
+
+Closely packed nets carry 21 to 27% more capacitance per micron than loose
+ones on every layer of both levels, and each group's mix of the two moves
+from layout to layout. A group of about a hundred nets (the top's M7) or four
+hundred (the partition's M6) has a standard error of 0.7 to 1.7%, so the
+check passes a table only where it lies within 3.6% (at a standard error of
+0.7%) to 1.6% (at 1.7%) of the layout's own value, while a table fitted to
+one layout read between -4.5% and +4.8% on the next over the builds of this
+record. A table fitted over two layouts of the same RTL sits
+between them and held on build I. It did not hold on build K, whose margins
+changed both levels' layouts: the top's M6 group, the wrap chains, read
+-5.0% there.

@@ -80,3 +80,7 @@ common-line-f,58dc740,both,GDS,+35.1,0,+13.8,0,0,,steering in the frame of the c
 eco-hold-trials,copies of 58dc740's build,tracker,finish,,,,,,,top ECO hold target 4/8/16 ps: flat FF hold -1.47/-0.86/+7.7 ps; 16 ps stopped 0.05 ps short by the ECO's own timing
 common-line-g,8354bd8 (clean folder from 03ba94f),both,GDS,+37.7,0,+12.1,0,0,,main's layouts: partition SIGNOFF PASS setup +35.1 hold +13.8 ps 30.97 mW; top SIGNOFF PASS 29 checks 260.04 mW; flat SS setup +3.9 FF hold +7.9 ps; 860 hold cells at the top; trunk 20.1/19.5 ps; layer RC partition M6 +4.8% undecided; hand-off run 11 within 3.07 ps; clk minimum period 922.0 ps
 layer-refit-h,branch off 8354bd8 then 8ecc602,both,GDS,+20.6,0,+16.3,0,0,,partition table refitted on G: partition layers within 0.8%; top M7 +3.5% (SE 1.3) undecided; flat SS setup -0.3 ps (weights); stopped during the top's sign-off; not taken
+common-line-g2,11583cd,both,GDS,+37.7,0,+12.1,0,0,,clean rebuild of main's layouts: the figures of common-line-g (partition sign-off to the last digit, flat SS setup +3.9 FF hold +7.9 ps, partition M6 C +4.8% SE 0.8); on OpenRCX's extraction flat SS setup +23.4 FF hold +2.2 ps
+layer-refit-h2,branch off 11583cd,both,GDS,,,,0,0,,partition table refitted on G2 (build H again): partition layers within 0.8%; top M7 +3.5% (SE 1.3) undecided; flat SS setup -0.3 ps (weights); not signed off; not taken
+layer-fit-i,b121a96 (tables of 0531089),both,GDS,+25.7,0,+11.2,0,0,,tables fitted over G2 and H2: every signal layer within 5% (partition M6 -0.1% SE 0.7; top M7 -0.2% SE 1.7); partition SIGNOFF PASS setup +21.6 hold +15.8 ps 31.19 mW; top SIGNOFF PASS 261.79 mW; flat SS setup +29.4 (weights +66.9) FF hold +6.1 ps; top placement setup margin 127 against a shift of 139.9 ps; 758 hold cells; hand-off run 12 within 3.00 ps; clk minimum period 896.9 ps; main's layouts
+margin-refit-k,branch off 0531089,both,GDS,-2.0,,+14.5,0,0,,margins written from G2 and I (top placement setup 155 ps): top ECO stopped 1.97 ps short of setup; flat SS setup -19.6 ps (weights); top cts and global route setup margins short (93/88 and 41/40 ps); top M6 C -5.0% (SE 0.3) and clock trunk R -5.2%; stopped before the top's sign-off; not taken

@@ -660,6 +660,79 @@ repair lifts most endpoints to the margin, so that shift follows the margin
 and the headroom does not hold it off. The next build may miss it. The other
 eleven margins lie 7.6 to 24.5 ps above their shifts.
 
+Steering in the frame of the common line, tables fitted over two layouts
+-------------------------------------------------------------------------
+
+The margins of 00a4aef stayed in the flow. ``make stage-margins`` on the
+clean builds of runs record Layer RC tables, section Tables fitted over two
+layouts of the steering in the frame of the common line:
+
+.. list-table:: 95th percentile of the shift against the margin, ps
+   :header-rows: 1
+
+   * - Stage and check
+     - Partition, G2
+     - Partition, I
+     - Top, G2
+     - Top, I
+   * - placement setup
+     - 93.4 (101)
+     - 92.1 (101)
+     - 93.8 (127)
+     - **139.9** (127)
+   * - clock tree setup
+     - 11.3 (39)
+     - 21.7 (39)
+     - 67.0 (99)
+     - 72.7 (99)
+   * - global route setup
+     - 6.9 (37)
+     - 22.3 (37)
+     - 24.4 (67)
+     - 24.6 (67)
+   * - placement hold
+     - 26.3 (37)
+     - 21.0 (37)
+     - 81.7 (86)
+     - 76.4 (86)
+   * - clock tree hold
+     - 7.4 (15)
+     - 5.9 (15)
+     - 38.6 (52)
+     - 34.3 (52)
+   * - global route hold
+     - 9.9 (14)
+     - 7.7 (14)
+     - 9.1 (20)
+     - 9.3 (20)
+
+On build I, main's layouts, the top's placement setup margin falls short:
+
+.. code-block:: text
+
+   tracker      place         setup       10084     53.1    139.9    295.3     140     105.4         25.3
+   stage_margins: FAIL tracker,place,setup: 127 ps kept, the shift needs 140 ps
+
+The endpoints in the top 5% of that shift were read by register group. On
+G2 they were the sample outputs (204), the partitions' weight, offset,
+sample, read and overlap inputs (183) and the window's clock gates (48). On
+I, 443 of the 505 are the hub's window entries (``u_hub.u_window.g_entry``),
+whose 2,208 endpoints shifted by 69.7 ps at the median against 41.0 ps on
+G2, and 47 more are the window's clock gates. Those registers sit behind the
+window's clock gates; why their shift grew between the two builds (the clock
+arrivals behind the gates or the data paths into them) was not read.
+
+Build K wrote the margins from the shifts of G2 and I, the larger of the two
+with the headroom of 15 ps setup and 11 ps hold (commit on a branch, not on
+main): the top's placement setup margin rose to 155 ps, its global route
+setup margin fell from 67 to 40 ps, and every other margin moved by 1 to
+11 ps. Both levels came out as new layouts. Its top's routed ECO stopped
+1.97 ps short of setup with four ends short, flat timing at SS missed by
+19.6 ps on the weights, two top margins fell short (clock tree setup 93 ps
+against 88, global route setup 41 against 40), and the layer RC check failed
+the top's M6 (runs record Layer RC tables). K was not taken, and the margin
+stays in signoff/pending with build I's figure.
+
 Not covered
 -----------
 

@@ -354,3 +354,21 @@ the taps that DPL-0035 names, at most twice, and the pass record lists them
 
 The build went on to sign-off. The spread of 20.1 ps at SS and 19.5 ps at
 FF still misses 15 ps, so ``clock_balance`` stays in signoff/pending.
+
+On build I, the clean build of b121a96 whose layer tables main holds (runs
+record Clean sign-off), the first pass placed every tap and the next two
+left ``clk_tap_part0`` out::
+
+   trunk balance: routed top, SS spread 32.9 ps, setup +22.2 ps, hold -73.4 ps, FF spread 41.3 ps, ...
+   trunk balance: pass1: 12 changes, 44 nets rerouted (24 outside the trunk edits), 30 decaps removed, 0 DRC; SS spread 14.7 ps, ... FF spread 26.1 ps, ...; kept
+   trunk balance: pass2: detailed placement found no room for clk_tap_part0, the pass runs again without their changes
+   trunk balance: pass2: 17 changes, 50 nets rerouted (23 outside the trunk edits), 39 decaps removed, 0 DRC; SS spread 25.4 ps, ... FF spread 21.7 ps, ...; kept
+   trunk balance: pass3: detailed placement found no room for clk_tap_part0, the pass runs again without their changes
+   trunk balance: pass3: 3 changes, 2 nets rerouted (0 outside the trunk edits), 0 decaps removed, 0 DRC; SS spread 25.4 ps, ... FF spread 20.0 ps, ...; dropped
+   trunk balance: stopped, pass3 gained nothing; pass2.odb kept as 6_trunk.odb
+
+The stage keeps a pass whose larger spread of the two corners falls: 26.1 ps
+after the first and 25.4 ps after the second. The groups lie 25.4 ps apart
+at SS and 21.7 ps at FF after the stage, and 30.7 and 18.1 ps in the trunk
+report on the finished top, so ``clock_balance`` stays in signoff/pending
+with these figures.

@@ -82,16 +82,16 @@ Layout of the steering in the frame of the common line.
 
 ## Layout of the steering in the frame of the common line
 
-Every figure below comes from one clean run: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 03ba94f with an empty
-build folder, brought up to 8354bd8 (which changes only the top's ECO hold
-target) before the top's routed ECO ran (exit 2, on the layer RC check
-alone), then `make handoff handoff-check integration-figures spare-lists` on
-the same layouts (hand-off run 11). Main's flow builds these layouts. No
-one-off ECO or metal change is used by them; the status register ECO of
-release 1.2 runs at its tag. The design, the runs that led to it and the
-two builds that were not taken are in runs records Detector steering, Flat
-timing, Trunk balance and Layer RC tables.
+Every figure below comes from one clean run, build I: `make signoff` on a
+clean checkout of commit b121a96 with an empty build folder (exit 2, on the
+stage margin check alone), then `signoff run --record` of both levels and
+`make handoff handoff-check integration-figures spare-lists` on the same
+layouts (hand-off run 12). Commit b121a96 is commit 11583cd with the layer RC
+tables of commit 0531089, which main holds, so main's flow builds these
+layouts. No one-off ECO or metal change is used by them; the status
+register ECO of release 1.2 runs at its tag. The design, the runs that led
+to it and the builds that were not taken are in runs records Detector
+steering, Flat timing, Trunk balance, Stage margins and Layer RC tables.
 
 | Item | Target | Result |
 |---|---|---|
@@ -101,20 +101,20 @@ timing, Trunk balance and Layer RC tables.
 | Gain at the lock point, DGD in steps of T/32 | nominal sign for every linear rotation up to DGD T/2, table's ranges | steered 0.74 to 1.26, followed 0.70 to 1.25 of nominal at phase 0 (model/detector_gain.txt); at phase 90 and 45 degrees below 0.25 from 7T/16, a limit of the detector set |
 | Start utilization, partition | 53% starting | **missed**: 58.4% in the frozen core of 86.832 x 115.02 um (4,204.5 um2 of cells, 326.2 um2 of scan flops, 8% for repair, four SRAMs); the core holds the die area goal and cannot grow |
 | Cells per partition, outline | die area goal 10,430 um2 | 29,672 synthesized (sign-off count); 10,428 um2 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +35.1 ps, hold +13.8 ps, 30.97 mW |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +37.7 ps, hold +12.1 ps, 260.04 mW, DRC and LVS clean |
-| Flat timing | no negative slack | func SS setup +3.9 ps (weights; read wrap +55.2 ps), hold +15.5 ps; func FF hold +7.9 ps, sample inputs +9.1 ps; shift passes (SS setup +248.1 ps, FF hold +7.9 ps) |
-| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.39 ps (partition) and 3.07 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; minimum period of `clk` 922.0 ps at SS |
-| Hold buffers at the top | at most 1,943 | 860 (trunk report): 519 on the top's scan shift paths and 252 on the sample outputs; the routed ECO, at a hold target of 15 ps, put in 582 and stopped at +14.93 ps by its own timing, 0.07 ps short of that target |
-| Trunk balance | core groups within 15 ps | 20.1 ps at SS and 19.5 ps at FF in the trunk stage; 29.2 and 17.7 ps in the trunk report on the finished top |
-| Layer RC | within 5% of OpenRCX on each signal layer | every layer within 5% by two standard errors except the partition's M6 C, +4.8% (standard error 0.8%), which the check cannot judge |
-| Clock RC | within 5% of OpenRCX | partition -0.2% R, -1.3% C; top trunk +0.1% and -0.6%, leaves +1.8% and 0.0% |
-| Stage margins | each covers its 95th-percentile shift | every margin of both levels covers its shift (closest: partition placement setup, 93.4 ps against 101; top global route hold, 9.1 ps against 20) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +21.6 ps, hold +15.8 ps, 31.19 mW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +25.7 ps, hold +11.2 ps, 261.79 mW, DRC and LVS clean |
+| Flat timing | no negative slack | func SS setup +29.4 ps (read wrap; weights +66.9 ps), hold +13.8 ps; func FF hold +6.1 ps (sample inputs); shift passes (SS setup +276.2 ps, FF hold +7.7 ps); on OpenRCX's extraction (`make flat-timing-rcx`) SS setup +23.5 ps and FF hold +5.2 ps |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.37 ps (partition) and 3.00 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; minimum period of `clk` 896.9 ps at SS |
+| Hold buffers at the top | at most 1,943 | 758 (trunk report): 482 on the top's scan shift paths, 167 on the sample outputs, 99 on the top's register data; the routed ECO, at a hold target of 15 ps, put in 477 and met it (+15.01 ps by its own timing) |
+| Trunk balance | core groups within 15 ps | 25.4 ps at SS and 21.7 ps at FF in the trunk stage; 30.7 and 18.1 ps in the trunk report on the finished top |
+| Layer RC | within 5% of OpenRCX on each signal layer | every signal layer of both levels within 5% by two standard errors: capacitance within 1.2% on the partition and 1.5% on the top, resistance within 0.1% |
+| Clock RC | within 5% of OpenRCX | partition -0.2% R, -1.1% C; top trunk +1.3% and -2.9%, leaves +0.7% and -1.4% |
+| Stage margins | each covers its 95th-percentile shift | **missed** on one of twelve: the top's placement setup shift is 139.9 ps against the 127 ps kept, from the hub's window entries behind their clock gates; every other margin covers its shift (closest: partition placement setup, 92.1 ps against 101) |
 | Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass, with the start utilization reported as the listed miss |
 
 The open items, with their figures, are in [signoff/pending](signoff/pending):
-the start utilization, the trunk balance, the layer RC of the partition's
-M6 and the spare reach of the vertical channels. The routed pictures are
+the start utilization, the trunk balance, the top's placement setup margin
+and the spare reach of the vertical channels. The routed pictures are
 [runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
 [runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
