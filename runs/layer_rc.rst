@@ -673,9 +673,10 @@ On G2 and H2:
      - 0.1433 (90 nets)
      - 0.1789 (21 nets)
 
-Closely packed nets carry 21 to 27% more capacitance per micron than loose
-ones on every layer of both levels, and each group's mix of the two moves
-from layout to layout. A group of about a hundred nets (the top's M7) or four
+Closely packed nets carry 16 to 52% more capacitance per micron than loose
+ones on every layer of both levels of G2 and H2 (25 to 27% in the
+partition's M6 group and 24 to 25% in the top's M7 group), and each group's
+mix of the two moves from layout to layout. A group of about a hundred nets (the top's M7) or four
 hundred (the partition's M6) has a standard error of 0.7 to 1.7%, so the
 check passes a table only where it lies within 3.6% (at a standard error of
 0.7%) to 1.6% (at 1.7%) of the layout's own value, while a table fitted to
