@@ -714,7 +714,7 @@ On build I, main's layouts, the top's placement setup margin falls short:
    stage_margins: FAIL tracker,place,setup: 127 ps kept, the shift needs 140 ps
 
 The endpoints in the top 5% of that shift were read by register group. On
-G2 they were the sample outputs (204), the partitions' weight, offset,
+G2 they were mostly the sample outputs (204), the partitions' weight, offset,
 sample, read and overlap inputs (183) and the window's clock gates (48). On
 I, 443 of the 505 are the hub's window entries (``u_hub.u_window.g_entry``),
 whose 2,208 endpoints shifted by 69.7 ps at the median against 41.0 ps on

@@ -109,7 +109,7 @@ steering, Flat timing, Trunk balance, Stage margins and Layer RC tables.
 | Trunk balance | core groups within 15 ps | 25.4 ps at SS and 21.7 ps at FF in the trunk stage; 30.7 and 18.1 ps in the trunk report on the finished top |
 | Layer RC | within 5% of OpenRCX on each signal layer | every signal layer of both levels within 5% by two standard errors: capacitance within 1.2% on the partition and 1.5% on the top, resistance within 0.1% |
 | Clock RC | within 5% of OpenRCX | partition -0.2% R, -1.1% C; top trunk +1.3% and -2.9%, leaves +0.7% and -1.4% |
-| Stage margins | each covers its 95th-percentile shift | **missed** on one of twelve: the top's placement setup shift is 139.9 ps against the 127 ps kept, from the hub's window entries behind their clock gates; every other margin covers its shift (closest: partition placement setup, 92.1 ps against 101) |
+| Stage margins | each covers its 95th-percentile shift | **missed** on one of twelve: the top's placement setup shift is 139.9 ps against the 127 ps kept, from the hub's window entries behind their clock gates; every other margin covers its shift (closest: partition global route hold, 7.7 ps against 14) |
 | Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass, with the start utilization reported as the listed miss |
 
 The open items, with their figures, are in [signoff/pending](signoff/pending):
