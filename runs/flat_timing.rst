@@ -348,7 +348,7 @@ common line, func mode:
      - -0.3 ps
      - +27.8 ps
      - +2.2 ps
-     - +25.9 ps
+     - +13.9 ps
    * - I (main's layouts)
      - +29.4 ps (read wrap)
      - +66.9 ps
