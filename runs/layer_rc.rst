@@ -679,9 +679,9 @@ partition's M6 group and 24 to 25% in the top's M7 group), and each group's
 mix of the two moves from layout to layout. A group of about a hundred nets (the top's M7) or four
 hundred (the partition's M6) has a standard error of 0.7 to 1.7%, so the
 check passes a table only where it lies within 3.6% (at a standard error of
-0.7%) to 1.6% (at 1.7%) of the layout's own value, while a table fitted to
-one layout read between -4.5% and +4.8% on the next over the builds of this
-record. A table fitted over two layouts of the same RTL sits
+0.7%) to 1.6% (at 1.7%) of the layout's own value, while the partition's M6,
+checked each time on a layout that its table was not fitted to, read between
+-4.5% and +4.8% over the builds of this record. A table fitted over two layouts of the same RTL sits
 between them and held on build I. It did not hold on build K, whose margins
 changed both levels' layouts: the top's M6 group, the wrap chains, read
 -5.0% there.
