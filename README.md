@@ -82,8 +82,10 @@ Layout of the steering in the frame of the common line.
 
 ## Layout of the steering in the frame of the common line
 
-Every figure below comes from one clean run, build I: `make signoff` on a
-clean checkout of commit b121a96 with an empty build folder (exit 2, on the
+The figures of the bench cases below are those of the case generator's
+runs (runs record Detector steering, reset values), and the gain row is
+model/detector_gain.txt. Every layout figure comes from one clean run,
+build I: `make signoff` on a clean checkout of commit b121a96 with an empty build folder (exit 2, on the
 stage margin check alone), then `signoff run --record` of both levels and
 `make handoff handoff-check integration-figures spare-lists` on the same
 layouts (hand-off run 12). Commit b121a96 is commit 11583cd with the layer RC
