@@ -529,6 +529,129 @@ def run_dgd_quarter_held():
     return run
 
 
+ZERO_HELD_LEVELS = (0.30, -0.30)
+ZERO_HELD_WORDS = 4500
+ZERO_HELD_MEAN_WORDS = 1500
+ZERO_HELD_RESIDUAL = 0.5
+
+
+def unrounded_sample(source, n):
+    # the sample of the source's signal at n/2 symbols, before rounding: the on-time sample at d = 0
+    first, second = source.polarizations(n)
+    x = source.mix[0] * first + source.mix[1] * second
+    y = source.mix[2] * first + source.mix[3] * second
+    return tuple(source.amplitude * v for v in (x.real, x.imag, y.real, y.imag))
+
+
+def error_powers(run, source, reference, first_word, last_word):
+    # squared distance of the input and of the output samples from the unrounded on-time samples, summed
+    # over every lane and component of the words; the output of word w leaves LATENCY edges after it
+    power_in = power_out = 0.0
+    for w in range(first_word, last_word):
+        valid, lanes = run.core_expect[w + LATENCY][:2]
+        if not valid or lanes is None:
+            raise ValueError("no output for word %d" % w)
+        for j in range(tm.LANES):
+            n = tm.LANES * w + j
+            ideal = unrounded_sample(reference, n)
+            sample_in = source.sample(n)
+            power_in += sum((a - b) ** 2 for a, b in zip(sample_in, ideal))
+            power_out += sum((a - b) ** 2 for a, b in zip(lanes[j], ideal))
+    return power_in, power_out
+
+
+def run_dgd_zero_held():
+    # reset values, DGD 0 and the states on X and Y, the input held late and then early by 0.30 sample:
+    # each hold is corrected towards the lock point, with the sign that reduces it
+    seed = 292
+    length = TRAFFIC_START + len(ZERO_HELD_LEVELS) * ZERO_HELD_WORDS + LATENCY
+    first_hold = tm.LANES * TRAFFIC_START
+
+    def offset(n):
+        k = min(max(n - first_hold, 0) // (tm.LANES * ZERO_HELD_WORDS), len(ZERO_HELD_LEVELS) - 1)
+        return ZERO_HELD_LEVELS[k] / 2.0
+    source = DpQpskSource(seed, dgd=0.0, rotation_deg=0.0, phase_deg=0.0, offset=offset)
+    stim = Stimulus(length, seed, source)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["held_offsets_samples %s words %d each from word %d, dgd_symbols 0 rotation_deg 0 phase_deg 0"
+             % (" ".join("%+.2f" % level for level in ZERO_HELD_LEVELS), ZERO_HELD_WORDS, TRAFFIC_START)]
+    run = Run("dgd_zero_held", "DGD 0 with the principal states on X and Y and the reset values, the input held"
+              " 0.30 sample late and then 0.30 sample early", stim.build(), [("reset", APB_RESET_EDGES)], stim.rst_n,
+              notes).simulate()
+    # the reference takes the symbols that the stimulus drew, which cover every sample of the run
+    reference = DpQpskSource(seed, dgd=0.0, rotation_deg=0.0, phase_deg=0.0)
+    reference.symbols = source.symbols
+    for k, level in enumerate(ZERO_HELD_LEVELS):
+        last = TRAFFIC_START + (k + 1) * ZERO_HELD_WORDS
+        first = last - ZERO_HELD_MEAN_WORDS
+        taus = [run.offset_for_word(w) for w in range(first, last)]
+        mean = sum(taus) / len(taus)
+        applied_input = 64.0 * level
+        residual = applied_input + mean
+        met = mean * applied_input < 0 and abs(residual) <= ZERO_HELD_RESIDUAL * abs(applied_input)
+        power_in, power_out = error_powers(run, source, reference, first, last)
+        closer = power_out < power_in
+        run.info.append("held_offset %+.2f sample words %d to %d offset_mean %.2f/64 residual %.2f/64 limit %.1f/64 %s"
+                        % (level, first, last - 1, mean, residual, ZERO_HELD_RESIDUAL * abs(applied_input),
+                           "met" if met else "MISSED"))
+        run.info.append("held_offset %+.2f sample error_power output/input %.3f %s"
+                        % (level, power_out / power_in, "met" if closer else "MISSED"))
+        if not met:
+            run.problems.append("held offset %+.2f sample: offset %.2f/64 leaves %.2f/64, limit %.1f/64"
+                                % (level, mean, residual, ZERO_HELD_RESIDUAL * abs(applied_input)))
+        if not closer:
+            run.problems.append("held offset %+.2f sample: output error power %.3f of the input's"
+                                % (level, power_out / power_in))
+    write_input_offsets(run, offset, length)
+    return run
+
+
+ZERO_WORDS = 20000
+QUARTER_WORDS = 12000
+QUARTER_SETTLE = 4000
+
+
+def run_dgd_zero_quarter():
+    # reset values; DGD 0 with the states on X and Y, long enough for a chance change of class in the
+    # sign steering of the frame's class (partition 1 at word 11790 of this signal), then DGD T/4 at
+    # the optimum of the state on X: every partition follows that state, which leads
+    seed = 13
+    zero_start = TRAFFIC_START
+    quarter_start = zero_start + ZERO_WORDS
+    length = quarter_start + QUARTER_WORDS + LATENCY
+    zero = DpQpskSource(seed, dgd=0.0, offset=lambda n: 0.04)
+    quarter = DpQpskSource(seed + 1000, dgd=0.25)
+    stim = Stimulus(length, seed)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["dgd_symbols 0 rotation_deg 0 offset_samples +0.08 words %d to %d, dgd_symbols 0.250 rotation_deg 0"
+             " offset 0 from word %d, no jitter, reset values" % (zero_start, quarter_start - 1, quarter_start)]
+    classes = []
+
+    def trace(tracker, j):
+        run.offsets.append(tracker.broadcast)
+        run.states.append(HandshakeState(tracker))
+        classes.append(tuple(frame.negative_class for frame in tracker.frames) if None not in tracker.frames else None)
+
+    run = Run("dgd_zero_quarter", "DGD 0 with the principal states on X and Y for %d words and then DGD T/4 with"
+              " the undelayed state on X at its optimum, with the reset values" % ZERO_WORDS,
+              stim.build(lambda j: (zero if j < quarter_start else quarter).word(j)), [("reset", APB_RESET_EDGES)],
+              stim.rst_n, notes)
+    run.tracker, run.master, run.core_expect, run.apb_stim, run.apb_expect = tm.simulate(
+        run.stim, run.operations, run.det_symbols, trace=trace)
+    changes = [(j, "".join("1" if c else "0" for c in now)) for j, (before, now) in
+               enumerate(zip(classes, classes[1:]), 1) if before is not None and now is not None and before != now]
+    run.info.append("class_changes %s" % (" ".join("edge %d classes %s" % change for change in changes) or "none"))
+    final = classes[-1]
+    in_class_one = final is not None and all(final)
+    run.info.append("classes_at_end %s %s" % ("".join("1" if c else "0" for c in final or ()),
+                                             "met" if in_class_one else "MISSED"))
+    if not in_class_one:
+        run.problems.append("a partition ends in class 0 at DGD T/4 with the states on X and Y")
+    check_quiet(run, quarter_start + QUARTER_SETTLE, quarter_start + QUARTER_WORDS)
+    write_input_offsets(run, lambda n: zero.offset(n) if n < tm.LANES * quarter_start else 0.0, length)
+    return run
+
+
 def run_bypass():
     length = 1100
     source, offset = jitter_source(303, 0.2, 300)
@@ -970,7 +1093,7 @@ def run_status_write():
 
 
 RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "dgd_quarter_held", "dgd_five_sixteenths",
-        "class_change", "small_signal", "large_signal",
+        "dgd_zero_held", "dgd_zero_quarter", "class_change", "small_signal", "large_signal",
         "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors", "boundary", "handshake", "status_poll",
         "status_release", "status_handshake", "status_lag", "status_write")
 

@@ -164,6 +164,14 @@ RESET_AXIS = ((False, AXIS_ONE), (False, 0))
 CLASS_FRAMES = 256
 # the class after reset takes the state that leads, where X and Y each carry one state
 RESET_CLASS = True
+# the weighted tone: at steps 13 to 15 each term of T3, times the magnitude of its detector
+# weight above bit 3, meets the tone accumulator of its detector, and the products of X and Y
+# count four times, as in the weighted error
+TONE_GAIN_SHIFT = 4
+# the operand of each detector registers at steps 13 to 15 and meets its tone accumulator at
+# the next step: (detector, factor) at the product's step
+GAIN_OPERAND_STEPS = {13: 0, 14: 1, 15: 2}
+TONE_PRODUCT_STEPS = {14: (0, 4), 15: (1, 4), 0: (2, 1)}
 # the sum detector takes the part of the projection of S - X - Y beyond half that of X - Y
 CROSS_FLOOR_SHIFT = 1
 # operands of steps 1 to 10, as indices into (AX, AY, AS, BX, BY, BS), and the axis part each takes:
@@ -218,16 +226,20 @@ def signed_product(first, second):
     return -product if first[0] != second[0] else product
 
 
-def normalized_axis(real, imaginary, negative_class):
-    # the larger part takes bits 7:0; the axis is turned over where nR - c nI is negative
+def normalized_axis(real, imaginary, turn_over):
+    # the larger part takes bits 7:0; the axis is turned over where the weighted tone of the
+    # terms of the frame whose signs the parts took was negative
     m_r, m_i = magnitude(real), magnitude(imaginary)
     length = (m_r | m_i).bit_length()
-    axis = [real < 0, scaled(m_r, OPERAND_BITS, length)], [imaginary < 0, scaled(m_i, OPERAND_BITS, length)]
-    turned = signed_value(axis[1]) if negative_class else -signed_value(axis[1])
-    if signed_value(axis[0]) + turned < 0:
-        axis[0][0] = not axis[0][0]
-        axis[1][0] = not axis[1][0]
-    return tuple(tuple(part) for part in axis)
+    return ((bool(real < 0) != turn_over, scaled(m_r, OPERAND_BITS, length)),
+            (bool(imaginary < 0) != turn_over, scaled(m_i, OPERAND_BITS, length)))
+
+
+def gain_operand(normalized, det_gain, index):
+    # a term of T3 times the magnitude of its detector weight, above bit 3: at most 511 x 8 >> 4 = 255
+    signs, terms, _ = normalized
+    weight = weights(det_gain)[index]
+    return signs[index] != (weight < 0), (terms[index] * abs(weight)) >> TONE_GAIN_SHIFT
 
 
 def class_wrong(negative_class, common, cross):
@@ -237,7 +249,12 @@ def class_wrong(negative_class, common, cross):
 def class_counts(negative_class, common, difference, cross):
     m_common, m_difference, m_cross = magnitude(common), magnitude(difference), magnitude(cross)
     clear = 4 * m_cross > 3 * m_difference and 4 * m_common > m_difference + m_cross
-    return class_wrong(negative_class, common, cross) and clear
+    wrong = class_wrong(negative_class, common, cross)
+    if negative_class:
+        # class 1 leaves only for a cross term of at least a quarter of the common one
+        return wrong and clear and 4 * m_cross > m_common
+    # class 0 returns where the cross term calls for class 1, or is below half the difference term
+    return (wrong and clear) or 2 * m_cross < m_difference
 
 
 def cross_term(negative_class, common, difference, cross):
@@ -275,6 +292,9 @@ class SteeringFrame:
         self.alignment = (False, False, False)
         self.negative_class = RESET_CLASS
         self.count = 0
+        self.terms = ZERO_TERMS
+        self.gain_operand = (False, 0)
+        self.tone = 0
 
     def reset(self):
         self.step = 0
@@ -283,6 +303,9 @@ class SteeringFrame:
         self.alignment = (False, False, False)
         self.negative_class = RESET_CLASS
         self.count = 0
+        self.terms = ZERO_TERMS
+        self.gain_operand = (False, 0)
+        self.tone = 0
 
     @property
     def projections(self):
@@ -290,12 +313,19 @@ class SteeringFrame:
         q_x, q_y, common, difference, cross = self.sums
         return (q_x, q_y, cross_term(self.negative_class, common, difference, cross))
 
-    def edge(self, lines):
-        # lines: (AX, AY, AS, BX, BY, BS) as they stand before the edge
+    def edge(self, lines, det_gain=RESET_DET_GAIN):
+        # lines: (AX, AY, AS, BX, BY, BS) as they stand before the edge, det_gain the partition's pin register
         step = self.step
         self.step = (step + 1) % FRAME_STEPS
         if step in (4, 5, 8, 9, 11):
             self.add_projection(step)
+        if step in TONE_PRODUCT_STEPS:
+            # the weighted tone of T3's terms: the sign of sum(4 wX qX AX, 4 wY qY AY, wS qS AS)
+            index, factor = TONE_PRODUCT_STEPS[step]
+            product = factor * signed_product(operand(lines[index], self.shift), self.gain_operand)
+            self.tone = product if index == 0 else self.tone + product
+        if step in GAIN_OPERAND_STEPS:
+            self.gain_operand = gain_operand(self.terms, det_gain, GAIN_OPERAND_STEPS[step])
         if step == 0:
             self.shift = operand_shift(lines)
         elif 1 <= step <= 10:
@@ -322,8 +352,10 @@ class SteeringFrame:
         elif step == TERMS_STEP:
             _, _, common, difference, cross = self.sums
             real, imaginary = self.axis_sum
+            # the axis takes the signs of the frame before this one, and so does the weighted tone
             if magnitude(real) | magnitude(imaginary):
-                self.axis = normalized_axis(real, imaginary, self.negative_class)
+                self.axis = normalized_axis(real, imaginary, self.tone < 0)
+            self.terms = normalized_terms(self.projections)
             if class_counts(self.negative_class, common, difference, cross):
                 self.count += 1
                 if self.count == CLASS_FRAMES:
@@ -660,7 +692,7 @@ class Tracker:
                 new_frame = X
             else:
                 new_frame = copy.copy(frame)
-                new_frame.edge(accumulators + error_accumulators)
+                new_frame.edge(accumulators + error_accumulators, self.gain_pin[p])
             new["frames"][p] = new_frame
             normalized, weights = self.normalized_terms[p], self.steering_weights[p]
             if frame is None:

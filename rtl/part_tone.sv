@@ -8,6 +8,7 @@ module part_tone (
     input  logic signed [12:0] error_y,
     input  logic signed [14:0] error_sum,
     input  logic        error_valid,
+    input  logic [11:0] detector_gain,
     output logic signed [6:0] weight_x,
     output logic signed [6:0] weight_y,
     output logic signed [6:0] weight_sum
@@ -100,9 +101,10 @@ module part_tone (
   end
 
   // frame of 16 edges: the shift at step 0, the projections of the lines onto the axis n and
-  // onto j n in steps 1 to 10, and the terms, the class and the new axis at step 12. The axis
-  // tracks the line of X + Y from three vectors along it: that line, and the lines of X - Y
-  // and of X + Y - S turned a quarter turn
+  // onto j n in steps 1 to 10, the terms, the class and the new axis at step 12, and the
+  // weighted tone of the terms in steps 14, 15 and 0. The axis tracks the line of X + Y from
+  // three vectors along it: that line, and the lines of X - Y and of X + Y - S turned a
+  // quarter turn
   logic [3:0] step;
   logic [3:0] operand_shift;
 
@@ -164,7 +166,9 @@ module part_tone (
       4'd2, 4'd6: line_select = 3'd2;
       4'd3, 4'd7: line_select = 3'd1;
       4'd4, 4'd8: line_select = 3'd3;
-      4'd9:       line_select = 3'd4;
+      4'd9, 4'd0: line_select = 3'd4;
+      4'd14:      line_select = 3'd0;
+      4'd15:      line_select = 3'd2;
       default:    line_select = 3'd5;
     endcase
   end
@@ -173,19 +177,25 @@ module part_tone (
   assign first_magnitude = |line_shifted[23:8] ? 8'hff : line_shifted[7:0];
   assign first_negative = line_negative[line_select];
 
-  // second operand, a part of the axis: nR at steps 1, 2, 7, 8 and 10, nI at 3 and 4, -nI at 5, 6 and 9
+  // second operand, a part of the axis: nR at steps 1, 2, 7, 8 and 10, nI at 3 and 4, -nI at 5, 6
+  // and 9; and the gain operand at steps 14, 15 and 0
   logic       axis_real_negative;
   logic       axis_imaginary_negative;
   logic [7:0] axis_real;
   logic [7:0] axis_imaginary;
+  logic       gain_operand_negative;
+  logic [7:0] gain_operand;
   logic       second_real;
+  logic       second_gain;
   logic [7:0] second_magnitude;
   logic       second_negative;
 
   assign second_real = step == 4'd1 || step == 4'd2 || step == 4'd7 || step == 4'd8 || step == 4'd10;
-  assign second_magnitude = second_real ? axis_real : axis_imaginary;
-  assign second_negative = second_real ? axis_real_negative
-                                       : axis_imaginary_negative ^ (step == 4'd5 || step == 4'd6 || step == 4'd9);
+  assign second_gain = step == 4'd14 || step == 4'd15 || step == 4'd0;
+  assign second_magnitude = second_gain ? gain_operand : second_real ? axis_real : axis_imaginary;
+  assign second_negative = second_gain ? gain_operand_negative
+                           : second_real ? axis_real_negative
+                                         : axis_imaginary_negative ^ (step == 4'd5 || step == 4'd6 || step == 4'd9);
 
   logic [15:0]        product_magnitude;
   logic signed [17:0] product;
@@ -334,14 +344,19 @@ module part_tone (
   assign cross_excess = cross_open && !cross_floor[19] ? cross_floor[18:0] : '0;
   assign cross_negative = cross_sum[19] ^ negative_class;
 
-  // a frame counts towards a change of class where the class is wrong, 4 |cross_sum| > 3 |difference|
-  // and 4 |common| > |difference| + |cross_sum|; the class changes after 256 such frames in a row
+  // class 1 counts a frame towards a change where the class is wrong, 4 |cross_sum| > 3 |difference|,
+  // 4 |common| > |difference| + |cross_sum| and 4 |cross_sum| > |common|; class 0 where the class is
+  // wrong with the first two conditions, or 2 |cross_sum| < |difference|. The class changes after 256
+  // such frames in a row
   logic [7:0]  class_count;
+  logic        class_clear;
   logic        class_counts;
   logic        next_class;
 
-  assign class_counts = class_wrong && {cross_magnitude, 2'b00} > 21'({difference_magnitude, 1'b0} + 21'(difference_magnitude))
-                        && {common_magnitude, 2'b00} > 20'(difference_magnitude) + 20'(cross_magnitude);
+  assign class_clear = class_wrong && {cross_magnitude, 2'b00} > 21'({difference_magnitude, 1'b0} + 21'(difference_magnitude))
+                       && {common_magnitude, 2'b00} > 20'(difference_magnitude) + 20'(cross_magnitude);
+  assign class_counts = negative_class ? class_clear && {cross_magnitude, 2'b00} > 21'(common_magnitude)
+                                       : class_clear || {cross_magnitude, 1'b0} < 20'(difference_magnitude);
   assign next_class = negative_class ^ (class_counts && &class_count);
 
   always_ff @(posedge clk) begin
@@ -356,17 +371,17 @@ module part_tone (
     end
   end
 
-  // new axis, scaled so that its larger part takes 8 bits, and turned over where nR - c nI is
-  // negative, with c = -1 for class 1 and +1 for class 0, as the class stands
+  logic signed [20:0] weighted_tone;
+
+  // new axis, scaled so that its larger part takes 8 bits, and turned over where the weighted
+  // tone is negative. The tone was formed with the terms of the frame whose projections gave
+  // the signs of the axis sums, so both refer to the same axis
   logic [12:0] real_axis_magnitude;
   logic [12:0] imaginary_axis_magnitude;
   logic [12:0] axis_bits;
   logic [3:0]  axis_length;
   logic [20:0] real_scaled;
   logic [20:0] imaginary_scaled;
-  logic signed [9:0] real_value;
-  logic signed [9:0] imaginary_value;
-  logic signed [9:0] side;
   logic        turn_over;
 
   assign real_axis_magnitude = real_axis_sum[13] ? ~real_axis_sum[12:0] : real_axis_sum[12:0];
@@ -382,10 +397,7 @@ module part_tone (
 
   assign real_scaled = (21'(real_axis_magnitude) << 8) >> axis_length;
   assign imaginary_scaled = (21'(imaginary_axis_magnitude) << 8) >> axis_length;
-  assign real_value = real_axis_sum[13] ? -10'(real_scaled[7:0]) : 10'(real_scaled[7:0]);
-  assign imaginary_value = imaginary_axis_sum[13] ? -10'(imaginary_scaled[7:0]) : 10'(imaginary_scaled[7:0]);
-  assign side = negative_class ? real_value + imaginary_value : real_value - imaginary_value;
-  assign turn_over = side[9];
+  assign turn_over = weighted_tone[20];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -450,6 +462,62 @@ module part_tone (
       term_x_t3 <= term_x_scaled[15:7];
       term_y_t3 <= term_y_scaled[15:7];
       term_sum_t3 <= term_sum_scaled[15:7];
+    end
+  end
+
+  // the weighted tone: sum(4 wX qX AX, 4 wY qY AY, wS qS AS) with the terms of T3 for q and the
+  // detector weights of det_gain for w. Each term times the magnitude of its weight, above bit
+  // 3, registers at steps 13 to 15 as the gain operand (at most 511 x 8 >> 4 = 255), and meets
+  // its tone accumulator at the next step
+  logic        [3:0]  gain_weight;
+  logic        [3:0]  gain_weight_magnitude;
+  logic        [8:0]  gain_term;
+  logic               gain_term_negative;
+  logic        [12:0] gain_product;
+
+  always_comb begin
+    case (step)
+      4'd13: begin
+        gain_weight = detector_gain[3:0];
+        gain_term = term_x_t3;
+        gain_term_negative = negative_t3[0];
+      end
+      4'd14: begin
+        gain_weight = detector_gain[7:4];
+        gain_term = term_y_t3;
+        gain_term_negative = negative_t3[1];
+      end
+      default: begin
+        gain_weight = detector_gain[11:8];
+        gain_term = term_sum_t3;
+        gain_term_negative = negative_t3[2];
+      end
+    endcase
+  end
+
+  assign gain_weight_magnitude = gain_weight[3] ? 4'(-gain_weight) : gain_weight;
+  assign gain_product = 13'(gain_term) * 13'(gain_weight_magnitude);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gain_operand <= '0;
+      gain_operand_negative <= 1'b0;
+    end else if (step == 4'd13 || step == 4'd14 || step == 4'd15) begin
+      gain_operand <= gain_product[11:4];
+      gain_operand_negative <= gain_term_negative ^ gain_weight[3];
+    end
+  end
+
+  // X and Y count four times, as in the weighted error
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      weighted_tone <= '0;
+    end else if (step == 4'd14) begin
+      weighted_tone <= 21'(product) <<< 2;
+    end else if (step == 4'd15) begin
+      weighted_tone <= weighted_tone + (21'(product) <<< 2);
+    end else if (step == 4'd0) begin
+      weighted_tone <= weighted_tone + 21'(product);
     end
   end
 

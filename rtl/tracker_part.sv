@@ -74,6 +74,7 @@ module tracker_part #(
       .error_y      (error_y[1]),
       .error_sum    (error_sum[1]),
       .error_valid  (detector_valid_d2),
+      .detector_gain(detector_gain),
       .weight_x     (weight_x),
       .weight_y     (weight_y),
       .weight_sum   (weight_sum)

@@ -50,6 +50,21 @@ module tracker_tb;
   localparam int HELD_SLOW_FIRST = HELD_JITTER_FIRST + 500;
   localparam int HELD_SLOW_LAST = HELD_JITTER_FIRST + HELD_PERIOD - 1;
 
+  // held offsets of dgd_zero_held
+  // DGD 0, the input held 0.30 sample late and then 0.30 sample early from
+  // the first valid word; each hold is corrected with the sign that reduces
+  // it, leaving at most half of it
+  localparam int ZERO_HELD_FIRST = 170;
+  localparam int ZERO_HELD_WORDS = 4500;
+  localparam int ZERO_HELD_COUNT = 2;
+  localparam int ZERO_HELD_MEAN_WORDS = 1500;
+  localparam real ZERO_HELD_RESIDUAL = 0.5;
+
+  // dgd_zero_quarter: DGD 0 for 20000 words from the first valid word, then
+  // DGD T/4 at the optimum of the state on X, measured after 4000 words
+  localparam int ZERO_QUARTER_QUIET_FIRST = 170 + 20000 + 4000;
+  localparam int ZERO_QUARTER_QUIET_LAST = 170 + 20000 + 12000 - 1;
+
   // steady error start
   // on the steady word the steering weights settle within three frames
   // (48 valid words) of the first valid word, taken as 240 with margin. Words
@@ -545,6 +560,77 @@ module tracker_tb;
     return problem;
   endfunction
 
+  function automatic real magnitude_of(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic string check_zero_held();
+    string problem;
+    real hold[$];
+    real mean;
+    real residual;
+    real input_level;
+    int first;
+    int last;
+
+    problem = missing_word(ZERO_HELD_FIRST + ZERO_HELD_WORDS - ZERO_HELD_MEAN_WORDS,
+                           ZERO_HELD_FIRST + ZERO_HELD_COUNT * ZERO_HELD_WORDS - 1);
+    if (problem != "")
+      return problem;
+    for (int k = 0; k < ZERO_HELD_COUNT; k++) begin
+      first = ZERO_HELD_FIRST + k * ZERO_HELD_WORDS;
+      last = first + ZERO_HELD_WORDS - 1;
+      input_level = input_offset[first];
+      for (int w = first; w <= last; w++)
+        if (input_offset[w] != input_level)
+          return $sformatf("%s: jitter.txt changes within the hold of words %0d to %0d", case_name, first, last);
+      if (input_level == 0.0)
+        return $sformatf("%s: jitter.txt holds no offset in words %0d to %0d", case_name, first, last);
+      first = last - ZERO_HELD_MEAN_WORDS + 1;
+      hold.delete();
+      for (int w = first; w <= last; w++)
+        hold.push_back(derived_offset[w]);
+      mean = mean_of(hold);
+      residual = input_level + mean;
+      $display("%s held input %.1f/64 words %0d to %0d offset_mean %.2f/64 residual %.2f/64 limit %.1f/64",
+               case_name, input_level, first, last, mean, residual, ZERO_HELD_RESIDUAL * magnitude_of(input_level));
+      if (mean * input_level >= 0.0 || magnitude_of(residual) > ZERO_HELD_RESIDUAL * magnitude_of(input_level))
+        problem = {problem, problem == "" ? "" : "\n",
+                   $sformatf("%s: held input %.1f/64 meets an offset of %.2f/64, leaving %.2f/64, limit %.1f/64",
+                             case_name, input_level, mean, residual, ZERO_HELD_RESIDUAL * magnitude_of(input_level))};
+    end
+    return problem;
+  endfunction
+
+  function automatic string check_quiet(input int quiet_first, input int quiet_last);
+    string problem;
+    real quiet[$];
+    real mean;
+    real distance;
+    real largest;
+
+    problem = missing_word(quiet_first, quiet_last);
+    if (problem != "")
+      return problem;
+    for (int w = quiet_first; w <= quiet_last; w++) begin
+      if (input_offset[w] != 0.0)
+        return $sformatf("%s: jitter.txt holds an offset at word %0d", case_name, w);
+      quiet.push_back(derived_offset[w]);
+    end
+    mean = mean_of(quiet);
+    largest = 0.0;
+    foreach (quiet[i]) begin
+      distance = quiet[i] > mean ? quiet[i] - mean : mean - quiet[i];
+      if (distance > largest)
+        largest = distance;
+    end
+    $display("%s quiet words %0d to %0d offset_mean %.2f/64 largest_deviation %.2f/64 bound %.0f/64",
+             case_name, quiet_first, quiet_last, mean, largest, QUIET_BOUND);
+    if (largest > QUIET_BOUND)
+      return $sformatf("%s: offset wanders by %.2f/64 without jitter, bound %.0f/64", case_name, largest, QUIET_BOUND);
+    return "";
+  endfunction
+
   // returns the bounds missed, empty when all are met
   function automatic string check_tracking();
     if (ctrl_writes != 0)
@@ -553,6 +639,10 @@ module tracker_tb;
       return check_quiet_then_slow(QUIET_FIRST, QUIET_LAST, SLOW_FIRST, SLOW_LAST);
     if (case_name == "dgd_five_sixteenths")
       return check_quiet_then_slow(FIVE_QUIET_FIRST, FIVE_QUIET_LAST, FIVE_SLOW_FIRST, FIVE_SLOW_LAST);
+    if (case_name == "dgd_zero_held")
+      return check_zero_held();
+    if (case_name == "dgd_zero_quarter")
+      return check_quiet(ZERO_QUARTER_QUIET_FIRST, ZERO_QUARTER_QUIET_LAST);
     return check_held();
   endfunction
 
@@ -1172,7 +1262,8 @@ module tracker_tb;
       fail($sformatf("%s: apb.stim has %0d lines and apb.expect %0d", case_dir, stim_lines, expect_lines));
     apb_lines = stim_lines;
     tracking_case = case_name == "dgd_quarter" || case_name == "dgd_quarter_held" ||
-                    case_name == "dgd_five_sixteenths";
+                    case_name == "dgd_five_sixteenths" || case_name == "dgd_zero_held" ||
+                    case_name == "dgd_zero_quarter";
     if (tracking_case)
       read_input_offsets();
 
