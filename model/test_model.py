@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import sys
@@ -109,6 +110,26 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(tm.normalized_terms((3 << 12, 1 << 12, 0)), ((False,) * 3, (192, 64, 0), 64))
         self.assertEqual(tm.normalized_terms((-(3 << 12), 1 << 12, 5 << 12)), ((True, False, False), (95, 32, 160), 71))
 
+    def test_turn_over(self):
+        # lines of X and Y in phase, with S their sum, turned by the offset from the lock point: the
+        # weights keep their sign up to 90 degrees of line angle either side and turn over beyond
+        line = 100 << 10
+        for degrees, sign in ((0, 1), (60, 1), (85, 1), (95, -1), (120, -1), (-60, 1), (-85, 1), (-95, -1),
+                              (180, -1)):
+            tone = int(line * math.cos(math.radians(degrees)))
+            error = int(line * math.sin(math.radians(degrees)))
+            lines = ((tone, tone, 2 * tone), (error, error, 2 * error))
+            self.assertEqual(tm.converged_weights(*lines), (16 * sign, 16 * sign, 0), degrees)
+            # negative detector weights turn the steering weights over, so that the coefficients keep their sign
+            self.assertEqual(tm.converged_weights(*lines, det_gain=0x5EE), (-16 * sign, -16 * sign, 0), degrees)
+
+    def test_gain_operand(self):
+        # a term of T3 times the magnitude of its detector weight, above bit 3, with both signs
+        normalized = ((False, True, False), (511, 200, 17), 64)
+        self.assertEqual(tm.gain_operand(normalized, 0x8F7, 0), (False, 223))
+        self.assertEqual(tm.gain_operand(normalized, 0x8F7, 1), (False, 12))
+        self.assertEqual(tm.gain_operand(normalized, 0x8F7, 2), (True, 8))
+
     def test_cross_term(self):
         # the sum detector takes the cross term beyond half the difference, with the class's sign
         self.assertEqual(tm.cross_term(False, 1000, 400, 900), 700)
@@ -124,6 +145,12 @@ class ArithmeticTest(unittest.TestCase):
         # the cross term must exceed 3/4 of the difference and be clear of the common part
         self.assertFalse(tm.class_counts(True, 1000, 1200, 900))
         self.assertFalse(tm.class_counts(True, 300, 400, 901))
+        # class 1 counts only for a cross term of more than a quarter of the common part
+        self.assertFalse(tm.class_counts(True, 1000, 100, 250))
+        self.assertTrue(tm.class_counts(True, 1000, 100, 251))
+        # class 0 also counts where the cross term is below half the difference term
+        self.assertTrue(tm.class_counts(False, 1000, 500, 249))
+        self.assertFalse(tm.class_counts(False, 1000, 500, 250))
 
     def test_steering_frame(self):
         # one frame from reset: AX = 200 and BY = 100 above bit 8, the axis (128, 0), class 1

@@ -382,7 +382,7 @@ class SteeringFrame:
             self.sums = (q_x, q_y, common, difference, cross + projection)
 
 
-def converged_state(tone_lines, error_lines, frames=64):
+def converged_state(tone_lines, error_lines, frames=64, det_gain=RESET_DET_GAIN):
     # the frame run against held accumulators until the axis settles, and on through every
     # change of class that the held lines call for
     frame = SteeringFrame()
@@ -390,20 +390,20 @@ def converged_state(tone_lines, error_lines, frames=64):
     lines = tuple(tone_lines) + tuple(error_lines)
     for _ in range(3):
         for _ in range(frames * FRAME_STEPS):
-            frame.edge(lines)
+            frame.edge(lines, det_gain)
         if frame.count == 0:
             break
         for _ in range((CLASS_FRAMES - frame.count) * FRAME_STEPS):
-            frame.edge(lines)
+            frame.edge(lines, det_gain)
     return frame
 
 
-def converged_weights(tone_lines, error_lines, frames=64):
-    frame = converged_state(tone_lines, error_lines, frames)
+def converged_weights(tone_lines, error_lines, frames=64, det_gain=RESET_DET_GAIN):
+    frame = converged_state(tone_lines, error_lines, frames, det_gain)
     # run to the step at which T3 loads
     lines = tuple(tone_lines) + tuple(error_lines)
     while frame.step != TERMS_STEP:
-        frame.edge(lines)
+        frame.edge(lines, det_gain)
     return steering_weights(normalized_terms(frame.projections))
 
 
