@@ -432,17 +432,27 @@ lock point lies at or near its optimum (at DGD T/4 at the optimum, at 5T/16
 0.024 symbol from it). At other rotations it lies between the line of X + Y
 and the optimum of the state that the partitions follow. The steering
 weights turn over with the sampling phase, so the response repeats every
-half symbol and there are two lock points a symbol.
+half symbol and there are two lock points a symbol. They turn over midway
+between two lock points, so a constant offset, or a jitter peak, of up to
+nearly a quarter symbol (half a sample) on either side of the lock point is
+corrected towards it, at every DGD and rotation and in either class.
 
 Each partition picks the state it follows (its class) from the sum
 detector's cross term, and changes it only after the lines have called for
-the other state in 256 frames (4,096 edges) in a row. After a reset or a
-change of polarization the offset can therefore step once per partition
-several thousand words later. Where the call is marginal (about 18 and 72
-degrees at phase 0, and 30 to 60 degrees near 3T/8), the partitions change
-at different times, and the offset moves in up to eight steps over many
-thousand words before it holds (15.6/64 sample in all in a model run at
-5T/16 and 20 degrees).
+the other state in 256 frames (4,096 edges) in a row. It returns to the
+state that leads once the cross term has stayed below half the difference
+term for as long, so at rotations of 0 and 90 degrees every partition
+follows the state that leads, whatever the input did before. After a reset
+or a change of polarization the offset can therefore step once per
+partition several thousand words later. Where the call is marginal (about
+18 and 72 degrees at phase 0, and 30 to 60 degrees near 3T/8), the
+partitions change at different times, and the offset moves in up to eight
+steps over many thousand words (10.5/64 sample from its mean in a model run
+at 5T/16 and 20 degrees, with partitions still changing after 26,000
+words). The lock points of the two classes lie up to 0.42 sample apart
+there, and until every partition has changed, an offset held on one side
+of the lock point that the lines call for can be moved away from it
+(Chenango-TR block plan, section Detector weights).
 
 The 32 SRAMs (``fakeregfile_64x64``) have no layout in the kit. Their cells
 are empty in the GDS, and the chip must supply their layout. Their timing

@@ -257,9 +257,14 @@ weights follow the polarization state of the input within about 1,000 valid
 words, hold under a common timing offset, and are not visible to software.
 They are zero when the core leaves reset and take their values from the
 first valid words. Where X and Y each carry one principal state, a partition
-follows the state that leads, and it changes to the other state only where
-the sum detector's cross term calls for it in 256 frames (4,096 edges) in a
-row.
+follows the state that leads. It changes to the other state only where the
+sum detector's cross term calls for it in 256 frames (4,096 edges) in a row,
+and changes back once the cross term falls below half of the difference
+term for as long. The steering weights of a partition change sign together
+midway between two lock points, where the in-phase part of its weighted
+detector line, taken with the DET_GAIN weights, changes sign, so a constant
+offset of up to nearly a quarter symbol on either side of the lock point is
+corrected towards it.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A write to STATUS, whatever its data, is

@@ -193,7 +193,8 @@ counts as -A-1.
      - Work
    * - 0
      - the operand shift s, which is the bit length of the largest magnitude
-       of the six accumulators less 8, and at least 8
+       of the six accumulators less 8, and at least 8; and the last product
+       of the weighted tone, with the shift of the frame before
    * - 1 to 10
      - the products of the accumulators above the shift, limited to 255, as
        they stand at that step, with nR, nI or -nI: AX nR, AY nR, BX nI,
@@ -203,6 +204,9 @@ counts as -A-1.
    * - 12
      - the terms (T3), the class, the signs of the three vectors'
        projections and the new axis
+   * - 13 to 15
+     - the gain operands of X, Y and S from T3 and ``det_gain``, and at
+       steps 14 and 15 the products of AX and AY with the first two
 
 X and Y take alternate steps, so the accumulators rise by only one word
 between the products of X and those of Y. The sums are
@@ -221,8 +225,26 @@ The next axis is 4 gA (LX + LY) + 4 gD j(LX - LY) + gC j(LX + LY - LS), with
 gA, gD and gC the signs of PA, PD and PC in the frame before, read from the
 operands of steps 1 to 4, 9 and 10. Its parts are shifted together so that
 the larger magnitude takes bits 7:0 with its leading one in bit 7, and the
-axis is turned over where nR - c nI is negative, with c as the class stands.
-The axis resets to (128, 0) and holds where both parts are zero. The cross
+axis is turned over where the weighted tone V of the frame before is
+negative. The axis resets to (128, 0) and holds where both parts are zero.
+
+The weighted tone is the in-phase part of the line of the weighted error U,
+
+.. code-block:: text
+
+   V = 4 wX nX AX + 4 wY nY AY + wS nS AS
+
+with the terms nP of T3 (below) in place of the steering weights, each with
+its sign, and the weights wP of ``det_gain`` as the partition's pin register
+holds them. At steps 13, 14 and 15 a gain operand register takes
+(nP \* \|wP\|) >> 4 for X, Y and S in turn (at most 511 x 8 >> 4 = 255),
+with the sign of nP wP, and the multiplier takes it with AX, AY and AS above
+the operand shift at steps 14, 15 and 0. The products of X and Y count four
+times. V (21 bits) and the gain operand are cleared by reset. The terms that
+T3 loads at step 12 of one frame give the V that turns over the axis loaded
+at step 12 of the next frame, whose sums took their signs gA, gD and gC from
+the projections onto the same axis as those terms, so both refer to one
+axis and the rule does not depend on the axis's sign. The cross
 term of S carries the most data noise of the three vectors, and where X and Y
 carry the same data it leaves the line of X + Y, so it takes a quarter
 weight.
@@ -230,12 +252,27 @@ weight.
 The sum detector's term MS is c times the part of PC beyond half of \|PD\|,
 and zero where PC is smaller. Where the sign of PC PA differs from c (the
 class is wrong for the sum detector) MS is zero, unless \|PC\| is at least
-twice \|PA\|. A frame counts towards a change of class where the class is
-wrong, 4 \|PC\| > 3 \|PD\| and 4 \|PA\| > \|PD\| + \|PC\|. The class changes after 256
-such frames in a row and keeps its value otherwise, and reset sets class 1.
-Near a rotation of 0 or 90 degrees PC carries only data noise, which the
-count of 256 frames, 16 times the accumulators' time constant, keeps from
-changing the class.
+twice \|PA\|. A frame in class 1 counts towards a change of class where the
+class is wrong, 4 \|PC\| > 3 \|PD\|, 4 \|PA\| > \|PD\| + \|PC\| and 4 \|PC\| > \|PA\|. A
+frame in class 0 counts where the class is wrong with the first two of those
+conditions, or where 2 \|PC\| < \|PD\|. The class changes after 256 such frames
+in a row (4,096 edges, four times the accumulators' time constant) and keeps
+its value otherwise, and reset sets class 1.
+
+At DGD 0 the cross and difference terms carry only data noise. At rotation
+0 the noise of PC reaches about a third of \|PA\| (model runs, 95th
+percentile 0.20), so class 1 counts only where the cross term exceeds a
+quarter of the common one. Near a rotation of 0 or 90 degrees PC carries only
+data noise while PD carries the difference of the two states, so a partition
+in class 0 returns to class 1 and follows the state that leads, whatever the
+input did before. Where \|PC\| lies between half and three quarters of \|PD\|
+(about 13 to 18 and 72 to 77 degrees at phase 0) neither class counts, and
+the class holds. In the model's runs of 100,000 words at DGD 0 and
+rotations of 0, 20 and 45 degrees no partition changed class, and after
+10,000 words at DGD T/4 and 45 degrees, where every partition takes class 0,
+every partition was back in class 1 within 5,550 words at rotation 0 and
+5,230 words at 90 degrees (model/class_runs.py, output in
+model/class_runs.txt).
 
 The partition's coefficients follow in three register stages, and T3 and T4
 are cleared by reset.
@@ -281,9 +318,18 @@ X and Y then take \|A\| + \|B\| and \|A\| - \|B\| in proportion, so at DGD T/4 t
 detector of the followed state works alone, and the lock point lies at the
 optimum of that state. No weight switches
 while the lines turn, except that the three change sign together where the
-axis turns over, which is between 45 and 135 degrees of line angle from the
-lock point, and a change of class, which happens only once the count has
-passed.
+axis turns over, and a change of class, which happens only once the count
+has passed.
+
+Under a common offset of theta of line angle from the lock point the
+weights hold, and the line of the weighted error turns by theta: U falls as
+sin theta and V as cos theta, both in proportion to the weighted line at
+the lock point. V changes sign 90 degrees of line angle either side of the
+lock point, so the axis turns over midway between the two lock points of a
+half symbol, at every DGD and rotation and in either class, and an offset of
+up to nearly a quarter symbol (half a sample) on either side is corrected
+towards the lock point. At an offset of a quarter symbol itself the two
+lock points pull equally, and the data noise picks the side.
 
 With a leak of 2^-10 per word the accumulators have a time constant of 1,024
 valid words. The weights depend on the directions of the lines, which are
@@ -393,25 +439,42 @@ in model/slow_jitter.txt) centre sinusoidal jitter of 0.06 symbol on the
 lock point, after 9,000 words in which the partitions take their class.
 At 3T/8 and 45 degrees they leave 0.15 of the jitter with a period of 3,000
 words and 0.21 with 10,000 words, at 3T/8 and 30 degrees, where the class
-condition is marginal, 0.40, at T/4 and 0 degrees 0.22, at 5T/16 and 0
+condition is marginal, 0.26, at T/4 and 0 degrees 0.22, at 5T/16 and 0
 degrees 0.18 with 3,000 words and 0.19 with 20,000 words, at T/2 and 45
 degrees 0.38, and at DGD 0 0.25 at 10,000 words. Jitter slower than the
 accumulators is reduced as faster jitter is.
 
 Held at its lock point without jitter, the offset that the tracker applies
-moves with the steps of the weights and with the data noise. In model runs
-of 26,000 words (the first 10,000 to settle) at DGD 3T/16 to 7T/16 it stays
-within 3.2/64 sample of its mean at rotations of 0, 10, 45, 90 and 135
-degrees, and at 30 and 60 degrees up to 11T/32. A change of class moves the
-lock point of the partition that changes. Where the lines stand near the
-condition for a change (the cross term near 3/4 of the difference term,
-about 18 and 72 degrees at phi = 0, or the common part near a quarter of
-the other two, as at 3T/8 and 30 or 60 degrees), the count of 256 frames
-passes at different times in different partitions, so the offset moves in up
-to eight such steps over many thousand words, and then holds. In a run at
-5T/16 and 20 degrees the partitions changed class between 4,600 and 19,700
-words and the offset moved by 15.6/64 sample in all, and at 3T/8 and 30
-degrees it moved by 8.0/64 in the 16,000 words measured.
+moves with the steps of the weights and with the data noise. In the model's
+runs of 26,000 words (model/held_runs.py, output in model/held_runs.txt,
+the first 10,000 words to settle) at DGD 3T/16 to 7T/16 it stays within
+2.3/64 sample of its mean at rotations of 0, 10, 30, 45, 60, 90 and 135
+degrees, except at 3T/8 and 30 and 60 degrees (5.7/64 and 5.3/64). A change
+of class moves the lock point of the partition that changes. Where the lines
+stand near the condition for a change (the cross term near 3/4 of the
+difference term, about 18 and 72 degrees at phi = 0, or the common part near
+a quarter of the other two, as at 3T/8 and 30 or 60 degrees), the count of
+256 frames passes at different times in different partitions, so the offset
+moves in up to eight steps over many thousand words. At 20 degrees from
+3T/16 to 3T/8 the partitions were still changing class at the end of the
+runs, and the offset moved by 4.2/64 to 10.5/64 sample from its mean in the
+16,000 words measured (10.5/64 at 5T/16).
+
+The same runs hold the input at offsets of 0.2 to 0.45 sample on either side
+of the lock point nearest the optimum of u, 4,500 words each. The offset that
+the tracker applies moves towards the lock point by 0.49 to 1.30 of the
+held offset at every point run from DGD 0 to T/2 but one, in class 1 and in
+class 0. At T/4 and 20 degrees the lines call for class 0
+while the partitions start in class 1 and change one by one, so the lock
+points of the two classes, 0.42 sample apart, pull against each other and
+the late side moves away from the lock point of class 0 (-1.86 to -0.13 of
+the held offset); the early side moves towards it.
+
+With each class held, the followed error corrects towards the lock point up
+to 0.24 symbol on either side of every lock point at every DGD step of T/32,
+rotation step of 5 degrees and phase of the gain table (model/turn_over.py,
+output in model/turn_over.txt), except at T/2 and phase 90 near 45 and 135
+degrees (0.13 and 0.22 symbol), where the lines carry no tone.
 
 DGD T/4 with u on X, v on Y and the reset values is the signal of the two
 bounds that the testbench checks (cases ``dgd_quarter`` and

@@ -337,3 +337,79 @@ gain is that of fixed weights, below 0.25 from 7T/16.
 
 The floorplan check judges every outline against 53% +- 1.5% again, as the
 requirements ask; the partition's start utilization is a listed miss.
+
+Turn-over at the weighted tone, and the class's return
+------------------------------------------------------
+
+Two faults of the steering in the frame of the common line (316f034), both
+in ``rtl/part_tone.sv``:
+
+- The axis was turned over where nR - c nI was negative, a fixed line at
+  45 degrees in the frame of the tone and error axes. At DGD 0 the lock
+  point lies along n = (1, 0), so in class 1 the three weights changed sign
+  once the line stood 45 degrees of line angle (0.25 sample) late of it, and
+  a stream 0.30 sample late was moved later, not earlier. The model of
+  f4275cd, rotation 0, DGD 0, held offsets of 4,500 words: -15.08/64 at
+  +0.20 sample, then +20.89, +17.16, +18.19 and +18.64/64 at +0.30, +0.35,
+  +0.40 and +0.45 sample, the wrong sign.
+- At DGD 0 the cross and difference terms carry only data noise, and the
+  count of 256 frames (4,096 edges, four time constants, not sixteen as the
+  plan said) completed by chance. Near rotations of 0 and 90 degrees PC
+  carries only noise at any DGD, so a partition kept the class it brought.
+  In a model run of 20,000 words at DGD 0 (seed 13) partition 1 took class
+  0 at edge 11960 and kept it at DGD T/4, where the offset then deviated by
+  6.38/64 from its mean, against the 4/64 of case ``dgd_quarter``.
+
+The repair (4ab517d):
+
+- The axis turns over where the weighted tone, the in-phase part of the
+  line of the weighted error, is negative: V = 4 wX nX AX + 4 wY nY AY +
+  wS nS AS with the terms of T3 and the weights of ``det_gain``. Under a
+  common offset the weights hold and V falls as the cosine of the offset's
+  line angle from the lock point, so V changes sign midway between two lock
+  points at every DGD and rotation. Steps 13 to 15 register each term times
+  its weight, and the frame's multiplier takes them with the tone
+  accumulators at steps 14, 15 and 0.
+- Class 1 counts a frame towards class 0 only where the cross term exceeds
+  a quarter of the common one (at DGD 0 and rotation 0 its noise has a 95th
+  percentile of 0.20 of \|PA\| and reached 0.33 in a model run of 12,000
+  words), and class 0 also counts where 2 \|PC\| < \|PD\|, so it returns to
+  class 1 where X and Y each carry one state.
+
+The partition synthesizes to 29,463 cells by the sign-off count, 209 fewer
+than 316f034's 29,672 (clean build of 4ab517d, runs record Clean sign-off).
+
+Two new bench cases, each checked by the case generator and by the
+testbench from ``loop_err`` and the case's ``jitter.txt``:
+
+- ``dgd_zero_held``: DGD 0, rotation 0, reset values, the input held 0.30
+  sample late and then 0.30 sample early for 4,500 words each. The offset
+  over the last 1,500 words of each hold must have the sign that reduces the
+  input offset and leave at most half of it, and (generator only) the output
+  samples must lie closer to the unrounded on-time samples than the input.
+  Repaired: -21.12/64 and +20.89/64 (input +19.2/64 and -19.2/64), output
+  error power 0.084 and 0.074 of the input's.
+- ``dgd_zero_quarter``: DGD 0, rotation 0, 20,000 words (seed 13), then
+  DGD T/4 at the optimum of the state on X for 12,000 words, reset values.
+  Every partition must end in class 1 (generator) and the offset of words
+  24,170 to 32,169 must stay within 4/64 of its mean. Repaired: no change of
+  class, deviation 1.20/64 (testbench 1.19/64).
+
+Both cases fail before the repair. Generated with the model of f4275cd,
+``dgd_zero_held`` gives +21.08/64 at +0.30 sample (leaving 40.28/64, limit
+9.6/64) and an output error power of 4.777 times the input's, and
+``dgd_zero_quarter`` ends with classes 10111111 and a deviation of 6.38/64.
+The testbench of 4ab517d on the RTL of f4275cd, with those cases, fails
+both: "dgd_zero_held: held input 19.2/64 meets an offset of 21.08/64,
+leaving 40.28/64, limit 9.6/64" and "dgd_zero_quarter: offset wanders by
+6.38/64 without jitter, bound 4/64", with every output word equal to the
+expected one. The repaired RTL passes every bench group.
+
+The cases held before stay within their bounds on the repaired design
+(case generator): ``dgd_quarter`` deviation 0.57/64 and residual 0.261,
+``dgd_quarter_held`` largest fall 17.51/64 and residual 0.245,
+``dgd_five_sixteenths`` deviation 1.16/64 and residual 0.205.
+The gain table's ranges hold (model/detector_gain.txt: steered 0.74 to
+1.26 and followed 0.70 to 1.25 at phase 0; only the rotations named for two
+equal extremes moved). Slow jitter (model/slow_jitter.txt) is unchanged but
+at 3T/8 and 30 degrees, where 0.26 remains instead of 0.40.
