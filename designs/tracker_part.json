@@ -46,9 +46,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=jitter",
+      "+test=jitter+dgd_zero_held+dgd_zero_quarter",
       "+test=jitter_dgd+dgd_quarter+dgd_quarter_held+dgd_five_sixteenths",
-      "+test=dgd_zero_held+dgd_zero_quarter",
       "+test=jitter_rotated+class_change+small_signal+large_signal",
       "+test=bypass",
       "+test=sets",

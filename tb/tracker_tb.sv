@@ -66,12 +66,22 @@ module tracker_tb;
   localparam int ZERO_QUARTER_QUIET_LAST = 170 + 20000 + 12000 - 1;
 
   // steady error start
-  // on the steady word the steering weights settle within three frames
-  // (48 valid words) of the first valid word, taken as 240 with margin. Words
-  // are sampled on every edge from the one after release_edge, and loop_err
-  // holds a 48-word window 19 edges after its newest word is sampled.
+  // on the steady word the steering weights take their values at the third
+  // frame and turn over where the weighted tone calls for it two frames
+  // later, so they settle within five frames (80 valid words) of the first
+  // valid word, taken as 240 with margin. Words are sampled on every edge
+  // from the one after release_edge, and loop_err holds a 48-word window 19
+  // edges after its newest word is sampled. The output word is judged from
+  // 182 edges after the release, the 150 of the sign steering and two frames
   localparam int STEERING_WORDS = 240;
   localparam int STEADY_EDGES = 1 + STEERING_WORDS + 47 + 19;
+  localparam int OUTPUT_STEADY_EDGES = 150 + 32;
+  // a CTRL write that changes DET_GAIN reaches the partitions within 32
+  // edges (the set handshake), and the steering weights turn over within
+  // four frames (64 edges) where the new weights turn the weighted tone
+  // over, so loop_err is held to the constant again once the window holds
+  // no word from before
+  localparam int TURN_EDGES = 1 + 32 + 64 + 47 + 19;
 
   logic clk;
   logic rst_n;
@@ -191,6 +201,9 @@ module tracker_tb;
   int run_length;
   bit run_judged;
   int release_edge;
+  int turn_edge;
+  bit det_gain_write_pending;
+  realtime det_gain_write_time;
   int refill_state;
   int refill_fall;
   int refill_end;
@@ -840,10 +853,15 @@ module tracker_tb;
       release_edge = edge_index;
 
     // loop error
-    // the steering weights restart from zero at every release, so loop_err
+    // the steering weights restart from zero at every release, and turn over
+    // after a DET_GAIN change that turns the weighted tone over, so loop_err
     // is held to the constant only once the window holds no word from before
     // they settled
-    if (loop_err_valid === 1'b1 && edge_index - release_edge >= STEADY_EDGES) begin
+    if (det_gain_write_pending && $realtime >= det_gain_write_time) begin
+      turn_edge = edge_index;
+      det_gain_write_pending = 1'b0;
+    end
+    if (loop_err_valid === 1'b1 && edge_index - release_edge >= STEADY_EDGES && edge_index - turn_edge >= TURN_EDGES) begin
       if (!error_constant_known) begin
         error_constant = loop_err;
         error_constant_known = 1'b1;
@@ -868,7 +886,7 @@ module tracker_tb;
           $display("core edge %0d: output word held for only %0d words", edge_index, run_length);
           count_error();
         end
-        run_judged = edge_index - release_edge > 150;
+        run_judged = edge_index - release_edge > OUTPUT_STEADY_EDGES && edge_index - turn_edge >= TURN_EDGES;
         run_length = 0;
       end
       if (!last_word_valid)
@@ -1019,6 +1037,10 @@ module tracker_tb;
         last_ctrl_edge = edge_index;
         status_due_edge = edge_index;
         last_ctrl_changed = window_copy != committed_window || det_gain_copy != committed_det_gain;
+        if (det_gain_copy != committed_det_gain) begin
+          det_gain_write_pending = 1'b1;
+          det_gain_write_time = $realtime;
+        end
         committed_window = window_copy;
         committed_det_gain = det_gain_copy;
       end
@@ -1224,6 +1246,9 @@ module tracker_tb;
     run_length = 0;
     run_judged = 1'b0;
     release_edge = 0;
+    turn_edge = -TURN_EDGES;
+    det_gain_write_pending = 1'b0;
+    det_gain_write_time = 0;
     refill_state = 0;
     refill_fall = 0;
     refill_end = 0;
