@@ -264,7 +264,11 @@ term for as long. The steering weights of a partition change sign together
 midway between two lock points, where the in-phase part of its weighted
 detector line, taken with the DET_GAIN weights, changes sign, so a constant
 offset of up to nearly a quarter symbol on either side of the lock point is
-corrected towards it.
+corrected towards it. Since the weighted line takes the DET_GAIN weights with their signs,
+a DET_GAIN write that reverses all three weights turns the steering weights
+over within four frames (64 edges) after the core takes it, and the
+coefficients and the slope of ``loop_err`` then have the sign they had
+before.
 
 A write to WINDOW whose 32-bit data lies outside 1 to 48 is answered with
 ``apb_pslverr`` and changes nothing. A write to STATUS, whatever its data, is

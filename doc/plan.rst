@@ -244,7 +244,11 @@ times. V (21 bits) and the gain operand are cleared by reset. The terms that
 T3 loads at step 12 of one frame give the V that turns over the axis loaded
 at step 12 of the next frame, whose sums took their signs gA, gD and gC from
 the projections onto the same axis as those terms, so both refer to one
-axis and the rule does not depend on the axis's sign. The cross
+axis and the rule does not depend on the axis's sign. V takes the weights of
+``det_gain`` with their signs, so the coefficients cP = wP qP keep the sign
+that corrects towards the lock point whatever those signs are: a
+``det_gain`` that reverses all three weights turns the axis over within four
+frames of reaching the partition pins. The cross
 term of S carries the most data noise of the three vectors, and where X and Y
 carry the same data it leaves the line of X + Y, so it takes a quarter
 weight.
