@@ -413,3 +413,27 @@ The gain table's ranges hold (model/detector_gain.txt: steered 0.74 to
 1.26 and followed 0.70 to 1.25 at phase 0; only the rotations named for two
 equal extremes moved). Slow jitter (model/slow_jitter.txt) is unchanged but
 at 3T/8 and 30 degrees, where 0.26 remains instead of 0.40.
+
+The top's first sign-off of the clean build failed two items of the
+testbench, neither of them a mismatch against the cases:
+
+- The steady-error run (``handshake``) reverses DET_GAIN near edge 420.
+  With the turn-over at the weighted tone, which takes DET_GAIN's signs,
+  the steering weights of every partition turned over 32 edges after the
+  core took that set (the model gives (-16, -16, 0) from edge 521), so the
+  coefficients and ``loop_err`` returned to their sign within a few words.
+  The bench's steady rules, written for coefficients that follow DET_GAIN's
+  sign, stopped at "core edge 557: loop_err e800 is neither e000 nor its
+  negative" and, once that rule allowed for it, at "core edge 585: output
+  word held for only 1 words". After each release the weights now settle at
+  the fifth frame (edge 1417 for the release at 1336, from (-16, -16, 0) at
+  the third frame to (16, 16, 0)), and the output-word rule, which started
+  150 edges after a release, stopped at edge 1493. Both rules now start 163
+  edges after a CTRL write that changes DET_GAIN reaches the core (the set
+  handshake, four frames and the window), and the output-word rule 182
+  edges after a release; the loop_err rule kept its 307.
+- The two new cases made a thirteenth bench run, and the top's design
+  check allows twelve; they now run with case ``jitter``.
+
+The plan and the interface now state that a DET_GAIN write that reverses
+all three weights turns the steering over within four frames.

@@ -32,7 +32,10 @@ detector's timing line (tone and error) in the frame of the line of X + Y,
 which three vectors of the lines define wherever a detector has a line, and
 a class bit picks the principal state that it follows, so the weights hold
 under an offset that lasts and stay steady at the lock point at every DGD up
-to T/2 ([doc/plan.rst](doc/plan.rst), section Timing tone and steering).
+to T/2. The weights turn over where the weighted tone changes sign, midway
+between two lock points, so an offset of up to nearly a quarter symbol on
+either side is corrected towards the lock point
+([doc/plan.rst](doc/plan.rst), section Timing tone and steering).
 The figures of that layout, and the targets it misses, are in that section
 and in [signoff/pending](signoff/pending).
 
@@ -40,7 +43,7 @@ The RTL was frozen at commit ba70585 (doc/plan.rst, section RTL freeze) and
 has changed since in two places: the status register of release 1.2 is part
 of the sources, and the detectors' steering weights replace the steering
 signs (commits 6edc885 and 4eb8dbc), which now take the lines in the frame
-of their common line (316f034). Release 1.2 is rebuilt from its tag
+of their common line (316f034) and turn over at the weighted tone (4ab517d). Release 1.2 is rebuilt from its tag
 (section Release 1.2).
 
 ## Targets and results
