@@ -419,8 +419,8 @@ testbench, neither of them a mismatch against the cases:
 
 - The steady-error run (``handshake``) reverses DET_GAIN near edge 420.
   With the turn-over at the weighted tone, which takes DET_GAIN's signs,
-  the steering weights of every partition turned over 32 edges after the
-  core took that set (the model gives (-16, -16, 0) from edge 521), so the
+  the steering weights of every partition turned over once the core had
+  taken that set (the model gives (-16, -16, 0) from edge 521), so the
   coefficients and ``loop_err`` returned to their sign within a few words.
   The bench's steady rules, written for coefficients that follow DET_GAIN's
   sign, stopped at "core edge 557: loop_err e800 is neither e000 nor its
