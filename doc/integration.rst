@@ -469,22 +469,27 @@ Layout of the steering in the frame of the common line
 ------------------------------------------------------
 
 Main holds a layout of both levels with the detectors' steering in the frame
-of the common line (Chenango-TR block plan, section Timing tone and
-steering), which is not released. Its layouts come from a clean ``make
-signoff`` of commit b121a96, whose layer tables main holds from commit
-0531089, and were handed off from the same build folder as hand-off run 12
-(``make handoff handoff-check``): the LEF of each level matches its GDS, and
-every arc of the timing views agrees with flat timing within 0.37 ps in the
-partition and 3.00 ps at the top at SS, TT and FF. The figures below are
-those of ``make integration-figures`` on those layouts; the copy kept with
-these notes stays that of release 1.2.
+of the common line, turned over at the weighted tone (Chenango-TR block
+plan, section Timing tone and steering), which is not released. Its layouts
+come from a clean ``make signoff`` of commit 4ab517d, whose flow, tables and
+margins main holds, and were handed off from the same build folder as
+hand-off run 13 (``make handoff handoff-check``): the LEF of each level
+matches its GDS, and every arc of the timing views agrees with flat timing
+within 0.61 ps in the partition and 3.81 ps at the top at SS, TT and FF.
+``make integration-figures`` did not write figures for these layouts: the
+trunk report's extraction at SS differs from the hand-off SPEF in one
+segment of one net by more than its 1% (runs record Hand-off views, run 13).
+The port timing and clock figures below are therefore those of the layouts
+before the turn-over at the weighted tone (commit b121a96, hand-off run 12),
+which have the same top RTL and outline; the copy kept with these notes
+stays that of release 1.2.
 
 The partition keeps release 1.2's outline of 88.992 x 117.18 um, and the
 top's outline is 777.384 x 130.14 um, one placement grid step of 0.432 um
 narrower than release 1.2's, because the netlist with the status register in
 the sources gives a hub of 28.728 um. The pins keep their edges, order and
-layers (3,209 signal pins). The 18 scan chains hold 38,771 cells; each
-partition's two chains hold 2,237 and 2,238 cells, and the first leaves its
+layers (3,209 signal pins). The 18 scan chains hold 39,011 cells; each
+partition's two chains hold 2,252 and 2,253 cells, and the first leaves its
 ``scan_out`` inverted, as does the top's own core chain (chain 16, 2,813
 cells); the APB chain (158 cells) is not inverted.
 
@@ -544,8 +549,9 @@ inputs. The register arrivals of ``clk`` span 522.0 to 599.4 ps at SS
 (483.5 to 570.2 ps in release 1.2) and those of ``apb_pclk`` 49.8 to
 147.9 ps (56.1 to 145.2 ps). The views' minimum period of ``clk`` is
 896.9 ps at SS (923.7 ps), within the period of 925.9 ps, and that of
-``apb_pclk`` 600.2 ps (894.4 ps). The trunk report on the finished top puts
-the core register groups within 30.7 ps at SS and 18.1 ps at FF.
+``apb_pclk`` 600.2 ps (894.4 ps). On main's layouts (build L) the trunk
+report on the finished top puts the core register groups within 25.9 ps at
+SS and 17.1 ps at FF.
 
 Metal-only changes can use the spare groups of both levels: 20 in each
 partition and 30 at the top, in the hub and along the horizontal channel,
@@ -553,11 +559,11 @@ each an INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, two SDFHx1 and an
 SDFHx2 on a TIELOx1, named ``spare_N_*`` (runs record Spare cells and decap).
 ``doc/spare_cells_tracker_part.txt`` and ``doc/spare_cells_tracker.txt`` list
 every spare cell with its master, place, orientation and the centre of its
-group, on the finished layouts of hand-off run 12 (written by ``make
-spare-lists``). Every logic cell of the partition lies within 16.86 um of a
+group, on the finished layouts of hand-off run 13 (written by ``make
+spare-lists``). Every logic cell of the partition lies within 16.85 um of a
 group, and every one of the top outside the port band and the vertical
-channels within 17.23 um. The cells in the vertical channels between the
-partitions mostly have no group within 20 um (762 of 786). A spare flop that
+channels within 17.21 um. The cells in the vertical channels between the
+partitions mostly have no group within 20 um (771 of 794). A spare flop that
 is put to use must be stitched into a scan chain.
 
 Open items
@@ -566,14 +572,14 @@ Open items
 Both levels of these layouts give SIGNOFF PASS. The project's own targets
 that they miss are listed, with their figures, in ``signoff/pending``:
 
-* The partition's frozen core starts at 58.4% utilization against the 53%
+* The partition's frozen core starts at 58.5% utilization against the 53%
   target, because the steering takes about 430 um2 more than the netlist
   that set the outline, and the core holds the die area goal.
-* The core register groups of the top lie within 25.4 ps at SS and 21.7 ps
+* The core register groups of the top lie within 18.8 ps at SS and 22.9 ps
   at FF in the trunk stage, against 15 ps.
-* The top's placement setup margin of 127 ps is short of the 139.9 ps that
-  its slack shift needs at the 95th percentile, from the hub's window
-  entries behind their clock gates; the top still signs off with +25.7 ps of
-  setup.
+* The estimate of the top's M7 reads -3.2% in capacitance against OpenRCX
+  with a standard error of 1.5% on 96 nets, too loose to judge within 5%,
+  and that of the top trunk's clock nets -5.2%. The top signs off on its
+  own extraction with +7.4 ps of setup.
 * The cells in the vertical channels between the partitions lie beyond
   20 um of a spare group.

@@ -945,7 +945,7 @@ of OpenRCX in both resistance and capacitance, by two standard errors. Every
 stage of both levels before extraction loads its level's table
 (flow/load_timing.tcl), and so does the writing of the partition's views.
 
-.. list-table:: Committed layer tables, fitted over two clean builds of the steering in the frame of the common line (commit 0531089), and the capacitance error of the estimate on build I, main's layouts, which neither table was fitted to (runs record Layer RC tables)
+.. list-table:: Committed layer tables, fitted over two clean builds of the steering in the frame of the common line (commit 0531089), and the capacitance error of the estimate on build L, main's layouts of the steering turned over at the weighted tone, which neither table was fitted to (runs record Layer RC tables)
    :header-rows: 1
 
    * - Layer
@@ -955,34 +955,34 @@ stage of both levels before extraction loads its level's table
      - Error
    * - M2
      - 29.86 ohm/um, 0.1601 fF/um
-     - -0.4%
+     - -1.0%
      - 29.73 ohm/um, 0.1174 fF/um
-     - +0.3%
+     - +1.0%
    * - M3
      - 31.29, 0.1349
-     - -0.9%
+     - -0.6%
      - 31.29, 0.1289
-     - +1.1%
+     - -0.1%
    * - M4
      - 18.02, 0.1375
-     - -0.1%
+     - -2.7%
      - 18.05, 0.1208
-     - -0.4%
+     - -0.2%
    * - M5
      - 18.98, 0.1340
-     - -1.2%
+     - -1.8%
      - 18.98, 0.1304
-     - -0.1%
+     - -0.4%
    * - M6
      - 11.87, 0.1455
-     - -0.1%
+     - -2.8%
      - 11.87, 0.2313
-     - -1.5%
+     - -1.9%
    * - M7
      - not a partition layer
      -
      - 12.51, 0.1149
-     - -0.2%
+     - -3.2% (standard error 1.5%, too loose to judge)
 
 Resistance is within 0.1% of OpenRCX on every layer. Via cuts take 17.6 to
 17.8 ohm on V1 to V3, 12.2 ohm on V4 and V5 and 8.6 ohm on V6. M1 carries no
@@ -1041,11 +1041,13 @@ the extracted layout. The margins in ps:
 These are the margins of commit 00a4aef, written from the layouts of the
 steering by projections with a headroom of 15 ps for setup and 11 ps for hold
 (runs record Stage margins, section Headroom over the shift). On main's
-layouts (build I) every one covers its shift but the top's placement setup
-margin, whose shift is 139.9 ps at the 95th percentile; margins written from
-that build gave new layouts that missed flat timing and were not taken (runs
-record Stage margins, section Steering in the frame of the common line, tables
-fitted over two layouts). Release 1.3's margins came from trial builds A and B
+layouts (build L) every one covers its shift, the top's placement setup
+shift being 92.2 ps at the 95th percentile (runs record Stage margins,
+section Steering turned over at the weighted tone). On the layouts before
+the turn-over (build I) that shift was 139.9 ps; margins written from that
+build gave new layouts that missed flat timing and were not taken (same
+record, section Steering in the frame of the common line, tables fitted over
+two layouts). Release 1.3's margins came from trial builds A and B
 (runs record Stage margins, section Release 1.3). Up to release 1.2 the table
 kept the largest of every measurement, as follows. The first values came from
 two layouts of each level built at commit 3f2a2b2 and before, with the kit's

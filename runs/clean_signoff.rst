@@ -848,3 +848,91 @@ record Trunk balance). No release run was made.
    * - Power
      - 30.97 and 260.04 mW
      - 31.19 and 261.79 mW
+
+Steering turned over at the weighted tone: clean run of 4ab517d (build L)
+--------------------------------------------------------------------------
+
+Commit 4ab517d holds the repaired steering (runs record Detector steering,
+section Turn-over at the weighted tone, and the class's return) with main's
+flow, tables and margins as they stood. ``make signoff`` ran on a clean
+checkout of 4ab517d with an empty build folder (build L). It built both
+levels; the partition gave SIGNOFF PASS, and the top's sign-off failed only
+its testbench items (a thirteenth bench run, and the steady-error rules,
+which the repaired steering's turn-over after a DET_GAIN change broke).
+After the testbench change of 56b69ca, which touches no input of a layout
+stage, ``make signoff SIGNOFF_FLAGS=--record`` ran again in the same build
+folder on a checkout of 56b69ca: every stage up to the GDS of both levels
+was kept with unchanged inputs, and both sign-off runs and every own check
+ran again. It ended with exit 2 on two own checks: the layer RC check (the
+top's M7, -3.2% with a standard error of 1.5%, too loose to judge) and the
+clock RC check (the top trunk's capacitance, -5.2% with a standard error of
+2.8%); both are in signoff/pending. Every stage margin covers its shift
+(runs record Stage margins), and flat timing, the scan shift and reset
+simulations, the floorplan checks (the start utilization reported as the
+listed miss), the SLVT, spare and clock checks and the trunk report passed.
+The last lines of the two sign-off runs (the partition's, then the top's):
+
+.. code-block:: text
+
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69
+   bench_throughput_bits_per_cycle=1536 synth_cells=29463 die_area_um2=10428 core_area_um2=9987.4
+   cell_area_um2=5008.1 wire_length_um=1.5048e+05 power_mw=31.235 period_ns=0.9259
+   setup_slack_ns=0.021445 hold_slack_ns=0.016113 timed_endpoints=19222 exceptions=2
+   excepted_endpoints=0
+   SIGNOFF PASS tracker_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+   figures: bench_cycles=1000 bench_latency_max_cycles=69 bench_latency_min_cycles=69
+   bench_throughput_bits_per_cycle=1536 synth_cells=9403 die_area_um2=1.0117e+05 core_area_um2=99213
+   cell_area_um2=2610.9 wire_length_um=2.4635e+05 power_mw=262.2 period_ns=0.9259
+   setup_slack_ns=0.007392 hold_slack_ns=0.011728 timed_endpoints=20202 exceptions=12
+   excepted_endpoints=264 max_delays_ns=0.9259 latency_spread_cycles=0
+   SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's routed ECO met every target in two rounds (setup +7.39 ps and
+hold +15.01 ps by its own timing, 350 hold buffers and 4 vt swaps). The
+trunk stage kept three passes and left ``clk_tap_part0`` out of the third
+for want of room (runs record Trunk balance). The partition's final DEF of
+build M (below), built from an empty folder with the same partition
+inputs, is byte-equal to build L's.
+
+Build M (commit 77ec60a, a branch) refitted the top's signal and clock
+tables to build L's top alone and built both levels from an empty folder:
+every signal layer of both levels passed (the top's M7 +2.0%, standard
+error 1.2%) and the top's routed ECO met its targets (setup +5.44 ps, hold
++15.00 ps), but flat timing failed at SS on the weights (-21.0 ps), so M
+was not taken; its sign-off and its other own checks were not run to the
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tables over two layouts (b121a96, build I)
+     - Turn-over at the weighted tone (4ab517d, build L)
+   * - Partition setup, hold
+     - +21.6, +15.8 ps
+     - +21.4, +16.1 ps
+   * - Top setup, hold
+     - +25.7, +11.2 ps
+     - +7.4, +11.7 ps
+   * - Flat timing, SS setup and FF hold
+     - +29.4, +6.1 ps
+     - +9.5, +5.8 ps
+   * - Layer RC
+     - every signal layer passes
+     - the top's M7 C -3.2% (standard error 1.5%), undecided
+   * - Clock RC
+     - within 2.9%
+     - top trunk C -5.2% (standard error 2.8%)
+   * - Stage margins
+     - top placement setup short (139.9 against 127 ps)
+     - every margin covers its shift (top placement setup 92.2 against 127 ps)
+   * - Hold buffers at the top (trunk report)
+     - 758
+     - 542
+   * - Trunk stage, SS and FF
+     - 25.4, 21.7 ps
+     - 18.8, 22.9 ps
+   * - Power
+     - 31.19 and 261.79 mW
+     - 31.23 and 262.21 mW

@@ -418,3 +418,39 @@ G2 and of I, in both modes at SS and FF. The partitions'
 views are written from the same ``final.spef``, so the top's sign-off reads
 the partitions through views made on the router's extraction, while it
 extracts the top itself with OpenRCX. This was not changed here.
+
+Steering turned over at the weighted tone
+-----------------------------------------
+
+``make flat-timing`` in the clean ``make signoff`` of 4ab517d (build L,
+main's layouts), and ``make flat-timing-rcx`` on the same build folder:
+
+.. list-table:: Flat timing of build L, worst slack
+   :header-rows: 1
+
+   * - Check
+     - Router's extraction (``make flat-timing``)
+     - OpenRCX (``make flat-timing-rcx``)
+   * - func SS setup, worst
+     - +9.5 ps (read wrap)
+     - +8.6 ps (read wrap)
+   * - func SS setup, weights
+     - +64.2 ps
+     - +102.3 ps
+   * - func SS hold, worst
+     - +17.1 ps (the partitions' errors)
+     - +18.5 ps
+   * - func FF hold, worst
+     - +5.8 ps (sample inputs)
+     - +1.7 ps (outside the named groups; sample inputs +3.4 ps)
+   * - shift SS setup, FF hold
+     - +265.8, +7.3 ps
+     - +271.8, +1.7 ps
+
+Every group passes on both extractions in both modes at SS and FF. The
+worst setup moved from the weights (build I's +29.4 ps was the read wrap,
+with the weights at +66.9 ps) to the read wrap alone. Build M, whose top
+tables were fitted to L's top alone, failed ``make flat-timing`` at SS on
+the weights (-21.0 ps), with the offset at +12.7 ps and the input wrap at
++18.3 ps (runs record Layer RC tables, section Steering turned over at the
+weighted tone).

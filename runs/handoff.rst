@@ -535,3 +535,30 @@ The views' minimum period of ``clk`` is 896.9 ps at SS, 29.0 ps within the
 period (run 11: 922.0 ps), and that of ``apb_pclk`` 600.2 ps. The figures
 are in the integration notes, section Layout of the steering in the frame of
 the common line. These views are not released.
+
+Run 13: the layouts of the steering turned over at the weighted tone
+--------------------------------------------------------------------
+
+``make handoff handoff-check integration-figures spare-lists`` ran on the
+layouts of build L, the clean ``make signoff`` of commit 4ab517d, in its
+build folder on a checkout of 56b69ca (runs record Clean sign-off). Both
+LEFs match their GDS, and every timing view passes at every corner with
+none of its 25,808 (top) or 5,000 (partition) figures beyond 5 ps. The worst
+differences from flat timing are 3.81 ps on the top's delay arc to
+``scan_out[13]`` at SS (40 ps into 20 fF) and 0.61 ps on the partition's
+(``smp_out_data[174]`` at SS).
+
+``make integration-figures`` stopped: "build/trunk_report_handoff/
+trunk_report.slow.spef is not an extraction of the hand-off layout (line
+274427: 0.0408013 against 0.0438855)". The trunk report extracts the top
+again in a session of the SS corner, and that extraction differs from the
+top's ``final.spef``, from which the hand-off SPEF is copied, in 54 lines:
+one segment of one data net (``_05901_``, 0.0408 against 0.0439 ohm within
+31 ohm of the net) beyond the script's 1% and the rest within it. The FF
+session's extraction equals ``final.spef``. It ran again with the same
+result, and the trunk report of ``make signoff`` (build/trunk_report)
+fails the same comparison. The figures of the integration notes and the
+views' minimum periods were therefore not written for build L; the
+integration notes keep those of build I (run 12) and say so. ``make
+spare-lists``, which followed in the same command, then ran alone and wrote
+doc/spare_cells_tracker_part.txt and doc/spare_cells_tracker.txt.

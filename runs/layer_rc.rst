@@ -685,3 +685,52 @@ checked each time on a layout that its table was not fitted to, read between
 between them and held on build I. It did not hold on build K, whose margins
 changed both levels' layouts: the top's M6 group, the wrap chains, read
 -5.0% there.
+
+Steering turned over at the weighted tone
+-----------------------------------------
+
+Build L, the clean ``make signoff`` of 4ab517d with the tables of 0531089
+(runs record Clean sign-off), is main's layout. Its layer RC check:
+
+.. code-block:: text
+
+   level           layer     nets        R        C  R error  C error  C std error
+   tracker_part    M2        4775    29.86   0.1601     0.1%    -1.0%         0.3%
+   tracker_part    M3       11484    31.29   0.1349     0.0%    -0.6%         0.2%
+   tracker_part    M4        2777    18.02   0.1375     0.0%    -2.7%         0.3%
+   tracker_part    M5        1786    18.98   0.1340     0.0%    -1.8%         0.4%
+   tracker_part    M6         547    11.87   0.1455     0.0%    -2.8%         0.7%
+   tracker         M2        2508    29.73   0.1174     0.0%     1.0%         0.5%
+   tracker         M3        7192    31.29   0.1289     0.0%    -0.1%         0.5%
+   tracker         M4        2266    18.05   0.1208     0.0%    -0.2%         0.6%
+   tracker         M5        2208    18.98   0.1304     0.0%    -0.4%         0.6%
+   tracker         M6         741    11.87   0.2313    -0.0%    -1.9%         0.4%
+   tracker         M7          96    12.51   0.1149    -0.0%    -3.2%         1.5%
+   layer_rc: FAIL tracker M7: estimated C off by -3.2% with a standard error of 1.5%, too loose to judge
+
+and its clock RC check:
+
+.. code-block:: text
+
+   level           estimate        nets  length um  R error  C error  R std error  C std error
+   tracker_part    clock RC         116       5828     0.3%    -1.0%         3.8%         0.7%
+   tracker         clock RC         363       9300    -1.1%    -0.5%         2.6%         1.2%
+   tracker           trunk          105       2547     0.8%    -5.2%         6.1%         2.8%
+   tracker           leaves         258       6753    -1.4%     1.4%         2.9%         1.1%
+   layer_rc: FAIL tracker clock, trunk: estimated C off by -5.2% (standard error 2.8%)
+
+The partition's layout differs from build I's only by the steering logic,
+and its layers moved by up to 2.7% (M6 -0.1% to -2.8%). The top's RTL is
+build I's; its M7 group of 96 nets read -0.2% on I, -1.9% on K and -3.2% on
+L with the same table, within the spread that the packing of that group
+gives (section Tables fitted over two layouts of the steering in the frame
+of the common line).
+
+Two refits followed, each a clean ``make signoff`` on a branch:
+
+- build M (77ec60a): the top's signal and clock tables fitted to L's top
+  alone. Every signal layer of both levels passed (the top's M7 +2.0%,
+  standard error 1.2%), but flat timing failed at SS on the weights
+  (-21.0 ps). Not taken.
+- build N (b1898cd): the top's tables fitted over the tops of L and M,
+  which read M7 -1.0% on L and +0.9% on M.

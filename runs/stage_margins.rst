@@ -740,3 +740,45 @@ Placement repairs no hold, so its hold margins are given but have no step to
 use them. The shift mode was not timed. Sign-off timing here is the router's
 timer on OpenRCX parasitics at both corners, not the sign-off command's own
 timing run.
+
+Steering turned over at the weighted tone (build L)
+---------------------------------------------------
+
+``make stage-margins`` in the clean ``make signoff`` of 4ab517d (build L,
+main's layouts; runs record Clean sign-off), with the margins of 00a4aef
+still in the flow. Every margin covers its shift:
+
+.. code-block:: text
+
+   level        stage         check   endpoints   median      p95      max  margin  stage WS  sign-off WS
+   tracker_part place         setup        9611     10.0     88.3    212.1      89      36.5         15.8
+   tracker_part cts           setup        9611     -0.3     15.7     73.0      16      -0.6         15.8
+   tracker_part global_route  setup        9611     -0.3     13.6     51.0      14      -7.6         15.8
+   tracker_part place         hold        14116      6.2     33.7     75.8      34     -14.1         16.1
+   tracker_part cts           hold        14116     -0.4      4.0     19.6       4      11.8         16.1
+   tracker_part global_route  hold        14116     -0.0      2.9     24.0       3       6.8         16.1
+   tracker      place         setup       10084     51.1     92.2    271.0      93     111.8          7.1
+   tracker      cts           setup       10084      2.6     79.3    194.3      80      42.6          7.1
+   tracker      global_route  setup       10084      2.9     34.0    192.7      34     -16.1          7.1
+   tracker      place         hold        13003     38.2     76.5     92.1      77       0.3          0.0
+   tracker      cts           hold        13003      0.2     37.7     64.2      38     -50.0          0.0
+   tracker      global_route  hold        13003     -0.1      8.0     43.9       9     -61.6          0.0
+   stage_margins: every margin covers the 95th percentile of its slack shift
+
+The margin column is the one that the shift needs. Against the margins
+kept (partition 101, 39, 37 setup and 37, 15, 14 hold; top 127, 99, 67 and
+86, 52, 20), the top's placement setup shift of 92.2 ps leaves 34.8 ps, and
+the closest margin is the partition's placement hold (33.7 ps against 37,
+used by no step); the closest margin that a step uses is the partition's
+placement setup (88.3 ps against 101).
+
+The hub's window entries and their clock gates (``u_hub.u_window.g_entry``,
+2,571 endpoints in the setup report), read from the placement and sign-off
+reports of that run: their setup slack shifted by 47.9 ps at the median and
+96.7 ps at the 95th percentile from placement to sign-off (build I: 69.7 ps
+at the median). The required time fell by 585.4 ps at the median (the clock
+tree's insertion delay at the capturing flops) and the arrival rose by
+662.4 ps (the launching clock's insertion delay and the data path). From
+placement to the clock tree stage the same endpoints shifted by 14.8 ps at
+the median and 30.1 ps at the 95th percentile, so most of their shift comes
+after the clock tree stage. Why it is smaller than on build I was not read.

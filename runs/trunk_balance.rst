@@ -372,3 +372,25 @@ after the first and 25.4 ps after the second. The groups lie 25.4 ps apart
 at SS and 21.7 ps at FF after the stage, and 30.7 and 18.1 ps in the trunk
 report on the finished top, so ``clock_balance`` stays in signoff/pending
 with these figures.
+
+Steering turned over at the weighted tone (build L)
+---------------------------------------------------
+
+The trunk stage of the clean ``make signoff`` of 4ab517d (build L, main's
+layouts):
+
+.. code-block:: text
+
+   trunk balance: routed top, SS spread 45.8 ps, setup -14.6 ps, hold -78.3 ps, FF spread 54.2 ps, setup +249.1 ps, hold -68.2 ps
+   trunk balance: pass1: 18 changes, 65 nets rerouted (32 outside the trunk edits), 54 decaps removed, 0 DRC; SS spread 19.6 ps, ... FF spread 38.1 ps, ...; kept
+   trunk balance: pass2: 17 changes, 61 nets rerouted (29 outside the trunk edits), 22 decaps removed, 0 DRC; SS spread 18.7 ps, ... FF spread 27.8 ps, ...; kept
+   trunk balance: pass3: detailed placement found no room for clk_tap_part0, the pass runs again without their changes
+   trunk balance: pass3: 18 changes, 35 nets rerouted (10 outside the trunk edits), 15 decaps removed, 0 DRC; SS spread 18.8 ps, ... FF spread 22.9 ps, ...; kept
+   trunk balance: stopped, pass limit reached; pass3.odb kept as 6_trunk.odb; SS spread 18.8 ps, setup -23.8 ps, hold -71.7 ps, FF spread 22.9 ps, setup +256.2 ps, hold -68.5 ps; 17.2 min
+   trunk balance: SPREAD MISSED, groups more than 15.0 ps apart
+
+The groups lie 18.8 ps apart at SS and 22.9 ps at FF after the stage. In
+the trunk report on the finished top the group means span 25.9 ps at SS
+(``u_hub`` 614.3 ps to ``u_station4`` 640.2 ps) and 17.1 ps at FF, the
+APB registers left out. ``clock_balance`` stays in signoff/pending with
+these figures.

@@ -86,40 +86,50 @@ Layout of the steering in the frame of the common line.
 ## Layout of the steering in the frame of the common line
 
 The figures of the bench cases below are those of the case generator's
-runs (runs record Detector steering, reset values), and the gain row is
-model/detector_gain.txt. Every layout figure comes from one clean run,
-build I: `make signoff` on a clean checkout of commit b121a96 with an empty build folder (exit 2, on the
-stage margin check alone), then `signoff run --record` of both levels and
-`make handoff handoff-check integration-figures spare-lists` on the same
-layouts (hand-off run 12). Commit b121a96 is commit 11583cd with the layer RC
-tables of commit 0531089, which main holds, so main's flow builds these
-layouts. No one-off ECO or metal change is used by them; the status
-register ECO of release 1.2 runs at its tag. The design, the runs that led
-to it and the builds that were not taken are in runs records Detector
-steering, Flat timing, Trunk balance, Stage margins and Layer RC tables.
+runs (runs record Detector steering, reset values), and the model rows are
+the model's outputs that they name. Every layout figure comes from one clean
+run, build L: `make signoff` on a clean checkout of commit 4ab517d with an
+empty build folder, which built both layouts, then, after the testbench
+change of commit 56b69ca (no input of a layout stage), `make signoff
+SIGNOFF_FLAGS=--record` in the same build folder on a checkout of 56b69ca,
+which kept every layout stage and ran both sign-offs and every own check
+again (exit 2, on the layer RC and clock RC checks), and `make handoff
+handoff-check` and `make spare-lists` on the same layouts (hand-off run 13).
+Main's flow, tables and margins are those of 4ab517d, so main builds these
+layouts. No one-off ECO or metal change is used by them; the status register
+ECO of release 1.2 runs at its tag. The design, the runs that led to it and
+the builds that were not taken are in runs records Detector steering, Clean
+sign-off, Flat timing, Trunk balance, Stage margins and Layer RC tables.
 
 | Item | Target | Result |
 |---|---|---|
-| Held lock point at DGD 5T/16, states on X and Y, reset values | the offset moves only by the steps of the weights; jitter reduced as the steered gain says | bench case `dgd_five_sixteenths`: deviation 1.15/64 (bound 4/64), jitter of 3,000 words leaves 0.205 (limit 0.5); the steering of e28b907 gave 10.47/64 and 0.776 |
-| Held offsets at DGD T/4, states on X and Y, reset values | `loop_err` falls with lateness by at least 0.25 of nominal at some phase | bench case `dgd_quarter_held`: largest fall 17.57/64 between holds (bound 3.6/64), jitter of 10,000 words leaves 0.275 (limit 0.5) |
-| Case `dgd_quarter` | within its bounds | deviation 1.66/64 (bound 4/64), residual 0.250 (limit 0.5) |
+| Held offsets at DGD 0, states on X and Y, reset values | an offset of up to nearly a quarter symbol corrected towards the lock point | bench case `dgd_zero_held`: +0.30 and -0.30 sample meet -21.12/64 and +20.89/64 (at most half of the offset may remain), output error power 0.084 and 0.074 of the input's; the steering of 316f034 gave +21.08/64 and 4.78 at +0.30 sample |
+| Class at rotation 0 after a long run at DGD 0 | every partition follows the state that leads; deviation at T/4 within 4/64 | bench case `dgd_zero_quarter`: no change of class in 20,000 words at DGD 0, deviation 1.20/64 at T/4; the steering of 316f034 moved partition 1 to class 0 and gave 6.38/64 |
+| Turn-over, each class held | midway between two lock points at every DGD and rotation | model/turn_over.txt: the error corrects towards the lock point up to 0.24 symbol from every lock point, DGD in steps of T/32, rotation in steps of 5 degrees, phase 0 and 90, except at T/2 and phase 90 near 45 and 135 degrees (0.13 and 0.22 symbol), where the lines carry no tone |
+| Held offsets about the lock point, DGD 0 to T/2 | corrected towards the lock point | model/held_runs.txt: 0.49 to 1.30 of offsets of 0.2 to 0.45 sample either side at twelve of thirteen points; at T/4 and 20 degrees, where partitions change class during the holds, the late side moves the wrong way (listed under Known limits) |
+| Held lock point at DGD 5T/16, states on X and Y, reset values | the offset moves only by the steps of the weights; jitter reduced as the steered gain says | bench case `dgd_five_sixteenths`: deviation 1.16/64 (bound 4/64), jitter of 3,000 words leaves 0.205 (limit 0.5) |
+| Held offsets at DGD T/4, states on X and Y, reset values | `loop_err` falls with lateness by at least 0.25 of nominal at some phase | bench case `dgd_quarter_held`: largest fall 17.51/64 between holds (bound 3.6/64), jitter of 10,000 words leaves 0.245 (limit 0.5) |
+| Case `dgd_quarter` | within its bounds | deviation 0.57/64 (bound 4/64), residual 0.261 (limit 0.5) |
 | Gain at the lock point, DGD in steps of T/32 | nominal sign for every linear rotation up to DGD T/2, table's ranges | steered 0.74 to 1.26, followed 0.70 to 1.25 of nominal at phase 0 (model/detector_gain.txt); at phase 90 and 45 degrees below 0.25 from 7T/16, a limit of the detector set |
-| Start utilization, partition | 53% starting | **missed**: 58.4% in the frozen core of 86.832 x 115.02 um (4,204.5 um2 of cells, 326.2 um2 of scan flops, 8% for repair, four SRAMs); the core holds the die area goal and cannot grow |
-| Cells per partition, outline | die area goal 10,430 um2 | 29,672 synthesized (sign-off count); 10,428 um2 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +21.6 ps, hold +15.8 ps, 31.19 mW |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +25.7 ps, hold +11.2 ps, 261.79 mW, DRC and LVS clean |
-| Flat timing | no negative slack | func SS setup +29.4 ps (read wrap; weights +66.9 ps), hold +13.8 ps; func FF hold +6.1 ps (sample inputs); shift passes (SS setup +276.2 ps, FF hold +7.7 ps); on OpenRCX's extraction (`make flat-timing-rcx`) SS setup +23.5 ps and FF hold +5.2 ps |
-| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.37 ps (partition) and 3.00 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; minimum period of `clk` 896.9 ps at SS |
-| Hold buffers at the top | at most 1,943 | 758 (trunk report): 482 on the top's scan shift paths, 167 on the sample outputs, 99 on the top's register data; the routed ECO, at a hold target of 15 ps, put in 477 and met it (+15.01 ps by its own timing) |
-| Trunk balance | core groups within 15 ps | 25.4 ps at SS and 21.7 ps at FF in the trunk stage; 30.7 and 18.1 ps in the trunk report on the finished top |
-| Layer RC | within 5% of OpenRCX on each signal layer | every signal layer of both levels within 5% by two standard errors: capacitance within 1.2% on the partition and 1.5% on the top, resistance within 0.1% |
-| Clock RC | within 5% of OpenRCX | partition -0.2% R, -1.1% C; top trunk +1.3% and -2.9%, leaves +0.7% and -1.4% |
-| Stage margins | each covers its 95th-percentile shift | **missed** on one of twelve: the top's placement setup shift is 139.9 ps against the 127 ps kept, from the hub's window entries behind their clock gates; every other margin covers its shift (closest: partition global route hold, 7.7 ps against 14) |
+| Start utilization, partition | 53% starting | **missed**: 58.5% in the frozen core of 86.832 x 115.02 um (4,210.0 um2 of cells, 328.4 um2 of scan flops, 8% for repair, four SRAMs); the core holds the die area goal and cannot grow |
+| Cells per partition, outline | die area goal 10,430 um2 | 29,463 synthesized (sign-off count); 10,428 um2 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +21.4 ps, hold +16.1 ps, 31.23 mW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +7.4 ps, hold +11.7 ps, 262.21 mW, DRC and LVS clean |
+| Flat timing | no negative slack | func SS setup +9.5 ps (read wrap; weights +64.2 ps), hold +17.1 ps; func FF hold +5.8 ps (sample inputs); shift passes (SS setup +265.8 ps, FF hold +7.3 ps); on OpenRCX's extraction (`make flat-timing-rcx`) SS setup +8.6 ps and FF hold +1.7 ps |
+| Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.61 ps (partition) and 3.81 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; the minimum period was **not written**: `make integration-figures` refused the trunk report's SS extraction, which differs from the hand-off SPEF in one segment of one net (runs record Hand-off views, run 13) |
+| Hold buffers at the top | at most 1,943 | 542 (trunk report): 351 on the top's scan shift paths, 100 on the sample outputs, 78 on the top's register data; the routed ECO, at a hold target of 15 ps, put in 350 and met it (+15.01 ps by its own timing) |
+| Trunk balance | core groups within 15 ps | **missed**: 18.8 ps at SS and 22.9 ps at FF in the trunk stage; 25.9 and 17.1 ps in the trunk report on the finished top |
+| Layer RC | within 5% of OpenRCX on each signal layer | **missed** on one layer: the top's M7 reads -3.2% in capacitance with a standard error of 1.5% on 96 nets, too loose to judge within 5% at two standard errors; every other signal layer of both levels within 2.8%, resistance within 0.1% |
+| Clock RC | within 5% of OpenRCX | **missed** on the top's trunk: capacitance -5.2% (standard error 2.8%); partition +0.3% R, -1.0% C; top leaves -1.4% R, +1.4% C |
+| Stage margins | each covers its 95th-percentile shift | every margin of both levels covers its shift: the top's placement setup shift is 92.2 ps against the 127 ps kept; closest the partition's placement hold, 33.7 ps against 37 (used by no step) |
 | Scan shift, reset, floorplan, SLVT, spares, clock reports | pass | pass, with the start utilization reported as the listed miss |
 
 The open items, with their figures, are in [signoff/pending](signoff/pending):
-the start utilization, the trunk balance, the top's placement setup margin
-and the spare reach of the vertical channels. The routed pictures are
+the start utilization, the trunk balance, the top's M7 layer RC, the top
+trunk's clock RC and the spare reach of the vertical channels. Two refits of
+the top's tables were built from empty folders and not taken (runs record
+Layer RC tables): build M, which met every layer RC but missed flat timing
+by 21.0 ps at SS, and build N. The routed pictures are
 [runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
 [runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
