@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=jitter+dgd_zero_held+dgd_zero_quarter",
       "+test=jitter_dgd+dgd_quarter+dgd_quarter_held+dgd_five_sixteenths",
-      "+test=jitter_rotated+class_change+small_signal+large_signal",
+      "+test=jitter_rotated+class_change+class_return+small_signal+large_signal",
       "+test=bypass",
       "+test=sets",
       "+test=gaps",

@@ -402,6 +402,55 @@ def run_class_change():
     return run
 
 
+RETURN_SEGMENTS = ((6000, 135.0), (10000, 45.0), (12000, 0.0))
+RETURN_QUIET_WORDS = 4000
+
+
+def run_class_return():
+    # reset values, DGD T/4: at 135 degrees the cross term is large and class 1 suits it, so no partition
+    # changes; at 45 degrees every partition takes class 0; at 0 degrees every partition returns to class 1,
+    # which follows the state that leads
+    seed = 302
+    starts, sources, start = [], [], TRAFFIC_START
+    for k, (words, rotation) in enumerate(RETURN_SEGMENTS):
+        starts.append(start)
+        sources.append(DpQpskSource(seed + 1000 * k, dgd=0.25, rotation_deg=rotation))
+        start += words
+    end = start
+    length = end + LATENCY
+
+    def word(j):
+        k = max(i for i, first in enumerate(starts) if j >= first) if j >= starts[0] else 0
+        return sources[k].word(j)
+    stim = Stimulus(length, seed)
+    stim.set_valid(TRAFFIC_START, length)
+    notes = ["dgd_symbols 0.250 phase_deg 0, rotation_deg %s from words %s, no jitter, reset values"
+             % (" ".join("%.0f" % r for _, r in RETURN_SEGMENTS), " ".join("%d" % w for w in starts))]
+    classes = []
+
+    def trace(tracker, j):
+        run.offsets.append(tracker.broadcast)
+        run.states.append(HandshakeState(tracker))
+        classes.append(None if None in tracker.frames else "".join("1" if f.negative_class else "0"
+                                                                       for f in tracker.frames))
+
+    run = Run("class_return", "DGD T/4 with the states rotated by 135, then 45 and then 0 degrees, with the reset"
+              " values: class 1 holds at 135, class 0 is taken at 45, and class 1 returns at 0",
+              stim.build(word), [("reset", APB_RESET_EDGES)], stim.rst_n, notes)
+    run.tracker, run.master, run.core_expect, run.apb_stim, run.apb_expect = tm.simulate(
+        run.stim, run.operations, run.det_symbols, trace=trace)
+    for (words, rotation), first, wanted in zip(RETURN_SEGMENTS, starts, ("11111111", "00000000", "11111111")):
+        at = classes[first + words - 1]
+        met = at == wanted
+        run.info.append("rotation_deg %.0f classes at edge %d %s, wanted %s %s"
+                        % (rotation, first + words - 1, at, wanted, "met" if met else "MISSED"))
+        if not met:
+            run.problems.append("classes %s at the end of rotation %.0f, wanted %s" % (at, rotation, wanted))
+    check_quiet(run, end - RETURN_QUIET_WORDS, end)
+    write_input_offsets(run, lambda n: 0.0, length)
+    return run
+
+
 def run_small_signal():
     # reset values and symbols of 6 LSB, so that the accumulators stay below 2^15 and the
     # operand shift stays at its least
@@ -1093,7 +1142,7 @@ def run_status_write():
 
 
 RUNS = ("workload", "jitter", "jitter_dgd", "jitter_rotated", "dgd_quarter", "dgd_quarter_held", "dgd_five_sixteenths",
-        "dgd_zero_held", "dgd_zero_quarter", "class_change", "small_signal", "large_signal",
+        "dgd_zero_held", "dgd_zero_quarter", "class_change", "class_return", "small_signal", "large_signal",
         "bypass", "sets", "gaps", "core_reset", "apb_reset", "apb_errors", "boundary", "handshake", "status_poll",
         "status_release", "status_handshake", "status_lag", "status_write")
 

@@ -65,6 +65,11 @@ module tracker_tb;
   localparam int ZERO_QUARTER_QUIET_FIRST = 170 + 20000 + 4000;
   localparam int ZERO_QUARTER_QUIET_LAST = 170 + 20000 + 12000 - 1;
 
+  // class_return: DGD T/4 at 135, 45 and then 0 degrees for 6000, 10000 and
+  // 12000 words from the first valid word, measured over the last 4000
+  localparam int CLASS_RETURN_QUIET_FIRST = 170 + 6000 + 10000 + 8000;
+  localparam int CLASS_RETURN_QUIET_LAST = 170 + 6000 + 10000 + 12000 - 1;
+
   // steady error start
   // on the steady word the steering weights take their values at the third
   // frame and turn over where the weighted tone calls for it two frames
@@ -656,6 +661,8 @@ module tracker_tb;
       return check_zero_held();
     if (case_name == "dgd_zero_quarter")
       return check_quiet(ZERO_QUARTER_QUIET_FIRST, ZERO_QUARTER_QUIET_LAST);
+    if (case_name == "class_return")
+      return check_quiet(CLASS_RETURN_QUIET_FIRST, CLASS_RETURN_QUIET_LAST);
     return check_held();
   endfunction
 
@@ -1288,7 +1295,7 @@ module tracker_tb;
     apb_lines = stim_lines;
     tracking_case = case_name == "dgd_quarter" || case_name == "dgd_quarter_held" ||
                     case_name == "dgd_five_sixteenths" || case_name == "dgd_zero_held" ||
-                    case_name == "dgd_zero_quarter";
+                    case_name == "dgd_zero_quarter" || case_name == "class_return";
     if (tracking_case)
       read_input_offsets();
 
