@@ -525,6 +525,23 @@ needs steps of about seven units in every partition at once. The case allows
 the jitter remains with the noise and the 1/64 steps, and the case allows
 0.5.
 
+Case ``dgd_zero_held`` holds the input 0.30 sample late and then 0.30 sample
+early at DGD 0 with the states on X and Y and the reset values, 4,500 words
+each, on a signal whose samples do not sit on the rounding grid. 0.30
+sample is 54 degrees of line angle, within the 90 degrees either side of
+the lock point where the weights keep their sign, so the offset over the
+last 1,500 words of each hold must have the sign that reduces the held
+offset and leave at most half of it, and the output samples must lie closer
+to the unrounded on-time samples than the input's (the case generator's
+check). Case ``dgd_zero_quarter`` runs 20,000 words at DGD 0 and then DGD
+T/4 at the optimum of u, and allows the offset 4/64 from its mean over the
+last 8,000 words, with every partition in class 1 at the end (the
+generator's check). Case ``class_return`` runs DGD T/4 at 135, 45 and then 0
+degrees (6,000, 10,000 and 12,000 words): every partition must be in class
+1 at the end of the first, in class 0 at the end of the second and in class
+1 again at the end of the third (the generator's checks), and the offset
+within 4/64 of its mean over the last 4,000 words.
+
 The reset weights are (2, 2, 5), DET_GAIN = 0x522. The scale of the sum
 detector is 2.5 times that of X and Y. The reset GAIN of 2393 (0x00959)
 corrects a constant offset at DGD 0 in full with these weights and L = 48 for

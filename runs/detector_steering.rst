@@ -437,3 +437,19 @@ testbench, neither of them a mismatch against the cases:
 
 The plan and the interface now state that a DET_GAIN write that reverses
 all three weights turns the steering over within four frames.
+
+The mutants of the first sign-off of build L left three of the new class
+rules alive: in the partition, the return term of class 0 (2 \|PC\| < \|PD\|)
+stuck at 1 (mutant 13) and stuck at 0 (control mutant 92), and at the top,
+the first two conditions of class 1 stuck at 1 in u_part7 (control mutant
+92). No case held class 0 long enough for a return, nor held class 1 under
+a large cross term that suits it. The new case ``class_return`` runs DGD T/4
+at 135, 45 and 0 degrees (6,000, 10,000 and 12,000 words, reset values);
+the case generator checks every partition's class at the end of each
+rotation (11111111, 00000000 and 11111111), and the generator and the
+testbench the deviation over the last 4,000 words (1.99/64, bound 4/64).
+The three mutations, written by hand on the module (every partition) and
+run in the bench: the first two pass ``class_change`` and every other case
+and fail ``class_return``; the third fails both. Whether the case catches
+the top's mutant as the sign-off draws it, in u_part7 alone, is read from
+the sign-off's mutants of the run below.

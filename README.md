@@ -105,6 +105,7 @@ sign-off, Flat timing, Trunk balance, Stage margins and Layer RC tables.
 |---|---|---|
 | Held offsets at DGD 0, states on X and Y, reset values | an offset of up to nearly a quarter symbol corrected towards the lock point | bench case `dgd_zero_held`: +0.30 and -0.30 sample meet -21.12/64 and +20.89/64 (at most half of the offset may remain), output error power 0.084 and 0.074 of the input's; the steering of 316f034 gave +21.08/64 and 4.78 at +0.30 sample |
 | Class at rotation 0 after a long run at DGD 0 | every partition follows the state that leads; deviation at T/4 within 4/64 | bench case `dgd_zero_quarter`: no change of class in 20,000 words at DGD 0, deviation 1.20/64 at T/4; the steering of 316f034 moved partition 1 to class 0 and gave 6.38/64 |
+| Class at T/4 through rotations of 135, 45 and 0 degrees | class 1 holds at 135, class 0 taken at 45, class 1 back at 0 | bench case `class_return`: classes 11111111, 00000000 and 11111111 at the ends of the three rotations, deviation 1.99/64 over the last 4,000 words (bound 4/64) |
 | Turn-over, each class held | midway between two lock points at every DGD and rotation | model/turn_over.txt: the error corrects towards the lock point up to 0.24 symbol from every lock point, DGD in steps of T/32, rotation in steps of 5 degrees, phase 0 and 90, except at T/2 and phase 90 near 45 and 135 degrees (0.13 and 0.22 symbol), where the lines carry no tone |
 | Held offsets about the lock point, DGD 0 to T/2 | corrected towards the lock point | model/held_runs.txt: 0.49 to 1.30 of offsets of 0.2 to 0.45 sample either side at twelve of thirteen points; at T/4 and 20 degrees, where partitions change class during the holds, the late side moves the wrong way (listed under Known limits) |
 | Held lock point at DGD 5T/16, states on X and Y, reset values | the offset moves only by the steps of the weights; jitter reduced as the steered gain says | bench case `dgd_five_sixteenths`: deviation 1.16/64 (bound 4/64), jitter of 3,000 words leaves 0.205 (limit 0.5) |
