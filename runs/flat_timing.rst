@@ -452,5 +452,6 @@ worst setup moved from the weights (build I's +29.4 ps was the read wrap,
 with the weights at +66.9 ps) to the read wrap alone. Build M, whose top
 tables were fitted to L's top alone, failed ``make flat-timing`` at SS on
 the weights (-21.0 ps), with the offset at +12.7 ps and the input wrap at
-+18.3 ps (runs record Layer RC tables, section Steering turned over at the
-weighted tone).
++18.3 ps, and build N, whose top tables were fitted over L and M, failed it
+by 0.3 ps on the weights, with the offset at +4.1 ps (runs record Layer RC
+tables, section Steering turned over at the weighted tone).

@@ -733,4 +733,16 @@ Two refits followed, each a clean ``make signoff`` on a branch:
   standard error 1.2%), but flat timing failed at SS on the weights
   (-21.0 ps). Not taken.
 - build N (b1898cd): the top's tables fitted over the tops of L and M,
-  which read M7 -1.0% on L and +0.9% on M.
+  which read M7 -1.0% on L and +0.9% on M. Every signal layer of both
+  levels passed on N's own layouts (the top's M7 +0.4%, standard error
+  1.5%), and so did every clock estimate; every stage margin covered its
+  shift (the top's placement setup 101.6 ps against 127) and the top's
+  routed ECO met its targets (setup +10.45 ps, hold +15.02 ps). Flat timing
+  failed at SS on the weights by 0.3 ps (offset +4.1 ps, read wrap
+  +8.3 ps), and the stage margins' own sign-off timing of the top read a
+  hold slack of -7.6 ps at FF. Not taken; the top's sign-off was stopped
+  before its end.
+
+Main keeps build L and the tables of 0531089. Of the three layouts of this
+RTL, L misses the top's M7 and trunk estimates and meets flat timing, and
+M and N meet every estimate and miss flat timing (by 21.0 and 0.3 ps).

@@ -86,3 +86,4 @@ layer-fit-i,b121a96 (tables of 0531089),both,GDS,+25.7,0,+11.2,0,0,,tables fitte
 margin-refit-k,branch off 0531089,both,GDS,-2.0,,+14.5,0,0,,margins written from G2 and I (top placement setup 155 ps): top ECO stopped 1.97 ps short of setup; flat SS setup -19.6 ps (weights); top cts and global route setup margins short (93/88 and 41/40 ps); top M6 C -5.0% (SE 0.3) and clock trunk R -5.2%; stopped before the top's sign-off; not taken
 turnover-l,4ab517d (sign-off on 56b69ca),both,GDS,+7.4,0,+11.7,0,0,,steering turned over at the weighted tone: partition SIGNOFF PASS setup +21.4 hold +16.1 ps 31.23 mW 29463 cells; top SIGNOFF PASS 262.21 mW; every stage margin covers its shift (top placement setup 92.2 against 127 ps); flat SS setup +9.5 (read wrap) FF hold +5.8 ps; top M7 C -3.2% (SE 1.5) undecided; top trunk clock C -5.2% (SE 2.8); trunk stage 18.8/22.9 ps; 350 hold cells in the ECO; hand-off run 13 within 3.81 ps; main's layouts
 layer-refit-m,branch off d126477 (77ec60a),both,GDS,,,,0,0,,top tables fitted to L's top: every signal layer within 5% (top M7 +2.0% SE 1.2); top ECO setup +5.44 hold +15.00 ps; flat SS setup -21.0 ps (weights); partition DEF byte-equal to L's; sign-off not run to the end; not taken
+layer-fit-n,branch off 7c33782 (b1898cd),both,GDS,,,,0,0,,top tables fitted over L and M: every signal layer and clock estimate within 5% (top M7 +0.4% SE 1.5); every stage margin covers its shift (top placement setup 101.6 against 127 ps); top ECO setup +10.45 hold +15.02 ps; flat SS setup -0.3 ps (weights); stage margins' sign-off timing of the top hold -7.6 ps; partition SIGNOFF PASS; top sign-off stopped; not taken

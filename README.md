@@ -130,7 +130,9 @@ the start utilization, the trunk balance, the top's M7 layer RC, the top
 trunk's clock RC and the spare reach of the vertical channels. Two refits of
 the top's tables were built from empty folders and not taken (runs record
 Layer RC tables): build M, which met every layer RC but missed flat timing
-by 21.0 ps at SS, and build N. The routed pictures are
+by 21.0 ps at SS, and build N, fitted over L and M, which met every layer
+and clock estimate and every stage margin but missed flat timing by 0.3 ps
+at SS on the weights. The routed pictures are
 [runs/tracker_final_steering.png](runs/tracker_final_steering.png) and
 [runs/tracker_part_final_steering.png](runs/tracker_part_final_steering.png).
 
