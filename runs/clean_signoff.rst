@@ -888,6 +888,13 @@ The last lines of the two sign-off runs (the partition's, then the top's):
    excepted_endpoints=264 max_delays_ns=0.9259 latency_spread_cycles=0
    SIGNOFF PASS tracker: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+After case ``class_return`` was added (commit 489eda7, bench and cases
+only), ``make signoff`` ran a third time in the same build folder on a
+checkout of 489eda7, again keeping every layout stage: both levels gave
+SIGNOFF PASS with the record check against the figures above (the partition
+29 checks, the top 30), with the same two own checks failed and exit 2.
+Its mutants are in runs record Mutants.
+
 The top's routed ECO met every target in two rounds (setup +7.39 ps and
 hold +15.01 ps by its own timing, 350 hold buffers and 4 vt swaps). The
 trunk stage kept three passes and left ``clk_tap_part0`` out of the third

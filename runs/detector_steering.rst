@@ -450,6 +450,7 @@ rotation (11111111, 00000000 and 11111111), and the generator and the
 testbench the deviation over the last 4,000 words (1.99/64, bound 4/64).
 The three mutations, written by hand on the module (every partition) and
 run in the bench: the first two pass ``class_change`` and every other case
-and fail ``class_return``; the third fails both. Whether the case catches
-the top's mutant as the sign-off draws it, in u_part7 alone, is read from
-the sign-off's mutants of the run below.
+and fail ``class_return``; the third fails both. In the sign-off's run at
+commit 489eda7 on build L (runs record Clean sign-off) all three were
+caught, the top's in u_part7 alone as the sign-off draws it (runs record
+Mutants).

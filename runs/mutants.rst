@@ -195,3 +195,18 @@ after 192 frames instead of 256. No case changed class then. Case
 ``class_change`` (DGD T/4, rotation 45 degrees, 6,500 words) lets every
 partition change class, and it catches that mutant, since the weights then
 change 64 frames earlier than in the model.
+
+Steering turned over at the weighted tone
+-----------------------------------------
+
+The sign-off's mutants in the first full run on build L (commit 56b69ca's
+bench) left, besides the two survivors above (now numbered 8 in the
+partition and 102 at the top), three mutants of the new class rules alive:
+partition 13 (all) and 92 (control), the return term of class 0 stuck at 1
+and at 0, and top 92 (control), the first two conditions of class 1 stuck
+at 1 in u_part7. Case ``class_return`` was added for them (runs record
+Detector steering). In the run of ``make signoff`` at commit 489eda7 on the
+same layouts the partition's mutants were 29 of 30 caught (one more proved
+equivalent) and 20 of 20 control mutants, with survivor 8, and the top's
+30 of 30 and 19 of 20, with survivor 102; both are the survivors described
+above.

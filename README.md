@@ -93,8 +93,11 @@ empty build folder, which built both layouts, then, after the testbench
 change of commit 56b69ca (no input of a layout stage), `make signoff
 SIGNOFF_FLAGS=--record` in the same build folder on a checkout of 56b69ca,
 which kept every layout stage and ran both sign-offs and every own check
-again (exit 2, on the layer RC and clock RC checks), and `make handoff
-handoff-check` and `make spare-lists` on the same layouts (hand-off run 13).
+again (exit 2, on the layer RC and clock RC checks), `make handoff
+handoff-check` and `make spare-lists` on the same layouts (hand-off run 13),
+and, after the new case `class_return` (commit 489eda7), `make signoff` once
+more in the same folder (both levels SIGNOFF PASS with the record check,
+exit 2 on the same two own checks).
 Main's flow, tables and margins are those of 4ab517d, so main builds these
 layouts. No one-off ECO or metal change is used by them; the status register
 ECO of release 1.2 runs at its tag. The design, the runs that led to it and
@@ -114,8 +117,8 @@ sign-off, Flat timing, Trunk balance, Stage margins and Layer RC tables.
 | Gain at the lock point, DGD in steps of T/32 | nominal sign for every linear rotation up to DGD T/2, table's ranges | steered 0.74 to 1.26, followed 0.70 to 1.25 of nominal at phase 0 (model/detector_gain.txt); at phase 90 and 45 degrees below 0.25 from 7T/16, a limit of the detector set |
 | Start utilization, partition | 53% starting | **missed**: 58.5% in the frozen core of 86.832 x 115.02 um (4,210.0 um2 of cells, 328.4 um2 of scan flops, 8% for repair, four SRAMs); the core holds the die area goal and cannot grow |
 | Cells per partition, outline | die area goal 10,430 um2 | 29,463 synthesized (sign-off count); 10,428 um2 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +21.4 ps, hold +16.1 ps, 31.23 mW |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +7.4 ps, hold +11.7 ps, 262.21 mW, DRC and LVS clean |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record check: setup +21.4 ps, hold +16.1 ps, 31.23 mW |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the record check: setup +7.4 ps, hold +11.7 ps, 262.21 mW, DRC and LVS clean |
 | Flat timing | no negative slack | func SS setup +9.5 ps (read wrap; weights +64.2 ps), hold +17.1 ps; func FF hold +5.8 ps (sample inputs); shift passes (SS setup +265.8 ps, FF hold +7.3 ps); on OpenRCX's extraction (`make flat-timing-rcx`) SS setup +8.6 ps and FF hold +1.7 ps |
 | Hand-off views | timing views within 5 ps of flat timing, LEF equal to GDS; minimum period of `clk` at most 925.9 ps | every arc within 0.61 ps (partition) and 3.81 ps (top) at SS, TT and FF; LEF equal to GDS at both levels; the minimum period was **not written**: `make integration-figures` refused the trunk report's SS extraction, which differs from the hand-off SPEF in one segment of one net (runs record Hand-off views, run 13) |
 | Hold buffers at the top | at most 1,943 | 542 (trunk report): 351 on the top's scan shift paths, 100 on the sample outputs, 78 on the top's register data; the routed ECO, at a hold target of 15 ps, put in 350 and met it (+15.01 ps by its own timing) |
