@@ -294,8 +294,8 @@ Other targets:
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `python3 model/detector_gain.py` | detector gain table over DGD and rotation |
 | `python3 model/slow_jitter.py` | closed model runs with the reset values: residual of slow sinusoidal jitter at chosen DGD, rotation and period, in model/slow_jitter.txt |
-| `python3 model/held_runs.py` | closed model runs with the reset values: offsets held about the lock point, and the lock point held without jitter, in model/held_runs.txt (about 4 minutes on 8 processes) |
-| `python3 model/turn_over.py` | with each class held, the nearest offset from every lock point at which the error stops correcting towards it, in model/turn_over.txt (about 20 minutes on 5 processes) |
+| `python3 model/held_runs.py` | closed model runs with the reset values: offsets held about the lock point, and the lock point held without jitter, in model/held_runs.txt (5.4 minutes on 8 processes in this session, beside other runs) |
+| `python3 model/turn_over.py` | with each class held, the nearest offset from every lock point at which the error stops correcting towards it, in model/turn_over.txt (11.2 minutes on 5 processes in this session, beside other runs) |
 | `python3 model/class_runs.py` | closed model runs with the reset values: the partitions' classes in long runs, in model/class_runs.txt |
 
 Each stage reruns only when the content of its inputs changes.
